@@ -1,0 +1,304 @@
+Blenheim-DXB interface
+======================
+
+Blenheim-DXB takes sixteen carriers on one AXI4-Stream and sends sixteen composite remote signals on a second one. Everything that a user sees is on these two streams, the test pins, and the configuration packets carried in the control bytes of the input stream. This document gives the port behaviour, the packet and status formats, the fixed latency, and the outcome wherever two requests meet on one address or resource. It is written so that a testbench can be built from it alone. The reasons behind the numbers are in the specification (Blenheim-DXB specification, doc/plan.rst).
+
+Ports of dxb
+------------
+
+All functional ports are synchronous to ``clk_core`` and sampled or driven on its rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Functional clock, 1.0625 GHz (941.176 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, asynchronous assertion
+   * - ``s_axis_car_tvalid``
+     - in
+     - 1
+     - Carrier beat valid. There is no ``tready``: a beat is taken whenever ``tvalid`` is high
+   * - ``s_axis_car_tdata``
+     - in
+     - 72
+     - Carrier beat (see Input beat)
+   * - ``s_axis_car_tlast``
+     - in
+     - 1
+     - Last beat of a frame
+   * - ``m_axis_cmp_tvalid``
+     - out
+     - 1
+     - Composite beat valid. The receiver has no ``tready``
+   * - ``m_axis_cmp_tdata``
+     - out
+     - 72
+     - Composite beat (see Output beat)
+   * - ``m_axis_cmp_tlast``
+     - out
+     - 1
+     - Last beat of a composite frame
+   * - ``scan_clk``
+     - in
+     - 1
+     - Scan shift clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``test_mode``
+     - in
+     - 1
+     - Selects ``scan_clk`` for every register and bypasses the reset synchronizer
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 20
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - Scan chain outputs
+   * - ``bist_en``
+     - in
+     - 1
+     - Runs the memory BIST while high
+   * - ``bist_done``
+     - out
+     - 1
+     - Memory BIST finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - Memory BIST found a fault
+
+In functional operation ``test_mode``, ``scan_en`` and ``bist_en`` are held low.
+
+Input beat
+----------
+
+A frame is eight beats. Beat ``k`` (0 to 7) carries carriers ``2k`` and ``2k+1`` and control byte ``k``. Samples are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - I of carrier ``2k``
+   * - ``[31:16]``
+     - Q of carrier ``2k``
+   * - ``[47:32]``
+     - I of carrier ``2k+1``
+   * - ``[63:48]``
+     - Q of carrier ``2k+1``
+   * - ``[71:64]``
+     - Control byte ``k``
+
+Beats are counted as they arrive. A cycle with ``tvalid`` low may fall anywhere, between frames or inside one, and is ignored. A frame is good when its eighth beat carries ``tlast``. Two cases are framing errors, each counted once:
+
+* ``tlast`` on beat 1 to 7 of a frame. The beats so far are dropped and the next beat starts a new frame.
+* No ``tlast`` on the eighth beat. The eight beats are dropped, and so is every further beat up to and including the next beat with ``tlast``. The beat after that starts a new frame.
+
+Only good frames are processed. They are numbered from 0, the first good frame after reset, and this number ``n`` is the frame number used below.
+
+Output beat
+-----------
+
+Output frame ``n`` is made from input frame ``n``. Beat ``k`` carries the composite samples of remotes ``2k`` and ``2k+1`` and status byte ``k``, in the same layout as the input beat (remote ``2k`` in ``[31:0]``, remote ``2k+1`` in ``[63:32]``, I in the lower half of each, status byte in ``[71:64]``). The eight beats of a frame are sent in eight consecutive cycles, with ``tlast`` on beat 7. ``tvalid`` is low in every other cycle. ``tdata`` and ``tlast`` are zero whenever ``tvalid`` is low.
+
+Latency
+-------
+
+If the last beat of good input frame ``n`` is sampled at rising edge ``e``, beat 0 of output frame ``n`` is sampled by the receiver at edge ``e + 40`` and beat 7 at edge ``e + 47``. The latency L = 40 cycles holds for every frame, every route and every remote, whatever idle cycles or dropped frames came before. With contiguous beats the worst latency from a carrier beat to the composite beat that carries it is L + 14 = 54 cycles. Good frames are at least eight cycles apart, so output frames never overlap.
+
+Configuration packets
+---------------------
+
+The eight control bytes of a good frame form one 64-bit packet ``P``, byte ``k`` being ``P[8k+7:8k]``. Packets of dropped frames are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[3:0]``
+     - Opcode. 0 no operation, 1 route-table write, 2 delay write, 3 page swap, 4 to 15 reserved
+   * - ``[5:4]``
+     - Route-table write: slice (0 to 3). Delay write: bits ``[7:4]`` are the remote (0 to 15)
+   * - ``[7:6]``
+     - Route-table write: memory (0 to 2)
+   * - ``[11:8]``
+     - Route-table write: word (0 to 15)
+   * - ``[57:12]``
+     - Data. Route-table write: the 46-bit memory word. Delay write: ``[19:12]`` is the delay in samples (0 to 255), the rest is ignored
+   * - ``[63:58]``
+     - Check
+
+The check is the exclusive OR of the ten 6-bit groups ``P[5:0]``, ``P[11:6]``, ... ``P[53:48]`` and ``{2'b00, P[57:54]}``. A packet with opcode 0 is ignored without a check. Any other packet is checked and then either accepted or rejected. The first rule that applies gives the reject reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Rule
+   * - 1
+     - The check does not match
+   * - 2
+     - The opcode is reserved (4 to 15)
+   * - 5
+     - A swap is pending (see Page swap)
+   * - 3
+     - Route-table write to memory 3
+   * - 4
+     - Route-table write with a fine delay above 24 (memory 0: data bits ``[11:7]``; memory 1: data bits ``[34:30]``)
+
+A rejected packet changes nothing but the status.
+
+Route table
+-----------
+
+Each slice has a route table of 32 words of 138 bits, held as three memories of 46 bits (memory 0 is word bits ``[45:0]``, memory 1 ``[91:46]``, memory 2 ``[137:92]``). Words 0 to 15 are page 0 and words 16 to 31 page 1. One page is active and the other is the shadow. A route-table write in packet form names the word 0 to 15 and always goes to the shadow page as it stands when the packet's frame is processed. A word holds two route entries, entry 0 in bits ``[68:0]`` and entry 1 in bits ``[137:69]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry bits
+     - Field
+   * - ``[0]``
+     - Enable
+   * - ``[4:1]``
+     - Carrier (0 to 15)
+   * - ``[6:5]``
+     - Remote within the slice (0 to 3)
+   * - ``[11:7]``
+     - Fine delay in samples (0 to 24)
+   * - ``[36:12]``
+     - NCO frequency word, unsigned, 25 bits
+   * - ``[52:37]``
+     - Gain I, signed, 2.14 format (0x4000 is unity)
+   * - ``[68:53]``
+     - Gain Q, signed, 2.14 format
+
+The slice's parameter LANES (1 or 2) sets how entries map to routes. Each lane has seven routes, 0 to 6.
+
+* LANES = 1: route ``r`` is entry ``r mod 2`` of word ``r div 2``. Entry 1 of word 3 and words 4 to 15 are unused.
+* LANES = 2: route ``r`` of lane ``l`` is entry ``l`` of word ``r``. Words 7 to 15 are unused. Lane ``l`` serves remotes ``2l`` and ``2l+1`` of the slice only, so its remote is ``2l + remote[0]`` and bit 1 of the entry's remote field is ignored.
+
+Remote ``b`` of slice ``s`` is composite remote ``4s + b``. This build has LANES as stated in the specification.
+
+Delay settings
+--------------
+
+Each of the sixteen remotes has a delay of 0 to 255 samples, with an active and a shadow copy. A delay write sets the shadow copy.
+
+Page swap
+---------
+
+A swap packet accepted in frame ``n`` takes effect at frame ``F = max(n + 1, G + 32)``, where ``G`` is the frame at which the previous swap took effect (no bound after reset). At frame ``F`` the route-table pages change roles, the delay copies change roles, and every route's NCO phase restarts from zero. The routes of frame ``F`` and later use the new page, and output frame ``F`` and later use the new delays. Because the roles change, the new shadow holds the settings that were active before ``F``.
+
+When ``F > n + 1`` the swap is pending in frames ``n + 1`` to ``F - 1``, and every packet of those frames other than opcode 0 is rejected with reason 5. This holds back later writes so that the page goes live exactly as it stood when its swap was requested. The packet of frame ``F`` itself is processed normally and a write there goes to the new shadow page.
+
+Signal processing
+-----------------
+
+For route ``r`` in frame ``n`` with an enabled entry (carrier ``c``, remote ``b``, fine delay ``d``, frequency ``f``, gains ``gI``, ``gQ``):
+
+* Phase ``φ = ((n - S) · f) mod 2^25``, where ``S`` is the later of frame 0 and the last swap frame. The phase advances whether or not the route is enabled.
+* Phasor from the top ten phase bits: quadrant ``q = φ[24:23]`` and index ``i = φ[22:15]``, with the quarter-wave table ``T[i] = round(32767 · sin(π/2 · (i + 0.5) / 256))`` (round half away from zero).
+
+  ======  ================  ================
+  ``q``   cos               sin
+  ======  ================  ================
+  0       ``T[255-i]``      ``T[i]``
+  1       ``-T[i]``         ``T[255-i]``
+  2       ``-T[255-i]``     ``-T[i]``
+  3       ``T[i]``          ``-T[255-i]``
+  ======  ================  ================
+
+* Mixer, with ``x`` carrier ``c`` of frame ``n`` and ``>>>`` an arithmetic shift: ``mI = (xI·cos - xQ·sin) >>> 15`` and ``mQ = (xI·sin + xQ·cos) >>> 15`` (17-bit results).
+* Gain, rounded half up: ``pI = (mI·gI - mQ·gQ + 2^13) >>> 14`` and ``pQ = (mI·gQ + mQ·gI + 2^13) >>> 14`` (19-bit results, at most 262,136 in magnitude).
+* The product is added, modulo 2^23 for I and Q alike, into the remote's accumulator slot ``(n + d) mod 32``.
+
+After every route of frame ``n`` is added, slot ``n mod 32`` of each remote is drained and cleared. Route order within a frame does not change the result. The drained sum ``A`` gives the remote's sample ``y(n) = sat16(A)``, clamped to -32768 to 32767, for I and Q alike. Composite sample ``z(n)`` of a remote with active delay ``D`` at frame ``n`` is ``y(n - D)``, or zero when ``n - D < 0``.
+
+Status bytes
+------------
+
+Output frame ``n`` carries status byte ``k`` in beat ``k``. Counters start at zero after reset and wrap at 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - Frame number ``n mod 256``
+   * - 1
+     - Bit 0 the page active for frame ``n``. Bit 1 set when a swap is pending for frame ``n + 1``. Bit 2 set when the packet of frame ``n`` was accepted. Bit 3 set when it was rejected. Bits ``[7:4]`` the reject reason, else 0
+   * - 2
+     - Packets accepted, frame ``n`` included
+   * - 3
+     - Packets rejected, frame ``n`` included
+   * - 4
+     - Framing errors detected before the last beat of frame ``n``
+   * - 5
+     - When a swap is pending for frame ``n + 1``, the number of frames from ``n + 1`` that will still reject packets (``F - n - 1``), else 0
+   * - 6, 7
+     - Zero
+
+Reset
+-----
+
+``rst_n`` low resets the whole design at once. It must stay low for at least 4 rising edges of ``clk_core``. The design has one functional clock, so there is no partial reset and no crossing between clocks to clear.
+
+While ``rst_n`` is low and until the clear sequence ends, ``m_axis_cmp_tvalid``, ``bist_done`` and ``bist_fail`` are low and input beats are ignored. A frame that was in flight is lost, and so are output frames that had not been sent. After ``rst_n`` rises, counting edge 1 as the first rising edge of ``clk_core`` at which ``rst_n`` is high, a clear sequence writes zero to every delay memory word, every accumulator slot and every route-table word of both pages. The first beat taken is the one sampled at edge 260. Beats sampled at edges 1 to 259 are ignored. After reset page 0 is active, every route is disabled, both delay copies are zero, and counters and frame numbers start from zero.
+
+Memory BIST
+-----------
+
+With ``rst_n`` high, ``test_mode`` and ``scan_en`` low, raising ``bist_en`` runs a March C- test on each of the 36 memories. Functional operation stops: beats are ignored and ``m_axis_cmp_tvalid`` stays low. ``bist_done`` rises within 3,000 cycles and stays high, with ``bist_fail`` valid, until ``bist_en`` falls. ``bist_fail`` is high when any memory read a wrong value. The test overwrites every memory, so a reset must follow before functional use.
+
+Scan
+----
+
+With ``test_mode`` high every register is clocked by ``scan_clk``. Chain ``4s + c`` runs through chain ``c`` of slice ``s`` for ``s`` of 0 to 3 and ``c`` of 0 to 3, and chains 16 to 19 hold the top's own registers. Chain lengths and their inversions are listed with the final netlist.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Two routes of one frame on one remote and slot, in consecutive cycles
+     - Both products are added. The second route reads the first one's sum through the forward path
+   * - A route of frame ``n`` with fine delay 0 and the drain of slot ``n``
+     - The drained sum includes the route, including the last route of the frame
+   * - A route and the clear of the drained slot
+     - Never on one slot, since that would need a fine delay of 31. The slot starts from zero for frame ``n + 32``
+   * - Routes on one slot from two pages after a swap that shortens a fine delay
+     - Both pages' products are added. At most 14 contributions meet and the 23-bit sum cannot wrap
+   * - A route-table write and the route reads of the same slice
+     - Writes go to the shadow page, so routes never see them before the next swap. The order inside the slice is free
+   * - A route-table or delay write and a swap in the same frame
+     - One packet per frame, so they cannot meet. A write in frame ``F`` goes to the new shadow page
+   * - Any packet while a swap is pending
+     - Rejected with reason 5
+   * - A swap packet while a swap is pending
+     - Rejected with reason 5, and the pending swap keeps its frame
+   * - The delay memory's write and two reads of one frame
+     - The write comes first, so a delay of 0 returns the sample of the same frame
+   * - A beat during reset or the clear sequence
+     - Ignored
+   * - A beat at edge 260 after the reset
+     - Taken as beat 0 of a frame

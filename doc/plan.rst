@@ -1,0 +1,181 @@
+Blenheim-DXB specification
+==========================
+
+Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end. Sixteen carriers arrive on one 72-bit AXI4-Stream. For each of sixteen remotes the block builds one composite signal from up to 28 routes, each route taking one carrier, shifting it in frequency with its own NCO, scaling it by a complex gain and adding it at a fine delay of up to 24 samples. A per-remote delay of up to 255 samples follows, and the sixteen composites leave on a second 72-bit stream. A head-end holds two of these blocks, one per 16 remotes.
+
+The block runs on one functional clock, ``clk_core`` at 1.0625 GHz (941.176 ps), in ASAP7. It is built as two levels: four copies of the hardened slice ``dxb_slice`` under the top ``dxb``. What is seen at the ports is specified in the Blenheim-DXB interface document (doc/interface.rst), which this specification does not repeat.
+
+Frames and rates
+----------------
+
+A frame is eight beats, beat ``k`` carrying carriers ``2k`` and ``2k+1``. At 132.8 MS/s per carrier a frame needs 8 x 132.8 = 1062.4 M beats per second, against 1062.5 MHz of clock, so the stream has about one idle cycle in every 10,625. Idle cycles only stretch a frame. Every unit works frame-locked: all work for frame ``n`` happens at fixed offsets from the cycle after its last beat, never from a later frame's beats, and good frames are at least eight cycles apart. A frame whose ``tlast`` is not on its eighth beat is dropped and counted.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Contents
+   * - dxb
+     - ingress
+     - Port register for ``s_axis_car_*``, beat counter, framing check, beat acceptance after the clear
+   * - dxb
+     - configuration decoder
+     - Packet assembly from the control bytes, check, swap timing, route-table and delay writes, status counters
+   * - dxb
+     - broadcast
+     - Beat pipeline to the four slices, one register copy for each slice
+   * - dxb
+     - rounding
+     - Saturation of each drained 23-bit sum to 16 bits
+   * - dxb
+     - delay
+     - Eight single-port 256 x 64 memories (two remotes a word), pointers, active and shadow delays
+   * - dxb
+     - egress
+     - Composite frame register, status bytes, port register for ``m_axis_cmp_*``
+   * - dxb
+     - test
+     - Clock mux, reset synchronizer and reset tree, memory BIST for the eight delay memories, scan pass-through
+   * - dxb_slice
+     - frame buffer
+     - Assembles the eight beats into a 512-bit frame and holds the active frame while the next one arrives
+   * - dxb_slice
+     - route table
+     - Three single-port 32 x 46 memories, active and shadow pages, configuration writes in free cycles
+   * - dxb_slice
+     - lane (LANES copies)
+     - 16-way carrier select, NCO with sine and cosine table, complex mixer, complex gain
+   * - dxb_slice
+     - accumulator
+     - Lane-to-bank select, four 1R1W 32 x 46 banks (one per remote), one-cycle read-modify-write with same-slot forward, drain and clear
+   * - dxb_slice
+     - test
+     - Memory BIST for the seven slice memories, scan ports
+
+The 36 macros are 4 x (3 + 4) in the slices and 8 in the top. The kit's views are fakeram_32x46 (route table), fakeregfile_32x46 (banks) and fakeram_256x64 (delay). Each memory stands behind an RTL wrapper that also holds its BIST multiplexer. The kit's behavioural models of these memories OR new data into the old word or have the wrong ports, so the project has its own model of each. Clock gates, the clock mux and the reset synchronizer also stand behind wrappers.
+
+Sizing and LANES
+~~~~~~~~~~~~~~~~
+
+LANES, the number of lanes per slice, is 1 or 2. Each lane takes seven routes a frame, so the throughput is 4 x 7 x LANES route-samples per composite sample, 28 or 56, and both meet the requirement of 28. LANES is set to the value whose first synthesis comes nearest the slice's estimate of 26,000 cells. The top's own estimate is 14,000 cells.
+
+Route processing in a slice
+---------------------------
+
+Word and entry layouts are in the interface document. A table word of 138 bits holds two 69-bit entries, one read of the three memories at one address. With LANES = 2 each word read serves both lanes in one cycle, seven reads a frame. With LANES = 1 a word serves two consecutive routes, four reads a frame. Either way at least one cycle of every frame is free of route reads, and a configuration write waits in a register for the first free cycle. The write's page is fixed when it arrives at the slice, so a swap that follows cannot redirect it.
+
+Per route the lane pipeline is: table read, entry register, two-stage carrier select (16 to 4, then 4 to 1), NCO phase and sine/cosine table (in parallel with the select), complex mixer, complex gain, then the bank read and the accumulate. Each 16 x 16 multiplier is split over two register stages. The NCO phase of each route is a 25-bit register per route position, loaded with the sum of phase and frequency after each frame and set to zero on the swap frame.
+
+Scaling
+~~~~~~~
+
+The carrier is 16 bits and the phasor ``T`` at most 32767, so the mixer sum ``xI·cos - xQ·sin`` is at most 2 x 32768 x 32767 in magnitude and the shift by 15 leaves 17 bits (at most 65,534). The gain is 2.14, so the gain sum is at most 2 x 65,534 x 32,768 and the rounded shift by 14 leaves at most 262,136, a 19-bit product. A slot collects at most seven products a frame from one page (seven routes per lane, and a remote is served by one lane), and after a swap that shortens a fine delay at most fourteen from two pages. 14 x 262,136 = 3,669,904 is below 2^22 = 4,194,304, so the 23-bit sum never wraps and the accumulate loop needs no saturation. A route at full scale and unity gain (0x4000) leaves its carrier's amplitude unchanged, so after saturation to 16 bits one such route reaches full scale and larger sums saturate.
+
+Accumulate step
+~~~~~~~~~~~~~~~
+
+Let edge ``R`` be the edge at which route 0 of frame ``n`` reads its bank. Route ``r`` reads at ``R + r`` and writes at ``R + r + 1``, into slot ``(n + d) mod 32`` of its remote's bank. In the cycle after the read the registered bank data passes the lane-to-bank select and the forward multiplexer, is added to the product, and goes straight to the bank's write data and to the forward register. A write at edge ``k`` and a read of the same slot at edge ``k`` return the old data, so the forward register, tagged with bank and slot, supplies the sum for exactly one cycle. At ``R + 7``, a cycle free of route reads, all four banks read slot ``n mod 32`` for the drain, and the forward register supplies route 6's sum when route 6 wrote that slot at the same edge. The bank's single write port is taken by route 6 at ``R + 7``, so the drained slot is written to zero at ``R + 8``. No route reads it then, since that would need a fine delay of 31, and the next frame's first write comes at ``R + 9`` at the earliest.
+
+Swaps are at least 32 frames apart. A swap that shortens a fine delay leaves slots ahead of the drain holding sums from the old page, and the new page adds to them. With swaps 32 frames apart no slot holds sums from more than two pages. Fine delays above 24 are rejected by the decoder, since 25 to 31 would reach slots being drained or cleared.
+
+Slice interface timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Edge 0 below is the edge at which the slice's port registers take the beat with ``car_index`` 7 of a good frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Behaviour
+   * - ``car_valid``, ``car_index``, ``car_beat``
+     - Each taken input beat is forwarded once with its index 0 to 7 and ``tdata[63:0]``. Index 7 is sent only for a good frame, and it commits the frame. Beats of a dropped frame are overwritten by the next frame
+   * - ``car_swap``
+     - Valid with index 7. High when this frame is a swap frame: its routes use the other page and restart their NCO phases
+   * - ``cfg_valid``, ``cfg_mem``, ``cfg_addr``, ``cfg_data``
+     - One cycle, at most once per frame, to the addressed slice only. Writes word ``cfg_addr`` of memory ``cfg_mem`` in the page that is shadow when the write reaches the port register. The top sends the write of frame ``n``'s packet so that it reaches the port register by edge 6 after frame ``n``'s commit
+   * - ``drn_valid``, ``drn_pair``, ``drn_data``
+     - Two cycles a frame. The pair-0 word (remotes 0 and 1) is in the output register after edge 20, the pair-1 word (remotes 2 and 3) after edge 21. Each 46-bit half holds I in ``[22:0]`` and Q in ``[45:23]``, the lower half for the even remote
+   * - ``rst_n``
+     - Synchronous, registered at the port. The slice's clear runs for 32 cycles after its registered reset goes high
+   * - ``bist_en``, ``bist_done``, ``bist_fail``
+     - ``bist_en`` is static and not registered. Done and fail come from registers
+
+Top datapath
+------------
+
+Each slice drains two remotes a cycle in two cycles a frame. The top saturates them (rounding unit) and writes one 64-bit word into the slice's delay memory for that pair: memory ``k`` holds remotes ``2k`` and ``2k+1``, remote ``2k`` in the lower half. A delay memory is single-port and takes one write and two reads a frame, at fixed offsets: the write of frame ``n`` at address ``n mod 256``, then a read at ``(n - D) mod 256`` for each of its two remotes, where ``D`` is that remote's active delay. The write comes first, so a delay of 0 returns the current sample. Composite beat ``k`` carries the two reads of memory ``k``, which the egress unit sends with the status bytes from the decoder.
+
+After reset a clear sequence writes zero to every delay word (256 cycles), and in its first 32 cycles every bank slot and every word of both route pages in each slice. Delay words beyond the newest frame then read as zero, which makes ``z(n) = 0`` for ``n < D`` exactly as the interface states. Without the clear a reset in mid-traffic would send old partial sums, and a random power-up table would send random routes. Beats are taken again from edge 260 after ``rst_n`` rises.
+
+Latency
+~~~~~~~
+
+The fixed latency L is 40 cycles from the edge that takes the last beat to the edge at which the receiver takes the first composite beat. The slice contract fixes 20 of them, the ingress and broadcast take the frame to the slice port registers and the rest is rounding, the delay memory's write and reads, and the egress, which crosses the band to the east edge. Idle cycles never enter the schedule, since every unit counts from the last beat. L + 14 = 54 is below the limit of 64 cycles from carrier beat to composite beat.
+
+Configuration decoder
+---------------------
+
+The decoder assembles the eight control bytes of each good frame into a packet, checks it and acts on it as the interface document states. It keeps the frame of the last swap, the pending swap's frame, the delay copies (sixteen 8-bit registers a copy) and the status counters. It sends each route-table write to one slice and each swap, with the frame that it applies to, to all four slices at once, so every slice swaps in the same frame.
+
+Clocks, modes and reset
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock at the registers
+     - Held by case analysis
+   * - func
+     - ``clk_core``, 941.176 ps
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_en`` = 0
+   * - shift
+     - ``scan_clk``, 10 ns, asynchronous to ``clk_core``
+     - ``test_mode`` = 1, ``bist_en`` = 0. ``scan_en`` is free and timed at 50% of ``scan_clk``
+   * - bist
+     - ``clk_core``, 941.176 ps
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``bist_en`` = 1
+
+One clock mux at the top's root, selected by ``test_mode``, feeds every register and macro. The slice sees one clock port, ``clk``. SDC clock names are ``clk_core`` and ``scan_clk`` at both levels. ``rst_n`` is asynchronous at the top pin. A two-flop synchronizer (asynchronous assertion, synchronous release, bypassed by ``test_mode``) drives a registered reset tree, and every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset tree is two registers deep to the slices' port registers, and a reset of 4 cycles reaches every register with at least one edge to spare. The minimum reset length is therefore 4 cycles of ``clk_core``.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan is full: every flop except the two of the reset synchronizer is a scan flop. A slice has 4 chains. The top has 20 chains at its pins, chain ``4s + c`` passing through chain ``c`` of slice ``s``, and chains 16 to 19 holding the top's own flops. The scan ports stand in the RTL, with scan outputs driven low there, and the chains are stitched after placement. Registers that load on an enable (frame buffer, NCO phases, route entries, delay settings) are behind ICG clock gates whose test enable is ``scan_en``.
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- sequence (write 0; up read 0 write 1; up read 1 write 0; down read 0 write 1; down read 1 write 0; read 0) runs on every memory at ``clk_core`` when ``bist_en`` is set, with all-zero and all-one words. Each level has one controller for its memories, which share an address width and run in lockstep, and each wrapper compares its own read data. 256 words take about 2,560 cycles.
+
+Floorplan
+---------
+
+The slice is a 2:1 rectangle sized for 54% utilization (standard cells, taps and macros over the core) on the final layout. The synthesized area grows 8 to 24% by the final layout, so the outline is sized from the expected final area and corrected after the first full pass. The first estimate is about 125 x 63 um. All pins are on the south edge in data-flow order: ``car_`` and ``cfg_`` at the west end, ``clk`` and the test pins in the middle, ``drn_`` at the east end. The seven macros stand in one row along the north edge, the three route-table memories at the west and the four banks at the east, with their pin edge toward a routing channel, and the accumulator logic sits directly south of the banks.
+
+The top is a 1.5:1 rectangle, first estimated at 285 x 190 um. Slices 0 and 1 form the north row and slices 2 and 3 the south row, mirrored about the x axis so that their pin edges face the middle. Channels between the slices of a row and between a slice and the die edge are at most 12 um. The band between the rows holds the top's logic, the eight delay memories (16.72 x 42 um each) and the monitor keep-out, and must clear the 42 um memories with standard-cell rows above and below. The 24 x 24 um keep-out is centred at (W/3, H/2), about (95, 95) um. It is a placement blockage and a routing blockage on M1 to M4, and the lower power grid stops at its edge. West of it stand ingress, decoder and broadcast. East of it the eight delay memories stand in one row ordered by x as memories 0, 1, 4, 5, 2, 3, 6, 7, so that each pair is near its slice's drain pins, with rounding and egress in the rows around them. The broadcast crosses the keep-out on M5 and above.
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+Power grid and IR drop
+----------------------
+
+Bumps form a checkerboard of VDD and VSS on a 50 um grid on M9, placed so that the monitor's centre is the centre of one grid square. With the centre at (95, 95) the sites are at x = 20, 70, 120, 170, 220, 270 and y = 20, 70, 120, 170 um, and every 20 um pad lies inside a 285 x 190 um outline. The four sites around the monitor, (70, 70), (120, 70), (70, 120) and (120, 120), are left out, so 20 bumps remain and each rail loses two. In sign-off each bump is a set of feed points on its own rail's M9 straps within its pad. A slice's grid is M1/M2 rails with M5 and M6 straps and M5 straps over every memory's M4 supply pins. Its M6 straps are its supply pins. The top adds M7 straps over everything, landing on the slices' M6, then M8 and M9 straps.
+
+Static drop is linear in current, so the limit of 3% at 1.25 times virus power is 2.4% at virus power. It is shared as 1.8% for the top (bumps to every top cell and slice pin) and 0.6% for a slice (its pins to its cells). At clock buffers and clock gates the limit of 2% becomes 1.6% at virus power, shared as at most 1.2% for the top at its own clock cells and at the slice pins above the slices' clock cells, and at most 0.4% for a slice at its clock cells. A project script adds the two levels' drops for every clock cell, placed as each slice copy stands.
+
+The top's analysis must see where each slice draws its current. Slice 0's memories line its north edge, near the bumps at y = 170 um, and its multipliers lie south of them, toward the missing bumps. A slice current spread evenly over its pins would move that current toward the good bumps and read low. The top's analysis therefore loads each slice's M6 supply pins with the local currents from the slice's own analysis (mirrored for slices 2 and 3), or analyses the hierarchy flat.
+
+Memory power for IR is the estimate of 1.2 mW per 32 x 46 and 2.5 mW per 256 x 64, in place of the kit view's placeholder energy. Every IR figure that rests on it is an estimate.
+
+The virus load is the testbench run ``test=virus``: every route enabled at full scale and maximum gain, NCO phasors toggling every sample, every remote at a non-zero delay. It checks every output sample against the model and gives the activity for power.
+
+Verification
+------------
+
+The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in tb/README.rst. The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, SLVT share, IR drop at clock cells and the floorplan targets.
