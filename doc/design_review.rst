@@ -1,0 +1,89 @@
+Blenheim-DXB design review
+==========================
+
+Before the RTL was written, the plan was reviewed by readers who had only the requirements and the plan. They worked concrete cases through it and reported faults with their failing case. The plan was fixed as each row states. A second set of cases was raised later by reading the plan and the requirements. Its rows are marked 2.n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Route 6 writes at R+7, so frame n's zero-delay slot could only be drained in the free cycle of frame n+1. An idle gap or a dropped frame after frame n would then delay output frame n, and a paused stream would hold it.
+     - Serious
+     - Frame n's slot is drained at R+7 in frame n's own free cycle, with route 6's sum taken from the forward register. Drain, rounding, delay write and egress all run at fixed offsets from frame n's last beat.
+     - Latency check on every output frame in every run; test=framing (gaps inside and between frames, dropped frame, long pause)
+   * - 2
+     - The clear and route 6 both need a bank's one write port at R+7 when route 6 targets that bank, so one of the writes is lost.
+     - Serious
+     - The clear is written at R+8. No route can read that slot then, since that would need a fine delay of 31.
+     - test=normal and test=delays (fine delay 0 on the last route of a frame); mutants on the clear timing
+   * - 3
+     - An idle cycle inside a frame, which AXI4-Stream allows, made the frame fail the framing check, losing one sample of every carrier about every 10 us.
+     - Serious
+     - Beats are counted on tvalid and gaps are allowed anywhere. Only tlast off the eighth beat is a framing error. L counts from the last beat and L + 14 is at most 64.
+     - test=normal (random gaps inside frames); test=framing
+   * - 4
+     - A swap that shortens a fine delay from 24 to 0 puts 14 contributions into one slot. At 14 x 2^19 the 23-bit slot wraps, giving a full-scale sign flip for 24 samples.
+     - Serious
+     - The product is scaled to at most 262,136 so that 14 contributions cannot wrap, and swaps are at least 32 frames apart, with the decoder holding an early one back.
+     - test=delays (swap from 24 to 0 at full scale and maximum gain; back-to-back swap requests)
+   * - 5
+     - Reset left the banks and both route pages as they were. A reset in mid-traffic sent old partial sums as valid samples, and from a random power-up state random routes were active.
+     - Serious
+     - A clear sequence after reset zeroes every bank slot, every route-table word of both pages and every delay word. No beat is taken until it ends.
+     - test=reset (mid-traffic, minimum length, first beat at edge 260); gate-level runs from random start states
+   * - 6
+     - Port registers on scan_en and test_mode in the slice put those registers into the scan chains, so every chain of every slice was corrupted by the first 0 shifted through them.
+     - Serious
+     - clk, scan_en, test_mode, bist_en and the scan ports of the slice are not registered.
+     - Scan shift simulation through every chain on both final netlists
+   * - 7
+     - At a clock cell, 1.8% of drop in the top at a slice pin plus 0.6% in the slice is 2.4% at virus power, against 1.6% allowed (2% at 1.25 times).
+     - Serious
+     - Clock cells get their own split: at most 1.2% in the top (its own clock cells and slice pins above clock cells) and 0.4% in a slice. A project script adds both levels' drops for every clock cell. The rail limits stay at 1.8% and 0.6%.
+     - Own IR check at clock cells on the final runs of both levels
+   * - 8
+     - A slice outline sized from the synthesized area leaves no room for the 8 to 24% growth to the final layout, giving 58 to 65% utilization instead of 54%.
+     - Serious
+     - The outline is sized from the expected final area and corrected after the first full pass.
+     - Own floorplan check (utilization on the final layout); die area fixed at RTL freeze
+   * - 9
+     - Bump sites whose pad crossed the edge were dropped, removing a whole column and leaving the east strip without bumps.
+     - Serious
+     - Every site whose centre is inside the outline is a bump, and the outline is set so that every 20 um pad lies inside it.
+     - Own check of the bump list against the outline and the keep-out; the IR run's source list
+   * - 10
+     - scan_en was held by case analysis in every mode, so its 50% budget timed nothing, and sign-off rejects an inserted enable that is constant in every mode.
+     - Serious
+     - scan_en is free in shift mode and timed at 50% of scan_clk. Case analysis holds test_mode and bist_en only.
+     - Sign-off timing in shift mode (sdc, constrained, slack)
+   * - 11
+     - The locked cell counts are twice the estimates (52,000 a slice, 28,000 the top) and with the 1.5 ratio allow 78,000 cells a slice.
+     - Minor
+     - No change. The counts are estimates, not targets. A design off them has its planned size corrected, never padded or cut. The ceiling stops bloat, LANES is chosen nearest 26,000 and the die area is fixed at freeze.
+     - Cell counts per level at each synthesis, in runs/
+   * - 12
+     - Delay memories in slice order put slice 1's pair 90 to 124 um from its drain pins.
+     - Minor
+     - The row is ordered by x as memories 0, 1, 4, 5, 2, 3, 6, 7.
+     - Floorplan picture; top placement timing
+   * - 13
+     - With seven routes scaled to fit 23 bits, rounding never saturates and one full-scale route leaves at about -24 dBFS. Fine delays of 25 to 31 would hit the slot being drained.
+     - Minor
+     - The gain is 2.14 with unity at 0x4000 and the sum keeps the output's LSB, so one full-scale route at unity gain reaches full scale and larger sums saturate. The decoder rejects fine delays above 24.
+     - test=delays (single route at full scale, saturation, fine delay 25 rejected); test=virus
+   * - 2.1
+     - Writes sent while an early swap is held back went to the shadow page that was about to go live, so a mixture of two tables and two sets of delays went live.
+     - Serious
+     - While a swap is pending every packet other than a no-operation is rejected with reason 5 and counted, and the status bytes report the pending swap and the frames left.
+     - test=delays (a write or swap in every frame of the wait, checked against the model)
+   * - 2.2
+     - The top's IR analysis had no defined current map for the slices. Spreading a slice's power evenly over its pins moves multiplier current toward the good bumps, away from the missing ones, so the top's checks read low.
+     - Serious
+     - The top's analysis loads each slice's supply pins with the local currents of the slice's own analysis, mirrored for slices 2 and 3, or analyses the hierarchy flat.
+     - Not built yet: the top's IR run of the first full pass
