@@ -1,0 +1,109 @@
+# TOOLS
+TOOL_THREADS := 4
+GATESYN := gatesyn
+EQCHECK := eqcheck
+POPPY := poppy
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: synth-dxb_slice synth-dxb equiv-dxb_slice equiv-dxb FORCE
+FORCE:
+
+# LIBRARIES
+# Synthesis maps at the slow corner and may mix all three thresholds.
+ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_, \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+MACRO_LIBS_dxb_slice = $(ASAP7_NLDM)/fakeram_32x46.lib $(ASAP7_NLDM)/fakeregfile_32x46.lib
+MACRO_LIBS_dxb = $(ASAP7_NLDM)/fakeram_256x64.lib
+
+# The top takes the slice as a hardened block, timed by the slow view of the
+# placed slice. DXB_SLICE_LIB= makes it a box with ports alone, for a first
+# synthesis before the slice is placed.
+DXB_SLICE_LIB ?= build/dxb_slice/abstract/dxb_slice_SS.lib
+BLOCK_LIBS_dxb = $(DXB_SLICE_LIB)
+
+rtl_files = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/$(1).f)
+
+# SYNTHESIS
+# The stamp holds the hashes of everything that synthesis reads and is
+# rewritten only when one of them changes, so dates alone rerun nothing.
+.PRECIOUS: build/%/synth/inputs.sha256
+build/%/synth/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version && sha256sum rtl/$*.f $(call rtl_files,$*) constraints/$*/func.sdc \
+	  tools/synth.tcl $(SS_LIBS) $(MACRO_LIBS_$*) $(BLOCK_LIBS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/dxb/synth/inputs.sha256: $(DXB_SLICE_LIB)
+
+build/%/synth/synth.v: build/%/synth/inputs.sha256
+	@rm -rf $@ $(@D)/stages
+	@echo "synthesis of $*$(if $(filter dxb,$*), with the slice as $(if $(DXB_SLICE_LIB),$(DXB_SLICE_LIB),a box of ports),)"
+	@GATESYN_CACHE=$(abspath build)/tools/liberty; mkdir -p $$GATESYN_CACHE; export GATESYN_CACHE; \
+	$(GATESYN) tools/synth.tcl $* $(@D) $(TOOL_THREADS) rtl/$*.f constraints/$*/func.sdc \
+	  $(SS_LIBS) $(MACRO_LIBS_$*) $(BLOCK_LIBS_$*) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@tail -4 $(@D)/cells.txt
+
+synth-dxb_slice: build/dxb_slice/synth/synth.v
+synth-dxb: build/dxb/synth/synth.v
+
+# EQUIVALENCE
+# The RTL is proved against the placed netlist by default, with scan held off
+# and the scan outputs, which the RTL ties low, taken off both sides.
+# EQUIV_NETLIST_<level>=build/<level>/synth/synth.v proves synthesis alone.
+EQUIV_NETLIST_dxb_slice ?= build/dxb_slice/place/placed.v
+EQUIV_NETLIST_dxb ?= build/dxb/place/placed.v
+EQUIV_CLOCKS_dxb_slice := 'clk'
+EQUIV_CLOCKS_dxb := 'clk_core', 'scan_clk'
+EQUIV_RULES_dxb := control_rule: off
+EQUIV_BLACKBOX_dxb := --blackbox dxb_slice
+EQUIV_WALL_S := 3600
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs in in/.
+define equiv_recipe
+	@root=$$(realpath build) || exit 1; dir=$$root/$(1)/equiv; rm -rf $$dir; mkdir -p $$dir/in; \
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS_$(1))) $(EQUIV_BLACKBOX_$(1)) \
+	  --threads $(TOOL_THREADS) --remove-port scan_out --findings $$dir/ref.found \
+	  -f rtl/$(1).f -o $$dir/in/ref.v > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
+	$(PYTHON) tools/drop_outputs.py --top $(1) --port scan_out $(2) $$dir/in/net.v || exit 1; \
+	cp -r build/$(1)/synth/stages $$dir/in/stages; \
+	sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|" -e "s|@RULES@|$(EQUIV_RULES_$(1))|" \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SS_LIBS) $(MACRO_LIBS_$(1))))|" \
+	  -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" tools/equiv.yaml.in > $$dir/job.yaml; \
+	echo "equivalence of $(1): $(2) against rtl/$(1).f"; \
+	cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h 'Verdict' run.log || tail -20 run.log; \
+	exit $$status
+endef
+comma := ,
+space := $(subst ,, )
+
+equiv-dxb_slice: $(EQUIV_NETLIST_dxb_slice) build/dxb_slice/synth/synth.v
+	$(call equiv_recipe,dxb_slice,$<)
+
+equiv-dxb: $(EQUIV_NETLIST_dxb) build/dxb/synth/synth.v
+	$(call equiv_recipe,dxb,$<)
+
+# SIMULATOR
+# $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS,LOG) runs a bench in four states
+# and fails on $error, a failed assertion or a missing BENCH PASS.
+SIM = $(POPPY) sim --threads $(TOOL_THREADS)
+
+define simulate
+	@mkdir -p $(dir $(5))
+	@$(SIM) -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+	@grep -q '^BENCH PASS' $(5) || { tail -20 $(5); exit 1; }
+endef
+
+# Cell models without delays for gate-level runs, for all three thresholds.
+# Clock gates get none, since Liberty gives no function for them.
+SIM_CELL_MODELS := build/tools/cells.v
+
+$(SIM_CELL_MODELS): tools/tools.mk
+	@mkdir -p $(@D)
+	@$(GATESYN) models $(addprefix --lib ,$(SS_LIBS)) -o $@ > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
