@@ -1,0 +1,12 @@
+source flow/common/setup.tcl
+
+# VIEWS
+estimate_parasitics -placement
+check_constrained
+
+set directory $results/abstract
+file mkdir $directory
+write_timing_model -library_name ${level}_$corner -cell_name $level $directory/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $directory/$level.lef
+}

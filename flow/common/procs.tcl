@@ -1,0 +1,172 @@
+# CONSTRAINTS
+
+# Read an SDC and stop on any object that it names but the design lacks,
+# since the timer only warns and then drops the constraint.
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "reading $sdc: $message"
+  }
+  set misses [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $text]
+  if {$misses > 0} {
+    error "$misses constraints in $sdc match nothing"
+  }
+}
+
+proc check_constrained {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {[regexp -line {^Warning: .*(unconstrained|unclocked|no clock|loop|not connected)} $text]} {
+    error "timing setup is incomplete"
+  }
+  puts "constraints: every endpoint is constrained"
+}
+
+# MACROS
+
+proc block_instances {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match $master_pattern [$master getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Order instances by the last number that follows word in their names,
+# as in u_route_table.mem2 or u_slice3.
+proc order_by_index {instances word} {
+  set keyed {}
+  foreach inst $instances {
+    if {![regexp "${word}(\[0-9\]+)\[^0-9\]*$" [$inst getName] -> index]} {
+      error "instance [$inst getName] has no index after $word"
+    }
+    lappend keyed [list $index $inst]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
+
+# A macro is legal when it is fixed inside the core, overlaps no other macro,
+# and each of its signal pins lies on a routing track of the pin's layer.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [block_instances *]
+  set faults 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name: not fixed ([$inst getPlacementStatus])"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name: outside the core"
+      incr faults
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+          [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        puts "macro $name: overlaps [$other getName]"
+        incr faults
+      }
+    }
+    incr faults [check_pins_on_tracks $inst]
+  }
+  if {$faults > 0} {
+    error "$faults macro placement faults"
+  }
+  puts "macros: [llength $macros] fixed, apart and on track"
+}
+
+proc check_pins_on_tracks {inst} {
+  set block [ord::get_db_block]
+  set transform [$inst getTransform]
+  set faults 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set tracks [$block findTrackGrid $layer]
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $rect
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+          set grid [$tracks getGridY]
+        } else {
+          set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+          set grid [$tracks getGridX]
+        }
+        if {[lsearch -exact -integer $grid $centre] < 0} {
+          puts "macro [$inst getName]: pin [$mterm getName] is off the [$layer getName] tracks"
+          incr faults
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+# SUPPLIES
+
+proc check_supplies {} {
+  set faults 0
+  set pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "$faults supply pins are unconnected"
+  }
+  puts "supplies: all $pins supply pins connected"
+}
+
+# RESULTS
+
+proc write_stage {stage} {
+  set directory build/$::level/$stage
+  file mkdir $directory
+  write_db $directory/$::level.odb
+  write_def $directory/$::level.def
+}
+
+proc report_stage {} {
+  report_design_area
+  report_worst_slack -max
+  report_tns
+}

@@ -1,0 +1,168 @@
+source flow/common/setup.tcl
+
+set block [ord::get_db_block]
+
+# Put flops in bands of rows and walk the bands in turn, alternating the
+# direction within each band.
+proc serpentine {flops band upward} {
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [expr {int([lindex $flop 1] / $band)}] $flop
+  }
+  set order [lsort -integer [dict keys $bands]]
+  if {!$upward} {
+    set order [lreverse $order]
+  }
+  set walk {}
+  set forward 1
+  foreach key $order {
+    set row [lsort -real -index 0 [dict get $bands $key]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend walk {*}$row
+    set forward [expr {!$forward}]
+  }
+  return $walk
+}
+
+# Trace a net back through buffers to the cell that drives it. Returns that
+# driver's output pin (NULL for a port or no driver), the pin that it feeds on
+# the way, and the net at that pin.
+proc trace_driver {net load} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+      return [list $driver $load $net]
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+}
+
+proc is_tie {iterm} {
+  return [expr {$iterm ne "NULL" && [string match TIE* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+# Make a scan output port carry a net. The port's own logic is a constant
+# tie in the netlist: the input that takes the tie, or a new buffer, gets the
+# net instead.
+proc drive_port {port net} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  lassign [trace_driver $port_net NULL] driver load
+  if {$driver ne "NULL" && [$driver getNet] eq $net} {
+    return
+  }
+  if {![is_tie $driver]} {
+    error "port $port is driven by logic other than a tie"
+  }
+  if {$load ne "NULL"} {
+    $load disconnect
+    $load connect $net
+    return
+  }
+  $driver disconnect
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${port}_scan]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [[$block findBTerm $port] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# OWN CHAINS
+
+# The flops are cut into one stripe of equal count per chain, west to east.
+# Each chain runs up the western half of its stripe and down the eastern
+# half, so it starts and ends at the south, where the scan pins are.
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFL* $master]} {
+    error "[$inst getName] is clocked on the falling edge and would need a lockup latch"
+  }
+  if {[string match SDFH* $master]} {
+    set box [$inst getBBox]
+    lappend flops [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}] $inst]
+  }
+}
+set flops [lsort -real -index 0 $flops]
+set chain_count [llength $own_chains]
+set band 2.7
+
+for {set position 0} {$position < $chain_count} {incr position} {
+  set chain [lindex $own_chains $position]
+  set first [expr {[llength $flops] * $position / $chain_count}]
+  set last [expr {[llength $flops] * ($position + 1) / $chain_count - 1}]
+  set stripe [lrange $flops $first $last]
+  set middle [expr {[llength $stripe] / 2}]
+  set walk [concat \
+    [serpentine [lrange $stripe 0 [expr {$middle - 1}]] $band 1] \
+    [serpentine [lrange $stripe $middle end] $band 0]]
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $walk {
+    set inst [lindex $flop 2]
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  drive_port "scan_out\[$chain\]" $previous
+  puts "scan: chain $chain holds [llength $walk] flops"
+}
+
+# CHAINS THROUGH BLOCKS
+
+# A chain that passes through a block joins the block's scan pins straight
+# to the top's, where the netlist ties them off.
+foreach {chain index block_chain} $through_chains {
+  set inst [lindex [order_by_index [block_instances [lindex $scan_block 0]] [lindex $scan_block 1]] $index]
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set input [$inst findITerm "scan_in\[$block_chain\]"]
+  if {[$input getNet] eq "NULL"} {
+    $input connect $port_net
+  } else {
+    lassign [trace_driver [$input getNet] $input] driver load net
+    if {$net ne $port_net} {
+      if {![is_tie $driver]} {
+        error "[$inst getName]/scan_in\[$block_chain\] is driven by logic other than a tie"
+      }
+      $load disconnect
+      $load connect $port_net
+    }
+  }
+
+  set output [$inst findITerm "scan_out\[$block_chain\]"]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block "[$inst getName]_scan_out_$block_chain"]
+  }
+  drive_port "scan_out\[$chain\]" [$output getNet]
+  puts "scan: chain $chain passes through [$inst getName] chain $block_chain"
+}
+
+# Ties left without loads go.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+check_constrained
+write_stage stitch

@@ -1,0 +1,261 @@
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster dxb_slice]
+set slice_width [expr {double([$slice_master getWidth]) / $units}]
+set slice_height [expr {double([$slice_master getHeight]) / $units}]
+
+# Bump sites lie on a 50 um grid whose squares have the monitor's centre at
+# the middle of one, so the grid lines run 25 um off that centre. Every site
+# whose centre lies inside the outline is a bump, but for the four around
+# the monitor. Returns x, y and net of each, VDD and VSS in a checkerboard.
+proc bump_sites {width height} {
+  set pitch $::bump_pitch
+  set centre_x [expr {$width / 3.0}]
+  set centre_y [expr {$height / 2.0}]
+  set first_x [expr {$centre_x - $pitch / 2 - $pitch * floor(($centre_x - $pitch / 2) / $pitch)}]
+  set first_y [expr {$centre_y - $pitch / 2 - $pitch * floor(($centre_y - $pitch / 2) / $pitch)}]
+  set sites {}
+  for {set x $first_x} {$x < $width} {set x [expr {$x + $pitch}]} {
+    for {set y $first_y} {$y < $height} {set y [expr {$y + $pitch}]} {
+      if {abs($x - $centre_x) < $pitch && abs($y - $centre_y) < $pitch} {
+        continue
+      }
+      set column [expr {round(($x - $centre_x - $pitch / 2) / $pitch)}]
+      set row [expr {round(($y - $centre_y - $pitch / 2) / $pitch)}]
+      lappend sites [list $x $y [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]]
+    }
+  }
+  return $sites
+}
+
+# OUTLINE
+
+# Three channels of equal width (west edge, between the slices, east edge)
+# set the width, and the height follows at 1.5:1 in whole rows. The widest
+# channel up to the limit, in whole sites, whose bump pads all lie inside
+# the outline is taken. It starts 0.1 um under the limit, which leaves room
+# for the slices' snap to the M5 grid.
+set row_height 0.27
+set site_width 0.054
+set channel [expr {floor(($channel_limit - 0.1) / $site_width) * $site_width}]
+while 1 {
+  set die_width [expr {2 * $slice_width + 3 * $channel}]
+  set rows [expr {round(($die_width / $outline_ratio - 2 * $core_margin) / $row_height)}]
+  set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+  set pads_inside 1
+  foreach site [bump_sites $die_width $die_height] {
+    lassign $site x y
+    if {$x < $bump_pad / 2 || $x > $die_width - $bump_pad / 2 ||
+        $y < $bump_pad / 2 || $y > $die_height - $bump_pad / 2} {
+      set pads_inside 0
+    }
+  }
+  if {$pads_inside} {
+    break
+  }
+  set channel [expr {$channel - $site_width}]
+  if {$channel < 0} {
+    error "no channel width puts every bump pad inside the outline"
+  }
+}
+set die_width [format %.3f $die_width]
+set die_height [format %.3f $die_height]
+puts [format "outline: %s x %s um, channels of %.3f um" $die_width $die_height $channel]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_right [expr {double([$core xMax]) / $units}]
+
+# SLICES
+
+# Slices 0 and 1 form the north row, 2 and 3 the south row mirrored about the
+# x axis, so that every slice's pin edge faces the band. Origins sit on the
+# 48 nm M5 grid, which keeps the slices' pins on the top's tracks.
+set slices [order_by_index [block_instances dxb_slice] slice]
+if {[llength $slices] != 4} {
+  error "expected 4 slices"
+}
+set west [expr {round($channel / 0.048) * 0.048}]
+set east [expr {round(($die_width - $channel - $slice_width) / 0.048) * 0.048}]
+set north [expr {$die_height - $edge_gap - $slice_height}]
+set south $edge_gap
+foreach inst $slices x [list $west $east $west $east] y [list $north $north $south $south] \
+    orient {R0 R0 MX MX} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+set band_bottom [expr {$south + $slice_height}]
+set band_top $north
+
+# MONITOR KEEP-OUT
+
+# No cells and no M1 to M4 within it. The rows are cut around it, which also
+# ends the rails of the grid there.
+set monitor_x [expr {$die_width / 3.0}]
+set monitor_y [expr {$die_height / 2.0}]
+set monitor [list \
+  [expr {$monitor_x - $monitor_size / 2}] [expr {$monitor_y - $monitor_size / 2}] \
+  [expr {$monitor_x + $monitor_size / 2}] [expr {$monitor_y + $monitor_size / 2}]]
+set monitor_box [lmap coordinate $monitor {expr {round($coordinate * $units)}}]
+create_blockage -region $monitor
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$monitor_box
+}
+
+# Rows within half a micron of it go too, since the grid keeps its rails
+# apart from the routing blockage and would leave cells there unpowered.
+lassign $monitor_box left bottom right top
+set margin [expr {round(0.54 * $units)}]
+set left [expr {$left - $margin}]
+set bottom [expr {$bottom - $margin}]
+set right [expr {$right + $margin}]
+set top [expr {$top + $margin}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMax] <= $left || [$box xMin] >= $right} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set start [$box xMin]
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($left - $start) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $start $y $orient HORIZONTAL $west_sites $step
+  }
+  set east_start [expr {$start + (($right - $start + $step - 1) / $step) * $step}]
+  set east_sites [expr {($end - $east_start) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+  }
+}
+
+# DELAY MEMORIES
+
+# One row east of the monitor, centred in the band, ordered by x as memories
+# 0, 1, 4, 5 for the western slices and 2, 3, 6, 7 for the eastern ones.
+# Each pair faces a pin channel (MY then R0). What width is left is shared
+# between the gap between the two groups and the band's east end.
+set memories [order_by_index [block_instances fakeram_256x64] mem]
+if {[llength $memories] != 8} {
+  error "expected 8 delay memories"
+}
+set memory_master [[lindex $memories 0] getMaster]
+set memory_width [expr {double([$memory_master getWidth]) / $units}]
+set memory_height [expr {double([$memory_master getHeight]) / $units}]
+set memory_y [expr {floor(($monitor_y - $memory_height / 2) / 0.048) * 0.048}]
+set group_start [expr {[lindex $monitor 2] + $memory_halo}]
+set spare [expr {$core_right - $group_start - 8 * $memory_width - 4 * $memory_channel}]
+if {$spare < 0} {
+  error "the delay memories don't fit east of the monitor"
+}
+set x $group_start
+foreach index {0 1 4 5 2 3 6 7} orient {MY R0 MY R0 MY R0 MY R0} \
+    gap [list $memory_channel 0 $memory_channel [expr {$spare / 2}] $memory_channel 0 $memory_channel 0] {
+  set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  place_macro -macro_name [[lindex $memories $index] getName] -location [list $x $memory_y] -orientation $orient
+  set x [expr {$x + $memory_width + $gap}]
+}
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $slice_halo \
+  -halo_width_y $slice_halo
+
+# PINS
+
+# The clock and reset enter at the north centre and the scan clock at the
+# south centre, in the channel between the slices. The carrier stream comes
+# in on the west edge and the composite leaves on the east, both within the
+# band. The other test pins share the south channel.
+set centre [expr {$die_width / 2}]
+place_pin -pin_name clk_core -layer M5 -location [list $centre $die_height] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 0.96}] $die_height] -force_to_die_boundary
+place_pin -pin_name scan_clk -layer M5 -location [list $centre 0] -force_to_die_boundary
+
+set band [format "%.3f-%.3f" [expr {$band_bottom + 1}] [expr {$band_top - 1}]]
+set_io_pin_constraint -pin_names [lmap port [get_ports s_axis_car_*] {get_full_name $port}] -region left:$band
+set_io_pin_constraint -pin_names [lmap port [get_ports m_axis_cmp_*] {get_full_name $port}] -region right:$band
+set test_pins [get_ports {test_mode bist_en scan_en scan_in* scan_out* bist_done bist_fail}]
+set_io_pin_constraint -pin_names [lmap port $test_pins {get_full_name $port}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$centre - $channel / 2 + 1}] [expr {$centre + $channel / 2 - 1}]]
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 straps run over everything and land on the slices' M6 supply pins. M8
+# and M9 carry power only. The vias from M6 to M7 and from M8 to M9 get a
+# wider cut pitch than the default, whose cuts stand closer than the rules
+# allow.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name slices -macro -cells dxb_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# M5 straps over each memory cross all of its M4 supply pins.
+define_pdn_grid -name memories -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.6
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+pdngen
+
+# BUMPS
+
+# Each bump is given to sign-off as feed points on its own rail's M9 straps
+# within its pad, every 4 um along each strap.
+set feeds {VDD {} VSS {}}
+foreach site [bump_sites $die_width $die_height] {
+  lassign $site x y net
+  set pad_left [expr {round(($x - $bump_pad / 2) * $units)}]
+  set pad_right [expr {round(($x + $bump_pad / 2) * $units)}]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" ||
+          [$box xMin] < $pad_left || [$box xMax] > $pad_right} {
+        continue
+      }
+      set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      for {set step -8} {$step <= 8} {incr step 4} {
+        dict lappend feeds $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+      }
+    }
+  }
+}
+file mkdir $results/floorplan
+set bumps [open $results/floorplan/bumps.toml w]
+puts $bumps "# Written by flow/dxb/floorplan.tcl from the bump grid and the M9 straps."
+puts $bumps "\[power\]"
+foreach net {VDD VSS} {
+  if {[llength [dict get $feeds $net]] == 0} {
+    error "no M9 strap of $net lies under its bumps"
+  }
+  puts $bumps "sources.$net = \[\n  [join [dict get $feeds $net] ",\n  "]\n\]"
+}
+close $bumps

@@ -1,0 +1,56 @@
+# LIBRARIES
+set slice_views build/dxb_slice/abstract
+set block_lefs [list \
+  $platform/lef/fakeram_256x64.lef \
+  $slice_views/dxb_slice.lef]
+set block_libs [list \
+  $platform/lib/NLDM/fakeram_256x64.lib \
+  $slice_views/dxb_slice_$corner.lib]
+
+# FLOORPLAN
+
+# The slices stand in two rows with the top's band between them. Two 125 um
+# slices and three channels of about 11.5 um give about 285 x 190 um at
+# 1.5:1. The floorplan takes the width from the slice's view and the widest
+# channels, up to the 12 um limit, at which every bump pad lies inside the
+# outline. The band then holds the 42 um delay memories with about 10 um of
+# rows above and below them.
+set outline_ratio 1.5
+set channel_limit 12.0
+set edge_gap 1.08
+set core_margin 1.08
+set slice_halo 1.08
+
+# Process and thermal monitor, centred a third of the way in from the west
+# edge at mid-height.
+set monitor_size 24.0
+
+# Delay memories face each other in pairs across a pin channel.
+set memory_channel 8.1
+set memory_halo 1.08
+
+# Bumps: a checkerboard of VDD and VSS with 20 um pads on a 50 um grid.
+set bump_pitch 50.0
+set bump_pad 20.0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers {M4 M5}
+
+# PLACEMENT
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# SCAN
+
+# Chain 4s+c passes through chain c of slice s; chains 16 to 19 hold the
+# top's own flops.
+set own_chains {16 17 18 19}
+set scan_block {dxb_slice slice}
+set through_chains {}
+for {set slice 0} {$slice < 4} {incr slice} {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend through_chains [expr {4 * $slice + $chain}] $slice $chain
+  }
+}
