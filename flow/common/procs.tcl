@@ -98,7 +98,7 @@ proc check_macros {} {
 proc check_pins_on_tracks {inst} {
   set block [ord::get_db_block]
   set transform [$inst getTransform]
-  set faults 0
+  set off_track {}
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -122,13 +122,16 @@ proc check_pins_on_tracks {inst} {
           set grid [$tracks getGridX]
         }
         if {[lsearch -exact -integer $grid $centre] < 0} {
-          puts "macro [$inst getName]: pin [$mterm getName] is off the [$layer getName] tracks"
-          incr faults
+          lappend off_track "[$mterm getName] on [$layer getName]"
         }
       }
     }
   }
-  return $faults
+  if {[llength $off_track] > 0} {
+    puts "macro [$inst getName]: [llength $off_track] pins off their tracks, such as [lindex $off_track 0]"
+    return 1
+  }
+  return 0
 }
 
 # SUPPLIES
