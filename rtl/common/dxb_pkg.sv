@@ -7,7 +7,6 @@ package dxb_pkg;
   localparam int BEAT_BITS = 64;
   localparam int CONTROL_BITS = 8;
   localparam int SAMPLE_BITS = 16;
-  localparam int CARRIERS = 16;
 
   // HIERARCHY
   localparam int SLICES = 4;
@@ -42,5 +41,6 @@ package dxb_pkg;
   localparam int DELAY_ADDR_BITS = 8;
   localparam int DELAY_DATA_BITS = 64;
   localparam int DELAY_MEMS = 8;
+  localparam int WAVE_STEPS = 18;
 
 endpackage
