@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
-STAGES := floorplan swap global stitch place
+STAGES := floorplan swap global stitch place clock route final eco
 CORNERS := SS TT FF
 MODES := func shift bist
 
@@ -42,10 +42,18 @@ script_swap := scan_swap.tcl
 script_global := global_place.tcl
 script_stitch := scan_stitch.tcl
 script_place := detail_place.tcl
+script_clock := clock.tcl
+script_route := route.tcl
+script_final := final.tcl
+script_eco := eco.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
 previous_place := stitch
+previous_clock := place
+previous_route := clock
+previous_final := route
+previous_eco := final
 
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
@@ -53,6 +61,7 @@ previous_database = build/$(1)/$(previous_$(2))/$(1).odb
 
 stage_prerequisites = $(if $(previous_$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1)))
 stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) $(call flow_sdc,$(1)) \
+  $(if $(filter clock eco,$(2)),flow/$(1)/$(2).tcl) \
   $(if $(previous_$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp

@@ -30,6 +30,13 @@ set pin_layer M5
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# CLOCK TREE
+set hold_margin 10
+
+# ROUTING STAGE
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # SCAN
 set own_chains {0 1 2 3}
 set through_chains {}

@@ -1,0 +1,3 @@
+# TIMING REPAIR
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
