@@ -193,7 +193,7 @@ The slice's parameter LANES (1 or 2) sets how entries map to routes. Each lane h
 * LANES = 1: route ``r`` is entry ``r mod 2`` of word ``r div 2``. Entry 1 of word 3 and words 4 to 15 are unused.
 * LANES = 2: route ``r`` of lane ``l`` is entry ``l`` of word ``r``. Words 7 to 15 are unused. Lane ``l`` serves remotes ``2l`` and ``2l+1`` of the slice only, so its remote is ``2l + remote[0]`` and bit 1 of the entry's remote field is ignored.
 
-Remote ``b`` of slice ``s`` is composite remote ``4s + b``. This build has LANES as stated in the specification.
+Remote ``b`` of slice ``s`` is composite remote ``4s + b``. This build has LANES = 2.
 
 Delay settings
 --------------

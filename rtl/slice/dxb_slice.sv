@@ -2,7 +2,7 @@
 module dxb_slice
   import dxb_pkg::*;
 #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
