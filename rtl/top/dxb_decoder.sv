@@ -36,7 +36,7 @@ module dxb_decoder
   logic [63:0]                        word;
   logic                               commit;
   logic [57:4]                        fields;
-  logic                               fields_clk;
+  logic                               decision_clk;
   logic [3:0]                         opcode;
   logic [5:0]                         check;
   logic                               fine_delay_over;
@@ -78,10 +78,8 @@ module dxb_decoder
 
   // The count must be taken with the last beat, before a later beat adds
   // to it.
-  always_ff @(posedge clk) begin
-    if (beat_valid && (beat_index == INDEX_BITS'(BEATS - 1))) begin
-      record_errors <= error_count;
-    end
+  always_ff @(posedge byte_clk[BEATS-1]) begin
+    record_errors <= error_count;
   end
 
   // CHECK
@@ -119,24 +117,19 @@ module dxb_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      record_accepted <= (opcode != OP_NONE) && (reason == 3'd0);
-      record_reason <= (opcode == OP_NONE) ? 3'd0 : reason;
-      route_write <= (opcode == OP_ROUTE) && (reason == 3'd0);
-      record_delay_write <= (opcode == OP_DELAY) && (reason == 3'd0);
-      swap_request <= (opcode == OP_SWAP) && (reason == 3'd0);
-    end
-  end
-
-  dxb_clock_gate u_fields_gate (
+  dxb_clock_gate u_decision_gate (
     .clk       (clk),
     .enable    (commit),
     .scan_en   (scan_en),
-    .gated_clk (fields_clk)
+    .gated_clk (decision_clk)
   );
 
-  always_ff @(posedge fields_clk) begin
+  always_ff @(posedge decision_clk) begin
+    record_accepted <= (opcode != OP_NONE) && (reason == 3'd0);
+    record_reason <= (opcode == OP_NONE) ? 3'd0 : reason;
+    route_write <= (opcode == OP_ROUTE) && (reason == 3'd0);
+    record_delay_write <= (opcode == OP_DELAY) && (reason == 3'd0);
+    swap_request <= (opcode == OP_SWAP) && (reason == 3'd0);
     fields <= word[57:4];
   end
 
