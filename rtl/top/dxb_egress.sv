@@ -27,8 +27,8 @@ module dxb_egress
 
   logic [DELAY_DATA_BITS/2-1:0] hold;        // even remote of the current beat
   logic [DELAY_DATA_BITS-1:0]   beat;
-  logic [DELAY_DATA_BITS/2-1:0] hold_next;
-  logic [DELAY_DATA_BITS/2-1:0] beat_next;
+  logic [DELAY_DATA_BITS/2-1:0] even_next;
+  logic [DELAY_DATA_BITS/2-1:0] odd_next;
   logic                         status_clk;
   logic [7:0]                   frame_number;
   logic [7:0]                   accepted_count;
@@ -44,17 +44,17 @@ module dxb_egress
 
   // BEAT ASSEMBLY
   always_comb begin
-    hold_next = '0;
-    beat_next = '0;
+    even_next = '0;
+    odd_next = '0;
     for (int k = 0; k < DELAY_MEMS; k++) begin
-      hold_next = hold_next | ({(DELAY_DATA_BITS/2){wave[HOLD_STEP+k]}} & read_data[k][DELAY_DATA_BITS/2-1:0]);
-      beat_next = beat_next | ({(DELAY_DATA_BITS/2){wave[BEAT_STEP+k]}} & read_data[k][DELAY_DATA_BITS-1:DELAY_DATA_BITS/2]);
+      even_next = even_next | ({(DELAY_DATA_BITS/2){wave[HOLD_STEP+k]}} & read_data[k][DELAY_DATA_BITS/2-1:0]);
+      odd_next = odd_next | ({(DELAY_DATA_BITS/2){wave[BEAT_STEP+k]}} & read_data[k][DELAY_DATA_BITS-1:DELAY_DATA_BITS/2]);
     end
   end
 
   always_ff @(posedge clk) begin
-    hold <= hold_next;
-    beat <= {beat_next, hold};
+    hold <= even_next;
+    beat <= {odd_next, hold};
   end
 
   // STATUS
