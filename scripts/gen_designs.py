@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Writes designs/dxb.json and designs/dxb_slice.json from the RTL file lists."""
+import json
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+BENCH_FILES = ["model/dxb_model_pkg.sv", "tb/dxb_tb.sv"]
+BENCH_RUNS = [
+    "+test=normal +seed=1",
+    "+test=normal +seed=2",
+    "+test=framing +seed=3",
+    "+test=delays +seed=4",
+    "+test=reset +seed=5",
+    "+test=bist +seed=6",
+    "+test=virus +seed=7",
+]
+MACROS = ["fakeram_32x46", "fakeregfile_32x46", "fakeram_256x64"]
+
+
+def file_list(name):
+    lines = (ROOT / "rtl" / name).read_text().split()
+    return [line for line in lines if line and not line.startswith("#")]
+
+
+def bench(top_files, instance=None):
+    entry = {
+        "top": "dxb_tb",
+        "files": top_files + BENCH_FILES,
+        "inc": [],
+        "data": [],
+        "seconds": 40,
+        "plusargs": BENCH_RUNS,
+    }
+    if instance:
+        entry["instance"] = instance
+    return entry
+
+
+def design(top, files, clocks, reset, bench_entry, sdc, macros):
+    return {
+        "top": top,
+        "files": files,
+        "inc": [],
+        "clocks": clocks,
+        "reset": reset,
+        "bench": bench_entry,
+        "spec": "doc/plan.rst",
+        "model": "model/dxb_model_pkg.sv",
+        "macros": macros,
+        "platform": "asap7",
+        "flow": {"config": "Makefile", "sdc": sdc},
+        "goal": {"figure": "bench_route_samples_per_composite", "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+
+
+def main():
+    top_files = file_list("dxb.f")
+    slice_files = file_list("dxb_slice.f")
+    rest = [path for path in top_files if path not in slice_files]
+
+    clock_core = {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176}
+    clock_scan = {"port": "scan_clk", "period_ns": None, "target_ns": 10.0}
+    top = design(
+        "dxb",
+        top_files,
+        [clock_core, clock_scan],
+        {"port": "rst_n", "active": "low", "sync": False},
+        bench(top_files),
+        ["constraints/dxb/func.sdc"],
+        MACROS,
+    )
+    slice_design = design(
+        "dxb_slice",
+        slice_files,
+        [{"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176}],
+        {"port": "rst_n", "active": "low", "sync": True},
+        bench(rest + slice_files, "dut.u_slice0"),
+        ["constraints/dxb_slice/func.sdc"],
+        MACROS[:2],
+    )
+
+    out = ROOT / "designs"
+    out.mkdir(exist_ok=True)
+    status = 0
+    for name, data in (("dxb", top), ("dxb_slice", slice_design)):
+        text = json.dumps(data, indent=2) + "\n"
+        path = out / f"{name}.json"
+        if "--check" in sys.argv:
+            if not path.exists() or path.read_text() != text:
+                print(f"{path.relative_to(ROOT)} is out of date with the RTL file lists")
+                status = 1
+        else:
+            path.write_text(text)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
