@@ -8,13 +8,14 @@ set block_libs [list \
 
 # FLOORPLAN
 
-# The outline is sized for 54% utilization on the final layout. An estimate
-# of 26,000 cells at 0.12 um2, grown by 15% through scan, repair and the
-# clock tree, gives 3,590 um2 of cells. With the seven macros (3 x 68.1 + 4 x 102.1 = 613 um2), the core
-# needs (3,590 + 613) / 0.54 = 7,780 um2, which is 124.7 x 62.4 um at 2:1.
-# The die is rounded to whole rows and sites around a margin of two rows.
-set die_width 125.28
-set die_height 62.64
+# The outline is sized for 54% utilization on the final layout. Synthesis
+# gives 2,966 um2 of standard cells, and scan flops, repair, the clock tree
+# and hold buffers add about 15% by the final layout, to 3,411 um2. With the
+# seven macros (3 x 68.1 + 4 x 102.1 = 613 um2) and the taps (35 um2) the
+# core needs 4,059 / 0.54 = 7,517 um2, which is 123.1 x 61.0 um in whole
+# sites and rows. A margin of two rows around it makes a 2:1 die.
+set die_width 124.2
+set die_height 62.1
 set core_margin 0.54
 
 # Pin channels beside the memories, each shared by two facing pin edges.
