@@ -123,12 +123,18 @@ timing-%: build/%/place/$$*.odb
 	done
 
 # PICTURES
+
+# The top is drawn wider, since at 800 pixels its cells fall below the size
+# at which they are drawn at all.
+PICTURE_WIDTH_dxb_slice := 800
+PICTURE_WIDTH_dxb := 1200
+
 picture-%: runs/pictures/%.png
 	@echo "wrote $<"
 
 runs/pictures/%.png: build/%/place/$$*.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	LEVEL=$* DEF=$< PICTURE=$@ WIDTH=800 \
+	@LEVEL=$* DEF=$< PICTURE=$@ WIDTH=$(PICTURE_WIDTH_$*) \
 	BLOCK_LEFS="$(wildcard $(PLATFORM)/lef/fake*_32x46.lef) $(if $(filter dxb,$*),$(PLATFORM)/lef/fakeram_256x64.lef build/dxb_slice/abstract/dxb_slice.lef)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/$*/place/picture.log 2>&1 \
 	  || { tail -25 build/$*/place/picture.log; exit 1; }
