@@ -141,7 +141,7 @@ runs/pictures/%.png: build/%/place/$$*.def flow/common/picture.tcl
 
 # CHECKS
 check-layout-%: build/%/place/$$*.odb
-	LEVEL=$* STAGE=check FROM_STAGE=place THREADS=$(PNR_THREADS) $(PNR) scripts/check_layout.tcl
+	@LEVEL=$* STAGE=check FROM_STAGE=place THREADS=$(PNR_THREADS) $(PNR) scripts/check_layout.tcl
 
 # CI runs the slice through placement with its chains and checks it.
 ci-flow: place-dxb_slice check-layout-dxb_slice
