@@ -35,3 +35,38 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+[[macro]]
+name = "dxb_slice"
+lef = "build/dxb_slice/abstract/dxb_slice.lef"
+lib = { slow = "build/dxb_slice/abstract/dxb_slice_SS.lib", typical = "build/dxb_slice/abstract/dxb_slice_TT.lib", fast = "build/dxb_slice/abstract/dxb_slice_FF.lib" }
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "shift"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "s_axis_car_*"
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "m_axis_cmp_*"
+modes = ["shift"]
+output_pct = [0, 50]

@@ -31,3 +31,69 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# PORT BUDGETS
+# The slice's budgets come from the top's floorplan: its functional ports are
+# registered on both sides, and the top's broadcast and drain registers leave
+# 600 ps of each cycle to the slice's side.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "car_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "drn_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "bist_*"
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "car_*"
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "drn_*"
+modes = ["shift"]
+output_pct = [0, 50]
