@@ -145,3 +145,26 @@ check-layout-%: build/%/place/$$*.odb
 
 # CI runs the slice through placement with its chains and checks it.
 ci-flow: place-dxb_slice check-layout-dxb_slice
+
+# CONTINUOUS INTEGRATION
+# The bench and mutants of each level, the slice through placement with its
+# chains, the placed slice proved against the RTL, and the early sign-off of
+# each level: the slice on its placed layout, the top on its netlist.
+SIGNOFF ?= signoff
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-designs ci-function-dxb_slice ci-function-dxb ci-early-dxb_slice ci-early-dxb
+
+ci-designs:
+	$(PYTHON) scripts/gen_designs.py --check
+
+ci-function-%: ci-designs
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/$*.function
+
+ci-early-dxb_slice: place-dxb_slice
+	$(SIGNOFF) run signoff/dxb_slice.toml --early build/dxb_slice/place/dxb_slice.def
+
+ci-early-dxb: synth-dxb
+	$(SIGNOFF) run signoff/dxb.toml --early build/dxb/synth/synth.v
+
+ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb

@@ -40,6 +40,12 @@ set_input_delay {*}$scan -max 5000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$scan -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
+# Sign-off also times the scan ports against clk_core in func and bist, at
+# half its period, so repair must see that budget too
+set_input_delay {*}$core -max [expr {$period / 2}] -add_delay [get_ports scan_in*]
+set_input_delay {*}$core -min 0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$core -max [expr {$period / 2}] -add_delay [get_ports scan_out*]
+set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]
 
 # BIST PORTS
 set_output_delay {*}$core -max [expr {$period / 2}] [get_ports {bist_done bist_fail}]
