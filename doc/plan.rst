@@ -61,7 +61,7 @@ The 36 macros are 4 x (3 + 4) in the slices and 8 in the top. The kit's views ar
 Sizing and LANES
 ~~~~~~~~~~~~~~~~
 
-LANES, the number of lanes per slice, is 1 or 2. Each lane takes seven routes a frame, so the throughput is 4 x 7 x LANES route-samples per composite sample, 28 or 56, and both meet the requirement of 28. LANES is set to the value whose first synthesis comes nearest the slice's estimate of 26,000 cells. A trial synthesis at the slow corner with regular-Vt cells gave 13,535 cells with LANES = 1 and 23,608 with LANES = 2, so this build has LANES = 2 and a throughput of 56 route-samples per composite sample. The top's own estimate is 14,000 cells.
+LANES, the number of lanes per slice, is 1 or 2. Each lane takes seven routes a frame, so the throughput is 4 x 7 x LANES route-samples per composite sample, 28 or 56, and both meet the requirement of 28. LANES is set to the value whose first synthesis comes nearest the slice's estimate of 26,000 cells. The first synthesis with the project's script, at the slow corner with all three threshold flavours offered, gave 11,839 cells with LANES = 1 and 20,128 with LANES = 2 (run r01 in runs/), so this build has LANES = 2 and a throughput of 56 route-samples per composite sample. The top's own logic came to 6,560 cells against its estimate of 14,000, because its datapath is narrow apart from the memories. The planned sizes are corrected to these counts.
 
 Route processing in a slice
 ---------------------------

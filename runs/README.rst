@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - dxb_slice
+     - synthesis
+     - +6 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,966
+   * - r01
+     - dxb
+     - synthesis
+     - +7 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 996
+   * - r02
+     - dxb_slice
+     - placement
+     - -2.07
+     - -2.07
+     - -7.63
+     - 0.099
+     - n/a
+     - not recorded
+   * - r02
+     - dxb
+     - placement
+     - -100.95, then -47.96
+     - -404.53, then -47.96
+     - -8.66
+     - 0.099
+     - n/a
+     - not recorded
