@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 
 set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
 
 # Put flops in bands of rows and walk the bands in turn, alternating the
 # direction within each band.
@@ -79,8 +80,29 @@ proc drive_port {port net} {
 # OWN CHAINS
 
 # The flops are cut into one stripe of equal count per chain, west to east.
-# Each chain runs up the western half of its stripe and down the eastern
-# half, so it starts and ends at the south, where the scan pins are.
+# Each chain runs up one half of its stripe and down the other. Its first
+# flop is the one nearest its scan input pin and its last the one nearest
+# its scan output pin, since the pins are timed against clk_core at half a
+# period and a stripe's far end can lie 200 um from them.
+proc pin_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {[$box xCenter] / $::units}] [expr {[$box yCenter] / $::units}]]
+}
+
+proc distance {flop point} {
+  return [expr {abs([lindex $flop 0] - [lindex $point 0]) + abs([lindex $flop 1] - [lindex $point 1])}]
+}
+
+proc nearest {flops point} {
+  set best 0
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    if {[distance [lindex $flops $index] $point] < [distance [lindex $flops $best] $point]} {
+      set best $index
+    }
+  }
+  return $best
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -89,7 +111,7 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDFH* $master]} {
     set box [$inst getBBox]
-    lappend flops [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}] $inst]
+    lappend flops [list [expr {[$box xCenter] / $units}] [expr {[$box yCenter] / $units}] $inst]
   }
 }
 set flops [lsort -real -index 0 $flops]
@@ -101,10 +123,31 @@ for {set position 0} {$position < $chain_count} {incr position} {
   set first [expr {[llength $flops] * $position / $chain_count}]
   set last [expr {[llength $flops] * ($position + 1) / $chain_count - 1}]
   set stripe [lrange $flops $first $last]
+
+  set in_pin [pin_centre "scan_in\[$chain\]"]
+  set out_pin [pin_centre "scan_out\[$chain\]"]
+  set index [nearest $stripe $in_pin]
+  set head [lindex $stripe $index]
+  set stripe [lreplace $stripe $index $index]
+  set index [nearest $stripe $out_pin]
+  set tail [lindex $stripe $index]
+  set stripe [lreplace $stripe $index $index]
+
+  # Of the two ways round the stripe, the one whose ends lie nearer the
+  # first and last flops is taken.
   set middle [expr {[llength $stripe] / 2}]
-  set walk [concat \
-    [serpentine [lrange $stripe 0 [expr {$middle - 1}]] $band 1] \
-    [serpentine [lrange $stripe $middle end] $band 0]]
+  set west [lrange $stripe 0 [expr {$middle - 1}]]
+  set east [lrange $stripe $middle end]
+  set best_length Inf
+  foreach {up down} [list $west $east $east $west] {
+    set body [concat [serpentine $up $band 1] [serpentine $down $band 0]]
+    set length [expr {[llength $body] == 0 ? 0 :
+      [distance $head [lindex $body 0]] + [distance $tail [lindex $body end]]}]
+    if {$length < $best_length} {
+      set best_length $length
+      set walk [concat [list $head] $body [list $tail]]
+    }
+  }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $walk {
@@ -115,7 +158,8 @@ for {set position 0} {$position < $chain_count} {incr position} {
     set previous [[$inst findITerm QN] getNet]
   }
   drive_port "scan_out\[$chain\]" $previous
-  puts "scan: chain $chain holds [llength $walk] flops"
+  puts [format "scan: chain %d holds %d flops, %.1f um from scan_in and %.1f um from scan_out" \
+    $chain [llength $walk] [distance $head $in_pin] [distance $tail $out_pin]]
 }
 
 # CHAINS THROUGH BLOCKS
