@@ -1,0 +1,187 @@
+source flow/common/procs.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set top $::env(TOP)
+set block $::env(BLOCK)
+set_thread_count $::env(THREADS)
+
+proc fail {message} {
+  puts "flat timing $::mode $::corner: FAIL: $message"
+  exit 1
+}
+
+foreach file [concat $::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $::env(SDC_FILE)] {
+  if {![file readable $file]} {
+    fail "$file does not exist"
+  }
+}
+
+# LIBRARIES
+set macros {fakeram_32x46 fakeregfile_32x46 fakeram_256x64}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# DESIGN
+
+# The block's netlist comes first, so that the top links its copies as
+# modules and the flat design holds every cell of both levels.
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $top
+
+set top_netlist [lindex $::env(NETLISTS) end]
+set stream [open $top_netlist]
+set text [read $stream]
+close $stream
+set copies {}
+foreach {line name} [regexp -all -line -inline "^\\s*$block\\s+(\\S+)\\s*\\(" $text] {
+  if {![regexp {slice([0-9]+)\D*$} $name -> index]} {
+    fail "copy $name of $block has no index"
+  }
+  lappend copies [list $index $name]
+}
+set copies [lmap pair [lsort -integer -index 0 $copies] {lindex $pair 1}]
+if {[llength $copies] == 0} {
+  fail "$top_netlist holds no copy of $block"
+}
+puts "flat timing: $top with [llength $copies] copies of $block ([join $copies {, }])"
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+foreach copy $copies {
+  read_spef -path $copy $::env(BLOCK_SPEF)
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> count] ||
+    ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+  fail "the parasitic annotation report could not be read"
+}
+
+# Outputs that drive nothing, such as a full adder's unused carry, have no
+# wire and so no parasitics. Tie cells hold a constant that is not timed.
+set unannotated 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "the parasitic annotation report names $name, which is no pin"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[llength $loads] > 0 && ![string match TIE* $master]} {
+    puts "no parasitics: $name"
+    incr unannotated
+  }
+}
+if {$unannotated + $partial > 0} {
+  fail "$unannotated loaded drivers have no parasitics and $partial only some"
+}
+puts "flat timing: every loaded driver has parasitics"
+
+# CONSTRAINTS
+
+# The SDC sets port delays from the mean clock arrival, which it measures
+# only once it is told that the tree is built.
+set ::clock_tree_built 1
+if {[catch {read_constraints $::env(SDC_FILE)} message]} {
+  fail $message
+}
+set_propagated_clock [all_clocks]
+if {[catch check_constrained message]} {
+  fail $message
+}
+
+# SLACK
+if {$::env(CHECK) eq "slack"} {
+  set figures [list \
+    setup_wns [sta::worst_slack -max] setup_tns [sta::total_negative_slack -max] \
+    hold_wns [sta::worst_slack -min] hold_tns [sta::total_negative_slack -min]]
+  foreach {name value} $figures {
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      fail "$name is $value, so no path was timed"
+    }
+  }
+  report_checks -path_delay max -format full_clock_expanded -digits 1
+  report_checks -path_delay min -format full_clock_expanded -digits 1
+
+  set stream [open $::env(REPORT) w]
+  puts $stream "mode\tcorner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps"
+  puts $stream [join [list $mode $corner {*}[lmap {name value} $figures {format %.1f $value}]] \t]
+  close $stream
+  puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+    $mode $corner {*}[lmap {name value} $figures {set value}]]
+  if {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0} {
+    fail "negative slack"
+  }
+  exit 0
+}
+
+# CLOCK ARRIVALS
+
+# Register clock pins, leaving out the clock gates, whose outputs are clocks
+# themselves, and then every clock pin of the memories.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in $macros} {
+    continue
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {1 in [lmap output $outputs {sta::is_clock $output}]} {
+    continue
+  }
+  lappend sinks register $pin
+}
+foreach macro $macros {
+  foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend sinks memory $pin
+      }
+    }
+  }
+}
+
+set stream [open $::env(REPORT) w]
+puts $stream "level\tkind\tpin\tearly_ps\tlate_ps"
+set missing 0
+foreach {kind pin} $sinks {
+  set name [get_full_name $pin]
+  set level $top
+  if {[regexp {^([^/]+)/} $name -> prefix] && $prefix in $copies} {
+    set level $prefix
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    puts "no clock arrival at $name"
+    incr missing
+    continue
+  }
+  puts $stream [join [list $level $kind $name [format %.2f $early] [format %.2f $late]] \t]
+}
+close $stream
+if {$missing > 0} {
+  fail "$missing clock pins have no clock arrival"
+}
+puts "flat timing $mode $corner: arrivals at [expr {[llength $sinks] / 2}] clock pins written to $::env(REPORT)"
