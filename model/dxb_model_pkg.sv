@@ -4,7 +4,7 @@
 package dxb_model_pkg;
 
   // BUILD CONSTANTS
-  localparam int LANES = 1;           // lanes per slice in this build
+  localparam int LANES = 2;           // lanes per slice in this build
   localparam int LATENCY = 40;        // last input beat to first output beat, in edges
   localparam int FIRST_BEAT_EDGE = 260;
   localparam int BIST_LIMIT = 3000;
@@ -342,6 +342,9 @@ package dxb_model_pkg;
 
     function void process_frame();
       logic [63:0] packet;
+      int reason;
+      bit accepted;
+      bit rejected;
       bit pending_next;
       int remaining;
 
@@ -356,22 +359,23 @@ package dxb_model_pkg;
       // Packet
       for (int k = 0; k < 8; k++)
         packet[8*k +: 8] = frame_beats[k][71:64];
+      // Each flag is set once, after the calls. The simulator dropped a
+      // member written before a method call in the same branch.
+      reason = 0;
+      if (packet[3:0] != 4'(OP_NOP))
+        reason = reject_reason(packet);
+      accepted = packet[3:0] != 4'(OP_NOP) && reason == 0;
+      rejected = reason != 0;
+      if (accepted)
+        apply_packet(packet);
       last_packet = packet;
-      last_accepted = 0;
-      last_rejected = 0;
-      last_reason = 0;
-      if (packet[3:0] != 4'(OP_NOP)) begin
-        last_reason = reject_reason(packet);
-        if (last_reason != 0) begin
-          last_rejected = 1;
-          rejected_count++;
-        end
-        else begin
-          last_accepted = 1;
-          accepted_count++;
-          apply_packet(packet);
-        end
-      end
+      last_reason = reason;
+      last_accepted = accepted;
+      last_rejected = rejected;
+      if (accepted)
+        accepted_count++;
+      if (rejected)
+        rejected_count++;
       pending_next = pending && pending_frame > frame + 1;
       remaining = pending_next ? pending_frame - frame - 1 : 0;
 
@@ -412,7 +416,7 @@ package dxb_model_pkg;
         out_beats[k][63:48] = 16'(composite_q[2*k + 1]);
       end
       out_beats[0][71:64] = 8'(frame);
-      out_beats[1][71:64] = {4'(last_reason), last_rejected, last_accepted, pending_next, active_page};
+      out_beats[1][71:64] = {4'(reason), rejected, accepted, pending_next, active_page};
       out_beats[2][71:64] = accepted_count;
       out_beats[3][71:64] = rejected_count;
       out_beats[4][71:64] = framing_errors;

@@ -89,6 +89,7 @@ module dxb_tb;
     int             frames_checked;
     int             max_idle_run;
     int             watchdog_cycles;
+    bit             verbose;
 
     // STIMULUS SETTINGS
     int             gap_inside_percent;
@@ -264,6 +265,10 @@ module dxb_tb;
         frame.last_edge = edge_number;
         frame.beats = model.out_beats;
         expected.push_back(frame);
+        if (verbose)
+          $display("frame %0d last beat at edge %0d packet %h %s page %0d pending %0d",
+                   frame.number, edge_number, model.last_packet, outcome_name(model_outcome()),
+                   model.active_page, model.pending);
         if (counting_routes) begin
           route_samples += longint'(model.routes_added);
           counted_frames++;
@@ -400,6 +405,8 @@ module dxb_tb;
       ports.rst_n = 1;
       in_reset = 0;
       release_edge = edge_number;
+      $display("rst_n low at edges %0d to %0d, edge 1 of the clear is edge %0d",
+               release_edge - edges, release_edge - 1, release_edge);
     endtask
 
     // Runs edges 1 to 259 after a release, with beats that must all be ignored,
@@ -1177,6 +1184,7 @@ module dxb_tb;
       void'($value$plusargs("test=%s", test_name));
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
+      verbose = $test$plusargs("verbose");
       random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'hbf58476d1ce4e5b9);
       if (random_state == 0)
         random_state = 1;
