@@ -387,9 +387,9 @@ module dxb_tb;
 
     // RESET AND CLEAR
 
-    // Pulls ports.rst_n low a tenth of a period after the next edge, holds it for
-    // the given number of edges and releases it before the edge that follows.
-    task pulse_reset(int edges, bit traffic);
+    // Pulls rst_n low a tenth of a period after the coming edge, so that the
+    // edge after it is the first with rst_n low
+    task drop_reset_after_edge();
       fork
         begin
           #(0.6 * period_ns);
@@ -397,7 +397,11 @@ module dxb_tb;
           ports.bist_en = 0;
         end
       join_none
-      step_random(traffic ? 100 : 0, 15);
+    endtask
+
+    // Holds rst_n low for the given number of edges and releases it before
+    // the edge that follows, which becomes edge 1
+    task hold_reset(int edges, bit traffic);
       repeat (edges)
         step_random(traffic ? 70 : 0, 15);
       if (low_edges != edges)
@@ -407,6 +411,12 @@ module dxb_tb;
       release_edge = edge_number;
       $display("rst_n low at edges %0d to %0d, edge 1 of the clear is edge %0d",
                release_edge - edges, release_edge - 1, release_edge);
+    endtask
+
+    task pulse_reset(int edges, bit traffic);
+      drop_reset_after_edge();
+      step_random(traffic ? 100 : 0, 15);
+      hold_reset(edges, traffic);
     endtask
 
     // Runs edges 1 to 259 after a release, with beats that must all be ignored,
@@ -837,6 +847,17 @@ module dxb_tb;
 
       if (model.active_page != page_before || model.pending)
         fail("a packet of a dropped frame was taken by the model");
+
+      // Accepted and rejected counts past 256
+      gap_inside_percent = 0;
+      gap_between_percent = 0;
+      for (int k = 0; k < 260; k++) begin
+        logic [63:0] packet;
+        send_expect(delay_packet(k % 16, k % 256), ACCEPT, "delay write for the accepted count");
+        packet = delay_packet(k % 16, 0);
+        packet[63] ^= 1'b1;
+        send_expect(packet, REASON_CHECK, "bad check for the rejected count");
+      end
     endtask
 
     // DELAYS
@@ -1026,12 +1047,10 @@ module dxb_tb;
           fail($sformatf("%s: the model sends remote %0d non-zero", what, remote));
     endtask
 
-    task reset_and_restart(bit traffic);
+    // Ends the clear and sends frame 0 from edge 260, its beats contiguous
+    task restart(bit traffic);
       int gap_saved;
-      pulse_reset(MIN_RESET_EDGES, traffic);
       run_clear(traffic);
-
-      // First beat at edge 260, the whole frame contiguous
       gap_saved = gap_inside_percent;
       gap_inside_percent = 0;
       send_frame(filler_packet());
@@ -1041,23 +1060,25 @@ module dxb_tb;
       check_silent_frame("first frame after the reset");
     endtask
 
+    task live_pages();
+      for (int page = 0; page < 2; page++) begin
+        plan_random();
+        queue_page();
+        queue_delays();
+        send_outbox(0);
+        swap_and_wait(0);
+      end
+    endtask
+
     task test_reset();
+      logic [63:0] packet;
       gap_inside_percent = 8;
       gap_between_percent = 15;
       gap_limit = 2;
       carrier_style_mix = 1;
 
-      // Live routes and delays in both pages
-      plan_random();
-      queue_page();
-      queue_delays();
-      send_outbox(0);
-      swap_and_wait(0);
-      plan_random();
-      queue_page();
-      queue_delays();
-      send_outbox(0);
-      swap_and_wait(0);
+      // Live routes and delays in both pages, and a swap held back
+      live_pages();
       send_filler(3);
       send_frame(swap_packet());
       if (!model.pending)
@@ -1066,7 +1087,8 @@ module dxb_tb;
 
       // Reset inside an input frame, with output frames in flight
       send_beats(filler_packet(), 3, 8);
-      reset_and_restart(1);
+      pulse_reset(MIN_RESET_EDGES, 1);
+      restart(1);
       repeat (40) begin
         send_filler(1);
         check_silent_frame("frame after the reset, before any write");
@@ -1090,12 +1112,23 @@ module dxb_tb;
 
       // Reset between frames, with no beats during it
       idle(5);
-      reset_and_restart(0);
-      plan_random();
-      queue_page();
-      queue_delays();
-      send_outbox(0);
-      swap_and_wait(0);
+      pulse_reset(MIN_RESET_EDGES, 0);
+      restart(0);
+      live_pages();
+      send_filler(10);
+
+      // Reset right after a frame's last beat, which loses that frame, and a
+      // second reset in the middle of the clear that follows
+      packet = filler_packet();
+      send_beats(packet, 7, 8);
+      drop_reset_after_edge();
+      step(1, {packet[63:56], carrier_beat()}, 1);
+      hold_reset(MIN_RESET_EDGES, 1);
+      repeat (100)
+        step_random(60, 15);
+      pulse_reset(MIN_RESET_EDGES, 1);
+      restart(1);
+      live_pages();
       send_filler(20);
     endtask
 

@@ -1,19 +1,41 @@
-// Model of the kit's clock gate cell for gate-level runs, since its Liberty gives no function.
-module ICGx1_ASAP7_75t_R (
-  output GCLK,
-  input  ENA,
-  input  SE,
-  input  CLK
-);
+// Models of the kit's clock gate cells for gate-level runs, since their Liberty gives no function.
 
-  reg enable_latch;
+`define DXB_CLOCK_GATE(name) \
+  module name (output GCLK, input ENA, input SE, input CLK); \
+    reg enable_latch; \
+    always_latch if (!CLK) enable_latch <= ENA | SE; \
+    assign GCLK = CLK & enable_latch; \
+  endmodule
 
-  always_latch begin
-    if (!CLK) begin
-      enable_latch <= ENA | SE;
-    end
-  end
+`DXB_CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx2p67DC_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx4DC_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx4DC_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx5p33DC_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
+`DXB_CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+`DXB_CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
+`DXB_CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
 
-  assign GCLK = CLK & enable_latch;
-
-endmodule
+`undef DXB_CLOCK_GATE
