@@ -1,0 +1,178 @@
+include tools/own.mk
+
+OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew own-ir
+OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir
+
+.PHONY: own-checks own-tests own-reset $(OWN_CHECKS) $(OWN_TESTS)
+
+# INPUTS
+
+# Final results of each level, from the layout flow and from sign-off's
+# output folder. Each can be given on make's command line.
+OWN_NETLIST_dxb_slice ?= build/dxb_slice/final/dxb_slice.v
+OWN_NETLIST_dxb ?= build/dxb/final/dxb.v
+OWN_DEF_dxb_slice ?= build/dxb_slice/final/dxb_slice.def
+OWN_DEF_dxb ?= build/dxb/final/dxb.def
+OWN_SPEF_dxb_slice ?= build/dxb_slice/final/dxb_slice.spef
+OWN_SPEF_dxb ?= build/dxb/final/dxb.spef
+OWN_SIGNOFF_dxb_slice ?= build/signoff/dxb_slice
+OWN_SIGNOFF_dxb ?= build/signoff/dxb
+OWN_OUT ?= build/own
+
+OWN_MACRO_MODELS := macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram_256x64.v
+OWN_CELL_MODELS = $(SIM_CELL_MODELS) scripts/own/clock_gate_cells.v
+own_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+own_netlists_dxb_slice = $(OWN_NETLIST_dxb_slice)
+own_netlists_dxb = $(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)
+
+# $(call own_expect_failure,COMMAND,LOG,MESSAGE) passes only when the command
+# fails and its log holds the message.
+define own_expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then echo "$@: the check passed on a bad input"; tail -20 $(2); exit 1; fi
+	@grep -q '$(3)' $(2) || { echo "$@: the check failed without '$(3)'"; tail -20 $(2); exit 1; }
+	@echo "$@: failed as it must: $$(grep -m1 '$(3)' $(2))"
+endef
+
+# ALL CHECKS
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(own_make) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+own-tests:
+	@failed=""; \
+	for test in $(OWN_TESTS); do $(own_make) $$test || failed="$$failed $$test"; done; \
+	if [ -n "$$failed" ]; then echo "own check tests failed:$$failed"; exit 1; fi; \
+	echo "own check tests: every check failed on its bad input"
+
+# SCAN SHIFT
+
+# The chains' lengths and inversions are traced from the netlist, and a
+# pattern is then shifted through every chain at once.
+OWN_CHAINS_dxb_slice := 4
+OWN_CHAINS_dxb := 20
+OWN_SCAN_DEFINES_dxb := SCAN_TOP
+
+own-scan-dxb_slice own-scan-dxb: own-scan-%: $(SIM_CELL_MODELS)
+	@mkdir -p $(OWN_OUT)/scan/$*
+	@$(PYTHON) scripts/own/scan_chains.py --level $* --netlist $(OWN_NETLIST_$*) --chains $(OWN_CHAINS_$*) \
+	  $(if $(filter dxb,$*),--block-netlist $(OWN_NETLIST_dxb_slice)) --out $(OWN_OUT)/scan/$*
+	@$(PYTHON) scripts/own/empty_cells.py --out $(OWN_OUT)/scan/$*/empty_cells.v $(own_netlists_$*)
+	@$(call own_simulate_netlist,scan_shift_tb,$(OWN_SCAN_DEFINES_$*),$(OWN_OUT)/scan/$*,,$(OWN_CELL_MODELS) \
+	  $(OWN_OUT)/scan/$*/empty_cells.v $(OWN_MACRO_MODELS) $(own_netlists_$*) scripts/own/scan_shift_tb.sv, \
+	  $(OWN_OUT)/scan/$*/shift.log) || { tail -20 $(OWN_OUT)/scan/$*/shift.log; exit 1; }
+	@grep -q '^SCAN PASS' $(OWN_OUT)/scan/$*/shift.log || { tail -20 $(OWN_OUT)/scan/$*/shift.log; exit 1; }
+	@echo "scan shift $*: every chain shifts its pattern ($(OWN_OUT)/scan/$*/shift.log)"
+
+# RESET
+
+# The RTL always runs. The final netlists run as well once both exist, and
+# own-checks demands them.
+OWN_RESET_RTL_LISTS ?= rtl/dxb.f
+OWN_RESET_RTL_FILES ?=
+
+own-reset: own-reset-rtl
+	@if [ -f $(OWN_NETLIST_dxb_slice) ] && [ -f $(OWN_NETLIST_dxb) ]; then \
+	  $(own_make) own-reset-netlist; \
+	else \
+	  echo "reset: NOT RUN on the netlists, since $(OWN_NETLIST_dxb_slice) or $(OWN_NETLIST_dxb) is missing"; \
+	fi
+
+own-reset-rtl: $(SIM_CELL_MODELS)
+	@mkdir -p $(OWN_OUT)/reset
+	@$(call own_simulate,reset_tb,,,$(OWN_RESET_RTL_LISTS),$(OWN_CELL_MODELS) $(OWN_MACRO_MODELS) \
+	  $(OWN_RESET_RTL_FILES) scripts/own/reset_tb.sv,$(OWN_OUT)/reset/rtl.log) \
+	  || { tail -20 $(OWN_OUT)/reset/rtl.log; exit 1; }
+	@grep -q '^RESET PASS' $(OWN_OUT)/reset/rtl.log || { tail -20 $(OWN_OUT)/reset/rtl.log; exit 1; }
+	@echo "reset on the RTL: $$(grep '^RESET PASS' $(OWN_OUT)/reset/rtl.log)"
+
+own-reset-netlist: $(SIM_CELL_MODELS)
+	@mkdir -p $(OWN_OUT)/reset
+	@$(PYTHON) scripts/own/empty_cells.py --out $(OWN_OUT)/reset/empty_cells.v $(own_netlists_dxb)
+	@$(call own_simulate_netlist,reset_tb,,,,$(OWN_CELL_MODELS) $(OWN_OUT)/reset/empty_cells.v \
+	  $(OWN_MACRO_MODELS) $(own_netlists_dxb) scripts/own/reset_tb.sv,$(OWN_OUT)/reset/netlist.log) \
+	  || { tail -20 $(OWN_OUT)/reset/netlist.log; exit 1; }
+	@grep -q '^RESET PASS' $(OWN_OUT)/reset/netlist.log || { tail -20 $(OWN_OUT)/reset/netlist.log; exit 1; }
+	@echo "reset on the final netlists: $$(grep '^RESET PASS' $(OWN_OUT)/reset/netlist.log)"
+
+# FLAT TIMING AND SKEW
+
+# Both levels' netlists are linked into one flat design, with each slice
+# copy's parasitics read under its instance. ASAP7 has one set of RC rules,
+# so one SPEF serves both corners unless OWN_SPEF_<level>_<corner> is given.
+OWN_CORNERS ?= SS FF
+OWN_MODES ?= func shift bist
+OWN_SKEW_LIMIT_PS := 100
+own_spef = $(or $(OWN_SPEF_$(1)_$(2)),$(OWN_SPEF_$(1)))
+own_sdc = $(or $(OWN_SDC_$(1)),constraints/dxb/$(1).sdc)
+
+# $(call own_flat_session,MODE,CORNER,CHECK,REPORT) writes REPORT and a log
+# beside it.
+own_flat_session = CORNER=$(2) MODE=$(1) CHECK=$(3) REPORT=$(4) TOP=dxb BLOCK=dxb_slice THREADS=$(OWN_THREADS) \
+  NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" SDC_FILE=$(call own_sdc,$(1)) \
+  TOP_SPEF=$(call own_spef,dxb,$(2)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(2)) \
+  $(OWN_TIMER) scripts/own/flat_timing.tcl > $(basename $(4)).log 2>&1
+
+own-flat-timing:
+	@mkdir -p $(OWN_OUT)/flat
+	@failed=0; \
+	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \
+	  $(call own_flat_session,$(mode),$(corner),slack,$(OWN_OUT)/flat/$(mode)_$(corner).tsv) || failed=1; \
+	  grep -h '^flat timing $(mode) $(corner):' $(OWN_OUT)/flat/$(mode)_$(corner).log \
+	    || { tail -5 $(OWN_OUT)/flat/$(mode)_$(corner).log; failed=1; };)) \
+	exit $$failed
+
+own-skew:
+	@mkdir -p $(OWN_OUT)/flat
+	@$(foreach corner,$(OWN_CORNERS), \
+	  $(call own_flat_session,func,$(corner),arrivals,$(OWN_OUT)/flat/arrivals_$(corner).tsv) \
+	    || { tail -5 $(OWN_OUT)/flat/arrivals_$(corner).log; exit 1; };)
+	@$(PYTHON) scripts/own/clock_skew.py --top dxb --copies 4 --limit-ps $(OWN_SKEW_LIMIT_PS) \
+	  $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN_OUT)/flat/arrivals_$(corner).tsv)
+
+# IR DROP AT CLOCK CELLS
+
+# The 2% limit at clock cells under 1.25 times the virus power is 1.6% at
+# virus power, shared as 1.2% for the top and 0.4% for the slice.
+OWN_IR_SLICE_PCT := 0.4
+OWN_IR_TOP_PCT := 1.2
+OWN_IR_SUM_PCT := 1.6
+
+own-ir:
+	@$(PYTHON) scripts/own/ir_clock_cells.py \
+	  --slice-netlist $(OWN_NETLIST_dxb_slice) --slice-def $(OWN_DEF_dxb_slice) --slice-signoff $(OWN_SIGNOFF_dxb_slice) \
+	  --top-netlist $(OWN_NETLIST_dxb) --top-def $(OWN_DEF_dxb) --top-signoff $(OWN_SIGNOFF_dxb) \
+	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT)
+
+# BAD INPUTS
+
+# Each check is run once on a small hand-written input that it must reject.
+OWN_TEST_OUT := build/own/tests
+
+own-test-scan:
+	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
+	  OWN_NETLIST_dxb_slice=tests/own/scan_enable_tied_slice.v,$(OWN_TEST_OUT)/scan.log,SCAN FAIL)
+
+own-test-reset:
+	$(call own_expect_failure,$(own_make) own-reset-rtl OWN_OUT=$(OWN_TEST_OUT) OWN_RESET_RTL_LISTS= \
+	  OWN_RESET_RTL_FILES=tests/own/reset_unknown_top.sv,$(OWN_TEST_OUT)/reset.log,RESET FAIL)
+
+own-test-flat-timing:
+	$(call own_expect_failure,$(own_make) own-flat-timing OWN_OUT=$(OWN_TEST_OUT) OWN_MODES=func \
+	  OWN_NETLIST_dxb_slice=tests/own/flat/slice.v OWN_NETLIST_dxb=tests/own/flat/top.v \
+	  OWN_SPEF_dxb_slice=tests/own/flat/slice.spef OWN_SPEF_dxb=tests/own/flat/top.spef \
+	  OWN_SDC_func=tests/own/flat/tight.sdc,$(OWN_TEST_OUT)/flat_timing.log,FAIL: negative slack)
+
+# The last slice clock pin here arrives 145 ps after the top's memory.
+own-test-skew:
+	$(call own_expect_failure,$(PYTHON) scripts/own/clock_skew.py --top dxb --copies 4 \
+	  --limit-ps $(OWN_SKEW_LIMIT_PS) SS=tests/own/skew_wide_arrivals.tsv,$(OWN_TEST_OUT)/skew.log,over the limit)
+
+# The slice's clock gate here drops 3.5 mV on VDD, 0.5% of the 0.7 V supply.
+own-test-ir:
+	$(call own_expect_failure,$(own_make) own-ir \
+	  OWN_NETLIST_dxb_slice=tests/own/ir/slice.v OWN_DEF_dxb_slice=tests/own/ir/slice.def \
+	  OWN_SIGNOFF_dxb_slice=tests/own/ir/slice OWN_NETLIST_dxb=tests/own/ir/top.v \
+	  OWN_DEF_dxb=tests/own/ir/top.def OWN_SIGNOFF_dxb=tests/own/ir/top,$(OWN_TEST_OUT)/ir.log,figures are over their limits)
