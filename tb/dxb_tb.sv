@@ -112,7 +112,10 @@ module dxb_tb;
 
     // RANDOM NUMBERS
 
-    // Own generator so that every simulator gives the same stimulus for a seed
+    // Own generator so that every simulator gives the same stimulus for a seed.
+    // Random calls stay out of the arms of ?: and out of argument lists that
+    // hold another one, because the order is free and Verilator evaluated
+    // both arms.
     function logic [63:0] random64();
       random_state ^= random_state << 13;
       random_state ^= random_state >> 7;
@@ -283,7 +286,7 @@ module dxb_tb;
 
       @(negedge clk_core);
       edge_number++;
-      if (errors > ERROR_LIMIT)
+      if (errors >= ERROR_LIMIT)
         finish_run();
     endtask
 
@@ -410,7 +413,7 @@ module dxb_tb;
       in_reset = 0;
       release_edge = edge_number;
       $display("rst_n low at edges %0d to %0d, edge 1 of the clear is edge %0d",
-               release_edge - edges, release_edge - 1, release_edge);
+               release_edge - longint'(edges), release_edge - 1, release_edge);
     endtask
 
     task pulse_reset(int edges, bit traffic);
@@ -867,7 +870,7 @@ module dxb_tb;
       outbox.push_back(delay_packet(4, 0));
     endtask
 
-    // Seven routes of slice 1 on one remote (two with LANES = 2), all alike
+    // The seven routes of each lane of slice 1 on one remote, all alike
     task queue_stack(int fine_delay, int gain_i, int gain_q);
       for (int lane = 0; lane < LANES; lane++)
         for (int route = 0; route < 7; route++)
