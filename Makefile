@@ -6,11 +6,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
-STAGES := floorplan swap global stitch place clock route final eco
+STAGES := floorplan swap global stitch place clock route eco final
 CORNERS := SS TT FF
 MODES := func shift bist
 
-.PHONY: FORCE ci-flow abstract-dxb_slice
+.PHONY: FORCE ci-flow handoff
 .SECONDARY:
 .SECONDEXPANSION:
 FORCE:
@@ -18,15 +18,14 @@ FORCE:
 # INPUTS
 
 # Synthesis writes each level's netlist. The top needs the slice's views,
-# which come from the slice's placement.
+# which come from the routed slice.
 NETLIST_dxb_slice ?= build/dxb_slice/synth/synth.v
 NETLIST_dxb ?= build/dxb/synth/synth.v
 SYNTH_dxb_slice ?= synth-dxb_slice
 SYNTH_dxb ?= synth-dxb
-SLICE_VIEWS := build/dxb_slice/abstract/dxb_slice.lef \
-  $(foreach corner,$(CORNERS),build/dxb_slice/abstract/dxb_slice_$(corner).lib)
+views = build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)
 BLOCK_VIEWS_dxb_slice :=
-BLOCK_VIEWS_dxb := $(SLICE_VIEWS)
+BLOCK_VIEWS_dxb := $(call views,dxb_slice)
 
 COMMON_SCRIPTS := flow/common/setup.tcl flow/common/procs.tcl
 flow_sdc = constraints/$(1)/flow.sdc
@@ -44,16 +43,16 @@ script_stitch := scan_stitch.tcl
 script_place := detail_place.tcl
 script_clock := clock.tcl
 script_route := route.tcl
-script_final := final.tcl
 script_eco := eco.tcl
+script_final := final.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
 previous_place := stitch
 previous_clock := place
 previous_route := clock
-previous_final := route
-previous_eco := final
+previous_eco := route
+previous_final := eco
 
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
@@ -86,40 +85,96 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 
 build/%.def: build/%.odb ;
 build/%/place/placed.v: build/%/place/$$*.odb ;
+build/%/final/$$*.v build/%/final/$$*.spef: build/%/final/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
 
-# SLICE VIEWS
+# GDS
 
-# Each corner's timing view is written in a session of its own with only
-# that corner's libraries, and from the constraints without port drivers,
-# which the view would otherwise count into every arc.
-build/dxb_slice/abstract/inputs.sha: build/dxb_slice/place/dxb_slice.odb FORCE
-	$(call update_stamp,$< $(COMMON_SCRIPTS) flow/dxb_slice/setup.tcl flow/common/abstract.tcl $(call mode_sdc,dxb_slice,func),$(PNR))
+# The final DEF is streamed with the platform's layer map, and each cell
+# takes its layout from the slice's GDS or the library's. The kit's
+# memories have no layout and stay empty cells.
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_dxb_slice := $(PLATFORM)/lef/fakeram_32x46.lef $(PLATFORM)/lef/fakeregfile_32x46.lef
+MACRO_LEFS_dxb := $(PLATFORM)/lef/fakeram_256x64.lef build/dxb_slice/abstract/dxb_slice.lef
+BLOCK_GDS_dxb_slice :=
+BLOCK_GDS_dxb := build/dxb_slice/final/dxb_slice.gds
 
-$(SLICE_VIEWS) &: build/dxb_slice/abstract/inputs.sha
-	@start=$$(date +%s); \
+build/%.gds: build/%.def flow/common/stream.py $$(BLOCK_GDS_$$(notdir $$*))
+	@level=$(notdir $*); start=$$(date +%s); \
+	klayout -zz -r flow/common/stream.py -rd design=$$level -rd def_file=$< -rd output=$@ \
+	  -rd technology_file=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='fake.*' \
+	  -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$(notdir $*))" \
+	  -rd gds_files="$(BLOCK_GDS_$(notdir $*)) $(CELL_GDS)" > $(dir $@)stream.log 2>&1 \
+	  || { tail -25 $(dir $@)stream.log; exit 1; }; \
+	echo "$$level gds: done in $$(( $$(date +%s) - start )) s"
+
+$(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final/$(level).gds))
+.PHONY: $(foreach level,$(LEVELS),gds-$(level))
+
+# VIEWS
+
+# Each corner's timing view is written from the final layout and its
+# extracted wires, in a session of its own with only that corner's
+# libraries, and from the flow's constraints without port drivers, which the
+# view would otherwise count into every arc.
+build/%/abstract/inputs.sha: build/%/final/$$*.odb FORCE
+	$(call update_stamp,$< build/$*/final/$*.spef $(COMMON_SCRIPTS) flow/$*/setup.tcl flow/common/abstract.tcl $(call flow_sdc,$*),$(PNR))
+
+define views_rule
+$(call views,$(1)) &: build/$(1)/abstract/inputs.sha
+	@start=$$$$(date +%s); \
 	for corner in $(CORNERS); do \
-	  LEVEL=dxb_slice STAGE=abstract FROM_STAGE=place CORNER=$$corner DXB_VIEW_SDC=1 \
-	  SDC_FILE=$(call mode_sdc,dxb_slice,func) THREADS=$(PNR_THREADS) \
-	  $(PNR) flow/common/abstract.tcl > build/dxb_slice/abstract/run_$$corner.log 2>&1 \
-	    || { tail -25 build/dxb_slice/abstract/run_$$corner.log; exit 1; }; \
+	  LEVEL=$(1) STAGE=abstract FROM_STAGE=final CORNER=$$$$corner DXB_VIEW_SDC=1 \
+	  SDC_FILE=$(call flow_sdc,$(1)) THREADS=$(PNR_THREADS) \
+	  $(PNR) flow/common/abstract.tcl > build/$(1)/abstract/run_$$$$corner.log 2>&1 \
+	    || { tail -25 build/$(1)/abstract/run_$$$$corner.log; exit 1; }; \
 	done; \
-	echo "dxb_slice abstract: done in $$(( $$(date +%s) - start )) s"
+	echo "$(1) views: done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
-abstract-dxb_slice: $(SLICE_VIEWS)
+$(foreach level,$(LEVELS),$(eval abstract-$(level): $(call views,$(level))))
+.PHONY: $(foreach level,$(LEVELS),abstract-$(level))
+
+# HAND-OFF
+
+# Every view of both levels, as chip integration takes them: layout,
+# abstract, timing per corner, netlist, extracted wires per corner and the
+# constraints of each mode. ASAP7 has one set of extraction rules, so the
+# three SPEF files of a level hold the same extraction.
+HANDOFF := build/handoff
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
+  $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(1)_$(mode).sdc))
+
+$(HANDOFF)/%.gds: build/$$(notdir $$*)/final/$$(notdir $$*).gds ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.lef: build/$$(notdir $$*)/abstract/$$(notdir $$*).lef ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.lib: build/$$(call level_of,$$*)/abstract/$$(notdir $$*).lib ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.v: build/$$(notdir $$*)/final/$$(notdir $$*).v ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.spef: build/$$(call level_of,$$*)/final/$$(call level_of,$$*).spef ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.sdc: constraints/$$(call level_of,$$*)/$$(lastword $$(subst _, ,$$(notdir $$*))).sdc ; @mkdir -p $(@D) && cp $< $@
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	@echo "hand-off views in $(HANDOFF)"
 
 # TIMING
 
-# Placed timing at the slow corner in every mode, from each mode's own
-# constraints.
-timing-%: build/%/place/$$*.odb
+# Timing of a stage in every mode, from each mode's own constraints: at the
+# slow corner on placed wires, and at the slow and fast corners from the
+# clock tree on, with extracted wires once routed.
+TIMING_STAGE ?= place
+
+timing-%: build/%/$(TIMING_STAGE)/$$*.odb
 	@for mode in $(MODES); do \
-	  LEVEL=$* STAGE=timing FROM_STAGE=place SDC_FILE=$(call mode_sdc,$*,$$mode) \
-	  THREADS=$(PNR_THREADS) $(PNR) flow/common/report_timing.tcl > build/$*/place/timing_$$mode.log 2>&1 \
-	    || { tail -25 build/$*/place/timing_$$mode.log; exit 1; }; \
-	  echo "$* $$mode: $$(grep -E '^(worst slack|tns)' build/$*/place/timing_$$mode.log | tr '\n' ' ')"; \
+	  LEVEL=$* STAGE=timing FROM_STAGE=$(TIMING_STAGE) SDC_FILE=$(call mode_sdc,$*,$$mode) \
+	  THREADS=$(PNR_THREADS) $(PNR) flow/common/report_timing.tcl \
+	    > build/$*/$(TIMING_STAGE)/timing_$$mode.log 2>&1 \
+	    || { tail -25 build/$*/$(TIMING_STAGE)/timing_$$mode.log; exit 1; }; \
+	  echo "$* $(TIMING_STAGE) $$mode: $$(grep -E '^(SS|FF) (setup|hold):' build/$*/$(TIMING_STAGE)/timing_$$mode.log | tr '\n' ' ')"; \
 	done
 
 # PICTURES
@@ -132,12 +187,12 @@ PICTURE_WIDTH_dxb := 1200
 picture-%: runs/pictures/%.png
 	@echo "wrote $<"
 
-runs/pictures/%.png: build/%/place/$$*.def flow/common/picture.tcl
+runs/pictures/%.png: build/%/final/$$*.def flow/common/picture.tcl
 	@mkdir -p $(@D)
 	@LEVEL=$* DEF=$< PICTURE=$@ WIDTH=$(PICTURE_WIDTH_$*) \
-	BLOCK_LEFS="$(wildcard $(PLATFORM)/lef/fake*_32x46.lef) $(if $(filter dxb,$*),$(PLATFORM)/lef/fakeram_256x64.lef build/dxb_slice/abstract/dxb_slice.lef)" \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/$*/place/picture.log 2>&1 \
-	  || { tail -25 build/$*/place/picture.log; exit 1; }
+	BLOCK_LEFS="$(MACRO_LEFS_$*)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/$*/final/picture.log 2>&1 \
+	  || { tail -25 build/$*/final/picture.log; exit 1; }
 
 # CHECKS
 check-layout-%: build/%/place/$$*.odb

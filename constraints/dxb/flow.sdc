@@ -21,7 +21,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # PORT DRIVERS AND LOADS
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The layout writes each level's timing views with DXB_VIEW_SDC set, since a
+# view would count the port driver into every arc.
+if {![info exists ::env(DXB_VIEW_SDC)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -50,10 +54,20 @@ set_output_delay {*}$core -min 0 -add_delay [get_ports scan_out*]
 # BIST PORTS
 set_output_delay {*}$core -max [expr {$period / 2}] [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core -min 0 [get_ports {bist_done bist_fail}]
+# The BIST enable is static, and the slices' views time it at their pins. The
+# flow gives it half of clk_core too, so that its wire to the four slices is
+# buffered like the other test pins.
+set_input_delay {*}$core -max [expr {$period / 2}] [get_ports bist_en]
+set_input_delay {*}$core -min 0 [get_ports bist_en]
 
 # RESET
 # rst_n is asynchronous, so its wire to the synchronizer and through the test
 # bypass is bounded to one period
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer takes the release at any time, so rst_n has no hold check
-set_false_path -hold -from [get_ports rst_n]
+# In shift the tester drives rst_n on scan_clk, and sign-off checks its
+# removal at the synchronizer against scan_clk, so the flow repairs that hold.
+# The late side stays with the bound above.
+set_input_delay {*}$scan -min 0 [get_ports rst_n]
+# Under clk_core the synchronizer takes the release at any time, so rst_n has
+# no hold check there
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_core]

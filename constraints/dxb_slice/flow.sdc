@@ -17,7 +17,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_32x46 */faker
 
 # PORT DRIVERS AND LOADS
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The layout writes each level's timing views with DXB_VIEW_SDC set, since a
+# view would count the port driver into every arc.
+if {![info exists ::env(DXB_VIEW_SDC)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

@@ -1,9 +1,8 @@
 source flow/common/setup.tcl
-
-# VIEWS
-estimate_parasitics -placement
+read_stage_parasitics final
 check_constrained
 
+# VIEWS
 set directory $results/abstract
 file mkdir $directory
 write_timing_model -library_name ${level}_$corner -cell_name $level $directory/${level}_$corner.lib

@@ -1,8 +1,100 @@
 source flow/common/setup.tcl
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# MEMORY CLOCK PINS
+
+# The tree builder would put the memories on a tree of their own and clock
+# them well before the registers, which costs hold buffers on every memory
+# input. Their clock pins leave the tree's net until it is built, and then
+# each memory gets a buffer beside its pins, fed from the register tree.
+set memory_pins {}
+foreach inst [block_instances fake*] {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_clock]} {
+      set iterm [$block findITerm [get_full_name $pin]]
+      lappend memory_pins [list $inst $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
 
 # CLOCK TREE
 set_dont_use $dont_use_cells
 source flow/$level/clock.tcl
+
+# A leaf of the register tree is a net into register clock pins that is
+# reached from the root net through buffers alone, so behind no clock gate.
+proc tree_leaf {net root} {
+  set block [ord::get_db_block]
+  set leaf $net
+  while {$net ne $root} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set leaf_input [[$driver getInst] findITerm A]
+    set net [$leaf_input getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return $leaf
+}
+
+# Each memory's clock pins join the net that feeds the buffer of the nearest
+# register leaf, through a buffer of their own, so that they are clocked
+# about when the registers around them are.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lappend register_pins $iterm
+}
+foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
+  set pins {}
+  foreach entry $memory_pins {
+    lassign $entry owner iterm root
+    if {$owner eq $inst} {
+      lappend pins $iterm
+    }
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance Inf
+  foreach iterm $register_pins {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance && [tree_leaf [$iterm getNet] $root] ne ""} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of the clock tree for [$inst getName]"
+  }
+  set leaf_driver [lindex [lmap iterm [[$best getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set feed [[[$leaf_driver getInst] findITerm A] getNet]
+  foreach iterm $pins {
+    $iterm connect $feed
+  }
+  set name [string map {. _ / _} [$inst getName]]
+  insert_buffer -buffer_cell $memory_clock_buffer \
+    -load_pins [lmap iterm $pins {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] \
+    -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]] \
+    -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "clock: %s on the leaf of %s, %.1f um away" [$inst getName] \
+    [[$best getInst] getName] [expr {double($best_distance) / $units}]]
+}
+
+# POST-TREE CONSTRAINTS
 
 # The port budgets count from the mean clock arrival, which the constraints
 # take from the built tree, so they are read again once it stands.
@@ -10,9 +102,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_tree
 
 # REPAIR
-repair_timing -setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

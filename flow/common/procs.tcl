@@ -168,8 +168,70 @@ proc write_stage {stage} {
   write_def $directory/$::level.def
 }
 
+# Extract the routed wires and time them at every corner loaded. ASAP7 has
+# one set of extraction rules, so one file serves all corners.
+proc extract_stage {stage} {
+  set spef build/$::level/$stage/$::level.spef
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_stage_parasitics $stage
+}
+
+proc read_stage_parasitics {stage} {
+  set spef build/$::level/$stage/$::level.spef
+  if {![file exists $spef]} {
+    error "$spef is missing"
+  }
+  foreach corner $::corners {
+    if {[llength $::corners] > 1} {
+      read_spef -corner $corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
+}
+
+# Worst slack and total negative slack, late and early, at each corner.
+proc report_corners {} {
+  foreach scene [sta::scenes] corner $::corners {
+    foreach {check side} {setup max hold min} {
+      puts [format "%s %s: worst slack %.2f tns %.2f" $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+}
+
 proc report_stage {} {
   report_design_area
-  report_worst_slack -max
-  report_tns
+  report_corners
+}
+
+# CLOCK TREE
+
+# Latency and skew per corner, and the slowest edge at any clock pin of a
+# register, clock gate or macro over all corners loaded.
+proc report_clock_tree {{limit 60}} {
+  foreach corner $::corners {
+    puts "corner $corner"
+    report_clock_latency -corner $corner
+  }
+  set pins [all_registers -clock_pins]
+  foreach inst [get_cells -filter "ref_name =~ ICG*"] {
+    lappend pins {*}[get_pins [get_full_name $inst]/CLK]
+  }
+  set worst 0.0
+  set slowest ""
+  set over 0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set slowest [get_full_name $pin]
+    }
+  }
+  puts [format "clock slew: worst %.1f at %s, %d of %d pins over %g" $worst $slowest $over [llength $pins] $limit]
 }

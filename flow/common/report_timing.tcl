@@ -1,7 +1,9 @@
 source flow/common/setup.tcl
 
-estimate_parasitics -placement
+if {$::env(FROM_STAGE) in {route eco final}} {
+  read_stage_parasitics $::env(FROM_STAGE)
+} else {
+  estimate_parasitics -placement
+}
 check_constrained
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_corners

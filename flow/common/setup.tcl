@@ -1,11 +1,29 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set results build/$level
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count $::env(THREADS)
 
 source flow/common/procs.tcl
 source flow/$level/setup.tcl
+
+# CORNERS
+
+# Placement is timed at the slow corner alone. From the clock tree on, the
+# fast corner is loaded beside it so that hold is repaired where it binds.
+# A timing view is written with its own corner alone.
+set tree_stages {clock route eco final}
+set tree_built [expr {[info exists ::env(FROM_STAGE)] && $::env(FROM_STAGE) in $tree_stages}]
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} elseif {$tree_built || $::env(STAGE) in $tree_stages} {
+  set corners {SS FF}
+} else {
+  set corners {SS}
+}
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -16,14 +34,21 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+foreach library_corner $corners {
+  set libraries {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_${date}.lib.gz
+    }
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach lib $block_libs {
-  read_liberty $lib
+  foreach library [concat $libraries [block_libs $library_corner]] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $library_corner $library
+    } else {
+      read_liberty $library
+    }
+  }
 }
 
 # DESIGN
@@ -35,7 +60,13 @@ if {$::env(STAGE) eq "floorplan"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# The port budgets count from the mean clock arrival at the registers once a
+# tree stands, which the constraints take from the design as read.
+set ::clock_tree_built $tree_built
 read_constraints $::env(SDC_FILE)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # PARASITICS
 

@@ -153,17 +153,87 @@ set memory_width [expr {double([$memory_master getWidth]) / $units}]
 set memory_height [expr {double([$memory_master getHeight]) / $units}]
 set memory_y [expr {floor(($monitor_y - $memory_height / 2) / 0.048) * 0.048}]
 set group_start [expr {[lindex $monitor 2] + $memory_halo}]
-set spare [expr {$core_right - $group_start - 8 * $memory_width - 4 * $memory_channel}]
+
+# Memories that stand back to back keep at least the M4 spacing between
+# their obstructions once their origins are snapped to the site grid, which
+# can add up to that spacing and a site to each step.
+set m4_spacing [expr {double([[[ord::get_db_tech] findLayer M4] getSpacing]) / $units}]
+set spare [expr {$core_right - $group_start - 8 * $memory_width - 4 * $memory_channel -
+  8 * ($m4_spacing + $site_width)}]
 if {$spare < 0} {
   error "the delay memories don't fit east of the monitor"
 }
-set x $group_start
+set x [expr {$group_start - $m4_spacing}]
 foreach index {0 1 4 5 2 3 6 7} orient {MY R0 MY R0 MY R0 MY R0} \
     gap [list $memory_channel 0 $memory_channel [expr {$spare / 2}] $memory_channel 0 $memory_channel 0] {
-  set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+  set x [expr {ceil(($x + $m4_spacing) / $site_width - 1e-6) * $site_width}]
   place_macro -macro_name [[lindex $memories $index] getName] -location [list $x $memory_y] -orientation $orient
   set x [expr {$x + $memory_width + $gap}]
 }
+
+# CLOCK MUX
+
+# The cell that drives the slices' clock pins is the root of the tree. It is
+# fixed in the row nearest the middle of those four pins, which lies on the
+# band's centre line, clear of the delay memories, so that the tree reaches
+# the slices and the band's registers alike.
+set clock_net [[[lindex $slices 0] findITerm clk] getNet]
+set clock_root {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set clock_root [$iterm getInst]
+  }
+}
+if {$clock_root eq ""} {
+  error "no cell drives the slices' clock pins"
+}
+set pin_x 0.0
+set pin_y 0.0
+foreach inst $slices {
+  if {[[$inst findITerm clk] getNet] ne $clock_net} {
+    error "[$inst getName] is clocked from another net"
+  }
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set pin_x [expr {$pin_x + $x / 4.0}]
+  set pin_y [expr {$pin_y + $y / 4.0}]
+}
+
+set root_width [[$clock_root getMaster] getWidth]
+set halo [expr {round($memory_halo * $units)}]
+set best {}
+set best_distance Inf
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set step [$row getSpacing]
+  set x [expr {[$box xMin] + round(($pin_x - [$box xMin]) / $step) * $step}]
+  set y [$box yMin]
+  if {$x < [$box xMin] || $x + $root_width > [$box xMax]} {
+    continue
+  }
+  set clear 1
+  foreach inst [block_instances *] {
+    set macro [$inst getBBox]
+    if {$x + $root_width > [$macro xMin] - $halo && $x < [$macro xMax] + $halo &&
+        [$box yMax] > [$macro yMin] - $halo && $y < [$macro yMax] + $halo} {
+      set clear 0
+    }
+  }
+  set distance [expr {abs($y - $pin_y)}]
+  if {$clear && $distance < $best_distance} {
+    set best [list $x $y [$row getOrient]]
+    set best_distance $distance
+  }
+}
+if {$best eq ""} {
+  error "no free row near the middle of the slices' clock pins"
+}
+lassign $best x y orient
+$clock_root setOrient $orient
+$clock_root setLocation $x $y
+$clock_root setPlacementStatus FIRM
+puts [format "clock root: %s at %.2f %.2f um, %.2f um from the middle of the slices' clock pins" \
+  [$clock_root getName] [expr {double($x) / $units}] [expr {double($y) / $units}] \
+  [expr {double($best_distance) / $units}]]
 
 # TAPS
 tapcell -distance 25 \

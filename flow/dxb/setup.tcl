@@ -3,9 +3,13 @@ set slice_views build/dxb_slice/abstract
 set block_lefs [list \
   $platform/lef/fakeram_256x64.lef \
   $slice_views/dxb_slice.lef]
-set block_libs [list \
-  $platform/lib/NLDM/fakeram_256x64.lib \
-  $slice_views/dxb_slice_$corner.lib]
+
+# The delay memory has one view, which serves every corner.
+proc block_libs {corner} {
+  return [list \
+    $::platform/lib/NLDM/fakeram_256x64.lib \
+    $::slice_views/dxb_slice_$corner.lib]
+}
 
 # FLOORPLAN
 
@@ -43,6 +47,8 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # CLOCK TREE
+set memory_clock_buffer BUFx12f_ASAP7_75t_R
+set setup_margin 10
 set hold_margin 10
 
 # ROUTING STAGE

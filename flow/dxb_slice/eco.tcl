@@ -1,3 +1,4 @@
 # TIMING REPAIR
-repair_timing -setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

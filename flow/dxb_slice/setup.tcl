@@ -2,9 +2,13 @@
 set block_lefs [list \
   $platform/lef/fakeram_32x46.lef \
   $platform/lef/fakeregfile_32x46.lef]
-set block_libs [list \
-  $platform/lib/NLDM/fakeram_32x46.lib \
-  $platform/lib/NLDM/fakeregfile_32x46.lib]
+
+# The memories have one view, which serves every corner.
+proc block_libs {corner} {
+  return [list \
+    $::platform/lib/NLDM/fakeram_32x46.lib \
+    $::platform/lib/NLDM/fakeregfile_32x46.lib]
+}
 
 # FLOORPLAN
 
@@ -32,6 +36,8 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # CLOCK TREE
+set memory_clock_buffer BUFx12f_ASAP7_75t_R
+set setup_margin 10
 set hold_margin 10
 
 # ROUTING STAGE
