@@ -12,17 +12,6 @@ SCAN_FLOP = re.compile(r"SDFH")
 ANY_SCAN_FLOP = re.compile(r"SDF[HL]")
 
 
-class Segment:
-    """A chain from an input pin back to an output pin of one module."""
-
-    def __init__(self, start, end, flops, inversions, block=None):
-        self.start = start
-        self.end = end
-        self.flops = flops
-        self.inversions = inversions
-        self.block = block
-
-
 def trace_back(design, output_bit):
     """Walk from an output port or pin back to the port that feeds the chain, counting flops and inversions."""
     flops = []
