@@ -801,8 +801,8 @@ module dxb_tb;
 
     task test_framing();
       bit page_before;
-      int resync_extra[4];
-      resync_extra = '{1, 2, 9, 17};
+      int resync_extra[6];
+      resync_extra = '{1, 2, 8, 9, 16, 17};
       gap_inside_percent = 15;
       gap_between_percent = 25;
       gap_limit = 4;
@@ -946,11 +946,13 @@ module dxb_tb;
       send_expect(swap_packet(), ACCEPT, "swap request inside 32 frames of the last swap");
       send_expect(swap_packet(), REASON_PENDING, "back-to-back swap request");
       wait_start = model.frame;
-      while (model.pending) begin
+      while (model.pending_frame > model.frame) begin
         logic [63:0] packet;
         int pick;
         int outcome;
-        pick = (model.frame - wait_start) % 9;
+
+        // Kind 0, a route write, falls in the last frame of the wait
+        pick = (model.pending_frame - 1 - model.frame) % 9;
         outcome = REASON_PENDING;
         case (pick)
           0: packet = route_packet(2, 1, 6, 46'(random64()) & ~(46'h1f << 7) & ~(46'h1f << 30));
@@ -977,6 +979,8 @@ module dxb_tb;
       end
       if (model.frame - wait_start < 20)
         fail("the pending wait was shorter than the test intends");
+      send_expect(route_packet(2, 1, 6, 46'h0123_4567_89ab & ~(46'h1f << 30)), ACCEPT,
+                  "route write in the frame of the swap");
       send_filler(2);
 
       // Single route at full scale and unity gain, live from the first swap to the second
@@ -1092,6 +1096,11 @@ module dxb_tb;
       send_beats(filler_packet(), 3, 8);
       pulse_reset(MIN_RESET_EDGES, 1);
       restart(1);
+
+      // No bound on the first swap after a reset
+      send_expect(swap_packet(), ACCEPT, "swap request in frame 1 after the reset");
+      if (model.pending_frame != model.frame)
+        fail("the first swap after the reset is held back in the model");
       repeat (40) begin
         send_filler(1);
         check_silent_frame("frame after the reset, before any write");
