@@ -100,7 +100,8 @@
   "macros": [
     "fakeram_32x46",
     "fakeregfile_32x46",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dxb_slice"
   ],
   "platform": "asap7",
   "flow": {

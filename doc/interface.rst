@@ -260,7 +260,7 @@ Reset
 
 ``rst_n`` low resets the whole design at once. It must stay low for at least 4 rising edges of ``clk_core``. The design has one functional clock, so there is no partial reset and no crossing between clocks to clear.
 
-The reset reaches the registers through a synchronizer and a registered tree. From the third rising edge with ``rst_n`` low until the clear sequence ends, input beats are ignored and ``m_axis_cmp_tvalid``, ``bist_done`` and ``bist_fail`` are low. A frame in flight when ``rst_n`` falls is lost, and so are output frames not yet sent. Output in the first two edges with ``rst_n`` low is not specified. After ``rst_n`` rises, counting edge 1 as the first rising edge of ``clk_core`` at which ``rst_n`` is high, a clear sequence writes zero to every delay memory word, every accumulator slot and every route-table word of both pages. The first beat taken is the one sampled at edge 260. Beats sampled at edges 1 to 259 are ignored. After reset page 0 is active, every route is disabled, both delay copies are zero, and counters and frame numbers start from zero.
+The reset reaches the registers through a synchronizer and a registered tree. The output registers are reset at the third rising edge with ``rst_n`` low, so the receiver sees ``m_axis_cmp_tvalid``, ``bist_done`` and ``bist_fail`` low from the fourth such edge until the clear sequence ends. What it sees at the first three edges is not specified. A frame in flight when ``rst_n`` falls is lost, and so are output frames not yet sent, and beats are ignored until the clear ends. After ``rst_n`` rises, counting edge 1 as the first rising edge of ``clk_core`` at which ``rst_n`` is high, a clear sequence writes zero to every delay memory word, every accumulator slot and every route-table word of both pages. The first beat taken is the one sampled at edge 260. Beats sampled at edges 1 to 259 are ignored. After reset page 0 is active, every route is disabled, both delay copies are zero, and counters and frame numbers start from zero.
 
 Memory BIST
 -----------

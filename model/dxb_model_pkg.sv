@@ -9,6 +9,7 @@ package dxb_model_pkg;
   localparam int FIRST_BEAT_EDGE = 260;
   localparam int BIST_LIMIT = 3000;
   localparam int MIN_RESET_EDGES = 4;
+  localparam int RESET_OUTPUT_EDGES = 3;   // edges with rst_n low at which the outputs are free
   localparam int SWAP_SPACING = 32;
 
   // OPCODES AND REJECT REASONS

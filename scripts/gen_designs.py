@@ -70,7 +70,7 @@ def main():
         {"port": "rst_n", "active": "low", "sync": False},
         bench(top_files),
         ["constraints/dxb/func.sdc"],
-        MACROS,
+        MACROS + ["dxb_slice"],
     )
     slice_design = design(
         "dxb_slice",

@@ -193,6 +193,12 @@ module dxb_tb;
       if (!checking)
         return;
 
+      // The reset reaches the output registers through the synchronizer and
+      // the registered tree, so the outputs are free for the first three edges
+      // with rst_n low
+      if (in_reset && low_edges <= RESET_OUTPUT_EDGES)
+        return;
+
       if (expected.size() > 0 && expected[0].last_edge + longint'(LATENCY) <= edge_number) begin
         expected_frame frame;
         int beat;
