@@ -1,11 +1,17 @@
 source flow/common/setup.tcl
 
+# PORT BUFFERS
+
+# Every port that switches meets a buffer first, so that the port sees one
+# known load and the logic behind it one known driver.
+set_dont_use $dont_use_cells
+buffer_ports -inputs -outputs
+
 # REPAIR
 
 # The scan enable is held by case analysis in the functional mode, and the
 # repair leaves such nets alone unless told, so it needs -case_ports to get
 # its buffer tree.
-set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -13,13 +13,14 @@ proc block_libs {corner} {
 # FLOORPLAN
 
 # The outline is sized for 54% utilization on the final layout. Synthesis
-# gives 2,966 um2 of standard cells, and scan flops, repair, the clock tree
-# and hold buffers add about 15% by the final layout, to 3,411 um2. With the
-# seven macros (3 x 68.1 + 4 x 102.1 = 613 um2) and the taps (35 um2) the
-# core needs 4,059 / 0.54 = 7,517 um2, which is 123.1 x 61.0 um in whole
-# sites and rows. A margin of two rows around it makes a 2:1 die.
-set die_width 124.2
-set die_height 62.1
+# gives 2,966 um2 of standard cells. The first full pass ended with 4,177 um2
+# of cells, taps and macros on a core of 7,513 um2 (55.6%), because scan,
+# port buffers, the clock tree and hold buffers added 19% to the standard
+# cells, not the 15% first assumed. At 54% the core needs 7,735 um2, which is
+# 125.28 x 62.10 um in whole sites and rows. A margin of two rows around it
+# makes a 2:1 die of 126.36 x 63.18 um, at 53.7%.
+set die_width 126.36
+set die_height 63.18
 set core_margin 0.54
 
 # Pin channels beside the memories, each shared by two facing pin edges.
