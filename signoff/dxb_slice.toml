@@ -26,6 +26,11 @@ model = ["macros/fakeram_32x46.v"]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
 
+# The bench is the top's, so it needs the delay memory's model too
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
