@@ -70,7 +70,7 @@ define update_stamp
 endef
 
 build/%/inputs.sha: $$(call stage_prerequisites,$$(call level_of,$$*),$$(call stage_of,$$*)) FORCE
-	$(call update_stamp,$(call stage_inputs,$(call level_of,$*),$(call stage_of,$*)),$(PNR))
+	$(call update_stamp,$(call stage_inputs,$(call level_of,$*),$(call stage_of,$*)),$(PNR_STAMP))
 
 # Each stage writes LEVEL.odb for the flow and LEVEL.def for other tools.
 build/%.odb: build/$$(dir $$*)inputs.sha
@@ -122,7 +122,7 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final/$(level).gds
 # libraries, and from the flow's constraints without port drivers, which the
 # view would otherwise count into every arc.
 build/%/abstract/inputs.sha: build/%/final/$$*.odb FORCE
-	$(call update_stamp,$< build/$*/final/$*.spef $(COMMON_SCRIPTS) flow/$*/setup.tcl flow/common/abstract.tcl $(call flow_sdc,$*),$(PNR))
+	$(call update_stamp,$< build/$*/final/$*.spef $(COMMON_SCRIPTS) flow/$*/setup.tcl flow/common/abstract.tcl $(call flow_sdc,$*),$(PNR_STAMP))
 
 define views_rule
 $(call views,$(1)) &: build/$(1)/abstract/inputs.sha

@@ -4,7 +4,7 @@ file mkdir $results/route
 # GLOBAL ROUTE
 set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $results/route/congestion.rpt
+global_route -congestion_report_file $results/route/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
