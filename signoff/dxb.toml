@@ -1,4 +1,4 @@
-include = "signoff/dxb.limits.toml"
+include = ["signoff/dxb.limits.toml", "signoff/dxb.bumps.toml"]
 design = "designs/dxb.json"
 
 [files]
@@ -17,6 +17,19 @@ sdc = ["constraints/dxb/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/dxb/bist.sdc"]
+
+# POWER
+# The virus run gives the activity. Memory power is the estimate of the
+# specification, since the kit's views carry placeholder energies.
+[power]
+workload = "test=virus"
+macro_mw = { fakeram_32x46 = 1.2, fakeregfile_32x46 = 1.2, fakeram_256x64 = 2.5 }
+
+# The bump list is written by the floorplan and committed, so that the
+# configuration reads without a build
+[[rebuilt]]
+committed = "signoff/dxb.bumps.toml"
+built = "build/dxb/floorplan/bumps.toml"
 
 [[macro]]
 name = "fakeram_32x46"

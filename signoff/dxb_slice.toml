@@ -18,6 +18,13 @@ sdc = ["constraints/dxb_slice/shift.sdc"]
 name = "bist"
 sdc = ["constraints/dxb_slice/bist.sdc"]
 
+# POWER
+# The virus run gives the activity. Memory power is the estimate of the
+# specification, since the kit's views carry placeholder energies.
+[power]
+workload = "test=virus"
+macro_mw = { fakeram_32x46 = 1.2, fakeregfile_32x46 = 1.2 }
+
 [[macro]]
 name = "fakeram_32x46"
 model = ["macros/fakeram_32x46.v"]
