@@ -8,6 +8,8 @@ package dxb_model_pkg;
   localparam int LATENCY = 40;        // last input beat to first output beat, in edges
   localparam int FIRST_BEAT_EDGE = 260;
   localparam int BIST_LIMIT = 3000;
+  localparam int BIST_RUN_EDGES = 2562;    // edges with bist_en high that the test takes
+  localparam int BIST_OUTPUT_EDGES = 2;    // from bist_en sampled to bist_done seen
   localparam int MIN_RESET_EDGES = 4;
   localparam int RESET_OUTPUT_EDGES = 3;   // edges with rst_n low at which the outputs are free
   localparam int SWAP_SPACING = 32;

@@ -80,6 +80,8 @@ module dxb_tb;
     longint         release_edge;        // edge 1 of the last reset
     longint         bist_start_edge;
     longint         bist_done_edge;
+    int             bist_high[BIST_OUTPUT_EDGES + 1];   // edges in a row with bist_en high, now and before
+    bit             bist_since_reset;
     bit             in_reset;
     bit             checking;
     int             low_edges;
@@ -190,6 +192,7 @@ module dxb_tb;
     endfunction
 
     function void check_outputs();
+      bit want_done;
       if (!checking)
         return;
 
@@ -218,23 +221,17 @@ module dxb_tb;
         fail($sformatf("output beat where none is due: tvalid %b tlast %b tdata %h",
                        m_axis_cmp_tvalid, m_axis_cmp_tlast, m_axis_cmp_tdata));
 
-      if (ports.bist_en !== 1'b1) begin
-        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
-          fail($sformatf("bist_done %b bist_fail %b outside the memory test", bist_done, bist_fail));
-      end
-      else if (bist_done === 1'b1) begin
-        if (bist_done_edge < 0) begin
-          bist_done_edge = edge_number;
-          $display("bist_done at cycle %0d of the memory test", edge_number - bist_start_edge);
-        end
-        if (bist_fail !== 1'b0)
-          fail($sformatf("bist_fail %b with bist_done", bist_fail));
-      end
-      else begin
-        if (bist_done_edge >= 0)
-          fail("bist_done fell while bist_en was high");
-        if (edge_number - bist_start_edge > longint'(BIST_LIMIT))
-          fail($sformatf("bist_done still %b after %0d cycles", bist_done, edge_number - bist_start_edge));
+      // bist_done is seen two edges after bist_en, and only once bist_en has
+      // been high for the whole test, so it also falls two edges after bist_en
+      want_done = bist_high[BIST_OUTPUT_EDGES] >= BIST_RUN_EDGES;
+      if (bist_done !== want_done)
+        fail($sformatf("bist_done %b, expected %b, at cycle %0d of the memory test (bist_en high at %0d edges in a row two edges before)",
+                       bist_done, want_done, edge_number - bist_start_edge, bist_high[BIST_OUTPUT_EDGES]));
+      if (bist_fail !== 1'b0)
+        fail($sformatf("bist_fail %b with bist_done %b", bist_fail, bist_done));
+      if (want_done && bist_done_edge < 0) begin
+        bist_done_edge = edge_number;
+        $display("bist_done at cycle %0d of the memory test", edge_number - bist_start_edge);
       end
     endfunction
 
@@ -255,7 +252,28 @@ module dxb_tb;
         if (low_edges > MIN_RESET_EDGES)
           checking = 1;
       end
+
+      for (int k = BIST_OUTPUT_EDGES; k > 0; k--)
+        bist_high[k] = bist_high[k - 1];
+      if (ports.rst_n !== 1'b1) begin
+        bist_high[0] = 0;
+        bist_since_reset = 0;
+      end
+      else if (ports.bist_en === 1'b1) begin
+        bist_high[0]++;
+        bist_since_reset = 1;
+      end
+      else
+        bist_high[0] = 0;
+      if (bist_high[0] == 1) begin
+        bist_start_edge = edge_number;
+        bist_done_edge = -1;
+      end
       check_outputs();
+
+      // The memory test overwrites the tables, so no beat may follow it before a reset
+      if (valid && bist_since_reset && ports.bist_en !== 1'b1)
+        fail("a beat is sent after the memory test without a reset");
 
       ports.s_axis_car_tvalid = valid;
       // Junk on the data lines while tvalid is low
@@ -1151,7 +1169,23 @@ module dxb_tb;
     endtask
 
     // BIST
+
+    // Runs the memory test with random beats that must be ignored, and holds
+    // bist_en for the given number of cycles after bist_done
+    task memory_test(int hold);
+      ports.bist_en = 1;
+      step_random(50, 12);
+      while (bist_done_edge < 0 && edge_number - bist_start_edge <= longint'(BIST_LIMIT))
+        step_random(50, 12);
+      if (bist_done_edge < 0)
+        fail($sformatf("bist_done still low after %0d cycles", BIST_LIMIT));
+      repeat (hold)
+        step_random(50, 12);
+    endtask
+
     task test_bist();
+      int break_cycles[3];
+      break_cycles = '{301, 302, 10};
       gap_inside_percent = 5;
       gap_between_percent = 10;
       gap_limit = 2;
@@ -1166,13 +1200,23 @@ module dxb_tb;
       if (expected.size() != 0)
         fail("output frames still due when the memory test starts");
 
+      // A whole test, then bist_en falls without a reset
+      memory_test(64);
+      ports.bist_en = 0;
+      repeat (20)
+        step(0, '0, 0);
+
+      // bist_en low at single edges restarts the test: in a read of every
+      // memory, in a write of the delay memories and in the first element
       ports.bist_en = 1;
-      bist_start_edge = edge_number;
-      bist_done_edge = -1;
-      while (bist_done_edge < 0 && edge_number - bist_start_edge <= longint'(BIST_LIMIT))
-        step_random(50, 12);
-      repeat (64)
-        step_random(50, 12);
+      foreach (break_cycles[k]) begin
+        while (bist_high[0] < break_cycles[k])
+          step_random(50, 12);
+        ports.bist_en = 0;
+        step(0, '0, 0);
+        ports.bist_en = 1;
+      end
+      memory_test(64);
 
       pulse_reset(MIN_RESET_EDGES, 1);
       run_clear(1);
@@ -1253,6 +1297,8 @@ module dxb_tb;
       release_edge = 0;
       bist_start_edge = 0;
       bist_done_edge = -1;
+      bist_high = '{default: 0};
+      bist_since_reset = 0;
       in_reset = 0;
       checking = 0;
       low_edges = 0;
