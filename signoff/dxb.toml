@@ -22,7 +22,7 @@ sdc = ["constraints/dxb/bist.sdc"]
 # The virus run gives the activity. Memory power is the estimate of the
 # specification, since the kit's views carry placeholder energies.
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=7"
 macro_mw = { fakeram_32x46 = 1.2, fakeregfile_32x46 = 1.2, fakeram_256x64 = 2.5 }
 
 # The bump list is written by the floorplan and committed, so that the
@@ -42,6 +42,11 @@ model = ["macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/delay_memory_stuck_bit.patch"
+fails = "bench"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -22,7 +22,7 @@ sdc = ["constraints/dxb_slice/bist.sdc"]
 # The virus run gives the activity. Memory power is the estimate of the
 # specification, since the kit's views carry placeholder energies.
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=7"
 macro_mw = { fakeram_32x46 = 1.2, fakeregfile_32x46 = 1.2 }
 
 [[macro]]
@@ -37,6 +37,11 @@ model = ["macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock mux and the reset bypass that test_mode selects stand in the top, so the slice's port drives nothing inside it"
 
 [[inserted]]
 hold = { scan_en = 0 }
