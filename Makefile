@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/layout.mk
+include mk/own.mk
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow

@@ -57,6 +57,7 @@ reason = "scan chains are stitched by location after placement"
 [[macro]]
 name = "dxb_slice"
 lef = "build/dxb_slice/abstract/dxb_slice.lef"
+gds = "build/dxb_slice/final/dxb_slice.gds"
 lib = { slow = "build/dxb_slice/abstract/dxb_slice_SS.lib", typical = "build/dxb_slice/abstract/dxb_slice_TT.lib", fast = "build/dxb_slice/abstract/dxb_slice_FF.lib" }
 
 [[timing.port]]
