@@ -42,7 +42,7 @@ module reset_tb;
   // CHECK
   int unknown [string];
 
-  task automatic check_known(input string name, input logic [19:0] value, input int edge_count);
+  task automatic check_known(input string name, input logic [71:0] value, input int edge_count);
     if ($isunknown(value)) begin
       if (!unknown.exists(name)) begin
         $display("%s is first unknown at edge %0d after the release: %0b", name, edge_count, value);
@@ -51,6 +51,10 @@ module reset_tb;
       unknown[name]++;
     end
   endtask
+
+  // Outputs whose value the interface defines after reset are checked.
+  // scan_out is defined in shift alone: in function mode it shows the last
+  // flop of each chain, which may be a data register without a reset.
 
   // Every register and memory starts unknown. rst_n is low at exactly
   // RESET_EDGES rising edges and rises in the low phase after the last.
@@ -68,7 +72,7 @@ module reset_tb;
         check_known("m_axis_cmp_tlast", m_axis_cmp_tlast, edge_count);
         check_known("bist_done", bist_done, edge_count);
         check_known("bist_fail", bist_fail, edge_count);
-        check_known("scan_out", scan_out, edge_count);
+        check_known("m_axis_cmp_tdata", m_axis_cmp_tdata, edge_count);
       end
     end
 
