@@ -30,6 +30,17 @@ module dxb_tb;
   logic        bist_fail;
   dxb_pins     pins ();
   real         period_ns;
+  bit          reset_drop;
+
+  // The module drops rst_n for the bench. Dropped from the class, it reached
+  // an asynchronous set behind a gate one edge late in the simulator.
+  always @(posedge clk_core)
+    if (reset_drop) begin
+      #(0.1 * period_ns);
+      pins.rst_n = 0;
+      pins.bist_en = 0;
+      reset_drop = 0;
+    end
 
   dxb dut (
     .clk_core          (clk_core),
@@ -82,6 +93,8 @@ module dxb_tb;
     longint         bist_done_edge;
     int             bist_high[BIST_OUTPUT_EDGES + 1];   // edges in a row with bist_en high, now and before
     bit             bist_since_reset;
+    bit             frozen;              // test_mode raised since the last reset
+    logic [75:0]    held_outputs;
     bit             in_reset;
     bit             checking;
     int             low_edges;
@@ -191,6 +204,10 @@ module dxb_tb;
         fail($sformatf("frame %0d beat %0d: tlast %b", frame.number, beat, m_axis_cmp_tlast));
     endfunction
 
+    function logic [75:0] output_bits();
+      return {m_axis_cmp_tvalid, m_axis_cmp_tlast, m_axis_cmp_tdata, bist_done, bist_fail};
+    endfunction
+
     function void check_outputs();
       bit want_done;
       if (!checking)
@@ -201,6 +218,12 @@ module dxb_tb;
       // with rst_n low
       if (in_reset && low_edges <= RESET_OUTPUT_EDGES)
         return;
+
+      if (frozen) begin
+        if (output_bits() !== held_outputs)
+          fail($sformatf("outputs %h changed while test_mode stopped the clock, held %h", output_bits(), held_outputs));
+        return;
+      end
 
       if (expected.size() > 0 && expected[0].last_edge + longint'(LATENCY) <= edge_number) begin
         expected_frame frame;
@@ -258,6 +281,7 @@ module dxb_tb;
       if (ports.rst_n !== 1'b1) begin
         bist_high[0] = 0;
         bist_since_reset = 0;
+        frozen = 0;
       end
       else if (ports.bist_en === 1'b1) begin
         bist_high[0]++;
@@ -274,6 +298,8 @@ module dxb_tb;
       // The memory test overwrites the tables, so no beat may follow it before a reset
       if (valid && bist_since_reset && ports.bist_en !== 1'b1)
         fail("a beat is sent after the memory test without a reset");
+      if (valid && frozen)
+        fail("a beat is sent after test_mode without a reset");
 
       ports.s_axis_car_tvalid = valid;
       // Junk on the data lines while tvalid is low
@@ -417,13 +443,7 @@ module dxb_tb;
     // Pulls rst_n low a tenth of a period after the coming edge, so that the
     // edge after it is the first with rst_n low
     task drop_reset_after_edge();
-      fork
-        begin
-          #(0.6 * period_ns);
-          ports.rst_n = 0;
-          ports.bist_en = 0;
-        end
-      join_none
+      reset_drop = 1;
     endtask
 
     // Holds rst_n low for the given number of edges and releases it before
@@ -1078,6 +1098,18 @@ module dxb_tb;
           fail($sformatf("%s: the model sends remote %0d non-zero", what, remote));
     endtask
 
+    // Raises test_mode for the given number of cycles with scan_clk held low,
+    // so that no register is clocked, and checks that every output holds.
+    // The outputs hold until the reset that must follow.
+    task stop_clock(int cycles);
+      ports.test_mode = 1;
+      held_outputs = output_bits();
+      frozen = 1;
+      repeat (cycles)
+        step(0, '0, 0);
+      ports.test_mode = 0;
+    endtask
+
     // Ends the clear and sends frame 0 from edge 260, its beats contiguous
     task restart(bit traffic);
       int gap_saved;
@@ -1146,8 +1178,10 @@ module dxb_tb;
       swap_and_wait(0);
       send_filler(40);
 
-      // Reset between frames, with no beats during it
+      // Reset between frames, with no beats during it, after test_mode has
+      // stopped the clock with output frames in flight
       idle(5);
+      stop_clock(60);
       pulse_reset(MIN_RESET_EDGES, 0);
       restart(0);
       live_pages();
@@ -1299,6 +1333,8 @@ module dxb_tb;
       bist_done_edge = -1;
       bist_high = '{default: 0};
       bist_since_reset = 0;
+      frozen = 0;
+      held_outputs = '0;
       in_reset = 0;
       checking = 0;
       low_edges = 0;
