@@ -224,3 +224,18 @@ ci-early-dxb: synth-dxb
 	$(SIGNOFF) run signoff/dxb.toml --early build/dxb/synth/synth.v
 
 ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb
+
+# SIGN-OFF
+# Every level from the checkout to GDS and its views, then the sign-off
+# command on the slice and the top in turn, then the project's own checks,
+# which read both runs' results. Each step runs even when one before it
+# failed, and the target fails at the end if any did.
+.PHONY: signoff
+
+signoff: handoff
+	@failed=""; \
+	$(SIGNOFF) run signoff/dxb_slice.toml --out build/signoff/dxb_slice || failed="$$failed dxb_slice"; \
+	$(SIGNOFF) run signoff/dxb.toml --out build/signoff/dxb || failed="$$failed dxb"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off: every level and every own check passed"
