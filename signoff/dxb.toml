@@ -23,7 +23,7 @@ sdc = ["constraints/dxb/bist.sdc"]
 # specification, since the kit's views carry placeholder energies.
 [power]
 workload = "test=virus,seed=7"
-macro_mw = { fakeram_32x46 = 1.2, fakeregfile_32x46 = 1.2, fakeram_256x64 = 2.5 }
+macro_mw = { fakeram_256x64 = 2.5 }
 
 # The bump list is written by the floorplan and committed, so that the
 # configuration reads without a build
@@ -42,6 +42,23 @@ model = ["macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+
+# CROSSINGS
+# rst_n asserts through the synchronizer's set pin at once, and the root of
+# the reset tree samples that assertion. Its release reaches the root only
+# through the two synchronizer stages.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_tree.rst_root"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion through the synchronizer's set pin into the reset tree's root register; the release is synchronized by both stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "two-flop reset synchronizer with asynchronous assertion and synchronous release"
 
 # FAULTS
 [[fault]]
