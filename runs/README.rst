@@ -51,3 +51,39 @@ One row for each run that decided something. Timing is at the slow corner with 5
      - 0.099
      - n/a
      - not recorded
+   * - r03
+     - dxb_slice
+     - GDS
+     - +24.7
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 3,537
+   * - r03
+     - dxb
+     - GDS
+     - +44.5
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 1,682
+   * - r04
+     - dxb_slice
+     - whole sign-off
+     - +31.2
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 3,537
+   * - r05
+     - dxb
+     - whole sign-off
+     - +53.7
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 1,682
