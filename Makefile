@@ -122,8 +122,13 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final/$(level).gds
 # extracted wires, in a session of its own with only that corner's
 # libraries, and from the flow's constraints without port drivers, which the
 # view would otherwise count into every arc.
-build/%/abstract/inputs.sha: build/%/final/$$*.odb FORCE
-	$(call update_stamp,$< build/$*/final/$*.spef $(COMMON_SCRIPTS) flow/$*/setup.tcl flow/common/abstract.tcl $(call flow_sdc,$*),$(PNR_STAMP))
+# The stamp has a rule of its own for each level, since the stage stamps'
+# pattern would otherwise take it in a clean build.
+define views_stamp_rule
+build/$(1)/abstract/inputs.sha: build/$(1)/final/$(1).odb FORCE
+	$$(call update_stamp,$$< build/$(1)/final/$(1).spef $$(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl $$(call flow_sdc,$(1)),$$(PNR_STAMP))
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_stamp_rule,$(level))))
 
 define views_rule
 $(call views,$(1)) &: build/$(1)/abstract/inputs.sha
@@ -203,18 +208,19 @@ check-layout-%: build/%/place/$$*.odb
 ci-flow: place-dxb_slice check-layout-dxb_slice
 
 # CONTINUOUS INTEGRATION
-# The bench and mutants of each level, the slice through placement with its
+# The bench, coverage and mutants of each level, the slice through placement with its
 # chains, the placed slice proved against the RTL, and the early sign-off of
 # each level: the slice on its placed layout, the top on its netlist.
 SIGNOFF ?= signoff
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-designs ci-function-dxb_slice ci-function-dxb ci-early-dxb_slice ci-early-dxb
 
 ci-designs:
 	$(PYTHON) scripts/gen_designs.py --check
 
-ci-function-%: ci-designs
+# A static pattern, since make skips implicit rules for phony targets
+ci-function-dxb_slice ci-function-dxb: ci-function-%: ci-designs
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/$*.function
 
 ci-early-dxb_slice: place-dxb_slice

@@ -162,6 +162,29 @@ The top is a 1.5:1 rectangle, first estimated at 285 x 190 um. Slices 0 and 1 fo
 
 Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e9bd79f, after the first full pass to GDS (run r03) met timing in every mode and corner at both levels with the bench passing. The outlines at freeze are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Ratio
+     - Utilization on the final layout
+   * - dxb_slice
+     - 126.36 x 63.18 um
+     - 2.0:1
+     - 53.8%
+   * - dxb
+     - 288.36 x 192.24 um
+     - 1.5:1
+     - 72.4%, with the slices counted as macros
+
+The top's channels are 11.88 um wide. Later changes to the RTL are made as ECOs.
+
 Power grid and IR drop
 ----------------------
 
