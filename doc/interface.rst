@@ -265,12 +265,12 @@ The reset reaches the registers through a synchronizer and a registered tree. Th
 Memory BIST
 -----------
 
-With ``rst_n`` high, ``test_mode`` and ``scan_en`` low, raising ``bist_en`` runs a March C- test on each of the 36 memories. Functional operation stops: beats are ignored and ``m_axis_cmp_tvalid`` stays low. ``bist_done`` rises within 3,000 cycles and stays high, with ``bist_fail`` valid, until ``bist_en`` falls. ``bist_fail`` is high when any memory read a wrong value. The test overwrites every memory, so a reset must follow before functional use.
+With ``rst_n`` high, ``test_mode`` and ``scan_en`` low, raising ``bist_en`` runs a March C- test on each of the 36 memories. Functional operation stops: beats are ignored and ``m_axis_cmp_tvalid`` stays low. If ``b`` is the first rising edge that samples ``bist_en`` high, ``bist_done`` rises at edge ``b + 2563`` and stays high while ``bist_en`` stays high. If ``f`` is the first edge that samples ``bist_en`` low, ``bist_done`` falls at edge ``f + 2``. A test that ``bist_en`` leaves, even for one edge, starts again from its beginning. ``bist_fail`` is valid while ``bist_done`` is high and low otherwise. It is high when any memory read a wrong value, and a memory's fault stays recorded until the next reset. The test overwrites every memory, so a reset must follow before functional use.
 
 Scan
 ----
 
-With ``test_mode`` high every register is clocked by ``scan_clk``. Chain ``4s + c`` runs through chain ``c`` of slice ``s`` for ``s`` of 0 to 3 and ``c`` of 0 to 3, and chains 16 to 19 hold the top's own registers. Chain lengths and their inversions are listed with the final netlist.
+With ``test_mode`` high every register is clocked by ``scan_clk``. While ``scan_clk`` is held low no register or memory changes, so every output holds. A reset must follow scan before functional use. Chain ``4s + c`` runs through chain ``c`` of slice ``s`` for ``s`` of 0 to 3 and ``c`` of 0 to 3, and chains 16 to 19 hold the top's own registers. Chain lengths and their inversions are listed with the final netlist.
 
 Where requests meet
 -------------------

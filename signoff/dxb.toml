@@ -65,6 +65,26 @@ reason = "two-flop reset synchronizer with asynchronous assertion and synchronou
 patch = "tests/faults/delay_memory_stuck_bit.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/route_table_coupling.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_coupling.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/memory_test_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/memory_test_break.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clock_mux_select.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
