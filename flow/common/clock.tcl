@@ -58,6 +58,30 @@ foreach pin [all_registers -clock_pins] {
   }
   lappend register_pins $iterm
 }
+# The buffer stands on the nearest VDD strap of the core grid that runs
+# through the rows beside its memory. Placed at the pins, it would sit at
+# the end of rails that stop short of the memory, which read the worst
+# static drop of the block, and every clock cell has a tighter drop limit.
+set straps {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    set strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set over_macro 0
+    foreach macro [block_instances *] {
+      set macro_box [$macro getBBox]
+      if {$strap_x > [$macro_box xMin] && $strap_x < [$macro_box xMax]} {
+        set over_macro 1
+      }
+    }
+    if {!$over_macro} {
+      lappend straps [list $strap_x [$box yMin] [$box yMax]]
+    }
+  }
+}
+
 foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
   set pins {}
   foreach entry $memory_pins {
@@ -85,13 +109,30 @@ foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
   foreach iterm $pins {
     $iterm connect $feed
   }
+  set buffer_width [[[ord::get_db] findMaster $memory_clock_buffer] getWidth]
+  set strap_distance Inf
+  foreach strap $straps {
+    lassign $strap strap_x bottom top
+    set strap_y [expr {min(max($pin_y, $bottom), $top)}]
+    set distance [expr {abs($strap_x - $pin_x) + abs($strap_y - $pin_y)}]
+    if {$distance < $strap_distance} {
+      set strap_distance $distance
+      set buffer_x [expr {$strap_x - $buffer_width / 2}]
+      set buffer_y $strap_y
+    }
+  }
+  if {$strap_distance == Inf} {
+    error "no VDD strap on M5 for the clock buffer of [$inst getName]"
+  }
+
   set name [string map {. _ / _} [$inst getName]]
   insert_buffer -buffer_cell $memory_clock_buffer \
     -load_pins [lmap iterm $pins {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}] \
-    -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]] \
+    -location [list [expr {double($buffer_x) / $units}] [expr {double($buffer_y) / $units}]] \
     -buffer_name ${name}_clock -net_name ${name}_clock
-  puts [format "clock: %s on the leaf of %s, %.1f um away" [$inst getName] \
-    [[$best getInst] getName] [expr {double($best_distance) / $units}]]
+  puts [format "clock: %s on the leaf of %s, %.1f um away, its buffer %.1f um from its pins" \
+    [$inst getName] [[$best getInst] getName] [expr {double($best_distance) / $units}] \
+    [expr {double($strap_distance) / $units}]]
 }
 
 # POST-TREE CONSTRAINTS

@@ -84,19 +84,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M6 straps are the slice's supply pins, where the top's M7 straps land.
+# M5 and M6 at 2.7 um keep every rail within 1.35 um of a via stack and
+# every memory supply pin within 1.35 um of an M6 pin.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M5 straps over each memory cross all of its M4 supply pins.
+# M5 straps over each memory cross all of its M4 supply pins. Sign-off
+# draws a memory's whole current from the middle of those thin pins, so the
+# straps lie close together and are 0.216 um wide, the width at which a
+# single via to M4 is a bar of eight cuts rather than two.
 define_pdn_grid -name memories -macro -cells {fakeram_32x46 fakeregfile_32x46} \
   -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
