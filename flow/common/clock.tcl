@@ -72,7 +72,8 @@ foreach wire [[$block findNet VDD] getSWires] {
     set over_macro 0
     foreach macro [block_instances *] {
       set macro_box [$macro getBBox]
-      if {$strap_x > [$macro_box xMin] && $strap_x < [$macro_box xMax]} {
+      if {$strap_x > [$macro_box xMin] && $strap_x < [$macro_box xMax] &&
+          [$box yMax] > [$macro_box yMin] && [$box yMin] < [$macro_box yMax]} {
         set over_macro 1
       }
     }
