@@ -268,17 +268,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps run over everything and land on the slices' M6 supply pins. M8
-# and M9 carry power only. The vias from M6 to M7 and from M8 to M9 get a
-# wider cut pitch than the default, whose cuts stand closer than the rules
-# allow.
+# and M9 carry power only, at the widest the rules allow, since the bumps
+# stand 50 um apart and four around the monitor are missing. The vias from
+# M6 to M7 and from M8 to M9 get a wider cut pitch than the default, whose
+# cuts stand closer than the rules allow.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -286,12 +287,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Sign-off draws each slice's whole current from the middle of each of its
+# M6 pins, which are 0.288 um wide and as long as the slice. A VDD and a VSS
+# strap on M7 therefore straddle the middle of every slice, and the others
+# follow at the core grid's pitch.
+set strap_offset [expr {$slice_width / 2 - 0.544 - 0.24 - 5.4 * floor(($slice_width / 2 - 0.784) / 5.4)}]
 define_pdn_grid -name slices -macro -cells dxb_slice -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset $strap_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
-# M5 straps over each memory cross all of its M4 supply pins.
+# M5 straps over each memory cross all of its M4 supply pins, as in the
+# slice: close together, and wide enough for eight cuts to each pin.
 define_pdn_grid -name memories -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
