@@ -207,6 +207,19 @@ check-layout-%: build/%/place/$$*.odb
 # CI runs the slice through placement with its chains and checks it.
 ci-flow: place-dxb_slice check-layout-dxb_slice
 
+# MEMORY POWER VIEWS
+# Sign-off reads the memories through copies of the kit's views whose
+# placeholder power is zero, so that each memory draws the specification's
+# estimate alone.
+MEMORY_VIEWS := $(foreach macro,fakeram_32x46 fakeregfile_32x46 fakeram_256x64,build/views/$(macro).lib)
+
+build/views/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/memory_power_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/memory_power_view.py $< $@
+
+memory-views: $(MEMORY_VIEWS)
+.PHONY: memory-views
+
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants of each level, the slice through placement with its
 # chains, the placed slice proved against the RTL, and the early sign-off of
@@ -220,13 +233,13 @@ ci-designs:
 	$(PYTHON) scripts/gen_designs.py --check
 
 # A static pattern, since make skips implicit rules for phony targets
-ci-function-dxb_slice ci-function-dxb: ci-function-%: ci-designs
+ci-function-dxb_slice ci-function-dxb: ci-function-%: ci-designs memory-views
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/$*.function
 
-ci-early-dxb_slice: place-dxb_slice
+ci-early-dxb_slice: place-dxb_slice memory-views
 	$(SIGNOFF) run signoff/dxb_slice.toml --early build/dxb_slice/place/dxb_slice.def
 
-ci-early-dxb: synth-dxb
+ci-early-dxb: synth-dxb memory-views
 	$(SIGNOFF) run signoff/dxb.toml --early build/dxb/synth/synth.v
 
 ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb
@@ -238,7 +251,7 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # failed, and the target fails at the end if any did.
 .PHONY: signoff
 
-signoff: handoff
+signoff: handoff memory-views
 	@failed=""; \
 	$(SIGNOFF) run signoff/dxb_slice.toml --out build/signoff/dxb_slice || failed="$$failed dxb_slice"; \
 	$(SIGNOFF) run signoff/dxb.toml --out build/signoff/dxb || failed="$$failed dxb"; \

@@ -20,7 +20,8 @@ sdc = ["constraints/dxb/bist.sdc"]
 
 # POWER
 # The virus run gives the activity. Memory power is the estimate of the
-# specification, since the kit's views carry placeholder energies.
+# specification alone: the memories are read through copies of the kit's
+# views with their placeholder power at zero (make memory-views).
 [power]
 workload = "test=virus,seed=7"
 macro_mw = { fakeram_256x64 = 2.5 }
@@ -41,6 +42,7 @@ model = ["macros/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 model = ["macros/fakeram_256x64.v"]
 
 # CROSSINGS

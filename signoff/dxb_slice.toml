@@ -20,17 +20,20 @@ sdc = ["constraints/dxb_slice/bist.sdc"]
 
 # POWER
 # The virus run gives the activity. Memory power is the estimate of the
-# specification, since the kit's views carry placeholder energies.
+# specification alone: the memories are read through copies of the kit's
+# views with their placeholder power at zero (make memory-views).
 [power]
 workload = "test=virus,seed=7"
 macro_mw = { fakeram_32x46 = 1.2, fakeregfile_32x46 = 1.2 }
 
 [[macro]]
 name = "fakeram_32x46"
+lib = { slow = "build/views/fakeram_32x46.lib", typical = "build/views/fakeram_32x46.lib", fast = "build/views/fakeram_32x46.lib" }
 model = ["macros/fakeram_32x46.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
+lib = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
 model = ["macros/fakeregfile_32x46.v"]
 
 # The bench is the top's, so it needs the delay memory's model too
