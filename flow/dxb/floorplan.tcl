@@ -298,9 +298,9 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # M5 straps over each memory cross all of its M4 supply pins, as in the
-# slice: close together, and wide enough for eight cuts to each pin.
+# slice: close together, and 0.12 um wide for the deck's M4.W.3.
 define_pdn_grid -name memories -macro -cells fakeram_256x64 -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen

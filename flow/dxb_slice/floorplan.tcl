@@ -97,11 +97,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M5 straps over each memory cross all of its M4 supply pins. Sign-off
 # draws a memory's whole current from the middle of those thin pins, so the
-# straps lie close together and are 0.216 um wide, the width at which a
-# single via to M4 is a bar of eight cuts rather than two.
+# straps lie close together. They stay 0.12 um wide: at 0.216 um the via to
+# each pin left M4 shapes 0.096 um tall, an even multiple of the minimum
+# width, which the deck's M4.W.3 rejects.
 define_pdn_grid -name memories -macro -cells {fakeram_32x46 fakeregfile_32x46} \
   -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.072 -pitch 0.96 -offset 0.6
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
