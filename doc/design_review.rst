@@ -1,7 +1,7 @@
 Blenheim-DXB design review
 ==========================
 
-Before the RTL was written, the plan was reviewed by readers who had only the requirements and the plan. They worked concrete cases through it and reported faults with their failing case. The plan was fixed as each row states. A second set of cases was raised later by reading the plan and the requirements. Its rows are marked 2.n.
+Before the RTL was written, the specification was reviewed by readers who had only the requirements and the specification. They worked concrete cases through it and reported faults with their failing case. The specification was fixed as each row states. A second set of cases was raised later by reading the specification and the requirements. Its rows are marked 2.n.
 
 .. list-table::
    :header-rows: 1
@@ -86,4 +86,4 @@ Before the RTL was written, the plan was reviewed by readers who had only the re
      - The top's IR analysis had no defined current map for the slices. Spreading a slice's power evenly over its pins moves multiplier current toward the good bumps, away from the missing ones, so the top's checks read low.
      - Serious
      - The top's analysis loads each slice's supply pins with the local currents of the slice's own analysis, mirrored for slices 2 and 3, or analyses the hierarchy flat.
-     - Not built yet: the top's IR run of the first full pass
+     - Open: sign-off's top analysis draws each slice's current at the middle of the slice's supply pins (r06), and the project's clock-cell IR check reads one voltage per slice copy, so neither loads the slices' local currents yet. Listed in signoff/pending

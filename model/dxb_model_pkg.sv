@@ -36,7 +36,7 @@ package dxb_model_pkg;
     logic        enable;
   } route_entry_t;
 
-  // PACKET HELPERS
+  // PACKET FUNCTIONS
   function automatic logic [5:0] packet_check(logic [63:0] packet);
     logic [5:0] check;
     check = {2'b00, packet[57:54]};

@@ -63,6 +63,6 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `constraints/` | SDC for each level and mode, and the flow's own SDC |
 | `flow/` | Layout scripts: common stages and each level's setup, floorplan, clock and ECO files |
 | `tools/` | Everything that names the team's tools: make includes, synthesis script, equivalence job |
-| `scripts/` | Own checks, generators and helpers |
+| `scripts/` | Own checks, generators and small tools of the flow |
 | `signoff/` | Sign-off configurations, locked limits, bump list and pending items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
