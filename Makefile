@@ -247,7 +247,8 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # SIGN-OFF
 # Every level from the checkout to GDS and its views, then the sign-off
 # command on the slice and the top in turn, then the project's own checks,
-# which read both runs' results. Each step runs even when one before it
+# which read both runs' results, the layout targets on the final layouts and
+# the SLVT share of the final netlists. Each step runs even when one before it
 # failed, and the target fails at the end if any did.
 .PHONY: signoff
 
@@ -256,5 +257,9 @@ signoff: handoff memory-views
 	$(SIGNOFF) run signoff/dxb_slice.toml --out build/signoff/dxb_slice || failed="$$failed dxb_slice"; \
 	$(SIGNOFF) run signoff/dxb.toml --out build/signoff/dxb || failed="$$failed dxb"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	for level in $(LEVELS); do \
+	  DATABASE=build/$$level/final/$$level.odb $(MAKE) --no-print-directory check-layout-$$level || failed="$$failed check-layout-$$level"; \
+	done; \
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/$(level).v) || failed="$$failed slvt-share"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off: every level and every own check passed"
