@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
+One row for each run that decided something. Run r06, which changed the power grid and the memory power model, is recorded in its own file and moved no row of this table. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,21 @@ One row for each run that decided something. Timing is at the slow corner with 5
      - 0
      - 0
      - 1,682
+   * - r07
+     - dxb_slice
+     - SIGNOFF PASS
+     - +35.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,517
+   * - r07
+     - dxb
+     - SIGNOFF PASS
+     - +35.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 1,788

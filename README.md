@@ -4,38 +4,41 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is **not signed off**. Both levels are routed with timing met in every mode and corner, but the static IR drop of the slice is over its share of the limit, and the top's has not been measured yet. The open items are listed below and in `signoff/pending`.
+Both levels pass sign-off (`SIGNOFF PASS` from the `signoff` command) and the project's own checks, in run r07. One rule of the specification is not yet checked, so the design is not declared signed off: the top's IR analysis must load each slice's supply pins with the slice's own local currents, and it spreads them instead (see Open items and `signoff/pending`).
 
 The RTL is frozen at commit e9bd79f (doc/plan.rst, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/` (r03: first full pass to GDS; r04 and r05: whole sign-off runs of the slice and the top). Memory timing and power rest on typical-only views, so figures that depend on them are estimates.
+Figures come from run r07 in `runs/` (whole sign-off of both levels and the own checks on the same layouts) unless another run is named. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
-| Target | Limit | dxb_slice | dxb | Run |
-|---|---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +31.2 ps | +53.7 ps | r04, r05 |
-| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +10.4 ps (FF) | +11.9 ps (FF) | r04, r05 |
-| Flat setup and hold across the hierarchy, SS and FF | >= 0 | +24.7 ps setup, +11.0 ps hold (whole block) | | r03 |
-| Clock skew through the hierarchy | <= 100 ps | 52.7 ps at SS over all 18,174 clock pins | | r03 |
-| SLVT share of cells | <= 28% | 11.1% | 6.7% | r03 |
-| Outline | slice 2:1 at 54%, top 1.5:1 | 126.36 x 63.18 um, 53.8% | 288.36 x 192.24 um, channels 11.88 um | r03 |
-| Routing layers | slice M1-M6, top M1-M7 | met, 0 router and DRC violations | met, 0 router and DRC violations | r04, r05 |
-| Static IR drop per rail at virus power (3% at 1.25 times, shared 0.6% slice and 1.8% top) | 0.6% / 1.8% | 1.00% VDD, 1.38% VSS, **over** | not measured | r04 |
-| IR drop at clock buffers and gates | 0.4% / 1.2%, sum 1.6% | not measured | not measured | |
-| Throughput | >= 28 route-samples per composite sample | 56 | | r05 (bench) |
-| Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | | r05 (bench) |
-| Scan shift through every chain, final netlists | pass | 4 chains pass | 20 chains pass | r03 (`make own-scan-<level>`) |
-| Memory BIST on the final netlists | pass | pass (gate-level bench) | pass (gate-level bench) | r04, r05 |
-| Cells, placed standard cells | locked ceilings 52,000 and 28,000 | 23,209 | 12,621 | r03 |
-| Coverage, lines and branches | >= 90% | 98.8% and 98.4% on the whole design | | r05 |
+| Target | Limit | dxb_slice | dxb |
+|---|---|---|---|
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +35.7 ps | +35.8 ps |
+| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.6 ps | +12.0 ps |
+| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +24.8 ps setup, +6.4 ps hold, whole block | |
+| Clock skew through the hierarchy | <= 100 ps | 73.8 ps at SS over 18,190 clock pins, whole block | |
+| Port budgets, uncertainty, derates, driver and load | as specified | sign-off `sdc` passes | sign-off `sdc` passes |
+| SLVT share of cells | <= 28% | 11.4% | 5.9% |
+| Outline | slice 2:1 at 54%, top 1.5:1 with channels <= 12 um | 126.36 x 63.18 um, 53.6% | 288.36 x 192.24 um, channels 11.86 to 11.93 um |
+| Keep-out, pin edges, macro order and orientation, layers | as specified | layout check passes | layout check passes |
+| Routing | slice M1-M6, top M1-M7, M8-M9 power | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes |
+| Static IR drop per rail at virus power (3% at 1.25 times, shared) | slice 0.6%, top 1.8% | 0.136% VDD, 0.171% VSS | 1.062% VDD, 1.190% VSS |
+| IR drop at clock buffers and gates | slice 0.4%, top 1.2%, sum 1.6% | 0.171% | 0.840% own, 1.190% at slice pins, sum 1.362% |
+| Power under the virus run, TT | | 18.05 mW | 97.79 mW, slices included |
+| Throughput | >= 28 route-samples per composite sample | 56 | |
+| Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | |
+| Scan shift through every chain, final netlists | pass | 4 chains pass | 20 chains pass |
+| Memory BIST on the final netlists | pass | gate-level bench passes | gate-level bench passes |
+| Cells | locked ceilings 52,000 and 28,000 | 23,006 placed | 13,891 placed |
+| Coverage, lines and branches | >= 90% | 98.3%, 97.9% | 98.8%, 98.4% |
+| Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 85% | 96.7%, 90% |
 
 ## Open items
 
-* Static IR drop of the slice is over 0.6% per rail at the accumulator banks (r04), and the top's drop and the drop at clock cells are not measured. The power grid is being redesigned.
-* Sign-off's `levels` check of the top follows the slice's verdict, so the top cannot pass before the slice does.
-* The top's IR analysis should load each slice's supply pins with the slice's own local currents. The sign-off command spreads a hardened block's power over its pins, so this is not yet done (design review row 2.2).
-* Hold slack at FF is 10 to 12 ps on both levels.
+* The top's IR analysis (sign-off's and the project's clock-cell check) draws each slice's whole power at the middle of its supply pins, where the specification asks for the slices' local currents. Under that analysis the top reads 1.190% at slice pins over clock cells against 1.2%, so the margin must be measured again once the current map exists (design review row 2.2).
+* Hold slack at FF is 6 to 12 ps on both levels.
+* The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
 
 ## Building
 
@@ -43,9 +46,9 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
-| `make signoff` | Everything from the checkout to GDS, the sign-off command on the slice and the top, then the project's own checks |
+| `make signoff` | Everything from the checkout to GDS, the sign-off command on the slice and the top, then the project's own checks, the layout targets on the final layouts and the SLVT share |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew and IR drop at clock cells |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
