@@ -31,6 +31,43 @@ proc overlaps {box left bottom right top} {
   return [expr {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom}]
 }
 
+# Every wire shape but vias, from special and routed wires alike, read once:
+# net, whether it is a special wire, the net's signal type, layer, routing
+# level and box.
+proc wire_shapes {} {
+  if {[info exists ::wire_shape_list]} {
+    return $::wire_shape_list
+  }
+  set ::wire_shape_list {}
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    set type [$net getSigType]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer [$box getTechLayer]
+          lappend ::wire_shape_list [list $name 1 $type [$layer getName] [$layer getRoutingLevel] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+          set layer [$shape getTechLayer]
+          lappend ::wire_shape_list [list $name 0 $type [$layer getName] [$layer getRoutingLevel] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $::wire_shape_list
+}
+
 proc instances_of {pattern} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -302,26 +339,10 @@ if {$level eq "dxb_slice"} {
     "placement blockage [expr {$blocked ? {present} : {missing}}], routing blockage missing on [expr {[llength $missing] ? $missing : {no layer}}]"
 
   set metal {}
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] in $lower_layers &&
-            [overlaps $box $left $bottom $right $top]} {
-          lappend metal "[$net getName] [[$box getTechLayer] getName]"
-        }
-      }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set shapes [odb::dbWireShapeItr]
-      set shape [odb::dbShape]
-      $shapes begin $wire
-      while {[$shapes next $shape]} {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in $lower_layers &&
-            [overlaps $shape $left $bottom $right $top]} {
-          lappend metal "[$net getName] [[$shape getTechLayer] getName]"
-        }
-      }
+  foreach item [wire_shapes] {
+    lassign $item shape_net shape_special shape_type shape_layer shape_level x_min y_min x_max y_max
+    if {$shape_layer in $lower_layers && $x_min < $right && $x_max > $left && $y_min < $top && $y_max > $bottom} {
+      lappend metal "$shape_net $shape_layer"
     }
   }
   verdict keepout_metal [expr {[llength $metal] == 0}] \
@@ -529,25 +550,11 @@ verdict layer_settings [expr {$settings_top <= $top_level && $clock_top <= $top_
   "signals $signal_layers, clocks $clock_layers, limit $top_layer"
 
 set high_wires {}
-foreach net [$block getNets] {
-  set special [expr {[$net getSigType] in {POWER GROUND}}]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > ($special ? $supply_level : $top_level)} {
-        lappend high_wires "[$net getName] [[$box getTechLayer] getName]"
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high_wires "[$net getName] [[$shape getTechLayer] getName]"
-      }
-    }
+foreach item [wire_shapes] {
+  lassign $item shape_net shape_special shape_type shape_layer shape_level
+  set limit [expr {$shape_special && $shape_type in {POWER GROUND} ? $supply_level : $top_level}]
+  if {$shape_level > $limit} {
+    lappend high_wires "$shape_net $shape_layer"
   }
 }
 verdict wire_layers [expr {[llength $high_wires] == 0}] \
