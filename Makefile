@@ -85,6 +85,10 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 	echo "$(call level_of,$*) $(call stage_of,$(dir $*)): done in $$(( $$(date +%s) - start )) s"
 
 build/%.def: build/%.odb ;
+
+# The final stage writes the netlist and the extracted wires beside its
+# database.
+$(foreach level,$(LEVELS),$(eval build/$(level)/final/$(level).v build/$(level)/final/$(level).spef: build/$(level)/final/$(level).odb ;))
 build/%/place/placed.v: build/%/place/$$*.odb ;
 build/%/final/$$*.v build/%/final/$$*.spef: build/%/final/$$*.odb ;
 
