@@ -105,3 +105,12 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,788
+   * - r08
+     - both
+     - SIGNOFF PASS from a clean checkout
+     - as r07
+     - 0
+     - as r07
+     - 0
+     - 0
+     - as r07

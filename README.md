@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-Both levels pass sign-off (`SIGNOFF PASS` from the `signoff` command) and the project's own checks, in run r07. One rule of the specification is not yet checked, so the design is not declared signed off: the top's IR analysis must load each slice's supply pins with the slice's own local currents, and it spreads them instead (see Open items and `signoff/pending`).
+Both levels pass sign-off (`SIGNOFF PASS` from the `signoff` command) and the project's own checks, in run r07, and `make signoff` from a clean checkout gave the same verdicts and figures (r08). One rule of the specification is not yet checked, so the design is not declared signed off: the top's IR analysis must load each slice's supply pins with the slice's own local currents, and it spreads them instead (see Open items and `signoff/pending`).
 
 The RTL is frozen at commit e9bd79f (doc/plan.rst, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top.
 
