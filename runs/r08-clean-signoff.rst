@@ -1,7 +1,7 @@
 r08: make signoff from a clean checkout
 =======================================
 
-A fresh clone with an empty build folder and a home folder of its own first ran ``make PNR_THREADS=8 signoff`` at commit 30d177e. It built synthesis and both layouts and then stopped at the hand-off views, since make had no rule saying that the final stage writes the netlist and the SPEF. With that rule added (27b8c68) the same clone ran again in 25 min 33 s, reusing the synthesis and layout stages, whose inputs had not changed: synthesis of both levels, the layout of the slice and then of the top on the slice's routed views, GDS and hand-off views, the sign-off command on the slice and on the top, the project's own checks, the layout targets on both final layouts and the SLVT share::
+A fresh clone with an empty build folder and a home folder of its own first ran ``make PNR_THREADS=8 signoff`` at commit 30d177e. It built synthesis and both layouts and then stopped at the hand-off views, since make had no rule saying that the final stage writes the netlist and the SPEF. With that rule added (27b8c68) the same clone ran again in 25 min 33 s, reusing the synthesis and layout stages, whose inputs had not changed. That run built the GDS and hand-off views and ran the sign-off command on the slice and on the top, the project's own checks, the layout targets on both final layouts and the SLVT share::
 
    SIGNOFF PASS dxb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS dxb: 31 passed; not applicable: lock, frozen, antenna
