@@ -90,7 +90,6 @@ build/%.def: build/%.odb ;
 # database.
 $(foreach level,$(LEVELS),$(eval build/$(level)/final/$(level).v build/$(level)/final/$(level).spef: build/$(level)/final/$(level).odb ;))
 build/%/place/placed.v: build/%/place/$$*.odb ;
-build/%/final/$$*.v build/%/final/$$*.spef: build/%/final/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
