@@ -153,26 +153,26 @@ OWN_TEST_OUT := build/own/tests
 
 own-test-scan:
 	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
-	  OWN_NETLIST_dxb_slice=tests/own/scan_enable_tied_slice.v,$(OWN_TEST_OUT)/scan.log,SCAN FAIL)
+	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_enable_tied_slice.v,$(OWN_TEST_OUT)/scan.log,SCAN FAIL)
 
 own-test-reset:
 	$(call own_expect_failure,$(own_make) own-reset-rtl OWN_OUT=$(OWN_TEST_OUT) OWN_RESET_RTL_LISTS= \
-	  OWN_RESET_RTL_FILES=tests/own/reset_unknown_top.sv,$(OWN_TEST_OUT)/reset.log,RESET FAIL)
+	  OWN_RESET_RTL_FILES=tests/cases/own/reset_unknown_top.sv,$(OWN_TEST_OUT)/reset.log,RESET FAIL)
 
 own-test-flat-timing:
 	$(call own_expect_failure,$(own_make) own-flat-timing OWN_OUT=$(OWN_TEST_OUT) OWN_MODES=func \
-	  OWN_NETLIST_dxb_slice=tests/own/flat/slice.v OWN_NETLIST_dxb=tests/own/flat/top.v \
-	  OWN_SPEF_dxb_slice=tests/own/flat/slice.spef OWN_SPEF_dxb=tests/own/flat/top.spef \
-	  OWN_SDC_func=tests/own/flat/tight.sdc,$(OWN_TEST_OUT)/flat_timing.log,FAIL: negative slack)
+	  OWN_NETLIST_dxb_slice=tests/cases/own/flat/slice.v OWN_NETLIST_dxb=tests/cases/own/flat/top.v \
+	  OWN_SPEF_dxb_slice=tests/cases/own/flat/slice.spef OWN_SPEF_dxb=tests/cases/own/flat/top.spef \
+	  OWN_SDC_func=tests/cases/own/flat/tight.sdc,$(OWN_TEST_OUT)/flat_timing.log,FAIL: negative slack)
 
 # The last slice clock pin here arrives 145 ps after the top's memory.
 own-test-skew:
 	$(call own_expect_failure,$(PYTHON) scripts/own/clock_skew.py --top dxb --copies 4 \
-	  --limit-ps $(OWN_SKEW_LIMIT_PS) SS=tests/own/skew_wide_arrivals.tsv,$(OWN_TEST_OUT)/skew.log,over the limit)
+	  --limit-ps $(OWN_SKEW_LIMIT_PS) SS=tests/cases/own/skew_wide_arrivals.tsv,$(OWN_TEST_OUT)/skew.log,over the limit)
 
 # The slice's clock gate here drops 3.5 mV on VDD, 0.5% of the 0.7 V supply.
 own-test-ir:
 	$(call own_expect_failure,$(own_make) own-ir \
-	  OWN_NETLIST_dxb_slice=tests/own/ir/slice.v OWN_DEF_dxb_slice=tests/own/ir/slice.def \
-	  OWN_SIGNOFF_dxb_slice=tests/own/ir/slice OWN_NETLIST_dxb=tests/own/ir/top.v \
-	  OWN_DEF_dxb=tests/own/ir/top.def OWN_SIGNOFF_dxb=tests/own/ir/top,$(OWN_TEST_OUT)/ir.log,figures are over their limits)
+	  OWN_NETLIST_dxb_slice=tests/cases/own/ir/slice.v OWN_DEF_dxb_slice=tests/cases/own/ir/slice.def \
+	  OWN_SIGNOFF_dxb_slice=tests/cases/own/ir/slice OWN_NETLIST_dxb=tests/cases/own/ir/top.v \
+	  OWN_DEF_dxb=tests/cases/own/ir/top.def OWN_SIGNOFF_dxb=tests/cases/own/ir/top,$(OWN_TEST_OUT)/ir.log,figures are over their limits)

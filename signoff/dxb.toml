@@ -64,27 +64,27 @@ reason = "two-flop reset synchronizer with asynchronous assertion and synchronou
 
 # FAULTS
 [[fault]]
-patch = "tests/faults/delay_memory_stuck_bit.patch"
+patch = "tests/cases/faults/delay_memory_stuck_bit.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/route_table_coupling.patch"
+patch = "tests/cases/faults/route_table_coupling.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/bank_coupling.patch"
+patch = "tests/cases/faults/bank_coupling.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/memory_test_short.patch"
+patch = "tests/cases/faults/memory_test_short.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/memory_test_break.patch"
+patch = "tests/cases/faults/memory_test_break.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/clock_mux_select.patch"
+patch = "tests/cases/faults/clock_mux_select.patch"
 fails = "bench"
 
 [[inserted]]
