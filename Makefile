@@ -252,17 +252,20 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # command on the slice and the top in turn, then the project's own checks,
 # which read both runs' results, the layout targets on the final layouts and
 # the SLVT share of the final netlists. Each step runs even when one before it
-# failed, and the target fails at the end if any did.
-.PHONY: signoff
+# failed (make -k), and the target fails at the end if any did. Every step is
+# a target of its own, so that make -n signoff only prints them.
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
+.PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: handoff memory-views
-	@failed=""; \
-	$(SIGNOFF) run signoff/dxb_slice.toml --out build/signoff/dxb_slice || failed="$$failed dxb_slice"; \
-	$(SIGNOFF) run signoff/dxb.toml --out build/signoff/dxb || failed="$$failed dxb"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	for level in $(LEVELS); do \
-	  DATABASE=build/$$level/final/$$level.odb $(MAKE) --no-print-directory check-layout-$$level || failed="$$failed check-layout-$$level"; \
-	done; \
-	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/$(level).v) || failed="$$failed slvt-share"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off: every level and every own check passed"
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
+	@echo "sign-off: every level and every own check passed"
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+
+$(addprefix check-final-layout-,$(LEVELS)): check-final-layout-%:
+	@DATABASE=build/$*/final/$*.odb $(MAKE) --no-print-directory check-layout-$*
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/$(level).v)
