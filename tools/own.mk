@@ -16,3 +16,7 @@ own_simulate_netlist = $(POPPY) sim --threads $(OWN_THREADS) --timescale 1ps/1ps
 # Flat timing runs OpenROAD's Tcl in the layout tool, which timed both
 # placed levels flat in about five seconds.
 OWN_TIMER = laypnr -threads $(OWN_THREADS) -no_splash -exit
+
+# The same for a netlist run of the top bench with a seed of its own.
+own_simulate_netlist_seeded = $(POPPY) sim --threads $(OWN_THREADS) --timescale 1ps/1ps -nospecify --seed $(2) \
+  $(3) --top $(1) > $(4) 2>&1
