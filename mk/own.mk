@@ -1,7 +1,7 @@
 include tools/own.mk
 
-OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew own-ir
-OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir
+OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew own-ir own-ir-block
+OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-block
 
 .PHONY: own-checks own-tests own-reset $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -146,6 +146,69 @@ own-ir:
 	  --top-netlist $(OWN_NETLIST_dxb) --top-def $(OWN_DEF_dxb) --top-signoff $(OWN_SIGNOFF_dxb) \
 	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT)
 
+# VIRUS ACTIVITY
+# The top bench's virus run on both final netlists, at the sign-off period,
+# dumps every net of the block from the start of the virus window to its end.
+OWN_ACTIVITY := build/activity
+OWN_VIRUS_SEED := 7
+OWN_VIRUS_PERIOD_NS := 0.941176
+OWN_BENCH_FILES := rtl/common/dxb_pkg.sv model/dxb_model_pkg.sv tb/dxb_tb.sv
+
+$(OWN_ACTIVITY)/dxb_virus.vcd: $(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb) $(OWN_BENCH_FILES) $(OWN_MACRO_MODELS) \
+  $(SIM_CELL_MODELS) scripts/own/clock_gate_cells.v scripts/own/empty_cells.py scripts/own/vcd_window.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/own/empty_cells.py --out $(@D)/empty_cells.v $(own_netlists_dxb)
+	@$(call own_simulate_netlist_seeded,dxb_tb,$(OWN_VIRUS_SEED),$(OWN_CELL_MODELS) $(@D)/empty_cells.v \
+	  $(OWN_MACRO_MODELS) $(own_netlists_dxb) $(OWN_BENCH_FILES) +test=virus +seed=$(OWN_VIRUS_SEED) \
+	  +period_ns=$(OWN_VIRUS_PERIOD_NS) +activity=$(@D)/dump.vcd,$(@D)/virus.log) || { tail -20 $(@D)/virus.log; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/virus.log || { tail -20 $(@D)/virus.log; exit 1; }
+	@$(PYTHON) scripts/own/vcd_window.py $(@D)/dump.vcd $@.new
+	@rm $(@D)/dump.vcd
+	@mv $@.new $@
+
+# WHOLE-BLOCK IR DROP
+# Both levels are analysed as one flat layout: each slice copy's cells and
+# grid are placed where the copy stands, every cell draws its own power from
+# the virus window at the power corner, and the bumps feed both rails. The
+# limits are the specification's, at 1.25 times the virus power.
+OWN_IR_BLOCK_CORNER := TT
+OWN_IR_BLOCK_SCALE := 1.25
+OWN_IR_BLOCK_RAIL_PCT := 3.0
+OWN_IR_BLOCK_CLOCK_PCT := 2.0
+OWN_IR_BLOCK_SUPPLY_V := 0.7
+OWN_MEMORY_MW := fakeram_32x46 1.2 fakeregfile_32x46 1.2 fakeram_256x64 2.5
+OWN_MEMORY_VIEWS := build/views/fakeram_32x46.lib build/views/fakeregfile_32x46.lib build/views/fakeram_256x64.lib
+OWN_BUMPS ?= signoff/dxb.bumps.toml
+OWN_MISSING_BUMPS := 70,70 120,70 70,120 120,120
+OWN_IR_BLOCK_CUT ?=
+OWN_KIT_LEFS = $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_32x46.lef fakeregfile_32x46.lef fakeram_256x64.lef)
+
+own-ir-block: $(OWN_ACTIVITY)/dxb_virus.vcd $(OWN_MEMORY_VIEWS)
+	@mkdir -p $(OWN_OUT)/ir_block
+	@$(PYTHON) scripts/own/flat_def.py --top-def $(OWN_DEF_dxb) --block-def $(OWN_DEF_dxb_slice) --block dxb_slice \
+	  --lef $(OWN_KIT_LEFS) --bumps $(OWN_BUMPS) $(if $(OWN_IR_BLOCK_CUT),--cut $(OWN_IR_BLOCK_CUT)) \
+	  --out $(OWN_OUT)/ir_block/flat.def
+	@CORNER=$(OWN_IR_BLOCK_CORNER) THREADS=$(OWN_THREADS) TOP=dxb BLOCK=dxb_slice \
+	  NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" TOP_SPEF=$(OWN_SPEF_dxb) BLOCK_SPEF=$(OWN_SPEF_dxb_slice) \
+	  SDC_FILE=constraints/dxb/func.sdc ACTIVITY=$(OWN_ACTIVITY)/dxb_virus.vcd SCOPE=dxb_tb/dut \
+	  MEMORY_VIEWS="$(OWN_MEMORY_VIEWS)" MEMORY_MW="$(OWN_MEMORY_MW)" REPORT=$(OWN_OUT)/ir_block/power.tsv \
+	  $(OWN_TIMER) scripts/own/ir_block_power.tcl > $(OWN_OUT)/ir_block/power.log 2>&1 \
+	  || { tail -5 $(OWN_OUT)/ir_block/power.log; exit 1; }
+	@grep '^block power:' $(OWN_OUT)/ir_block/power.log
+	@for rail in VDD VSS; do \
+	  RAIL=$$rail POWER_SCALE=$(OWN_IR_BLOCK_SCALE) SUPPLY_V=$(OWN_IR_BLOCK_SUPPLY_V) THREADS=$(OWN_THREADS) \
+	  FLAT_DEF=$(OWN_OUT)/ir_block/flat.def POWER=$(OWN_OUT)/ir_block/power.tsv VOLTAGES=$(OWN_OUT)/ir_block/$$rail.csv \
+	  $(OWN_TIMER) scripts/own/ir_block.tcl > $(OWN_OUT)/ir_block/$$rail.log 2>&1 \
+	  || { tail -5 $(OWN_OUT)/ir_block/$$rail.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/own/ir_block.py --voltages VDD=$(OWN_OUT)/ir_block/VDD.csv VSS=$(OWN_OUT)/ir_block/VSS.csv \
+	  --power $(OWN_OUT)/ir_block/power.tsv --flat-def $(OWN_OUT)/ir_block/flat.def --bumps $(OWN_BUMPS) \
+	  --slice-netlist $(OWN_NETLIST_dxb_slice) --top-netlist $(OWN_NETLIST_dxb) \
+	  --supply $(OWN_IR_BLOCK_SUPPLY_V) --scale $(OWN_IR_BLOCK_SCALE) \
+	  --rail-limit $(OWN_IR_BLOCK_RAIL_PCT) --clock-limit $(OWN_IR_BLOCK_CLOCK_PCT) \
+	  --missing-bumps $(OWN_MISSING_BUMPS) --maps $(OWN_OUT)/ir_block --report $(OWN_OUT)/ir_block/report.txt
+
 # BAD INPUTS
 
 # Each check is run once on a small hand-written input that it must reject.
@@ -176,3 +239,9 @@ own-test-ir:
 	  OWN_NETLIST_dxb_slice=tests/cases/own/ir/slice.v OWN_DEF_dxb_slice=tests/cases/own/ir/slice.def \
 	  OWN_SIGNOFF_dxb_slice=tests/cases/own/ir/slice OWN_NETLIST_dxb=tests/cases/own/ir/top.v \
 	  OWN_DEF_dxb=tests/cases/own/ir/top.def OWN_SIGNOFF_dxb=tests/cases/own/ir/top,$(OWN_TEST_OUT)/ir.log,figures are over their limits)
+
+# The vias that join the top's straps to slice 0's grid are left out here, so
+# that slice 0 is fed from nowhere.
+own-test-ir-block:
+	$(call own_expect_failure,$(own_make) own-ir-block OWN_OUT=$(OWN_TEST_OUT) \
+	  OWN_IR_BLOCK_CUT=tests/cases/own/ir_slice0_unfed.txt,$(OWN_TEST_OUT)/ir_block.log,block IR VDD: FAIL)

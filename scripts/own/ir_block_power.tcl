@@ -1,0 +1,99 @@
+source flow/common/procs.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+proc fail {message} {
+  puts "block power: FAIL: $message"
+  exit 1
+}
+
+foreach file [concat $::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $::env(SDC_FILE) $::env(ACTIVITY) $::env(MEMORY_VIEWS)] {
+  if {![file readable $file]} {
+    fail "$file does not exist"
+  }
+}
+
+# LIBRARIES
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach view $::env(MEMORY_VIEWS) {
+  read_lef $platform/lef/[file rootname [file tail $view]].lef
+}
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach view $::env(MEMORY_VIEWS) {
+  read_liberty $view
+}
+
+# DESIGN
+# Both netlists are linked into one design, and each copy of the block
+# gets its own parasitics under its instance.
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $::env(TOP)
+
+read_spef $::env(TOP_SPEF)
+set copies [lsort [get_full_name [get_cells -filter "ref_name == $::env(BLOCK)" *]]]
+if {[llength $copies] == 0} {
+  fail "the top holds no copy of $::env(BLOCK)"
+}
+foreach copy $copies {
+  read_spef -path $copy $::env(BLOCK_SPEF)
+}
+
+set ::clock_tree_built 1
+if {[catch {read_constraints $::env(SDC_FILE)} message]} {
+  fail $message
+}
+set_propagated_clock [all_clocks]
+
+# ACTIVITY
+# Every pin of every cell must take its activity from the virus window.
+read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
+with_output_to_variable annotation {report_activity_annotation}
+puts $annotation
+if {![regexp -line {^vcd\s+([0-9]+)} $annotation -> annotated] ||
+    ![regexp -line {^unannotated\s+([0-9]+)} $annotation -> unannotated]} {
+  fail "the activity annotation report could not be read"
+}
+if {$annotated == 0 || $unannotated > 0} {
+  fail "$annotated pins take their activity from $::env(ACTIVITY) and $unannotated take none"
+}
+report_power
+
+# INSTANCE POWER
+# Memories draw the estimate given for their master on top of their view's
+# own power.
+set estimates [dict create {*}$::env(MEMORY_MW)]
+set stream [open $::env(REPORT) w]
+puts $stream "instance\tmaster\tpower_w"
+set total 0.0
+set count 0
+foreach inst [get_cells -hier *] {
+  if {[get_property $inst is_hierarchical]} {
+    continue
+  }
+  set master [get_property $inst ref_name]
+  set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+  if {![string is double -strict $watts]} {
+    fail "no power for [get_full_name $inst]"
+  }
+  if {[dict exists $estimates $master]} {
+    set watts [expr {$watts + [dict get $estimates $master] * 1e-3}]
+  }
+  puts $stream "[string map {\\ {}} [get_full_name $inst]]\t$master\t$watts"
+  set total [expr {$total + $watts}]
+  incr count
+}
+close $stream
+puts [format "block power: %d instances, %.2f mW at %s with the memory estimates, in %s" \
+  $count [expr {$total * 1e3}] $corner $::env(REPORT)]
