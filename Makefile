@@ -170,6 +170,8 @@ $(HANDOFF)/%.sdc: constraints/$$(call level_of,$$*)/$$(lastword $$(subst _, ,$$(
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	@echo "hand-off views in $(HANDOFF)"
 
+include mk/handoff.mk
+
 # TIMING
 
 # Timing of a stage in every mode, from each mode's own constraints: at the
