@@ -167,7 +167,7 @@ $(HANDOFF)/%.v: build/$$(notdir $$*)/final/$$(notdir $$*).v ; @mkdir -p $(@D) &&
 $(HANDOFF)/%.spef: build/$$(call level_of,$$*)/final/$$(call level_of,$$*).spef ; @mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/%.sdc: constraints/$$(call level_of,$$*)/$$(lastword $$(subst _, ,$$(notdir $$*))).sdc ; @mkdir -p $(@D) && cp $< $@
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) handoff-check-sdc
 	@echo "hand-off views in $(HANDOFF)"
 
 include mk/handoff.mk

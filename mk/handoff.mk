@@ -1,3 +1,5 @@
+.PHONY: handoff-check-sdc
+
 # HAND-OFF CONSTRAINTS
 
 # Each mode's constraints are read on the final layout, timed at both corners
@@ -18,3 +20,55 @@ $(call handoff_sdc_file,$(1),$(2)) $(call handoff_own,$(1),$(2)) &: build/$(1)/f
 	  || { tail -25 build/$(1)/handoff/write_$(2).log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+# CHECK
+
+# The hand-off side reads only the hand-off netlist, Liberty and SPEF with
+# the hand-off SDC, one corner to a session. Its worst setup and hold slack
+# at each corner that sign-off times must equal those of the mode's own
+# constraints on the final layout, where equal means within 0.01 ps, the
+# last digit that the flow's timing reports give. A file that can't be read,
+# a figure that can't be parsed and an SDC that sources a file, reads the
+# environment or measures the clock arrival as it is read all fail as well.
+HANDOFF_TOLERANCE_PS := 0.01
+HANDOFF_CHECK_LEVELS ?= $(LEVELS)
+HANDOFF_CHECK_MODES ?= $(MODES)
+HANDOFF_CHECK_CORNERS ?= SS FF
+HANDOFF_CHECK_OUT ?= build/handoff_check
+
+HANDOFF_MEMORY_LIBS_dxb_slice := $(PLATFORM)/lib/NLDM/fakeram_32x46.lib $(PLATFORM)/lib/NLDM/fakeregfile_32x46.lib
+HANDOFF_MEMORY_LIBS_dxb := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+handoff_block_libs = $(HANDOFF_MEMORY_LIBS_$(1)) $(if $(filter dxb,$(1)),$(HANDOFF)/dxb_slice/dxb_slice_$(2).lib)
+
+# HANDOFF_SDC_<level>_<mode> puts another file in the place of a hand-off SDC.
+handoff_check_sdc = $(or $(HANDOFF_SDC_$(1)_$(2)),$(call handoff_sdc_file,$(1),$(2)))
+handoff_figures = $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).tsv
+handoff_log = $(HANDOFF_CHECK_OUT)/$(1)_$(2)_$(3).log
+
+handoff_check_inputs = $(foreach level,$(HANDOFF_CHECK_LEVELS), \
+  $(HANDOFF)/$(level)/$(level).v \
+  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef \
+    $(filter $(HANDOFF)/%,$(call handoff_block_libs,$(level),$(corner)))) \
+  $(foreach mode,$(HANDOFF_CHECK_MODES),$(call handoff_check_sdc,$(level),$(mode)) $(call handoff_own,$(level),$(mode))))
+
+# $(call handoff_timing,LEVEL,MODE,CORNER) writes the figures and a log
+# beside them, and prints why it failed.
+handoff_timing = rm -f $(call handoff_figures,$(1),$(2),$(3)); \
+  LEVEL=$(1) MODE=$(2) CORNER=$(3) THREADS=$(PNR_THREADS) NETLIST=$(HANDOFF)/$(1)/$(1).v \
+  SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_FILE=$(call handoff_check_sdc,$(1),$(2)) \
+  BLOCK_LIBS="$(call handoff_block_libs,$(1),$(3))" FIGURES=$(call handoff_figures,$(1),$(2),$(3)) \
+  $(PNR) scripts/handoff/sdc_timing.tcl > $(call handoff_log,$(1),$(2),$(3)) 2>&1 \
+  || grep -h 'FAIL:' $(call handoff_log,$(1),$(2),$(3)) || tail -5 $(call handoff_log,$(1),$(2),$(3))
+
+handoff-check-sdc: $(handoff_check_inputs)
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@failed=0; \
+	$(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_CHECK_MODES), \
+	  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_timing,$(level),$(mode),$(corner));) \
+	  $(PYTHON) scripts/handoff/compare_sdc.py --level $(level) --mode $(mode) \
+	    --sdc $(call handoff_check_sdc,$(level),$(mode)) --own $(call handoff_own,$(level),$(mode)) \
+	    --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	    $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(corner)=$(call handoff_figures,$(level),$(mode),$(corner))) \
+	    || failed=1;)) \
+	if [ $$failed != 0 ]; then echo "hand-off sdc: FAIL"; exit 1; fi; \
+	echo "hand-off sdc: every level, mode and corner times alike from the hand-off SDC"
