@@ -1,4 +1,4 @@
-.PHONY: handoff-check-sdc
+.PHONY: handoff-check-sdc handoff-test-sdc
 
 # HAND-OFF CONSTRAINTS
 
@@ -72,3 +72,18 @@ handoff-check-sdc: $(handoff_check_inputs)
 	    || failed=1;)) \
 	if [ $$failed != 0 ]; then echo "hand-off sdc: FAIL"; exit 1; fi; \
 	echo "hand-off sdc: every level, mode and corner times alike from the hand-off SDC"
+
+# BAD INPUTS
+
+# The slice's functional SDC is replaced by one with a shorter period and
+# port delays from the clock's edge, and by one that still takes its port
+# delays from the sign-off command's script.
+HANDOFF_TEST_OUT := build/handoff_check/tests
+handoff_test_check = $(own_make) handoff-check-sdc HANDOFF_CHECK_LEVELS=dxb_slice HANDOFF_CHECK_MODES=func \
+  HANDOFF_CHECK_OUT=$(HANDOFF_TEST_OUT) HANDOFF_SDC_dxb_slice_func=$(1)
+
+handoff-test-sdc:
+	$(call own_expect_failure,$(call handoff_test_check,tests/cases/handoff/slice_func_period.sdc), \
+	  $(HANDOFF_TEST_OUT)/period.log,slack differs)
+	$(call own_expect_failure,$(call handoff_test_check,tests/cases/handoff/slice_func_sourced.sdc), \
+	  $(HANDOFF_TEST_OUT)/sourced.log,sources a file)
