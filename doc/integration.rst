@@ -31,9 +31,11 @@ Hand-off views
      - ASAP7 has one set of extraction rules
    * - Constraints
      - ``dxb_func.sdc``, ``dxb_shift.sdc``, ``dxb_bist.sdc``
-     - Copies of ``constraints/dxb/``
+     - Written from the final layout after each mode's constraints are read, with every value a number
 
 The slice's own views sit beside them under ``build/handoff/dxb_slice/``, for flat timing of the whole block.
+
+Each SDC reads in a timer with the netlist, Liberty and SPEF alone. A port budget counts from the clock arrival at one register clock pin, the one nearest the mean arrival, which the file names with ``-reference_pin``. ``make handoff`` times each file alone at SS and FF and fails unless its worst setup and hold slack equal those of the mode's own constraints on the final layout.
 
 Placement and power
 -------------------
@@ -106,3 +108,5 @@ Limits of these views
 ---------------------
 
 The memories have typical timing views only. Their timing is derated by 10% at every corner, and every figure that rests on them, IR drop included, is an estimate. The block is not signed off: the README lists what is open.
+
+Timers can differ in the arrival they take at a reference pin. On the slice's worst functional path at FF, an output delay, OpenSTA 3.1.0 took the late arrival at the pin, where the timer of the layout flow took the early arrival with clock pessimism removed. OpenSTA therefore reports more setup slack there than the flow does.

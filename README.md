@@ -47,7 +47,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
-| `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/`, and a check that each SDC read alone times like the constraints it was written from |
 | `make signoff` | Everything from the checkout to GDS, the sign-off command on the slice and the top, then the project's own checks, the layout targets on the final layouts and the SLVT share |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew and IR drop at clock cells |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
