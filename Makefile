@@ -165,9 +165,20 @@ $(HANDOFF)/%.lef: build/$$(notdir $$*)/abstract/$$(notdir $$*).lef ; @mkdir -p $
 $(HANDOFF)/%.lib: build/$$(call level_of,$$*)/abstract/$$(notdir $$*).lib ; @mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/%.v: build/$$(notdir $$*)/final/$$(notdir $$*).v ; @mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/%.spef: build/$$(call level_of,$$*)/final/$$(call level_of,$$*).spef ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.sdc: constraints/$$(call level_of,$$*)/$$(lastword $$(subst _, ,$$(notdir $$*))).sdc ; @mkdir -p $(@D) && cp $< $@
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) handoff-check-sdc
+# VIRUS ACTIVITY
+# The switching activity of the virus window on the final netlists, from the
+# run that the whole-block IR check reads: the whole block for the top, and
+# each slice copy apart for the slice.
+HANDOFF_ACTIVITY := $(HANDOFF)/dxb/dxb_virus.saif $(foreach copy,0 1 2 3,$(HANDOFF)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif)
+
+$(HANDOFF_ACTIVITY) &: build/activity/dxb_virus.vcd scripts/vcd_to_saif.py
+	@mkdir -p $(HANDOFF)/dxb $(HANDOFF)/dxb_slice
+	$(PYTHON) scripts/vcd_to_saif.py $< --scope dxb_tb.dut=$(HANDOFF)/dxb/dxb_virus.saif --design dxb_tb.dut=dxb \
+	  $(foreach copy,0 1 2 3,--scope dxb_tb.dut.u_slice$(copy)=$(HANDOFF)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif \
+	  --design dxb_tb.dut.u_slice$(copy)=dxb_slice)
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF_ACTIVITY) handoff-check-sdc
 	@echo "hand-off views in $(HANDOFF)"
 
 include mk/handoff.mk
