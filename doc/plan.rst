@@ -143,6 +143,11 @@ Clocks, modes and reset
 
 One clock mux at the top's root, selected by ``test_mode``, feeds every register and macro. The slice sees one clock port, ``clk``. SDC clock names are ``clk_core`` and ``scan_clk`` at both levels. ``rst_n`` is asynchronous at the top pin. A two-flop synchronizer (asynchronous assertion, synchronous release, bypassed by ``test_mode``) drives a registered reset tree, and every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset tree is two registers deep to the slices' port registers, and a reset of 4 cycles reaches every register with at least one edge to spare. The minimum reset length is therefore 4 cycles of ``clk_core``.
 
+Clock skew
+~~~~~~~~~~
+
+Clock skew is measured across the hierarchy on one flat design: both levels' final netlists linked together, the top's parasitics read at the top and each slice copy's own read under its instance, with clocks propagated. The pins are the clock pin of every register at both levels and every clock pin of every memory, so a register file counts its read and its write clock. Clock gates are left out, because their outputs are clocks and not sinks. A pin's arrival is that of the rising edge, midway between its early and late arrivals under the constraints' derates. The skew is the latest arrival less the earliest, in func mode, and must be at most 100 ps at both SS and FF. Shift and bist are not measured apart, because they drive the same tree below the root mux. The slice's port budgets allow for these 100 ps between the levels.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
