@@ -48,11 +48,11 @@ Results
    * - SLVT share
      - 11.1%
      - 6.7%
-   * - Clock skew at SS, own registers
+   * - Clock skew at SS over the level's own clock pins, flat (own check)
      - 39.7 ps
      - 42.5 ps
 
-Flat timing of both final netlists, with each slice copy's parasitics read under its instance, gave 24.7 ps of setup slack and 29.3 ps of hold slack at SS and 11.0 ps of hold slack at FF, and a skew of 52.7 ps at SS over all 18,174 register and memory clock pins (``make own-flat-timing own-skew``). The worst paths are inside the slices.
+Flat timing of both final netlists, with each slice copy's parasitics read under its instance, gave 24.7 ps of setup slack and 29.3 ps of hold slack at SS and 11.0 ps of hold slack at FF, and a skew of 52.7 ps at SS over all 18,190 register and memory clock pins (``make own-flat-timing own-skew``, pins counted again in r09). The worst paths are inside the slices.
 
 Left open
 ---------

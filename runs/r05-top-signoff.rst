@@ -18,4 +18,4 @@ Diagnosis and fixes
 * ``levels`` follows the slice's IR failure (r04).
 * The record is written by the next whole run with ``--record``.
 
-Figures of this run: setup slack +53.7 ps at SS, hold slack +11.9 ps at FF, clock skew 43.0 ps and clock slew 26.9 ps at the typical corner, 0 router violations, 0 DRC violations, 12,621 placed cells, 72.4% utilization.
+Figures of this run: setup slack +53.7 ps at SS, hold slack +11.9 ps at FF, clock slew 26.9 ps at the typical corner, the sign-off command's clock skew of the top alone 43.0 ps, 0 router violations, 0 DRC violations, 12,621 placed cells, 72.4% utilization.

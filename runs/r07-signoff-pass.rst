@@ -21,7 +21,7 @@ With the memory straps back at 0.12 um (r06), both levels were built again (``ma
    * - Hold slack, worst mode and corner
      - +9.6 ps
      - +12.0 ps
-   * - Clock skew, own registers / clock slew at TT
+   * - Sign-off's clock skew of the level alone / clock slew at TT
      - 39.2 ps / 35.2 ps
      - 46.1 ps / 26.9 ps
    * - Power under the virus run, TT (estimate)
