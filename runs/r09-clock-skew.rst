@@ -18,9 +18,9 @@ The own checks were then run on the rebuilt layouts through their netlist and SP
 Cause
 -----
 
-Every minimum and maximum in the excerpt's skew lines equals the own check's on the rebuilt layouts, so both took the same arrival: flat, rising edge, midway between early and late, in func. Only the pin count differs. The excerpt counted one clock pin per memory, 28 in the slices, and its slice memory range (378.6 to 400.8 ps at SS) is the own check's without the register files' write clocks. Each slice holds four register files with a read and a write clock, so the own check counts 16 more pins. A write clock ends paths just as a read clock does, so we keep them. They lie inside the range that the registers set and move no skew figure.
+Every minimum and maximum in the excerpt's skew lines comes out again from the own check's arrivals on the rebuilt layouts, taken over the same pins, so both took the same arrival: flat, rising edge, midway between early and late, in func. Only the pin count differs. The excerpt counted one clock pin per memory, 28 in the slices, and its slice memory range (378.6 to 400.8 ps at SS) is the own check's without the register files' write clocks. Each slice holds four register files with a read and a write clock, so the own check counts 16 more pins. A write clock ends paths just as a read clock does, so we keep them. They lie inside the range that the registers set and move no skew figure.
 
-The rest of the difference is the layouts. Between r03 and r07 each memory clock buffer moved onto a VDD strap, both power grids changed and the top was synthesized again against the new slice view. At SS the top's earliest pin now arrives 29.5 ps after the slices' earliest, where at r03 it arrived 10.1 ps after, and the earliest pins of the four slice copies now lie 12.3 ps apart against 4.8 ps.
+The whole change of the figure comes from the layouts. Between r03 and r07 each memory clock buffer moved onto a VDD strap, both power grids changed and the top was synthesized again against the new slice view. At SS the top's earliest pin now arrives 29.5 ps after the slices' earliest, where at r03 it arrived 10.1 ps after, and the earliest pins of the four slice copies now lie 12.3 ps apart against 4.8 ps.
 
 .. list-table::
    :header-rows: 1
