@@ -12,6 +12,10 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core scan_clk}]
 # The clock mux passes one clock at a time, so no path runs between them
 set_clock_groups -logically_exclusive -group clk_core -group scan_clk
 
+# CLOCK TRANSITION
+# Every pin of the clock network, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -6,6 +6,10 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
+# CLOCK TRANSITION
+# Every pin of the clock network, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # TEST CONTROLS
 # Functional mode: the clock mux passes clk_core, and scan and memory test are off
 set_case_analysis 0 [get_ports {test_mode scan_en bist_en}]

@@ -6,6 +6,10 @@ create_clock -name scan_clk -period $period [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# CLOCK TRANSITION
+# Every pin of the clock network, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # TEST CONTROLS
 # Shift mode: the clock mux passes scan_clk and the reset synchronizer is bypassed, and scan_en is left free
 set_case_analysis 1 [get_ports test_mode]

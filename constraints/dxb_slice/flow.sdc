@@ -8,6 +8,10 @@ create_clock -name clk_core -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
+# CLOCK TRANSITION
+# Every pin of the clock network, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

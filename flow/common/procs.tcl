@@ -209,21 +209,72 @@ proc report_stage {} {
 
 # CLOCK TREE
 
-# Latency and skew per corner, and the slowest edge at any clock pin of a
-# register, clock gate or macro over all corners loaded.
-proc report_clock_tree {{limit 60}} {
+# The clock-path transition limit of each clock as the timer holds it, from
+# the constraints that it has read. The timer has no query for the limit, so
+# it is read back from the constraints that the timer writes out.
+proc clock_path_limits {} {
+  set stream [file tempfile written .sdc]
+  close $stream
+  write_sdc $written
+  set stream [open $written]
+  set lines [split [read $stream] \n]
+  close $stream
+  file delete $written
+
+  set limits {}
+  foreach line $lines {
+    if {![string match "set_max_transition *" $line] || [string first " -clock_path " $line] < 0} {
+      continue
+    }
+    if {![regexp {^set_max_transition\s+(.*)\s+([0-9.eE+-]+)\s+\[get_clocks\s+(.*)\]\s*$} $line -> options value clocks]} {
+      error "unreadable clock-path limit: $line"
+    }
+    set edges {rise fall}
+    if {"-rise" in $options} {
+      set edges rise
+    } elseif {"-fall" in $options} {
+      set edges fall
+    }
+    foreach clock [string map {\{ "" \} ""} $clocks] {
+      foreach edge $edges {
+        dict set limits $clock $edge $value
+      }
+    }
+  }
+
+  # A clock is held to the lower of its two edges' limits.
+  set result {}
+  dict for {clock edges} $limits {
+    if {[dict size $edges] != 2} {
+      error "clock $clock has a clock-path limit on one edge only"
+    }
+    dict set result $clock [tcl::mathfunc::min {*}[dict values $edges]]
+  }
+  return $result
+}
+
+# Latency and skew per corner, and the slowest edge at any pin of the clock
+# network over all corners loaded, against the constraints' clock-path limit.
+proc report_clock_tree {} {
   foreach corner $::corners {
     puts "corner $corner"
     report_clock_latency -corner $corner
   }
-  set pins [all_registers -clock_pins]
-  foreach inst [get_cells -filter "ref_name =~ ICG*"] {
-    lappend pins {*}[get_pins [get_full_name $inst]/CLK]
+  set limits [clock_path_limits]
+  if {[dict size $limits] == 0} {
+    error "the constraints set no clock-path transition limit"
   }
+  set limit [tcl::mathfunc::min {*}[dict values $limits]]
+
   set worst 0.0
   set slowest ""
   set over 0
-  foreach pin $pins {
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
+      continue
+    }
+    incr count
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
       incr over
@@ -233,5 +284,5 @@ proc report_clock_tree {{limit 60}} {
       set slowest [get_full_name $pin]
     }
   }
-  puts [format "clock slew: worst %.1f at %s, %d of %d pins over %g" $worst $slowest $over [llength $pins] $limit]
+  puts [format "clock slew: worst %.1f at %s, %d of %d pins over %g" $worst $slowest $over $count $limit]
 }
