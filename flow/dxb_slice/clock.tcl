@@ -3,6 +3,10 @@
 # The clock is estimated on M5, on which its tree is routed, rather than at
 # the platform's average wire.
 set_wire_rc -clock -layer M5
+
+# The tree aims 20 ps under the clock-path limit, because the memory clock
+# buffers join nets one level above its leaves once it is built. Aimed at
+# 50 ps, those nets reached 64.6 ps at SS after routing.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_slew 50
+  -max_slew 40

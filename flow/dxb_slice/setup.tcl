@@ -37,7 +37,9 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # CLOCK TREE
-set memory_clock_buffer BUFx12f_ASAP7_75t_R
+# A register file's two clock pins take 50 fF on one buffer, which a BUFx12f
+# drove at 76 ps at SS.
+set memory_clock_buffer BUFx24_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 10
 
