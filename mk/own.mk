@@ -1,7 +1,8 @@
 include tools/own.mk
 
-OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew own-ir
-OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir
+OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew own-ir \
+  own-clock-slew
+OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-clock-slew
 
 .PHONY: own-checks own-tests own-reset $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -132,6 +133,35 @@ own-skew:
 	@$(PYTHON) scripts/own/clock_skew.py --top dxb --copies 4 --limit-ps $(OWN_SKEW_LIMIT_PS) \
 	  $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN_OUT)/flat/arrivals_$(corner).tsv)
 
+# CLOCK SLEW
+
+# Every leaf pin of each level's clock network, at every corner and in every
+# mode, against the clock-path transition limit of that mode's constraints.
+# The top is timed flat with its slice copies, as sign-off reads it.
+OWN_CLOCK_LEVELS ?= dxb_slice dxb
+OWN_CLOCK_CORNERS ?= SS TT FF
+OWN_CLOCK_KINDS_dxb_slice := register buffer gate memory
+OWN_CLOCK_KINDS_dxb := register buffer gate memory mux slice
+own_clock_sdc = $(or $(OWN_CLOCK_SDC_$(1)_$(2)),constraints/$(1)/$(2).sdc)
+own_clock_block_dxb := dxb_slice
+
+# $(call own_clock_session,LEVEL,MODE,CORNER) writes a TSV of every pin and a
+# log beside it.
+own_clock_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) TOP=$(1) BLOCK=$(own_clock_block_$(1)) \
+  KINDS="$(OWN_CLOCK_KINDS_$(1))" THREADS=$(OWN_THREADS) NETLISTS="$(own_netlists_$(1))" \
+  TOP_SPEF=$(call own_spef,$(1),$(3)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(3)) \
+  SDC_FILE=$(call own_clock_sdc,$(1),$(2)) REPORT=$(OWN_OUT)/clock_slew/$(1)_$(2)_$(3).tsv \
+  $(OWN_TIMER) scripts/own/clock_slew.tcl > $(OWN_OUT)/clock_slew/$(1)_$(2)_$(3).log 2>&1
+
+own-clock-slew:
+	@mkdir -p $(OWN_OUT)/clock_slew
+	@failed=0; \
+	$(foreach level,$(OWN_CLOCK_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CLOCK_CORNERS), \
+	  $(call own_clock_session,$(level),$(mode),$(corner)) || failed=1; \
+	  grep -h '^clock slew $(level) $(mode) $(corner):' $(OWN_OUT)/clock_slew/$(level)_$(mode)_$(corner).log \
+	    || { tail -5 $(OWN_OUT)/clock_slew/$(level)_$(mode)_$(corner).log; failed=1; };))) \
+	exit $$failed
+
 # IR DROP AT CLOCK CELLS
 
 # The 2% limit at clock cells under 1.25 times the virus power is 1.6% at
@@ -176,3 +206,11 @@ own-test-ir:
 	  OWN_NETLIST_dxb_slice=tests/cases/own/ir/slice.v OWN_DEF_dxb_slice=tests/cases/own/ir/slice.def \
 	  OWN_SIGNOFF_dxb_slice=tests/cases/own/ir/slice OWN_NETLIST_dxb=tests/cases/own/ir/top.v \
 	  OWN_DEF_dxb=tests/cases/own/ir/top.def OWN_SIGNOFF_dxb=tests/cases/own/ir/top,$(OWN_TEST_OUT)/ir.log,figures are over their limits)
+
+# The slice here drives its flop, clock gate and memory from one BUFx4 over
+# 30 fF of wire, which slows their clock edges to over 170 ps at SS.
+own-test-clock-slew:
+	$(call own_expect_failure,$(own_make) own-clock-slew OWN_OUT=$(OWN_TEST_OUT) OWN_CLOCK_LEVELS=dxb_slice \
+	  OWN_MODES=func OWN_CLOCK_CORNERS=SS OWN_NETLIST_dxb_slice=tests/cases/own/clock_slew/slice.v \
+	  OWN_SPEF_dxb_slice=tests/cases/own/clock_slew/slice.spef \
+	  OWN_CLOCK_SDC_dxb_slice_func=tests/cases/own/clock_slew/func.sdc,$(OWN_TEST_OUT)/clock_slew.log,pins over the limit)
