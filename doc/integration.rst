@@ -69,6 +69,8 @@ Clocks, modes and reset
      - 1
      - ``clk_core``
 
+The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
+
 ``test_mode`` and ``bist_en`` are static and must not change while a clock runs. ``rst_n`` may assert at any time. It is synchronized inside, so its release needs no timing from the chip, and it must stay low for at least 4 cycles of ``clk_core``. After the release the block clears its memories and takes beats from the 260th edge on.
 
 Port budgets

@@ -143,6 +143,21 @@ Clocks, modes and reset
 
 One clock mux at the top's root, selected by ``test_mode``, feeds every register and macro. The slice sees one clock port, ``clk``. SDC clock names are ``clk_core`` and ``scan_clk`` at both levels. ``rst_n`` is asynchronous at the top pin. A two-flop synchronizer (asynchronous assertion, synchronous release, bypassed by ``test_mode``) drives a registered reset tree, and every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The reset tree is two registers deep to the slices' port registers, and a reset of 4 cycles reaches every register with at least one edge to spare. The minimum reset length is therefore 4 cycles of ``clk_core``.
 
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Every pin of the clock network is held to a transition of 60 ps at every corner, at both levels. This covers the inputs and outputs of the tree's buffers and inverters, both pins of each clock gate, the clock mux, and the clock pins of every register and memory. Each mode's constraints carry the limit as a clock-path ``set_max_transition``, so the layout flow, sign-off and the hand-off views read the same figure. It binds at SS, where the clock buffers are slowest.
+
+We derived the value from the kit's Liberty tables:
+
+- SDFHx1_ASAP7_75t_R is most of the flops at both levels. In its SS table (asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib), with a 20 ps data transition and 2.88 fF on QN, each picosecond of clock transition between 40 and 80 ps adds 0.27 ps to CLK to QN and 0.27 ps to the hold requirement of a falling D, and takes 0.36 ps off its setup requirement. In the FF table the hold requirement grows by 0.17 ps per picosecond.
+- ICGx5_ASAP7_75t_SL, the slice's most common clock gate, moves less at SS (asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib): 0.18 ps of CLK to GCLK and 0.14 ps of ENA setup per picosecond.
+- At a 60 ps clock transition the minimum pulse widths of the two cells at SS are 69 ps and 60 ps, far below the half period of 470 ps. The memories' clock tables run to 227 ps.
+
+A register whose clock edge is at 60 ps, next to one at 40 ps, has a hold requirement 5.5 ps higher at SS, about half of the 10 ps hold uncertainty, and a clock to output 5.4 ps later. At 90 ps the hold spread would be 12.5 ps, more than the whole uncertainty. Both levels use the same flops and buffers, so they take the same limit.
+
+The limit also keeps sign-off's clock check, which bounds clock pins at 60 ps at TT, well clear. In asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz the output transition of BUFx8, BUFx12 and BUFx12f is 1.43 to 1.56 times that in the TT file of the same date, for a 40 ps input and loads of 5.76 to 46.08 fF, so 60 ps at SS is about 40 ps at TT.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -201,4 +216,4 @@ The virus load is the testbench run ``test=virus``: every route enabled at full 
 Verification
 ------------
 
-The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in tb/README.rst. The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, SLVT share, IR drop at clock cells and the floorplan targets.
+The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in tb/README.rst. The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, clock transition at every corner, SLVT share, IR drop at clock cells and the floorplan targets.
