@@ -114,3 +114,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - as r07
+   * - r09
+     - dxb_slice
+     - GDS, sign-off slack, electrical and clocks
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not recorded
+   * - r09
+     - dxb
+     - GDS
+     - +15.7 (flow)
+     - 0
+     - +12.8 (FF, flow)
+     - 0
+     - 0
+     - not recorded

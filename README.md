@@ -18,6 +18,7 @@ Figures come from run r07 in `runs/` (whole sign-off of both levels and the own 
 | Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.6 ps | +12.0 ps |
 | Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +24.8 ps setup, +6.4 ps hold, whole block | |
 | Clock skew through the hierarchy | <= 100 ps | 73.8 ps at SS over 18,190 clock pins, whole block | |
+| Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 51.6 ps at SS (r09) | 47.8 ps at SS at the top's own cells, 51.6 ps inside the slices (r09) |
 | Port budgets, uncertainty, derates, driver and load | as specified | sign-off `sdc` passes | sign-off `sdc` passes |
 | SLVT share of cells | <= 28% | 11.4% | 5.9% |
 | Outline | slice 2:1 at 54%, top 1.5:1 with channels <= 12 um | 126.36 x 63.18 um, 53.6% | 288.36 x 192.24 um, channels 11.86 to 11.93 um |
@@ -38,6 +39,7 @@ Figures come from run r07 in `runs/` (whole sign-off of both levels and the own 
 
 * The top's IR analysis (sign-off's and the project's clock-cell check) draws each slice's whole power at the middle of its supply pins, where the specification asks for the slices' local currents. Under that analysis the top reads 1.190% at slice pins over clock cells against 1.2%, so the margin must be measured again once the current map exists (design review row 2.2).
 * Hold slack at FF is 6 to 12 ps on both levels.
+* Run r09 rebuilt both layouts with the slice's clock tree at 40 ps and BUFx24 memory clock buffers. The sign-off figures above are r07's, on the layouts before it. On the new slice, sign-off's slack, electrical and clock checks passed when run alone (r09). A whole run of both levels is still to come, with `runs/signoff.csv` updated from it.
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
 
 ## Building
@@ -49,7 +51,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
 | `make signoff` | Everything from the checkout to GDS, the sign-off command on the slice and the top, then the project's own checks, the layout targets on the final layouts and the SLVT share |
-| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew and IR drop at clock cells |
+| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner and IR drop at clock cells |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
 
