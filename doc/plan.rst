@@ -148,6 +148,21 @@ Clock skew
 
 Clock skew is measured across the hierarchy on one flat design: both levels' final netlists linked together, the top's parasitics read at the top and each slice copy's own read under its instance, with clocks propagated. The pins are the clock pin of every register at both levels and every clock pin of every memory, so a register file counts its read and its write clock. Clock gates are left out, because their outputs are clocks and not sinks. A pin's arrival is that of the rising edge, midway between its early and late arrivals under the constraints' derates. The skew is the latest arrival less the earliest, in func mode, and must be at most 100 ps at both SS and FF. Shift and bist are not measured apart, because they drive the same tree below the root mux. The slice's port budgets allow for these 100 ps between the levels.
 
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Every pin of the clock network is held to a transition of 60 ps at every corner, at both levels. This covers the inputs and outputs of the tree's buffers and inverters, both pins of each clock gate, the clock mux, and the clock pins of every register and memory. Each mode's constraints carry the limit as a clock-path ``set_max_transition``, so the layout flow, sign-off and the hand-off views read the same figure. It binds at SS, where the clock buffers are slowest.
+
+We derived the value from the kit's Liberty tables:
+
+- SDFHx1_ASAP7_75t_R is most of the flops at both levels. In its SS table (asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib), with a 20 ps data transition and 2.88 fF on QN, each picosecond of clock transition between 40 and 80 ps adds 0.27 ps to CLK to QN and 0.27 ps to the hold requirement of a falling D, and takes 0.36 ps off its setup requirement. In the FF table the hold requirement grows by 0.17 ps per picosecond.
+- ICGx5_ASAP7_75t_SL, the slice's most common clock gate, moves less at SS (asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib): 0.18 ps of CLK to GCLK and 0.14 ps of ENA setup per picosecond.
+- At a 60 ps clock transition the minimum pulse widths of the two cells at SS are 69 ps and 60 ps, far below the half period of 470 ps. The memories' clock tables run to 227 ps.
+
+A register whose clock edge is at 60 ps, next to one at 40 ps, has a hold requirement 5.5 ps higher at SS, about half of the 10 ps hold uncertainty, and a clock to output 5.4 ps later. At 90 ps the hold spread would be 12.5 ps, more than the whole uncertainty. Both levels use the same flops and buffers, so they take the same limit.
+
+The limit also keeps sign-off's clock check, which bounds clock pins at 60 ps at TT, well clear. In asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz the output transition of BUFx8, BUFx12 and BUFx12f is 1.43 to 1.56 times that in the TT file of the same date, for a 40 ps input and loads of 5.76 to 46.08 fF, so 60 ps at SS is about 40 ps at TT.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -206,4 +221,4 @@ The virus load is the testbench run ``test=virus``: every route enabled at full 
 Verification
 ------------
 
-The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in tb/README.rst. The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, SLVT share, IR drop at clock cells and the floorplan targets.
+The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in tb/README.rst. The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, clock transition at every corner, SLVT share, IR drop at clock cells and the floorplan targets.
