@@ -29,7 +29,8 @@ set tech [ord::get_db_tech]
 # SHEET RESISTANCE
 # The platform gives each metal's resistance per um at its minimum width, in
 # kohm, and each via's per cut. M8 and M9 have no value there, so they take
-# M7's sheet resistance.
+# M7's sheet resistance, and V9, which only the bump layer above M9 uses,
+# takes V8's.
 set stream [open $platform/setRC.tcl]
 set text [read $stream]
 close $stream
@@ -44,8 +45,9 @@ foreach {line layer kohms} [regexp -all -line -inline {^set_layer_rc -via (V[0-9
 foreach layer {M8 M9} {
   dict set sheet $layer [dict get $sheet M7]
 }
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  if {![dict exists $sheet $layer]} {
+dict set sheet V9 [dict get $sheet V8]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+  if {![dict exists $sheet $layer] || [$tech findLayer $layer] eq "NULL"} {
     fail "no resistance for $layer in $platform/setRC.tcl"
   }
   [$tech findLayer $layer] setResistance [dict get $sheet $layer]
