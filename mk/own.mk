@@ -5,7 +5,7 @@ OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist ow
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-block \
   own-test-clock-slew
 
-.PHONY: own-checks own-tests own-reset $(OWN_CHECKS) $(OWN_TESTS)
+.PHONY: own-checks own-tests own-reset clock-latency $(OWN_CHECKS) $(OWN_TESTS)
 
 # INPUTS
 
@@ -162,6 +162,20 @@ own-clock-slew:
 	  grep -h '^clock slew $(level) $(mode) $(corner):' $(OWN_OUT)/clock_slew/$(level)_$(mode)_$(corner).log \
 	    || { tail -5 $(OWN_OUT)/clock_slew/$(level)_$(mode)_$(corner).log; failed=1; };))) \
 	exit $$failed
+
+# CLOCK LATENCY
+# A report for the chip's clock tree, not a check: the rising arrival at
+# every register and memory clock pin of the flat design, in each mode and
+# at each corner.
+OWN_LATENCY_CORNERS := SS TT FF
+
+clock-latency:
+	@mkdir -p $(OWN_OUT)/latency
+	@$(foreach corner,$(OWN_LATENCY_CORNERS),$(foreach mode,$(OWN_MODES), \
+	  $(call own_flat_session,$(mode),$(corner),arrivals,$(OWN_OUT)/latency/$(mode)_$(corner).tsv) \
+	    || { tail -5 $(OWN_OUT)/latency/$(mode)_$(corner).log; exit 1; };))
+	@$(PYTHON) scripts/own/clock_latency.py $(foreach corner,$(OWN_LATENCY_CORNERS),$(foreach mode,$(OWN_MODES), \
+	  $(mode):$(corner)=$(OWN_OUT)/latency/$(mode)_$(corner).tsv))
 
 # IR DROP AT CLOCK CELLS
 
