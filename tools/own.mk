@@ -17,6 +17,7 @@ own_simulate_netlist = $(POPPY) sim --threads $(OWN_THREADS) --timescale 1ps/1ps
 # placed levels flat in about five seconds.
 OWN_TIMER = laypnr -threads $(OWN_THREADS) -no_splash -exit
 
-# The same for a netlist run of the top bench with a seed of its own.
+# The same for a netlist run of the top bench with a seed of its own, and
+# with every module of TOPS as a root.
 own_simulate_netlist_seeded = $(POPPY) sim --threads $(OWN_THREADS) --timescale 1ps/1ps -nospecify --seed $(2) \
-  $(3) --top $(1) > $(4) 2>&1
+  $(3) $(addprefix --top ,$(1)) > $(4) 2>&1
