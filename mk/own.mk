@@ -192,18 +192,20 @@ own-ir:
 	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT)
 
 # VIRUS ACTIVITY
-# The top bench's virus run on both final netlists, at the sign-off period,
-# dumps every net of the block from the start of the virus window to its end.
+# The top bench's virus run on both final netlists, at the sign-off period.
+# A second root module dumps every net of the block from the first clock edge
+# of the virus window to the first edge after it, so that the bench itself
+# writes no file.
 OWN_ACTIVITY := build/activity
 OWN_VIRUS_SEED := 7
 OWN_VIRUS_PERIOD_NS := 0.941176
-OWN_BENCH_FILES := rtl/common/dxb_pkg.sv model/dxb_model_pkg.sv tb/dxb_tb.sv
+OWN_BENCH_FILES := rtl/common/dxb_pkg.sv model/dxb_model_pkg.sv tb/dxb_tb.sv scripts/own/virus_dump.sv
 
 $(OWN_ACTIVITY)/dxb_virus.vcd: $(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb) $(OWN_BENCH_FILES) $(OWN_MACRO_MODELS) \
   $(SIM_CELL_MODELS) scripts/own/clock_gate_cells.v scripts/own/empty_cells.py scripts/own/vcd_window.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/own/empty_cells.py --out $(@D)/empty_cells.v $(own_netlists_dxb)
-	@$(call own_simulate_netlist_seeded,dxb_tb,$(OWN_VIRUS_SEED),$(OWN_CELL_MODELS) $(@D)/empty_cells.v \
+	@$(call own_simulate_netlist_seeded,dxb_tb virus_dump,$(OWN_VIRUS_SEED),$(OWN_CELL_MODELS) $(@D)/empty_cells.v \
 	  $(OWN_MACRO_MODELS) $(own_netlists_dxb) $(OWN_BENCH_FILES) +test=virus +seed=$(OWN_VIRUS_SEED) \
 	  +period_ns=$(OWN_VIRUS_PERIOD_NS) +activity=$(@D)/dump.vcd,$(@D)/virus.log) || { tail -20 $(@D)/virus.log; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/virus.log || { tail -20 $(@D)/virus.log; exit 1; }

@@ -1263,12 +1263,9 @@ module dxb_tb;
     endtask
 
     // VIRUS
-    // The virus window's switching activity is dumped when +activity=FILE
-    // is given
     task test_virus();
       int saturated;
       real per_composite;
-      string activity_file;
       gap_inside_percent = 0;
       gap_between_percent = 0;
       gap_limit = 0;
@@ -1291,10 +1288,6 @@ module dxb_tb;
       swap_and_wait(0);
 
       $display("FIGURE virus_start_ns %0d", longint'($realtime));
-      if ($value$plusargs("activity=%s", activity_file)) begin
-        $dumpfile(activity_file);
-        $dumpvars(0, dut);
-      end
       counting_routes = 1;
       saturated = 0;
       repeat (240) begin
@@ -1304,10 +1297,6 @@ module dxb_tb;
             saturated++;
       end
       counting_routes = 0;
-      if (activity_file != "") begin
-        $dumpoff;
-        $dumpflush;
-      end
       $display("FIGURE virus_end_ns %0d", longint'($realtime));
 
       if (saturated == 0)
