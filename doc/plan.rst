@@ -212,7 +212,14 @@ Bumps form a checkerboard of VDD and VSS on a 50 um grid on M9, placed so that t
 
 Static drop is linear in current, so the limit of 3% at 1.25 times virus power is 2.4% at virus power. It is shared as 1.8% for the top (bumps to every top cell and slice pin) and 0.6% for a slice (its pins to its cells). At clock buffers and clock gates the limit of 2% becomes 1.6% at virus power, shared as at most 1.2% for the top at its own clock cells and at the slice pins above the slices' clock cells, and at most 0.4% for a slice at its clock cells. A project script adds the two levels' drops for every clock cell, placed as each slice copy stands.
 
-The top's analysis must see where each slice draws its current. Slice 0's memories line its north edge, near the bumps at y = 170 um, and its multipliers lie south of them, toward the missing bumps. A slice current spread evenly over its pins would move that current toward the good bumps and read low. The top's analysis therefore loads each slice's M6 supply pins with the local currents from the slice's own analysis (mirrored for slices 2 and 3), or analyses the hierarchy flat.
+The top's analysis must see where each slice draws its current. Slice 0's memories line its north edge, near the bumps at y = 170 um, and its multipliers lie south of them, toward the missing bumps. A slice current spread evenly over its pins would move that current toward the good bumps and read low. We therefore analyse the hierarchy flat (``make own-ir-block``), against the specification's own limits of 3% per rail and 2% at clock cells at 1.25 times the virus power:
+
+- One layout holds the top's cells and grid and each slice copy's cells and grid, placed and mirrored as the copy stands, so that the top's M7 vias land on the copies' M6 straps as they do in the GDS.
+- Every cell and memory draws its own power. The activity is the virus window of the top's testbench run on both final netlists, at the sign-off period. Power is computed at TT, sign-off's power corner, with each level's final parasitics, each slice copy's read under its instance, and the memories draw the estimate below.
+- Each bump is fed at the points on its own rail's M9 straps within its pad that sign-off also uses (``signoff/dxb.bumps.toml``), each a 2 x 2 um box at the supply voltage.
+- The worst drop is reported for each rail over every cell and memory, and at every clock buffer, clock gate and the clock mux of both levels. The clock cells within half a bump pitch of the four missing bumps are also reported on their own.
+
+The analysis is static and resistive. It leaves out decoupling, the package and the bumps' own resistance, and the fill and tap cells, which draw no current. The sheet resistance of each metal is the platform's resistance per um at minimum width, and M8 and M9, for which the platform gives none, take M7's. The per-level shares above still apply, and sign-off and the project's clock-cell check hold each level to them.
 
 Memory power for IR is the estimate of 1.2 mW per 32 x 46 and 2.5 mW per 256 x 64, in place of the kit view's placeholder energy. Every IR figure that rests on it is an estimate.
 
