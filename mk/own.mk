@@ -1,7 +1,7 @@
 include tools/own.mk
 
-OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew own-ir \
-  own-ir-block own-clock-slew
+OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew \
+  own-ir-block own-ir own-clock-slew
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-block \
   own-test-clock-slew
 
@@ -180,15 +180,22 @@ clock-latency:
 # IR DROP AT CLOCK CELLS
 
 # The 2% limit at clock cells under 1.25 times the virus power is 1.6% at
-# virus power, shared as 1.2% for the top and 0.4% for the slice.
+# virus power, shared as 1.2% for the top and 0.4% for the slice. The slice's
+# share comes from the slice's own analysis and the top's at its own cells
+# from the top's. Over the slices' clock cells, both levels together come
+# from the whole-block analysis (make own-ir-block), and the top's share is
+# what that adds to the slice's own drop.
 OWN_IR_SLICE_PCT := 0.4
 OWN_IR_TOP_PCT := 1.2
 OWN_IR_SUM_PCT := 1.6
+OWN_IR_BLOCK_VOLTAGES ?= $(OWN_OUT)/ir_block
 
 own-ir:
 	@$(PYTHON) scripts/own/ir_clock_cells.py \
-	  --slice-netlist $(OWN_NETLIST_dxb_slice) --slice-def $(OWN_DEF_dxb_slice) --slice-signoff $(OWN_SIGNOFF_dxb_slice) \
+	  --slice-netlist $(OWN_NETLIST_dxb_slice) --slice-signoff $(OWN_SIGNOFF_dxb_slice) \
 	  --top-netlist $(OWN_NETLIST_dxb) --top-def $(OWN_DEF_dxb) --top-signoff $(OWN_SIGNOFF_dxb) \
+	  --block-voltages VDD=$(OWN_IR_BLOCK_VOLTAGES)/VDD.csv VSS=$(OWN_IR_BLOCK_VOLTAGES)/VSS.csv \
+	  --block-scale $(OWN_IR_BLOCK_SCALE) \
 	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT)
 
 # VIRUS ACTIVITY
@@ -283,7 +290,7 @@ own-test-skew:
 # The slice's clock gate here drops 3.5 mV on VDD, 0.5% of the 0.7 V supply.
 own-test-ir:
 	$(call own_expect_failure,$(own_make) own-ir \
-	  OWN_NETLIST_dxb_slice=tests/cases/own/ir/slice.v OWN_DEF_dxb_slice=tests/cases/own/ir/slice.def \
+	  OWN_NETLIST_dxb_slice=tests/cases/own/ir/slice.v OWN_IR_BLOCK_VOLTAGES=tests/cases/own/ir/block \
 	  OWN_SIGNOFF_dxb_slice=tests/cases/own/ir/slice OWN_NETLIST_dxb=tests/cases/own/ir/top.v \
 	  OWN_DEF_dxb=tests/cases/own/ir/top.def OWN_SIGNOFF_dxb=tests/cases/own/ir/top,$(OWN_TEST_OUT)/ir.log,figures are over their limits)
 

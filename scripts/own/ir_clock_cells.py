@@ -2,7 +2,6 @@
 import argparse
 import csv
 import json
-import math
 import os
 import re
 import sys
@@ -89,8 +88,12 @@ def supply_volts(flow_home, corner):
 
 
 def read_voltages(folder, rail, supply):
+    """Rows of one rail's voltage file in a sign-off folder."""
+    return read_voltage_file(os.path.join(folder, "ir", f"{rail}.voltage.csv"), rail, supply)
+
+
+def read_voltage_file(path, rail, supply):
     """Rows of one rail's voltage file: {instance: [(x, y, drop in volts)]}."""
-    path = os.path.join(folder, "ir", f"{rail}.voltage.csv")
     try:
         stream = open(path, newline="")
     except OSError as error:
@@ -138,17 +141,6 @@ def read_def(path):
     return (left, bottom, right - left, top - bottom), components
 
 
-def to_top(x, y, die, placement):
-    """A slice point as it stands in the top, for upright and mirrored copies."""
-    left, bottom, width, height = die
-    _, origin_x, origin_y, orientation = placement
-    x, y = x - left, y - bottom
-    local = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y)}
-    if orientation not in local:
-        raise IrError(f"a slice copy stands in orientation {orientation}, which is not read")
-    return origin_x + local[orientation][0], origin_y + local[orientation][1]
-
-
 # CHECKS
 
 class Worst:
@@ -177,11 +169,14 @@ def cell_drop(rows, name, folder, rail):
 def main():
     parser = argparse.ArgumentParser(description="IR drop at clock cells across the hierarchy.")
     parser.add_argument("--slice-netlist", required=True)
-    parser.add_argument("--slice-def", required=True)
     parser.add_argument("--slice-signoff", required=True, help="sign-off's output folder of the slice")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-signoff", required=True, help="sign-off's output folder of the top")
+    parser.add_argument("--block-voltages", nargs=2, metavar="RAIL=CSV", required=True,
+                        help="each rail's voltages from the whole-block analysis")
+    parser.add_argument("--block-scale", type=float, required=True,
+                        help="times the virus power that the whole-block analysis was solved at")
     parser.add_argument("--slice-limit", type=float, required=True, help="percent of the supply")
     parser.add_argument("--top-limit", type=float, required=True, help="percent of the supply")
     parser.add_argument("--sum-limit", type=float, required=True, help="percent of the supply")
@@ -209,45 +204,49 @@ def main():
             raise IrError(f"the slice was analysed on {run} at {corner} and the top on {top_run} at {top_corner}")
         supply = supply_volts(flow_home, corner)
 
-        die, _ = read_def(arguments.slice_def)
         _, top_components = read_def(arguments.top_def)
         for copy in copies:
             if copy not in top_components:
                 raise IrError(f"{arguments.top_def} does not place {copy}")
 
+        block_files = dict(item.split("=", 1) for item in arguments.block_voltages)
+        if set(block_files) != set(RAILS):
+            raise IrError(f"--block-voltages must give {' and '.join(RAILS)}")
+
         checks = []
+        coarse = {}
         for rail in RAILS:
             slice_rows = read_voltages(arguments.slice_signoff, rail, supply)
             top_rows = read_voltages(arguments.top_signoff, rail, supply)
+            block_rows = read_voltage_file(block_files[rail], rail, supply)
             own_slice = Worst("slice at its own clock cells", rail, arguments.slice_limit)
             own_top = Worst("top at its own clock cells", rail, arguments.top_limit)
             over_slice = Worst("top at slice pins over clock cells", rail, arguments.top_limit)
-            total = Worst("sum at slice clock cells in each copy", rail, arguments.sum_limit)
+            total = Worst("both levels at slice clock cells", rail, arguments.sum_limit)
 
             for name in sorted(top_cells):
                 _, _, drop = cell_drop(top_rows, name, arguments.top_signoff, rail)
                 own_top.add(100 * drop / supply, f"{name} ({top_cells[name]})")
 
+            # The whole-block analysis draws every slice cell's current where
+            # it stands. Its drop at a slice clock cell, at the virus power, is
+            # the sum of both levels' drops, and the top's share is what it
+            # adds to the slice's own analysis, which feeds the slice's pins
+            # at the supply.
             for name in sorted(slice_cells):
-                x, y, drop = cell_drop(slice_rows, name, arguments.slice_signoff, rail)
+                _, _, drop = cell_drop(slice_rows, name, arguments.slice_signoff, rail)
                 own_slice.add(100 * drop / supply, f"{name} ({slice_cells[name]})")
                 for copy in copies:
-                    pins = top_rows.get(copy)
-                    if not pins:
-                        raise IrError(f"{arguments.top_signoff}: {rail}.voltage.csv has no row for {copy}")
-                    top_x, top_y = to_top(x, y, die, top_components[copy])
-                    near_x, near_y, top_drop = min(pins, key=lambda pin: math.dist((pin[0], pin[1]), (top_x, top_y)))
-                    over_slice.add(100 * top_drop / supply, f"{copy} pin at ({near_x:.1f}, {near_y:.1f}) over {name}")
-                    total.add(100 * (drop + top_drop) / supply, f"{copy}/{name} at ({top_x:.1f}, {top_y:.1f})")
+                    block_x, block_y, block_drop = cell_drop(block_rows, f"{copy}/{name}", block_files[rail], rail)
+                    block_drop /= arguments.block_scale
+                    over_slice.add(100 * (block_drop - drop) / supply, f"{copy} over {name}")
+                    total.add(100 * block_drop / supply, f"{copy}/{name} at ({block_x:.1f}, {block_y:.1f})")
             checks += [own_slice, own_top, over_slice, total]
 
-            points = sorted({len(top_rows[copy]) for copy in copies})
-            if points == [1]:
-                print(f"note: the top's {rail} file holds one point for each slice copy, so the top's figure "
-                      f"over every clock cell of a copy is the drop at that point")
-            else:
-                print(f"note: the top's {rail} file holds {'/'.join(map(str, points))} points for a slice copy, "
-                      f"and each clock cell takes the nearest")
+            pins = [pin for copy in copies for pin in top_rows.get(copy, [])]
+            if not pins:
+                raise IrError(f"{arguments.top_signoff}: {rail}.voltage.csv has no row for a slice copy")
+            coarse[rail] = 100 * max(pin[2] for pin in pins) / supply
     except (IrError, NetlistError, KeyError) as error:
         print(f"ir at clock cells: FAIL: {error}", file=sys.stderr)
         return 1
@@ -256,6 +255,9 @@ def main():
     print(f"{'check':<40} {'rail':<4} {'cells':>6} {'worst_pct':>9} {'limit_pct':>9}  where")
     for check in checks:
         print(f"{check.title:<40} {check.rail:<4} {check.count:>6} {check.percent:>9.3f} {check.limit:>9.2f}  {check.where}")
+    for rail, percent in coarse.items():
+        print(f"note: sign-off's top analysis draws each slice copy's power at its pins' middles and reads "
+              f"{percent:.3f}% on {rail} there; the top's share above is taken from the whole-block analysis instead")
     over = [check for check in checks if check.percent > check.limit]
     if over:
         print(f"ir at clock cells: FAIL: {len(over)} of {len(checks)} figures are over their limits", file=sys.stderr)
