@@ -22,7 +22,7 @@ Hand-off views
      - Signal pins on M4 (west and east edges) and M5 (north and south edges), supply shapes on M1 to M9
    * - Timing
      - ``dxb_SS.lib``, ``dxb_TT.lib``, ``dxb_FF.lib``
-     - One session per corner, from constraints without a port driver
+     - One session per corner, from the layout flow's constraints (test controls free, so the arcs of every mode are present) without a port driver
    * - Netlist
      - ``dxb.v``
      - With scan stitched, slices as instances of ``dxb_slice``
@@ -32,15 +32,20 @@ Hand-off views
    * - Constraints
      - ``dxb_func.sdc``, ``dxb_shift.sdc``, ``dxb_bist.sdc``
      - Written from the final layout after each mode's constraints are read, with every value a number
+   * - Switching activity
+     - ``dxb_virus.saif``
+     - The virus window of the testbench on both final netlists (see Power and IR drop)
 
-The slice's own views sit beside them under ``build/handoff/dxb_slice/``, for flat timing of the whole block.
+The corners are SS (0.63 V, 100 C), TT and FF, and the modes are func, shift and bist. The slice's own views sit beside them under ``build/handoff/dxb_slice/``, for flat timing of the whole block, with the activity of each slice copy in ``dxb_slice_virus_u_slice<n>.saif``.
 
 Each SDC reads in a timer with the netlist, Liberty and SPEF alone. A port budget counts from the clock arrival at one register clock pin, the one nearest the mean arrival, which the file names with ``-reference_pin``. ``make handoff`` times each file alone at SS and FF and fails unless its worst setup and hold slack equal those of the mode's own constraints on the final layout.
 
 Placement and power
 -------------------
 
-The macro is 288.36 x 192.24 um (r03). The carrier stream enters on the west edge, the composite stream leaves on the east edge, ``clk_core`` and ``rst_n`` are at the middle of the north edge, and the test pins are on the south edge with ``scan_clk`` at its middle. Signals use M1 to M7. M8 and M9 carry only power.
+The macro is 288.36 x 192.24 um. The carrier stream enters on the west edge, the composite stream leaves on the east edge, ``clk_core`` and ``rst_n`` are at the middle of the north edge, and the test pins are on the south edge with ``scan_clk`` at its middle. Port names, widths and directions are in the interface document (Blenheim-DXB interface, Ports of dxb). Signals use M1 to M7, with pins on M4 at the west and east edges and on M5 at the north and south edges. M8 and M9 carry only power.
+
+The supply pins are ``VDD`` and ``VSS``. The LEF gives their shapes on every layer from M1 to M9, and the chip connects to the M9 straps under its bumps.
 
 VDD and VSS bumps sit on a 50 um checkerboard on M9, phased so that the process and thermal monitor's centre is the centre of one grid square. The 24 x 24 um monitor keep-out is centred at one third of the width from the west edge and at mid-height. It has no cells and no M1 to M4 inside it. The four bump sites around the monitor are left out, so each rail has ten bumps. The chip's bump plan must put its bumps on these sites. The list is in ``signoff/dxb.bumps.toml``.
 
@@ -73,6 +78,54 @@ Clocks, modes and reset
 
 The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
 
+The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency``, run r11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Clock pins
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - func, bist
+     - SS
+     - 18,190
+     - 401.2
+     - 421.7
+     - 458.8
+   * - shift
+     - SS
+     - 18,190
+     - 414.3
+     - 434.8
+     - 471.9
+   * - func, bist
+     - TT
+     - 18,190
+     - 279.2
+     - 298.3
+     - 321.1
+   * - shift
+     - TT
+     - 18,190
+     - 289.4
+     - 308.5
+     - 331.3
+   * - func, bist
+     - FF
+     - 18,190
+     - 209.4
+     - 227.7
+     - 242.6
+   * - shift
+     - FF
+     - 18,190
+     - 217.2
+     - 235.5
+     - 250.4
+
 ``test_mode`` and ``bist_en`` are static and must not change while a clock runs. ``rst_n`` may assert at any time. It is synchronized inside, so its release needs no timing from the chip, and it must stay low for at least 4 cycles of ``clk_core``. After the release the block clears its memories and takes beats from the 260th edge on.
 
 Port budgets
@@ -102,13 +155,62 @@ Every port is buffered inside the block. The budgets assume a BUFx2 driver and a
 Test
 ----
 
-The top has 20 scan chains at its pins. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops on it inverts. The chain lengths and their inversion are traced from the final netlist by ``make own-scan-dxb``.
+The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r11), which also shifted a pattern through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Inverts
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - 1,000
+     - no
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 1,001
+     - yes
+   * - 16 to 19
+     - 532
+     - no
 
 For the memory test, raise ``bist_en`` with ``rst_n`` high and the scan controls low. ``bist_done`` rises after 2,563 cycles with ``bist_fail`` valid, and both stay until ``bist_en`` falls. Reset the block before functional use, since the test overwrites every memory.
+
+Power and IR drop
+-----------------
+
+The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. Its window runs from the first clock edge after every route is enabled to the first edge after 240 frames, 1,808.64 ns or 1,922 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. Read back into the timer with the final netlists and parasitics, the whole-block file annotates every pin and gives the same power as the dump. Sign-off's power check runs the same test, seed and period itself.
+
+The specification allows 3% of static drop per rail and 2% at any clock buffer, clock gate or the clock mux, at 1.25 times the virus power. It shares these between the levels: 1.8% for the top and 0.6% for a slice per rail, and at clock cells 1.2% for the top and 0.4% for a slice, at the virus power. ``make own-ir-block`` analyses the whole block flat, with each slice copy's cells drawing their own current where they stand and the bumps as the only sources (Blenheim-DXB specification, Power grid and IR drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r11
+     - Limit
+     - VDD
+     - VSS
+   * - Whole block, every cell and memory, 1.25 times virus power
+     - 3%
+     - 1.526%
+     - 1.133%
+   * - Whole block, clock cells, 1.25 times virus power
+     - 2%
+     - 1.526%
+     - 1.133%
+   * - Top alone (sign-off), virus power
+     - 1.8%
+     - 1.074%
+     - 1.204%
+   * - Slice alone (sign-off), virus power
+     - 0.6%
+     - 0.175%
+     - 0.219%
+
+Power under the virus run at TT is 104.1 mW for the whole block from the flat analysis, memories at their estimate included.
 
 Limits of these views
 ---------------------
 
-The memories have typical timing views only. Their timing is derated by 10% at every corner, and every figure that rests on them, IR drop included, is an estimate. The block is not signed off: the README lists what is open.
+The memories have typical timing views only. Their timing is derated by 10% at every corner, and every figure that rests on them, IR drop and power included, is an estimate. Memory power for IR is the specification's estimate of 1.2 mW per 32 x 46 and 2.5 mW per 256 x 64 memory. The IR analyses are static and resistive, and the platform gives M8 and M9 no resistance, so they take M7's sheet resistance.
 
 Timers can differ in the arrival they take at a reference pin. On the slice's worst functional path at FF, an output delay, OpenSTA 3.1.0 took the late arrival at the pin, where the timer of the layout flow took the early arrival with clock pessimism removed. OpenSTA therefore reports more setup slack there than the flow does.

@@ -132,3 +132,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - not recorded
+   * - r11
+     - dxb_slice
+     - SIGNOFF PASS, own checks pass
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,529
+   * - r11
+     - dxb
+     - SIGNOFF PASS, own checks pass
+     - +43.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,636

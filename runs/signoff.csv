@@ -3,32 +3,32 @@ dxb,bench_cycles,3060
 dxb,bench_route_samples_per_composite,56
 dxb,bench_virus_end_ns,2829
 dxb,bench_virus_start_ns,1020
-dxb,cell_area_um2,1788.32
+dxb,cell_area_um2,1636.07
 dxb,core_area_um2,54400.9
 dxb,die_area_um2,55434.3
 dxb,excepted_endpoints,16
 dxb,exceptions,12
-dxb,hold_slack_ns,0.011992
+dxb,hold_slack_ns,0.012437
 dxb,max_delays_ns,0.941176
 dxb,period_ns,0.941176
-dxb,power_mw,97.7931
-dxb,setup_slack_ns,0.035784
-dxb,synth_cells,6568
+dxb,power_mw,98.435
+dxb,setup_slack_ns,0.042995
+dxb,synth_cells,6564
 dxb,timed_endpoints,18608
-dxb,wire_length_um,132365
+dxb,wire_length_um,125871
 dxb_slice,bench_cycles,3060
 dxb_slice,bench_route_samples_per_composite,56
 dxb_slice,bench_virus_end_ns,2829
 dxb_slice,bench_virus_start_ns,1020
-dxb_slice,cell_area_um2,3516.8
+dxb_slice,cell_area_um2,3529.13
 dxb_slice,core_area_um2,7779.89
 dxb_slice,die_area_um2,7983.42
 dxb_slice,excepted_endpoints,0
 dxb_slice,exceptions,5
-dxb_slice,hold_slack_ns,0.009584
+dxb_slice,hold_slack_ns,0.009702
 dxb_slice,period_ns,0.941176
-dxb_slice,power_mw,18.0512
-dxb_slice,setup_slack_ns,0.035685
+dxb_slice,power_mw,18.2945
+dxb_slice,setup_slack_ns,0.040257
 dxb_slice,synth_cells,20121
 dxb_slice,timed_endpoints,29569
-dxb_slice,wire_length_um,115919
+dxb_slice,wire_length_um,114677

@@ -4,43 +4,47 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-Both levels pass sign-off (`SIGNOFF PASS` from the `signoff` command) and the project's own checks, in run r07, and `make signoff` from a clean checkout gave the same verdicts and figures (r08). One rule of the specification is not yet checked, so the design is not declared signed off: the top's IR analysis must load each slice's supply pins with the slice's own local currents, and it spreads them instead (see Open items and `signoff/pending`).
+Run r11 gave `SIGNOFF PASS` from the `signoff` command on both levels, and every check of the project's own passed on the same layouts, the whole block's static IR drop and the clock transition included, with nothing left in `signoff/pending`. The design is signed off once a run from a clean checkout gives the same verdicts (run r12, recorded in `runs/`).
 
 The RTL is frozen at commit e9bd79f (doc/plan.rst, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top.
 
 ## Targets and results
 
-Figures come from run r07 in `runs/` (whole sign-off of both levels and the own checks on the same layouts) unless another run is named. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r11 in `runs/` (sign-off of both levels at commit de0d1e7, with `--record`, and the own checks on the same layouts). Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +35.7 ps | +35.8 ps |
-| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.6 ps | +12.0 ps |
-| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +24.8 ps setup, +6.4 ps hold, whole block | |
-| Clock skew through the hierarchy | <= 100 ps | 73.8 ps at SS over 18,190 clock pins, whole block | |
-| Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 51.6 ps at SS (r10) | 47.8 ps at SS at the top's own cells, 51.6 ps inside the slices (r10) |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +40.3 ps | +43.0 ps |
+| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.7 ps | +12.4 ps |
+| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +27.5 ps setup, +11.1 ps hold, whole block | |
+| Clock skew through the hierarchy, register and memory clock pins | <= 100 ps | 57.7 ps at SS, 33.2 ps at FF, over 18,190 clock pins, whole block | |
+| Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 51.6 ps at SS | 47.8 ps at SS at the top's own cells, 51.6 ps inside the slices |
 | Port budgets, uncertainty, derates, driver and load | as specified | sign-off `sdc` passes | sign-off `sdc` passes |
-| SLVT share of cells | <= 28% | 11.4% | 5.9% |
-| Outline | slice 2:1 at 54%, top 1.5:1 with channels <= 12 um | 126.36 x 63.18 um, 53.6% | 288.36 x 192.24 um, channels 11.86 to 11.93 um |
+| SLVT share of cells | <= 28% | 11.9% | 5.4% |
+| Die area | <= 7,984 and 55,435 um2 | 7,983.4 um2 (126.36 x 63.18 um), 53.7% utilization | 55,434.3 um2 (288.36 x 192.24 um), 72.4% utilization, channels 11.86 to 11.93 um |
 | Keep-out, pin edges, macro order and orientation, layers | as specified | layout check passes | layout check passes |
 | Routing | slice M1-M6, top M1-M7, M8-M9 power | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes |
-| Static IR drop per rail at virus power (3% at 1.25 times, shared) | slice 0.6%, top 1.8% | 0.136% VDD, 0.171% VSS | 1.062% VDD, 1.190% VSS |
-| IR drop at clock buffers and gates | slice 0.4%, top 1.2%, sum 1.6% | 0.171% | 0.840% own, 1.190% at slice pins, sum 1.362% |
-| Power under the virus run, TT | | 18.05 mW | 97.79 mW, slices included |
+| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.526% VDD, 1.133% VSS, flat analysis | |
+| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.526% VDD, 1.133% VSS; 0.898% and 0.801% by the missing bumps | |
+| Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.175% VDD, 0.219% VSS | 1.074% VDD, 1.204% VSS |
+| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 0.936% at its own cells, 0.778% over the slices' |
+| Power under the virus run, TT | | 18.29 mW | 98.43 mW, slices included; 104.8 mW in the flat analysis |
 | Throughput | >= 28 route-samples per composite sample | 56 | |
 | Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | |
 | Scan shift through every chain, final netlists | pass | 4 chains pass | 20 chains pass |
 | Memory BIST on the final netlists | pass | gate-level bench passes | gate-level bench passes |
-| Cells | locked ceilings 52,000 and 28,000 | 23,006 placed | 13,891 placed |
+| Whole block as placed | about 118,000 cells and 36 SRAM macros | 103,862 standard cells (4 x 23,007 + 11,834, without fill and tap cells) and 36 macros | |
+| Cells | locked ceilings 52,000 and 28,000 | 23,007 placed | 11,834 placed |
 | Coverage, lines and branches | >= 90% | 98.3%, 97.9% | 98.8%, 98.4% |
 | Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 85% | 96.7%, 90% |
 
+The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
+
 ## Open items
 
-* The top's IR analysis (sign-off's and the project's clock-cell check) draws each slice's whole power at the middle of its supply pins, where the specification asks for the slices' local currents. Under that analysis the top reads 1.190% at slice pins over clock cells against 1.2%, so the margin must be measured again once the current map exists (design review row 2.2).
-* Hold slack at FF is 6 to 12 ps on both levels.
-* Run r10 rebuilt both layouts with the slice's clock tree at 40 ps and BUFx24 memory clock buffers. The sign-off figures above are r07's, on the layouts before it. On the new slice, sign-off's slack, electrical and clock checks passed when run alone (r10). A whole run of both levels is still to come, with `runs/signoff.csv` updated from it.
+* Hold slack at FF is 9.7 ps in the slice and 12.4 ps at the top (11.1 ps flat).
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
+* Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.778%), as the specification asks (design review row 2.2).
 
 ## Building
 
@@ -51,7 +55,8 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/`, and a check that each SDC read alone times like the constraints it was written from |
 | `make signoff` | Everything from the checkout to GDS, the sign-off command on the slice and the top, then the project's own checks, the layout targets on the final layouts and the SLVT share |
-| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner and IR drop at clock cells |
+| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop and IR drop at clock cells |
+| `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
 
@@ -69,5 +74,6 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `flow/` | Layout scripts: common stages and each level's setup, floorplan, clock and ECO files |
 | `tools/` | Everything that names the team's tools: make includes, synthesis script, equivalence job |
 | `scripts/` | Own checks, generators and small tools of the flow |
+| `tests/cases/` | Test inputs written for the project: fault patches for sign-off and bad inputs for each own check |
 | `signoff/` | Sign-off configurations, locked limits, bump list and pending items |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
