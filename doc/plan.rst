@@ -185,7 +185,7 @@ Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only p
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit e9bd79f, after the first full pass to GDS (run r03) met timing in every mode and corner at both levels with the bench passing. The outlines at freeze are:
+The RTL is frozen at commit e9bd79f, after the first full pass to GDS (run r03) met timing in every mode and corner at both levels with the bench passing. The outlines at freeze, with the utilization of that run's final layouts, are:
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ The RTL is frozen at commit e9bd79f, after the first full pass to GDS (run r03) 
      - 1.5:1
      - 72.4%, with the slices counted as macros
 
-The top's channels are 11.88 um wide. Later changes to the RTL are made as ECOs.
+The top's channels are 11.88 um wide. The die areas, 7,983.4 and 55,434.3 um2, are held by the sign-off limits as goals of at most 7,984 and 55,435 um2. Later changes to the RTL are made as ECOs.
 
 Power grid and IR drop
 ----------------------
