@@ -1,4 +1,5 @@
 source flow/common/procs.tcl
+source scripts/own/session.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
@@ -26,49 +27,13 @@ foreach file $inputs {
 }
 
 # LIBRARIES
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-  read_lef $platform/lef/$macro.lef
-}
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_kit $corner [lmap macro $macros {set lib $platform/lib/NLDM/$macro.lib}]
 
-# DESIGN
-
-# At the top the block's netlist comes first, so that the top links its
-# copies as modules and every cell of both levels is timed where it stands.
-foreach netlist $::env(NETLISTS) {
-  read_verilog $netlist
-}
-link_design -hier $top
-
-set copies {}
-if {$block ne ""} {
-  set stream [open [lindex $::env(NETLISTS) end]]
-  set text [read $stream]
-  close $stream
-  foreach {line name} [regexp -all -line -inline "^\\s*$block\\s+(\\S+)\\s*\\(" $text] {
-    lappend copies $name
-  }
-  if {[llength $copies] == 0} {
-    fail "the top netlist holds no copy of $block"
-  }
-}
-
-# PARASITICS
-read_spef $::env(TOP_SPEF)
-foreach copy $copies {
-  read_spef -path $copy $::env(BLOCK_SPEF)
+# DESIGN AND PARASITICS
+# At the top every cell of both levels is timed where it stands.
+set block_spef [expr {$block ne "" ? $::env(BLOCK_SPEF) : ""}]
+if {[catch {link_hierarchy $::env(NETLISTS) $top $block $::env(TOP_SPEF) $block_spef} copies]} {
+  fail $copies
 }
 
 # CONSTRAINTS

@@ -1,4 +1,5 @@
 source flow/common/procs.tcl
+source scripts/own/session.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
@@ -20,81 +21,15 @@ foreach file [concat $::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $::env
 
 # LIBRARIES
 set macros {fakeram_32x46 fakeregfile_32x46 fakeram_256x64}
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macros {
-  read_lef $platform/lef/$macro.lef
-}
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+read_kit $corner [lmap macro $macros {set lib $platform/lib/NLDM/$macro.lib}]
 
-# DESIGN
-
-# The block's netlist comes first, so that the top links its copies as
-# modules and the flat design holds every cell of both levels.
-foreach netlist $::env(NETLISTS) {
-  read_verilog $netlist
-}
-link_design -hier $top
-
-set top_netlist [lindex $::env(NETLISTS) end]
-set stream [open $top_netlist]
-set text [read $stream]
-close $stream
-set copies {}
-foreach {line name} [regexp -all -line -inline "^\\s*$block\\s+(\\S+)\\s*\\(" $text] {
-  if {![regexp {slice([0-9]+)\D*$} $name -> index]} {
-    fail "copy $name of $block has no index"
-  }
-  lappend copies [list $index $name]
-}
-set copies [lmap pair [lsort -integer -index 0 $copies] {lindex $pair 1}]
-if {[llength $copies] == 0} {
-  fail "$top_netlist holds no copy of $block"
+# DESIGN AND PARASITICS
+if {[catch {link_hierarchy $::env(NETLISTS) $top $block $::env(TOP_SPEF) $::env(BLOCK_SPEF)} copies]} {
+  fail $copies
 }
 puts "flat timing: $top with [llength $copies] copies of $block ([join $copies {, }])"
-
-# PARASITICS
-read_spef $::env(TOP_SPEF)
-foreach copy $copies {
-  read_spef -path $copy $::env(BLOCK_SPEF)
-}
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> count] ||
-    ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
-  fail "the parasitic annotation report could not be read"
-}
-
-# Outputs that drive nothing, such as a full adder's unused carry, have no
-# wire and so no parasitics. Tie cells hold a constant that is not timed.
-set unannotated 0
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    fail "the parasitic annotation report names $name, which is no pin"
-  }
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[llength $loads] > 0 && ![string match TIE* $master]} {
-    puts "no parasitics: $name"
-    incr unannotated
-  }
-}
-if {$unannotated + $partial > 0} {
-  fail "$unannotated loaded drivers have no parasitics and $partial only some"
+if {[catch check_parasitics message]} {
+  fail $message
 }
 puts "flat timing: every loaded driver has parasitics"
 

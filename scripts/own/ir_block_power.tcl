@@ -1,6 +1,6 @@
 source flow/common/procs.tcl
+source scripts/own/session.tcl
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
@@ -16,39 +16,16 @@ foreach file [concat $::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $::env
 }
 
 # LIBRARIES
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach view $::env(MEMORY_VIEWS) {
-  read_lef $platform/lef/[file rootname [file tail $view]].lef
-}
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach view $::env(MEMORY_VIEWS) {
-  read_liberty $view
-}
+read_kit $corner $::env(MEMORY_VIEWS)
 
-# DESIGN
-# Both netlists are linked into one design, and each copy of the block
-# gets its own parasitics under its instance.
-foreach netlist $::env(NETLISTS) {
-  read_verilog $netlist
+# DESIGN AND PARASITICS
+if {[catch {link_hierarchy $::env(NETLISTS) $::env(TOP) $::env(BLOCK) $::env(TOP_SPEF) $::env(BLOCK_SPEF)} copies]} {
+  fail $copies
 }
-link_design -hier $::env(TOP)
-
-read_spef $::env(TOP_SPEF)
-set copies [lsort [get_full_name [get_cells -filter "ref_name == $::env(BLOCK)" *]]]
-if {[llength $copies] == 0} {
-  fail "the top holds no copy of $::env(BLOCK)"
+if {[catch check_parasitics message]} {
+  fail $message
 }
-foreach copy $copies {
-  read_spef -path $copy $::env(BLOCK_SPEF)
-}
+puts "block power: [llength $copies] copies of $::env(BLOCK) ([join $copies {, }]), every loaded driver with parasitics"
 
 set ::clock_tree_built 1
 if {[catch {read_constraints $::env(SDC_FILE)} message]} {
