@@ -7,10 +7,10 @@ import struct
 import sys
 import zlib
 
-from ir_clock_cells import clock_cells, plain
+from flat_def import FlatError, read_bumps
+from ir_clock_cells import IrError, clock_cells, plain, read_voltage_file
 from netlist import Design, NetlistError, kit_lefs, read_lef_pins, read_verilog, slice_index
 
-HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 RAILS = ("VDD", "VSS")
 
 
@@ -42,30 +42,10 @@ def read_power(path, skip):
 def read_voltages(path, rail, supply):
     """The worst drop of each instance on one rail: {instance: (x, y, drop in volts)}."""
     try:
-        stream = open(path, newline="")
-    except OSError as error:
-        raise BlockIrError(f"cannot read {path}: {error.strerror}")
-    worst = {}
-    with stream:
-        reader = csv.reader(stream)
-        if next(reader, None) != HEADER:
-            raise BlockIrError(f"{path}: the first line is not the header {','.join(HEADER)}")
-        for number, fields in enumerate(reader, 2):
-            if len(fields) != len(HEADER) or not fields[0] or fields[1] != rail:
-                raise BlockIrError(f"{path}:{number}: cannot read {','.join(fields)}")
-            try:
-                x, y, volts = (float(value) for value in fields[3:6])
-            except ValueError:
-                raise BlockIrError(f"{path}:{number}: location or voltage is not a number")
-            if not 0 <= volts <= supply:
-                raise BlockIrError(f"{path}:{number}: {volts} V lies outside 0 to the supply of {supply} V")
-            drop = supply - volts if rail == "VDD" else volts
-            name = plain(fields[0])
-            if name not in worst or drop > worst[name][2]:
-                worst[name] = (x, y, drop)
-    if not worst:
-        raise BlockIrError(f"{path} holds no instance")
-    return worst
+        rows = read_voltage_file(path, rail, supply)
+    except IrError as error:
+        raise BlockIrError(str(error))
+    return {name: max(points, key=lambda point: point[2]) for name, points in rows.items()}
 
 
 def read_die(path):
@@ -133,23 +113,6 @@ def drop_map(path, drops, die, limit_volts, pixels_per_um, bumps):
     write_png(path, image, width, height)
 
 
-def bump_centres(path):
-    """The middle of each bump's feed points, by rail."""
-    centres = {}
-    rail = None
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*sources\.(\w+)\s*=", line)
-            if match:
-                rail = match.group(1)
-                continue
-            match = re.match(r'\s*\[\s*"\w+"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]', line)
-            if match and rail:
-                x, y = float(match.group(1)), float(match.group(2))
-                centres.setdefault(rail, []).append((x, y))
-    return centres
-
-
 def bump_sites(points, pitch):
     """One site for each group of feed points that lie within a pitch of each other."""
     sites = []
@@ -212,7 +175,7 @@ def main():
 
         die = read_die(arguments.flat_def)
         missing_sites = [tuple(float(value) for value in site.split(",")) for site in arguments.missing_bumps]
-        centres = bump_centres(arguments.bumps)
+        centres = {rail: [(x, y) for _, x, y in points] for rail, points in read_bumps(arguments.bumps).items()}
         os.makedirs(arguments.maps, exist_ok=True)
         lines = []
         over = []
@@ -249,7 +212,7 @@ def main():
             drop_map(map_path, drops, die, arguments.rail_limit / 100 * arguments.supply, 2,
                      bump_sites(centres.get(rail, []), 40))
             lines.append((f"{rail} drop map", 0, 0.0, 0.0, map_path))
-    except (BlockIrError, NetlistError, KeyError, OSError) as error:
+    except (BlockIrError, FlatError, NetlistError, KeyError, OSError) as error:
         print(f"block IR: FAIL: {error}", file=sys.stderr)
         return 1
 
