@@ -191,12 +191,12 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - VSS
    * - Whole block, every cell and memory, 1.25 times virus power
      - 3%
-     - 1.526%
-     - 1.133%
+     - 1.537%
+     - 1.163%
    * - Whole block, clock cells, 1.25 times virus power
      - 2%
-     - 1.526%
-     - 1.133%
+     - 1.537%
+     - 1.163%
    * - Top alone (sign-off), virus power
      - 1.8%
      - 1.074%
@@ -206,7 +206,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - 0.175%
      - 0.219%
 
-Power under the virus run at TT is 104.1 mW for the whole block from the flat analysis, memories at their estimate included.
+Power under the virus run at TT is 108.8 mW for the whole block from the flat analysis, memories at their estimate included.
 
 Limits of these views
 ---------------------

@@ -24,11 +24,11 @@ Figures come from run r11 in `runs/` (sign-off of both levels at commit de0d1e7,
 | Die area | <= 7,984 and 55,435 um2 | 7,983.4 um2 (126.36 x 63.18 um), 53.7% utilization | 55,434.3 um2 (288.36 x 192.24 um), 72.4% utilization, channels 11.86 to 11.93 um |
 | Keep-out, pin edges, macro order and orientation, layers | as specified | layout check passes | layout check passes |
 | Routing | slice M1-M6, top M1-M7, M8-M9 power | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes |
-| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.526% VDD, 1.133% VSS, flat analysis | |
-| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.526% VDD, 1.133% VSS; 0.898% and 0.801% by the missing bumps | |
+| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.537% VDD, 1.163% VSS, flat analysis | |
+| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.537% VDD, 1.163% VSS; 0.907% and 0.879% by the missing bumps | |
 | Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.175% VDD, 0.219% VSS | 1.074% VDD, 1.204% VSS |
-| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 0.936% at its own cells, 0.778% over the slices' |
-| Power under the virus run, TT | | 18.29 mW | 98.43 mW, slices included; 104.8 mW in the flat analysis |
+| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 0.936% at its own cells, 0.782% over the slices' |
+| Power under the virus run, TT | | 18.29 mW | 98.43 mW, slices included; 108.8 mW in the flat analysis |
 | Throughput | >= 28 route-samples per composite sample | 56 | |
 | Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | |
 | Scan shift through every chain, final netlists | pass | 4 chains pass | 20 chains pass |
@@ -44,7 +44,7 @@ The whole block holds 12% fewer cells than the estimate. The top's datapath is n
 
 * Hold slack at FF is 9.7 ps in the slice and 12.4 ps at the top (11.1 ps flat).
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
-* Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.778%), as the specification asks (design review row 2.2).
+* Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.782%), as the specification asks (design review row 2.2).
 
 ## Building
 
