@@ -10,7 +10,7 @@ The RTL is frozen at commit e9bd79f (doc/plan.rst, RTL freeze), with outlines of
 
 ## Targets and results
 
-Figures come from run r11 in `runs/` (sign-off of both levels at commit de0d1e7, with `--record`, and the own checks on the same layouts). Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r11 in `runs/`: sign-off of both levels at commit de0d1e7 with `--record`, and the own checks on the same layouts, the whole block's IR drop and the clock-cell shares at commit e5b424b, after a fault in the power session that r11 records was mended. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
@@ -39,6 +39,10 @@ Figures come from run r11 in `runs/` (sign-off of both levels at commit de0d1e7,
 | Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 85% | 96.7%, 90% |
 
 The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
+
+## Release 1.0
+
+Release 1.0 closes the whole block's IR drop with each slice cell at its own current, one clock-path transition limit per level with the trees built to it, die-area goals at the frozen outlines, hand-off constraints that read without any other file, the virus activity as a hand-off view, and the integration notes. Its sign-off run, `make signoff`, `make handoff` and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of the release commit, is r12 in `runs/`.
 
 ## Open items
 
