@@ -1,7 +1,7 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst).
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). The block is signed off in run r12, the release run of release 1.0 (commit a3ed9ee).
 
 Hand-off views
 --------------
@@ -78,7 +78,7 @@ Clocks, modes and reset
 
 The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
 
-The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency``, run r11).
+The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` on the layouts of runs r11 and r12, which are the same).
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ Every port is buffered inside the block. The budgets assume a BUFx2 driver and a
 Test
 ----
 
-The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r11), which also shifted a pattern through every chain.
+The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r12), which also shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r11
+   * - Figure, run r12
      - Limit
      - VDD
      - VSS
@@ -206,7 +206,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - 0.175%
      - 0.219%
 
-Power under the virus run at TT is 108.8 mW for the whole block from the flat analysis, memories at their estimate included.
+Power under the virus run at TT is 108.8 mW for the whole block from the flat analysis (run r12), memories at their estimate included.
 
 Limits of these views
 ---------------------

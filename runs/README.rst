@@ -150,3 +150,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,636
+   * - r12
+     - dxb_slice
+     - SIGNOFF PASS and release, clean checkout of a3ed9ee
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,529
+   * - r12
+     - dxb
+     - SIGNOFF PASS and release, clean checkout of a3ed9ee
+     - +43.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,636

@@ -4,13 +4,13 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-Run r11 gave `SIGNOFF PASS` from the `signoff` command on both levels, and every check of the project's own passed on the same layouts, the whole block's static IR drop and the clock transition included, with nothing left in `signoff/pending`. The design is signed off once a run from a clean checkout gives the same verdicts (run r12, recorded in `runs/`).
+The design is signed off. Release 1.0 is commit a3ed9ee: from a clean checkout of it, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels and passed every check of the project's own, the whole block's static IR drop and the clock transition included, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r12).
 
 The RTL is frozen at commit e9bd79f (doc/plan.rst, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top.
 
 ## Targets and results
 
-Figures come from run r11 in `runs/`: sign-off of both levels at commit de0d1e7 with `--record`, and the own checks on the same layouts, the whole block's IR drop and the clock-cell shares at commit e5b424b, after a fault in the power session that r11 records was mended. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r12 in `runs/`, the release run from a clean checkout of a3ed9ee, whose report excerpts are in `runs/reports/`. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
@@ -42,13 +42,15 @@ The whole block holds 12% fewer cells than the estimate. The top's datapath is n
 
 ## Release 1.0
 
-Release 1.0 closes the whole block's IR drop with each slice cell at its own current, one clock-path transition limit per level with the trees built to it, die-area goals at the frozen outlines, hand-off constraints that read without any other file, the virus activity as a hand-off view, and the integration notes. Its sign-off run, `make signoff`, `make handoff` and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of the release commit, is r12 in `runs/`.
+Release 1.0 is commit a3ed9ee. It closes the whole block's IR drop with each slice cell at its own current, one clock-path transition limit per level with the trees built to it, the die-area goals at the frozen outlines, hand-off constraints that read without any other file, the virus activity as a hand-off view, and the integration notes (`doc/integration.rst`). Its run, r12, took `make signoff`, `make handoff` and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout, and every figure above was compared with it. What stays open is listed below.
 
 ## Open items
 
 * Hold slack at FF is 9.7 ps in the slice and 12.4 ps at the top (11.1 ps flat).
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
 * Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.782%), as the specification asks (design review row 2.2).
+* The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`). OpenSTA 3.1.0 takes another arrival at that pin than the layout flow's timer on the slice's worst functional path at FF, so its slack there differs (integration notes, Limits of these views).
+* Mutants that no test catches: 2 of 30 and 3 of 20 control mutants in the slice, 1 of 30 and 2 of 20 at the top, each with its reason in `tb/README.rst` (Mutants that survive). A test is still owed for some of them.
 
 ## Building
 
