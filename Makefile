@@ -178,7 +178,8 @@ $(HANDOFF_ACTIVITY) &: build/activity/dxb_virus.vcd scripts/vcd_to_saif.py
 	  $(foreach copy,0 1 2 3,--scope dxb_tb.dut.u_slice$(copy)=$(HANDOFF)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif \
 	  --design dxb_tb.dut.u_slice$(copy)=dxb_slice)
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF_ACTIVITY) handoff-check-sdc
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF_ACTIVITY) handoff-check-sdc \
+  handoff-check-activity
 	@echo "hand-off views in $(HANDOFF)"
 
 include mk/handoff.mk
@@ -265,13 +266,14 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # command on the slice and the top in turn, then the project's own checks,
 # which read both runs' results, the layout targets on the final layouts and
 # the SLVT share of the final netlists. Each step runs even when one before it
-# failed (make -k), and the target fails at the end if any did. Every step is
-# a target of its own, so that make -n signoff only prints them.
+# failed (make -k), one at a time even under make -j, and the target fails at
+# the end if any did. Every step is a target of its own, so that make -n
+# signoff only prints them.
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: handoff memory-views
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
+	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
 	@echo "sign-off: every level and every own check passed"
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:

@@ -1,4 +1,4 @@
-.PHONY: handoff-check-sdc handoff-test-sdc
+.PHONY: handoff-check-sdc handoff-test-sdc handoff-check-activity handoff-test-activity
 
 # HAND-OFF CONSTRAINTS
 
@@ -87,3 +87,24 @@ handoff-test-sdc:
 	  $(HANDOFF_TEST_OUT)/period.log,slack differs)
 	$(call own_expect_failure,$(call handoff_test_check,tests/cases/handoff/slice_func_sourced.sdc), \
 	  $(HANDOFF_TEST_OUT)/sourced.log,sources a file)
+
+# VIRUS ACTIVITY
+
+# The top's SAIF, read alone, must annotate every pin of both final netlists
+# and give the power that the dump it came from gives, to the printed digit.
+HANDOFF_ACTIVITY_SAIF ?= $(HANDOFF)/dxb/dxb_virus.saif
+
+handoff-check-activity: $(HANDOFF_ACTIVITY_SAIF) $(OWN_ACTIVITY)/dxb_virus.vcd $(OWN_MEMORY_VIEWS)
+	@mkdir -p $(HANDOFF_CHECK_OUT)/activity
+	@$(call own_block_power,$(OWN_ACTIVITY)/dxb_virus.vcd,$(HANDOFF_CHECK_OUT)/activity/vcd.tsv)
+	@$(call own_block_power,$(HANDOFF_ACTIVITY_SAIF),$(HANDOFF_CHECK_OUT)/activity/saif.tsv)
+	@dump=$$(grep '^block power: .* mW' $(HANDOFF_CHECK_OUT)/activity/vcd.log); \
+	saif=$$(grep '^block power: .* mW' $(HANDOFF_CHECK_OUT)/activity/saif.log); \
+	if [ -z "$$dump" ] || [ "$${dump%%, in *}" != "$${saif%%, in *}" ]; then \
+	  echo "hand-off activity: FAIL: the dump gives '$${dump%%, in *}' and the SAIF '$${saif%%, in *}'"; exit 1; fi; \
+	echo "hand-off activity: the SAIF gives the dump's power: $${saif%%, in *}"
+
+# A SAIF of another scope annotates nothing.
+handoff-test-activity:
+	$(call own_expect_failure,$(own_make) handoff-check-activity HANDOFF_CHECK_OUT=$(HANDOFF_TEST_OUT) \
+	  HANDOFF_ACTIVITY_SAIF=tests/cases/handoff/virus_other_scope.saif,$(HANDOFF_TEST_OUT)/activity.log,block power: FAIL)

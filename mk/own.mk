@@ -2,8 +2,8 @@ include tools/own.mk
 
 OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew \
   own-ir-block own-ir own-clock-slew
-OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-block \
-  own-test-clock-slew
+OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
+  own-test-ir-block own-test-ir-block-limits own-test-clock-slew
 
 .PHONY: own-checks own-tests own-reset clock-latency $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -195,7 +195,7 @@ own-ir:
 	  --slice-netlist $(OWN_NETLIST_dxb_slice) --slice-signoff $(OWN_SIGNOFF_dxb_slice) \
 	  --top-netlist $(OWN_NETLIST_dxb) --top-def $(OWN_DEF_dxb) --top-signoff $(OWN_SIGNOFF_dxb) \
 	  --block-voltages VDD=$(OWN_IR_BLOCK_VOLTAGES)/VDD.csv VSS=$(OWN_IR_BLOCK_VOLTAGES)/VSS.csv \
-	  --block-scale $(OWN_IR_BLOCK_SCALE) \
+	  --block-scale $(OWN_IR_BLOCK_SCALE) --block-corner $(OWN_IR_BLOCK_CORNER) \
 	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT)
 
 # VIRUS ACTIVITY
@@ -224,7 +224,7 @@ $(OWN_ACTIVITY)/dxb_virus.vcd: $(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb) $(OWN
 # Both levels are analysed as one flat layout: each slice copy's cells and
 # grid are placed where the copy stands, every cell draws its own power from
 # the virus window at the power corner, and the bumps feed both rails. The
-# limits are the specification's, at 1.25 times the virus power.
+# limits are 3% per rail and 2% at clock cells, at 1.25 times the virus power.
 OWN_IR_BLOCK_CORNER := TT
 OWN_IR_BLOCK_SCALE := 1.25
 OWN_IR_BLOCK_RAIL_PCT := 3.0
@@ -238,17 +238,25 @@ OWN_IR_BLOCK_CUT ?=
 OWN_KIT_LEFS = $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_32x46.lef fakeregfile_32x46.lef fakeram_256x64.lef)
 
+# $(call own_block_power,ACTIVITY,REPORT) times both final netlists with
+# each copy's parasitics and writes every instance's power at the virus
+# window's activity, with a log beside the report.
+own_block_power = CORNER=$(OWN_IR_BLOCK_CORNER) THREADS=$(OWN_THREADS) TOP=dxb BLOCK=dxb_slice \
+  NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" TOP_SPEF=$(OWN_SPEF_dxb) BLOCK_SPEF=$(OWN_SPEF_dxb_slice) \
+  SDC_FILE=constraints/dxb/func.sdc ACTIVITY=$(1) SCOPE=dxb_tb/dut \
+  MEMORY_VIEWS="$(OWN_MEMORY_VIEWS)" MEMORY_MW="$(OWN_MEMORY_MW)" REPORT=$(2) \
+  $(OWN_TIMER) scripts/own/ir_block_power.tcl > $(basename $(2)).log 2>&1 \
+  || { tail -5 $(basename $(2)).log; exit 1; }
+
+# Outputs of an earlier run are removed first, so that the clock-cell check
+# never reads them after a failed run.
 own-ir-block: $(OWN_ACTIVITY)/dxb_virus.vcd $(OWN_MEMORY_VIEWS)
 	@mkdir -p $(OWN_OUT)/ir_block
+	@rm -f $(addprefix $(OWN_OUT)/ir_block/,flat.def power.tsv VDD.csv VSS.csv report.txt VDD.png VSS.png)
 	@$(PYTHON) scripts/own/flat_def.py --top-def $(OWN_DEF_dxb) --block-def $(OWN_DEF_dxb_slice) --block dxb_slice \
 	  --lef $(OWN_KIT_LEFS) --bumps $(OWN_BUMPS) $(if $(OWN_IR_BLOCK_CUT),--cut $(OWN_IR_BLOCK_CUT)) \
 	  --out $(OWN_OUT)/ir_block/flat.def
-	@CORNER=$(OWN_IR_BLOCK_CORNER) THREADS=$(OWN_THREADS) TOP=dxb BLOCK=dxb_slice \
-	  NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" TOP_SPEF=$(OWN_SPEF_dxb) BLOCK_SPEF=$(OWN_SPEF_dxb_slice) \
-	  SDC_FILE=constraints/dxb/func.sdc ACTIVITY=$(OWN_ACTIVITY)/dxb_virus.vcd SCOPE=dxb_tb/dut \
-	  MEMORY_VIEWS="$(OWN_MEMORY_VIEWS)" MEMORY_MW="$(OWN_MEMORY_MW)" REPORT=$(OWN_OUT)/ir_block/power.tsv \
-	  $(OWN_TIMER) scripts/own/ir_block_power.tcl > $(OWN_OUT)/ir_block/power.log 2>&1 \
-	  || { tail -5 $(OWN_OUT)/ir_block/power.log; exit 1; }
+	@$(call own_block_power,$(OWN_ACTIVITY)/dxb_virus.vcd,$(OWN_OUT)/ir_block/power.tsv)
 	@grep '^block power:' $(OWN_OUT)/ir_block/power.log
 	@for rail in VDD VSS; do \
 	  RAIL=$$rail POWER_SCALE=$(OWN_IR_BLOCK_SCALE) SUPPLY_V=$(OWN_IR_BLOCK_SUPPLY_V) THREADS=$(OWN_THREADS) \
@@ -294,11 +302,30 @@ own-test-ir:
 	  OWN_SIGNOFF_dxb_slice=tests/cases/own/ir/slice OWN_NETLIST_dxb=tests/cases/own/ir/top.v \
 	  OWN_DEF_dxb=tests/cases/own/ir/top.def OWN_SIGNOFF_dxb=tests/cases/own/ir/top,$(OWN_TEST_OUT)/ir.log,figures are over their limits)
 
+# Here the whole-block analysis puts 11 mV at slice 0's clock gate, of which
+# the slice's own analysis accounts for 2 mV, so the top's share is 1.29%.
+own-test-ir-share:
+	$(call own_expect_failure,$(own_make) own-ir \
+	  OWN_NETLIST_dxb_slice=tests/cases/own/ir/slice.v OWN_IR_BLOCK_VOLTAGES=tests/cases/own/ir/block_over \
+	  OWN_SIGNOFF_dxb_slice=tests/cases/own/ir/slice_ok OWN_NETLIST_dxb=tests/cases/own/ir/top.v \
+	  OWN_DEF_dxb=tests/cases/own/ir/top.def OWN_SIGNOFF_dxb=tests/cases/own/ir/top,$(OWN_TEST_OUT)/ir_share.log,figures are over their limits)
+
 # The vias that join the top's straps to slice 0's grid are left out here, so
 # that slice 0 is fed from nowhere.
 own-test-ir-block:
 	$(call own_expect_failure,$(own_make) own-ir-block OWN_OUT=$(OWN_TEST_OUT) \
 	  OWN_IR_BLOCK_CUT=tests/cases/own/ir_slice0_unfed.txt,$(OWN_TEST_OUT)/ir_block.log,block IR VDD: FAIL)
+
+# Here a clock gate in slice copy 2 drops 2.4% at 1.25 times the virus
+# power, against 2%.
+own-test-ir-block-limits:
+	$(call own_expect_failure,$(PYTHON) scripts/own/ir_block.py \
+	  --voltages VDD=tests/cases/own/ir_block/VDD.csv VSS=tests/cases/own/ir_block/VSS.csv \
+	  --power tests/cases/own/ir_block/power.tsv --flat-def tests/cases/own/ir_block/flat.def \
+	  --bumps tests/cases/own/ir_block/bumps.toml --slice-netlist tests/cases/own/ir/slice.v \
+	  --top-netlist tests/cases/own/ir/top.v --supply $(OWN_IR_BLOCK_SUPPLY_V) --scale $(OWN_IR_BLOCK_SCALE) \
+	  --rail-limit $(OWN_IR_BLOCK_RAIL_PCT) --clock-limit $(OWN_IR_BLOCK_CLOCK_PCT) \
+	  --maps $(OWN_TEST_OUT)/ir_block_limits --report $(OWN_TEST_OUT)/ir_block_limits.txt,$(OWN_TEST_OUT)/ir_block_limits.log,figures are over their limits)
 
 # The slice here drives its flop, clock gate and memory from one BUFx4 over
 # 30 fF of wire, which slows their clock edges to over 170 ps at SS.

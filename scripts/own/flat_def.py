@@ -67,7 +67,11 @@ def master_heights(lef_paths):
     heights = {}
     for path in lef_paths:
         macro = None
-        with open(path) as stream:
+        try:
+            stream = open(path)
+        except OSError as error:
+            raise FlatError(f"cannot read {path}: {error.strerror}")
+        with stream:
             for line in stream:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
@@ -105,7 +109,7 @@ def flat_components(statements_, placement, heights, skip, units):
         name, master = words[1], words[2]
         if skip.match(master):
             continue
-        if "+" not in words or not any(word in ("PLACED", "FIXED") for word in words):
+        if not any(word in ("PLACED", "FIXED") for word in words):
             raise FlatError(f"component {name} of {placement.name} is not placed")
         where = POINT.search(statement)
         status = next(word for word in words if word in ("PLACED", "FIXED"))
@@ -228,8 +232,8 @@ def read_bumps(path):
             match = re.match(r'\s*\[\s*"(\w+)"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]', line)
             if match and rail:
                 points[rail].append((match.group(1), float(match.group(2)), float(match.group(3))))
-    if not points:
-        raise FlatError(f"{path} lists no sources")
+    if not points or not all(points.values()):
+        raise FlatError(f"{path} lists no sources, or a rail without any")
     return points
 
 
@@ -336,13 +340,13 @@ def main():
             out.write("    ;\n")
         out.write("END SPECIALNETS\nEND DESIGN\n")
     print(f"flat DEF: {len(components)} components, {len(copies)} copies of {args.block} "
-          f"({', '.join(p.name + ' ' + p.orientation for p in copies)}), "
-          f"{sum(len(v) for v in bumps.values())} feed points, in {args.out}")
+          f"({', '.join(copy.name + ' ' + copy.orientation for copy in copies)}), "
+          f"{sum(len(points) for points in bumps.values())} feed points, in {args.out}")
 
 
 if __name__ == "__main__":
     try:
         main()
-    except FlatError as error:
+    except (FlatError, OSError) as error:
         print(f"flat DEF: FAIL: {error}", file=sys.stderr)
         sys.exit(1)

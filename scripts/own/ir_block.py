@@ -123,7 +123,10 @@ def bump_sites(points, pitch):
                 break
         else:
             sites.append([x, y, [(x, y)]])
-    return [(sum(p[0] for p in s[2]) / len(s[2]), sum(p[1] for p in s[2]) / len(s[2])) for s in sites]
+    centres = []
+    for _, _, members in sites:
+        centres.append((sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members)))
+    return centres
 
 
 # MAIN

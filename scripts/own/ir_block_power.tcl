@@ -34,11 +34,15 @@ if {[catch {read_constraints $::env(SDC_FILE)} message]} {
 set_propagated_clock [all_clocks]
 
 # ACTIVITY
-# Every pin of every cell must take its activity from the virus window.
-read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
+# Every pin of every cell must take its activity from the virus window,
+# given as a dump or as SAIF.
+set format [expr {[file extension $::env(ACTIVITY)] eq ".saif" ? "saif" : "vcd"}]
+if {[catch {read_$format -scope $::env(SCOPE) $::env(ACTIVITY)} message]} {
+  fail "cannot read the activity of $::env(SCOPE) from $::env(ACTIVITY): $message"
+}
 with_output_to_variable annotation {report_activity_annotation}
 puts $annotation
-if {![regexp -line {^vcd\s+([0-9]+)} $annotation -> annotated] ||
+if {![regexp -line "^$format\\s+(\[0-9\]+)" $annotation -> annotated] ||
     ![regexp -line {^unannotated\s+([0-9]+)} $annotation -> unannotated]} {
   fail "the activity annotation report could not be read"
 }

@@ -177,6 +177,7 @@ def main():
                         help="each rail's voltages from the whole-block analysis")
     parser.add_argument("--block-scale", type=float, required=True,
                         help="times the virus power that the whole-block analysis was solved at")
+    parser.add_argument("--block-corner", required=True, help="the power corner of the whole-block analysis")
     parser.add_argument("--slice-limit", type=float, required=True, help="percent of the supply")
     parser.add_argument("--top-limit", type=float, required=True, help="percent of the supply")
     parser.add_argument("--sum-limit", type=float, required=True, help="percent of the supply")
@@ -202,6 +203,8 @@ def main():
         top_run, top_corner = virus_corner(arguments.top_signoff)
         if (run, corner) != (top_run, top_corner):
             raise IrError(f"the slice was analysed on {run} at {corner} and the top on {top_run} at {top_corner}")
+        if corner != arguments.block_corner:
+            raise IrError(f"sign-off's power is at {corner} and the whole-block analysis at {arguments.block_corner}")
         supply = supply_volts(flow_home, corner)
 
         _, top_components = read_def(arguments.top_def)
@@ -221,7 +224,7 @@ def main():
             block_rows = read_voltage_file(block_files[rail], rail, supply)
             own_slice = Worst("slice at its own clock cells", rail, arguments.slice_limit)
             own_top = Worst("top at its own clock cells", rail, arguments.top_limit)
-            over_slice = Worst("top at slice pins over clock cells", rail, arguments.top_limit)
+            over_slice = Worst("top's share at slice clock cells", rail, arguments.top_limit)
             total = Worst("both levels at slice clock cells", rail, arguments.sum_limit)
 
             for name in sorted(top_cells):

@@ -10,14 +10,17 @@ def main():
     arguments = parser.parse_args()
     first = last = None
     closed = False
+    unit = None
     try:
         with open(arguments.dump) as source, open(arguments.out, "w") as out:
             for line in source:
                 if line.startswith("$dumpoff"):
                     closed = True
                     break
-                if line.startswith("$timescale") and line.split()[1:3] != ["1", "ps"]:
-                    raise ValueError(f"{arguments.dump} is not in ps: {line.strip()}")
+                if line.startswith("$timescale"):
+                    unit = line.split()[1:3]
+                    if unit != ["1", "ps"]:
+                        raise ValueError(f"{arguments.dump} is not in ps: {line.strip()}")
                 if line.startswith("#"):
                     last = int(line[1:])
                     if first is None:
@@ -25,6 +28,9 @@ def main():
                 out.write(line)
     except (OSError, ValueError) as error:
         print(f"activity window: FAIL: {error}", file=sys.stderr)
+        return 1
+    if unit is None:
+        print(f"activity window: FAIL: {arguments.dump} gives no time scale", file=sys.stderr)
         return 1
     if not closed or first is None or last <= first:
         print(f"activity window: FAIL: {arguments.dump} holds no closed window of changes", file=sys.stderr)
