@@ -86,4 +86,4 @@ Before the RTL was written, the specification was reviewed by readers who had on
      - The top's IR analysis had no defined current map for the slices. Spreading a slice's power evenly over its pins moves multiplier current toward the good bumps, away from the missing ones, so the top's checks read low.
      - Serious
      - The hierarchy is analysed flat, with slices 2 and 3 mirrored as they stand (Blenheim-DXB specification, Power grid and IR drop).
-     - ``make own-ir-block`` analyses the whole block flat, every slice cell at its own current. Run r11, at 1.25 times the virus power: 1.537% on VDD and 1.163% on VSS at worst (limit 3%), the same at clock cells (limit 2%), and 0.907% and 0.879% at the clock cells within 25 um of the four missing bumps. For those cells the per-level analyses added up to 1.475% and 1.651%, so the flat analysis found more margin there, not less, and the grid was left as it was. The project's clock-cell check takes the top's share over the slices from this analysis
+     - ``make own-ir-block`` analyses the whole block flat, every slice cell at its own current. Run r11, at 1.25 times the virus power: 1.537% on VDD and 1.163% on VSS at worst (limit 3%), the same at clock cells (limit 2%), and 0.907% and 0.879% at the clock cells within 25 um of the four missing bumps. For those cells the per-level analyses added up to 1.475% and 1.651%, so the flat analysis found more margin there, not less, and the grid was left as it was. The project's clock-cell check takes the top's share over the slices from this analysis.

@@ -34,7 +34,7 @@ Hand-off views
      - Written from the final layout after each mode's constraints are read, with every value a number
    * - Switching activity
      - ``dxb_virus.saif``
-     - The virus window of the testbench on both final netlists (see Power and IR drop)
+     - The virus window of the testbench on both final netlists, 1,920 cycles of 942 ps (see Power and IR drop)
 
 The corners are SS (0.63 V, 100 C), TT and FF, and the modes are func, shift and bist. The slice's own views sit beside them under ``build/handoff/dxb_slice/``, for flat timing of the whole block, with the activity of each slice copy in ``dxb_slice_virus_u_slice<n>.saif``.
 
@@ -178,7 +178,7 @@ For the memory test, raise ``bist_en`` with ``rst_n`` high and the scan controls
 Power and IR drop
 -----------------
 
-The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. Its window runs from the first clock edge after every route is enabled to the first edge after 240 frames, 1,808.64 ns or 1,922 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. Read back into the timer with the final netlists and parasitics, the whole-block file annotates every pin and gives the same power as the dump. Sign-off's power check runs the same test, seed and period itself.
+The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.84 mW at TT on run r12's layouts). Sign-off's power check runs the same test, seed and period itself.
 
 The specification allows 3% of static drop per rail and 2% at any clock buffer, clock gate or the clock mux, at 1.25 times the virus power. It shares these between the levels: 1.8% for the top and 0.6% for a slice per rail, and at clock cells 1.2% for the top and 0.4% for a slice, at the virus power. ``make own-ir-block`` analyses the whole block flat, with each slice copy's cells drawing their own current where they stand and the bumps as the only sources (Blenheim-DXB specification, Power grid and IR drop).
 
@@ -213,4 +213,4 @@ Limits of these views
 
 The memories have typical timing views only. Their timing is derated by 10% at every corner, and every figure that rests on them, IR drop and power included, is an estimate. Memory power for IR is the specification's estimate of 1.2 mW per 32 x 46 and 2.5 mW per 256 x 64 memory. The IR analyses are static and resistive, and the platform gives M8 and M9 no resistance, so they take M7's sheet resistance.
 
-Timers can differ in the arrival they take at a reference pin. On the slice's worst functional path at FF, an output delay, OpenSTA 3.1.0 took the late arrival at the pin, where the timer of the layout flow took the early arrival with clock pessimism removed. OpenSTA therefore reports more setup slack there than the flow does.
+The hand-off SDCs are proved with the layout flow's timer only. Another timer can take another clock arrival at a ``-reference_pin`` and so report other port slacks. No other timer's figures are recorded.

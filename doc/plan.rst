@@ -210,7 +210,7 @@ Power grid and IR drop
 
 Bumps form a checkerboard of VDD and VSS on a 50 um grid on M9, placed so that the monitor's centre is the centre of one grid square. With the centre at (95, 95) the sites are at x = 20, 70, 120, 170, 220, 270 and y = 20, 70, 120, 170 um, and every 20 um pad lies inside a 285 x 190 um outline. The four sites around the monitor, (70, 70), (120, 70), (70, 120) and (120, 120), are left out, so 20 bumps remain and each rail loses two. In sign-off each bump is a set of feed points on its own rail's M9 straps within its pad. A slice's grid is M1/M2 rails with M5 and M6 straps and M5 straps over every memory's M4 supply pins. Its M6 straps are its supply pins. The top adds M7 straps over everything, landing on the slices' M6, then M8 and M9 straps.
 
-Static drop is linear in current, so the limit of 3% at 1.25 times virus power is 2.4% at virus power. It is shared as 1.8% for the top (bumps to every top cell and slice pin) and 0.6% for a slice (its pins to its cells). At clock buffers and clock gates the limit of 2% becomes 1.6% at virus power, shared as at most 1.2% for the top at its own clock cells and at the slice pins above the slices' clock cells, and at most 0.4% for a slice at its clock cells. A project script adds the two levels' drops for every clock cell, placed as each slice copy stands.
+Static drop is linear in current, so the limit of 3% at 1.25 times virus power is 2.4% at virus power. It is shared as 1.8% for the top (bumps to every top cell and slice pin) and 0.6% for a slice (its pins to its cells). At clock buffers and clock gates the limit of 2% becomes 1.6% at virus power, shared as at most 1.2% for the top at its own clock cells and at the slice pins above the slices' clock cells, and at most 0.4% for a slice at its clock cells. A project script checks both shares at every clock cell. At the slices' clock cells it takes both levels' drop from the flat analysis below and counts as the top's share what that adds to the slice's own drop.
 
 The top's analysis must see where each slice draws its current. Slice 0's memories line its north edge, near the bumps at y = 170 um, and its multipliers lie south of them, toward the missing bumps. A slice current spread evenly over its pins would move that current toward the good bumps and read low. We therefore analyse the hierarchy flat (``make own-ir-block``), against the specification's own limits of 3% per rail and 2% at clock cells at 1.25 times the virus power:
 

@@ -87,7 +87,7 @@ The top's worst pin at TT and FF is now input B1 of the clock mux in shift, 47.0
      - +12.5
      - +12.8
 
-Hold at SS is +30.2 ps on the slice and +34.4 ps on the top. The top's setup fell because of a scan output of the slice. In the rebuilt slice, repair put the flop that ends chain 2 behind a buffer (``rebuffer1620``), so ``scan_out[2]`` settles 453.5 ps after the clock edge instead of 392.1 ps, and the top's func path from ``u_slice1`` to ``scan_out[6]`` became its worst. Timed flat, which does not go through the slice's view, the top has +27.5 ps of setup at SS and +11.1 ps of hold at FF in func, against +24.8 and +7.5 ps in r07. The skew across the hierarchy is 57.7 ps at SS, from 73.8 ps.
+Hold at SS is +30.2 ps on the slice and +34.4 ps on the top. The top's setup fell because of a scan output of the slice. In the rebuilt slice, repair put the flop that ends chain 2 behind a buffer (``rebuffer1620``), so ``scan_out[2]`` settles 453.5 ps after the clock edge instead of 392.1 ps, and the top's func path from ``u_slice1`` to ``scan_out[6]`` became its worst. Timed flat, which does not go through the slice's view, the top has +27.5 ps of setup at SS and +11.1 ps of hold at FF in func, against +24.8 and +7.5 ps in r07 (its own checks, func mode, in the excerpt committed with r07). The skew across the hierarchy is 57.7 ps at SS, from 73.8 ps.
 
 Sign-off's slack, electrical and clock checks passed on the new slice (``--only slack,electrical,clocks``)::
 

@@ -57,8 +57,8 @@ Every figure equals r11's on the same layouts, with the whole-block IR drop and 
      - 0.175 VDD, 0.219 VSS
      - 1.074 VDD, 1.204 VSS
    * - Static drop of the whole block at 1.25 times virus power (%)
-     - 1.537 VDD, 1.163 VSS
      -
+     - 1.537 VDD, 1.163 VSS, both levels flat
    * - Power at TT (mW)
      - 18.29
      - 98.43
@@ -67,3 +67,19 @@ Every figure equals r11's on the same layouts, with the whole-block IR drop and 
      - 11,834
 
 CI's command, ``.ci/run``, ran on another clean clone of a3ed9ee with an empty HOME and passed in 6 min 0 s.
+
+After the run
+-------------
+
+The final netlists, DEFs and SPEFs of both levels and the virus dump of this run are byte for byte those of the working build that r11 left (compared by SHA-256). Two reports were taken on them after the release runs:
+
+- ``make clock-latency`` on this run's build, for the integration notes (``runs/reports/clock_latency.txt``).
+- A read-back of the hand-off activity, which ``make handoff`` now does itself (``handoff-check-activity``). It ran on the working build after the change, and the SAIF gave the dump's power to the printed digit (``runs/reports/activity.txt``).
+
+A review of the change after the run found these, all mended in documents and checks only, with no effect on the layouts or the sign-off runs:
+
+- The window is 1,920 cycles of the simulator's 942 ps clock, not 1,922.
+- ``make -j signoff`` could start both sign-off runs at once. The steps now run one at a time whatever ``-j`` says.
+- The clock-cell check could read the whole-block voltages of an earlier run after a failed one. The whole-block check now removes its outputs first.
+- Two limit comparisons had never been seen to fail: the whole-block report's own limits and the top's share at the slices' clock cells. ``make own-test-ir-block-limits`` and ``make own-test-ir-share`` now show both failing on small hand-written inputs.
+- The clock-cell check now also fails when sign-off's power corner differs from the whole-block analysis's. The flat layout writer fails on a rail without bumps, and the dump's window fails without a time scale.

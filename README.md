@@ -42,15 +42,15 @@ The whole block holds 12% fewer cells than the estimate. The top's datapath is n
 
 ## Release 1.0
 
-Release 1.0 is commit a3ed9ee. It closes the whole block's IR drop with each slice cell at its own current, one clock-path transition limit per level with the trees built to it, the die-area goals at the frozen outlines, hand-off constraints that read without any other file, the virus activity as a hand-off view, and the integration notes (`doc/integration.rst`). Its run, r12, took `make signoff`, `make handoff` and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout, and every figure above was compared with it. What stays open is listed below.
+Release 1.0 is commit a3ed9ee. It closes the whole block's IR drop with each slice cell at its own current, one clock-path transition limit per level with the trees built to it, the die-area goals at the frozen outlines, hand-off constraints that read without any other file, the virus activity as a hand-off view, and the integration notes. Its run, r12, took `make signoff`, `make handoff` and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout, and every figure above was compared with it. What stays open is listed below.
 
 ## Open items
 
 * Hold slack at FF is 9.7 ps in the slice and 12.4 ps at the top (11.1 ps flat).
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
 * Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.782%), as the specification asks (design review row 2.2).
-* The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`). OpenSTA 3.1.0 takes another arrival at that pin than the layout flow's timer on the slice's worst functional path at FF, so its slack there differs (integration notes, Limits of these views).
-* Mutants that no test catches: 2 of 30 and 3 of 20 control mutants in the slice, 1 of 30 and 2 of 20 at the top, each with its reason in `tb/README.rst` (Mutants that survive). A test is still owed for some of them.
+* The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`) and are proved with the layout flow's timer only. Another timer may take another arrival at that pin (integration notes, Limits of these views).
+* Mutants that no test catches: 2 of 30 and 3 of 20 control mutants in the slice, 1 of 30 and 2 of 20 at the top, each with its reason in the test plan (Top-level testbench, Mutants that survive). A test is still owed for some of them.
 
 ## Building
 
@@ -59,7 +59,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
-| `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/`, and a check that each SDC read alone times like the constraints it was written from |
+| `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF, SDC and the virus activity in `build/handoff/`, a check that each SDC read alone times like the constraints it was written from, and a check that the activity read back gives the dump's power |
 | `make signoff` | Everything from the checkout to GDS, the sign-off command on the slice and the top, then the project's own checks, the layout targets on the final layouts and the SLVT share |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop and IR drop at clock cells |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
