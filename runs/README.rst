@@ -168,3 +168,12 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,636
+   * - r13
+     - both
+     - SIGNOFF PASS, own checks pass, clean checkout of 3472415
+     - as r12
+     - 0
+     - as r12
+     - 0
+     - 0
+     - as r12

@@ -4,9 +4,9 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.0 is commit a3ed9ee: from a clean checkout of it, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels and passed every check of the project's own, the whole block's static IR drop and the clock transition included, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r12).
+The design is signed off. Release 1.0 is commit a3ed9ee: from a clean checkout of it, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels and passed every check of the project's own, the whole block's static IR drop and the clock transition included, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r12). The checks mended after the release gave the same verdicts and figures from a clean checkout of 3472415 (run r13).
 
-The RTL is frozen at commit e9bd79f (doc/plan.rst, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top.
+The RTL is frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top.
 
 ## Targets and results
 
