@@ -1,6 +1,6 @@
 source flow/common/procs.tcl
+source scripts/own/session.tcl
 
-set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -18,15 +18,7 @@ foreach file [concat $::env(NETLIST) $::env(SPEF) $::env(SDC_FILE) $::env(BLOCK_
 }
 
 # LIBRARIES
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach library $::env(BLOCK_LIBS) {
-  read_liberty $library
-}
+read_kit_liberty $corner $::env(BLOCK_LIBS)
 
 # DESIGN
 read_verilog $::env(NETLIST)

@@ -1,7 +1,21 @@
 # KIT VIEWS
 
-# The kit's LEF and one corner's Liberty for every threshold flavour, with
-# the memories' LEF and the given views of them.
+# One corner's Liberty for every threshold flavour, and the other views
+# given (memories, blocks).
+proc read_kit_liberty {corner other_libs} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach lib $other_libs {
+    read_liberty $lib
+  }
+}
+
+# The kit's LEF and the memories' LEF as well, for the given memory views.
 proc read_kit {corner memory_libs} {
   set platform $::env(FLOW_HOME)/platforms/asap7
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -11,15 +25,7 @@ proc read_kit {corner memory_libs} {
   foreach lib $memory_libs {
     read_lef $platform/lef/[file rootname [file tail $lib]].lef
   }
-  foreach vt {RVT LVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach lib $memory_libs {
-    read_liberty $lib
-  }
+  read_kit_liberty $corner $memory_libs
 }
 
 # FLAT DESIGN
