@@ -49,15 +49,18 @@ def read_voltages(path, rail, supply):
 
 
 def read_die(path):
+    units = None
     try:
         with open(path) as stream:
             for line in stream:
                 if line.startswith("UNITS"):
                     units = float(line.split()[3])
                 if line.startswith("DIEAREA"):
+                    if units is None:
+                        raise BlockIrError(f"{path} gives its die area before its units")
                     values = [int(value) for value in re.findall(r"-?\d+", line)]
                     return [value / units for value in values]
-    except (OSError, NameError) as error:
+    except OSError as error:
         raise BlockIrError(f"cannot read the die of {path}: {error}")
     raise BlockIrError(f"{path} has no die area")
 
