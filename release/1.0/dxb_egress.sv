@@ -1,0 +1,120 @@
+// Composite beats with their status bytes, and the port register for m_axis_cmp_*.
+module dxb_egress
+  import dxb_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst,
+  input  logic                                       scan_en,
+  input  logic                                       bist_en,
+  input  logic [WAVE_STEPS-1:0]                      wave,
+  input  logic [DELAY_MEMS-1:0][DELAY_DATA_BITS-1:0] read_data,
+  input  logic                                       record_page,
+  input  logic                                       record_accepted,
+  input  logic [2:0]                                 record_reason,
+  input  logic [4:0]                                 record_pending,
+  input  logic [7:0]                                 record_errors,
+  output logic                                       record_advance,
+  output logic                                       m_axis_cmp_tvalid,
+  output logic [71:0]                                m_axis_cmp_tdata,
+  output logic                                       m_axis_cmp_tlast
+);
+
+  // Memory k makes its reads at wave steps k + 6 and k + 7. Its first word
+  // is taken at step k + 8, the beat at k + 9, and the port at k + 10.
+  localparam int HOLD_STEP = 8;
+  localparam int BEAT_STEP = 9;
+  localparam int PORT_STEP = 10;
+
+  logic [DELAY_DATA_BITS/2-1:0] hold;        // even remote of the current beat
+  logic [DELAY_DATA_BITS-1:0]   beat;
+  logic [DELAY_DATA_BITS/2-1:0] even_next;
+  logic [DELAY_DATA_BITS/2-1:0] odd_next;
+  logic                         status_clk;
+  logic [7:0]                   frame_number;
+  logic [7:0]                   accepted_count;
+  logic [7:0]                   rejected_count;
+  logic                         page;
+  logic                         accepted;
+  logic [2:0]                   reason;
+  logic [4:0]                   pending;
+  logic [7:0]                   errors;
+  logic [BEATS-1:0]             port_step;
+  logic                         port_valid;
+  logic [7:0]                   status_byte;
+
+  // BEAT ASSEMBLY
+  always_comb begin
+    even_next = '0;
+    odd_next = '0;
+    for (int k = 0; k < DELAY_MEMS; k++) begin
+      even_next = even_next | ({(DELAY_DATA_BITS/2){wave[HOLD_STEP+k]}} & read_data[k][DELAY_DATA_BITS/2-1:0]);
+      odd_next = odd_next | ({(DELAY_DATA_BITS/2){wave[BEAT_STEP+k]}} & read_data[k][DELAY_DATA_BITS-1:DELAY_DATA_BITS/2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold <= even_next;
+    beat <= {odd_next, hold};
+  end
+
+  // STATUS
+  // The record is taken once the frame before has left. The frame number
+  // starts one below zero because it counts up as each frame is taken.
+  assign record_advance = wave[BEAT_STEP];
+
+  dxb_clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (rst || record_advance),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (rst) begin
+      frame_number <= '1;
+      accepted_count <= '0;
+      rejected_count <= '0;
+    end else begin
+      frame_number <= frame_number + 8'd1;
+      accepted_count <= accepted_count + 8'(record_accepted);
+      rejected_count <= rejected_count + 8'(record_reason != 3'd0);
+    end
+  end
+
+  always_ff @(posedge status_clk) begin
+    page <= record_page;
+    accepted <= record_accepted;
+    reason <= record_reason;
+    pending <= record_pending;
+    errors <= record_errors;
+  end
+
+  // PORT REGISTER
+  assign port_step = wave[PORT_STEP +: BEATS];
+  assign port_valid = (port_step != '0) && !bist_en;
+
+  always_comb begin
+    case (1'b1)
+      port_step[0]: status_byte = frame_number;
+      port_step[1]: status_byte = {1'b0, reason, reason != 3'd0, accepted, pending != 5'd0, page};
+      port_step[2]: status_byte = accepted_count;
+      port_step[3]: status_byte = rejected_count;
+      port_step[4]: status_byte = errors;
+      port_step[5]: status_byte = {3'b000, pending};
+      default: status_byte = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_cmp_tvalid <= 1'b0;
+      m_axis_cmp_tlast <= 1'b0;
+      m_axis_cmp_tdata <= '0;
+    end else begin
+      m_axis_cmp_tvalid <= port_valid;
+      m_axis_cmp_tlast <= port_valid && port_step[BEATS-1];
+      m_axis_cmp_tdata <= port_valid ? {status_byte, beat} : '0;
+    end
+  end
+
+endmodule
