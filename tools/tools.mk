@@ -6,7 +6,7 @@ POPPY := poppy
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: synth-dxb_slice synth-dxb equiv-dxb_slice equiv-dxb FORCE
+.PHONY: synth-dxb_slice synth-dxb synth-dxb-start equiv-dxb_slice equiv-dxb FORCE
 FORCE:
 
 # LIBRARIES
@@ -24,32 +24,40 @@ MACRO_LIBS_dxb = $(ASAP7_NLDM)/fakeram_256x64.lib
 DXB_SLICE_LIB ?= build/dxb_slice/abstract/dxb_slice_SS.lib
 BLOCK_LIBS_dxb = $(DXB_SLICE_LIB)
 
-rtl_files = $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/$(1).f)
+# Synthesis writes build/LEVEL/synth from the sources of rtl/LEVEL.f. The
+# top's layout starts from build/dxb/start, the netlist of its release 1.0
+# sources, on which release 1.1 is made as a patch.
+synth_level = $(firstword $(subst /, ,$(1)))
+synth_list = $(if $(filter %/start,$(1)),release/1.0,rtl)/$(call synth_level,$(1)).f
+list_files = $(shell sed -e 's|//.*||' -e 's|#.*||' $(1))
 
 # SYNTHESIS
 # The stamp holds the hashes of everything that synthesis reads and is
 # rewritten only when one of them changes, so dates alone rerun nothing.
-.PRECIOUS: build/%/synth/inputs.sha256
-build/%/synth/inputs.sha256: FORCE
+.PRECIOUS: build/%/inputs.sha256
+build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256: build/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ $(GATESYN) --version && sha256sum rtl/$*.f $(call rtl_files,$*) constraints/$*/func.sdc \
-	  tools/synth.tcl $(SS_LIBS) $(MACRO_LIBS_$*) $(BLOCK_LIBS_$*); } > $@.new
+	@{ $(GATESYN) --version && sha256sum $(call synth_list,$*) $(call list_files,$(call synth_list,$*)) \
+	  constraints/$(call synth_level,$*)/func.sdc tools/synth.tcl $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
+	  $(BLOCK_LIBS_$(call synth_level,$*)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/dxb/synth/inputs.sha256: $(DXB_SLICE_LIB)
+build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256: $(DXB_SLICE_LIB)
 
-build/%/synth/synth.v: build/%/synth/inputs.sha256
+build/%/synth.v: build/%/inputs.sha256
 	@rm -rf $@ $(@D)/stages
-	@echo "synthesis of $*$(if $(filter dxb,$*), with the slice as $(if $(DXB_SLICE_LIB),$(DXB_SLICE_LIB),a box of ports),)"
+	@echo "synthesis of $(call synth_list,$*)$(if $(filter dxb,$(call synth_level,$*)), with the slice as $(if $(DXB_SLICE_LIB),$(DXB_SLICE_LIB),a box of ports),)"
 	@GATESYN_CACHE=$(abspath build)/tools/liberty; mkdir -p $$GATESYN_CACHE; export GATESYN_CACHE; \
-	$(GATESYN) tools/synth.tcl $* $(@D) $(TOOL_THREADS) rtl/$*.f constraints/$*/func.sdc \
-	  $(SS_LIBS) $(MACRO_LIBS_$*) $(BLOCK_LIBS_$*) > $(@D)/synth.log 2>&1 \
+	$(GATESYN) tools/synth.tcl $(call synth_level,$*) $(@D) $(TOOL_THREADS) $(call synth_list,$*) \
+	  constraints/$(call synth_level,$*)/func.sdc $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
+	  $(BLOCK_LIBS_$(call synth_level,$*)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(@D)/synth.log
 	@tail -4 $(@D)/cells.txt
 
 synth-dxb_slice: build/dxb_slice/synth/synth.v
 synth-dxb: build/dxb/synth/synth.v
+synth-dxb-start: build/dxb/start/synth.v
 
 # EQUIVALENCE
 # The RTL is proved against the placed netlist by default, with scan held off
