@@ -55,6 +55,8 @@ module dxb
   logic                                       record_delay_write;
   logic [3:0]                                 record_delay_remote;
   logic [DELAY_BITS-1:0]                      record_delay_value;
+  logic                                       record_mute_write;
+  logic [REMOTES-DELAY_BITS-1:0]              record_mask_high;
   logic                                       frame_advance;
   logic                                       frame_page;
   logic                                       frame_delay_write;
@@ -66,6 +68,8 @@ module dxb
   logic [2:0]                                 egress_reason;
   logic [4:0]                                 egress_pending;
   logic [7:0]                                 egress_errors;
+  logic                                       egress_mute_write;
+  logic [REMOTES-1:0]                         egress_mute_mask;
   logic [DELAY_MEMS-1:0][DELAY_DATA_BITS-1:0] round_data;
   logic [DELAY_MEMS-1:0][DELAY_DATA_BITS-1:0] read_data;
   logic [WAVE_STEPS-1:0]                      wave;
@@ -153,7 +157,9 @@ module dxb
     .record_errors       (record_errors),
     .record_delay_write  (record_delay_write),
     .record_delay_remote (record_delay_remote),
-    .record_delay_value  (record_delay_value)
+    .record_delay_value  (record_delay_value),
+    .record_mute_write   (record_mute_write),
+    .record_mask_high    (record_mask_high)
   );
 
   dxb_frame_queue u_frame_queue (
@@ -169,6 +175,8 @@ module dxb
     .write_delay_write  (record_delay_write),
     .write_delay_remote (record_delay_remote),
     .write_delay_value  (record_delay_value),
+    .write_mute_write   (record_mute_write),
+    .write_mask_high    (record_mask_high),
     .delay_advance      (frame_advance),
     .delay_page         (frame_page),
     .delay_write        (frame_delay_write),
@@ -179,7 +187,9 @@ module dxb
     .egress_accepted    (egress_accepted),
     .egress_reason      (egress_reason),
     .egress_pending     (egress_pending),
-    .egress_errors      (egress_errors)
+    .egress_errors      (egress_errors),
+    .egress_mute_write  (egress_mute_write),
+    .egress_mute_mask   (egress_mute_mask)
   );
 
   // SLICES
@@ -325,6 +335,8 @@ module dxb
     .record_reason     (egress_reason),
     .record_pending    (egress_pending),
     .record_errors     (egress_errors),
+    .record_mute_write (egress_mute_write),
+    .record_mute_mask  (egress_mute_mask),
     .record_advance    (record_advance),
     .m_axis_cmp_tvalid (m_axis_cmp_tvalid),
     .m_axis_cmp_tdata  (m_axis_cmp_tdata),

@@ -22,13 +22,16 @@ module dxb_decoder
   output logic [7:0]                  record_errors,
   output logic                        record_delay_write,
   output logic [3:0]                  record_delay_remote,
-  output logic [DELAY_BITS-1:0]       record_delay_value
+  output logic [DELAY_BITS-1:0]       record_delay_value,
+  output logic                        record_mute_write,
+  output logic [REMOTES-DELAY_BITS-1:0] record_mask_high
 );
 
   localparam logic [3:0] OP_NONE = 4'd0;
   localparam logic [3:0] OP_ROUTE = 4'd1;
   localparam logic [3:0] OP_DELAY = 4'd2;
   localparam logic [3:0] OP_SWAP = 4'd3;
+  localparam logic [3:0] OP_MUTE = 4'd4;
   localparam logic [4:0] SWAP_SPACING = 5'd31;  // frames between swaps, less one
 
   logic [BEATS-1:0][CONTROL_BITS-1:0] packet;
@@ -95,7 +98,7 @@ module dxb_decoder
   always_comb begin
     if (check != word[63:58]) begin
       reason = 3'd1;
-    end else if (opcode > OP_SWAP) begin
+    end else if (opcode > OP_MUTE) begin
       reason = 3'd2;
     end else if (pending != '0) begin
       reason = 3'd5;
@@ -130,6 +133,7 @@ module dxb_decoder
     route_write <= (opcode == OP_ROUTE) && (reason == 3'd0);
     record_delay_write <= (opcode == OP_DELAY) && (reason == 3'd0);
     swap_request <= (opcode == OP_SWAP) && (reason == 3'd0);
+    record_mute_write <= (opcode == OP_MUTE) && (reason == 3'd0);
     fields <= word[57:4];
   end
 
@@ -193,5 +197,8 @@ module dxb_decoder
   assign cfg_data = fields[57:12];
   assign record_delay_remote = fields[7:4];
   assign record_delay_value = fields[19:12];
+  // The mute mask is packet bits [27:12]. Its low byte is the delay value's
+  // field, which the record carries already.
+  assign record_mask_high = fields[27:20];
 
 endmodule

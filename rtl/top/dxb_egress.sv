@@ -13,6 +13,8 @@ module dxb_egress
   input  logic [2:0]                                 record_reason,
   input  logic [4:0]                                 record_pending,
   input  logic [7:0]                                 record_errors,
+  input  logic                                       record_mute_write,
+  input  logic [REMOTES-1:0]                         record_mute_mask,
   output logic                                       record_advance,
   output logic                                       m_axis_cmp_tvalid,
   output logic [71:0]                                m_axis_cmp_tdata,
@@ -41,6 +43,12 @@ module dxb_egress
   logic [BEATS-1:0]             port_step;
   logic                         port_valid;
   logic [7:0]                   status_byte;
+  logic                         mute_clk;
+  logic                         mask_clk;
+  logic [REMOTES-1:0]           mute_next;  // the mask after every write taken so far
+  logic [REMOTES-1:0]           mute;       // the mask of the frame being sent
+  logic                         mute_even;
+  logic                         mute_odd;
 
   // BEAT ASSEMBLY
   always_comb begin
@@ -89,6 +97,34 @@ module dxb_egress
     errors <= record_errors;
   end
 
+  // MUTE
+  // A mute write accepted in frame n rides with frame n's record and is
+  // taken with it. The frame being sent keeps the mask from before, and the
+  // new mask is the one taken with the next record, for output frame n + 1.
+  dxb_clock_gate u_mute_gate (
+    .clk       (clk),
+    .enable    (rst || (record_advance && record_mute_write)),
+    .scan_en   (scan_en),
+    .gated_clk (mute_clk)
+  );
+
+  always_ff @(posedge mute_clk) begin
+    mute_next <= rst ? '0 : record_mute_mask;
+  end
+
+  // The mask in use has a gate of its own with the status registers' enable,
+  // so that their gate keeps the load it had before the mute was added.
+  dxb_clock_gate u_mask_gate (
+    .clk       (clk),
+    .enable    (rst || record_advance),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mute <= rst ? '0 : mute_next;
+  end
+
   // PORT REGISTER
   assign port_step = wave[PORT_STEP +: BEATS];
   assign port_valid = (port_step != '0) && !bist_en;
@@ -101,8 +137,21 @@ module dxb_egress
       port_step[3]: status_byte = rejected_count;
       port_step[4]: status_byte = errors;
       port_step[5]: status_byte = {3'b000, pending};
+      port_step[6]: status_byte = mute[7:0];
+      port_step[7]: status_byte = mute[15:8];
       default: status_byte = '0;
     endcase
+  end
+
+  // Beat k carries remote 2k in its low half and remote 2k + 1 in its high
+  // half. A muted remote's half is zero.
+  always_comb begin
+    mute_even = 1'b0;
+    mute_odd = 1'b0;
+    for (int k = 0; k < BEATS; k++) begin
+      mute_even = mute_even | (port_step[k] & mute[2*k]);
+      mute_odd = mute_odd | (port_step[k] & mute[2*k+1]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -113,7 +162,9 @@ module dxb_egress
     end else begin
       m_axis_cmp_tvalid <= port_valid;
       m_axis_cmp_tlast <= port_valid && port_step[BEATS-1];
-      m_axis_cmp_tdata <= port_valid ? {status_byte, beat} : '0;
+      m_axis_cmp_tdata <= port_valid ? {status_byte,
+                                        mute_odd ? '0 : beat[DELAY_DATA_BITS-1:DELAY_DATA_BITS/2],
+                                        mute_even ? '0 : beat[DELAY_DATA_BITS/2-1:0]} : '0;
     end
   end
 

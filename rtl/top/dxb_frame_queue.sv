@@ -14,6 +14,8 @@ module dxb_frame_queue
   input  logic                  write_delay_write,
   input  logic [3:0]            write_delay_remote,
   input  logic [DELAY_BITS-1:0] write_delay_value,
+  input  logic                  write_mute_write,
+  input  logic [REMOTES-DELAY_BITS-1:0] write_mask_high,
   input  logic                  delay_advance,
   output logic                  delay_page,
   output logic                  delay_write,
@@ -24,7 +26,9 @@ module dxb_frame_queue
   output logic                  egress_accepted,
   output logic [2:0]            egress_reason,
   output logic [4:0]            egress_pending,
-  output logic [7:0]            egress_errors
+  output logic [7:0]            egress_errors,
+  output logic                  egress_mute_write,
+  output logic [REMOTES-1:0]    egress_mute_mask
 );
 
   // A record is written eight cycles after its frame's last beat and read
@@ -33,6 +37,7 @@ module dxb_frame_queue
   localparam int ENTRIES = 4;
 
   logic [ENTRIES-1:0]                  entry_clk;
+  logic [ENTRIES-1:0]                  mute_clk;
   logic [ENTRIES-1:0]                  entry_page;
   logic [ENTRIES-1:0]                  entry_accepted;
   logic [ENTRIES-1:0][2:0]             entry_reason;
@@ -41,6 +46,8 @@ module dxb_frame_queue
   logic [ENTRIES-1:0]                  entry_delay_write;
   logic [ENTRIES-1:0][3:0]             entry_delay_remote;
   logic [ENTRIES-1:0][DELAY_BITS-1:0]  entry_delay_value;
+  logic [ENTRIES-1:0]                  entry_mute_write;
+  logic [ENTRIES-1:0][REMOTES-1:0]     entry_mute_mask;
   logic [1:0]                          write_pointer;
   logic [1:0]                          delay_pointer;
   logic [1:0]                          egress_pointer;
@@ -75,6 +82,8 @@ module dxb_frame_queue
     logic                  delay_store;
     logic [3:0]            remote;
     logic [DELAY_BITS-1:0] value;
+    logic                  mute_store;
+    logic [REMOTES-DELAY_BITS-1:0] mask_high;
 
     always_ff @(posedge entry_clk[e]) begin
       page <= write_page;
@@ -87,6 +96,20 @@ module dxb_frame_queue
       value <= write_delay_value;
     end
 
+    // The mute fields have a gate of their own with the same enable, so that
+    // the entry's gate keeps the load it had before they were added.
+    dxb_clock_gate u_mute_gate (
+      .clk       (clk),
+      .enable    (write && (write_pointer == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (mute_clk[e])
+    );
+
+    always_ff @(posedge mute_clk[e]) begin
+      mute_store <= write_mute_write;
+      mask_high <= write_mask_high;
+    end
+
     assign entry_page[e] = page;
     assign entry_accepted[e] = accepted;
     assign entry_reason[e] = reason;
@@ -95,6 +118,10 @@ module dxb_frame_queue
     assign entry_delay_write[e] = delay_store;
     assign entry_delay_remote[e] = remote;
     assign entry_delay_value[e] = value;
+    assign entry_mute_write[e] = mute_store;
+    // The mute mask is packet bits [27:12]: its low byte is the delay
+    // value's field.
+    assign entry_mute_mask[e] = {mask_high, value};
   end
 
   // READ PORTS
@@ -108,5 +135,7 @@ module dxb_frame_queue
   assign egress_reason = entry_reason[egress_pointer];
   assign egress_pending = entry_pending[egress_pointer];
   assign egress_errors = entry_errors[egress_pointer];
+  assign egress_mute_write = entry_mute_write[egress_pointer];
+  assign egress_mute_mask = entry_mute_mask[egress_pointer];
 
 endmodule
