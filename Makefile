@@ -1,3 +1,10 @@
+# The slice is laid out once. The top is laid out as in release 1.0, from
+# the netlist of its release 1.0 sources, and release 1.1 is patched into
+# that routed layout from the new synthesis, placed, routed and filled
+# again. LAST is the stage that each level hands off.
+LAST_dxb_slice := final
+LAST_dxb := patch_final
+
 include tools/tools.mk
 include tools/layout.mk
 include mk/own.mk
@@ -7,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
-STAGES := floorplan swap global stitch place clock route eco final
+STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final
 CORNERS := SS TT FF
 MODES := func shift bist
 
@@ -21,9 +28,9 @@ FORCE:
 # Synthesis writes each level's netlist. The top needs the slice's views,
 # which come from the routed slice.
 NETLIST_dxb_slice ?= build/dxb_slice/synth/synth.v
-NETLIST_dxb ?= build/dxb/synth/synth.v
+NETLIST_dxb ?= build/dxb/start/synth.v
 SYNTH_dxb_slice ?= synth-dxb_slice
-SYNTH_dxb ?= synth-dxb
+SYNTH_dxb ?= synth-dxb-start
 views = build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)
 BLOCK_VIEWS_dxb_slice :=
 BLOCK_VIEWS_dxb := $(call views,dxb_slice)
@@ -46,6 +53,10 @@ script_clock := clock.tcl
 script_route := route.tcl
 script_eco := eco.tcl
 script_final := final.tcl
+script_patch := patch.tcl
+script_patch_route := patch_route.tcl
+script_patch_eco := patch_eco.tcl
+script_patch_final := final.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
@@ -54,14 +65,25 @@ previous_clock := place
 previous_route := clock
 previous_eco := route
 previous_final := eco
+previous_patch := final
+previous_patch_route := patch
+previous_patch_eco := patch_route
+previous_patch_final := patch_eco
+
+# RELEASE 1.1 PATCH
+PATCH_NETLIST_dxb := build/dxb/synth/synth.v
+PATCH_INPUTS := flow/common/patch_procs.tcl scripts/eco/patch_cones.py scripts/own/netlist.py
 
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
 previous_database = build/$(1)/$(previous_$(2))/$(1).odb
 
-stage_prerequisites = $(if $(previous_$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1)))
+stage_prerequisites = $(if $(previous_$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1))) \
+  $(if $(filter patch,$(2)),$(PATCH_NETLIST_$(1)))
 stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) $(call flow_sdc,$(1)) \
-  $(if $(filter clock eco,$(2)),flow/$(1)/$(2).tcl) \
+  $(if $(filter clock eco patch,$(2)),flow/$(1)/$(2).tcl) \
+  $(if $(filter patch,$(2)),$(PATCH_INPUTS) $(PATCH_NETLIST_$(1))) \
+  $(if $(filter patch_eco,$(2)),flow/common/patch_procs.tcl) \
   $(if $(previous_$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp
@@ -80,6 +102,7 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 	LEVEL=$(call level_of,$*) STAGE=$(call stage_of,$(dir $*)) \
 	FROM_STAGE=$(previous_$(call stage_of,$(dir $*))) \
 	NETLIST=$(NETLIST_$(call level_of,$*)) SDC_FILE=$(call flow_sdc,$(call level_of,$*)) \
+	PATCH_NETLIST=$(PATCH_NETLIST_$(call level_of,$*)) PYTHON=$(PYTHON) \
 	THREADS=$(PNR_THREADS) $(PNR) flow/common/$(script_$(call stage_of,$(dir $*))) \
 	  > $(dir $@)run.log 2>&1 || { tail -25 $(dir $@)run.log; exit 1; }; \
 	echo "$(call level_of,$*) $(call stage_of,$(dir $*)): done in $$(( $$(date +%s) - start )) s"
@@ -88,7 +111,7 @@ build/%.def: build/%.odb ;
 
 # The final stage writes the netlist and the extracted wires beside its
 # database.
-$(foreach level,$(LEVELS),$(eval build/$(level)/final/$(level).v build/$(level)/final/$(level).spef: build/$(level)/final/$(level).odb ;))
+$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
@@ -105,7 +128,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 MACRO_LEFS_dxb_slice := $(PLATFORM)/lef/fakeram_32x46.lef $(PLATFORM)/lef/fakeregfile_32x46.lef
 MACRO_LEFS_dxb := $(PLATFORM)/lef/fakeram_256x64.lef build/dxb_slice/abstract/dxb_slice.lef
 BLOCK_GDS_dxb_slice :=
-BLOCK_GDS_dxb := build/dxb_slice/final/dxb_slice.gds
+BLOCK_GDS_dxb := build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.gds
 
 build/%.gds: build/%.def flow/common/stream.py $$(BLOCK_GDS_$$(notdir $$*))
 	@level=$(notdir $*); start=$$(date +%s); \
@@ -116,7 +139,7 @@ build/%.gds: build/%.def flow/common/stream.py $$(BLOCK_GDS_$$(notdir $$*))
 	  || { tail -25 $(dir $@)stream.log; exit 1; }; \
 	echo "$$level gds: done in $$(( $$(date +%s) - start )) s"
 
-$(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final/$(level).gds))
+$(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/$(LAST_$(level))/$(level).gds))
 .PHONY: $(foreach level,$(LEVELS),gds-$(level))
 
 # VIEWS
@@ -128,8 +151,8 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final/$(level).gds
 # The stamp has a rule of its own for each level, since the stage stamps'
 # pattern would otherwise take it in a clean build.
 define views_stamp_rule
-build/$(1)/abstract/inputs.sha: build/$(1)/final/$(1).odb FORCE
-	$$(call update_stamp,$$< build/$(1)/final/$(1).spef $$(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl $$(call flow_sdc,$(1)),$$(PNR_STAMP))
+build/$(1)/abstract/inputs.sha: build/$(1)/$(LAST_$(1))/$(1).odb FORCE
+	$$(call update_stamp,$$< build/$(1)/$(LAST_$(1))/$(1).spef $$(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl $$(call flow_sdc,$(1)),$$(PNR_STAMP))
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_stamp_rule,$(level))))
 
@@ -137,7 +160,7 @@ define views_rule
 $(call views,$(1)) &: build/$(1)/abstract/inputs.sha
 	@start=$$$$(date +%s); \
 	for corner in $(CORNERS); do \
-	  LEVEL=$(1) STAGE=abstract FROM_STAGE=final CORNER=$$$$corner DXB_VIEW_SDC=1 \
+	  LEVEL=$(1) STAGE=abstract FROM_STAGE=$(LAST_$(1)) CORNER=$$$$corner DXB_VIEW_SDC=1 \
 	  SDC_FILE=$(call flow_sdc,$(1)) THREADS=$(PNR_THREADS) \
 	  $(PNR) flow/common/abstract.tcl > build/$(1)/abstract/run_$$$$corner.log 2>&1 \
 	    || { tail -25 build/$(1)/abstract/run_$$$$corner.log; exit 1; }; \
@@ -160,11 +183,11 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
   $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(MODES),$(1)_$(mode).sdc))
 
-$(HANDOFF)/%.gds: build/$$(notdir $$*)/final/$$(notdir $$*).gds ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.gds: build/$$(notdir $$*)/$$(LAST_$$(notdir $$*))/$$(notdir $$*).gds ; @mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/%.lef: build/$$(notdir $$*)/abstract/$$(notdir $$*).lef ; @mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/%.lib: build/$$(call level_of,$$*)/abstract/$$(notdir $$*).lib ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.v: build/$$(notdir $$*)/final/$$(notdir $$*).v ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.spef: build/$$(call level_of,$$*)/final/$$(call level_of,$$*).spef ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.v: build/$$(notdir $$*)/$$(LAST_$$(notdir $$*))/$$(notdir $$*).v ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%.spef: build/$$(call level_of,$$*)/$$(LAST_$$(call level_of,$$*))/$$(call level_of,$$*).spef ; @mkdir -p $(@D) && cp $< $@
 
 # VIRUS ACTIVITY
 # The switching activity of the virus window on the final netlists, from the
@@ -210,12 +233,12 @@ PICTURE_WIDTH_dxb := 1200
 picture-%: runs/pictures/%.png
 	@echo "wrote $<"
 
-runs/pictures/%.png: build/%/final/$$*.def flow/common/picture.tcl
+runs/pictures/%.png: build/%/$$(LAST_$$*)/$$*.def flow/common/picture.tcl
 	@mkdir -p $(@D)
 	@LEVEL=$* DEF=$< PICTURE=$@ WIDTH=$(PICTURE_WIDTH_$*) \
 	BLOCK_LEFS="$(MACRO_LEFS_$*)" \
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/$*/final/picture.log 2>&1 \
-	  || { tail -25 build/$*/final/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/$*/$(LAST_$*)/picture.log 2>&1 \
+	  || { tail -25 build/$*/$(LAST_$*)/picture.log; exit 1; }
 
 # CHECKS
 check-layout-%: build/%/place/$$*.odb
@@ -261,6 +284,40 @@ ci-early-dxb: synth-dxb memory-views
 
 ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb
 
+# RELEASE 1.0
+# The slice's hand-off views and the top's routed layout and netlist, from
+# which release 1.1 is patched, must be those of release 1.0 byte for byte.
+# make release-1.0-hashes writes the list from a build of release 1.0.
+RELEASE_1_0 := build/dxb/final/dxb.def build/dxb/final/dxb.v \
+  $(filter-out %.saif,$(call handoff_files,dxb_slice))
+
+RELEASE_1_0_SUMS ?= release/1.0/SHA256SUMS
+
+release-1.0-check: $(RELEASE_1_0)
+	@sha256sum --check --strict $(RELEASE_1_0_SUMS)
+	@echo "release 1.0: the slice's views and the top's start are those of release 1.0"
+
+release-1.0-hashes: $(RELEASE_1_0)
+	sha256sum $^ > release/1.0/SHA256SUMS
+
+.PHONY: release-1.0-check release-1.0-hashes
+
+# FROZEN CELLS
+# The [frozen] table of the top lists the released cells that the patch
+# removed. make frozen-except writes the list, and frozen-except-check fails
+# when it differs from the patch's.
+FROZEN_REMOVED := build/dxb/patch/removed.txt
+
+$(FROZEN_REMOVED): build/dxb/patch/dxb.odb ;
+
+frozen-except: $(FROZEN_REMOVED)
+	$(PYTHON) scripts/eco/frozen_except.py $< signoff/dxb.toml --write
+
+frozen-except-check: $(FROZEN_REMOVED)
+	@$(PYTHON) scripts/eco/frozen_except.py $< signoff/dxb.toml
+
+.PHONY: frozen-except frozen-except-check
+
 # SIGN-OFF
 # Every level from the checkout to GDS and its views, then the sign-off
 # command on the slice and the top in turn, then the project's own checks,
@@ -269,7 +326,7 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # failed (make -k), one at a time even under make -j, and the target fails at
 # the end if any did. Every step is a target of its own, so that make -n
 # signoff only prints them.
-SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
+SIGNOFF_STEPS := release-1.0-check frozen-except-check $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: handoff memory-views
@@ -280,7 +337,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
 
 $(addprefix check-final-layout-,$(LEVELS)): check-final-layout-%:
-	@DATABASE=build/$*/final/$*.odb $(MAKE) --no-print-directory check-layout-$*
+	@DATABASE=build/$*/$(LAST_$*)/$*.odb $(MAKE) --no-print-directory check-layout-$*
 
 slvt-share:
-	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/final/$(level).v)
+	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v)

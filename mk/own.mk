@@ -3,7 +3,8 @@ include tools/own.mk
 OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew \
   own-ir-block own-ir own-clock-slew
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
-  own-test-ir-block own-test-ir-block-limits own-test-clock-slew
+  own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start own-test-frozen-except \
+  own-test-patch-cones
 
 .PHONY: own-checks own-tests own-reset clock-latency $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -11,12 +12,12 @@ OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own
 
 # Final results of each level, from the layout flow and from sign-off's
 # output folder. Each can be given on make's command line.
-OWN_NETLIST_dxb_slice ?= build/dxb_slice/final/dxb_slice.v
-OWN_NETLIST_dxb ?= build/dxb/final/dxb.v
-OWN_DEF_dxb_slice ?= build/dxb_slice/final/dxb_slice.def
-OWN_DEF_dxb ?= build/dxb/final/dxb.def
-OWN_SPEF_dxb_slice ?= build/dxb_slice/final/dxb_slice.spef
-OWN_SPEF_dxb ?= build/dxb/final/dxb.spef
+OWN_NETLIST_dxb_slice ?= build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.v
+OWN_NETLIST_dxb ?= build/dxb/$(LAST_dxb)/dxb.v
+OWN_DEF_dxb_slice ?= build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.def
+OWN_DEF_dxb ?= build/dxb/$(LAST_dxb)/dxb.def
+OWN_SPEF_dxb_slice ?= build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.spef
+OWN_SPEF_dxb ?= build/dxb/$(LAST_dxb)/dxb.spef
 OWN_SIGNOFF_dxb_slice ?= build/signoff/dxb_slice
 OWN_SIGNOFF_dxb ?= build/signoff/dxb
 OWN_OUT ?= build/own
@@ -334,3 +335,17 @@ own-test-clock-slew:
 	  OWN_MODES=func OWN_CLOCK_CORNERS=SS OWN_NETLIST_dxb_slice=tests/cases/own/clock_slew/slice.v \
 	  OWN_SPEF_dxb_slice=tests/cases/own/clock_slew/slice.spef \
 	  OWN_CLOCK_SDC_dxb_slice_func=tests/cases/own/clock_slew/func.sdc,$(OWN_TEST_OUT)/clock_slew.log,pins over the limit)
+
+# RELEASE 1.1 PATCH
+# A release list with one hash changed, a frozen list that lacks one removed
+# cell, and a patch that names a register the netlists lack.
+own-test-release-start:
+	$(call own_expect_failure,$(own_make) release-1.0-check RELEASE_1_0_SUMS=tests/cases/eco/release_1_0_changed.sha256,$(OWN_TEST_OUT)/release_start.log,FAILED)
+
+own-test-frozen-except:
+	$(call own_expect_failure,$(PYTHON) scripts/eco/frozen_except.py tests/cases/eco/removed.txt tests/cases/eco/frozen.toml,$(OWN_TEST_OUT)/frozen_except.log,is not the one)
+
+own-test-patch-cones: build/dxb/patch/dxb.odb
+	$(call own_expect_failure,$(PYTHON) scripts/eco/patch_cones.py --top dxb --netlist $(PATCH_NETLIST_dxb) \
+	  --released build/dxb/patch/released.v --register 'u_decoder.no_such_register*' \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_dxb)) --output $(OWN_TEST_OUT)/edits.tcl,$(OWN_TEST_OUT)/patch_cones.log,names no released register)

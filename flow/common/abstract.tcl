@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_stage_parasitics final
+read_stage_parasitics $::env(FROM_STAGE)
 check_constrained
 
 # VIEWS

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
-file mkdir $results/final
+set stage $::env(STAGE)
+file mkdir $results/$stage
 
 # FILL
 filler_placement $fill_cells
@@ -10,9 +11,9 @@ check_macros
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
-write_verilog $results/final/$level.v
-write_stage final
-extract_stage final
+write_verilog $results/$stage/$level.v
+write_stage $stage
+extract_stage $stage
 check_constrained
 report_clock_tree
 report_stage

@@ -1,0 +1,151 @@
+source flow/common/setup.tcl
+source flow/common/patch_procs.tcl
+source flow/$level/patch.tcl
+file mkdir $results/patch
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# RELEASED CELLS
+set released [dict create]
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [[$inst getMaster] getName]
+}
+write_verilog $results/patch/released.v
+set channel [open $results/patch/released.txt w]
+puts $channel [join [dict keys $released] \n]
+close $channel
+remove_fillers
+set fill_removed [expr {[dict size $released] - [llength [$block getInsts]]}]
+puts "patch: $fill_removed fill cells removed"
+global_route -start_incremental
+
+# LOGIC
+# The new netlist's cones are copied in, and the released cells that fed
+# the changed registers are swept once nothing reads them.
+exec $::env(PYTHON) scripts/eco/patch_cones.py --top $level --netlist $::env(PATCH_NETLIST) \
+  --released $results/patch/released.v --output $results/patch/edits.tcl \
+  {*}[concat {*}[lmap lef $patch_lefs {list --lef $lef}]] \
+  {*}[concat {*}[lmap pattern $patch_registers_changed {list --register $pattern}]] >@ stdout
+source $results/patch/edits.tcl
+
+foreach cell $patch_cells {
+  lassign $cell name master
+  odb::dbInst_create $block [find_master $master] $name
+}
+foreach register $patch_registers {
+  lassign $register name master source
+  odb::dbInst_create $block [find_master [scan_master $master]] $name
+}
+foreach pin $patch_pins {
+  lassign $pin name pin_name kind target target_pin
+  [[$block findInst $name] findITerm $pin_name] connect [patch_net $kind $target $target_pin]
+}
+set swept_nets {}
+foreach pin $patch_rewired {
+  lassign $pin name pin_name kind target target_pin
+  set iterm [[$block findInst $name] findITerm $pin_name]
+  lappend swept_nets [list [$iterm getNet] $name]
+  $iterm disconnect
+  $iterm connect [patch_net $kind $target $target_pin]
+}
+set removed [sweep_unloaded $swept_nets]
+puts "patch: [llength $patch_cells] gates and [llength $patch_registers] registers and clock gates added,\
+  [llength $patch_rewired] register inputs rewired, [llength $removed] released cells left unloaded and removed"
+set channel [open $results/patch/removed.txt w]
+foreach cell [lsort -index 0 $removed] {
+  puts $channel [join $cell \t]
+}
+close $channel
+
+# CLOCK GATE SIZES
+# A new clock gate takes its released sibling's size.
+foreach register $patch_registers {
+  lassign $register name master
+  if {[string match ICG* $master]} {
+    if {![dict exists $patch_gate_siblings $name]} {
+      error "new clock gate $name has no released sibling in flow/$level/patch.tcl"
+    }
+    [$block findInst $name] swapMaster [[$block findInst [dict get $patch_gate_siblings $name]] getMaster]
+  }
+}
+
+# PLACEMENT
+# Each new cell starts at the middle of the placed pins that it connects
+# to, in a few passes so that the placement spreads along the new cones, and
+# the legalizer then moves only the new cells.
+set new_cells [lmap cell [concat $patch_cells $patch_registers] {$block findInst [lindex $cell 0]}]
+place_at_neighbours $new_cells 6
+hold_released_cells $released LOCKED
+detailed_placement
+hold_released_cells $released PLACED
+check_placement -verbose
+rehome_inputs $new_cells $released
+
+# SCAN
+# New registers get the scan enable from the nearest released scan flop's
+# net, and each one joins the chain link that its insertion lengthens least.
+foreach register $patch_registers {
+  lassign $register name master
+  set inst [$block findInst $name]
+  [$inst findITerm SE] connect [nearest_net_of_pin SE $inst $released SDFH*]
+  if {![string match ICG* $master]} {
+    insert_in_chain $inst
+  }
+}
+
+# CLOCK
+# A new clock gate hangs on the leaf that clocks its released sibling. A
+# new register hangs on the gate that clocks it
+# in the new netlist: a new gate directly, a released one at its leaf
+# nearest the register.
+foreach register $patch_registers {
+  lassign $register name master source
+  set inst [$block findInst $name]
+  if {[string match ICG* $master]} {
+    set sibling [$block findInst [dict get $patch_gate_siblings $name]]
+    [$inst findITerm CLK] connect [touch [[$sibling findITerm CLK] getNet]]
+    puts "clock: $name on [[[$sibling findITerm CLK] getNet] getName] beside [$sibling getName]"
+    continue
+  }
+  set gate [$block findInst $source]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "$name is clocked by $source, which is no clock gate: a register on the clock root needs a leaf buffer of its own"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[dict exists $released $source]} {
+    set leaf [nearest_leaf $gated $inst]
+  } else {
+    set leaf [touch $gated]
+  }
+  [$inst findITerm CLK] connect $leaf
+}
+# REPAIR
+# Only new cells and the nets that reach them are sized and buffered: the
+# released cells and nets are held as they are, and the cells stay in place
+# while the new ones are legalized.
+estimate_parasitics -placement
+set_dont_use $dont_use_cells
+hold_released_cells $released DONT_TOUCH
+hold_released_cells $released LOCKED
+hold_released_nets $released setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+hold_released_nets $released hold
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+hold_released_cells $released PLACED
+hold_released_cells $released TOUCH
+hold_released_nets $released none
+release_touched_wires
+global_route -end_incremental
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_supplies
+estimate_parasitics -global_routing
+check_constrained
+report_patch_clocks $patch_registers $released
+report_stage
+write_stage patch
