@@ -72,5 +72,8 @@ unmapped = [layout.get_info(index).name for index in layout.layer_indexes()
 if unmapped:
     fail(f"shapes on layers without a GDS number: {', '.join(unmapped)}")
 
-layout.write(output)
+# The GDS carries no write time, so that the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"stream: wrote {output} with {layout.cells()} cells")
