@@ -87,3 +87,38 @@ Before the RTL was written, the specification was reviewed by readers who had on
      - Serious
      - The hierarchy is analysed flat, with slices 2 and 3 mirrored as they stand (Blenheim-DXB specification, Power grid and IR drop).
      - ``make own-ir-block`` analyses the whole block flat, every slice cell at its own current. Run r11, at 1.25 times the virus power: 1.537% on VDD and 1.163% on VSS at worst (limit 3%), the same at clock cells (limit 2%), and 0.907% and 0.879% at the clock cells within 25 um of the four missing bumps. For those cells the per-level analyses added up to 1.475% and 1.651%, so the flat analysis found more margin there, not less, and the grid was left as it was. The project's clock-cell check takes the top's share over the slices from this analysis.
+
+Review of the release 1.1 change
+--------------------------------
+
+The change for release 1.1, remote mute, was reviewed as it was first proposed, with opcode 4 writing a shadow mask that went live at the next swap. One reviewer worked cases through the proposal against the requirement and the release 1.0 design. The change was fixed as each row states. Its rows are marked 3.n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 3.1
+     - A mask that goes live only at a swap forces a swap to mute one remote. After the swap at G = 50 the shadow page holds the routes from before frame 50, so a mute write in frame 200 and a swap in frame 201 (F = 202) send all sixteen remotes back to those routes and delays and restart every NCO phase. The next swap for any reason unmutes the remote.
+     - Serious
+     - The mask has one copy, which swaps do not switch. A mute write accepted in frame n applies from output frame n + 1.
+     - test=mute (mute and unmute without a swap, masks held through three swaps, the routes and NCO phases of the unmuted remotes checked against the model in every sample)
+   * - 3.2
+     - Stored by the decoder about 4 cycles after frame n's last beat, the new mask reaches the egress while output frames n - 4 to n - 1 are still being sent (L = 40, frames 8 cycles apart). Those frames lose remote 0's samples and report the new mask.
+     - Serious
+     - The mute write travels with its frame's record through the frame queue, as the delay writes do, and the egress uses it from output frame n + 1. The change reaches the frame queue as well as the decoder, the egress and the status bytes.
+     - test=mute (back-to-back frames with mute writes in consecutive frames, a mute write in each of frames F to F + 5 of a swap and in every frame of a pending swap), every output beat and status byte checked against the model
+   * - 3.3
+     - The release 1.0 bench sends opcodes 4 to 15 and expects reject reason 2, and its model has no mask. With only the RTL changed the bench fails, and mutants in the new gating and status multiplexer survive.
+     - Serious
+     - The interface, the specification, the model and the bench change with the RTL. The reserved opcodes are 5 to 15.
+     - The bench on the RTL and on both final netlists, and sign-off's coverage and mutant checks with the new logic, see run FIGURE-RUN-TBD
+   * - 3.4
+     - New flops tied to the clock root are clocked a whole insertion delay early (about 400 ps at SS), which gives a skew above 100 ps and hold misses from the decoder. Tied to an existing leaf by the egress, they slow its edge past 60 ps and move the latency at the 72 output port flops (470 ps budget), on paths that an ECO repairing only the touched logic would not time again.
+     - Serious
+     - A scripted clock ECO adds a leaf buffer or clock gate whose latency matches its neighbours. Every path whose clock or load moved is timed and repaired, and skew and clock transition are measured again at every corner and mode.
+     - The project's skew and clock transition checks, and sign-off's slack, clocks and electrical checks, on the layout after the ECO, see run FIGURE-RUN-TBD

@@ -131,7 +131,7 @@ The eight control bytes of a good frame form one 64-bit packet ``P``, byte ``k``
    * - Bits
      - Field
    * - ``[3:0]``
-     - Opcode. 0 no operation, 1 route-table write, 2 delay write, 3 page swap, 4 to 15 reserved
+     - Opcode. 0 no operation, 1 route-table write, 2 delay write, 3 page swap, 4 mute write, 5 to 15 reserved
    * - ``[5:4]``
      - Route-table write: slice (0 to 3). Delay write: bits ``[7:4]`` are the remote (0 to 15)
    * - ``[7:6]``
@@ -139,7 +139,7 @@ The eight control bytes of a good frame form one 64-bit packet ``P``, byte ``k``
    * - ``[11:8]``
      - Route-table write: word (0 to 15)
    * - ``[57:12]``
-     - Data. Route-table write: the 46-bit memory word. Delay write: ``[19:12]`` is the delay in samples (0 to 255), the rest is ignored
+     - Data. Route-table write: the 46-bit memory word. Delay write: ``[19:12]`` is the delay in samples (0 to 255), the rest is ignored. Mute write: ``[27:12]`` is the mute mask, bit ``12 + k`` for remote ``k``, the rest is ignored
    * - ``[63:58]``
      - Check
 
@@ -153,7 +153,7 @@ The check is the exclusive OR of the ten 6-bit groups ``P[5:0]``, ``P[11:6]``, .
    * - 1
      - The check does not match
    * - 2
-     - The opcode is reserved (4 to 15)
+     - The opcode is reserved (5 to 15)
    * - 5
      - A swap is pending (see Page swap)
    * - 3
@@ -207,6 +207,19 @@ A swap packet accepted in frame ``n`` takes effect at frame ``F = max(n + 1, G +
 
 When ``F > n + 1`` the swap is pending in frames ``n + 1`` to ``F - 1``, and every packet of those frames other than opcode 0 is rejected with reason 5. This holds back later writes so that the page goes live exactly as it stood when its swap was requested. The packet of frame ``F`` itself is processed normally and a write there goes to the new shadow page.
 
+Remote mute
+-----------
+
+A head-end can silence the downlink of one remote, for example a remote in maintenance or one whose link is down, without touching its routes, its delay or any other remote, and without a page swap.
+
+The mute mask holds one bit for each remote, bit ``k`` for remote ``k``, and a set bit mutes the remote. There is one copy of the mask. It is not part of a page, and a swap neither switches nor restores it. A mute write replaces the whole mask with ``P[27:12]``. Bits ``[11:4]`` and ``[57:28]`` of its packet are ignored. A mute write accepted in frame ``n`` applies from output frame ``n + 1``. Output frames up to ``n`` are sent with the mask as it stood before, and output frames ``n + 1`` and later with the new one.
+
+In an output frame whose mask mutes remote ``b``, the 32 bits of remote ``b`` (I and Q) are zero. The other remote of the beat, the status byte, ``tvalid``, ``tlast`` and the latency are unchanged. Status bytes 6 and 7 give the mask that the output frame uses.
+
+The mask acts on the output alone. The routes, NCO phases, accumulator slots and delay memory of a muted remote run on as if it were not muted, so an unmuted remote sends ``z(n)`` from its first unmuted output frame, including samples computed while it was muted.
+
+After reset the mask is zero.
+
 Signal processing
 -----------------
 
@@ -228,7 +241,7 @@ For route ``r`` in frame ``n`` with an enabled entry (carrier ``c``, remote ``b`
 * Gain, rounded half up: ``pI = (mI·gI - mQ·gQ + 2^13) >>> 14`` and ``pQ = (mI·gQ + mQ·gI + 2^13) >>> 14`` (19-bit results, at most 262,136 in magnitude).
 * The product is added, modulo 2^23 for I and Q alike, into the remote's accumulator slot ``(n + d) mod 32``.
 
-After every route of frame ``n`` is added, slot ``n mod 32`` of each remote is drained and cleared. Route order within a frame does not change the result. The drained sum ``A`` gives the remote's sample ``y(n) = sat16(A)``, clamped to -32768 to 32767, for I and Q alike. Composite sample ``z(n)`` of a remote with active delay ``D`` at frame ``n`` is ``y(n - D)``, or zero when ``n - D < 0``.
+After every route of frame ``n`` is added, slot ``n mod 32`` of each remote is drained and cleared. Route order within a frame does not change the result. The drained sum ``A`` gives the remote's sample ``y(n) = sat16(A)``, clamped to -32768 to 32767, for I and Q alike. Composite sample ``z(n)`` of a remote with active delay ``D`` at frame ``n`` is ``y(n - D)``, or zero when ``n - D < 0``. A muted remote sends zero in its place (see Remote mute).
 
 Status bytes
 ------------
@@ -252,15 +265,17 @@ Output frame ``n`` carries status byte ``k`` in beat ``k``. Counters start at ze
      - Framing errors detected before the last beat of frame ``n``
    * - 5
      - When a swap is pending for frame ``n + 1``, the number of frames from ``n + 1`` that will still reject packets (``F - n - 1``), else 0
-   * - 6, 7
-     - Zero
+   * - 6
+     - Mute mask of output frame ``n`` for remotes 0 to 7, bit ``k`` for remote ``k``
+   * - 7
+     - Mute mask of output frame ``n`` for remotes 8 to 15, bit ``k`` for remote ``8 + k``
 
 Reset
 -----
 
 ``rst_n`` low resets the whole design at once. It must stay low for at least 4 rising edges of ``clk_core``. The design has one functional clock, so there is no partial reset and no crossing between clocks to clear.
 
-The reset reaches the registers through a synchronizer and a registered tree. The output registers are reset at the third rising edge with ``rst_n`` low, so the receiver sees ``m_axis_cmp_tvalid``, ``bist_done`` and ``bist_fail`` low from the fourth such edge until the clear sequence ends. What it sees at the first three edges is not specified. A frame in flight when ``rst_n`` falls is lost, and so are output frames not yet sent, and beats are ignored until the clear ends. After ``rst_n`` rises, counting edge 1 as the first rising edge of ``clk_core`` at which ``rst_n`` is high, a clear sequence writes zero to every delay memory word, every accumulator slot and every route-table word of both pages. The first beat taken is the one sampled at edge 260. Beats sampled at edges 1 to 259 are ignored. After reset page 0 is active, every route is disabled, both delay copies are zero, and counters and frame numbers start from zero.
+The reset reaches the registers through a synchronizer and a registered tree. The output registers are reset at the third rising edge with ``rst_n`` low, so the receiver sees ``m_axis_cmp_tvalid``, ``bist_done`` and ``bist_fail`` low from the fourth such edge until the clear sequence ends. What it sees at the first three edges is not specified. A frame in flight when ``rst_n`` falls is lost, and so are output frames not yet sent, and beats are ignored until the clear ends. After ``rst_n`` rises, counting edge 1 as the first rising edge of ``clk_core`` at which ``rst_n`` is high, a clear sequence writes zero to every delay memory word, every accumulator slot and every route-table word of both pages. The first beat taken is the one sampled at edge 260. Beats sampled at edges 1 to 259 are ignored. After reset page 0 is active, every route is disabled, both delay copies are zero, no remote is muted, and counters and frame numbers start from zero.
 
 Memory BIST
 -----------
@@ -296,9 +311,32 @@ Where requests meet
      - Rejected with reason 5
    * - A swap packet while a swap is pending
      - Rejected with reason 5, and the pending swap keeps its frame
+   * - A mute write and a swap in the same frame
+     - One packet per frame, so they cannot meet
+   * - A mute write while a swap is pending
+     - Rejected with reason 5, and the mask is unchanged
+   * - Mute writes in consecutive frames ``n`` and ``n + 1``
+     - Each applies from its own next output frame. Output frame ``n + 1`` uses the first mask and output frame ``n + 2`` the second
+   * - A mute write and a swap in different frames
+     - The mask is not switched by a swap. A mute write accepted before frame ``F``, in it or after it applies from its own next output frame, and the mask stays through every later swap
+   * - A mute write and a delay write
+     - They share nothing. A mute write changes no delay copy, and a delay write leaves the mask as it is
    * - The delay memory's write and two reads of one frame
      - The write comes first, so a delay of 0 returns the sample of the same frame
    * - A beat during reset or the clear sequence
      - Ignored
    * - A beat at edge 260 after the reset
      - Taken as beat 0 of a frame
+
+Revisions
+---------
+
+Revision 1.1 adds remote mute to ``dxb``. The slice does not change.
+
+* Opcode 4 is the mute write, and the reserved opcodes are 5 to 15 (reject reason 2). The check (reason 1), reason 5 and the rule of one packet a frame apply to it as to every other opcode.
+* The Remote mute section is new. The mask has one copy outside the pages, and a write accepted in frame ``n`` applies from output frame ``n + 1``.
+* Status bytes 6 and 7, zero in the base revision, carry the mask of the output frame.
+* The mask is zero after reset. Memory BIST and scan behave as before, and the mask registers stand in chains 16 to 19 with the top's other registers.
+* Where requests meet has rows for the mute write.
+
+A head-end needs to silence one remote without a swap, since a swap brings every write made to the shadow page since the last one and restarts every NCO phase. As first proposed, the mask was written to a shadow copy that went live at the next swap. Muting one remote then forced a swap, and the next swap for any reason unmuted it, so the mask was taken out of the pages (Blenheim-DXB design review, row 3.1).

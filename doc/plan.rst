@@ -24,7 +24,7 @@ Units
      - Port register for ``s_axis_car_*``, beat counter, framing check, beat acceptance after the clear
    * - dxb
      - configuration decoder
-     - Packet assembly from the control bytes, check, swap timing, route-table and delay writes, status counters
+     - Packet assembly from the control bytes, check, swap timing, route-table, delay and mute writes, status counters
    * - dxb
      - broadcast
      - Beat pipeline to the four slices, one register copy for each slice
@@ -36,7 +36,7 @@ Units
      - Eight single-port 256 x 64 memories (two remotes a word), pointers, active and shadow delays
    * - dxb
      - egress
-     - Composite frame register, status bytes, port register for ``m_axis_cmp_*``
+     - Composite frame register, status bytes, mute mask, port register for ``m_axis_cmp_*``
    * - dxb
      - test
      - Clock mux, reset synchronizer and reset tree, memory BIST for the eight delay memories, scan pass-through
@@ -122,6 +122,18 @@ Configuration decoder
 
 The decoder assembles the eight control bytes of each good frame into a packet, checks it and acts on it as the interface document states. It keeps the frame of the last swap, the pending swap's frame, the delay copies (sixteen 8-bit registers a copy) and the status counters. It sends each route-table write to one slice and each swap, with the frame that it applies to, to all four slices at once, so every slice swaps in the same frame.
 
+Remote mute
+~~~~~~~~~~~
+
+The decoder does not hold the mute mask. It decides frame ``n``'s packet about four cycles after the frame's last beat, while output frames ``n - 4`` to ``n - 1`` are still to be sent (L = 40, frames 8 cycles apart). A mask stored at that point would reach those frames. The mute write therefore travels with frame ``n``'s record through the frame queue to the egress, as the delay writes do.
+
+- A frame queue entry holds a mute write bit and the mask's high byte (packet bits ``[27:20]``). The low byte, bits ``[19:12]``, is the delay value field that the entry holds already. The two mute fields have a clock gate of their own with the entry's enable, so that the entry's gate keeps its release 1.0 load.
+- The egress takes a record at the start of each output frame. It holds two 16-bit registers, both loaded as the record is taken. The first holds the mask after every write taken so far and loads the entry's mask when the record carries a mute write. The second holds the mask of the frame being sent and loads the first one's old value, so a write taken with frame ``n``'s record reaches output frame ``n + 1``.
+- Each register has its own clock gate. The register of writes is enabled by a record with a mute write or by reset, and the register of the frame being sent by the status registers' enable, whose gate keeps its release 1.0 load.
+- In the port register the half of a beat whose remote is muted is forced to zero, and the mask of the frame being sent gives status bytes 6 and 7.
+
+Both registers reset to zero. The swap logic never touches them, so a swap neither switches nor restores the mask.
+
 Clocks, modes and reset
 -----------------------
 
@@ -166,7 +178,7 @@ The limit also keeps sign-off's clock check, which bounds clock pins at 60 ps at
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Scan is full: every flop except the two of the reset synchronizer is a scan flop. A slice has 4 chains. The top has 20 chains at its pins, chain ``4s + c`` passing through chain ``c`` of slice ``s``, and chains 16 to 19 holding the top's own flops. The scan ports stand in the RTL, with scan outputs driven low there, and the chains are stitched after placement. Registers that load on an enable (frame buffer, NCO phases, route entries, delay settings) are behind ICG clock gates whose test enable is ``scan_en``.
+Scan is full: every flop except the two of the reset synchronizer is a scan flop. A slice has 4 chains. The top has 20 chains at its pins, chain ``4s + c`` passing through chain ``c`` of slice ``s``, and chains 16 to 19 holding the top's own flops. The scan ports stand in the RTL, with scan outputs driven low there, and the chains are stitched after placement. Registers that load on an enable (frame buffer, NCO phases, route entries, delay settings, mute mask) are behind ICG clock gates whose test enable is ``scan_en``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -229,3 +241,14 @@ Verification
 ------------
 
 The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in tb/README.rst. The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, clock transition at every corner, SLVT share, IR drop at clock cells and the floorplan targets.
+
+Revisions
+---------
+
+Revision 1.1 adds remote mute, which lets a head-end silence the downlink of one remote, for example one in maintenance or with its link down, without touching its routes, its delay or any other remote and without a page swap. The port behaviour is revision 1.1 of the Blenheim-DXB interface (Remote mute). Only the top changes. The decoder takes opcode 4 as the mute write, the frame queue carries it, and the egress holds the mask, zeroes the muted halves of each beat and reports the mask in status bytes 6 and 7 (Configuration decoder, Remote mute). The slice, the delay unit and the signal processing are unchanged.
+
+The change as first proposed wrote a shadow mask that went live at the next swap. A review of it found three faults in the function, each now fixed (Blenheim-DXB design review, rows 3.1 to 3.3):
+
+- A mask switched by swaps forces a swap to mute one remote, which brings the shadow page's routes and delays live and restarts every NCO phase, and the next swap unmutes the remote. The mask now has one copy outside the pages.
+- A mask stored by the decoder reaches the four output frames still in flight. The write now rides with its frame's record to the egress.
+- The release 1.0 bench expects opcode 4 to be rejected, and its model has no mask. The interface, this specification, the model and the bench change with the RTL.
