@@ -92,7 +92,11 @@
       "+test=delays +seed=4",
       "+test=reset +seed=5",
       "+test=bist +seed=6",
-      "+test=virus +seed=7"
+      "+test=virus +seed=7",
+      "+test=mute +seed=8",
+      "+test=bist_fault +seed=9 +memory_fault=fakeram_32x46 +memory_fault_in=u_slice3",
+      "+test=bist_fault +seed=10 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice0",
+      "+test=bist_fault +seed=11 +memory_fault=fakeram_256x64 +memory_fault_in=u_delay.u_mem6"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,4 +28,35 @@ module fakeregfile_32x46 (
     end
   end
 
+  // PLANTED FAULT
+  // +memory_fault=fakeregfile_32x46 gives a coupling fault to every instance
+  // whose path holds the text of +memory_fault_in, or to all without it.
+  // Each write of all ones to word 20 then inverts bit 3 of word 21. It
+  // inverts on every such write, not on a change, so a test that writes the
+  // word twice in a row cancels it.
+  reg    fault_on;
+  string fault_kind;
+  string fault_part;
+  string fault_path;
+
+  initial begin
+    fault_on = 1'b0;
+    fault_part = "";
+    fault_path = $sformatf("%m");
+    if ($value$plusargs("memory_fault=%s", fault_kind) && fault_kind == "fakeregfile_32x46") begin
+      void'($value$plusargs("memory_fault_in=%s", fault_part));
+      for (int start = 0; start + fault_part.len() <= fault_path.len(); start++)
+        if (fault_path.substr(start, start + fault_part.len() - 1) == fault_part)
+          fault_on = 1'b1;
+    end
+    if (fault_on)
+      $display("memory fault in %m: a write of all ones to word 20 inverts bit 3 of word 21");
+  end
+
+  always @(posedge wclk) begin
+    if (fault_on && wen_in && waddr_in == 5'd20 && wdata_in == {46{1'b1}}) begin
+      mem[21][3] <= !mem[21][3];
+    end
+  end
+
 endmodule

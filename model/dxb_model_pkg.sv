@@ -19,6 +19,7 @@ package dxb_model_pkg;
   localparam int OP_ROUTE = 1;
   localparam int OP_DELAY = 2;
   localparam int OP_SWAP = 3;
+  localparam int OP_MUTE = 4;
 
   localparam int REASON_CHECK = 1;
   localparam int REASON_OPCODE = 2;
@@ -80,6 +81,17 @@ package dxb_model_pkg;
     return seal_packet(body);
   endfunction
 
+  // The filler goes to the ignored bits [11:4] and [57:28]
+  function automatic logic [63:0] mute_packet(logic [15:0] mask, logic [37:0] filler = '0);
+    logic [57:0] body;
+    body = '0;
+    body[3:0] = 4'(OP_MUTE);
+    body[11:4] = filler[7:0];
+    body[27:12] = mask;
+    body[57:28] = filler[37:8];
+    return seal_packet(body);
+  endfunction
+
   function automatic logic [137:0] table_word(route_entry_t entry0, route_entry_t entry1);
     return {entry1, entry0};
   endfunction
@@ -93,6 +105,17 @@ package dxb_model_pkg;
     real angle;
     angle = 3.14159265358979323846 / 2.0 * (real'(index) + 0.5) / 256.0;
     return $rtoi(32767.0 * $sin(angle) + 0.5);
+  endfunction
+
+  // Beat k with the halves of muted remotes 2k and 2k + 1 set to zero
+  function automatic logic [71:0] mute_beat(logic [71:0] beat, logic [15:0] mask, int k);
+    logic [71:0] muted;
+    muted = beat;
+    if (mask[2*k])
+      muted[31:0] = '0;
+    if (mask[2*k + 1])
+      muted[63:32] = '0;
+    return muted;
   endfunction
 
   function automatic int saturate16(longint value);
@@ -125,6 +148,7 @@ package dxb_model_pkg;
     bit swapped;                    // a swap took effect since reset
     bit pending;
     int pending_frame;              // F of the held swap
+    logic [15:0] mute_mask;         // after every mute write accepted so far
     logic [7:0] framing_errors;
     logic [7:0] accepted_count;
     logic [7:0] rejected_count;
@@ -143,6 +167,7 @@ package dxb_model_pkg;
     bit last_accepted;
     bit last_rejected;
     int last_reason;
+    logic [15:0] frame_mask;        // mask that the output frame uses
     int routes_added;
     int drained_i[16];
     int drained_q[16];
@@ -167,6 +192,7 @@ package dxb_model_pkg;
       swapped = 0;
       pending = 0;
       pending_frame = 0;
+      mute_mask = '0;
       framing_errors = '0;
       accepted_count = '0;
       rejected_count = '0;
@@ -188,6 +214,7 @@ package dxb_model_pkg;
       last_accepted = 0;
       last_rejected = 0;
       last_reason = 0;
+      frame_mask = '0;
       routes_added = 0;
       foreach (drained_i[r]) begin
         drained_i[r] = 0;
@@ -312,7 +339,7 @@ package dxb_model_pkg;
       memory = int'(packet[7:6]);
       if (packet_check(packet) != packet[63:58])
         return REASON_CHECK;
-      if (opcode > OP_SWAP)
+      if (opcode > OP_MUTE)
         return REASON_OPCODE;
       if (pending)
         return REASON_PENDING;
@@ -339,6 +366,7 @@ package dxb_model_pkg;
           if (swapped && last_swap + SWAP_SPACING > pending_frame)
             pending_frame = last_swap + SWAP_SPACING;
         end
+        OP_MUTE: mute_mask = packet[27:12];
         default: ;
       endcase
     endfunction
@@ -350,6 +378,7 @@ package dxb_model_pkg;
       bit rejected;
       bit pending_next;
       int remaining;
+      logic [15:0] mask;
 
       // Swap taking effect
       if (pending && pending_frame == frame) begin
@@ -358,6 +387,9 @@ package dxb_model_pkg;
         swapped = 1;
         pending = 0;
       end
+
+      // Mask of this output frame, taken before its own packet
+      mask = mute_mask;
 
       // Packet
       for (int k = 0; k < 8; k++)
@@ -424,8 +456,11 @@ package dxb_model_pkg;
       out_beats[3][71:64] = rejected_count;
       out_beats[4][71:64] = framing_errors;
       out_beats[5][71:64] = 8'(remaining);
-      out_beats[6][71:64] = '0;
-      out_beats[7][71:64] = '0;
+      out_beats[6][71:64] = mask[7:0];
+      out_beats[7][71:64] = mask[15:8];
+      for (int k = 0; k < 8; k++)
+        out_beats[k] = mute_beat(out_beats[k], mask, k);
+      frame_mask = mask;
 
       frame++;
     endfunction

@@ -87,6 +87,10 @@ fails = "bench"
 patch = "tests/cases/faults/clock_mux_select.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/faults/memory_fault_inert.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

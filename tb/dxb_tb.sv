@@ -93,6 +93,7 @@ module dxb_tb;
     longint         bist_done_edge;
     int             bist_high[BIST_OUTPUT_EDGES + 1];   // edges in a row with bist_en high, now and before
     bit             bist_since_reset;
+    bit             memory_fault;        // a memory model holds a planted fault
     bit             frozen;              // test_mode raised since the last reset
     logic [75:0]    held_outputs;
     bit             in_reset;
@@ -210,6 +211,7 @@ module dxb_tb;
 
     function void check_outputs();
       bit want_done;
+      bit want_fail;
       if (!checking)
         return;
 
@@ -250,8 +252,11 @@ module dxb_tb;
       if (bist_done !== want_done)
         fail($sformatf("bist_done %b, expected %b, at cycle %0d of the memory test (bist_en high at %0d edges in a row two edges before)",
                        bist_done, want_done, edge_number - bist_start_edge, bist_high[BIST_OUTPUT_EDGES]));
-      if (bist_fail !== 1'b0)
-        fail($sformatf("bist_fail %b with bist_done %b", bist_fail, bist_done));
+      // A fault stays recorded until the next reset, and bist_fail shows it
+      // whenever bist_done is high
+      want_fail = memory_fault && want_done;
+      if (bist_fail !== want_fail)
+        fail($sformatf("bist_fail %b, expected %b, with bist_done %b", bist_fail, want_fail, bist_done));
       if (want_done && bist_done_edge < 0) begin
         bist_done_edge = edge_number;
         $display("bist_done at cycle %0d of the memory test", edge_number - bist_start_edge);
@@ -669,7 +674,7 @@ module dxb_tb;
       pick = random_below(5);
       case (pick)
         0: packet[3:0] = 4'(OP_NOP);
-        1: packet = seal_packet({packet[57:4], 4'(random_range(4, 15))});
+        1: packet = seal_packet({packet[57:4], 4'(random_range(5, 15))});
         2: begin
           int flipped;
           flipped = 58 + random_below(6);
@@ -748,6 +753,47 @@ module dxb_tb;
       if (saturate16(slot_value(23'h3fffff)) != 32767 || saturate16(slot_value(23'h400000)) != -32768 ||
           saturate16(slot_value(23'h7f8000)) != -32768 || saturate16(slot_value(23'h007fff)) != 32767)
         fail("model saturation differs from the hand values");
+
+      // Mute write in the reject order
+      probe.pending = 1;
+      if (probe.reject_reason(mute_packet(16'h0001)) != REASON_PENDING ||
+          probe.reject_reason(seal_packet(58'h4)) != REASON_PENDING)
+        fail("model rejects a mute write while a swap is pending with another reason");
+      probe.pending = 0;
+      if (probe.reject_reason(mute_packet(16'hffff, '1)) != 0 || probe.reject_reason(seal_packet(58'h4)) != 0 ||
+          probe.reject_reason(mute_packet(16'h0001) ^ 64'h1) != REASON_CHECK ||
+          probe.reject_reason(mute_packet(16'h0001) ^ 64'h1 ^ (64'h1 << 58)) != REASON_OPCODE)
+        fail("model reject order for opcodes 4 and 5 differs from the interface");
+
+      // Muted halves of beat 1: remote 3 alone, then remotes 2 and 3
+      if (mute_beat(72'hab_1111_2222_3333_4444, 16'h0008, 1) != 72'hab_0000_0000_3333_4444 ||
+          mute_beat(72'hab_1111_2222_3333_4444, 16'h0008, 0) != 72'hab_1111_2222_3333_4444 ||
+          mute_beat(72'hab_1111_2222_3333_4444, 16'h000c, 1) != 72'hab_0000_0000_0000_0000)
+        fail("model zeroes other halves of a beat than the muted remotes'");
+
+      // One route of 0x4000 at phase 0 and unity gain on remote 0 gives
+      // 16383 and 50. The mute write of frame 0 reaches frame 1 alone.
+      route = make_route(1, 0, 0, 0, 0, 16384, 0);
+      for (int memory = 0; memory < 3; memory++)
+        probe.route_table[0][memory][0] = memory_part(table_word(route, '0), memory);
+      for (int frame = 0; frame < 2; frame++)
+        for (int k = 0; k < 8; k++) begin
+          logic [63:0] packet;
+          packet = (frame == 0) ? mute_packet(16'h0101) : 64'h0;
+          void'(probe.beat({packet[8*k +: 8], (k == 0) ? 64'h0000_4000 : 64'h0}, k == 7));
+          if (frame == 0 && k == 7 &&
+              (probe.out_beats[0] != 72'h00_0000_0000_0032_3fff || probe.out_beats[6][71:64] != 8'h00 ||
+               probe.out_beats[7][71:64] != 8'h00))
+            fail($sformatf("model frame of the mute write, beats 0, 6 and 7 %h %h %h, hand values 000000000000323fff 00 00",
+                           probe.out_beats[0], probe.out_beats[6][71:64], probe.out_beats[7][71:64]));
+        end
+      if (probe.out_beats[0] != 72'h01_0000_0000_0000_0000 || probe.out_beats[6][71:64] != 8'h01 ||
+          probe.out_beats[7][71:64] != 8'h01 || probe.composite_i[0] != 16383 || probe.composite_q[0] != 50)
+        fail($sformatf("model frame after the mute write, beats 0, 6 and 7 %h %h %h, hand values 010000000000000000 01 01",
+                       probe.out_beats[0], probe.out_beats[6][71:64], probe.out_beats[7][71:64]));
+      probe.reset();
+      if (probe.mute_mask != '0)
+        fail("model mask not cleared by reset");
     endtask
 
     // TESTS
@@ -816,6 +862,8 @@ module dxb_tb;
           queue_random_write();
         repeat (random_range(1, 6))
           queue_random_delay();
+        if (chance(60))
+          queue_random_mute();
         shuffle_outbox();
 
         // An early request holds the writes back until its swap, and they go again after it
@@ -1042,8 +1090,11 @@ module dxb_tb;
       send_expect(route_packet(3, 2, 12, '1), ACCEPT, "memory 2 with every bit set");
       send_expect(route_packet(1, 3, 2, '0), REASON_MEMORY, "memory 3");
       send_expect(route_packet(1, 3, 2, 46'd31 << 7), REASON_MEMORY, "memory 3 with fine delay 31");
-      for (int opcode = 4; opcode < 16; opcode++)
+      for (int opcode = 5; opcode < 16; opcode++)
         send_expect(seal_packet(58'(opcode)), REASON_OPCODE, $sformatf("reserved opcode %0d", opcode));
+      send_expect(seal_packet(58'h4), ACCEPT, "opcode 4, a mute write of an empty mask");
+      send_expect(mute_packet(16'h0004, '1), ACCEPT, "mute write of remote 2 with the ignored bits set");
+      send_expect(mute_packet(16'h0000), ACCEPT, "mute write that unmutes remote 2");
       for (int bit_index = 58; bit_index < 64; bit_index++) begin
         logic [63:0] packet;
         packet = delay_packet(5, 9);
@@ -1262,6 +1313,25 @@ module dxb_tb;
       send_filler(20);
     endtask
 
+    // BIST WITH A PLANTED FAULT
+
+    // The run's plusargs plant a fault in one kind of memory model, so both
+    // tests must end with bist_fail high, the second one because the fault
+    // stays recorded while bist_en is low. The traffic after the reset is
+    // silent and never writes all ones to the faulty word.
+    task test_bist_fault();
+      memory_fault = 1;
+      memory_test(16);
+      ports.bist_en = 0;
+      repeat (10)
+        step(0, '0, 0);
+      memory_test(16);
+
+      pulse_reset(MIN_RESET_EDGES, 1);
+      run_clear(1);
+      send_filler(12);
+    endtask
+
     // VIRUS
     task test_virus();
       int saturated;
@@ -1308,6 +1378,174 @@ module dxb_tb;
       $display("FIGURE route_samples_per_composite %0d", route_samples / counted_frames);
     endtask
 
+    // MUTE
+    logic [15:0] mask_intent;     // mask that the next output frame must use
+    int          muted_samples;   // non-zero samples that a mask held back
+
+    // About a quarter of the remotes
+    function logic [15:0] random_mask();
+      logic [15:0] mask;
+      mask = 16'(random64());
+      mask &= 16'(random64());
+      return mask;
+    endfunction
+
+    task queue_random_mute();
+      logic [15:0] mask;
+      mask = random_mask();
+      outbox.push_back(mute_packet(mask, 38'(random64())));
+    endtask
+
+    // A random page in which routes 0 and 1 of every lane reach both of its
+    // remotes, and short delays, so that every remote has samples to mute
+    function void plan_mute();
+      plan_random();
+      for (int slice = 0; slice < 4; slice++)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int route = 0; route < 2; route++) begin
+            int carrier;
+            int fine_delay;
+            carrier = random_below(16);
+            fine_delay = random_fine_delay();
+            set_route(slice, lane, route, random_route_to(1, carrier, 2 * lane + route, fine_delay));
+          end
+      foreach (delay_plan[r])
+        delay_plan[r] = random_range(0, 6);
+    endfunction
+
+    // Sends a frame and checks that the model's output frame uses the mask
+    // that the test intends
+    task mute_step(logic [63:0] packet, int outcome, string what);
+      send_expect(packet, outcome, what);
+      if (model.frame_mask != mask_intent)
+        fail($sformatf("%s: the model's output frame %0d uses mask %h, the test intends %h",
+                       what, model.frame - 1, model.frame_mask, mask_intent));
+      if (outcome == ACCEPT && packet[3:0] == 4'(OP_MUTE))
+        mask_intent = packet[27:12];
+      for (int remote = 0; remote < 16; remote++)
+        if (model.frame_mask[remote] && (model.composite_i[remote] != 0 || model.composite_q[remote] != 0))
+          muted_samples++;
+    endtask
+
+    task mute_filler(int frames);
+      repeat (frames)
+        mute_step(filler_packet(), 0, "filler frame");
+    endtask
+
+    task mute_write(logic [15:0] mask, string what);
+      logic [63:0] packet;
+      packet = mute_packet(mask, 38'(random64()));
+      mute_step(packet, ACCEPT, what);
+    endtask
+
+    task live_mute_page();
+      plan_mute();
+      queue_page();
+      queue_delays();
+      send_outbox(0);
+      swap_and_wait(0);
+    endtask
+
+    task test_mute();
+      logic [15:0] masks[6];
+      int swap_frame;
+      gap_inside_percent = 10;
+      gap_between_percent = 20;
+      gap_limit = 3;
+      carrier_style_mix = 1;
+      mask_intent = '0;
+      muted_samples = 0;
+      live_mute_page();
+      mute_filler(3);
+
+      // Mute and unmute without a swap
+      swap_frame = model.last_swap;
+      mute_write(16'h0001, "mute of remote 0");
+      mute_filler(3);
+      mute_write(16'h8421, "mute of remotes 0, 5, 10 and 15");
+      mute_filler(2);
+      mute_write(16'h0000, "unmute of every remote");
+      mute_filler(3);
+      if (model.last_swap != swap_frame || model.pending)
+        fail("a mute write moved the page in the model");
+
+      // One write a frame with frames back to back: each remote alone, every
+      // pattern of two alternate halves, each remote left out, random masks
+      gap_limit = 0;
+      for (int remote = 0; remote < 16; remote++)
+        mute_write(16'(1 << remote), $sformatf("mute of remote %0d alone", remote));
+      mute_write(16'hffff, "mute of every remote");
+      mute_write(16'h5555, "mute of even remotes");
+      mute_write(16'haaaa, "mute of odd remotes");
+      mute_write(16'h0000, "unmute of every remote");
+      for (int remote = 0; remote < 16; remote++)
+        mute_write(~16'(1 << remote), $sformatf("mute of every remote but %0d", remote));
+      repeat (6)
+        mute_write(random_mask(), "random mask");
+      mute_filler(2);
+
+      // A mask held while the shadow page is written and through its swap,
+      // then a swap in the frame after a mute write, and one more swap
+      gap_limit = 3;
+      mute_write(random_mask() | 16'h0100, "mute before a new page");
+      live_mute_page();
+      mute_filler(2);
+      while (model.frame < model.last_swap + SWAP_SPACING - 1)
+        mute_filler(1);
+      mute_write(random_mask() | 16'h0002, "mute write in the frame before a swap request");
+      send_expect(swap_packet(), ACCEPT, "swap request in the frame after a mute write");
+      if (model.pending_frame != model.frame)
+        fail("the swap after the mute write is held back in the model");
+      mute_filler(4);
+      swap_and_wait(0);
+      mute_filler(4);
+
+      // A swap held back: a mute write in every frame of the wait is
+      // rejected, then one in each of frames F to F + 5, back to back
+      send_expect(swap_packet(), ACCEPT, "swap request a few frames after a swap");
+      if (model.pending_frame <= model.frame)
+        fail("the swap request is not held back as the test intends");
+      gap_limit = 0;
+      while (model.pending_frame > model.frame) begin
+        logic [63:0] packet;
+        packet = mute_packet(random_mask(), 38'(random64()));
+        mute_step(packet, REASON_PENDING, "mute write while a swap is pending");
+      end
+      swap_frame = model.pending_frame;
+      foreach (masks[k])
+        masks[k] = random_mask() | 16'(1 << k);
+      foreach (masks[k]) begin
+        mute_write(masks[k], $sformatf("mute write in frame F + %0d", k));
+        if (k == 0 && model.last_swap != swap_frame)
+          fail("the first mute write after the wait is not in the swap frame");
+      end
+      mute_filler(3);
+
+      // Reset with every remote muted and a mute write in flight: the mask
+      // must read zero after it, and a write in frame 1 applies as usual
+      gap_limit = 2;
+      mute_write(16'hffff, "mute of every remote before a reset");
+      mute_filler(3);
+      mute_write(16'h00ff, "mute write in flight at the reset");
+      send_beats(filler_packet(), 2, 8);
+      pulse_reset(MIN_RESET_EDGES, 1);
+      mask_intent = '0;
+      restart(1);
+      if (model.frame_mask != '0)
+        fail("the model keeps a mask through the reset");
+      mute_write(16'hf00f, "mute write in frame 1 after the reset");
+      mute_filler(1);
+      mute_write(16'h0000, "unmute after the reset");
+      live_mute_page();
+      mute_filler(6);
+      mute_write(random_mask() | 16'h0040, "mute after the reset");
+      mute_filler(4);
+
+      $display("mute: %0d non-zero samples muted", muted_samples);
+      if (muted_samples < 100)
+        fail($sformatf("only %0d non-zero samples were muted", muted_samples));
+    endtask
+
     task run();
       test_name = "normal";
       void'($value$plusargs("test=%s", test_name));
@@ -1333,6 +1571,7 @@ module dxb_tb;
       bist_done_edge = -1;
       bist_high = '{default: 0};
       bist_since_reset = 0;
+      memory_fault = 0;
       frozen = 0;
       held_outputs = '0;
       in_reset = 0;
@@ -1379,7 +1618,9 @@ module dxb_tb;
         "delays": test_delays();
         "reset": test_reset();
         "bist": test_bist();
+        "bist_fault": test_bist_fault();
         "virus": test_virus();
+        "mute": test_mute();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
