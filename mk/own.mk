@@ -6,7 +6,7 @@ OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own
   own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start own-test-frozen-except \
   own-test-patch-cones
 
-.PHONY: own-checks own-tests own-reset clock-latency $(OWN_CHECKS) $(OWN_TESTS)
+.PHONY: own-checks own-tests own-reset clock-latency clock-moves $(OWN_CHECKS) $(OWN_TESTS)
 
 # INPUTS
 
@@ -349,3 +349,14 @@ own-test-patch-cones: build/dxb/patch/dxb.odb
 	$(call own_expect_failure,$(PYTHON) scripts/eco/patch_cones.py --top dxb --netlist $(PATCH_NETLIST_dxb) \
 	  --released build/dxb/patch/released.v --register 'u_decoder.no_such_register*' \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_dxb)) --output $(OWN_TEST_OUT)/edits.tcl,$(OWN_TEST_OUT)/patch_cones.log,names no released register)
+
+# CLOCK MOVES
+# A report, not a check: how far the patch moved the clock arrival at each
+# released register and memory clock pin of the flat design, and where the
+# new registers' arrivals lie against their unit's released pins.
+clock-moves: build/dxb/final/dxb.v build/dxb/final/dxb.spef
+	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/start OWN_NETLIST_dxb=build/dxb/final/dxb.v \
+	  OWN_SPEF_dxb=build/dxb/final/dxb.spef > /dev/null
+	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/final > /dev/null
+	@$(PYTHON) scripts/eco/clock_moves.py $(foreach corner,$(OWN_CORNERS), \
+	  $(corner)=$(OWN_OUT)/moves/start/flat/arrivals_$(corner).tsv,$(OWN_OUT)/moves/final/flat/arrivals_$(corner).tsv)

@@ -70,17 +70,59 @@ foreach register $patch_registers {
   }
 }
 
+# CLOCK GATE LEAVES
+# The new clock gates beside one released sibling share a new leaf buffer,
+# a copy of the one that drives the sibling, on the same parent net. The
+# released leaves keep their loads, and the parent gains one input.
+set gate_groups [dict create]
+foreach register $patch_registers {
+  lassign $register name master
+  if {[string match ICG* $master]} {
+    set sibling [$block findInst [dict get $patch_gate_siblings $name]]
+    dict lappend gate_groups [[$sibling findITerm CLK] getNet] $name
+  }
+}
+set clock_buffers {}
+foreach leaf [dict keys $gate_groups] {
+  set leaf_buffer [leaf_driver $leaf]
+  set parent [touch [[$leaf_buffer findITerm A] getNet]]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] patch_[$leaf_buffer getName]]
+  set net [odb::dbNet_create $block patch_[$leaf getName]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach name [dict get $gate_groups $leaf] {
+    set inst [$block findInst $name]
+    set sibling [$block findInst [dict get $patch_gate_siblings $name]]
+    $inst setLocation {*}[$sibling getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm CLK] connect $net
+  }
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend clock_buffers $buffer
+  puts "clock: [$buffer getName] on [$parent getName] beside [$leaf_buffer getName] clocks [join [dict get $gate_groups $leaf] {, }]"
+}
+
 # PLACEMENT
-# Each new cell starts at the middle of the placed pins that it connects
+# A new clock gate starts on its released sibling, and its leaf buffer on
+# the sibling's leaf buffer. Every
+# other new cell starts at the middle of the placed pins that it connects
 # to, in a few passes so that the placement spreads along the new cones, and
 # the legalizer then moves only the new cells.
-set new_cells [lmap cell [concat $patch_cells $patch_registers] {$block findInst [lindex $cell 0]}]
-place_at_neighbours $new_cells 6
+set new_cells [concat [lmap cell [concat $patch_cells $patch_registers] {$block findInst [lindex $cell 0]}] $clock_buffers]
+set free_cells [lmap cell $patch_cells {$block findInst [lindex $cell 0]}]
+foreach register $patch_registers {
+  if {![string match ICG* [lindex $register 1]]} {
+    lappend free_cells [$block findInst [lindex $register 0]]
+  }
+}
+place_at_neighbours $free_cells 6
 hold_released_cells $released LOCKED
 detailed_placement
 hold_released_cells $released PLACED
 check_placement -verbose
-rehome_inputs $new_cells $released
+rehome_inputs [lrange $new_cells 0 end-[llength $clock_buffers]] $released
 
 # SCAN
 # New registers get the scan enable from the nearest released scan flop's
@@ -95,17 +137,12 @@ foreach register $patch_registers {
 }
 
 # CLOCK
-# A new clock gate hangs on the leaf that clocks its released sibling. A
-# new register hangs on the gate that clocks it
-# in the new netlist: a new gate directly, a released one at its leaf
-# nearest the register.
+# A new register hangs on the gate that clocks it in the new netlist: a new
+# gate directly, a released one at its leaf nearest the register.
 foreach register $patch_registers {
   lassign $register name master source
   set inst [$block findInst $name]
   if {[string match ICG* $master]} {
-    set sibling [$block findInst [dict get $patch_gate_siblings $name]]
-    [$inst findITerm CLK] connect [touch [[$sibling findITerm CLK] getNet]]
-    puts "clock: $name on [[[$sibling findITerm CLK] getNet] getName] beside [$sibling getName]"
     continue
   }
   set gate [$block findInst $source]

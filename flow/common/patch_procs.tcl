@@ -423,6 +423,19 @@ proc nearest_leaf {gated inst} {
   return [touch $best]
 }
 
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        error "[$net getName] is driven by [$inst getName], not by a clock buffer"
+      }
+      return $inst
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
 proc release_touched_wires {} {
   set block [ord::get_db_block]
   foreach name [dict keys $::touched_nets] {
