@@ -8,6 +8,7 @@ LAST_dxb := patch_final
 include tools/tools.mk
 include tools/layout.mk
 include mk/own.mk
+include mk/reports.mk
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow

@@ -213,4 +213,75 @@ Limits of these views
 
 The memories have typical timing views only. Their timing is derated by 10% at every corner, and every figure that rests on them, IR drop and power included, is an estimate. Memory power for IR is the specification's estimate of 1.2 mW per 32 x 46 and 2.5 mW per 256 x 64 memory. The IR analyses are static and resistive, and the platform gives M8 and M9 no resistance, so they take M7's sheet resistance.
 
-The hand-off SDCs are proved with the layout flow's timer only. Another timer can take another clock arrival at a ``-reference_pin`` and so report other port slacks. No other timer's figures are recorded.
+The hand-off SDCs are proved with the layout flow's timer only. Another timer can take another clock arrival at a ``-reference_pin`` and so report other port slacks, as sign-off's does (Timing figures and their correlation).
+
+Timing figures and their correlation
+------------------------------------
+
+Three timings of the same layouts give three setup figures for the top at SS in func. The layout flow gives 15.7 ps (the route, eco and final stage logs, and the hand-off SDC check), sign-off gives 43.0 ps, and ``make own-flat-timing`` gives 27.5 ps, all in run r14. For the slice the flow gives 35.2 ps and sign-off 40.3 ps. We compared them path by path (``make worst-paths``, run r14) and then timed the worst path again by hand with the parasitics and the reference register of the other side (run r15, on the layouts of run r14). Sign-off's own timing script was rerun for that in a folder of its own, with only its parasitics file or its constraints file replaced.
+
+Every timing ends its worst top path at the same port. It runs from slice 1's clock to ``scan_out[6]``, whose output delay is half the period, 470.6 ps, counted from the clock arrival at a reference register. The slice's worst path is the same register pair in both timings, in lane 1's mixer. Derates and uncertainty are the same everywhere, since all read the same func constraints. The slice's timing view and its netlist with parasitics also agree. From the top's clock leaf to the slice's ``scan_out[2]`` the view gives 417.2 ps and the flat netlist 416.5 ps. The table gives the top's setup slack for each combination that we timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - Parasitics
+     - Reference register
+     - ``scan_out[6]`` (ps)
+     - Worst (ps)
+   * - Layout flow
+     - Flow's
+     - Flow's
+     - 15.7
+     - 15.7
+   * - Layout flow
+     - Sign-off's
+     - Flow's
+     - 11.0
+     - 11.0
+   * - Layout flow
+     - Flow's
+     - Sign-off's
+     - 8.7
+     - 8.7
+   * - Layout flow
+     - Sign-off's
+     - Sign-off's
+     - 3.5
+     - 3.5
+   * - Sign-off
+     - Sign-off's
+     - Sign-off's
+     - 43.0
+     - 43.0
+   * - Sign-off
+     - Sign-off's
+     - Flow's
+     - 54.6
+     - 33.1
+   * - Sign-off
+     - Flow's
+     - Flow's
+     - 59.4
+     - 35.8
+
+The flow's reference register is ``u_decoder.g_byte[0].control[0]$_DFF_P_/CLK`` and sign-off's is ``u_rounding.g_pair[0].pair[32]$_DFF_P_/CLK``. Where the worst path is not ``scan_out[6]``, it is the input ``scan_in[0]`` into slice 0. The 27.3 ps between the flow and sign-off at the top come from three causes, taken here one at a time from the flow's figure, in the order of the table:
+
+- The parasitics, -4.7 ps. The flow's extraction and sign-off's use the same rules file, but the flow's holds 8.7% more capacitance at the top and 10.8% more at the slice, and 1 to 2% less resistance. At the slice this is the whole difference. The flow's timer on sign-off's parasitics gives 40.2 ps, and sign-off's timer on the flow's gives 35.3 ps.
+- The reference register, -7.5 ps. Each timer picks the register nearest the mean arrival itself. The flow picks its register with SS and FF loaded and before the extracted parasitics are read, and sign-off at SS alone after reading its own, so the two picks differ.
+- The arrival taken at the reference register, +39.5 ps. For an output delay the layout flow's timer takes the register's early arrival and credits the clock path that it shares with the launching slice, while sign-off's timer takes the late arrival without credit. On sign-off's parasitics and register this is 388.3 ps plus 16.3 ps against 444.4 ps, where sign-off records that register's mean arrival as 416.3 ps. Input delays are counted from the late arrival in both timers, and there the two agree within 0.5 ps.
+
+The flat timing uses the flow's timer and extraction, so it counts the output budget from an early arrival as well. Its reference register is taken over both levels' registers and lies in slice 1 itself (``u_slice1/g_lane[0].u_lane.u_nco.cosine[14]$_DFF_P_/CLK``). That register shares slice 1's clock root with the launching register, so the credit grows from 16.4 ps to 33.6 ps, and the slack from 15.7 ps to 27.5 ps.
+
+Hold at FF correlates more closely. The top reads 12.8 ps in the flow and 12.4 ps at sign-off on the same scan link, and the flow's timer gives 12.4 ps on sign-off's parasitics. The slice reads 11.1 ps in the flow and 9.7 ps at sign-off, whose worst path is the input ``cfg_data[30]``. The flow's timer counts that input from ``u_route_table.u_mem2.u_ram/clk``, a memory clock pin that sign-off leaves out of the registers, and gives 13.5 ps there. The slice's hand-off SDC names the same pin.
+
+We recommend that integration take the layout flow's figures, 15.7 ps for the top and 35.2 ps for the slice at SS:
+
+- They are the lowest of the three, so a margin taken from them holds in the other two.
+- They count an output budget from the early arrival of the reference register, as a capturing clock is taken, and sign-off counts it from the late arrival, 28 ps after the mean arrival that the budget is defined from.
+- The hand-off SDC reproduces them in the layout flow's timer.
+
+A timer that reads the hand-off files and takes the late arrival at a ``-reference_pin``, as sign-off's does, reports 35.8 ps for the top, and 59.4 ps at ``scan_out[6]``, 43.7 ps more than the flow. Internal paths agree between timers once both read the same parasitics file.
+
+Not compared were the TT corner, the shift mode and why each timer takes the arrival that it does, which was seen in their reports only. Neither extraction has been measured against a reference.
