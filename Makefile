@@ -241,6 +241,22 @@ runs/pictures/%.png: build/%/$$(LAST_$$*)/$$*.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl > build/$*/$(LAST_$*)/picture.log 2>&1 \
 	  || { tail -25 build/$*/$(LAST_$*)/picture.log; exit 1; }
 
+# The cells that release 1.1 added to the top, highlighted on its final
+# layout.
+runs/pictures/dxb_patch.png: build/dxb/$(LAST_dxb)/dxb.def flow/common/patch_picture.tcl flow/common/patch_picture.py
+	@mkdir -p $(@D)
+	@DEF=$< BOXES=build/dxb/$(LAST_dxb)/patch_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" \
+	RELEASED=build/dxb/patch/released.txt \
+	openroad -no_splash -exit flow/common/patch_picture.tcl > build/dxb/$(LAST_dxb)/patch_picture.log 2>&1 \
+	  || { tail -25 build/dxb/$(LAST_dxb)/patch_picture.log; exit 1; }
+	@grep '^picture:' build/dxb/$(LAST_dxb)/patch_picture.log
+	@klayout -zz -r flow/common/patch_picture.py -rd boxes=build/dxb/$(LAST_dxb)/patch_boxes.txt \
+	  -rd picture=$@ -rd width=1200 >> build/dxb/$(LAST_dxb)/patch_picture.log 2>&1 \
+	  || { tail -25 build/dxb/$(LAST_dxb)/patch_picture.log; exit 1; }
+
+picture-patch: runs/pictures/dxb_patch.png
+.PHONY: picture-patch
+
 # CHECKS
 check-layout-%: build/%/place/$$*.odb
 	@LEVEL=$* STAGE=check FROM_STAGE=place THREADS=$(PNR_THREADS) $(PNR) scripts/check_layout.tcl
