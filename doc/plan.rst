@@ -217,6 +217,22 @@ The RTL is frozen at commit e9bd79f, after the first full pass to GDS (run r03) 
 
 The top's channels are 11.88 um wide. The die areas, 7,983.4 and 55,434.3 um2, are held by the sign-off limits as goals of at most 7,984 and 55,435 um2. Later changes to the RTL are made as ECOs.
 
+Release 1.1 patch
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes only the top's RTL (Revisions), and it is made as a patch on release 1.0's routed top, so that every released cell keeps its place and the slice is not touched.
+
+The start is rebuilt from committed sources, not kept as a file. The project commits no netlist, routed database or GDS, so the four top files that release 1.1 replaced are kept as they were in release 1.0 under ``release/1.0/``, with a file list that takes every other file from ``rtl/``. Synthesis of that list gives release 1.0's top netlist byte for byte, and the unchanged layout stages give release 1.0's routed top from it. ``release/1.0/SHA256SUMS`` holds the hashes of that routed DEF and its netlist and of every hand-off view of the slice, written by ``make release-1.0-hashes`` from a build of release 1.0 (run r14, whose sign-off figures equal run r12's). ``make signoff`` checks them first (``make release-1.0-check``), so a start that has drifted stops the run. The slice's GDS is compared as its geometry was in release 1.0, since the GDS has been written without time stamps from release 1.1 on.
+
+The patch stages follow the released top's final stage:
+
+- ``patch`` copies the logic in. The new RTL is synthesized as before. Every register and clock gate that the released top lacks, and the released registers whose input logic changed (the decoder's outcome and the port register, named in ``flow/dxb/patch.tcl``), take their whole input cone from the new netlist, back to registers, clock gates, macros, slices and ports. Register names are those of synthesis in both netlists, so the cones' leaves are found in the layout by name. The released cells left driving nothing are removed. The new cells are placed at the middle of the pins they connect to and legalized with every released cell locked. New registers are scan flops, with the scan enable of the nearest released scan flop, and each joins the chain link that it lengthens least. Repair sizes and buffers only new cells and the nets that they drive, with every released cell and every net that a released cell drives held as it is, so that no released load gets a buffer in front of it. The placement and timing are judged on the incremental global route.
+- ``patch_route`` routes the nets that the patch touched, ``patch_eco`` repairs setup and hold on the extracted wires under the same holds, and ``patch_final`` fills the rows again and writes the netlist, the DEF and the extraction.
+
+The new registers have clock gates of their own with the same enables as the released gates beside them (the frame queue entries' gates and the status registers' gate), so that no released gated clock gains a load. Each new gate starts on its released sibling, and the gates beside one sibling share a new leaf buffer, a copy of the sibling's leaf buffer on the same parent net, placed on it. The new registers' clock arrival then lies in the range of the released registers of their unit, and the released leaves keep their loads. One new register, the decoder's mute write bit, sits on the decision gate's existing leaf with about 20 released registers. ``make clock-moves`` reports how far each released clock pin moved and where the new ones lie. Skew, clock transition, flat timing and sign-off are run on the patched layout as on release 1.0.
+
+Sign-off's ``[frozen]`` table compares the final layout with release 1.0's routed top: placement, pins, pin order and outline are kept, and the released cells that the patch removed are listed by name with their reason. ``make frozen-except`` writes that list from the patch stage, and ``make frozen-except-check`` fails when it differs.
+
 Power grid and IR drop
 ----------------------
 
