@@ -126,15 +126,20 @@ rehome_inputs [lrange $new_cells 0 end-[llength $clock_buffers]] $released
 
 # SCAN
 # New registers get the scan enable from the nearest released scan flop's
-# net, and each one joins the chain link that its insertion lengthens least.
+# net, and each one joins the chain link of the top's own chains that its
+# insertion lengthens least, while the chains stay within one flop of each
+# other.
+lassign [own_chain_members $own_chains] chain_members chain_lengths
+puts "scan: own chains hold [join [dict values $chain_lengths] {, }] flops before the patch"
 foreach register $patch_registers {
   lassign $register name master
   set inst [$block findInst $name]
   [$inst findITerm SE] connect [nearest_net_of_pin SE $inst $released SDFH*]
   if {![string match ICG* $master]} {
-    insert_in_chain $inst
+    insert_in_chain $inst chain_members chain_lengths
   }
 }
+puts "scan: own chains hold [join [dict values $chain_lengths] {, }] flops after the patch"
 
 # CLOCK
 # A new register hangs on the gate that clocks it in the new netlist: a new

@@ -354,20 +354,65 @@ proc driver_point {net} {
   error "scan net [$net getName] has no driver"
 }
 
+# The scan flop that drives a net, through buffers, or NULL at a port.
+proc scan_driver {net} {
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# The chain of each flop in the top's own chains, traced back from each
+# chain's scan output, and the chain's length.
+proc own_chain_members {chains} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  set lengths [dict create]
+  foreach chain $chains {
+    set length 0
+    set flop [scan_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    while {$flop ne "NULL" && [string match SDFH* [[$flop getMaster] getName]]} {
+      dict set members [$flop getName] $chain
+      incr length
+      set flop [scan_driver [[$flop findITerm SI] getNet]]
+    }
+    dict set lengths $chain $length
+  }
+  return [list $members $lengths]
+}
+
 # Put a new scan flop into the chain link, from a driver to a flop's scan
-# input, that its insertion lengthens least.
-proc insert_in_chain {inst} {
+# input, that its insertion lengthens least, in one of the shortest chains,
+# so that every chain ends within one flop of the others. The new flop joins
+# the chain of the flop that it goes before.
+proc insert_in_chain {inst members_name lengths_name} {
+  upvar $members_name members
+  upvar $lengths_name lengths
+  set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
   set here [centre $inst]
   set best NULL
   set best_cost Inf
   foreach flop [[ord::get_db_block] getInsts] {
-    if {$flop eq $inst || ![string match SDFH* [[$flop getMaster] getName]]} {
+    if {$flop eq $inst || ![dict exists $members [$flop getName]]} {
+      continue
+    }
+    set chain [dict get $members [$flop getName]]
+    if {[dict get $lengths $chain] > $shortest} {
       continue
     }
     set net [[$flop findITerm SI] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
     set from [driver_point $net]
     set to [centre $flop]
     set cost [expr {[distance $from $here] + [distance $here $to] - [distance $from $to]}]
@@ -379,12 +424,15 @@ proc insert_in_chain {inst} {
   if {$best eq "NULL"} {
     error "no chain link for [$inst getName]"
   }
+  set chain [dict get $members [$best getName]]
   set input [$best findITerm SI]
   set net [touch [$input getNet]]
   [$inst findITerm SI] connect $net
   $input disconnect
   $input connect [touch [output_net [$inst findITerm QN] "[$inst getName]_scan"]]
-  puts [format "scan: %s before %s, %.1f um longer" [$inst getName] [$best getName] \
+  dict set members [$inst getName] $chain
+  dict incr lengths $chain
+  puts [format "scan: %s into chain %d before %s, %.1f um longer" [$inst getName] $chain [$best getName] \
     [expr {$best_cost / $::units}]]
 }
 
