@@ -126,20 +126,34 @@ rehome_inputs [lrange $new_cells 0 end-[llength $clock_buffers]] $released
 
 # SCAN
 # New registers get the scan enable from the nearest released scan flop's
-# net, and each one joins the chain link of the top's own chains that its
-# insertion lengthens least, while the chains stay within one flop of each
-# other.
+# net. They are cut by x into one group for each of the top's own chains,
+# which run in stripes from west to east, so that the chains stay within one
+# flop of each other. Each group is walked in rows and joins its chain as
+# one segment at the link that it lengthens least.
 lassign [own_chain_members $own_chains] chain_members chain_lengths
-puts "scan: own chains hold [join [dict values $chain_lengths] {, }] flops before the patch"
+set new_flops {}
 foreach register $patch_registers {
   lassign $register name master
   set inst [$block findInst $name]
   [$inst findITerm SE] connect [nearest_net_of_pin SE $inst $released SDFH*]
   if {![string match ICG* $master]} {
-    insert_in_chain $inst chain_members chain_lengths
+    lappend new_flops [list {*}[centre $inst] $inst]
   }
 }
-puts "scan: own chains hold [join [dict values $chain_lengths] {, }] flops after the patch"
+set new_flops [lsort -real -index 0 $new_flops]
+set chain_count [llength $own_chains]
+for {set position 0} {$position < $chain_count} {incr position} {
+  set first [expr {[llength $new_flops] * $position / $chain_count}]
+  set last [expr {[llength $new_flops] * ($position + 1) / $chain_count - 1}]
+  set group [lrange $new_flops $first $last]
+  set walk [lmap flop [serpentine $group [expr {2.7 * $units}] 1] {lindex $flop 2}]
+  insert_segment $walk [lindex $own_chains $position] chain_members
+}
+set lengths {}
+foreach chain $own_chains {
+  lappend lengths [llength [lmap {name member} $chain_members {expr {$member == $chain ? 1 : [continue]}}]]
+}
+puts "scan: own chains hold [join [dict values $chain_lengths] {, }] flops before the patch and [join $lengths {, }] after it"
 
 # CLOCK
 # A new register hangs on the gate that clocks it in the new netlist: a new

@@ -393,47 +393,47 @@ proc own_chain_members {chains} {
   return [list $members $lengths]
 }
 
-# Put a new scan flop into the chain link, from a driver to a flop's scan
-# input, that its insertion lengthens least, in one of the shortest chains,
-# so that every chain ends within one flop of the others. The new flop joins
-# the chain of the flop that it goes before.
-proc insert_in_chain {inst members_name lengths_name} {
+# Put a group of new scan flops into a chain as one segment, at the link
+# from a driver to a flop's scan input that the segment lengthens least.
+# The group is walked in the order given, or reversed where that is shorter.
+proc insert_segment {flops chain members_name} {
   upvar $members_name members
-  upvar $lengths_name lengths
-  set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
-  set here [centre $inst]
   set best NULL
   set best_cost Inf
+  set inside 0
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    set inside [expr {$inside + [distance [centre [lindex $flops [expr {$index - 1}]]] [centre [lindex $flops $index]]]}]
+  }
   foreach flop [[ord::get_db_block] getInsts] {
-    if {$flop eq $inst || ![dict exists $members [$flop getName]]} {
+    if {![dict exists $members [$flop getName]] || [dict get $members [$flop getName]] != $chain} {
       continue
     }
-    set chain [dict get $members [$flop getName]]
-    if {[dict get $lengths $chain] > $shortest} {
-      continue
-    }
-    set net [[$flop findITerm SI] getNet]
-    set from [driver_point $net]
+    set from [driver_point [[$flop findITerm SI] getNet]]
     set to [centre $flop]
-    set cost [expr {[distance $from $here] + [distance $here $to] - [distance $from $to]}]
-    if {$cost < $best_cost} {
-      set best $flop
-      set best_cost $cost
+    foreach order [list $flops [lreverse $flops]] {
+      set cost [expr {[distance $from [centre [lindex $order 0]]] + $inside +
+        [distance [centre [lindex $order end]] $to] - [distance $from $to]}]
+      if {$cost < $best_cost} {
+        set best $flop
+        set best_cost $cost
+        set best_order $order
+      }
     }
   }
   if {$best eq "NULL"} {
-    error "no chain link for [$inst getName]"
+    error "chain $chain has no link for its new flops"
   }
-  set chain [dict get $members [$best getName]]
   set input [$best findITerm SI]
   set net [touch [$input getNet]]
-  [$inst findITerm SI] connect $net
+  foreach inst $best_order {
+    [$inst findITerm SI] connect $net
+    set net [touch [output_net [$inst findITerm QN] "[$inst getName]_scan"]]
+    dict set members [$inst getName] $chain
+  }
   $input disconnect
-  $input connect [touch [output_net [$inst findITerm QN] "[$inst getName]_scan"]]
-  dict set members [$inst getName] $chain
-  dict incr lengths $chain
-  puts [format "scan: %s into chain %d before %s, %.1f um longer" [$inst getName] $chain [$best getName] \
-    [expr {$best_cost / $::units}]]
+  $input connect $net
+  puts [format "scan: %d new flops into chain %d before %s, %.1f um longer" [llength $flops] $chain \
+    [$best getName] [expr {$best_cost / $::units}]]
 }
 
 # CLOCK

@@ -286,3 +286,29 @@ proc report_clock_tree {} {
   }
   puts [format "clock slew: worst %.1f at %s, %d of %d pins over %g" $worst $slowest $over $count $limit]
 }
+
+# SCAN
+
+# Put flops in bands of rows and walk the bands in turn, alternating the
+# direction within each band.
+proc serpentine {flops band upward} {
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [expr {int([lindex $flop 1] / $band)}] $flop
+  }
+  set order [lsort -integer [dict keys $bands]]
+  if {!$upward} {
+    set order [lreverse $order]
+  }
+  set walk {}
+  set forward 1
+  foreach key $order {
+    set row [lsort -real -index 0 [dict get $bands $key]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend walk {*}$row
+    set forward [expr {!$forward}]
+  }
+  return $walk
+}

@@ -3,30 +3,6 @@ source flow/common/setup.tcl
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-# Put flops in bands of rows and walk the bands in turn, alternating the
-# direction within each band.
-proc serpentine {flops band upward} {
-  set bands {}
-  foreach flop $flops {
-    dict lappend bands [expr {int([lindex $flop 1] / $band)}] $flop
-  }
-  set order [lsort -integer [dict keys $bands]]
-  if {!$upward} {
-    set order [lreverse $order]
-  }
-  set walk {}
-  set forward 1
-  foreach key $order {
-    set row [lsort -real -index 0 [dict get $bands $key]]
-    if {!$forward} {
-      set row [lreverse $row]
-    }
-    lappend walk {*}$row
-    set forward [expr {!$forward}]
-  }
-  return $walk
-}
-
 # Trace a net back through buffers to the cell that drives it. Returns that
 # driver's output pin (NULL for a port or no driver), the pin that it feeds on
 # the way, and the net at that pin.
