@@ -58,27 +58,20 @@ foreach cell [lsort -index 0 $removed] {
 }
 close $channel
 
-# CLOCK GATE SIZES
-# A new clock gate takes its released sibling's size.
+# CLOCK GATES
+# A new clock gate takes its released sibling's size. The new gates beside
+# one sibling share a new leaf buffer, a copy of the one that drives the
+# sibling, on the same parent net, so that the released leaves keep their
+# loads and the parent gains one input.
+set gate_groups [dict create]
 foreach register $patch_registers {
   lassign $register name master
   if {[string match ICG* $master]} {
     if {![dict exists $patch_gate_siblings $name]} {
       error "new clock gate $name has no released sibling in flow/$level/patch.tcl"
     }
-    [$block findInst $name] swapMaster [[$block findInst [dict get $patch_gate_siblings $name]] getMaster]
-  }
-}
-
-# CLOCK GATE LEAVES
-# The new clock gates beside one released sibling share a new leaf buffer,
-# a copy of the one that drives the sibling, on the same parent net. The
-# released leaves keep their loads, and the parent gains one input.
-set gate_groups [dict create]
-foreach register $patch_registers {
-  lassign $register name master
-  if {[string match ICG* $master]} {
     set sibling [$block findInst [dict get $patch_gate_siblings $name]]
+    [$block findInst $name] swapMaster [$sibling getMaster]
     dict lappend gate_groups [[$sibling findITerm CLK] getNet] $name
   }
 }
@@ -106,10 +99,10 @@ foreach leaf [dict keys $gate_groups] {
 
 # PLACEMENT
 # A new clock gate starts on its released sibling, and its leaf buffer on
-# the sibling's leaf buffer. Every
-# other new cell starts at the middle of the placed pins that it connects
-# to, in a few passes so that the placement spreads along the new cones, and
-# the legalizer then moves only the new cells.
+# the sibling's leaf buffer. Every other new cell starts at the middle of
+# the placed pins that it connects to, in a few passes so that the
+# placement spreads along the new cones, and the legalizer then moves only
+# the new cells.
 set new_cells [concat [lmap cell [concat $patch_cells $patch_registers] {$block findInst [lindex $cell 0]}] $clock_buffers]
 set free_cells [lmap cell $patch_cells {$block findInst [lindex $cell 0]}]
 foreach register $patch_registers {
@@ -182,17 +175,7 @@ foreach register $patch_registers {
 # while the new ones are legalized.
 estimate_parasitics -placement
 set_dont_use $dont_use_cells
-hold_released_cells $released DONT_TOUCH
-hold_released_cells $released LOCKED
-hold_released_nets $released setup
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-hold_released_nets $released hold
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-hold_released_cells $released PLACED
-hold_released_cells $released TOUCH
-hold_released_nets $released none
+repair_new_cells $released
 release_touched_wires
 global_route -end_incremental
 

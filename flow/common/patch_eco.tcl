@@ -14,17 +14,7 @@ close $channel
 # cells held as they are and where they are.
 global_route -start_incremental
 set_dont_use $dont_use_cells
-hold_released_cells $released DONT_TOUCH
-hold_released_cells $released LOCKED
-hold_released_nets $released setup
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-hold_released_nets $released hold
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-hold_released_cells $released PLACED
-hold_released_cells $released TOUCH
-hold_released_nets $released none
+repair_new_cells $released
 global_route -end_incremental
 
 # DETAILED ROUTE

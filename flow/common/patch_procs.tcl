@@ -208,9 +208,9 @@ proc place_at_neighbours {cells passes} {
   }
 }
 
-# LOCKED holds the released cells that the placer may move where they are,
-# and PLACED frees those same cells again. DONT_TOUCH and TOUCH hold every
-# released cell from repair, or free it again.
+# Held released cells keep their places while the legalizer places the new
+# ones around them: LOCKED holds the cells that the placer may move, and
+# PLACED frees those same cells again.
 set ::held_cells {}
 
 proc hold_released_cells {released status} {
@@ -222,14 +222,33 @@ proc hold_released_cells {released status} {
     return
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $released [$inst getName]]} {
-      continue
-    }
-    if {$status in {DONT_TOUCH TOUCH}} {
-      $inst setDoNotTouch [expr {$status eq "DONT_TOUCH"}]
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend ::held_cells $inst
+    }
+  }
+}
+
+# Repair sizes and buffers only new cells, with every released cell held
+# as it is and where it is, and places the cells that it adds.
+proc repair_new_cells {released} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  hold_released_cells $released LOCKED
+  hold_released_nets $released setup
+  repair_design
+  repair_timing -setup -setup_margin $::setup_margin
+  hold_released_nets $released hold
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  hold_released_cells $released PLACED
+  hold_released_nets $released none
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+      $inst setDoNotTouch 0
     }
   }
 }
@@ -354,26 +373,6 @@ proc driver_point {net} {
   error "scan net [$net getName] has no driver"
 }
 
-# The scan flop that drives a net, through buffers, or NULL at a port.
-proc scan_driver {net} {
-  while 1 {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
 # The chain of each flop in the top's own chains, traced back from each
 # chain's scan output, and the chain's length.
 proc own_chain_members {chains} {
@@ -382,11 +381,12 @@ proc own_chain_members {chains} {
   set lengths [dict create]
   foreach chain $chains {
     set length 0
-    set flop [scan_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    while {$flop ne "NULL" && [string match SDFH* [[$flop getMaster] getName]]} {
+    set driver [lindex [trace_driver [[$block findBTerm "scan_out\[$chain\]"] getNet] NULL] 0]
+    while {$driver ne "NULL" && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      set flop [$driver getInst]
       dict set members [$flop getName] $chain
       incr length
-      set flop [scan_driver [[$flop findITerm SI] getNet]]
+      set driver [lindex [trace_driver [[$flop findITerm SI] getNet] NULL] 0]
     }
     dict set lengths $chain $length
   }

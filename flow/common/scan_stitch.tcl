@@ -3,25 +3,6 @@ source flow/common/setup.tcl
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-# Trace a net back through buffers to the cell that drives it. Returns that
-# driver's output pin (NULL for a port or no driver), the pin that it feeds on
-# the way, and the net at that pin.
-proc trace_driver {net load} {
-  while 1 {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
-      return [list $driver $load $net]
-    }
-    set load [[$driver getInst] findITerm A]
-    set net [$load getNet]
-  }
-}
-
 proc is_tie {iterm} {
   return [expr {$iterm ne "NULL" && [string match TIE* [[[$iterm getInst] getMaster] getName]]}]
 }
