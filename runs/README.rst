@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Run r06, which changed the power grid and the memory power model, is recorded in its own file and moved no row of this table. Run r09, which built the r03 layouts again to trace two clock skew figures, moved none either. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
+One row for each run that decided something. Run r06, which changed the power grid and the memory power model, is recorded in its own file and moved no row of this table. Run r09, which built the r03 layouts again to trace two clock skew figures, moved none either, nor did run r15, which traced the top's three setup figures on r14's layouts. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,39 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - as r12
+   * - r14
+     - both
+     - SIGNOFF PASS, own checks pass, clean checkout of a3ed9ee (release 1.0 rebuilt)
+     - as r12
+     - 0
+     - as r12
+     - 0
+     - 0
+     - as r12
+   * - r16
+     - dxb
+     - patched top, SIGNOFF PASS after ``--record``
+     - +42.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,698
+   * - r17
+     - dxb
+     - SIGNOFF PASS and release, clean checkout of dc80dfd
+     - +43.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,694
+   * - r18
+     - dxb
+     - SIGNOFF PASS and release 1.1, clean checkout of its commit
+     - +43.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,694

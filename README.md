@@ -4,53 +4,65 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.0 is commit a3ed9ee: from a clean checkout of it, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels and passed every check of the project's own, the whole block's static IR drop and the clock transition included, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r12). The checks mended after the release gave the same verdicts and figures from a clean checkout of 3472415 (run r13).
+The design is signed off. Release 1.1 adds remote mute to the top, made as a patch on release 1.0's routed top with the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place included, and passed every check of the project's own, the whole block's static IR drop and the clock transition included; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r18, Release 1.1 below). Release 1.0 is commit a3ed9ee, signed off in run r12.
 
-The RTL is frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top.
+The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines.
 
 ## Targets and results
 
-Figures come from run r12 in `runs/`, the release run from a clean checkout of a3ed9ee, whose report excerpts are in `runs/reports/`. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r18 in `runs/`, the release run of release 1.1 from a clean checkout, whose report excerpts are in `runs/reports/`. The slice's figures are release 1.0's, since its layout and views are release 1.0's byte for byte. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +40.3 ps | +43.0 ps |
-| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.7 ps | +12.4 ps |
-| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +27.5 ps setup, +11.1 ps hold, whole block | |
-| Clock skew through the hierarchy, register and memory clock pins | <= 100 ps | 57.7 ps at SS, 33.2 ps at FF, over 18,190 clock pins, whole block | |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +40.3 ps | +43.4 ps |
+| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.7 ps | +12.5 ps |
+| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +9.1 ps setup, +11.1 ps hold, whole block | |
+| Clock skew through the hierarchy, register and memory clock pins | <= 100 ps | 57.8 ps at SS, 33.3 ps at FF, over 18,259 clock pins, whole block | |
 | Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 51.6 ps at SS | 47.8 ps at SS at the top's own cells, 51.6 ps inside the slices |
 | Port budgets, uncertainty, derates, driver and load | as specified | sign-off `sdc` passes | sign-off `sdc` passes |
-| SLVT share of cells | <= 28% | 11.9% | 5.4% |
-| Die area | <= 7,984 and 55,435 um2 | 7,983.4 um2 (126.36 x 63.18 um), 53.7% utilization | 55,434.3 um2 (288.36 x 192.24 um), 72.4% utilization, channels 11.86 to 11.93 um |
+| SLVT share of cells | <= 28% | 11.9% | 5.5% |
+| Die area | <= 7,984 and 55,435 um2 | 7,983.4 um2 (126.36 x 63.18 um), 53.7% utilization | 55,434.3 um2 (288.36 x 192.24 um), 72.5% utilization, channels 11.86 to 11.93 um |
 | Keep-out, pin edges, macro order and orientation, layers | as specified | layout check passes | layout check passes |
 | Routing | slice M1-M6, top M1-M7, M8-M9 power | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes |
-| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.537% VDD, 1.163% VSS, flat analysis | |
-| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.537% VDD, 1.163% VSS; 0.907% and 0.879% by the missing bumps | |
+| Every release 1.0 cell in place (release 1.1) | frozen placement, pins, pin order, outline | unchanged views, hashes checked | 498 cells added, 145 removed as listed, 0 resized, 0 moved, 1,033 nets routed again |
+| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.540% VDD, 1.164% VSS, flat analysis | |
+| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.540% VDD, 1.164% VSS; 0.908% and 0.879% by the missing bumps | |
 | Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.175% VDD, 0.219% VSS | 1.074% VDD, 1.204% VSS |
-| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 0.936% at its own cells, 0.782% over the slices' |
-| Power under the virus run, TT | | 18.29 mW | 98.43 mW, slices included; 108.8 mW in the flat analysis |
+| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 0.938% at its own cells, 0.782% over the slices' |
+| Power under the virus run, TT | | 18.29 mW | 98.52 mW, slices included; 108.9 mW in the flat analysis |
 | Throughput | >= 28 route-samples per composite sample | 56 | |
 | Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | |
 | Scan shift through every chain, final netlists | pass | 4 chains pass | 20 chains pass |
-| Memory BIST on the final netlists | pass | gate-level bench passes | gate-level bench passes |
-| Whole block as placed | about 118,000 cells and 36 SRAM macros | 103,862 standard cells (4 x 23,007 + 11,834, without fill and tap cells) and 36 macros | |
-| Cells | locked ceilings 52,000 and 28,000 | 23,007 placed | 11,834 placed |
-| Coverage, lines and branches | >= 90% | 98.3%, 97.9% | 98.8%, 98.4% |
-| Mutants caught, all and control | >= 85%, >= 70% | 93.3%, 85% | 96.7%, 90% |
+| Memory BIST on the final netlists | pass | gate-level bench passes, a planted fault in each memory kind raises `bist_fail` | gate-level bench passes |
+| Whole block as placed | about 118,000 cells and 36 SRAM macros | 104,215 standard cells (4 x 23,007 + 12,187, without fill and tap cells) and 36 macros | |
+| Cells | locked ceilings 52,000 and 28,000 | 23,007 placed | 12,187 placed |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 90% | 96.7%, 95% |
 
 The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
 
+## Release 1.1
+
+Release 1.1 adds remote mute: opcode 4 writes a 16-bit mask that zeroes each muted remote's half of every beat from the output frame after the write's frame, status bytes 6 and 7 carry the mask, and opcodes 5 to 15 are reserved (Blenheim-DXB interface, revision 1.1). Only the top's RTL changed. The slice's RTL, netlist, layout and hand-off views are release 1.0's, and `make signoff` first checks their hashes and those of the top's start against `release/1.0/SHA256SUMS`, written from a rebuild of release 1.0 (run r14).
+
+The top was made as a patch on release 1.0's routed top (Blenheim-DXB specification, Release 1.1 patch). The top's release 1.0 sources stand in `release/1.0/`, and the layout flow rebuilds the routed top from them byte for byte. The patch stages copy in the new synthesis's logic for the 69 new registers, 6 new clock gates and the registers whose input logic changed, place only new cells, join the new flops to the top's own chains and give the new clock gates a leaf buffer of their own beside their released siblings. Repair touches only new cells and the nets that they drive. Sign-off's frozen check counts 498 cells added, 145 released cells removed (each listed with its reason in `signoff/dxb.toml`), none resized or moved, and 1,033 nets routed again. The released clock pins moved by at most 5.4 ps at SS and 2.8 ps at FF (`make clock-moves`). The top's own scan chains grew from 532 flops each to 549, 549, 549 and 550. `runs/pictures/dxb_patch.png` shows the new cells.
+
+Release 1.1 also takes the closure excerpts and the worst paths from the release run by script, explains why the flow's timer, sign-off and the flat timing differ at the top (integration notes, Timing figures and their correlation; run r15), and gives the memory models a fault that the bench plants, which catches the memory-test mutants that release 1.0 left. Its run, r18, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout.
+
 ## Release 1.0
 
-Release 1.0 is commit a3ed9ee. It closes the whole block's IR drop with each slice cell at its own current, one clock-path transition limit per level with the trees built to it, the die-area goals at the frozen outlines, hand-off constraints that read without any other file, the virus activity as a hand-off view, and the integration notes. Its run, r12, took `make signoff`, `make handoff` and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout, and every figure above was compared with it. What stays open is listed below.
+Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each slice cell at its own current, one clock-path transition limit per level with the trees built to it, the die-area goals at the frozen outlines, hand-off constraints that read without any other file, the virus activity as a hand-off view, and the integration notes. Its run, r12, took `make signoff`, `make handoff` and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout.
 
 ## Open items
 
-* Hold slack at FF is 9.7 ps in the slice and 12.4 ps at the top (11.1 ps flat).
+* Hold slack at FF is 9.7 ps in the slice and 12.5 ps at the top (11.1 ps flat).
+* The flat setup slack fell from 27.5 ps in release 1.0 to 9.1 ps, at the same path, slice 1's chain to `scan_out[6]`. The port's budget counts from the register nearest the mean clock arrival, and the 69 new registers moved that choice from a register in slice 1, which shares the launching register's clock root, to one in slice 0. Sign-off reads +43.4 ps on the same port.
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
 * Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.782%), as the specification asks (design review row 2.2).
-* The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`) and are proved with the layout flow's timer only. Another timer may take another arrival at that pin (integration notes, Limits of these views).
-* Mutants that no test catches: 2 of 30 and 3 of 20 control mutants in the slice, 1 of 30 and 2 of 20 at the top, each with its reason in the test plan (Top-level testbench, Mutants that survive). A test is still owed for some of them.
+* The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`), and the flow's timer, sign-off and the flat timing take different arrivals there (integration notes, Timing figures and their correlation).
+* Six of the 16 new `mute_next` clock pins lie up to 0.3 ps after the latest released clock pin of the egress at FF. At SS every new clock pin lies in its unit's range (`make clock-moves`, run r18).
+* Mutants that no test catches: 1 of 30 and 2 of 20 control mutants in the slice, 1 of 30 and 1 of 20 at the top, each with its reason in the test plan (Top-level testbench, Mutants that survive). Top mutant 20 changes no value that any register reads, and slice mutant 95 repeats the last comparison.
+* At the top, a memory test that is broken in slice 1 or slice 2 alone still goes unseen, since the planted faults sit in slices 0 and 3 and one delay memory, and each model has one fault on one word.
 
 ## Building
 
@@ -63,6 +75,10 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make signoff` | Everything from the checkout to GDS, the sign-off command on the slice and the top, then the project's own checks, the layout targets on the final layouts and the SLVT share |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop and IR drop at clock cells |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
+| `make release-1.0-check`, `make frozen-except-check` | The slice's views and the top's start against release 1.0's hashes, and the frozen list against the cells that the patch removed; both run first in `make signoff` |
+| `make clock-moves` | How far the patch moved each released clock pin, and where the new ones lie |
+| `make closure-excerpts`, `make worst-paths` | The closure excerpts and the worst paths of a build, written to `runs/reports/` |
+| `make picture-patch` | The cells that release 1.1 added, on the top's final layout |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
 
@@ -74,6 +90,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
 | `rtl/` | SystemVerilog of the common wrappers, the slice and the top, with file lists `dxb_slice.f` and `dxb.f` |
+| `release/1.0/` | The top's release 1.0 sources that release 1.1 replaced, their file list, and the hashes of release 1.0's start |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC |
