@@ -206,7 +206,7 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 1,694
    * - r18
      - dxb
-     - SIGNOFF PASS and release 1.1, clean checkout of its commit
+     - SIGNOFF PASS and release 1.1 on both levels, clean checkout of 74dd35e
      - +43.4
      - 0
      - +12.5

@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.1 adds remote mute to the top, made as a patch on release 1.0's routed top with the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place included, and passed every check of the project's own, the whole block's static IR drop and the clock transition included; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r18, Release 1.1 below). Release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.1 adds remote mute to the top, made as a patch on release 1.0's routed top with the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place included, and passed every check of the project's own, the whole block's static IR drop and the clock transition included; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r18, Release 1.1 below). Release 1.1 is commit 74dd35e, signed off in run r18; the commits after it add only that run's record, its report excerpts and its drop maps. Release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines.
 
@@ -47,7 +47,7 @@ Release 1.1 adds remote mute: opcode 4 writes a 16-bit mask that zeroes each mut
 
 The top was made as a patch on release 1.0's routed top (Blenheim-DXB specification, Release 1.1 patch). The top's release 1.0 sources stand in `release/1.0/`, and the layout flow rebuilds the routed top from them byte for byte. The patch stages copy in the new synthesis's logic for the 69 new registers, 6 new clock gates and the registers whose input logic changed, place only new cells, join the new flops to the top's own chains and give the new clock gates a leaf buffer of their own beside their released siblings. Repair touches only new cells and the nets that they drive. Sign-off's frozen check counts 498 cells added, 145 released cells removed (each listed with its reason in `signoff/dxb.toml`), none resized or moved, and 1,033 nets routed again. The released clock pins moved by at most 5.4 ps at SS and 2.8 ps at FF (`make clock-moves`). The top's own scan chains grew from 532 flops each to 549, 549, 549 and 550. `runs/pictures/dxb_patch.png` shows the new cells.
 
-Release 1.1 also takes the closure excerpts and the worst paths from the release run by script, explains why the flow's timer, sign-off and the flat timing differ at the top (integration notes, Timing figures and their correlation; run r15), and gives the memory models a fault that the bench plants, which catches the memory-test mutants that release 1.0 left. Its run, r18, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout.
+Release 1.1 also takes the closure excerpts and the worst paths from the release run by script, explains why the flow's timer, sign-off and the flat timing differ at the top (integration notes, Timing figures and their correlation; run r15), and gives the memory models a fault that the bench plants, which catches the memory-test mutants that release 1.0 left. Its run, r18, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of commit 74dd35e, with `SIGNOFF PASS` on both levels (`runs/r18-release-1.1.rst`).
 
 ## Release 1.0
 
