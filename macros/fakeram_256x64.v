@@ -22,24 +22,37 @@ module fakeram_256x64 (
 
   // PLANTED FAULT
   // +memory_fault=fakeram_256x64 gives a coupling fault to every instance
-  // whose path holds the text of +memory_fault_in, or to all without it.
+  // whose path holds the text of +memory_fault_in and that of
+  // +memory_fault_and, or to all without them. Netlists rename the levels
+  // (u_u_accum in a slice netlist, u_u_slice3 in the top's), so a slice and
+  // a memory are given as two texts.
   // Each write of all ones to word 200 then inverts bit 17 of word 201. It
   // inverts on every such write, not on a change, so a test that writes the
   // word twice in a row cancels it.
   reg    fault_on;
   string fault_kind;
   string fault_part;
+  string fault_also;
   string fault_path;
+
+  function automatic bit path_holds(string text);
+    if (text.len() == 0)
+      return 1'b1;
+    for (int start = 0; start + text.len() <= fault_path.len(); start++)
+      if (fault_path.substr(start, start + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   initial begin
     fault_on = 1'b0;
     fault_part = "";
+    fault_also = "";
     fault_path = $sformatf("%m");
     if ($value$plusargs("memory_fault=%s", fault_kind) && fault_kind == "fakeram_256x64") begin
       void'($value$plusargs("memory_fault_in=%s", fault_part));
-      for (int start = 0; start + fault_part.len() <= fault_path.len(); start++)
-        if (fault_path.substr(start, start + fault_part.len() - 1) == fault_part)
-          fault_on = 1'b1;
+      void'($value$plusargs("memory_fault_and=%s", fault_also));
+      fault_on = path_holds(fault_part) && path_holds(fault_also);
     end
     if (fault_on)
       $display("memory fault in %m: a write of all ones to word 200 inverts bit 17 of word 201");
