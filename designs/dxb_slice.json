@@ -79,8 +79,7 @@
       "+test=bist_fault +seed=9 +memory_fault=fakeram_32x46 +memory_fault_in=u_slice3",
       "+test=bist_fault +seed=10 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice0",
       "+test=bist_fault +seed=11 +memory_fault=fakeram_256x64 +memory_fault_in=u_delay.u_mem6",
-      "+test=bist_fault +seed=12 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice1 +memory_fault_and=u_bank2",
-      "+test=bist_fault +seed=13 +memory_fault=fakeram_32x46 +memory_fault_in=u_slice2 +memory_fault_and=u_mem1"
+      "+test=bist_fault +seed=12 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice1 +memory_fault_and=u_bank2"
     ],
     "instance": "dut.u_slice0"
   },

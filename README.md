@@ -62,7 +62,7 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 * The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`), and the flow's timer, sign-off and the flat timing take different arrivals there (integration notes, Timing figures and their correlation).
 * Six of the 16 new `mute_next` clock pins lie up to 0.3 ps after the latest released clock pin of the egress at FF. At SS every new clock pin lies in its unit's range (`make clock-moves`, run r18).
 * Mutants that no test catches: 1 of 30 and 2 of 20 control mutants in the slice, 1 of 30 and 1 of 20 at the top, each with its reason in the test plan (Top-level testbench, Mutants that survive). Top mutant 20 changes no value that any register reads, and slice mutant 95 repeats the last comparison. Sign-off's further draws at the top with `--seed 2` to `4` (run r19) leave six more, none of them in the remote-mute logic, each with its reason there.
-* A memory test that is broken for a single memory still goes unseen unless that memory holds a planted fault in one of the runs. The faults sit in every slice, in all route-table memories of slice 3, all banks of slice 0, bank 2 of slice 1, route-table memory 1 of slice 2 and delay memory 6, and each model has one fault on one word.
+* A memory test that is broken in slice 2, or for a single memory, still goes unseen unless that memory holds a planted fault in one of the runs. The faults sit in all route-table memories of slice 3, all banks of slice 0, bank 2 of slice 1 and delay memory 6, and each model has one fault on one word. Sign-off allows 12 runs, so slice 2 has no fault run of its own.
 
 ## Building
 
