@@ -116,9 +116,9 @@ The change for release 1.1, remote mute, was reviewed as it was first proposed, 
      - The release 1.0 bench sends opcodes 4 to 15 and expects reject reason 2, and its model has no mask. With only the RTL changed the bench fails, and mutants in the new gating and status multiplexer survive.
      - Serious
      - The interface, the specification, the model and the bench change with the RTL. The reserved opcodes are 5 to 15.
-     - The bench on the RTL and on both final netlists, and sign-off's coverage and mutant checks with the new logic, see run r18
+     - The bench on the RTL and on both final netlists, and sign-off's coverage and mutant checks with the new logic, see runs r19 and r20
    * - 3.4
      - New flops tied to the clock root are clocked a whole insertion delay early (about 400 ps at SS), which gives a skew above 100 ps and hold misses from the decoder. Tied to an existing leaf by the egress, they slow its edge past 60 ps and move the latency at the 72 output port flops (470 ps budget), on paths that an ECO repairing only the touched logic would not time again.
      - Serious
      - A scripted clock ECO adds a leaf buffer or clock gate whose latency matches its neighbours. Every path whose clock or load moved is timed and repaired, and skew and clock transition are measured again at every corner and mode.
-     - The project's skew and clock transition checks, and sign-off's slack, clocks and electrical checks, on the layout after the ECO, see run r18
+     - The project's skew and clock transition checks, and sign-off's slack, clocks and electrical checks, on the layout after the ECO, see run r20

@@ -1,7 +1,7 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). Release 1.1 adds remote mute (Release 1.1 below). It is signed off in run r18, the release run of release 1.1. Release 1.0 (commit a3ed9ee) was signed off in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). Release 1.1 adds remote mute (Release 1.1 below). It is signed off in run r20, the release run of release 1.1. Release 1.0 (commit a3ed9ee) was signed off in run r12.
 
 Release 1.1
 -----------
@@ -92,7 +92,7 @@ Clocks, modes and reset
 
 The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
 
-The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r18).
+The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r20).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ Every port is buffered inside the block. The budgets assume a BUFx2 driver and a
 Test
 ----
 
-The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r18), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0.
+The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r20), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +195,14 @@ For the memory test, raise ``bist_en`` with ``rst_n`` high and the scan controls
 Power and IR drop
 -----------------
 
-The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.94 mW at TT in run r18). Sign-off's power check runs the same test, seed and period itself.
+The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.94 mW at TT in run r20). Sign-off's power check runs the same test, seed and period itself.
 
 The specification allows 3% of static drop per rail and 2% at any clock buffer, clock gate or the clock mux, at 1.25 times the virus power. It shares these between the levels: 1.8% for the top and 0.6% for a slice per rail, and at clock cells 1.2% for the top and 0.4% for a slice, at the virus power. ``make own-ir-block`` analyses the whole block flat, with each slice copy's cells drawing their own current where they stand and the bumps as the only sources (Blenheim-DXB specification, Power grid and IR drop).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r18
+   * - Figure, run r20
      - Limit
      - VDD
      - VSS
@@ -223,7 +223,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - 0.175%
      - 0.219%
 
-Power under the virus run at TT is 108.9 mW for the whole block from the flat analysis (run r18), memories at their estimate included.
+Power under the virus run at TT is 108.9 mW for the whole block from the flat analysis (run r20), memories at their estimate included.
 
 Limits of these views
 ---------------------
@@ -303,4 +303,4 @@ A timer that reads the hand-off files and takes the late arrival at a ``-referen
 
 Not compared were the TT corner, the shift mode and why each timer takes the arrival that it does, which was seen in their reports only. Neither extraction has been measured against a reference.
 
-On release 1.1's layouts (run r18) the flow gives the top 17.6 ps, sign-off 43.4 ps and the flat timing 9.1 ps. The flow's and sign-off's worst paths are the same as before at ``scan_out[6]``, and sign-off's worst is now the input ``scan_in[0]`` into slice 0 at 43.4 ps, with ``scan_out[6]`` at 43.8 ps. The flat figure fell because the 69 new registers moved the mean clock arrival, and with it the flat timing's reference register, from a register in slice 1 to one in slice 0 (``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``), which shares only the top's clock tree with the launching register in slice 1. The credit for the shared clock path fell from 33.6 ps to 16.4 ps, and the path itself is release 1.0's.
+On release 1.1's layouts (run r20) the flow gives the top 17.6 ps, sign-off 43.4 ps and the flat timing 9.1 ps. The flow's and sign-off's worst paths are the same as before at ``scan_out[6]``, and sign-off's worst is now the input ``scan_in[0]`` into slice 0 at 43.4 ps, with ``scan_out[6]`` at 43.8 ps. The flat figure fell because the 69 new registers moved the mean clock arrival, and with it the flat timing's reference register, from a register in slice 1 to one in slice 0 (``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``), which shares only the top's clock tree with the launching register in slice 1. The credit for the shared clock path fell from 33.6 ps to 16.4 ps, and the path itself is release 1.0's.

@@ -213,3 +213,12 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,694
+   * - r20
+     - dxb
+     - SIGNOFF PASS and release 1.1 on both levels, clean checkout of ec551ac (bench with 12 runs)
+     - +43.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,694

@@ -126,3 +126,5 @@ Figures
 Memory timing and power rest on the typical-only memory views, so the IR and power figures are estimates. Every figure equals r17's. The excerpts in ``runs/reports/`` (the closure and worst paths by ``make closure-excerpts worst-paths``, and the sign-off, own-check, IR, clock-latency and activity lines) and the drop maps ``runs/pictures/ir_VDD.png`` and ``ir_VSS.png`` are from this run.
 
 CI's command (``.ci/run`` in a clean clone, with ``env -i PATH=$PATH HOME=``) passed on commit bf1c3fa in 4 min 55 s. Commit 74dd35e adds only run r17's record to it.
+
+Sign-off's further mutant draws on this run's layouts (run r19) then gave the bench a memory-fault run for slice 1, so release 1.1 was run again from a clean checkout as run r20.

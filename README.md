@@ -4,13 +4,13 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.1 adds remote mute to the top, made as a patch on release 1.0's routed top with the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place included, and passed every check of the project's own, the whole block's static IR drop and the clock transition included; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r18, Release 1.1 below). Release 1.1 is commit 74dd35e, signed off in run r18; the commits after it add only that run's record, its report excerpts and its drop maps. Release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.1 adds remote mute to the top, made as a patch on release 1.0's routed top with the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place included, and passed every check of the project's own, the whole block's static IR drop and the clock transition included; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r20, Release 1.1 below). Release 1.1 is commit ec551ac, signed off in run r20; the commits after it add only that run's record, its report excerpts and its drop maps. Release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines.
 
 ## Targets and results
 
-Figures come from run r18 in `runs/`, the release run of release 1.1 from a clean checkout, whose report excerpts are in `runs/reports/`. The slice's figures are release 1.0's, since its layout and views are release 1.0's byte for byte. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r20 in `runs/`, the release run of release 1.1 from a clean checkout, whose report excerpts are in `runs/reports/`. The slice's figures are release 1.0's, since its layout and views are release 1.0's byte for byte. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Release 1.1 adds remote mute: opcode 4 writes a 16-bit mask that zeroes each mut
 
 The top was made as a patch on release 1.0's routed top (Blenheim-DXB specification, Release 1.1 patch). The top's release 1.0 sources stand in `release/1.0/`, and the layout flow rebuilds the routed top from them byte for byte. The patch stages copy in the new synthesis's logic for the 69 new registers, 6 new clock gates and the registers whose input logic changed, place only new cells, join the new flops to the top's own chains and give the new clock gates a leaf buffer of their own beside their released siblings. Repair touches only new cells and the nets that they drive. Sign-off's frozen check counts 498 cells added, 145 released cells removed (each listed with its reason in `signoff/dxb.toml`), none resized or moved, and 1,033 nets routed again. The released clock pins moved by at most 5.4 ps at SS and 2.8 ps at FF (`make clock-moves`). The top's own scan chains grew from 532 flops each to 549, 549, 549 and 550. `runs/pictures/dxb_patch.png` shows the new cells.
 
-Release 1.1 also takes the closure excerpts and the worst paths from the release run by script, explains why the flow's timer, sign-off and the flat timing differ at the top (integration notes, Timing figures and their correlation; run r15), and gives the memory models a fault that the bench plants, which catches the memory-test mutants that release 1.0 left. Its run, r18, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of commit 74dd35e, with `SIGNOFF PASS` on both levels (`runs/r18-release-1.1.rst`).
+Release 1.1 also takes the closure excerpts and the worst paths from the release run by script, explains why the flow's timer, sign-off and the flat timing differ at the top (integration notes, Timing figures and their correlation; run r15), and gives the memory models a fault that the bench plants, which catches the memory-test mutants that release 1.0 left. Its run, r20, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of commit ec551ac, with `SIGNOFF PASS` on both levels (`runs/r20-release-1.1.rst`). A first release run, r18, on commit 74dd35e gave the same figures; the bench then gained a memory-fault run for slice 1 after sign-off's further mutant draws (run r19).
 
 ## Release 1.0
 
@@ -60,7 +60,7 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
 * Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.782%), as the specification asks (design review row 2.2).
 * The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`), and the flow's timer, sign-off and the flat timing take different arrivals there (integration notes, Timing figures and their correlation).
-* Six of the 16 new `mute_next` clock pins lie up to 0.3 ps after the latest released clock pin of the egress at FF. At SS every new clock pin lies in its unit's range (`make clock-moves`, run r18).
+* Six of the 16 new `mute_next` clock pins lie up to 0.3 ps after the latest released clock pin of the egress at FF. At SS every new clock pin lies in its unit's range (`make clock-moves`, run r20).
 * Mutants that no test catches: 1 of 30 and 2 of 20 control mutants in the slice, 1 of 30 and 1 of 20 at the top, each with its reason in the test plan (Top-level testbench, Mutants that survive). Top mutant 20 changes no value that any register reads, and slice mutant 95 repeats the last comparison. Sign-off's further draws at the top with `--seed 2` to `4` (run r19) leave six more, none of them in the remote-mute logic, each with its reason there.
 * A memory test that is broken in slice 2, or for a single memory, still goes unseen unless that memory holds a planted fault in one of the runs. The faults sit in all route-table memories of slice 3, all banks of slice 0, bank 2 of slice 1 and delay memory 6, and each model has one fault on one word. Sign-off allows 12 runs, so slice 2 has no fault run of its own.
 
