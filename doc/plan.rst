@@ -178,7 +178,7 @@ The limit also keeps sign-off's clock check, which bounds clock pins at 60 ps at
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Scan is full: every flop except the two of the reset synchronizer is a scan flop. A slice has 4 chains. The top has 20 chains at its pins, chain ``4s + c`` passing through chain ``c`` of slice ``s``, and chains 16 to 19 holding the top's own flops. The scan ports stand in the RTL, with scan outputs driven low there, and the chains are stitched after placement. Registers that load on an enable (frame buffer, NCO phases, route entries, delay settings, mute mask) are behind ICG clock gates whose test enable is ``scan_en``.
+Scan is full: every flop except the two of the reset synchronizer and the spare flops (Spare cells) is a scan flop. A slice has 4 chains. The top has 20 chains at its pins, chain ``4s + c`` passing through chain ``c`` of slice ``s``, and chains 16 to 19 holding the top's own flops. The scan ports stand in the RTL, with scan outputs driven low there, and the chains are stitched after placement. Registers that load on an enable (frame buffer, NCO phases, route entries, delay settings, mute mask) are behind ICG clock gates whose test enable is ``scan_en``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -222,7 +222,7 @@ Release 1.1 patch
 
 Release 1.1 changes only the top's RTL (Revisions), and it is made as a patch on release 1.0's routed top, so that every released cell keeps its place and the slice is not touched.
 
-The start is rebuilt from committed sources, not kept as a file. The project commits no netlist, routed database or GDS, so the four top files that release 1.1 replaced are kept as they were in release 1.0 under ``release/1.0/``, with a file list that takes every other file from ``rtl/``. Synthesis of that list gives release 1.0's top netlist byte for byte, and the unchanged layout stages give release 1.0's routed top from it. ``release/1.0/SHA256SUMS`` holds the hashes of that routed DEF and its netlist and of every hand-off view of the slice, written by ``make release-1.0-hashes`` from a build of release 1.0 (run r14, whose sign-off figures equal run r12's). ``make signoff`` checks them first (``make release-1.0-check``), so a start that has drifted stops the run. The slice's GDS is compared as its geometry was in release 1.0, since the GDS has been written without time stamps from release 1.1 on.
+The start is rebuilt from committed sources, not kept as a file. The project commits no netlist, routed database or GDS, so the four top files that release 1.1 replaced are kept as they were in release 1.0 under ``release/1.0/``, with a file list that takes every other file from ``rtl/``. Synthesis of that list gives release 1.0's top netlist byte for byte, and the unchanged layout stages give release 1.0's routed top from it. ``release/1.0/SHA256SUMS`` holds the hashes of that routed DEF and its netlist and of every hand-off view of the slice, taken from a build of release 1.0 (run r14, whose sign-off figures equal run r12's). ``make signoff`` checks them first (``make release-check``), so a start that has drifted stops the run. The slice's GDS is compared as its geometry was in release 1.0, since the GDS has been written without time stamps from release 1.1 on.
 
 The patch stages follow the released top's final stage:
 
@@ -231,7 +231,75 @@ The patch stages follow the released top's final stage:
 
 The new registers have clock gates of their own with the same enables as the released gates beside them (the frame queue entries' gates and the status registers' gate), so that no released gated clock gains a load. Each new gate starts on its released sibling, and the gates beside one sibling share a new leaf buffer, a copy of the sibling's leaf buffer on the same parent net, placed on it. The new registers' clock arrival then lies in the range of the released registers of their unit, and the released leaves keep their loads. One new register, the decoder's mute write bit, sits on the decision gate's existing leaf with about 20 released registers. ``make clock-moves`` reports how far each released clock pin moved and where the new ones lie. Skew, clock transition, flat timing and sign-off are run on the patched layout as on release 1.0.
 
-Sign-off's ``[frozen]`` table compares the final layout with release 1.0's routed top: placement, pins, pin order and outline are kept, and the released cells that the patch removed are listed by name with their reason. ``make frozen-except`` writes that list from the patch stage, and ``make frozen-except-check`` fails when it differs.
+In release 1.1, sign-off's ``[frozen]`` table compared the final layout with release 1.0's routed top: placement, pins, pin order and outline were kept, and the 145 released cells that the patch removed were listed by name with their reason (run r20). Release 1.2's table compares with release 1.1's routed top instead (Release 1.2 spare stages).
+
+Spare cells
+~~~~~~~~~~~
+
+A fault found after the base layers are taped out would otherwise need new base layers. From release 1.2 on, both levels carry clusters of spare cells in their free sites, so that a functional change can be made in metal alone. Release 1.3 is planned as such a change, built only from these spares, with the base layers of release 1.2 kept exactly (sign-off's ``[frozen]`` with ``keep = base_layers``, which holds the cells, the decap and the fill).
+
+The fixes we expect are small: a decoder or control term, one datapath bit, a new register with its enable and clock gate, and a buffered net. Each cluster therefore holds one cell of each kind below, in the regular threshold and the smallest drive that the kit has, so that a spare adds little leakage and loads its driver lightly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Used for
+   * - ``flop``
+     - ``SDFHx1``
+     - A new register. Its scan pins let it join a chain by metal.
+   * - ``gate``
+     - ``ICGx1``
+     - The clock gate of a new register that loads on an enable
+   * - ``clkbuf``
+     - ``BUFx2``
+     - The leaf buffer of a used flop or gate, or a buffer on a long data net
+   * - ``nand``, ``nor``, ``inv``
+     - ``NAND2xp33``, ``NOR2xp33``, ``INVxp33``
+     - Decoder and control terms
+   * - ``aoi``, ``oai``
+     - ``AOI22xp33``, ``OAI22xp33``
+     - A multiplexer, an enable term or a carry
+   * - ``xor``
+     - ``XOR2xp5``
+     - A sum or compare bit. The kit has no smaller XOR2.
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - The cluster's own constant nets
+
+A cluster is 1.254 um2. Its cells are named ``spare_<NN>_<kind><k>``, with ``NN`` the cluster's number, and its tie nets ``spare_<NN>_low`` and ``spare_<NN>_high``, so that the checks and the metal-change flow find them by name.
+
+Every spare input is on its cluster's tie nets, and no spare output is loaded. The flop's ``CLK``, ``D``, ``SE`` and ``SI``, the gate's ``CLK``, ``ENA`` and ``SE``, the clock buffer, the XOR and the inverter sit on the low net, and the NAND, NOR, AOI and OAI inputs on the high net. With their clocks tied, the spare flops are no sinks of the clock tree. They add no load to a leaf, and they do not move the reference register that the port budgets take at the mean clock arrival (Slice interface timing). They are on no scan chain, and the project's scan check names them as spares.
+
+The count and the spread differ by level:
+
+- Slice. The layout holds standard cells, taps and macros within 54% of the core (Floorplan). Release 1.0 left 53.72%, which is 21.88 um2 below 54%, so the slice takes as many clusters as fit in that room: 17 clusters of 11 cells, 21.32 um2, for 53.99%.
+- Top. The top has no utilization target and takes about 1% of its 12,185 placed cells, at least 12 clusters. Every placed cell of the top must lie within 40 um of a cluster, the cells by the clock, reset and test pins at both ends of the middle channel included, and that needs 13 clusters: 143 cells, 1.17%.
+- In the slice every placed cell lies within 25 um of a cluster. The clusters are spread over the placed cells by a farthest-first choice, after which each cluster moves to the middle of the cells nearest it. The sites are chosen 3 um inside each limit, to leave room for legalization.
+
+A metal change then proceeds as follows. The changed RTL is synthesized as usual, and each new gate is mapped onto the nearest free spare of its kind, or onto a few NAND, NOR and inverter spares where its kind is missing. A spare's inputs are taken off the tie nets and put on the signals. A new register uses a spare flop, clocked through its cluster's clock buffer from the parent net of the leaf that clocks its neighbours, so that its arrival matches theirs and no leaf gains a load. A register that loads on an enable uses the cluster's clock gate in the same way. A used flop's ``SI`` and ``SE`` and its output join the nearest link of a chain in the same metal change, and the new chain lengths go into the integration notes. The router then wires the changed nets on the routed layout with every cell in place.
+
+Decap and fill
+~~~~~~~~~~~~~~
+
+The free sites left after the spares take the kit's decap cells, the largest that fits first (``DECAPx10``, ``x6``, ``x4``, ``x2``, ``x1``), and filler cells take what is left. Each cell takes the threshold of its neighbours, because the legalizer keeps the implant layers continuous. Decap is placed before the stage's detailed route, since its first metal must be seen by the router. The process monitor's keep-out has no rows, so it holds no decap and no fill. The kit gives the decap cells no Liberty view, so we claim no capacitance for them, and the IR analysis does not count them.
+
+Release 1.2 spare stages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the spares and the decap to both released layouts as a placement change. The slice's start is its routed layout of release 1.0, which release 1.1 kept, and the top's start is its routed layout of release 1.1. Both are rebuilt from committed files, and ``make signoff`` first checks them against ``release/1.0/SHA256SUMS`` and ``release/1.1/SHA256SUMS`` (``make release-check``). The release 1.1 hashes come from run r20, a clean build of the release 1.1 commit.
+
+The slice's released views stand in ``build/dxb_slice/released``, written from the slice's released final stage. The rebuilt release 1.0 and 1.1 tops, and the top's synthesis, read only those. Release 1.2's slice views come from the new stage, and the top's spare stages, sign-off and the hand-off read them. They have the same pins and outline as the released views, with timing from the new extraction.
+
+Two stages follow each level's released final stage:
+
+- ``spare`` removes the fill, chooses the cluster sites, adds and ties the spares at them and legalizes them with every released cell locked. It then places the decap and the fill, and routes the new tie nets globally.
+- ``spare_final`` routes the tie nets in detail around the released routing, checks the antennas and writes the netlist, the DEF and the extraction.
+
+Nothing is repaired in these stages, since the spares form no timing path. Every mode and corner is timed again on the final layouts, with the clock skew, the clock transition and the flat timing.
+
+Sign-off's ``[frozen]`` table on each level compares the final layout with its released start, keeping the placement, the pins, their order and the outline. No released cell is moved or removed, so neither table has an except list.
 
 Power grid and IR drop
 ----------------------
@@ -268,3 +336,11 @@ The change as first proposed wrote a shadow mask that went live at the next swap
 - A mask switched by swaps forces a swap to mute one remote, which brings the shadow page's routes and delays live and restarts every NCO phase, and the next swap unmutes the remote. The mask now has one copy outside the pages.
 - A mask stored by the decoder reaches the four output frames still in flight. The write now rides with its frame's record to the egress.
 - The release 1.0 bench expects opcode 4 to be rejected, and its model has no mask. The interface, this specification, the model and the bench change with the RTL.
+
+Revision 1.2 adds spare cells and decap to both levels (Spare cells, Decap and fill). It changes no function, no port and no RTL. A review of the change as first proposed found five faults, each now fixed (Blenheim-DXB design review, rows 4.1 to 4.5):
+
+- The slice's views of release 1.0 are kept apart for the rebuilt release 1.0 and 1.1 tops, and the release 1.1 start is checked by full hashes.
+- The slice's cluster count comes from the room under 54%, not from a share of its cells.
+- Spare flops stay off the chains with every input tied, and the scan check names them.
+- Spare clocks are tied, so the port budgets' reference registers stay those of release 1.1.
+- The bench arms a memory fault for one memory test at a time, so that each slice's memories are tested alone.
