@@ -76,10 +76,10 @@
       "+test=bist +seed=6",
       "+test=virus +seed=7",
       "+test=mute +seed=8",
-      "+test=bist_fault +seed=9 +memory_fault=fakeram_32x46 +memory_fault_in=u_slice3",
-      "+test=bist_fault +seed=10 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice0",
-      "+test=bist_fault +seed=11 +memory_fault=fakeram_256x64 +memory_fault_in=u_delay.u_mem6",
-      "+test=bist_fault +seed=12 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice1 +memory_fault_and=u_bank2"
+      "+test=bist_fault +seed=9 +memory_fault=u_slice0:route_table.u_mem0,u_slice0:route_table.u_mem1,u_slice0:route_table.u_mem2,u_slice0:u_bank0,u_slice0:u_bank1,u_slice0:u_bank2,u_slice0:u_bank3@zeros,u_delay.u_mem0,u_delay.u_mem1@zeros",
+      "+test=bist_fault +seed=10 +memory_fault=u_slice1:u_bank0,u_slice1:u_bank1,u_slice1:u_bank2,u_slice1:u_bank3@zeros,u_delay.u_mem2,u_delay.u_mem3@zeros,u_slice1:route_table.u_mem0,u_slice1:route_table.u_mem1,u_slice1:route_table.u_mem2",
+      "+test=bist_fault +seed=11 +memory_fault=u_delay.u_mem4,u_delay.u_mem5@zeros,u_slice2:route_table.u_mem0,u_slice2:route_table.u_mem1,u_slice2:route_table.u_mem2,u_slice2:u_bank0,u_slice2:u_bank1,u_slice2:u_bank2,u_slice2:u_bank3@zeros",
+      "+test=bist_fault +seed=12 +memory_fault=u_slice3:route_table.u_mem0,u_slice3:route_table.u_mem1,u_slice3:route_table.u_mem2,u_slice3:u_bank0,u_slice3:u_bank1,u_slice3:u_bank2,u_slice3:u_bank3@zeros,u_delay.u_mem6,u_delay.u_mem7@zeros"
     ],
     "instance": "dut.u_slice0"
   },

@@ -20,47 +20,26 @@ module fakeram_256x64 (
     end
   end
 
-  // PLANTED FAULT
-  // +memory_fault=fakeram_256x64 gives a coupling fault to every instance
-  // whose path holds the text of +memory_fault_in and that of
-  // +memory_fault_and, or to all without them. Netlists rename the levels
-  // (u_u_accum in a slice netlist, u_u_slice3 in the top's), so a slice and
-  // a memory are given as two texts.
-  // Each write of all ones to word 200 then inverts bit 17 of word 201. It
-  // inverts on every such write, not on a change, so a test that writes the
-  // word twice in a row cancels it.
-  reg    fault_on;
-  string fault_kind;
-  string fault_part;
-  string fault_also;
-  string fault_path;
-
-  function automatic bit path_holds(string text);
-    if (text.len() == 0)
-      return 1'b1;
-    for (int start = 0; start + text.len() <= fault_path.len(); start++)
-      if (fault_path.substr(start, start + text.len() - 1) == text)
-        return 1'b1;
-    return 1'b0;
-  endfunction
+  // PLANTED FAULTS
+  // In the memory tests whose +memory_fault entry names this instance, a
+  // write of all ones to word 200 inverts bit 17 of word 201, or with @zeros a
+  // write of all zeros to word 200 sets that bit. The first inverts on every
+  // such write, not on a change, so a test that writes the word twice in a
+  // row cancels it.
+  longint unsigned ones_tests;
+  longint unsigned zeros_tests;
 
   initial begin
-    fault_on = 1'b0;
-    fault_part = "";
-    fault_also = "";
-    fault_path = $sformatf("%m");
-    if ($value$plusargs("memory_fault=%s", fault_kind) && fault_kind == "fakeram_256x64") begin
-      void'($value$plusargs("memory_fault_in=%s", fault_part));
-      void'($value$plusargs("memory_fault_and=%s", fault_also));
-      fault_on = path_holds(fault_part) && path_holds(fault_also);
-    end
-    if (fault_on)
-      $display("memory fault in %m: a write of all ones to word 200 inverts bit 17 of word 201");
+    ones_tests = memory_fault_pkg::plant($sformatf("%m"), "ones", "a write of all ones to word 200 inverts bit 17 of word 201");
+    zeros_tests = memory_fault_pkg::plant($sformatf("%m"), "zeros", "a write of all zeros to word 200 sets bit 17 of word 201");
   end
 
   always @(posedge clk) begin
-    if (fault_on && ce_in && we_in && addr_in == 8'd200 && wd_in == {64{1'b1}}) begin
+    if (ce_in && we_in && addr_in == 8'd200 && wd_in == {64{1'b1}} && memory_fault_pkg::armed(ones_tests)) begin
       mem[201][17] <= !mem[201][17];
+    end
+    if (ce_in && we_in && addr_in == 8'd200 && wd_in == '0 && memory_fault_pkg::armed(zeros_tests)) begin
+      mem[201][17] <= 1'b1;
     end
   end
 

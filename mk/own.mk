@@ -22,7 +22,7 @@ OWN_SIGNOFF_dxb_slice ?= build/signoff/dxb_slice
 OWN_SIGNOFF_dxb ?= build/signoff/dxb
 OWN_OUT ?= build/own
 
-OWN_MACRO_MODELS := macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram_256x64.v
+OWN_MACRO_MODELS := macros/memory_fault_pkg.sv macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram_256x64.v
 OWN_CELL_MODELS = $(SIM_CELL_MODELS) scripts/own/clock_gate_cells.v
 own_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 own_netlists_dxb_slice = $(OWN_NETLIST_dxb_slice)

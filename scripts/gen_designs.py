@@ -7,6 +7,24 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 BENCH_FILES = ["model/dxb_model_pkg.sv", "tb/dxb_tb.sv"]
+
+
+# One planted fault a memory test, so that bist_fail shows that memory alone:
+# run 9 + N takes the seven memories of slice N and delay memories 2N and
+# 2N + 1. Bank 3 and the second delay memory take the fault that only the last
+# March element finds, for each controller. The first test also runs again
+# without a reset, so the memory kind that comes first turns from run to run.
+def fault_run(slice_number):
+    groups = [
+        [f"u_slice{slice_number}:route_table.u_mem{number}" for number in range(3)],
+        [f"u_slice{slice_number}:u_bank{number}" for number in range(3)] + [f"u_slice{slice_number}:u_bank3@zeros"],
+        [f"u_delay.u_mem{2 * slice_number}", f"u_delay.u_mem{2 * slice_number + 1}@zeros"],
+    ]
+    turn = slice_number % len(groups)
+    memories = sum(groups[turn:] + groups[:turn], [])
+    return f"+test=bist_fault +seed={9 + slice_number} +memory_fault={','.join(memories)}"
+
+
 BENCH_RUNS = [
     "+test=normal +seed=1",
     "+test=normal +seed=2",
@@ -16,11 +34,7 @@ BENCH_RUNS = [
     "+test=bist +seed=6",
     "+test=virus +seed=7",
     "+test=mute +seed=8",
-    "+test=bist_fault +seed=9 +memory_fault=fakeram_32x46 +memory_fault_in=u_slice3",
-    "+test=bist_fault +seed=10 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice0",
-    "+test=bist_fault +seed=11 +memory_fault=fakeram_256x64 +memory_fault_in=u_delay.u_mem6",
-    "+test=bist_fault +seed=12 +memory_fault=fakeregfile_32x46 +memory_fault_in=u_slice1 +memory_fault_and=u_bank2",
-]
+] + [fault_run(slice_number) for slice_number in range(4)]
 MACROS = ["fakeram_32x46", "fakeregfile_32x46", "fakeram_256x64"]
 
 

@@ -25,7 +25,7 @@ design_field() {
 }
 
 cell_models="build/tools/cells.v scripts/own/clock_gate_cells.v"
-macro_models="macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram_256x64.v"
+macro_models="macros/memory_fault_pkg.sv macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram_256x64.v"
 bench_files=$(design_field "print(' '.join(d['bench']['files']))")
 
 if [ "$mode" = files ]; then
@@ -47,7 +47,7 @@ if [ -n "$patch_file" ]; then
     src=$root/$out/src
     rm -rf "$src"
     mkdir -p "$src"
-    git ls-files -z | xargs -0 cp --parents -t "$src"
+    git ls-files -z --cached --others --exclude-standard | xargs -0 cp --parents -t "$src"
     mkdir -p "$src/build/tools"
     cp build/tools/cells.v "$src/build/tools/"
     patch -p1 -d "$src" < "$patch_file"
@@ -64,9 +64,12 @@ period_ns=$(design_field "print(d['clocks'][0]['period_ns'])")
 if [ ${#runs[@]} -eq 0 ]; then
     mapfile -t entries < <(design_field "print('\n'.join(d['bench']['plusargs']))")
 else
+    # A run of the design file is taken as it stands there, since a
+    # +memory_fault list holds commas too
     entries=()
     for run in "${runs[@]}"; do
-        entries+=("+${run//,/ +}")
+        listed=$(design_field "print('\n'.join(e for e in d['bench']['plusargs'] if e[1:].replace(' +', ',') == '$run'))")
+        entries+=("${listed:-+${run//,/ +}}")
     done
 fi
 

@@ -34,16 +34,16 @@ built = "build/dxb/floorplan/bumps.toml"
 
 [[macro]]
 name = "fakeram_32x46"
-model = ["macros/fakeram_32x46.v"]
+model = ["macros/memory_fault_pkg.sv", "macros/fakeram_32x46.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["macros/fakeregfile_32x46.v"]
+model = ["macros/memory_fault_pkg.sv", "macros/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "fakeram_256x64"
 lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
-model = ["macros/fakeram_256x64.v"]
+model = ["macros/memory_fault_pkg.sv", "macros/fakeram_256x64.v"]
 
 # CROSSINGS
 # rst_n asserts through the synchronizer's set pin at once, and the root of

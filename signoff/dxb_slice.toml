@@ -29,17 +29,17 @@ macro_mw = { fakeram_32x46 = 1.2, fakeregfile_32x46 = 1.2 }
 [[macro]]
 name = "fakeram_32x46"
 lib = { slow = "build/views/fakeram_32x46.lib", typical = "build/views/fakeram_32x46.lib", fast = "build/views/fakeram_32x46.lib" }
-model = ["macros/fakeram_32x46.v"]
+model = ["macros/memory_fault_pkg.sv", "macros/fakeram_32x46.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
 lib = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
-model = ["macros/fakeregfile_32x46.v"]
+model = ["macros/memory_fault_pkg.sv", "macros/fakeregfile_32x46.v"]
 
 # The bench is the top's, so it needs the delay memory's model too
 [[macro]]
 name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
+model = ["macros/memory_fault_pkg.sv", "macros/fakeram_256x64.v"]
 
 [[allow]]
 what = "unread_input"

@@ -77,6 +77,11 @@ module dxb_tb;
   localparam longint FIRST_BEAT_OFFSET = 64'(FIRST_BEAT_EDGE) - 1;   // edge 260 counted from edge 1
   localparam int ACCEPT = -1;
 
+  // A break of a memory test with a fault armed falls on the read of word 4
+  // in the slices' first read-write element, before the faulty word, and in
+  // the first element of the delay memories
+  localparam int FAULT_BREAK_EDGE = 41;
+
   class dxb_bench;
 
     virtual dxb_pins ports;
@@ -93,7 +98,7 @@ module dxb_tb;
     longint         bist_done_edge;
     int             bist_high[BIST_OUTPUT_EDGES + 1];   // edges in a row with bist_en high, now and before
     bit             bist_since_reset;
-    bit             memory_fault;        // a memory model holds a planted fault
+    bit             memory_fault;        // a planted fault was armed since the last reset
     bit             frozen;              // test_mode raised since the last reset
     logic [75:0]    held_outputs;
     bit             in_reset;
@@ -286,6 +291,7 @@ module dxb_tb;
       if (ports.rst_n !== 1'b1) begin
         bist_high[0] = 0;
         bist_since_reset = 0;
+        memory_fault = 0;
         frozen = 0;
       end
       else if (ports.bist_en === 1'b1) begin
@@ -1184,6 +1190,23 @@ module dxb_tb;
       end
     endtask
 
+    // The last write of each slice before a reset enables route 0 from the
+    // first memory of the shadow page. The clear must leave no trace of it in
+    // either page: a slice that kept it and wrote it again after the clear
+    // would send that route once the page is read.
+    task lost_writes();
+      for (int slice = 0; slice < 4; slice++) begin
+        logic [137:0] bits;
+        int carrier;
+        int remote;
+        carrier = random_below(16);
+        remote = random_below(4);
+        bits = table_word(make_route(1, carrier, remote, 0, 0, 16'h7fff, 16'h7fff), '0);
+        outbox.push_back(route_packet(slice, 0, 0, memory_part(bits, 0)));
+      end
+      send_outbox(0);
+    endtask
+
     task test_reset();
       logic [63:0] packet;
       gap_inside_percent = 8;
@@ -1193,6 +1216,7 @@ module dxb_tb;
 
       // Live routes and delays in both pages, and a swap held back
       live_pages();
+      lost_writes();
       send_filler(3);
       send_frame(swap_packet());
       if (!model.pending)
@@ -1313,18 +1337,56 @@ module dxb_tb;
       send_filler(20);
     endtask
 
-    // BIST WITH A PLANTED FAULT
+    // BIST WITH PLANTED FAULTS
 
-    // The run's plusargs plant a fault in one kind of memory model, so both
-    // tests must end with bist_fail high, the second one because the fault
-    // stays recorded while bist_en is low. The traffic after the reset is
-    // silent and never writes all ones to the faulty word.
-    task test_bist_fault();
+    // Each entry of +memory_fault names one memory, whose fault is armed for
+    // one memory test alone, with a reset before the next test, since
+    // bist_fail combines every memory and a fault elsewhere would hide a
+    // broken test. Each test is first broken by bist_en low at one edge, so
+    // it must start again and still find the fault. The first test runs
+    // again with bist_en low for 10 cycles and nothing armed, where the
+    // recorded fault must still show, and a test with nothing armed after a
+    // reset must pass.
+    task faulty_memory_test(int test);
+      if (memory_fault_pkg::named[test] != 1)
+        fail($sformatf("+memory_fault names %0d memories for memory test %0d, not one",
+                       memory_fault_pkg::named[test], test));
+      $display("memory test %0d with its planted fault armed", test);
+      memory_fault_pkg::armed_test = test;
       memory_fault = 1;
-      memory_test(16);
+      ports.bist_en = 1;
+      while (bist_high[0] < FAULT_BREAK_EDGE)
+        step_random(50, 12);
       ports.bist_en = 0;
-      repeat (10)
-        step(0, '0, 0);
+      step(0, '0, 0);
+      memory_test(16);
+      memory_fault_pkg::armed_test = 0;
+    endtask
+
+    task test_bist_fault();
+      int tests;
+      tests = memory_fault_pkg::tests();
+      if (tests == 0 || tests > memory_fault_pkg::MOST_TESTS) begin
+        fail($sformatf("+memory_fault names %0d memory tests, not 1 to %0d", tests, memory_fault_pkg::MOST_TESTS));
+        tests = 0;
+      end
+      for (int test = 1; test <= tests; test++) begin
+        if (test > 1) begin
+          pulse_reset(MIN_RESET_EDGES, 1);
+          run_clear(1);
+        end
+        faulty_memory_test(test);
+        if (test == 1) begin
+          ports.bist_en = 0;
+          repeat (10)
+            step(0, '0, 0);
+          memory_test(16);
+        end
+      end
+
+      pulse_reset(MIN_RESET_EDGES, 1);
+      run_clear(1);
+      $display("memory test with nothing armed");
       memory_test(16);
 
       pulse_reset(MIN_RESET_EDGES, 1);
