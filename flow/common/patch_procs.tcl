@@ -208,35 +208,38 @@ proc place_at_neighbours {cells passes} {
   }
 }
 
-# Held released cells keep their places while the legalizer places the new
-# ones around them: LOCKED holds the cells that the placer may move, and
-# PLACED frees those same cells again.
+# Held released cells keep their places and sizes while the legalizer and
+# repair work on the new ones: LOCKED holds the released cells, dont-touch
+# included, and PLACED frees those same cells again.
 set ::held_cells {}
 
 proc hold_released_cells {released status} {
+  set block [ord::get_db_block]
   if {$status eq "PLACED"} {
     foreach inst $::held_cells {
       $inst setPlacementStatus PLACED
     }
     set ::held_cells {}
-    return
   }
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend ::held_cells $inst
+  foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} {
+      continue
+    }
+    if {$status eq "PLACED"} {
+      $inst setDoNotTouch 0
+    } else {
+      $inst setDoNotTouch 1
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend ::held_cells $inst
+      }
     }
   }
 }
 
-# Repair sizes and buffers only new cells, with every released cell held
-# as it is and where it is, and places the cells that it adds.
+# Repair sizes and buffers only new cells, and places the cells that it
+# adds.
 proc repair_new_cells {released} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
   hold_released_cells $released LOCKED
   hold_released_nets $released setup
   repair_design
@@ -246,11 +249,6 @@ proc repair_new_cells {released} {
   detailed_placement
   hold_released_cells $released PLACED
   hold_released_nets $released none
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-      $inst setDoNotTouch 0
-    }
-  }
 }
 
 # Released nets held from repair. For setup, every net that a released
