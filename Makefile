@@ -1,9 +1,13 @@
-# The slice is laid out once. The top is laid out as in release 1.0, from
-# the netlist of its release 1.0 sources, and release 1.1 is patched into
-# that routed layout from the new synthesis, placed, routed and filled
-# again. LAST is the stage that each level hands off.
-LAST_dxb_slice := final
-LAST_dxb := patch_final
+# The slice is laid out as in release 1.0. The top is laid out as in
+# release 1.0, from the netlist of its release 1.0 sources, and release 1.1
+# is patched into that routed layout from the new synthesis. Release 1.2
+# adds spare cells and decap to both released layouts. RELEASED is the
+# stage that a level's last release handed off, and LAST the one that this
+# release hands off.
+RELEASED_dxb_slice := final
+RELEASED_dxb := patch_final
+LAST_dxb_slice := spare_final
+LAST_dxb := spare_final
 
 include tools/tools.mk
 include tools/layout.mk
@@ -15,7 +19,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
-STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final
+STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final \
+  spare spare_final
 CORNERS := SS TT FF
 MODES := func shift bist
 
@@ -27,14 +32,19 @@ FORCE:
 # INPUTS
 
 # Synthesis writes each level's netlist. The top needs the slice's views,
-# which come from the routed slice.
+# which come from the routed slice. The top's released stages read the
+# views of the released slice, and its spare stages those of the new one.
 NETLIST_dxb_slice ?= build/dxb_slice/synth/synth.v
 NETLIST_dxb ?= build/dxb/start/synth.v
 SYNTH_dxb_slice ?= synth-dxb_slice
 SYNTH_dxb ?= synth-dxb-start
-views = build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)
+view_files = $(2)/$(1).lef $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib)
+views = $(call view_files,$(1),build/$(1)/abstract)
+RELEASED_VIEWS := build/dxb_slice/released
 BLOCK_VIEWS_dxb_slice :=
-BLOCK_VIEWS_dxb := $(call views,dxb_slice)
+BLOCK_VIEWS_dxb := $(call view_files,dxb_slice,$(RELEASED_VIEWS))
+SPARE_VIEWS_dxb := $(call views,dxb_slice)
+SLICE_VIEWS = $(if $(filter spare spare_final,$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS))
 
 COMMON_SCRIPTS := flow/common/setup.tcl flow/common/procs.tcl
 flow_sdc = constraints/$(1)/flow.sdc
@@ -58,6 +68,8 @@ script_patch := patch.tcl
 script_patch_route := patch_route.tcl
 script_patch_eco := patch_eco.tcl
 script_patch_final := final.tcl
+script_spare := spare.tcl
+script_spare_final := spare_final.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
@@ -70,22 +82,32 @@ previous_patch := final
 previous_patch_route := patch
 previous_patch_eco := patch_route
 previous_patch_final := patch_eco
+previous_spare_dxb_slice := $(RELEASED_dxb_slice)
+previous_spare_dxb := $(RELEASED_dxb)
+previous_spare_final := spare
 
 # RELEASE 1.1 PATCH
 PATCH_NETLIST_dxb := build/dxb/synth/synth.v
 PATCH_INPUTS := flow/common/patch_procs.tcl scripts/eco/patch_cones.py scripts/own/netlist.py
 
+# RELEASE 1.2 SPARE CELLS
+SPARE_INPUTS := flow/common/patch_procs.tcl scripts/eco/spare_sites.py
+
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
-previous_database = build/$(1)/$(previous_$(2))/$(1).odb
+previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
+previous_database = build/$(1)/$(call previous,$(1),$(2))/$(1).odb
 
-stage_prerequisites = $(if $(previous_$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1))) \
-  $(if $(filter patch,$(2)),$(PATCH_NETLIST_$(1)))
+stage_prerequisites = $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1))) \
+  $(if $(filter patch,$(2)),$(PATCH_NETLIST_$(1))) \
+  $(if $(filter spare spare_final,$(2)),$(SPARE_VIEWS_$(1)))
 stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) $(call flow_sdc,$(1)) \
-  $(if $(filter clock eco patch,$(2)),flow/$(1)/$(2).tcl) \
+  $(if $(filter clock eco patch spare,$(2)),flow/$(1)/$(2).tcl) \
   $(if $(filter patch,$(2)),$(PATCH_INPUTS) $(PATCH_NETLIST_$(1))) \
   $(if $(filter patch_eco,$(2)),flow/common/patch_procs.tcl) \
-  $(if $(previous_$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
+  $(if $(filter spare,$(2)),$(SPARE_INPUTS)) \
+  $(if $(filter spare spare_final,$(2)),$(SPARE_VIEWS_$(1))) \
+  $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp
 	@mkdir -p $(@D)
@@ -101,7 +123,8 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 	@echo "$(call level_of,$*) $(call stage_of,$(dir $*)): running"
 	@start=$$(date +%s); \
 	LEVEL=$(call level_of,$*) STAGE=$(call stage_of,$(dir $*)) \
-	FROM_STAGE=$(previous_$(call stage_of,$(dir $*))) \
+	FROM_STAGE=$(call previous,$(call level_of,$*),$(call stage_of,$(dir $*))) \
+	SLICE_VIEWS=$(call SLICE_VIEWS,$(call stage_of,$(dir $*))) \
 	NETLIST=$(NETLIST_$(call level_of,$*)) SDC_FILE=$(call flow_sdc,$(call level_of,$*)) \
 	PATCH_NETLIST=$(PATCH_NETLIST_$(call level_of,$*)) PYTHON=$(PYTHON) \
 	THREADS=$(PNR_THREADS) $(PNR) flow/common/$(script_$(call stage_of,$(dir $*))) \
@@ -112,7 +135,7 @@ build/%.def: build/%.odb ;
 
 # The final stage writes the netlist and the extracted wires beside its
 # database.
-$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(LEVELS),$(foreach stage,$(sort $(RELEASED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
@@ -149,26 +172,28 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/$(LAST_$(level))/$
 # extracted wires, in a session of its own with only that corner's
 # libraries, and from the flow's constraints without port drivers, which the
 # view would otherwise count into every arc.
-# The stamp has a rule of its own for each level, since the stage stamps'
-# pattern would otherwise take it in a clean build.
-define views_stamp_rule
-build/$(1)/abstract/inputs.sha: build/$(1)/$(LAST_$(1))/$(1).odb FORCE
-	$$(call update_stamp,$$< build/$(1)/$(LAST_$(1))/$(1).spef $$(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl $$(call flow_sdc,$(1)),$$(PNR_STAMP))
-endef
-$(foreach level,$(LEVELS),$(eval $(call views_stamp_rule,$(level))))
-
+# The stamp has a rule of its own for each folder, since the stage stamps'
+# pattern would otherwise take it in a clean build. The released slice's
+# views are kept apart, for the top's released stages and the release
+# checks.
+# $(call views_rule,LEVEL,STAGE,FOLDER)
 define views_rule
-$(call views,$(1)) &: build/$(1)/abstract/inputs.sha
+$(3)/inputs.sha: build/$(1)/$(2)/$(1).odb FORCE
+	$$(call update_stamp,$$< build/$(1)/$(2)/$(1).spef $$(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl \
+	  $$(call flow_sdc,$(1)) $$(SPARE_VIEWS_$(1)),$$(PNR_STAMP))
+
+$(call view_files,$(1),$(3)) &: $(3)/inputs.sha $$(SPARE_VIEWS_$(1))
 	@start=$$$$(date +%s); \
 	for corner in $(CORNERS); do \
-	  LEVEL=$(1) STAGE=abstract FROM_STAGE=$(LAST_$(1)) CORNER=$$$$corner DXB_VIEW_SDC=1 \
+	  LEVEL=$(1) STAGE=abstract FROM_STAGE=$(2) CORNER=$$$$corner DXB_VIEW_SDC=1 VIEW_DIR=$(3) \
 	  SDC_FILE=$(call flow_sdc,$(1)) THREADS=$(PNR_THREADS) \
-	  $(PNR) flow/common/abstract.tcl > build/$(1)/abstract/run_$$$$corner.log 2>&1 \
-	    || { tail -25 build/$(1)/abstract/run_$$$$corner.log; exit 1; }; \
+	  $(PNR) flow/common/abstract.tcl > $(3)/run_$$$$corner.log 2>&1 \
+	    || { tail -25 $(3)/run_$$$$corner.log; exit 1; }; \
 	done; \
-	echo "$(1) views: done in $$$$(( $$$$(date +%s) - start )) s"
+	echo "$(1) views of $(2): done in $$$$(( $$$$(date +%s) - start )) s"
 endef
-$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level),$(LAST_$(level)),build/$(level)/abstract)))
+$(eval $(call views_rule,dxb_slice,$(RELEASED_dxb_slice),$(RELEASED_VIEWS)))
 
 $(foreach level,$(LEVELS),$(eval abstract-$(level): $(call views,$(level))))
 .PHONY: $(foreach level,$(LEVELS),abstract-$(level))
@@ -243,19 +268,31 @@ runs/pictures/%.png: build/%/$$(LAST_$$*)/$$*.def flow/common/picture.tcl
 
 # The cells that release 1.1 added to the top, highlighted on its final
 # layout.
-runs/pictures/dxb_patch.png: build/dxb/$(LAST_dxb)/dxb.def flow/common/patch_picture.tcl flow/common/patch_picture.py
+runs/pictures/dxb_patch.png: build/dxb/patch_final/dxb.def flow/common/patch_picture.tcl flow/common/boxes_picture.py
 	@mkdir -p $(@D)
-	@DEF=$< BOXES=build/dxb/$(LAST_dxb)/patch_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" \
+	@DEF=$< BOXES=build/dxb/patch_final/patch_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" \
 	RELEASED=build/dxb/patch/released.txt \
-	openroad -no_splash -exit flow/common/patch_picture.tcl > build/dxb/$(LAST_dxb)/patch_picture.log 2>&1 \
-	  || { tail -25 build/dxb/$(LAST_dxb)/patch_picture.log; exit 1; }
-	@grep '^picture:' build/dxb/$(LAST_dxb)/patch_picture.log
-	@klayout -zz -r flow/common/patch_picture.py -rd boxes=build/dxb/$(LAST_dxb)/patch_boxes.txt \
-	  -rd picture=$@ -rd width=1200 >> build/dxb/$(LAST_dxb)/patch_picture.log 2>&1 \
-	  || { tail -25 build/dxb/$(LAST_dxb)/patch_picture.log; exit 1; }
+	openroad -no_splash -exit flow/common/patch_picture.tcl > build/dxb/patch_final/patch_picture.log 2>&1 \
+	  || { tail -25 build/dxb/patch_final/patch_picture.log; exit 1; }
+	@grep '^picture:' build/dxb/patch_final/patch_picture.log
+	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/dxb/patch_final/patch_boxes.txt \
+	  -rd picture=$@ -rd width=1200 >> build/dxb/patch_final/patch_picture.log 2>&1 \
+	  || { tail -25 build/dxb/patch_final/patch_picture.log; exit 1; }
 
+# The spare clusters and decap of release 1.2 on each level's final layout.
+runs/pictures/%_spares.png: build/%/$$(LAST_$$*)/$$*.def flow/common/spare_picture.tcl flow/common/boxes_picture.py
+	@mkdir -p $(@D)
+	@DEF=$< BOXES=build/$*/$(LAST_$*)/spare_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_$*)" \
+	openroad -no_splash -exit flow/common/spare_picture.tcl > build/$*/$(LAST_$*)/spare_picture.log 2>&1 \
+	  || { tail -25 build/$*/$(LAST_$*)/spare_picture.log; exit 1; }
+	@grep '^picture:' build/$*/$(LAST_$*)/spare_picture.log
+	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/$*/$(LAST_$*)/spare_boxes.txt \
+	  -rd picture=$@ -rd width=$(PICTURE_WIDTH_$*) >> build/$*/$(LAST_$*)/spare_picture.log 2>&1 \
+	  || { tail -25 build/$*/$(LAST_$*)/spare_picture.log; exit 1; }
+
+picture-spares: $(foreach level,$(LEVELS),runs/pictures/$(level)_spares.png)
 picture-patch: runs/pictures/dxb_patch.png
-.PHONY: picture-patch
+.PHONY: picture-patch picture-spares
 
 # CHECKS
 check-layout-%: build/%/place/$$*.odb
@@ -301,52 +338,46 @@ ci-early-dxb: synth-dxb memory-views
 
 ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb
 
-# RELEASE 1.0
-# The slice's hand-off views and the top's routed layout and netlist, from
-# which release 1.1 is patched, must be those of release 1.0 byte for byte.
-# make release-1.0-hashes writes the list from a build of release 1.0.
-RELEASE_1_0 := build/dxb/final/dxb.def build/dxb/final/dxb.v \
-  $(filter-out %.saif,$(call handoff_files,dxb_slice))
-
+# RELEASES
+# Each released start is rebuilt from committed files and must equal its
+# release byte for byte: the slice's release 1.0 views, which releases 1.0
+# and 1.1 shipped, release 1.0's routed top, from which release 1.1 is
+# patched, and release 1.1's routed top, to which release 1.2 adds spares.
+# The slice's released views stand in a folder of their own.
+RELEASED_SLICE_FILES := $(addprefix $(RELEASED_VIEWS)/,dxb_slice.gds dxb_slice.v \
+  $(foreach corner,$(CORNERS),dxb_slice_$(corner).spef) $(foreach mode,$(MODES),dxb_slice_$(mode).sdc)) \
+  $(call view_files,dxb_slice,$(RELEASED_VIEWS))
+RELEASE_1_0 := build/dxb/final/dxb.def build/dxb/final/dxb.v $(RELEASED_SLICE_FILES)
+RELEASE_1_1 := build/dxb/patch_final/dxb.def build/dxb/patch_final/dxb.v build/dxb/patch_final/dxb.spef \
+  $(RELEASED_SLICE_FILES)
 RELEASE_1_0_SUMS ?= release/1.0/SHA256SUMS
+RELEASE_1_1_SUMS ?= release/1.1/SHA256SUMS
 
-release-1.0-check: $(RELEASE_1_0)
+$(RELEASED_VIEWS)/dxb_slice.gds: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.gds ; @mkdir -p $(@D) && cp $< $@
+$(RELEASED_VIEWS)/dxb_slice.v: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
+$(RELEASED_VIEWS)/dxb_slice_%.spef: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.spef ; @mkdir -p $(@D) && cp $< $@
+
+release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1))
 	@sha256sum --check --strict $(RELEASE_1_0_SUMS)
-	@echo "release 1.0: the slice's views and the top's start are those of release 1.0"
+	@sha256sum --check --strict $(RELEASE_1_1_SUMS)
+	@echo "releases: the slice's views and the top's starts are those of releases 1.0 and 1.1"
 
-release-1.0-hashes: $(RELEASE_1_0)
-	sha256sum $^ > release/1.0/SHA256SUMS
-
-.PHONY: release-1.0-check release-1.0-hashes
-
-# FROZEN CELLS
-# The [frozen] table of the top lists the released cells that the patch
-# removed. make frozen-except writes the list, and frozen-except-check fails
-# when it differs from the patch's.
-FROZEN_REMOVED := build/dxb/patch/removed.txt
-
-$(FROZEN_REMOVED): build/dxb/patch/dxb.odb ;
-
-frozen-except: $(FROZEN_REMOVED)
-	$(PYTHON) scripts/eco/frozen_except.py $< signoff/dxb.toml --write
-
-frozen-except-check: $(FROZEN_REMOVED)
-	@$(PYTHON) scripts/eco/frozen_except.py $< signoff/dxb.toml
-
-.PHONY: frozen-except frozen-except-check
+.PHONY: release-check
 
 # SIGN-OFF
-# Every level from the checkout to GDS and its views, then the sign-off
-# command on the slice and the top in turn, then the project's own checks,
-# which read both runs' results, the layout targets on the final layouts and
-# the SLVT share of the final netlists. Each step runs even when one before it
-# failed (make -k), one at a time even under make -j, and the target fails at
-# the end if any did. Every step is a target of its own, so that make -n
-# signoff only prints them.
-SIGNOFF_STEPS := release-1.0-check frozen-except-check $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
+# The released starts first, since one that has drifted stops the run before
+# the spare stages. Then every level from the checkout to GDS and its views,
+# the sign-off command on the slice and the top in turn, and the project's
+# own checks, which read both runs' results, the layout targets on the final
+# layouts and the SLVT share of the final netlists. Each step after the
+# views runs even when one before it failed (make -k), one at a time even
+# under make -j, and the target fails at the end if any did. Every step is a
+# target of its own, so that make -n signoff only prints them.
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
 .PHONY: signoff $(SIGNOFF_STEPS)
 
-signoff: handoff memory-views
+signoff: release-check
+	@$(MAKE) --no-print-directory handoff memory-views
 	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
 	@echo "sign-off: every level and every own check passed"
 

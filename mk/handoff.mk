@@ -8,18 +8,19 @@
 handoff_sdc_file = $(HANDOFF)/$(1)/$(1)_$(2).sdc
 handoff_own = build/$(1)/handoff/own_$(2).tsv
 
+# $(call handoff_sdc_rule,LEVEL,MODE,STAGE,SDC,FIGURES)
 define handoff_sdc_rule
-$(call handoff_sdc_file,$(1),$(2)) $(call handoff_own,$(1),$(2)) &: build/$(1)/$(LAST_$(1))/$(1).odb \
-  build/$(1)/$(LAST_$(1))/$(1).spef $(call mode_sdc,$(1),$(2)) flow/common/handoff_sdc.tcl $(COMMON_SCRIPTS) \
-  flow/$(1)/setup.tcl $(BLOCK_VIEWS_$(1))
-	@mkdir -p $(HANDOFF)/$(1) build/$(1)/handoff
-	@rm -f $(call handoff_sdc_file,$(1),$(2)) $(call handoff_own,$(1),$(2))
-	@LEVEL=$(1) STAGE=handoff FROM_STAGE=$(LAST_$(1)) SDC_FILE=$(call mode_sdc,$(1),$(2)) \
-	HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2)) FIGURES=$(call handoff_own,$(1),$(2)) \
-	THREADS=$(PNR_THREADS) $(PNR) flow/common/handoff_sdc.tcl > build/$(1)/handoff/write_$(2).log 2>&1 \
-	  || { tail -25 build/$(1)/handoff/write_$(2).log; exit 1; }
+$(4) $(5) &: build/$(1)/$(3)/$(1).odb build/$(1)/$(3)/$(1).spef $(call mode_sdc,$(1),$(2)) \
+  flow/common/handoff_sdc.tcl $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(SPARE_VIEWS_$(1))
+	@mkdir -p $(dir $(4)) $(dir $(5))
+	@rm -f $(4) $(5)
+	@LEVEL=$(1) STAGE=handoff FROM_STAGE=$(3) SDC_FILE=$(call mode_sdc,$(1),$(2)) \
+	HANDOFF_SDC=$(4) FIGURES=$(5) \
+	THREADS=$(PNR_THREADS) $(PNR) flow/common/handoff_sdc.tcl > $(basename $(5)).log 2>&1 \
+	  || { tail -25 $(basename $(5)).log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(LAST_$(level)),$(call handoff_sdc_file,$(level),$(mode)),$(call handoff_own,$(level),$(mode))))))
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,dxb_slice,$(mode),$(RELEASED_dxb_slice),$(RELEASED_VIEWS)/dxb_slice_$(mode).sdc,$(RELEASED_VIEWS)/own_$(mode).tsv)))
 
 # CHECK
 

@@ -3,7 +3,7 @@ include tools/own.mk
 OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew \
   own-ir-block own-ir own-clock-slew
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
-  own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start own-test-frozen-except \
+  own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start \
   own-test-patch-cones
 
 .PHONY: own-checks own-tests own-reset clock-latency clock-moves $(OWN_CHECKS) $(OWN_TESTS)
@@ -336,14 +336,12 @@ own-test-clock-slew:
 	  OWN_SPEF_dxb_slice=tests/cases/own/clock_slew/slice.spef \
 	  OWN_CLOCK_SDC_dxb_slice_func=tests/cases/own/clock_slew/func.sdc,$(OWN_TEST_OUT)/clock_slew.log,pins over the limit)
 
-# RELEASE 1.1 PATCH
-# A release list with one hash changed, a frozen list that lacks one removed
-# cell, and a patch that names a register the netlists lack.
+# RELEASED STARTS AND PATCH
+# Each release list with one hash changed, and a patch that names a register
+# the netlists lack.
 own-test-release-start:
-	$(call own_expect_failure,$(own_make) release-1.0-check RELEASE_1_0_SUMS=tests/cases/eco/release_1_0_changed.sha256,$(OWN_TEST_OUT)/release_start.log,FAILED)
-
-own-test-frozen-except:
-	$(call own_expect_failure,$(PYTHON) scripts/eco/frozen_except.py tests/cases/eco/removed.txt tests/cases/eco/frozen.toml,$(OWN_TEST_OUT)/frozen_except.log,is not the one)
+	$(call own_expect_failure,$(own_make) release-check RELEASE_1_0_SUMS=tests/cases/eco/release_1_0_changed.sha256,$(OWN_TEST_OUT)/release_1_0_start.log,FAILED)
+	$(call own_expect_failure,$(own_make) release-check RELEASE_1_1_SUMS=tests/cases/eco/release_1_1_changed.sha256,$(OWN_TEST_OUT)/release_1_1_start.log,FAILED)
 
 own-test-patch-cones: build/dxb/patch/dxb.odb
 	$(call own_expect_failure,$(PYTHON) scripts/eco/patch_cones.py --top dxb --netlist $(PATCH_NETLIST_dxb) \

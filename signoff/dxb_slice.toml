@@ -3,8 +3,8 @@ design = "designs/dxb_slice.json"
 
 [files]
 synth = "build/dxb_slice/synth/synth.v"
-def = "build/dxb_slice/final/dxb_slice.def"
-gds = "build/dxb_slice/final/dxb_slice.gds"
+def = "build/dxb_slice/spare_final/dxb_slice.def"
+gds = "build/dxb_slice/spare_final/dxb_slice.gds"
 
 [[mode]]
 name = "func"
@@ -117,3 +117,11 @@ input_pct = [0, 50]
 name = "drn_*"
 modes = ["shift"]
 output_pct = [0, 50]
+
+# RELEASE 1.2
+# Release 1.2 adds spare cells and decap to the slice's routed layout of
+# release 1.0, which release 1.1 kept. Every released cell keeps its place.
+[frozen]
+start = "build/dxb_slice/final/dxb_slice.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.2 adds spare cells and decap to the slice's routed layout of release 1.0, which release 1.1 kept: every released cell keeps its place, and the pins, their order and the outline stay as released"

@@ -3,7 +3,7 @@ read_stage_parasitics $::env(FROM_STAGE)
 check_constrained
 
 # VIEWS
-set directory $results/abstract
+set directory $::env(VIEW_DIR)
 file mkdir $directory
 write_timing_model -library_name ${level}_$corner -cell_name $level $directory/${level}_$corner.lib
 if {$corner eq "SS"} {

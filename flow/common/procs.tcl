@@ -21,6 +21,15 @@ proc check_constrained {} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set text [sta::redirect_string_end]
   puts -nonewline $text
+
+  # Spare flops keep their clocks tied until a metal change uses them, so
+  # they alone may be unclocked.
+  set spares [regexp -all -line {^\s+\S*spare_[0-9]+_flop[0-9]+/CLK$} $text]
+  set unclocked {^Warning: There are ([0-9]+) unclocked register/latch pins\.$}
+  if {[regexp -line $unclocked $text -> count] && $count == $spares} {
+    regsub -line $unclocked $text {} text
+    puts "constraints: $spares spare flops have their clocks tied"
+  }
   if {[regexp -line {^Warning: .*(unconstrained|unclocked|no clock|loop|not connected)} $text]} {
     error "timing setup is incomplete"
   }

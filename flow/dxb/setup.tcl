@@ -1,5 +1,11 @@
 # LIBRARIES
-set slice_views build/dxb_slice/abstract
+# The released stages read the released slice's views, and the rest the
+# new ones.
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views $::env(SLICE_VIEWS)
+} else {
+  set slice_views build/dxb_slice/abstract
+}
 set block_lefs [list \
   $platform/lef/fakeram_256x64.lef \
   $slice_views/dxb_slice.lef]

@@ -1,11 +1,22 @@
 import pya
 
-# CELLS
-# New cells in red over the released ones in grey, with the macros' outlines.
+# KINDS
+# Drawn in this order, each over the ones before it. Clusters are outlined
+# only, so that the cells inside them still show.
+PALETTE = (
+    ("macro", 0x9fc5e8, True),
+    ("released", 0xb0b0b0, True),
+    ("cell", 0xb0b0b0, True),
+    ("decap", 0xa8d8a0, True),
+    ("new", 0xd01010, True),
+    ("spare", 0xd01010, True),
+    ("cluster", 0xd01010, False),
+)
+
 layout = pya.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("patch")
-layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("macro", "released", "new"), 1)}
+top = layout.create_cell("picture")
+layers = {kind: layout.layer(number, 0) for number, (kind, _, _) in enumerate(PALETTE, 1)}
 area = None
 with open(boxes) as stream:
     for line in stream:
@@ -13,10 +24,12 @@ with open(boxes) as stream:
         box = pya.DBox(*[float(value) for value in values])
         if kind == "area":
             area = box
-        else:
+        elif kind in layers:
             top.shapes(layers[kind]).insert(box)
+        else:
+            raise SystemExit(f"boxes_picture: {boxes} names an unknown kind {kind}")
 if area is None:
-    raise SystemExit(f"patch_picture: {boxes} gives no area")
+    raise SystemExit(f"boxes_picture: {boxes} gives no area")
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
@@ -24,16 +37,17 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.clear_layers()
-for kind, colour in (("macro", 0x9fc5e8), ("released", 0xb0b0b0), ("new", 0xd01010)):
+for kind, colour, filled in PALETTE:
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layers[kind] + 1}/0"
     properties.source_layer_index = layers[kind]
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 0
+    properties.dither_pattern = 0 if filled else 1
+    properties.width = 1 if filled else 2
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(area)
 height = int(int(width) * area.height() / area.width())
 view.save_image(picture, int(width), height)
-print(f"patch_picture: wrote {picture}")
+print(f"boxes_picture: wrote {picture}")
