@@ -1,10 +1,10 @@
 include tools/own.mk
 
 OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew \
-  own-ir-block own-ir own-clock-slew
+  own-ir-block own-ir own-clock-slew own-spares
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
   own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start \
-  own-test-patch-cones
+  own-test-patch-cones own-test-scan-spares own-test-spares
 
 .PHONY: own-checks own-tests own-reset clock-latency clock-moves $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -68,6 +68,22 @@ own-scan-dxb_slice own-scan-dxb: own-scan-%: $(SIM_CELL_MODELS)
 	  $(OWN_OUT)/scan/$*/shift.log) || { tail -20 $(OWN_OUT)/scan/$*/shift.log; exit 1; }
 	@grep -q '^SCAN PASS' $(OWN_OUT)/scan/$*/shift.log || { tail -20 $(OWN_OUT)/scan/$*/shift.log; exit 1; }
 	@echo "scan shift $*: every chain shifts its pattern ($(OWN_OUT)/scan/$*/shift.log)"
+
+# SPARES AND DECAP
+
+# Each standard cell lies within the distance of a spare cluster. The top's
+# spares are 0.8% to 1.2% of its other standard cells, and its DEF must hold
+# the process monitor's keep-out.
+OWN_SPARE_DISTANCE_dxb_slice := 25
+OWN_SPARE_DISTANCE_dxb := 40
+OWN_SPARE_OPTIONS_dxb := --share-limits 0.8 1.2 --keep-out --block-lef build/dxb_slice/abstract/dxb_slice.lef
+
+own-spares:
+	@failed=0; \
+	$(foreach level,dxb_slice dxb,$(PYTHON) scripts/own/spares.py --level $(level) --def $(OWN_DEF_$(level)) \
+	  --netlist $(OWN_NETLIST_$(level)) --distance-limit $(OWN_SPARE_DISTANCE_$(level)) \
+	  $(OWN_SPARE_OPTIONS_$(level)) || failed=1;) \
+	exit $$failed
 
 # RESET
 
@@ -280,6 +296,45 @@ OWN_TEST_OUT := build/own/tests
 own-test-scan:
 	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
 	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_enable_tied_slice.v,$(OWN_TEST_OUT)/scan.log,SCAN FAIL)
+
+# A scan flop on no chain beside a spare flop, a spare flop on the functional
+# clock, and a spare flop in a chain.
+own-test-scan-spares:
+	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
+	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_unchained_slice.v,$(OWN_TEST_OUT)/scan_unchained.log,such as hold_reg)
+	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
+	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_spare_clocked_slice.v,$(OWN_TEST_OUT)/scan_spare_clocked.log,has its clock on clk)
+	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
+	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_spare_chained_slice.v,$(OWN_TEST_OUT)/scan_spare_chained.log,spare flop spare_00_flop0 is on a chain)
+
+# Small hand-written layouts and netlists of four cells and two spare
+# clusters, run at the slice's distance limit. Each run looks for one fault,
+# so an input with several faults is run once for each.
+OWN_SPARE_CASES := tests/cases/own/spares
+own_spare_case = $(PYTHON) scripts/own/spares.py --level dxb_slice --distance-limit $(OWN_SPARE_DISTANCE_dxb_slice) \
+  --def $(OWN_SPARE_CASES)/$(1) --netlist $(OWN_SPARE_CASES)/$(2) $(3)
+own_spare_failure = $(call own_expect_failure,$(call own_spare_case,$(1),$(2),$(3)),$(OWN_TEST_OUT)/spares/$(4).log,$(5))
+
+own-test-spares:
+	$(call own_spare_failure,far.def,base.v,,far,from its nearest cluster)
+	$(call own_spare_failure,base.def,connections.v,,untied,spare_00_nand0/B is on n1)
+	$(call own_spare_failure,base.def,connections.v,,clock,clock pin spare_00_flop0/CLK is on clk)
+	$(call own_spare_failure,base.def,connections.v,,constant,spare_01_xor0/A is on the constant 0)
+	$(call own_spare_failure,base.def,connections.v,,undriven,spare_00_high is driven by nothing)
+	$(call own_spare_failure,base.def,connections.v,,loaded,spare_01_inv0/Y is loaded)
+	$(call own_spare_failure,base.def,connections.v,,stranger,spare_01_high feeds u_nand/B)
+	$(call own_spare_failure,mix.def,mix.v,,kind,cluster 01 lacks xor)
+	$(call own_spare_failure,mix.def,mix.v,,slvt,INVxp33_ASAP7_75t_SL (SLVT))
+	$(call own_spare_failure,mix.def,mix.v,,master,spare_01_nand0 is NAND2xp5_ASAP7_75t_R)
+	$(call own_spare_failure,mix.def,mix.v,,name,spare_01_and0 is not named)
+	$(call own_spare_failure,mix.def,base.v,,layout,spare_01_xor0 is in the netlist but not in the DEF)
+	$(call own_spare_failure,base.def,base.v,--share-limits 0.8 1.2,share,outside the limits)
+	$(call own_spare_failure,base.def,base.v,--keep-out,keep_out,the keep-out is missing)
+	$(call own_spare_failure,nodecap.def,base.v,,decap,holds no decap)
+	$(call own_spare_failure,keepout.def,base.v,,blocked_decap,1 decap cell in a placement blockage)
+	$(call own_spare_failure,keepout.def,base.v,,blocked_filler,4 filler cells in a placement blockage)
+	$(call own_spare_failure,keepout.def,base.v,,blocked_spare,1 spare cell in a placement blockage)
+	$(call own_spare_failure,base.def,missing.v,,missing,cannot check: netlist)
 
 own-test-reset:
 	$(call own_expect_failure,$(own_make) own-reset-rtl OWN_OUT=$(OWN_TEST_OUT) OWN_RESET_RTL_LISTS= \

@@ -10,6 +10,8 @@ BUFFER = re.compile(r"(BUFx|HB\dx)")
 INVERTER = re.compile(r"(INVx|CKINVDCx)")
 SCAN_FLOP = re.compile(r"SDFH")
 ANY_SCAN_FLOP = re.compile(r"SDF[HL]")
+TIE = re.compile(r"TIE(HI|LO)")
+SPARE = re.compile(r"(^|[./])spare_")
 
 
 def trace_back(design, output_bit):
@@ -73,14 +75,40 @@ def block_chains(design, chains):
     return found
 
 
+def tie_driven(design, net):
+    while net is not None and not isinstance(net, tuple):
+        driver = design.drivers.get(net)
+        if driver is None:
+            return False
+        if driver[0] == "assign":
+            net = driver[1][1] if driver[1][0] == "net" else None
+            continue
+        return driver[0] == "pin" and bool(TIE.match(driver[1].master))
+    return False
+
+
 def check_every_flop(design, chained):
-    free = [instance.name for instance in design.module.instances
-            if ANY_SCAN_FLOP.match(instance.master) and instance.name not in chained]
+    """Every scan flop but the spares on one chain, and the spares on none with their clocks tied: the spares' count."""
+    flops = [instance for instance in design.module.instances if ANY_SCAN_FLOP.match(instance.master)]
+    spares = [instance for instance in flops if SPARE.search(instance.name.lstrip("\\"))]
+    on_chain = set(chained)
+    chained_spares = [instance.name for instance in spares if instance.name in on_chain]
+    if chained_spares:
+        raise NetlistError(f"{design.module.name}: spare flop {chained_spares[0]} is on a chain")
+    for instance in spares:
+        net = design.net_of(instance, "CLK")
+        if not tie_driven(design, net):
+            where = "open" if net is None else f"on {net[1] if isinstance(net, tuple) else net}"
+            raise NetlistError(f"{design.module.name}: spare flop {instance.name} has its clock {where}, "
+                               f"which no tie cell drives")
+    spare_names = {instance.name for instance in spares}
+    free = [instance.name for instance in flops if instance.name not in on_chain and instance.name not in spare_names]
     if free:
         raise NetlistError(f"{design.module.name}: {len(free)} scan flops are on no chain, such as {free[0]}")
     twice = len(chained) - len(set(chained))
     if twice:
         raise NetlistError(f"{design.module.name}: {twice} scan flops are on two chains")
+    return len(spares)
 
 
 def main():
@@ -112,15 +140,17 @@ def main():
                 raise NetlistError(f"{arguments.level} has {width} {port} bits, not {arguments.chains}")
 
         rows = []
+        spare_counts = {}
         if arguments.level == "dxb_slice":
             found = block_chains(design, arguments.chains)
-            check_every_flop(design, [flop for flops, _ in found.values() for flop in flops])
+            spare_counts["dxb_slice"] = check_every_flop(design, [flop for flops, _ in found.values() for flop in flops])
             for chain, (flops, inversions) in sorted(found.items()):
                 rows.append((chain, "", len(flops), inversions % 2))
         else:
             slice_design = Design(modules["dxb_slice"], modules, lef_pins)
             slice_chains = block_chains(slice_design, 4)
-            check_every_flop(slice_design, [flop for flops, _ in slice_chains.values() for flop in flops])
+            spare_counts["dxb_slice"] = check_every_flop(slice_design,
+                                                         [flop for flops, _ in slice_chains.values() for flop in flops])
             copies = {slice_index(instance.name): instance for instance in design.module.instances
                       if instance.master == "dxb_slice"}
             if sorted(copies) != [0, 1, 2, 3]:
@@ -155,7 +185,7 @@ def main():
                     raise NetlistError(f"scan_out[{chain}] is fed from {start[1]}")
                 own_flops += flops
                 rows.append((chain, route, length, inversions % 2))
-            check_every_flop(design, own_flops)
+            spare_counts["dxb"] = check_every_flop(design, own_flops)
     except (NetlistError, KeyError, ValueError) as error:
         print(f"scan chains: FAIL: {error}", file=sys.stderr)
         return 1
@@ -168,6 +198,8 @@ def main():
     with open(os.path.join(arguments.out, "chains.txt"), "w") as stream:
         stream.write("\n".join(table) + "\n")
     print("\n".join(table))
+    for module, count in spare_counts.items():
+        print(f"scan chains {module}: {count} spare flops, off the chains, clock tied")
 
     # TESTBENCH PARAMETERS
     lengths = ", ".join(str(length) for _, _, length, _ in rows)
