@@ -19,9 +19,10 @@ MACRO_LIBS_dxb_slice = $(ASAP7_NLDM)/fakeram_32x46.lib $(ASAP7_NLDM)/fakeregfile
 MACRO_LIBS_dxb = $(ASAP7_NLDM)/fakeram_256x64.lib
 
 # The top takes the slice as a hardened block, timed by the slow view of the
-# placed slice. DXB_SLICE_LIB= makes it a box with ports alone, for a first
-# synthesis before the slice is placed.
-DXB_SLICE_LIB ?= build/dxb_slice/abstract/dxb_slice_SS.lib
+# released slice, which both of the top's netlists were made with.
+# DXB_SLICE_LIB= makes it a box with ports alone, for a first synthesis
+# before the slice is placed.
+DXB_SLICE_LIB ?= build/dxb_slice/released/dxb_slice_SS.lib
 BLOCK_LIBS_dxb = $(DXB_SLICE_LIB)
 
 # Synthesis writes build/LEVEL/synth from the sources of rtl/LEVEL.f. The
