@@ -18,7 +18,7 @@ reports_run = $(if $(REPORTS_RUN),--run $(REPORTS_RUN))
 # stage must hold the global route's congestion report.
 REPORTS_STAGES ?= $(STAGES)
 REPORTS_UNTIMED ?= floorplan swap stitch
-REPORTS_ROUTED ?= $(filter route eco %_route %_eco,$(REPORTS_STAGES))
+REPORTS_ROUTED ?= $(filter route eco %_route %_eco spare_final,$(REPORTS_STAGES))
 reports_last = $(or $(LAST_$(1)),final)
 
 # CLOSURE EXCERPTS

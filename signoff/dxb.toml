@@ -91,6 +91,14 @@ fails = "bench"
 patch = "tests/cases/faults/memory_fault_inert.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/faults/memory_fault_zeros_inert.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/memory_fault_never_armed.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
