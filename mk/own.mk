@@ -4,7 +4,7 @@ OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist ow
   own-ir-block own-ir own-clock-slew own-spares
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
   own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start \
-  own-test-patch-cones own-test-scan-spares own-test-spares
+  own-test-patch-cones own-test-scan-spares own-test-spares own-test-layout-spares
 
 .PHONY: own-checks own-tests own-reset clock-latency clock-moves $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -306,6 +306,13 @@ own-test-scan-spares:
 	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_spare_clocked_slice.v,$(OWN_TEST_OUT)/scan_spare_clocked.log,has its clock on clk)
 	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
 	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_spare_chained_slice.v,$(OWN_TEST_OUT)/scan_spare_chained.log,spare flop spare_00_flop0 is on a chain)
+
+# The final slice with one spare flop's scan enable left open.
+own-test-layout-spares: build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.odb
+	@mkdir -p $(OWN_TEST_OUT)
+	@DATABASE=$< OUTPUT=$(OWN_TEST_OUT)/untied_spare.odb $(PNR) tests/cases/own/untie_spare.tcl \
+	  > $(OWN_TEST_OUT)/untied_spare.log 2>&1 || { tail -5 $(OWN_TEST_OUT)/untied_spare.log; exit 1; }
+	$(call own_expect_failure,$(own_make) check-layout-dxb_slice DATABASE=$(OWN_TEST_OUT)/untied_spare.odb,$(OWN_TEST_OUT)/layout_spares.log,spare flop spare_00_flop0 has SE untied)
 
 # Small hand-written layouts and netlists of four cells and two spare
 # clusters, run at the slice's distance limit. Each run looks for one fault,

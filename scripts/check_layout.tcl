@@ -444,11 +444,16 @@ proc driver_of {net} {
   }
 }
 
+# Spare flops stay off the chains, with every input tied, until a metal
+# change uses them.
 set scan_flops {}
+set spare_flops {}
 set other_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [regexp {^spare_[0-9]+_flop[0-9]+$} [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master] &&
             !([string match DFFASRHQN* $master] && [string match *u_reset_sync* [$inst getName]])} {
@@ -525,8 +530,20 @@ if {[$block findBTerm "scan_out\[$target(chains)\]"] ne "NULL"} {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   lappend chain_faults "own chains are uneven: $lengths"
 }
+foreach inst $spare_flops {
+  if {[dict exists $seen $inst]} {
+    lappend chain_faults "spare flop [$inst getName] is on chain [dict get $seen $inst]"
+  }
+  foreach pin {CLK D SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    lassign [expr {$net eq "NULL" ? {none {}} : [driver_of $net]}] kind what
+    if {$kind ne "pin" || ![string match TIE* [[[$what getInst] getMaster] getName]]} {
+      lappend chain_faults "spare flop [$inst getName] has $pin untied"
+    }
+  }
+}
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] {; }] : "$target(chains) chains, own chains of $lengths flops"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] {; }] : "$target(chains) chains, own chains of $lengths flops, [llength $spare_flops] spare flops off them"}]
 
 # The enable reaches every scan flop through a tree of buffers.
 set enable_loads 0

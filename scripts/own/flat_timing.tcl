@@ -74,11 +74,12 @@ if {$::env(CHECK) eq "slack"} {
 # CLOCK ARRIVALS
 
 # Register clock pins, leaving out the clock gates, whose outputs are clocks
-# themselves, and then every clock pin of the memories.
+# themselves, and then every clock pin of the memories. Spare flops have
+# their clocks tied and are no sinks of the tree.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] in $macros} {
+  if {[get_property $cell ref_name] in $macros || [regexp {(^|/)spare_[0-9]+_flop[0-9]+$} [get_full_name $cell]]} {
     continue
   }
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
