@@ -135,7 +135,7 @@ build/%.def: build/%.odb ;
 
 # The final stage writes the netlist and the extracted wires beside its
 # database.
-$(foreach level,$(LEVELS),$(foreach stage,$(sort $(RELEASED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
