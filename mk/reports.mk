@@ -17,6 +17,7 @@ reports_run = $(if $(REPORTS_RUN),--run $(REPORTS_RUN))
 # that route in detail must count the router's violations, and the route
 # stage must hold the global route's congestion report.
 REPORTS_STAGES ?= $(STAGES)
+LEVEL_STAGES_dxb_slice = $(filter-out patch%,$(REPORTS_STAGES))
 REPORTS_UNTIMED ?= floorplan swap stitch
 REPORTS_ROUTED ?= $(filter route eco %_route %_eco spare_final,$(REPORTS_STAGES))
 reports_last = $(or $(LAST_$(1)),final)
@@ -29,7 +30,7 @@ closure-excerpts:
 	@failed=0; \
 	$(foreach level,$(REPORTS_LEVELS), \
 	  $(PYTHON) scripts/reports/closure.py --level $(level) --build $(REPORTS_BUILD) \
-	    --stages "$(REPORTS_STAGES)" --last $(call reports_last,$(level)) --untimed "$(REPORTS_UNTIMED)" \
+	    --stages "$(or $(LEVEL_STAGES_$(level)),$(REPORTS_STAGES))" --last $(call reports_last,$(level)) --untimed "$(REPORTS_UNTIMED)" \
 	    --routed "$(REPORTS_ROUTED)" --congestion route \
 	    --target "make closure-excerpts" $(reports_run) --out $(REPORTS_OUT)/$(level)_closure.txt || failed=1;) \
 	exit $$failed

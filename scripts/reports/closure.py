@@ -65,6 +65,10 @@ def slack_groups(lines):
                 groups.append(current)
                 area = None
             current["slack"].append(line)
+        elif line.startswith("[WARNING STA-3366]"):
+            # The timer's note on nets without parasitics comes at its first
+            # query, between the area and the slack it reports.
+            current = None
         else:
             current = None
             if line.strip():
