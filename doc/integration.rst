@@ -1,7 +1,59 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). Release 1.1 adds remote mute (Release 1.1 below). It is signed off in run r20, the release run of release 1.1. Release 1.0 (commit a3ed9ee) was signed off in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). Release 1.2 adds spare cells and decap (Release 1.2 below), and its rehearsal is run r22. Release 1.1 (commit ec551ac), which adds remote mute, was signed off in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells and decap to both levels and changes no function, port, pin, outline, bump or supply pin. Every released cell of both levels keeps its place and size (Blenheim-DXB specification, Release 1.2 spare stages). The scan chains are those of release 1.1, with the same lengths and inversions (Test).
+
+Both levels hold clusters of spare cells for a later metal-only change. A cluster holds one each of ``SDFHx1``, ``ICGx1``, ``BUFx2``, ``NAND2xp33``, ``NOR2xp33``, ``AOI22xp33``, ``OAI22xp33``, ``XOR2xp5`` and ``INVxp33``, all of the regular threshold, with its own ``TIEHIx1`` and ``TIELOx1``. Every spare input is tied within its cluster, the flops' and clock gates' clocks included, and no spare output is loaded. The spare flops are on no chain and are no sinks of the clock tree. Spare instances are named ``spare_<NN>_<kind><k>``, and their tie nets ``spare_<NN>_low`` and ``spare_<NN>_high``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Largest distance from a placed cell to a cluster
+     - Decap cells
+   * - ``dxb_slice``
+     - 17
+     - 187 (21.3 um2)
+     - 15.9 um (limit 25 um)
+     - 15,678 (3,131.9 um2, 92.5% of the free area)
+   * - ``dxb``
+     - 13
+     - 143 (16.3 um2, 1.17% of the placed cells)
+     - 32.5 um (limit 40 um)
+     - 42,640 (12,175.9 um2, 98.7% of the free area)
+
+The figures are from ``make own-spares`` in run r22, and ``runs/pictures/dxb_slice_spares.png`` and ``runs/pictures/dxb_spares.png`` show where the clusters stand. The kit gives decap no Liberty view, so the decap is not counted as capacitance anywhere in these notes.
+
+A metal change maps each new gate onto the nearest free spare of its kind and takes the spare's inputs off its tie nets. A new register uses a spare flop, clocked through its cluster's ``BUFx2`` from the parent net of the leaf that clocks its neighbours, and joins the nearest chain link by metal. The chain lengths in Test then change, and the release's notes give the new ones.
+
+The slice's GDS, netlist, Liberty and SPEF of release 1.2 are new, with timing from the new extraction. Its LEF and its three hand-off SDCs are release 1.0's, byte for byte. The new views' SHA-256 hashes (run r22) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - GDS (``dxb_slice.gds``)
+     - ``19c61831f1a753840354a5a272f8f551d3a13bb9b7208c108d88e95a0c18f521``
+   * - Netlist (``dxb_slice.v``)
+     - ``21c463ab70dc0fd0bab629aae2b90ed7e77d20c63c03c6dbb5c7c55ab3615fc6``
+   * - Liberty, SS (``dxb_slice_SS.lib``)
+     - ``72d5d3e4d17284631c86beb1b667b756345c5292d5c34ccf173d2a6eada0e94f``
+   * - Liberty, TT (``dxb_slice_TT.lib``)
+     - ``c3c96b0a0f4ba8deb3e03f604b2dfa226d8c4fd67437eea360d933614b3bf7e1``
+   * - Liberty, FF (``dxb_slice_FF.lib``)
+     - ``bd563be4f32ab03601e4054edd07d3c58095fe9c79d567d43ba4f9fde017df2b``
+   * - SPEF, every corner (``dxb_slice_<corner>.spef``)
+     - ``78a1203d0763de19db8fca9e45381605004f454ac29e68694a4d6328115fd199``
+
+The top's hand-off SDCs equal release 1.1's as well, so every port budget of both levels counts from the same reference register as in release 1.1. The spare flops have no clock and take no part in that choice. The flat timing's reference register moved with the new extraction (Timing figures and their correlation).
 
 Release 1.1
 -----------
@@ -92,7 +144,7 @@ Clocks, modes and reset
 
 The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
 
-The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r20).
+The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r22). The spare flops have their clocks tied and are not among them.
 
 .. list-table::
    :header-rows: 1
@@ -106,39 +158,39 @@ The chip's clock tree must balance against the block's own insertion delay. The 
    * - func, bist
      - SS
      - 18,259
-     - 401.3
-     - 422.0
-     - 459.0
+     - 401.5
+     - 422.1
+     - 459.1
    * - shift
      - SS
      - 18,259
-     - 414.5
-     - 435.3
-     - 472.3
+     - 414.8
+     - 435.4
+     - 472.4
    * - func, bist
      - TT
      - 18,259
-     - 279.2
-     - 298.5
-     - 321.2
+     - 279.4
+     - 298.6
+     - 321.3
    * - shift
      - TT
      - 18,259
-     - 289.6
-     - 308.9
+     - 289.7
+     - 309.0
      - 331.6
    * - func, bist
      - FF
      - 18,259
-     - 209.5
+     - 209.6
      - 227.9
      - 242.8
    * - shift
      - FF
      - 18,259
-     - 217.3
-     - 235.7
-     - 250.6
+     - 217.5
+     - 235.8
+     - 250.7
 
 ``test_mode`` and ``bist_en`` are static and must not change while a clock runs. ``rst_n`` may assert at any time. It is synchronized inside, so its release needs no timing from the chip, and it must stay low for at least 4 cycles of ``clk_core``. After the release the block clears its memories and takes beats from the 260th edge on.
 
@@ -169,7 +221,7 @@ Every port is buffered inside the block. The budgets assume a BUFx2 driver and a
 Test
 ----
 
-The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r20), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0.
+The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r22), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0, and release 1.2 changed no chain. The spare flops of both levels are on no chain, with their scan pins tied.
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +247,14 @@ For the memory test, raise ``bist_en`` with ``rst_n`` high and the scan controls
 Power and IR drop
 -----------------
 
-The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.94 mW at TT in run r20). Sign-off's power check runs the same test, seed and period itself.
+The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.97 mW at TT in run r22). Sign-off's power check runs the same test, seed and period itself.
 
 The specification allows 3% of static drop per rail and 2% at any clock buffer, clock gate or the clock mux, at 1.25 times the virus power. It shares these between the levels: 1.8% for the top and 0.6% for a slice per rail, and at clock cells 1.2% for the top and 0.4% for a slice, at the virus power. ``make own-ir-block`` analyses the whole block flat, with each slice copy's cells drawing their own current where they stand and the bumps as the only sources (Blenheim-DXB specification, Power grid and IR drop).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r20
+   * - Figure, run r22
      - Limit
      - VDD
      - VSS
@@ -216,14 +268,14 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - 1.164%
    * - Top alone (sign-off), virus power
      - 1.8%
-     - 1.074%
+     - 1.095%
      - 1.204%
    * - Slice alone (sign-off), virus power
      - 0.6%
-     - 0.175%
+     - 0.176%
      - 0.219%
 
-Power under the virus run at TT is 108.9 mW for the whole block from the flat analysis (run r20), memories at their estimate included.
+Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r22), memories at their estimate included. The spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
 
 Limits of these views
 ---------------------
@@ -304,3 +356,5 @@ A timer that reads the hand-off files and takes the late arrival at a ``-referen
 Not compared were the TT corner, the shift mode and why each timer takes the arrival that it does, which was seen in their reports only. Neither extraction has been measured against a reference.
 
 On release 1.1's layouts (run r20) the flow gives the top 17.6 ps, sign-off 43.4 ps and the flat timing 9.1 ps. The flow's and sign-off's worst paths are the same as before at ``scan_out[6]``, and sign-off's worst is now the input ``scan_in[0]`` into slice 0 at 43.4 ps, with ``scan_out[6]`` at 43.8 ps. The flat figure fell because the 69 new registers moved the mean clock arrival, and with it the flat timing's reference register, from a register in slice 1 to one in slice 0 (``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``), which shares only the top's clock tree with the launching register in slice 1. The credit for the shared clock path fell from 33.6 ps to 16.4 ps, and the path itself is release 1.0's.
+
+On release 1.2's layouts (run r22) the flow gives the top 17.5 ps, sign-off 43.4 ps and the flat timing 16.8 ps, at the same port and on the same path. The new extraction of both levels, with the spares' tie nets, the nets routed again beside them and the decap in place of fill, made every register clock pin of the flat design 0.05 to 0.27 ps later and the mean arrival 0.12 ps later (``make own-skew`` in runs r20 and r22). The register nearest the mean then changed from ``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``, now 0.06 ps off it, to the top's ``u_delay.wave[3]``, 0.01 ps off it. That register shares more of the top's clock tree with the launching register, so the credit for the shared clock path rose from 16.4 ps to 22.8 ps, and the flat slack from 9.1 ps to 16.8 ps. The hand-off SDCs and the levels' own constraints keep release 1.1's reference pins, so no port budget moved. A choice among registers that lie within hundredths of a picosecond of the mean can move again with any new extraction, by about as much as it moved here.

@@ -274,8 +274,8 @@ Every spare input is on its cluster's tie nets, and no spare output is loaded. T
 
 The count and the spread differ by level:
 
-- Slice. The layout holds standard cells, taps and macros within 54% of the core (Floorplan). Release 1.0 left 53.72%, which is 21.88 um2 below 54%, so the slice takes as many clusters as fit in that room: 17 clusters of 11 cells, 21.32 um2, for 53.99%.
-- Top. The top has no utilization target and takes about 1% of its 12,185 placed cells, at least 12 clusters. Every placed cell of the top must lie within 40 um of a cluster, the cells by the clock, reset and test pins at both ends of the middle channel included, and that needs 13 clusters: 143 cells, 1.17%.
+- Slice. The layout holds standard cells, taps and macros within 54% of the core (Floorplan). Release 1.0 left 53.72%, which is 21.88 um2 below 54%, so the slice takes as many clusters as fit in that room: 17 clusters of 11 cells, 21.32 um2, for 53.99% (run r22).
+- Top. The top has no utilization target and takes about 1% of its 12,185 placed cells, at least 12 clusters. Every placed cell of the top must lie within 40 um of a cluster, the cells by the clock, reset and test pins at both ends of the middle channel included, and that needs 13 clusters: 143 cells, 1.17% (run r22).
 - In the slice every placed cell lies within 25 um of a cluster. The clusters are spread over the placed cells by a farthest-first choice, after which each cluster moves to the middle of the cells nearest it. The sites are chosen 3 um inside each limit, to leave room for legalization.
 
 A metal change then proceeds as follows. The changed RTL is synthesized as usual, and each new gate is mapped onto the nearest free spare of its kind, or onto a few NAND, NOR and inverter spares where its kind is missing. A spare's inputs are taken off the tie nets and put on the signals. A new register uses a spare flop, clocked through its cluster's clock buffer from the parent net of the leaf that clocks its neighbours, so that its arrival matches theirs and no leaf gains a load. A register that loads on an enable uses the cluster's clock gate in the same way. A used flop's ``SI`` and ``SE`` and its output join the nearest link of a chain in the same metal change, and the new chain lengths go into the integration notes. The router then wires the changed nets on the routed layout with every cell in place.

@@ -222,3 +222,39 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,694
+   * - r21
+     - dxb_slice
+     - spares and decap, SIGNOFF PASS on the working build; two own checks failed on the spare flops
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,550
+   * - r21
+     - dxb
+     - spares and decap, SIGNOFF PASS on the working build
+     - +43.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,711
+   * - r22
+     - dxb_slice
+     - SIGNOFF PASS and release 1.2 rehearsal on both levels, clean checkout of d298a92
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,550
+   * - r22
+     - dxb
+     - SIGNOFF PASS and release 1.2 rehearsal on both levels, clean checkout of d298a92
+     - +43.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,711
