@@ -141,22 +141,22 @@ The change for release 1.2, spare cells and decap on the released layouts, was r
      - The top's stages read one folder of slice views. Once the slice ends with a spare stage, the rebuilt release 1.0 and 1.1 tops are timed and repaired against release 1.2's slice Liberty, and the release 1.0 hash check of the slice's views fails. Run r20 recorded only a prefix of the release 1.1 top's DEF hash.
      - Serious
      - The released slice views are written from the slice's released final stage into a folder of their own, which the top's synthesis, the rebuilt release 1.0 and 1.1 tops and the hash check read. Release 1.2's views come from the new stage. The full hashes of the release 1.1 start come from run r20, a clean build of the release 1.1 commit.
-     - ``make signoff`` from a clean checkout, which checks both released starts by SHA-256 (``make release-check``) before the spare stages, see run r22. ``make own-tests`` shows the check failing on a changed hash of each release.
+     - ``make signoff`` from a clean checkout, which checks both released starts by SHA-256 (``make release-check``) before the spare stages, see runs r22 and r23. ``make own-tests`` shows the check failing on a changed hash of each release.
    * - 4.2
      - The slice's layout check holds cells, taps and macros within 48 to 54% of the core. Release 1.0 left 53.72%, about 22 um2. 350 spares in x1 sizes add about 50 um2 (54.4%), and even 1% of the cells in the smallest sizes adds about 26 um2 (54.05%).
      - Serious
      - The slice's cluster count is derived from the room under 54%, in small drives (17 clusters, 21.32 um2). The top, which has no utilization target, takes about 1% (13 clusters, 1.17%).
-     - The layout check on the final slice and the project's spare check (count, area, spread), see run r22
+     - The layout check on the final slice and the project's spare check (count, area, spread), see runs r22 and r23
    * - 4.3
      - Spare scan flops on no chain fail the project's scan check, which fails on any scan flop that no chain passes.
      - Serious
      - Spare flops stay off the chains with every input tied. The scan check names them as spares, fails when a spare's clock is not tied or a spare is on a chain, and still fails on any other unchained scan flop. A used spare is stitched in by metal in release 1.3.
-     - The scan check on both final netlists, see run r22, and its bad inputs in ``make own-tests`` (an unchained scan flop that is no spare, a spare with a clock, a spare on a chain)
+     - The scan check on both final netlists, see runs r22 and r23, and its bad inputs in ``make own-tests`` (an unchained scan flop that is no spare, a spare with a clock, a spare on a chain)
    * - 4.4
      - Spare flops clocked from leaf nets add about 158 register clock pins. The port budgets' reference register is picked at the mean clock arrival over all register clock pins. In release 1.1, 69 new registers moved it and cut the flat setup slack from 27.5 to 9.1 ps. A similar move could take more than the 9.1 ps left, with nothing released repairable, and would move the hand-off reference pins.
      - Serious
      - Every spare input is tied, the flops' clock pins included. In release 1.3 a used spare flop is clocked through its cluster's clock buffer from a leaf's parent net. The reference registers stay those of release 1.1.
-     - Flat timing, skew and clock transition on the final layouts, and the hand-off SDCs, whose reference pins equal release 1.1's, see run r22
+     - Flat timing, skew and clock transition on the final layouts, and the hand-off SDCs, whose reference pins equal release 1.1's, see runs r22 and r23
    * - 4.5
      - With faults planted in several memories of one run, a mutant that breaks slice 2's memory test survives, because another slice's fault raises the shared ``bist_fail``. The bench cannot look inside the design.
      - Serious

@@ -1,7 +1,7 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). Release 1.2 adds spare cells and decap (Release 1.2 below), and its rehearsal is run r22. Release 1.1 (commit ec551ac), which adds remote mute, was signed off in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). Release 1.2 (commit 1da3a68) adds spare cells and decap (Release 1.2 below). It is signed off in run r23, the release run of release 1.2. Release 1.1 (commit ec551ac), which adds remote mute, was signed off in run r20, and release 1.0 (commit a3ed9ee) in run r12.
 
 Release 1.2
 -----------
@@ -29,11 +29,11 @@ Both levels hold clusters of spare cells for a later metal-only change. A cluste
      - 32.5 um (limit 40 um)
      - 42,640 (12,175.9 um2, 98.7% of the free area)
 
-The figures are from ``make own-spares`` in run r22, and ``runs/pictures/dxb_slice_spares.png`` and ``runs/pictures/dxb_spares.png`` show where the clusters stand. The kit gives decap no Liberty view, so the decap is not counted as capacitance anywhere in these notes.
+The figures are from ``make own-spares`` in run r23, and ``runs/pictures/dxb_slice_spares.png`` and ``runs/pictures/dxb_spares.png`` show where the clusters stand. The kit gives decap no Liberty view, so the decap is not counted as capacitance anywhere in these notes.
 
 A metal change maps each new gate onto the nearest free spare of its kind and takes the spare's inputs off its tie nets. A new register uses a spare flop, clocked through its cluster's ``BUFx2`` from the parent net of the leaf that clocks its neighbours, and joins the nearest chain link by metal. The chain lengths in Test then change, and the release's notes give the new ones.
 
-The slice's GDS, netlist, Liberty and SPEF of release 1.2 are new, with timing from the new extraction. Its LEF and its three hand-off SDCs are release 1.0's, byte for byte. The new views' SHA-256 hashes (run r22) are:
+The slice's GDS, netlist, Liberty and SPEF of release 1.2 are new, with timing from the new extraction. Its LEF and its three hand-off SDCs are release 1.0's, byte for byte. The new views' SHA-256 hashes (run r23) are:
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ Clocks, modes and reset
 
 The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
 
-The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r22). The spare flops have their clocks tied and are not among them.
+The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r23). The spare flops have their clocks tied and are not among them.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ Every port is buffered inside the block. The budgets assume a BUFx2 driver and a
 Test
 ----
 
-The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r22), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0, and release 1.2 changed no chain. The spare flops of both levels are on no chain, with their scan pins tied.
+The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r23), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0, and release 1.2 changed no chain. The spare flops of both levels are on no chain, with their scan pins tied.
 
 .. list-table::
    :header-rows: 1
@@ -247,14 +247,14 @@ For the memory test, raise ``bist_en`` with ``rst_n`` high and the scan controls
 Power and IR drop
 -----------------
 
-The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.97 mW at TT in run r22). Sign-off's power check runs the same test, seed and period itself.
+The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.97 mW at TT in run r23). Sign-off's power check runs the same test, seed and period itself.
 
 The specification allows 3% of static drop per rail and 2% at any clock buffer, clock gate or the clock mux, at 1.25 times the virus power. It shares these between the levels: 1.8% for the top and 0.6% for a slice per rail, and at clock cells 1.2% for the top and 0.4% for a slice, at the virus power. ``make own-ir-block`` analyses the whole block flat, with each slice copy's cells drawing their own current where they stand and the bumps as the only sources (Blenheim-DXB specification, Power grid and IR drop).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r22
+   * - Figure, run r23
      - Limit
      - VDD
      - VSS
@@ -275,7 +275,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - 0.176%
      - 0.219%
 
-Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r22), memories at their estimate included. The spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
+Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r23), memories at their estimate included. The spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
 
 Limits of these views
 ---------------------
@@ -357,4 +357,4 @@ Not compared were the TT corner, the shift mode and why each timer takes the arr
 
 On release 1.1's layouts (run r20) the flow gives the top 17.6 ps, sign-off 43.4 ps and the flat timing 9.1 ps. The flow's and sign-off's worst paths are the same as before at ``scan_out[6]``, and sign-off's worst is now the input ``scan_in[0]`` into slice 0 at 43.4 ps, with ``scan_out[6]`` at 43.8 ps. The flat figure fell because the 69 new registers moved the mean clock arrival, and with it the flat timing's reference register, from a register in slice 1 to one in slice 0 (``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``), which shares only the top's clock tree with the launching register in slice 1. The credit for the shared clock path fell from 33.6 ps to 16.4 ps, and the path itself is release 1.0's.
 
-On release 1.2's layouts (run r22) the flow gives the top 17.5 ps, sign-off 43.4 ps and the flat timing 16.8 ps, at the same port and on the same path. The new extraction of both levels, with the spares' tie nets, the nets routed again beside them and the decap in place of fill, made every register clock pin of the flat design 0.05 to 0.27 ps later and the mean arrival 0.12 ps later (``make own-skew`` in runs r20 and r22). The register nearest the mean then changed from ``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``, now 0.06 ps off it, to the top's ``u_delay.wave[3]``, 0.01 ps off it. That register shares more of the top's clock tree with the launching register, so the credit for the shared clock path rose from 16.4 ps to 22.8 ps, and the flat slack from 9.1 ps to 16.8 ps. The hand-off SDCs and the levels' own constraints keep release 1.1's reference pins, so no port budget moved. A choice among registers that lie within hundredths of a picosecond of the mean can move again with any new extraction, by about as much as it moved here.
+On release 1.2's layouts (run r23) the flow gives the top 17.5 ps, sign-off 43.4 ps and the flat timing 16.8 ps, at the same port and on the same path. The new extraction of both levels, with the spares' tie nets, the nets routed again beside them and the decap in place of fill, made every register clock pin of the flat design 0.05 to 0.27 ps later and the mean arrival 0.12 ps later (``make own-skew`` in runs r20 and r23). The register nearest the mean then changed from ``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``, now 0.06 ps off it, to the top's ``u_delay.wave[3]``, 0.01 ps off it. That register shares more of the top's clock tree with the launching register, so the credit for the shared clock path rose from 16.4 ps to 22.8 ps, and the flat slack from 9.1 ps to 16.8 ps. The hand-off SDCs and the levels' own constraints keep release 1.1's reference pins, so no port budget moved. A choice among registers that lie within hundredths of a picosecond of the mean can move again with any new extraction, by about as much as it moved here.

@@ -258,3 +258,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,711
+   * - r23
+     - dxb_slice
+     - SIGNOFF PASS and release 1.2 on both levels, clean checkout of 1da3a68
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,550
+   * - r23
+     - dxb
+     - SIGNOFF PASS and release 1.2 on both levels, clean checkout of 1da3a68
+     - +43.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 1,711

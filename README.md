@@ -4,13 +4,13 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.2 adds spare-cell clusters and decap to both levels, placed in the free sites of the released layouts with every released cell in place, so that a later fix can be made in metal alone. Its rehearsal from a clean checkout, run r22, gave `SIGNOFF PASS` from the `signoff` command on both levels in `make signoff`, the frozen check of every released cell's place and the check of both released starts included, and passed every check of the project's own, `make handoff` and `signoff run --release` on both levels, with nothing in `signoff/pending` (Release 1.2 below). Release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.2 adds spare-cell clusters and decap to both levels, placed in the free sites of the released layouts with every released cell in place, so that a later fix can be made in metal alone. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place and the check of both released starts included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r23, Release 1.2 below). Release 1.2 is commit 1da3a68, signed off in run r23; the commit after it adds only that run's record and report excerpts and points the documents at it. Release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, and release 1.2 changed no RTL.
 
 ## Targets and results
 
-Figures come from run r22 in `runs/`, the rehearsal of release 1.2 from a clean checkout, whose report excerpts are in `runs/reports/`. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r23 in `runs/`, the release run of release 1.2 from a clean checkout, whose report excerpts are in `runs/reports/`. Its rehearsal, run r22, gave the same figures. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Release 1.2 adds spare cells and decap to both levels and changes no RTL, port, 
 
 The slice's release 1.0 views, which releases 1.0 and 1.1 shipped, stand in a folder of their own for the rebuilt release 1.0 and 1.1 tops. `make signoff` first rebuilds the slice's release 1.0 views, release 1.0's routed top and release 1.1's routed top and checks them against `release/1.0/SHA256SUMS` and `release/1.1/SHA256SUMS`, whose release 1.1 hashes come from run r20, the clean build of commit ec551ac. The spare stages then start from those layouts with every released cell locked. Sign-off's frozen check counts 187 cells added to the slice and 143 to the top, none removed, resized or moved, and 52 and 38 nets routed again. Setup, hold, skew, clock transition and the whole block's IR drop are within 0.2 ps and 0.01% of release 1.1's. The flat setup slack rose to 16.8 ps, because the new extraction moved the flat timing's reference register (integration notes, Timing figures and their correlation). The hand-off SDCs of both levels equal release 1.1's.
 
-Release 1.2 also arms each planted memory fault for one memory test only, so that the four fault runs test every one of the 36 memories alone, slice 2 included, and the memory models share one fault-plant package (test plan, Runs). Sign-off's mutants were drawn four times on each level with this bench (test plan, Mutants that survive). The run records are `runs/r21-spares-working.rst` and `runs/r22-release-1.2-rehearsal.rst`.
+Release 1.2 also arms each planted memory fault for one memory test only, so that the four fault runs test every one of the 36 memories alone, slice 2 included, and the memory models share one fault-plant package (test plan, Runs). Sign-off's mutants were drawn four times on each level with this bench (test plan, Mutants that survive). The release run, r23, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of commit 1da3a68, with `SIGNOFF PASS` on both levels (`runs/r23-release-1.2.rst`). The rehearsal r22 on commit d298a92 and the working run r21 have their own records.
 
 ## Release 1.1
 
