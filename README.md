@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.2 adds spare-cell clusters and decap to both levels, placed in the free sites of the released layouts with every released cell in place, so that a later fix can be made in metal alone. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place and the check of both released starts included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r23, Release 1.2 below). Release 1.2 is commit 1da3a68, signed off in run r23; the commit after it adds only that run's record and report excerpts and points the documents at it. Release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.2 adds spare-cell clusters and decap to both levels, placed in the free sites of the released layouts with every released cell in place, so that a later fix can be made in metal alone. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place and the check of both released starts included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r23, Release 1.2 below). Release 1.2 is commit 1da3a68, signed off in run r23; the commits after it add only that run's record and report excerpts and point the documents at it. Release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, and release 1.2 changed no RTL.
 
@@ -74,7 +74,7 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 * Mutants that no test catches, each with its reason in the test plan (Top-level testbench, Mutants that survive): in sign-off's draw, slice 13 and 99 and top 20 and 98; in the further draws with `--seed 2` to `4`, slice 28, 10, 12, 96, 100 and 108 and top 5, 97, 1, 21, 101 and 103.
 * Each memory model holds its planted faults on one word, so a memory test that is broken for other words alone still goes unseen.
 * The top's spare clusters in the band beside the delay memories are spread over up to 12 rows, since few sites are free there, and a metal change that uses one of them has longer wires.
-* Sign-off's own analysis of the top reads 1.095% on VDD at the clock buffer of delay memory 5, against 0.938% there in release 1.1, with the same power, so the top's margin at its own clock cells fell to 0.105% of the 1.2% share. Only the cells of that 6 um row between two delay memories moved by more than 0.15 mV, and the decap replaced the row's fillers there. The whole-block analysis reads 1.540% at that buffer in both releases. The cause in sign-off's model of that row was not traced.
+* Sign-off's own analysis of the top reads 1.095% on VDD at the clock buffer of delay memory 5, against 0.938% there in release 1.1, with the same power, so the top's margin at its own clock cells fell to 0.105% of the 1.2% share. Only the cells of that 6 um row between two delay memories moved by more than 0.15 mV, and the decap replaced the row's fillers there. The supply wires and vias of the two DEFs are byte for byte the same, and so is the power, so the change lies in how sign-off's analysis joins that row's cells to the rails. It was not traced further. The whole-block analysis reads 1.540% at that buffer in both releases.
 * The decap's capacitance is not known, since the kit gives it no Liberty view, and no IR or noise figure counts it.
 
 ## Building
