@@ -259,7 +259,7 @@ PICTURE_WIDTH_dxb := 1200
 picture-%: runs/pictures/%.png
 	@echo "wrote $<"
 
-runs/pictures/%.png: build/%/$$(LAST_$$*)/$$*.def flow/common/picture.tcl
+runs/pictures/%.png: build/%/$$(LAST_$$*)/$$*.def flow/common/picture.tcl flow/common/read_layout.tcl
 	@mkdir -p $(@D)
 	@LEVEL=$* DEF=$< PICTURE=$@ WIDTH=$(PICTURE_WIDTH_$*) \
 	BLOCK_LEFS="$(MACRO_LEFS_$*)" \
@@ -268,7 +268,7 @@ runs/pictures/%.png: build/%/$$(LAST_$$*)/$$*.def flow/common/picture.tcl
 
 # The cells that release 1.1 added to the top, highlighted on its final
 # layout.
-runs/pictures/dxb_patch.png: build/dxb/patch_final/dxb.def flow/common/patch_picture.tcl flow/common/boxes_picture.py
+runs/pictures/dxb_patch.png: build/dxb/patch_final/dxb.def flow/common/patch_picture.tcl flow/common/boxes_picture.py flow/common/read_layout.tcl
 	@mkdir -p $(@D)
 	@DEF=$< BOXES=build/dxb/patch_final/patch_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" \
 	RELEASED=build/dxb/patch/released.txt \
@@ -280,7 +280,7 @@ runs/pictures/dxb_patch.png: build/dxb/patch_final/dxb.def flow/common/patch_pic
 	  || { tail -25 build/dxb/patch_final/patch_picture.log; exit 1; }
 
 # The spare clusters and decap of release 1.2 on each level's final layout.
-runs/pictures/%_spares.png: build/%/$$(LAST_$$*)/$$*.def flow/common/spare_picture.tcl flow/common/boxes_picture.py
+runs/pictures/%_spares.png: build/%/$$(LAST_$$*)/$$*.def flow/common/spare_picture.tcl flow/common/boxes_picture.py flow/common/read_layout.tcl
 	@mkdir -p $(@D)
 	@DEF=$< BOXES=build/$*/$(LAST_$*)/spare_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_$*)" \
 	openroad -no_splash -exit flow/common/spare_picture.tcl > build/$*/$(LAST_$*)/spare_picture.log 2>&1 \
