@@ -6,7 +6,7 @@ POPPY := poppy
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: synth-dxb_slice synth-dxb synth-dxb-start equiv-dxb_slice equiv-dxb FORCE
+.PHONY: synth-dxb_slice synth-dxb synth-dxb-start synth-dxb-1.1 equiv-dxb_slice equiv-dxb FORCE
 FORCE:
 
 # LIBRARIES
@@ -27,23 +27,26 @@ BLOCK_LIBS_dxb = $(DXB_SLICE_LIB)
 
 # Synthesis writes build/LEVEL/synth from the sources of rtl/LEVEL.f. The
 # top's layout starts from build/dxb/start, the netlist of its release 1.0
-# sources, on which release 1.1 is made as a patch.
+# sources, on which release 1.1 is made as a patch from build/dxb/synth_1.1,
+# the netlist of its release 1.1 sources.
 synth_level = $(firstword $(subst /, ,$(1)))
-synth_list = $(if $(filter %/start,$(1)),release/1.0,rtl)/$(call synth_level,$(1)).f
+synth_folder = $(or $(if $(filter %/start,$(1)),release/1.0),$(if $(filter %/synth_1.1,$(1)),release/1.1),rtl)
+synth_list = $(call synth_folder,$(1))/$(call synth_level,$(1)).f
 list_files = $(shell sed -e 's|//.*||' -e 's|#.*||' $(1))
 
 # SYNTHESIS
 # The stamp holds the hashes of everything that synthesis reads and is
 # rewritten only when one of them changes, so dates alone rerun nothing.
 .PRECIOUS: build/%/inputs.sha256
-build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256: build/%/inputs.sha256: FORCE
+build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 \
+  build/dxb/synth_1.1/inputs.sha256: build/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version && sha256sum $(call synth_list,$*) $(call list_files,$(call synth_list,$*)) \
 	  constraints/$(call synth_level,$*)/func.sdc tools/synth.tcl $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
 	  $(BLOCK_LIBS_$(call synth_level,$*)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256: $(DXB_SLICE_LIB)
+build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 build/dxb/synth_1.1/inputs.sha256: $(DXB_SLICE_LIB)
 
 build/%/synth.v: build/%/inputs.sha256
 	@rm -rf $@ $(@D)/stages
@@ -59,6 +62,7 @@ build/%/synth.v: build/%/inputs.sha256
 synth-dxb_slice: build/dxb_slice/synth/synth.v
 synth-dxb: build/dxb/synth/synth.v
 synth-dxb-start: build/dxb/start/synth.v
+synth-dxb-1.1: build/dxb/synth_1.1/synth.v
 
 # EQUIVALENCE
 # The RTL is proved against the placed netlist by default, with scan held off
