@@ -32,6 +32,7 @@ module dxb_decoder
   localparam logic [3:0] OP_DELAY = 4'd2;
   localparam logic [3:0] OP_SWAP = 4'd3;
   localparam logic [3:0] OP_MUTE = 4'd4;
+  localparam logic [3:0] OP_LOCK = 4'd5;
   localparam logic [4:0] SWAP_SPACING = 5'd31;  // frames between swaps, less one
 
   logic [BEATS-1:0][CONTROL_BITS-1:0] packet;
@@ -52,6 +53,9 @@ module dxb_decoder
   logic [4:0]                         pending;    // frames still to reject, from the next one
   logic [4:0]                         since_swap; // frames since the last swap, held at 31
   logic [4:0]                         since_now;
+  logic                               locked;
+  logic                               locked_write;
+  logic                               lock_write;
 
   // PACKET ASSEMBLY
   for (genvar k = 0; k < BEATS; k++) begin : g_byte
@@ -95,10 +99,14 @@ module dxb_decoder
   assign fine_delay_over = ((word[7:6] == 2'd0) && (word[23:19] > 5'(FINE_DELAY_MAX)))
                         || ((word[7:6] == 2'd1) && (word[46:42] > 5'(FINE_DELAY_MAX)));
 
+  // The lock and opcode terms stand apart from the check compare, which
+  // settles last.
+  assign locked_write = locked && (opcode != OP_NONE) && (opcode < OP_MUTE);
+
   always_comb begin
     if (check != word[63:58]) begin
       reason = 3'd1;
-    end else if (opcode > OP_MUTE) begin
+    end else if (opcode > OP_LOCK) begin
       reason = 3'd2;
     end else if (pending != '0) begin
       reason = 3'd5;
@@ -106,6 +114,8 @@ module dxb_decoder
       reason = 3'd3;
     end else if ((opcode == OP_ROUTE) && fine_delay_over) begin
       reason = 3'd4;
+    end else if (locked_write) begin
+      reason = 3'd6;
     end else begin
       reason = 3'd0;
     end
@@ -135,6 +145,21 @@ module dxb_decoder
     swap_request <= (opcode == OP_SWAP) && (reason == 3'd0);
     record_mute_write <= (opcode == OP_MUTE) && (reason == 3'd0);
     fields <= word[57:4];
+  end
+
+  // CONFIGURATION LOCK
+  // An accepted lock write is the accepted packet that set no write flag,
+  // taken from the decision registers in the cycle after the decision.
+  // It applies from the next frame's packet on.
+  assign lock_write = decided && record_accepted && !route_write && !record_delay_write && !swap_request
+                   && !record_mute_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      locked <= 1'b0;
+    end else if (lock_write) begin
+      locked <= fields[12];
+    end
   end
 
   // SWAP TIMING
