@@ -1,13 +1,16 @@
 # The slice is laid out as in release 1.0. The top is laid out as in
 # release 1.0, from the netlist of its release 1.0 sources, and release 1.1
 # is patched into that routed layout from the new synthesis. Release 1.2
-# adds spare cells and decap to both released layouts. RELEASED is the
-# stage that a level's last release handed off, and LAST the one that this
-# release hands off.
+# adds spare cells and decap to both released layouts, and release 1.3
+# makes the configuration lock from the top's spares by metal alone.
+# RELEASED is the stage that releases 1.0 and 1.1 handed off, SPARE the
+# one of release 1.2, and LAST the one that this release hands off.
 RELEASED_dxb_slice := final
 RELEASED_dxb := patch_final
+SPARE_dxb_slice := spare_final
+SPARE_dxb := spare_final
 LAST_dxb_slice := spare_final
-LAST_dxb := spare_final
+LAST_dxb := lock_final
 
 include tools/tools.mk
 include tools/layout.mk
@@ -20,7 +23,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
 STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final \
-  spare spare_final
+  spare spare_final lock lock_final
 CORNERS := SS TT FF
 MODES := func shift bist
 
@@ -44,7 +47,7 @@ RELEASED_VIEWS := build/dxb_slice/released
 BLOCK_VIEWS_dxb_slice :=
 BLOCK_VIEWS_dxb := $(call view_files,dxb_slice,$(RELEASED_VIEWS))
 SPARE_VIEWS_dxb := $(call views,dxb_slice)
-SLICE_VIEWS = $(if $(filter spare spare_final,$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS))
+SLICE_VIEWS = $(if $(filter spare spare_final lock lock_final,$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS))
 
 COMMON_SCRIPTS := flow/common/setup.tcl flow/common/procs.tcl
 flow_sdc = constraints/$(1)/flow.sdc
@@ -70,6 +73,8 @@ script_patch_eco := patch_eco.tcl
 script_patch_final := final.tcl
 script_spare := spare.tcl
 script_spare_final := spare_final.tcl
+script_lock := metal.tcl
+script_lock_final := metal_final.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
@@ -85,13 +90,18 @@ previous_patch_final := patch_eco
 previous_spare_dxb_slice := $(RELEASED_dxb_slice)
 previous_spare_dxb := $(RELEASED_dxb)
 previous_spare_final := spare
+previous_lock := spare_final
+previous_lock_final := lock
 
 # RELEASE 1.1 PATCH
-PATCH_NETLIST_dxb := build/dxb/synth/synth.v
+PATCH_NETLIST_dxb := build/dxb/synth_1.1/synth.v
 PATCH_INPUTS := flow/common/patch_procs.tcl scripts/eco/patch_cones.py scripts/own/netlist.py
 
 # RELEASE 1.2 SPARE CELLS
 SPARE_INPUTS := flow/common/patch_procs.tcl scripts/eco/spare_sites.py
+
+# RELEASE 1.3 METAL PATCH
+LOCK_INPUTS := flow/common/patch_procs.tcl flow/dxb/lock_patch.txt
 
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
@@ -100,13 +110,15 @@ previous_database = build/$(1)/$(call previous,$(1),$(2))/$(1).odb
 
 stage_prerequisites = $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1))) \
   $(if $(filter patch,$(2)),$(PATCH_NETLIST_$(1))) \
-  $(if $(filter spare spare_final,$(2)),$(SPARE_VIEWS_$(1)))
+  $(if $(filter spare spare_final lock lock_final,$(2)),$(SPARE_VIEWS_$(1)))
 stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) $(call flow_sdc,$(1)) \
-  $(if $(filter clock eco patch spare,$(2)),flow/$(1)/$(2).tcl) \
+  $(if $(filter clock eco patch spare lock,$(2)),flow/$(1)/$(2).tcl) \
+  $(if $(filter lock_final,$(2)),flow/$(1)/lock.tcl) \
   $(if $(filter patch,$(2)),$(PATCH_INPUTS) $(PATCH_NETLIST_$(1))) \
   $(if $(filter patch_eco,$(2)),flow/common/patch_procs.tcl) \
   $(if $(filter spare,$(2)),$(SPARE_INPUTS)) \
-  $(if $(filter spare spare_final,$(2)),$(SPARE_VIEWS_$(1))) \
+  $(if $(filter lock,$(2)),$(LOCK_INPUTS)) \
+  $(if $(filter spare spare_final lock lock_final,$(2)),$(SPARE_VIEWS_$(1))) \
   $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp
@@ -135,7 +147,7 @@ build/%.def: build/%.odb ;
 
 # The final stage writes the netlist and the extracted wires beside its
 # database.
-$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
@@ -165,6 +177,19 @@ build/%.gds: build/%.def flow/common/stream.py $$(BLOCK_GDS_$$(notdir $$*))
 
 $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/$(LAST_$(level))/$(level).gds))
 .PHONY: $(foreach level,$(LEVELS),gds-$(level))
+
+# The layers of the top's GDS that release 1.3 changed against release
+# 1.2's, which must be metal and via layers alone.
+GDS_LAYERS := build/dxb/$(LAST_dxb)/gds_layers.txt
+
+$(GDS_LAYERS): build/dxb/$(SPARE_dxb)/dxb.gds build/dxb/$(LAST_dxb)/dxb.gds scripts/eco/gds_layers.py
+	@klayout -zz -r scripts/eco/gds_layers.py -rd before=$< -rd after=build/dxb/$(LAST_dxb)/dxb.gds \
+	  -rd names=$(PLATFORM)/KLayout/asap7.lyp -rd output=$@ > $(@D)/gds_layers.log 2>&1 \
+	  || { tail -20 $(@D)/gds_layers.log; exit 1; }
+	@tail -1 $@
+
+gds-layers: $(GDS_LAYERS)
+.PHONY: gds-layers
 
 # VIEWS
 
@@ -227,8 +252,10 @@ $(HANDOFF_ACTIVITY) &: build/activity/dxb_virus.vcd scripts/vcd_to_saif.py
 	  $(foreach copy,0 1 2 3,--scope dxb_tb.dut.u_slice$(copy)=$(HANDOFF)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif \
 	  --design dxb_tb.dut.u_slice$(copy)=dxb_slice)
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF_ACTIVITY) handoff-check-sdc \
-  handoff-check-activity
+$(HANDOFF)/dxb/dxb_gds_layers.txt: $(GDS_LAYERS) ; @mkdir -p $(@D) && cp $< $@
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF_ACTIVITY) $(HANDOFF)/dxb/dxb_gds_layers.txt \
+  handoff-check-sdc handoff-check-activity
 	@echo "hand-off views in $(HANDOFF)"
 
 include mk/handoff.mk
@@ -290,6 +317,25 @@ runs/pictures/%_spares.png: build/%/$$(LAST_$$*)/$$*.def flow/common/spare_pictu
 	  -rd picture=$@ -rd width=$(PICTURE_WIDTH_$*) >> build/$*/$(LAST_$*)/spare_picture.log 2>&1 \
 	  || { tail -25 build/$*/$(LAST_$*)/spare_picture.log; exit 1; }
 
+# The configuration lock of release 1.3 on the top's final layout: the
+# spares that it used and its wires.
+runs/pictures/dxb_lock.png: build/dxb/$(LAST_dxb)/dxb.def flow/dxb/lock_patch.txt flow/common/metal_picture.tcl \
+  flow/common/metal_wires.py flow/common/boxes_picture.py flow/common/read_layout.tcl
+	@mkdir -p $(@D)
+	@DEF=$< BOXES=build/dxb/$(LAST_dxb)/lock_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" PATCH_LIST=flow/dxb/lock_patch.txt \
+	openroad -no_splash -exit flow/common/metal_picture.tcl > build/dxb/$(LAST_dxb)/lock_picture.log 2>&1 \
+	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
+	@$(PYTHON) flow/common/metal_wires.py --def $< --patch-list flow/dxb/lock_patch.txt \
+	  --boxes build/dxb/$(LAST_dxb)/lock_boxes.txt >> build/dxb/$(LAST_dxb)/lock_picture.log \
+	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
+	@grep '^picture:' build/dxb/$(LAST_dxb)/lock_picture.log
+	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/dxb/$(LAST_dxb)/lock_boxes.txt \
+	  -rd picture=$@ -rd width=$(PICTURE_WIDTH_dxb) >> build/dxb/$(LAST_dxb)/lock_picture.log 2>&1 \
+	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
+
+picture-lock: runs/pictures/dxb_lock.png
+.PHONY: picture-lock
+
 picture-spares: $(foreach level,$(LEVELS),runs/pictures/$(level)_spares.png)
 picture-patch: runs/pictures/dxb_patch.png
 .PHONY: picture-patch picture-spares
@@ -342,25 +388,31 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # Each released start is rebuilt from committed files and must equal its
 # release byte for byte: the slice's release 1.0 views, which releases 1.0
 # and 1.1 shipped, release 1.0's routed top, from which release 1.1 is
-# patched, and release 1.1's routed top, to which release 1.2 adds spares.
-# The slice's released views stand in a folder of their own.
+# patched, release 1.1's routed top, to which release 1.2 adds spares, and
+# release 1.2's routed top and slice views, on which release 1.3 is made by
+# metal alone. The slice's release 1.0 views stand in a folder of their own.
 RELEASED_SLICE_FILES := $(addprefix $(RELEASED_VIEWS)/,dxb_slice.gds dxb_slice.v \
   $(foreach corner,$(CORNERS),dxb_slice_$(corner).spef) $(foreach mode,$(MODES),dxb_slice_$(mode).sdc)) \
   $(call view_files,dxb_slice,$(RELEASED_VIEWS))
 RELEASE_1_0 := build/dxb/final/dxb.def build/dxb/final/dxb.v $(RELEASED_SLICE_FILES)
 RELEASE_1_1 := build/dxb/patch_final/dxb.def build/dxb/patch_final/dxb.v build/dxb/patch_final/dxb.spef \
   $(RELEASED_SLICE_FILES)
+RELEASE_1_2 := $(addprefix build/dxb/$(SPARE_dxb)/dxb.,def v spef gds) \
+  $(addprefix build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.,gds v spef) $(call views,dxb_slice) \
+  $(foreach mode,$(MODES),$(HANDOFF)/dxb_slice/dxb_slice_$(mode).sdc)
 RELEASE_1_0_SUMS ?= release/1.0/SHA256SUMS
 RELEASE_1_1_SUMS ?= release/1.1/SHA256SUMS
+RELEASE_1_2_SUMS ?= release/1.2/SHA256SUMS
 
 $(RELEASED_VIEWS)/dxb_slice.gds: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.gds ; @mkdir -p $(@D) && cp $< $@
 $(RELEASED_VIEWS)/dxb_slice.v: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
 $(RELEASED_VIEWS)/dxb_slice_%.spef: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.spef ; @mkdir -p $(@D) && cp $< $@
 
-release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1))
+release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2))
 	@sha256sum --check --strict $(RELEASE_1_0_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_1_SUMS)
-	@echo "releases: the slice's views and the top's starts are those of releases 1.0 and 1.1"
+	@sha256sum --check --strict $(RELEASE_1_2_SUMS)
+	@echo "releases: the slice's views and the top's starts are those of releases 1.0, 1.1 and 1.2"
 
 .PHONY: release-check
 
@@ -385,7 +437,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
 
 $(addprefix check-final-layout-,$(LEVELS)): check-final-layout-%:
-	@DATABASE=build/$*/$(LAST_$*)/$*.odb $(MAKE) --no-print-directory check-layout-$*
+	@DATABASE=build/$*/$(LAST_$*)/$*.odb PATCH_LIST=$(OWN_PATCH_LIST_$*) $(MAKE) --no-print-directory check-layout-$*
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v)

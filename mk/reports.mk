@@ -17,9 +17,9 @@ reports_run = $(if $(REPORTS_RUN),--run $(REPORTS_RUN))
 # that route in detail must count the router's violations, and the route
 # stage must hold the global route's congestion report.
 REPORTS_STAGES ?= $(STAGES)
-LEVEL_STAGES_dxb_slice = $(filter-out patch%,$(REPORTS_STAGES))
+LEVEL_STAGES_dxb_slice = $(filter-out patch% lock%,$(REPORTS_STAGES))
 REPORTS_UNTIMED ?= floorplan swap stitch
-REPORTS_ROUTED ?= $(filter route eco %_route %_eco spare_final,$(REPORTS_STAGES))
+REPORTS_ROUTED ?= $(filter route eco %_route %_eco spare_final lock_final,$(REPORTS_STAGES))
 reports_last = $(or $(LAST_$(1)),final)
 
 # CLOSURE EXCERPTS

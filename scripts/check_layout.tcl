@@ -445,13 +445,25 @@ proc driver_of {net} {
 }
 
 # Spare flops stay off the chains, with every input tied, until a metal
-# change uses them.
+# change uses them. A used spare, which the patch list names, is a scan
+# flop of the design.
+set used_spares [dict create]
+if {[info exists ::env(PATCH_LIST)] && $::env(PATCH_LIST) ne ""} {
+  set stream [open $::env(PATCH_LIST)]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(spare_[0-9]+_[a-z]+[0-9]+)\s} $line -> name]} {
+      dict set used_spares $name 1
+    }
+  }
+  close $stream
+}
 set scan_flops {}
 set spare_flops {}
 set other_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && [regexp {^spare_[0-9]+_flop[0-9]+$} [$inst getName]]} {
+  if {[string match SDFH* $master] && [regexp {^spare_[0-9]+_flop[0-9]+$} [$inst getName]] &&
+      ![dict exists $used_spares [$inst getName]]} {
     lappend spare_flops $inst
   } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst

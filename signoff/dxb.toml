@@ -3,8 +3,8 @@ design = "designs/dxb.json"
 
 [files]
 synth = "build/dxb/synth/synth.v"
-def = "build/dxb/spare_final/dxb.def"
-gds = "build/dxb/spare_final/dxb.gds"
+def = "build/dxb/lock_final/dxb.def"
+gds = "build/dxb/lock_final/dxb.gds"
 
 [[mode]]
 name = "func"
@@ -141,10 +141,11 @@ name = "m_axis_cmp_*"
 modes = ["shift"]
 output_pct = [0, 50]
 
-# RELEASE 1.2
-# Release 1.2 adds spare cells and decap to release 1.1's routed top. Every
-# released cell keeps its place.
+# RELEASE 1.3
+# Release 1.3 makes the configuration lock from release 1.2's spare cells by
+# metal alone. Every cell of release 1.2, fill and decap included, keeps its
+# master and place.
 [frozen]
-start = "build/dxb/patch_final/dxb.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.2 adds spare cells and decap to the routed top of release 1.1: every released cell keeps its place, and the pins, their order and the outline stay as released"
+start = "build/dxb/spare_final/dxb.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a metal-only change of release 1.2's routed top: spare cells take the configuration lock through wires and vias alone, so every cell with its fill and decap, the pins, their order and the outline stay as released"

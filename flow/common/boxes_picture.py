@@ -11,6 +11,7 @@ PALETTE = (
     ("new", 0xd01010, True),
     ("spare", 0xd01010, True),
     ("cluster", 0xd01010, False),
+    ("wire", 0x1030c0, True),
 )
 
 layout = pya.Layout()

@@ -27,15 +27,19 @@ def read(path):
     return {row["pin"]: float(row["late_ps"]) for row in rows}
 
 
-def unit(pin):
-    return pin.split(".")[0].split("/")[0]
+def unit(pin, owners):
+    instance = pin.split("/")[0]
+    return owners.get(instance, instance.split(".")[0])
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("corners", nargs="+", help="CORNER=START_TSV,FINAL_TSV")
     parser.add_argument("--moved-ps", type=float, default=1.0, help="a move counted as one, in ps")
+    parser.add_argument("--unit", action="append", default=[], metavar="INSTANCE=UNIT",
+                        help="the unit of a new register whose name does not give it")
     args = parser.parse_args()
+    owners = dict(entry.split("=", 1) for entry in args.unit)
 
     for entry in args.corners:
         corner, _, files = entry.partition("=")
@@ -56,16 +60,16 @@ def main():
         new = sorted(set(final) - set(start))
         by_unit = {}
         for pin in start:
-            by_unit.setdefault(unit(pin), []).append(final[pin])
+            by_unit.setdefault(unit(pin, owners), []).append(final[pin])
         outside = 0
         for pin in new:
-            released = by_unit.get(unit(pin))
+            released = by_unit.get(unit(pin, owners))
             if not released:
                 fail(f"{corner}: new pin {pin} has no released pin in its unit")
             low, high = min(released), max(released)
             inside = low <= final[pin] <= high
             outside += not inside
-            print(f"  new {pin}: {final[pin]:.2f} ps, released {unit(pin)} pins {low:.2f} to {high:.2f} ps"
+            print(f"  new {pin}: {final[pin]:.2f} ps, released {unit(pin, owners)} pins {low:.2f} to {high:.2f} ps"
                   f"{'' if inside else ', OUTSIDE'}")
         print(f"{corner}: {len(new)} new clock pins, {outside} outside the range of their unit's released pins")
 

@@ -1,0 +1,53 @@
+source flow/common/read_layout.tcl
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+# USED SPARES
+set used [dict create]
+set stream [open $::env(PATCH_LIST)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(spare_[0-9]+_[a-z]+[0-9]+)\s} $line -> name]} {
+    dict set used $name 1
+  }
+}
+close $stream
+
+# BOXES
+# The whole die and each cell's box in um by kind: the spares that the
+# patch used, the other cells of their clusters outlined 2 um around them,
+# and every other cell grey.
+set die [$block getDieArea]
+set channel [open $::env(BOXES) w]
+puts $channel "area [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]"
+set clusters [dict create]
+set drawn 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[dict exists $used $name]} {
+    set kind new
+    incr drawn
+    regexp {^spare_([0-9]+)_} $name -> cluster
+    dict lappend clusters $cluster [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  } elseif {[$master getType] eq "BLOCK"} {
+    set kind macro
+  } elseif {[$master getType] eq "CORE"} {
+    set kind cell
+  } else {
+    continue
+  }
+  puts $channel "$kind [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]"
+}
+dict for {cluster corners} $clusters {
+  set xs [concat [lmap {x0 y0 x1 y1} $corners {set x0}] [lmap {x0 y0 x1 y1} $corners {set x1}]]
+  set ys [concat [lmap {x0 y0 x1 y1} $corners {set y0}] [lmap {x0 y0 x1 y1} $corners {set y1}]]
+  puts $channel [format "cluster %.3f %.3f %.3f %.3f" \
+    [expr {[tcl::mathfunc::min {*}$xs] / $units - 2}] [expr {[tcl::mathfunc::min {*}$ys] / $units - 2}] \
+    [expr {[tcl::mathfunc::max {*}$xs] / $units + 2}] [expr {[tcl::mathfunc::max {*}$ys] / $units + 2}]]
+}
+close $channel
+if {$drawn != [dict size $used]} {
+  error "$::env(DEF) holds $drawn of the [dict size $used] spares that the patch list uses"
+}
+puts "picture: $drawn used spares in [dict size $clusters] clusters"
