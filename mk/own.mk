@@ -4,7 +4,8 @@ OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist ow
   own-ir-block own-ir own-clock-slew own-spares
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
   own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start \
-  own-test-patch-cones own-test-scan-spares own-test-spares own-test-layout-spares
+  own-test-patch-cones own-test-scan-spares own-test-spares own-test-layout-spares own-test-metal-spares \
+  own-test-metal-scan own-test-metal-skew own-test-gds-layers
 
 .PHONY: own-checks own-tests own-reset clock-latency clock-moves $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -21,6 +22,12 @@ OWN_SPEF_dxb ?= build/dxb/$(LAST_dxb)/dxb.spef
 OWN_SIGNOFF_dxb_slice ?= build/signoff/dxb_slice
 OWN_SIGNOFF_dxb ?= build/signoff/dxb
 OWN_OUT ?= build/own
+
+# The metal patch that the top's final layout holds. A spare cell named in
+# it is a design cell, and every other spare keeps the spare rules.
+OWN_PATCH_LIST_dxb_slice ?=
+OWN_PATCH_LIST_dxb ?= flow/dxb/lock_patch.txt
+own_patch_option = $(if $(OWN_PATCH_LIST_$(1)),--patch-list $(OWN_PATCH_LIST_$(1)))
 
 OWN_MACRO_MODELS := macros/memory_fault_pkg.sv macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram_256x64.v
 OWN_CELL_MODELS = $(SIM_CELL_MODELS) scripts/own/clock_gate_cells.v
@@ -61,7 +68,7 @@ OWN_SCAN_DEFINES_dxb := SCAN_TOP
 own-scan-dxb_slice own-scan-dxb: own-scan-%: $(SIM_CELL_MODELS)
 	@mkdir -p $(OWN_OUT)/scan/$*
 	@$(PYTHON) scripts/own/scan_chains.py --level $* --netlist $(OWN_NETLIST_$*) --chains $(OWN_CHAINS_$*) \
-	  $(if $(filter dxb,$*),--block-netlist $(OWN_NETLIST_dxb_slice)) --out $(OWN_OUT)/scan/$*
+	  $(if $(filter dxb,$*),--block-netlist $(OWN_NETLIST_dxb_slice)) $(call own_patch_option,$*) --out $(OWN_OUT)/scan/$*
 	@$(PYTHON) scripts/own/empty_cells.py --out $(OWN_OUT)/scan/$*/empty_cells.v $(own_netlists_$*)
 	@$(call own_simulate_netlist,scan_shift_tb,$(OWN_SCAN_DEFINES_$*),$(OWN_OUT)/scan/$*,,$(OWN_CELL_MODELS) \
 	  $(OWN_OUT)/scan/$*/empty_cells.v $(OWN_MACRO_MODELS) $(own_netlists_$*) scripts/own/scan_shift_tb.sv, \
@@ -82,7 +89,7 @@ own-spares:
 	@failed=0; \
 	$(foreach level,dxb_slice dxb,$(PYTHON) scripts/own/spares.py --level $(level) --def $(OWN_DEF_$(level)) \
 	  --netlist $(OWN_NETLIST_$(level)) --distance-limit $(OWN_SPARE_DISTANCE_$(level)) \
-	  $(OWN_SPARE_OPTIONS_$(level)) || failed=1;) \
+	  $(OWN_SPARE_OPTIONS_$(level)) $(call own_patch_option,$(level)) || failed=1;) \
 	exit $$failed
 
 # RESET
@@ -128,11 +135,15 @@ own_spef = $(or $(OWN_SPEF_$(1)_$(2)),$(OWN_SPEF_$(1)))
 own_sdc = $(or $(OWN_SDC_$(1)),constraints/dxb/$(1).sdc)
 
 # $(call own_flat_session,MODE,CORNER,CHECK,REPORT) writes REPORT and a log
-# beside it.
+# beside it. The arrivals take the top's used spares from used_spares.txt in
+# the report's folder, which $(call own_used_spares,FOLDER) writes.
 own_flat_session = CORNER=$(2) MODE=$(1) CHECK=$(3) REPORT=$(4) TOP=dxb BLOCK=dxb_slice THREADS=$(OWN_THREADS) \
   NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" SDC_FILE=$(call own_sdc,$(1)) \
+  USED_SPARES=$(dir $(4))used_spares.txt \
   TOP_SPEF=$(call own_spef,dxb,$(2)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(2)) \
   $(OWN_TIMER) scripts/own/flat_timing.tcl > $(basename $(4)).log 2>&1
+own_used_spares = $(if $(OWN_PATCH_LIST_dxb),$(PYTHON) scripts/own/patch_list.py $(OWN_PATCH_LIST_dxb) \
+  --used-spares $(1)/used_spares.txt,: > $(1)/used_spares.txt)
 
 own-flat-timing:
 	@mkdir -p $(OWN_OUT)/flat
@@ -145,6 +156,7 @@ own-flat-timing:
 
 own-skew:
 	@mkdir -p $(OWN_OUT)/flat
+	@$(call own_used_spares,$(OWN_OUT)/flat)
 	@$(foreach corner,$(OWN_CORNERS), \
 	  $(call own_flat_session,func,$(corner),arrivals,$(OWN_OUT)/flat/arrivals_$(corner).tsv) \
 	    || { tail -5 $(OWN_OUT)/flat/arrivals_$(corner).log; exit 1; };)
@@ -188,6 +200,7 @@ OWN_LATENCY_CORNERS := SS TT FF
 
 clock-latency:
 	@mkdir -p $(OWN_OUT)/latency
+	@$(call own_used_spares,$(OWN_OUT)/latency)
 	@$(foreach corner,$(OWN_LATENCY_CORNERS),$(foreach mode,$(OWN_MODES), \
 	  $(call own_flat_session,$(mode),$(corner),arrivals,$(OWN_OUT)/latency/$(mode)_$(corner).tsv) \
 	    || { tail -5 $(OWN_OUT)/latency/$(mode)_$(corner).log; exit 1; };))
@@ -291,7 +304,7 @@ own-ir-block: $(OWN_ACTIVITY)/dxb_virus.vcd $(OWN_MEMORY_VIEWS)
 # BAD INPUTS
 
 # Each check is run once on a small hand-written input that it must reject.
-OWN_TEST_OUT := build/own/tests
+OWN_TEST_OUT := $(OWN_OUT)/tests
 
 own-test-scan:
 	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
@@ -342,6 +355,40 @@ own-test-spares:
 	$(call own_spare_failure,keepout.def,base.v,,blocked_filler,4 filler cells in a placement blockage)
 	$(call own_spare_failure,keepout.def,base.v,,blocked_spare,1 spare cell in a placement blockage)
 	$(call own_spare_failure,base.def,missing.v,,missing,cannot check: netlist)
+
+# The small layout after a metal patch that uses spare_00_flop0,
+# spare_00_nand0 and spare_01_inv0: once with the unused spare_01_nor0.B
+# left open, and once with a list that puts u_out.A on another net than the
+# netlist does.
+own-test-metal-spares:
+	$(call own_spare_failure,base.def,patched_open.v,--patch-list $(OWN_SPARE_CASES)/patched.txt,unused_open,spare_01_nor0/B is open)
+	$(call own_spare_failure,base.def,patched.v,--patch-list $(OWN_SPARE_CASES)/patched_unheld.txt,unheld,u_out/A is on eco_and)
+
+# A patch list that uses the spare flop which this slice clocks but leaves
+# off the chains.
+own-test-metal-scan:
+	$(call own_expect_failure,$(own_make) own-scan-dxb_slice OWN_OUT=$(OWN_TEST_OUT) \
+	  OWN_NETLIST_dxb_slice=tests/cases/own/scan_spare_clocked_slice.v \
+	  OWN_PATCH_LIST_dxb_slice=tests/cases/own/scan_used_spare.txt,$(OWN_TEST_OUT)/metal_scan.log,used spare flop spare_00_flop0 is on no chain)
+
+# A patch list that clocks the top's spare flop, which the netlist leaves on
+# its tie net.
+own-test-metal-skew:
+	$(call own_expect_failure,$(own_make) own-skew OWN_OUT=$(OWN_TEST_OUT)/metal_skew OWN_CORNERS=SS \
+	  OWN_NETLIST_dxb_slice=tests/cases/own/flat/slice.v OWN_NETLIST_dxb=tests/cases/own/flat/top_spare.v \
+	  OWN_SPEF_dxb_slice=tests/cases/own/flat/slice.spef OWN_SPEF_dxb=tests/cases/own/flat/top_spare.spef \
+	  OWN_SDC_func=tests/cases/own/flat/tight.sdc \
+	  OWN_PATCH_LIST_dxb=tests/cases/own/flat/lock_flop.txt,$(OWN_TEST_OUT)/metal_skew.log,no clock arrival at spare_00_flop0/CLK)
+
+# The patched top's GDS with one standard cell moved by a site, which the
+# layer comparison must take for a base-layer change.
+own-test-gds-layers: build/dxb/$(SPARE_dxb)/dxb.gds build/dxb/$(LAST_dxb)/dxb.gds
+	@mkdir -p $(OWN_TEST_OUT)
+	@$(PYTHON) tests/cases/eco/move_cell.py build/dxb/$(LAST_dxb)/dxb.gds $(OWN_TEST_OUT)/moved_cell.gds \
+	  > $(OWN_TEST_OUT)/moved_cell.log 2>&1 || { tail -5 $(OWN_TEST_OUT)/moved_cell.log; exit 1; }
+	$(call own_expect_failure,$(PYTHON) scripts/eco/gds_layers.py --before build/dxb/$(SPARE_dxb)/dxb.gds \
+	  --after $(OWN_TEST_OUT)/moved_cell.gds --names $(PLATFORM)/KLayout/asap7.lyp \
+	  --output $(OWN_TEST_OUT)/gds_layers.txt,$(OWN_TEST_OUT)/gds_layers.log,placed cells differ)
 
 own-test-reset:
 	$(call own_expect_failure,$(own_make) own-reset-rtl OWN_OUT=$(OWN_TEST_OUT) OWN_RESET_RTL_LISTS= \
@@ -411,12 +458,16 @@ own-test-patch-cones: build/dxb/patch/dxb.odb
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_dxb)) --output $(OWN_TEST_OUT)/edits.tcl,$(OWN_TEST_OUT)/patch_cones.log,names no released register)
 
 # CLOCK MOVES
-# A report, not a check: how far the patch moved the clock arrival at each
-# released register and memory clock pin of the flat design, and where the
-# new registers' arrivals lie against their unit's released pins.
-clock-moves: build/dxb/final/dxb.v build/dxb/final/dxb.spef
-	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/start OWN_NETLIST_dxb=build/dxb/final/dxb.v \
-	  OWN_SPEF_dxb=build/dxb/final/dxb.spef > /dev/null
+# A report, not a check: how far the metal patch moved the clock arrival at
+# each released register and memory clock pin of the flat design against
+# release 1.2, and where the new registers' arrivals lie against their
+# unit's released pins. The lock register is the decoder's.
+CLOCK_MOVES_START := build/dxb/$(SPARE_dxb)
+CLOCK_MOVES_UNITS := spare_07_flop0=u_decoder
+
+clock-moves: $(CLOCK_MOVES_START)/dxb.v $(CLOCK_MOVES_START)/dxb.spef
+	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/start OWN_NETLIST_dxb=$(CLOCK_MOVES_START)/dxb.v \
+	  OWN_SPEF_dxb=$(CLOCK_MOVES_START)/dxb.spef OWN_PATCH_LIST_dxb= > /dev/null
 	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/final > /dev/null
-	@$(PYTHON) scripts/eco/clock_moves.py $(foreach corner,$(OWN_CORNERS), \
+	@$(PYTHON) scripts/eco/clock_moves.py $(addprefix --unit ,$(CLOCK_MOVES_UNITS)) $(foreach corner,$(OWN_CORNERS), \
 	  $(corner)=$(OWN_OUT)/moves/start/flat/arrivals_$(corner).tsv,$(OWN_OUT)/moves/final/flat/arrivals_$(corner).tsv)

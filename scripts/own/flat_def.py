@@ -4,81 +4,14 @@ import fnmatch
 import re
 import sys
 
+from layout import LayoutError, read_def, read_lef
+
 # Orientation after a copy placed FS mirrors what it holds about its middle row
 MIRRORED = {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)")
 
 
 class FlatError(Exception):
     pass
-
-
-# DEF SECTIONS
-
-def read_sections(path, names):
-    """The text of each named section, the header lines and the die area."""
-    sections = {name: [] for name in names}
-    header = {}
-    current = None
-    try:
-        stream = open(path)
-    except OSError as error:
-        raise FlatError(f"cannot read {path}: {error.strerror}")
-    with stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if current is None:
-                if words[0] in names and len(words) >= 2:
-                    current = words[0]
-                elif words[0] == "UNITS":
-                    header["units"] = int(words[3])
-                elif words[0] == "DIEAREA":
-                    header["die"] = [int(value) for value in re.findall(r"-?\d+", line)]
-                elif words[0] == "NETS":
-                    break
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == current:
-                current = None
-                continue
-            sections[current].append(line.rstrip("\n"))
-    for name in names:
-        if not sections[name]:
-            raise FlatError(f"{path} has no {name} section")
-    for key in ("units", "die"):
-        if key not in header:
-            raise FlatError(f"{path} has no {key} line")
-    return sections, header
-
-
-def statements(lines):
-    """Each statement of a section, from its dash to its semicolon, as one string."""
-    text = " ".join(lines)
-    for statement in text.split(";"):
-        statement = statement.strip()
-        if statement:
-            if not statement.startswith("-"):
-                raise FlatError(f"cannot read the statement '{statement[:80]}'")
-            yield statement
-
-
-def master_heights(lef_paths):
-    heights = {}
-    for path in lef_paths:
-        macro = None
-        try:
-            stream = open(path)
-        except OSError as error:
-            raise FlatError(f"cannot read {path}: {error.strerror}")
-        with stream:
-            for line in stream:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                    heights[macro] = float(words[3].rstrip(";"))
-    return heights
 
 
 # TRANSFORMS
@@ -102,23 +35,18 @@ class Placement:
         return self.x + x, self.y + self.height - y - height, MIRRORED[orientation]
 
 
-def flat_components(statements_, placement, heights, skip, units):
+def flat_components(components, placement, heights, skip, units):
     """Component lines of a block copy, renamed under the copy and placed where it stands."""
-    for statement in statements_:
-        words = statement.split()
-        name, master = words[1], words[2]
-        if skip.match(master):
+    for component in components:
+        if skip.match(component.master):
             continue
-        if not any(word in ("PLACED", "FIXED") for word in words):
-            raise FlatError(f"component {name} of {placement.name} is not placed")
-        where = POINT.search(statement)
-        status = next(word for word in words if word in ("PLACED", "FIXED"))
-        orientation = statement[where.end():].split()[0]
-        if master not in heights:
-            raise FlatError(f"no LEF gives the size of {master}")
-        height = round(heights[master] * units)
-        x, y, orientation = placement.component(int(where.group(1)), int(where.group(2)), orientation, height)
-        yield f"    - {placement.name}/{name} {master} + {status} ( {x} {y} ) {orientation} ;"
+        if component.status not in ("PLACED", "FIXED"):
+            raise FlatError(f"component {component.name} of {placement.name} is not placed")
+        if component.master not in heights:
+            raise FlatError(f"no LEF gives the size of {component.master}")
+        height = round(heights[component.master] * units)
+        x, y, orientation = placement.component(component.x, component.y, component.orientation, height)
+        yield f"    - {placement.name}/{component.name} {component.master} + {component.status} ( {x} {y} ) {orientation} ;"
 
 
 def routed_body(statement, net):
@@ -201,9 +129,9 @@ def cut_vias(body, cuts, units):
 
 # VIAS
 
-def via_definitions(lines, path):
+def via_definitions(statements, path):
     vias = {}
-    for statement in statements(lines):
+    for statement in statements:
         name = statement.split()[1]
         if re.search(r"\+\s+(OFFSET|ORIGIN)\b", statement):
             raise FlatError(f"via {name} of {path} has an offset or origin, so it is not symmetric about its centre")
@@ -254,20 +182,26 @@ def main():
     args = parser.parse_args()
 
     names = ["VIAS", "COMPONENTS", "SPECIALNETS"]
-    top, top_header = read_sections(args.top_def, names)
-    block, block_header = read_sections(args.block_def, names)
-    units = top_header["units"]
-    if block_header["units"] != units:
+    top = read_def(args.top_def, names)
+    block = read_def(args.block_def, names)
+    for layout in (top, block):
+        for name in names:
+            if not layout.statements(name):
+                raise FlatError(f"{layout.path} has no {name} section")
+        if layout.die is None:
+            raise FlatError(f"{layout.path} has no die line")
+    units = top.units
+    if block.units != units:
         raise FlatError("the two DEFs have different units")
-    block_height = block_header["die"][3] - block_header["die"][1]
-    if block_header["die"][0] != 0 or block_header["die"][1] != 0:
+    block_height = block.die[3] - block.die[1]
+    if block.die[0] != 0 or block.die[1] != 0:
         raise FlatError("the block's die does not start at the origin")
-    heights = master_heights(args.lef)
+    heights = {name: height for name, (_, _, height) in read_lef(args.lef)[0].items()}
     skip = re.compile(args.skip)
 
     # Vias of both levels, which must agree where they share a name
-    vias = via_definitions(top["VIAS"], args.top_def)
-    for name, text in via_definitions(block["VIAS"], args.block_def).items():
+    vias = via_definitions(top.statements("VIAS"), args.top_def)
+    for name, text in via_definitions(block.statements("VIAS"), args.block_def).items():
         if name in vias and vias[name] != text:
             raise FlatError(f"via {name} differs between the two DEFs")
         vias[name] = text
@@ -275,26 +209,25 @@ def main():
     # Components: the top's own, then each copy's
     components = []
     copies = []
-    for statement in statements(top["COMPONENTS"]):
-        words = statement.split()
-        if words[2] == args.block:
-            where = POINT.search(statement)
-            orientation = statement[where.end():].split()[0]
-            copies.append(Placement(words[1], int(where.group(1)), int(where.group(2)), orientation, block_height))
+    for component in top.components():
+        if component.master == args.block:
+            if component.status is None:
+                raise FlatError(f"copy {component.name} is not placed")
+            copies.append(Placement(component.name, component.x, component.y, component.orientation, block_height))
             continue
-        if skip.match(words[2]):
+        if skip.match(component.master):
             continue
-        components.append("    " + " ".join(words) + " ;")
+        components.append("    " + " ".join(component.text.split()) + " ;")
     if not copies:
         raise FlatError(f"{args.top_def} places no copy of {args.block}")
-    block_components = list(statements(block["COMPONENTS"]))
+    block_components = block.components()
     for placement in copies:
         components.extend(flat_components(block_components, placement, heights, skip, units))
 
     # Special wiring of each rail: the top's, then each copy's moved into place
     wiring = {}
-    for level, sections in (("top", top), ("block", block)):
-        for statement in statements(sections["SPECIALNETS"]):
+    for level, layout in (("top", top), ("block", block)):
+        for statement in layout.statements("SPECIALNETS"):
             net = statement.split()[1]
             if net not in args.rails:
                 continue
@@ -313,7 +246,7 @@ def main():
     with open(args.out, "w") as out:
         out.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN dxb_flat ;\n")
         out.write(f"UNITS DISTANCE MICRONS {units} ;\n")
-        die = top_header["die"]
+        die = top.die
         out.write(f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;\n")
         out.write(f"VIAS {len(vias)} ;\n")
         for text in vias.values():
@@ -347,6 +280,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (FlatError, OSError) as error:
+    except (FlatError, LayoutError, OSError) as error:
         print(f"flat DEF: FAIL: {error}", file=sys.stderr)
         sys.exit(1)

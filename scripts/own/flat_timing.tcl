@@ -74,12 +74,26 @@ if {$::env(CHECK) eq "slack"} {
 # CLOCK ARRIVALS
 
 # Register clock pins, leaving out the clock gates, whose outputs are clocks
-# themselves, and then every clock pin of the memories. Spare flops have
-# their clocks tied and are no sinks of the tree.
+# themselves, and then every clock pin of the memories. Unused spare flops
+# have their clocks tied and are no sinks of the tree, but a spare flop that
+# the metal patch uses is a sink like any other register.
+set used_flops {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set stream [open $::env(USED_SPARES)]
+  foreach name [split [read $stream] \n] {
+    if {[regexp {^spare_[0-9]+_flop[0-9]+$} $name]} {
+      dict set used_flops $name 0
+    }
+  }
+  close $stream
+}
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] in $macros || [regexp {(^|/)spare_[0-9]+_flop[0-9]+$} [get_full_name $cell]]} {
+  set name [get_full_name $cell]
+  if {[dict exists $used_flops $name]} {
+    dict set used_flops $name 1
+  } elseif {[get_property $cell ref_name] in $macros || [regexp {(^|/)spare_[0-9]+_flop[0-9]+$} $name]} {
     continue
   }
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -87,6 +101,11 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   lappend sinks register $pin
+}
+dict for {name found} $used_flops {
+  if {!$found} {
+    fail "used spare flop $name is no register of $top"
+  }
 }
 foreach macro $macros {
   foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
@@ -109,7 +128,9 @@ foreach {kind pin} $sinks {
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  # A pin that no clock reaches reads inf and -inf, which are doubles as well.
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e20 || abs($late) > 1e20} {
     puts "no clock arrival at $name"
     incr missing
     continue

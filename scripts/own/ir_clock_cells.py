@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+from layout import LayoutError, read_def
 from netlist import Design, NetlistError, kit_lefs, read_lef_pins, read_verilog, slice_index
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
@@ -121,26 +122,6 @@ def read_voltage_file(path, rail, supply):
     return rows
 
 
-def read_def(path):
-    """Units, die origin and size, and each component's location and orientation."""
-    try:
-        with open(path) as stream:
-            text = stream.read()
-    except OSError as error:
-        raise IrError(f"cannot read {path}: {error.strerror}")
-    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    die = re.search(r"^\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    if not units or not die:
-        raise IrError(f"{path}: no units or no rectangular die area")
-    scale = float(units.group(1))
-    left, bottom, right, top = (int(value) / scale for value in die.groups())
-    components = {}
-    for match in re.finditer(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \S+)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M):
-        name, master, x, y, orientation = match.groups()
-        components[plain(name)] = (master, int(x) / scale, int(y) / scale, orientation)
-    return (left, bottom, right - left, top - bottom), components
-
-
 # CHECKS
 
 class Worst:
@@ -207,9 +188,10 @@ def main():
             raise IrError(f"sign-off's power is at {corner} and the whole-block analysis at {arguments.block_corner}")
         supply = supply_volts(flow_home, corner)
 
-        _, top_components = read_def(arguments.top_def)
+        placed = {plain(component.name) for component in read_def(arguments.top_def, ["COMPONENTS"]).components()
+                  if component.status in ("PLACED", "FIXED")}
         for copy in copies:
-            if copy not in top_components:
+            if copy not in placed:
                 raise IrError(f"{arguments.top_def} does not place {copy}")
 
         block_files = dict(item.split("=", 1) for item in arguments.block_voltages)
@@ -250,7 +232,7 @@ def main():
             if not pins:
                 raise IrError(f"{arguments.top_signoff}: {rail}.voltage.csv has no row for a slice copy")
             coarse[rail] = 100 * max(pin[2] for pin in pins) / supply
-    except (IrError, NetlistError, KeyError) as error:
+    except (IrError, LayoutError, NetlistError, KeyError) as error:
         print(f"ir at clock cells: FAIL: {error}", file=sys.stderr)
         return 1
 

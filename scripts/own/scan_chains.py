@@ -5,6 +5,7 @@ import re
 import sys
 
 from netlist import Design, NetlistError, kit_lefs, read_lef_pins, read_verilog, slice_index
+from patch_list import PatchListError, plain, read_patch_list, used_spares
 
 BUFFER = re.compile(r"(BUFx|HB\dx)")
 INVERTER = re.compile(r"(INVx|CKINVDCx)")
@@ -12,6 +13,7 @@ SCAN_FLOP = re.compile(r"SDFH")
 ANY_SCAN_FLOP = re.compile(r"SDF[HL]")
 TIE = re.compile(r"TIE(HI|LO)")
 SPARE = re.compile(r"(^|[./])spare_")
+SPARE_FLOP = re.compile(r"spare_\d+_flop\d+$")
 
 
 def trace_back(design, output_bit):
@@ -87,11 +89,17 @@ def tie_driven(design, net):
     return False
 
 
-def check_every_flop(design, chained):
-    """Every scan flop but the spares on one chain, and the spares on none with their clocks tied: the spares' count."""
+def check_every_flop(design, chained, used=()):
+    """Every scan flop but the unused spares on one chain, those on none with their clocks tied: both counts."""
     flops = [instance for instance in design.module.instances if ANY_SCAN_FLOP.match(instance.master)]
     spares = [instance for instance in flops if SPARE.search(instance.name.lstrip("\\"))]
+    taken = [instance for instance in spares if plain(instance.name) in used]
+    spares = [instance for instance in spares if plain(instance.name) not in used]
     on_chain = set(chained)
+    missing = sorted(set(name for name in used if SPARE_FLOP.match(name)) - {plain(instance.name) for instance in taken})
+    if missing:
+        raise NetlistError(f"{design.module.name}: the patch list uses spare flop {missing[0]}, which is no scan flop "
+                           f"of the netlist")
     chained_spares = [instance.name for instance in spares if instance.name in on_chain]
     if chained_spares:
         raise NetlistError(f"{design.module.name}: spare flop {chained_spares[0]} is on a chain")
@@ -101,6 +109,14 @@ def check_every_flop(design, chained):
             where = "open" if net is None else f"on {net[1] if isinstance(net, tuple) else net}"
             raise NetlistError(f"{design.module.name}: spare flop {instance.name} has its clock {where}, "
                                f"which no tie cell drives")
+    for instance in taken:
+        if instance.name not in on_chain:
+            raise NetlistError(f"{design.module.name}: used spare flop {instance.name} is on no chain")
+        net = design.net_of(instance, "CLK")
+        if net is None or isinstance(net, tuple) or tie_driven(design, net):
+            where = "open" if net is None else f"on {net[1] if isinstance(net, tuple) else net}"
+            raise NetlistError(f"{design.module.name}: used spare flop {instance.name} has its clock {where}, "
+                               f"which is no clock")
     spare_names = {instance.name for instance in spares}
     free = [instance.name for instance in flops if instance.name not in on_chain and instance.name not in spare_names]
     if free:
@@ -108,7 +124,7 @@ def check_every_flop(design, chained):
     twice = len(chained) - len(set(chained))
     if twice:
         raise NetlistError(f"{design.module.name}: {twice} scan flops are on two chains")
-    return len(spares)
+    return len(spares), len(taken)
 
 
 def main():
@@ -117,10 +133,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--block-netlist", help="the slice's netlist, for the top")
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--patch-list", help="the metal patch list applied to the level")
     parser.add_argument("--out", required=True, help="folder for chains.svh and chains.txt")
     arguments = parser.parse_args()
 
     try:
+        used = used_spares(read_patch_list(arguments.patch_list)) if arguments.patch_list else []
         lef_pins = read_lef_pins(kit_lefs(os.environ["FLOW_HOME"]))
         modules = read_verilog(arguments.netlist)
         if arguments.level not in modules:
@@ -143,7 +161,8 @@ def main():
         spare_counts = {}
         if arguments.level == "dxb_slice":
             found = block_chains(design, arguments.chains)
-            spare_counts["dxb_slice"] = check_every_flop(design, [flop for flops, _ in found.values() for flop in flops])
+            spare_counts["dxb_slice"] = check_every_flop(design, [flop for flops, _ in found.values() for flop in flops],
+                                                         used)
             for chain, (flops, inversions) in sorted(found.items()):
                 rows.append((chain, "", len(flops), inversions % 2))
         else:
@@ -185,8 +204,8 @@ def main():
                     raise NetlistError(f"scan_out[{chain}] is fed from {start[1]}")
                 own_flops += flops
                 rows.append((chain, route, length, inversions % 2))
-            spare_counts["dxb"] = check_every_flop(design, own_flops)
-    except (NetlistError, KeyError, ValueError) as error:
+            spare_counts["dxb"] = check_every_flop(design, own_flops, used)
+    except (NetlistError, PatchListError, KeyError, ValueError) as error:
         print(f"scan chains: FAIL: {error}", file=sys.stderr)
         return 1
 
@@ -198,8 +217,12 @@ def main():
     with open(os.path.join(arguments.out, "chains.txt"), "w") as stream:
         stream.write("\n".join(table) + "\n")
     print("\n".join(table))
-    for module, count in spare_counts.items():
-        print(f"scan chains {module}: {count} spare flops, off the chains, clock tied")
+    for module, (count, taken) in spare_counts.items():
+        if arguments.patch_list and module == arguments.level:
+            print(f"scan chains {module}: {taken} used spare flop{'' if taken == 1 else 's'} on the chains, "
+                  f"{count} spare flops off them, clock tied")
+        else:
+            print(f"scan chains {module}: {count} spare flops, off the chains, clock tied")
 
     # TESTBENCH PARAMETERS
     lengths = ", ".join(str(length) for _, _, length, _ in rows)

@@ -5,7 +5,9 @@ import os
 import re
 import sys
 
+from layout import LayoutError, read_def, read_lef
 from netlist import Design, NetlistError, kit_lefs, read_lef_pins, read_verilog
+from patch_list import NO_NET, PatchListError, plain, read_patch_list, used_spares
 
 KINDS = {
     "flop": "SDFHx1_ASAP7_75t_R",
@@ -25,135 +27,11 @@ REQUIRED = ["flop", "gate", "clkbuf", "nand", "nor", "aoi", "oai", "xor", "inv",
 LOW_PINS = {"flop": {"CLK", "D", "SE", "SI"}, "gate": {"CLK", "ENA", "SE"}}
 SPARE = re.compile(r"spare_")
 SPARE_NAME = re.compile(r"spare_(\d{2})_(" + "|".join(KINDS) + r")(\d+)$")
-PLACED = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
-RECT = re.compile(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTMASKSHIFT",
-            "COMPONENTS", "PINS", "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS",
-            "SCANCHAINS", "GROUPS", "BEGINEXT"}
 SHOWN = 10
 
 
 class SpareError(Exception):
     pass
-
-
-# LEF
-
-def read_lef_cells(paths):
-    """Class, width and height of every macro, and width and height of every site, in um."""
-    macros, sites = {}, {}
-    for path in paths:
-        try:
-            stream = open(path)
-        except OSError as error:
-            raise SpareError(f"cannot read LEF {path}: {error.strerror}")
-        with stream:
-            kind = name = None
-            found = {}
-            properties = False
-            for line in stream:
-                words = line.replace(";", " ; ").split()
-                if not words:
-                    continue
-                if words[0] == "PROPERTYDEFINITIONS" or words[:2] == ["END", "PROPERTYDEFINITIONS"]:
-                    properties = words[0] != "END"
-                elif properties:
-                    continue
-                elif name is None and words[0] in ("MACRO", "SITE") and len(words) > 1:
-                    kind, name, found = words[0], words[1], {}
-                elif name is None:
-                    continue
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    if "size" not in found or (kind == "MACRO" and "class" not in found):
-                        raise SpareError(f"{path}: {kind.lower()} {name} has no size or class")
-                    if kind == "MACRO":
-                        macros[name] = (found["class"], *found["size"])
-                    else:
-                        sites[name] = found["size"]
-                    kind = name = None
-                elif words[0] == "CLASS" and "class" not in found:
-                    found["class"] = " ".join(word for word in words[1:] if word != ";")
-                elif words[0] == "SIZE" and "size" not in found:
-                    if len(words) < 4 or words[2] != "BY":
-                        raise SpareError(f"{path}: cannot read the size of {name}: {line.strip()}")
-                    found["size"] = (float(words[1]), float(words[3]))
-    return macros, sites
-
-
-# DEF
-
-class Component:
-    def __init__(self, name, master, x, y, orientation):
-        self.name, self.master, self.x, self.y, self.orientation = name, master, x, y, orientation
-
-
-def read_def(path):
-    """Units, rows, components and placement blockages of a DEF, read in full."""
-    try:
-        stream = open(path)
-    except OSError as error:
-        raise SpareError(f"cannot read DEF {path}: {error.strerror}")
-    layout = {"units": None, "rows": [], "components": [], "blockages": [], "count": None}
-    section = None
-    statement = []
-    ended = False
-    with stream:
-        for number, line in enumerate(stream, 1):
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            if section is None:
-                if words[0] in SECTIONS:
-                    section = words[0]
-                    if section == "COMPONENTS":
-                        layout["count"] = int(words[1])
-                elif words[0] == "UNITS":
-                    layout["units"] = int(words[3])
-                elif words[0] == "ROW":
-                    if len(words) < 10 or words[6] != "DO" or words[8] != "BY":
-                        raise SpareError(f"{path}:{number}: cannot read the row: {line.strip()}")
-                    layout["rows"].append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[9]),
-                                           int(words[11]) if len(words) > 11 and words[10] == "STEP" else 0,
-                                           int(words[12]) if len(words) > 12 and words[10] == "STEP" else 0))
-                elif words[:2] == ["END", "DESIGN"]:
-                    ended = True
-                    break
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section and not statement:
-                section = None
-                continue
-            if section not in ("COMPONENTS", "BLOCKAGES"):
-                continue
-            statement.append(line.strip())
-            if not line.rstrip().endswith(";"):
-                continue
-            text = " ".join(statement)
-            statement = []
-            if not text.startswith("-"):
-                raise SpareError(f"{path}:{number}: cannot read the statement '{text[:80]}'")
-            if section == "COMPONENTS":
-                fields = text.split()
-                where = PLACED.search(text)
-                if where is None:
-                    raise SpareError(f"{path}:{number}: component {fields[1]} is not placed")
-                layout["components"].append(Component(fields[1], fields[2], int(where.group(2)),
-                                                      int(where.group(3)), where.group(4)))
-            elif re.match(r"-\s*PLACEMENT\b", text):
-                if "POLYGON" in text:
-                    raise SpareError(f"{path}:{number}: a placement blockage is a polygon, which is not read")
-                rects = [tuple(int(value) for value in rect) for rect in RECT.findall(text)]
-                if not rects:
-                    raise SpareError(f"{path}:{number}: cannot read the placement blockage '{text[:80]}'")
-                layout["blockages"] += rects
-    if not ended:
-        raise SpareError(f"{path} ends before END DESIGN")
-    if layout["units"] is None or not layout["rows"]:
-        raise SpareError(f"{path} has no UNITS line or no ROW")
-    if layout["count"] is None:
-        raise SpareError(f"{path} has no COMPONENTS section")
-    if layout["count"] != len(layout["components"]):
-        raise SpareError(f"{path} declares {layout['count']} components and holds {len(layout['components'])}")
-    return layout
 
 
 # GEOMETRY
@@ -189,11 +67,13 @@ def listed(names):
 
 # CONNECTIONS
 
-def check_connections(design, clusters, problems):
-    """Spare inputs on their cluster's tie nets, tie nets on their cluster only, other spare outputs unloaded."""
+def check_connections(design, clusters, used, problems):
+    """Unused spares' inputs on their cluster's tie nets and their outputs unloaded, tie nets on their cluster only."""
     for number, members in sorted(clusters.items()):
         low, high = f"spare_{number}_low", f"spare_{number}_high"
         for instance, kind in members:
+            if plain(instance.name) in used:
+                continue
             for pin, direction in sorted(design.lef_pins[instance.master].items()):
                 net = design.net_of(instance, pin)
                 where = f"{instance.name}/{pin}"
@@ -229,6 +109,32 @@ def check_connections(design, clusters, problems):
                                 f"no spare of cluster {number}")
 
 
+def check_moves(design, moves, path, problems):
+    """Every pin of the patch list on its net after the patch."""
+    instances = {plain(instance.name): instance for instance in design.module.instances}
+    for move in moves:
+        where = f"{path}:{move.number}: {move.instance}/{move.pin}"
+        instance = instances.get(move.instance)
+        if instance is None:
+            problems.append(f"{where}: the netlist has no {move.instance}")
+            continue
+        try:
+            design.direction(instance.master, move.pin)
+            net = design.net_of_bit(instance, move.pin)
+        except (NetlistError, ValueError):
+            problems.append(f"{where}: {instance.master} has no pin {move.pin}")
+            continue
+        if net is None:
+            found = "open"
+        elif isinstance(net, tuple):
+            found = f"on the constant {net[1]}"
+        else:
+            found = f"on {plain(net)}"
+        wanted = "open" if move.after == NO_NET else f"on {move.after}"
+        if found != wanted:
+            problems.append(f"{where} is {found}, not {wanted} as the patch list says")
+
+
 def load_name(load):
     if load[0] == "pin":
         return f"{load[1].name}/{load[2]}"
@@ -247,15 +153,25 @@ def main():
     parser.add_argument("--share-limits", type=float, nargs=2, metavar=("LOW", "HIGH"),
                         help="percent of the level's other standard cells")
     parser.add_argument("--keep-out", action="store_true", help="the level must hold a placement blockage")
+    parser.add_argument("--patch-list", help="the metal patch list applied to the level")
     arguments = parser.parse_args()
     level = arguments.level
     problems = []
 
     try:
         lefs = kit_lefs(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) + arguments.block_lef
-        macros, sites = read_lef_cells(lefs)
-        layout = read_def(arguments.def_path)
-        units = layout["units"]
+        macros, sites = read_lef(lefs)
+        layout = read_def(arguments.def_path, ["COMPONENTS", "BLOCKAGES"], complete=True)
+        units = layout.units
+        if not layout.rows:
+            raise SpareError(f"{arguments.def_path} has no ROW")
+        components = layout.components()
+        if layout.counts.get("COMPONENTS") != len(components):
+            raise SpareError(f"{arguments.def_path} declares {layout.counts.get('COMPONENTS')} components "
+                             f"and holds {len(components)}")
+        unplaced = next((component for component in components if component.status is None), None)
+        if unplaced:
+            raise SpareError(f"{arguments.def_path}: component {unplaced.name} is not placed")
         modules = read_verilog(arguments.netlist)
         if level not in modules:
             raise SpareError(f"{arguments.netlist} has no module {level}")
@@ -263,7 +179,7 @@ def main():
 
         # LAYOUT
         spares, cells, decaps, fills, blocks, others = {}, [], [], [], [], []
-        for component in layout["components"]:
+        for component in components:
             if component.master not in macros:
                 raise SpareError(f"no LEF gives the size of {component.master} ({component.name})")
             group = macros[component.master][0].split()
@@ -316,8 +232,12 @@ def main():
         if not clusters:
             problems.append(f"{level} holds no spare cluster")
 
+        # PATCH LIST
+        moves = read_patch_list(arguments.patch_list) if arguments.patch_list else []
+        taken = set(used_spares(moves))
+        check_moves(design, moves, arguments.patch_list, problems)
         check_connections(design, {number: [(instance, kind) for instance, _, kind in members if instance]
-                                   for number, members in clusters.items()}, problems)
+                                   for number, members in clusters.items()}, taken, problems)
 
         # DISTANCE
         positions = {}
@@ -353,7 +273,7 @@ def main():
         # part of a row that a macro covers is taken off in case it does not.
         row_boxes = []
         core = 0.0
-        for site, x, y, count_x, count_y, step_x, step_y in layout["rows"]:
+        for site, x, y, count_x, count_y, step_x, step_y in layout.rows:
             if site not in sites:
                 raise SpareError(f"no LEF gives the size of site {site}")
             width, height = sites[site]
@@ -373,7 +293,7 @@ def main():
             decap_mix[component.master] = decap_mix.get(component.master, 0) + 1
 
         # PLACEMENT BLOCKAGES
-        blockages = [tuple(value / units for value in rect) for rect in layout["blockages"]]
+        blockages = [tuple(value / units for value in rect) for rect in layout.placement_blockages()]
         if arguments.keep_out and not blockages:
             problems.append(f"{arguments.def_path} has no placement blockage, so the keep-out is missing")
         inside = {}
@@ -388,7 +308,7 @@ def main():
             problems.append(f"{len(found)} {label} cell{'s' if len(found) > 1 else ''} in a placement blockage: "
                             f"{name} in ({rect[0]:g}, {rect[1]:g}) to ({rect[2]:g}, {rect[3]:g})"
                             + (f", {listed(rest)}" if rest else ""))
-    except (SpareError, NetlistError, OSError, KeyError, ValueError, IndexError) as error:
+    except (SpareError, LayoutError, PatchListError, NetlistError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"spares {level}: FAIL: cannot check: {error}")
         print(f"SPARES FAIL {level}")
         return 1
@@ -401,6 +321,23 @@ def main():
     for mix, numbers in mixes.items():
         which = ", ".join(numbers) if len(numbers) < 4 else f"{numbers[0]} to {numbers[-1]} ({len(numbers)})"
         print(f"  cluster{'s' if len(numbers) > 1 else ''} {which}: {mix}")
+    if arguments.patch_list:
+        by_kind = {}
+        lines = []
+        for number, members in sorted(clusters.items()):
+            names = [plain((instance or component).name) for instance, component, _ in members]
+            taken_here = [name.split("_", 2)[2] for name in names if name in taken]
+            which = f" ({', '.join(taken_here)})" if taken_here else ""
+            lines.append(f"    cluster {number}: {len(taken_here)} used{which}, {len(names) - len(taken_here)} left")
+            for name, (_, _, kind) in zip(names, members):
+                counts = by_kind.setdefault(kind, [0, 0])
+                counts[0 if name in taken else 1] += 1
+        total = sum(len(members) for members in clusters.values())
+        print(f"  patch list {arguments.patch_list}: {len(moves)} pin moves, {len(taken)} spares used, "
+              f"{total - len(taken)} left")
+        print("\n".join(lines))
+        print("    by kind, used/left: " + ", ".join(f"{kind} {by_kind[kind][0]}/{by_kind[kind][1]}"
+                                                   for kind in KINDS if kind in by_kind))
     print(f"decap {level}: {len(decaps):,} cells, {decap_area:,.1f} um2, "
           f"{100 * decap_area / free if free > 0 else 0:.1f}% of {free:,.1f} um2 free "
           f"({core - covered:,.1f} um2 of rows less {used:,.1f} um2 of cells, spares and taps); "

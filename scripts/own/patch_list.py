@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+SPARE = re.compile(r"spare_\d+_[a-z]+\d+$")
+NO_NET = "-"
+
+
+class PatchListError(Exception):
+    pass
+
+
+class Move:
+    def __init__(self, instance, pin, before, after, number):
+        self.instance, self.pin, self.before, self.after, self.number = instance, pin, before, after, number
+
+
+def plain(name):
+    return name.lstrip("\\")
+
+
+def read_patch_list(path):
+    """Every pin move of a metal patch list, in the order given."""
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise PatchListError(f"cannot read the patch list {path}: {error.strerror}")
+    moves = []
+    seen = {}
+    with stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4:
+                raise PatchListError(f"{path}:{number}: a move is an instance, a pin and the nets before and "
+                                     f"after, not '{line.strip()}'")
+            instance, pin, before, after = plain(words[0]), words[1], plain(words[2]), plain(words[3])
+            if before == after:
+                raise PatchListError(f"{path}:{number}: {instance}/{pin} stays on {before}")
+            if (instance, pin) in seen:
+                raise PatchListError(f"{path}:{number}: {instance}/{pin} was moved already on line {seen[instance, pin]}")
+            seen[instance, pin] = number
+            moves.append(Move(instance, pin, before, after, number))
+    return moves
+
+
+def used_spares(moves):
+    """The spare cells that a patch list takes, in name order."""
+    return sorted({move.instance for move in moves if SPARE.match(move.instance)})
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the spare cells that a metal patch list uses.")
+    parser.add_argument("patch_list")
+    parser.add_argument("--used-spares", required=True, help="file for the used spares' names, one a line")
+    arguments = parser.parse_args()
+    try:
+        names = used_spares(read_patch_list(arguments.patch_list))
+    except PatchListError as error:
+        print(f"patch list: FAIL: {error}", file=sys.stderr)
+        return 1
+    with open(arguments.used_spares, "w") as stream:
+        stream.write("".join(f"{name}\n" for name in names))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
