@@ -183,8 +183,8 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/$(LAST_$(level))/$
 GDS_LAYERS := build/dxb/$(LAST_dxb)/gds_layers.txt
 
 $(GDS_LAYERS): build/dxb/$(SPARE_dxb)/dxb.gds build/dxb/$(LAST_dxb)/dxb.gds scripts/eco/gds_layers.py
-	@klayout -zz -r scripts/eco/gds_layers.py -rd before=$< -rd after=build/dxb/$(LAST_dxb)/dxb.gds \
-	  -rd names=$(PLATFORM)/KLayout/asap7.lyp -rd output=$@ > $(@D)/gds_layers.log 2>&1 \
+	@$(PYTHON) scripts/eco/gds_layers.py --before $< --after build/dxb/$(LAST_dxb)/dxb.gds \
+	  --names $(PLATFORM)/KLayout/asap7.lyp --output $@ > $(@D)/gds_layers.log 2>&1 \
 	  || { tail -20 $(@D)/gds_layers.log; exit 1; }
 	@tail -1 $@
 

@@ -1,4 +1,14 @@
+import sys
+
 import pya
+
+
+# The viewer exits with 0 on a SystemExit that carries a message, so a
+# failure prints its message and exits with 1.
+def fail(message):
+    print(f"boxes_picture: {message}", file=sys.stderr)
+    sys.exit(1)
+
 
 # KINDS
 # Drawn in this order, each over the ones before it. Clusters are outlined
@@ -28,9 +38,9 @@ with open(boxes) as stream:
         elif kind in layers:
             top.shapes(layers[kind]).insert(box)
         else:
-            raise SystemExit(f"boxes_picture: {boxes} names an unknown kind {kind}")
+            fail(f"{boxes} names an unknown kind {kind}")
 if area is None:
-    raise SystemExit(f"boxes_picture: {boxes} gives no area")
+    fail(f"{boxes} gives no area")
 
 view = pya.LayoutView()
 view.show_layout(layout, False)

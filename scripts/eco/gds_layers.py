@@ -1,3 +1,4 @@
+import argparse
 import re
 import sys
 
@@ -6,7 +7,12 @@ import klayout.db as db
 # Layers of two streams of one design that differ, by name, with the
 # shapes that each holds alone. Cells are compared by name, placement and
 # content, and the top cell's own shapes by layer.
-#   klayout -zz -r gds_layers.py -rd before=A.gds -rd after=B.gds -rd names=X.lyp -rd output=R.txt
+parser = argparse.ArgumentParser()
+parser.add_argument("--before", required=True, help="GDS of the start")
+parser.add_argument("--after", required=True, help="GDS of the change")
+parser.add_argument("--names", required=True, help="layer properties file that names the layers")
+parser.add_argument("--output", required=True, help="report to write")
+arguments = parser.parse_args()
 
 
 def layer_names(path):
@@ -24,7 +30,7 @@ def read(path):
     layout.read(path)
     tops = layout.top_cells()
     if len(tops) != 1:
-        sys.exit(f"gds layers: {path} has {len(tops)} top cells")
+        raise SystemExit(f"gds layers: {path} has {len(tops)} top cells")
     return layout, tops[0]
 
 
@@ -67,9 +73,9 @@ def shapes(layout, cell, info):
     return db.Region(cell.shapes(index))
 
 
-names = layer_names(globals()["names"])
-before, before_top = read(before)
-after, after_top = read(after)
+names = layer_names(arguments.names)
+before, before_top = read(arguments.before)
+after, after_top = read(arguments.after)
 lines = []
 failed = []
 
@@ -125,7 +131,7 @@ else:
     lines.append("cells: every cell below the top is the same")
 lines.append("layers that differ: " + (", ".join(differ) if differ else "none"))
 
-with open(output, "w") as stream:
+with open(arguments.output, "w") as stream:
     stream.write("\n".join(lines + [f"FAIL: {reason}" for reason in failed]) + "\n")
 print(lines[-1])
 if failed:
