@@ -1,7 +1,7 @@
 Blenheim-DXB interface
 ======================
 
-Blenheim-DXB takes sixteen carriers on one AXI4-Stream and sends sixteen composite remote signals on a second one. Everything that a user sees is on these two streams, the test pins, and the configuration packets carried in the control bytes of the input stream. This document gives the port behaviour, the packet and status formats, the fixed latency, and the outcome wherever two requests meet on one address or resource. It is written so that a testbench can be built from it alone. The reasons behind the numbers are in the specification (Blenheim-DXB specification, doc/plan.rst).
+Blenheim-DXB takes sixteen carriers on one AXI4-Stream and sends sixteen composite remote signals on a second one. Everything that a user sees is on these two streams, the test pins, and the configuration packets carried in the control bytes of the input stream. This document gives the port behaviour, the packet and status formats, the fixed latency, and the outcome wherever two requests meet on one address or resource. It is written so that a testbench can be built from it alone. The reasons behind the numbers are in the Blenheim-DXB specification.
 
 Ports of dxb
 ------------
@@ -131,7 +131,7 @@ The eight control bytes of a good frame form one 64-bit packet ``P``, byte ``k``
    * - Bits
      - Field
    * - ``[3:0]``
-     - Opcode. 0 no operation, 1 route-table write, 2 delay write, 3 page swap, 4 mute write, 5 to 15 reserved
+     - Opcode. 0 no operation, 1 route-table write, 2 delay write, 3 page swap, 4 mute write, 5 lock write, 6 to 15 reserved
    * - ``[5:4]``
      - Route-table write: slice (0 to 3). Delay write: bits ``[7:4]`` are the remote (0 to 15)
    * - ``[7:6]``
@@ -139,7 +139,7 @@ The eight control bytes of a good frame form one 64-bit packet ``P``, byte ``k``
    * - ``[11:8]``
      - Route-table write: word (0 to 15)
    * - ``[57:12]``
-     - Data. Route-table write: the 46-bit memory word. Delay write: ``[19:12]`` is the delay in samples (0 to 255), the rest is ignored. Mute write: ``[27:12]`` is the mute mask, bit ``12 + k`` for remote ``k``, the rest is ignored
+     - Data. Route-table write: the 46-bit memory word. Delay write: ``[19:12]`` is the delay in samples (0 to 255), the rest is ignored. Mute write: ``[27:12]`` is the mute mask, bit ``12 + k`` for remote ``k``, the rest is ignored. Lock write: ``[12]`` is 1 to lock and 0 to unlock, the rest is ignored
    * - ``[63:58]``
      - Check
 
@@ -153,13 +153,15 @@ The check is the exclusive OR of the ten 6-bit groups ``P[5:0]``, ``P[11:6]``, .
    * - 1
      - The check does not match
    * - 2
-     - The opcode is reserved (5 to 15)
+     - The opcode is reserved (6 to 15)
    * - 5
      - A swap is pending (see Page swap)
    * - 3
      - Route-table write to memory 3
    * - 4
      - Route-table write with a fine delay above 24 (memory 0: data bits ``[11:7]``; memory 1: data bits ``[34:30]``)
+   * - 6
+     - Route-table write, delay write or page swap while the configuration is locked (see Configuration lock)
 
 A rejected packet changes nothing but the status.
 
@@ -220,6 +222,17 @@ The mask acts on the output alone. The routes, NCO phases, accumulator slots and
 
 After reset the mask is zero.
 
+Configuration lock
+------------------
+
+The packet check is an exclusive OR of 6-bit groups, so a corrupted control stream passes it about once in 64 packets, and a corrupted packet that passes can rewrite a route or a delay or swap the pages. A head-end therefore locks its configuration once it is set up, and unlocks it for maintenance.
+
+Opcode 5 is the lock write. ``P[12]`` set locks the configuration and ``P[12]`` clear unlocks it. Bits ``[11:4]`` and ``[57:13]`` are ignored. A lock write is checked (reason 1) and rejected with reason 5 while a swap is pending, like every other packet. Otherwise it is accepted, whether the configuration is locked or not. A lock write accepted in frame ``n`` applies to the packets of frame ``n + 1`` and later.
+
+While the configuration is locked, route-table writes, delay writes and swap packets are rejected with reason 6, which comes last in the order of reasons. A route-table write to memory 3 is therefore still rejected with reason 3. Mute writes and lock writes are accepted as usual. Muting a remote whose link is down is an operating action, so it must not wait for maintenance.
+
+The lock is not part of a page, and a swap leaves it as it is. After reset the configuration is unlocked. Scan and the memory BIST must be followed by a reset, so the configuration is unlocked once that reset is done. No status bit shows the lock. The controller sees it only through the accepted flag and the reject reason of its own packets.
+
 Signal processing
 -----------------
 
@@ -275,7 +288,7 @@ Reset
 
 ``rst_n`` low resets the whole design at once. It must stay low for at least 4 rising edges of ``clk_core``. The design has one functional clock, so there is no partial reset and no crossing between clocks to clear.
 
-The reset reaches the registers through a synchronizer and a registered tree. The output registers are reset at the third rising edge with ``rst_n`` low, so the receiver sees ``m_axis_cmp_tvalid``, ``bist_done`` and ``bist_fail`` low from the fourth such edge until the clear sequence ends. What it sees at the first three edges is not specified. A frame in flight when ``rst_n`` falls is lost, and so are output frames not yet sent, and beats are ignored until the clear ends. After ``rst_n`` rises, counting edge 1 as the first rising edge of ``clk_core`` at which ``rst_n`` is high, a clear sequence writes zero to every delay memory word, every accumulator slot and every route-table word of both pages. The first beat taken is the one sampled at edge 260. Beats sampled at edges 1 to 259 are ignored. After reset page 0 is active, every route is disabled, both delay copies are zero, no remote is muted, and counters and frame numbers start from zero.
+The reset reaches the registers through a synchronizer and a registered tree. The output registers are reset at the third rising edge with ``rst_n`` low, so the receiver sees ``m_axis_cmp_tvalid``, ``bist_done`` and ``bist_fail`` low from the fourth such edge until the clear sequence ends. What it sees at the first three edges is not specified. A frame in flight when ``rst_n`` falls is lost, and so are output frames not yet sent, and beats are ignored until the clear ends. After ``rst_n`` rises, counting edge 1 as the first rising edge of ``clk_core`` at which ``rst_n`` is high, a clear sequence writes zero to every delay memory word, every accumulator slot and every route-table word of both pages. The first beat taken is the one sampled at edge 260. Beats sampled at edges 1 to 259 are ignored. After reset page 0 is active, every route is disabled, both delay copies are zero, no remote is muted, the configuration is unlocked, and counters and frame numbers start from zero.
 
 Memory BIST
 -----------
@@ -321,6 +334,16 @@ Where requests meet
      - The mask is not switched by a swap. A mute write accepted before frame ``F``, in it or after it applies from its own next output frame, and the mask stays through every later swap
    * - A mute write and a delay write
      - They share nothing. A mute write changes no delay copy, and a delay write leaves the mask as it is
+   * - A lock write while a swap is pending
+     - Rejected with reason 5, and the lock is unchanged. A swap packet is rejected with reason 6 while locked, so a pending swap was always requested before the lock
+   * - A swap packet while locked
+     - Rejected with reason 6, and no swap becomes pending
+   * - Lock writes in consecutive frames ``n`` and ``n + 1``
+     - Both are accepted. The packet of frame ``n + 1`` is decided with the lock that frame ``n`` wrote, and the packets of frame ``n + 2`` and later with the lock that frame ``n + 1`` wrote
+   * - A lock write and a mute write
+     - They share nothing. A mute write is accepted while locked and leaves the lock as it is, and a lock write leaves the mask as it is
+   * - A reset while locked
+     - The configuration is unlocked, and the first packet after the clear is decided unlocked. This holds for the reset that follows scan or the memory BIST too
    * - The delay memory's write and two reads of one frame
      - The write comes first, so a delay of 0 returns the sample of the same frame
    * - A beat during reset or the clear sequence
@@ -340,3 +363,13 @@ Revision 1.1 adds remote mute to ``dxb``. The slice does not change.
 * Where requests meet has rows for the mute write.
 
 A head-end needs to silence one remote without a swap, since a swap brings every write made to the shadow page since the last one and restarts every NCO phase. As first proposed, the mask was written to a shadow copy that went live at the next swap. Muting one remote then forced a swap, and the next swap for any reason unmuted it, so the mask was taken out of the pages (Blenheim-DXB design review, row 3.1).
+
+Revision 1.2 adds spare cells and decap and changes nothing that this document describes.
+
+Revision 1.3 adds a configuration lock to the decoder of ``dxb``. The packet check lets about one corrupted packet in 64 through, and such a packet can rewrite a live configuration, so a head-end locks the configuration once it is set up. The slice does not change.
+
+* Opcode 5 is the lock write, and the reserved opcodes are 6 to 15 (reject reason 2). The check (reason 1) and reason 5 apply to it as to every other opcode, and it is accepted while locked.
+* Reason 6, the last in the order, rejects route-table writes, delay writes and swap packets while the configuration is locked. Mute writes are still accepted.
+* The Configuration lock section is new. The lock is outside the pages, it is cleared by reset, and a lock write accepted in frame ``n`` applies from the packet of frame ``n + 1``. There is no status bit for it.
+* Where requests meet has rows for the lock write.
+* Release 1.1's integration notes offered opcode 5 for probing the reject path with a reserved opcode. It is no longer reserved, so probes use opcodes 6 to 15.

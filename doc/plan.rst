@@ -3,7 +3,7 @@ Blenheim-DXB specification
 
 Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end. Sixteen carriers arrive on one 72-bit AXI4-Stream. For each of sixteen remotes the block builds one composite signal from up to 28 routes, each route taking one carrier, shifting it in frequency with its own NCO, scaling it by a complex gain and adding it at a fine delay of up to 24 samples. A per-remote delay of up to 255 samples follows, and the sixteen composites leave on a second 72-bit stream. A head-end holds two of these blocks, one per 16 remotes.
 
-The block runs on one functional clock, ``clk_core`` at 1.0625 GHz (941.176 ps), in ASAP7. It is built as two levels: four copies of the hardened slice ``dxb_slice`` under the top ``dxb``. What is seen at the ports is specified in the Blenheim-DXB interface document (doc/interface.rst), which this specification does not repeat.
+The block runs on one functional clock, ``clk_core`` at 1.0625 GHz (941.176 ps), in ASAP7. It is built as two levels: four copies of the hardened slice ``dxb_slice`` under the top ``dxb``. What is seen at the ports is specified in the Blenheim-DXB interface document, which this specification does not repeat.
 
 Frames and rates
 ----------------
@@ -24,7 +24,7 @@ Units
      - Port register for ``s_axis_car_*``, beat counter, framing check, beat acceptance after the clear
    * - dxb
      - configuration decoder
-     - Packet assembly from the control bytes, check, swap timing, route-table, delay and mute writes, status counters
+     - Packet assembly from the control bytes, check, swap timing, route-table, delay and mute writes, configuration lock, status counters
    * - dxb
      - broadcast
      - Beat pipeline to the four slices, one register copy for each slice
@@ -133,6 +133,18 @@ The decoder does not hold the mute mask. It decides frame ``n``'s packet about f
 - In the port register the half of a beat whose remote is muted is forced to zero, and the mask of the frame being sent gives status bytes 6 and 7.
 
 Both registers reset to zero. The swap logic never touches them, so a swap neither switches nor restores the mask.
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+The packet check is a 6-bit exclusive OR, so about one corrupted packet in 64 passes it. The lock lets a head-end refuse configuration writes once the block is set up (Blenheim-DXB interface, Configuration lock).
+
+- The decoder holds the lock in one register, which reset clears. It is not part of a page, and the swap logic never touches it.
+- Reason 6 is the last rule of the decision. It takes the lock and an opcode of 1 to 3, a term formed apart from the check compare, which settles last.
+- The decision registers hold a write flag for each of opcodes 1 to 4, so an accepted packet that sets none of them is a lock write. In the cycle after the decision the register takes ``P[12]`` from the decision registers' copy of the packet.
+- The next frame's packet is decided at least eight cycles later, so a lock write applies from that frame on. Its own frame needs no rule, since the lock write is the frame's only packet.
+
+Unlike the mute write, the lock acts on the decoder's decisions alone, so it needs no field in the frame queue and reaches no output frame. Scan and the memory BIST can leave the register in either state, and the reset that must follow them clears it.
 
 Clocks, modes and reset
 -----------------------
@@ -324,7 +336,7 @@ The virus load is the testbench run ``test=virus``: every route enabled at full 
 Verification
 ------------
 
-The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in tb/README.rst. The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, clock transition at every corner, SLVT share, IR drop at clock cells and the floorplan targets.
+The reference model (model/) implements this specification and the interface document frame by frame and is the testbench's scoreboard. The self-checking testbench drives the top and checks every output beat, the latency of every output frame and the status bytes. Its runs are listed in the test plan (Top-level testbench, Runs). The project's own scripts cover scan shift through every chain, the four-state reset simulation, flat timing and skew across the hierarchy, clock transition at every corner, SLVT share, IR drop at clock cells and the floorplan targets.
 
 Revisions
 ---------
@@ -344,3 +356,5 @@ Revision 1.2 adds spare cells and decap to both levels (Spare cells, Decap and f
 - Spare flops stay off the chains with every input tied, and the scan check names them.
 - Spare clocks are tied, so the port budgets' reference registers stay those of release 1.1.
 - The bench arms a memory fault for one memory test at a time, so that each slice's memories are tested alone.
+
+Revision 1.3 adds a configuration lock. A corrupted packet that passes the 6-bit check, about one in 64, could otherwise rewrite a route or a delay or swap the pages of a block in service. The port behaviour is revision 1.3 of the Blenheim-DXB interface (Configuration lock). Only the decoder changes: opcode 5 becomes the lock write, reason 6 rejects route-table writes, delay writes and swaps while locked, and the reserved opcodes are 6 to 15 (Configuration decoder, Configuration lock). Mute writes are still accepted while locked. The slice, the frame queue, the egress and the status bytes do not change, and no status bit shows the lock.

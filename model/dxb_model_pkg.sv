@@ -20,12 +20,14 @@ package dxb_model_pkg;
   localparam int OP_DELAY = 2;
   localparam int OP_SWAP = 3;
   localparam int OP_MUTE = 4;
+  localparam int OP_LOCK = 5;
 
   localparam int REASON_CHECK = 1;
   localparam int REASON_OPCODE = 2;
   localparam int REASON_MEMORY = 3;
   localparam int REASON_FINE_DELAY = 4;
   localparam int REASON_PENDING = 5;
+  localparam int REASON_LOCKED = 6;
 
   typedef struct packed {
     logic [15:0] gain_q;
@@ -74,10 +76,10 @@ package dxb_model_pkg;
     return seal_packet(body);
   endfunction
 
-  function automatic logic [63:0] swap_packet();
+  // The filler goes to the ignored bits [57:4]
+  function automatic logic [63:0] swap_packet(logic [53:0] filler = '0);
     logic [57:0] body;
-    body = '0;
-    body[3:0] = 4'(OP_SWAP);
+    body = {filler, 4'(OP_SWAP)};
     return seal_packet(body);
   endfunction
 
@@ -89,6 +91,17 @@ package dxb_model_pkg;
     body[11:4] = filler[7:0];
     body[27:12] = mask;
     body[57:28] = filler[37:8];
+    return seal_packet(body);
+  endfunction
+
+  // The filler goes to the ignored bits [11:4] and [57:13]
+  function automatic logic [63:0] lock_packet(bit lock, logic [52:0] filler = '0);
+    logic [57:0] body;
+    body = '0;
+    body[3:0] = 4'(OP_LOCK);
+    body[11:4] = filler[7:0];
+    body[12] = lock;
+    body[57:13] = filler[52:8];
     return seal_packet(body);
   endfunction
 
@@ -149,6 +162,7 @@ package dxb_model_pkg;
     bit pending;
     int pending_frame;              // F of the held swap
     logic [15:0] mute_mask;         // after every mute write accepted so far
+    bit locked;                     // for the packets of the next frame on
     logic [7:0] framing_errors;
     logic [7:0] accepted_count;
     logic [7:0] rejected_count;
@@ -193,6 +207,7 @@ package dxb_model_pkg;
       pending = 0;
       pending_frame = 0;
       mute_mask = '0;
+      locked = 0;
       framing_errors = '0;
       accepted_count = '0;
       rejected_count = '0;
@@ -339,7 +354,7 @@ package dxb_model_pkg;
       memory = int'(packet[7:6]);
       if (packet_check(packet) != packet[63:58])
         return REASON_CHECK;
-      if (opcode > OP_MUTE)
+      if (opcode > OP_LOCK)
         return REASON_OPCODE;
       if (pending)
         return REASON_PENDING;
@@ -349,6 +364,8 @@ package dxb_model_pkg;
         return REASON_FINE_DELAY;
       if (opcode == OP_ROUTE && memory == 1 && packet[12 + 34:12 + 30] > 5'd24)
         return REASON_FINE_DELAY;
+      if (locked && opcode >= OP_ROUTE && opcode <= OP_SWAP)
+        return REASON_LOCKED;
       return 0;
     endfunction
 
@@ -367,6 +384,7 @@ package dxb_model_pkg;
             pending_frame = last_swap + SWAP_SPACING;
         end
         OP_MUTE: mute_mask = packet[27:12];
+        OP_LOCK: locked = packet[12];
         default: ;
       endcase
     endfunction

@@ -81,7 +81,7 @@ def main():
     rest = [path for path in top_files if path not in slice_files]
 
     clock_core = {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176}
-    clock_scan = {"port": "scan_clk", "period_ns": None, "target_ns": 10.0}
+    clock_scan = {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
     top = design(
         "dxb",
         top_files,

@@ -42,6 +42,28 @@ module dxb_tb;
       reset_drop = 0;
     end
 
+  // The scan clock runs at 100 MHz for the pulses that the bench asks for.
+  // scan_en and scan_in change only while it is low.
+  localparam real SCAN_PERIOD_NS = 10.0;
+  int          scan_pulses;
+  logic [63:0] scan_bits;
+
+  always @(posedge clk_core)
+    if (scan_pulses > 0) begin
+      pins.scan_en = 1;
+      repeat (scan_pulses) begin
+        pins.scan_in = scan_bits[19:0];
+        scan_bits = {scan_bits[50:0], scan_bits[63:51]};
+        #(SCAN_PERIOD_NS / 2.0);
+        pins.scan_clk = 1;
+        #(SCAN_PERIOD_NS / 2.0);
+        pins.scan_clk = 0;
+      end
+      pins.scan_en = 0;
+      pins.scan_in = '0;
+      scan_pulses = 0;
+    end
+
   dxb dut (
     .clk_core          (clk_core),
     .rst_n             (pins.rst_n),
@@ -100,6 +122,7 @@ module dxb_tb;
     bit             bist_since_reset;
     bit             memory_fault;        // a planted fault was armed since the last reset
     bit             frozen;              // test_mode raised since the last reset
+    bit             scanned;             // scan shift since the last reset
     logic [75:0]    held_outputs;
     bit             in_reset;
     bit             checking;
@@ -226,6 +249,11 @@ module dxb_tb;
       if (in_reset && low_edges <= RESET_OUTPUT_EDGES)
         return;
 
+      // A scan shift leaves every register as the chains leave it, so
+      // nothing is judged until the reset that must follow
+      if (scanned)
+        return;
+
       if (frozen) begin
         if (output_bits() !== held_outputs)
           fail($sformatf("outputs %h changed while test_mode stopped the clock, held %h", output_bits(), held_outputs));
@@ -293,6 +321,7 @@ module dxb_tb;
         bist_since_reset = 0;
         memory_fault = 0;
         frozen = 0;
+        scanned = 0;
       end
       else if (ports.bist_en === 1'b1) begin
         bist_high[0]++;
@@ -309,7 +338,7 @@ module dxb_tb;
       // The memory test overwrites the tables, so no beat may follow it before a reset
       if (valid && bist_since_reset && ports.bist_en !== 1'b1)
         fail("a beat is sent after the memory test without a reset");
-      if (valid && frozen)
+      if (valid && (frozen || scanned))
         fail("a beat is sent after test_mode without a reset");
 
       ports.s_axis_car_tvalid = valid;
@@ -648,6 +677,10 @@ module dxb_tb;
         send_frame(packet);
         if (model.last_reason == REASON_PENDING)
           outbox.push_back(packet);
+        else if (model.last_reason == REASON_LOCKED) begin
+          send_unlock();
+          outbox.push_back(packet);
+        end
         else if (!model.last_accepted)
           fail($sformatf("configuration packet %h rejected with reason %0d", packet, model.last_reason));
       end
@@ -657,13 +690,17 @@ module dxb_tb;
     // and sends filler frames until it takes effect.
     task swap_and_wait(int noise_percent);
       int limit;
+      int reason;
       limit = 0;
       do begin
         send_frame(swap_packet());
         limit++;
-      end while (model.last_reason == REASON_PENDING && limit < 40);
-      if (!model.last_accepted)
-        fail($sformatf("swap request rejected with reason %0d", model.last_reason));
+        reason = model.last_reason;
+        if (reason == REASON_LOCKED)
+          send_unlock();
+      end while ((reason == REASON_PENDING || reason == REASON_LOCKED) && limit < 40);
+      if (reason != 0)
+        fail($sformatf("swap request rejected with reason %0d", reason));
       while (model.pending) begin
         if (chance(noise_percent))
           send_noise();
@@ -672,15 +709,30 @@ module dxb_tb;
       end
     endtask
 
+    // LOCK
+    task send_unlock();
+      logic [63:0] packet;
+      packet = lock_packet(0, 53'(random64()));
+      send_expect(packet, ACCEPT, "unlock write after a packet rejected with reason 6");
+    endtask
+
+    task queue_random_lock();
+      bit lock;
+      logic [52:0] filler;
+      lock = chance(70);
+      filler = 53'(random64());
+      outbox.push_back(lock_packet(lock, filler));
+    endtask
+
     // NOISE PACKETS
     task send_noise();
       logic [63:0] packet;
       int pick;
       packet = random64();
-      pick = random_below(5);
+      pick = random_below(6);
       case (pick)
         0: packet[3:0] = 4'(OP_NOP);
-        1: packet = seal_packet({packet[57:4], 4'(random_range(5, 15))});
+        1: packet = seal_packet({packet[57:4], 4'(random_range(6, 15))});
         2: begin
           int flipped;
           flipped = 58 + random_below(6);
@@ -689,6 +741,12 @@ module dxb_tb;
         end
         3: begin
           packet = seal_packet({packet[57:8], 2'd3, packet[5:4], 4'(OP_ROUTE)});
+        end
+        4: begin
+          int flipped;
+          flipped = 58 + random_below(6);
+          packet = lock_packet(packet[12], packet[52:0]);
+          packet[flipped] ^= 1'b1;
         end
         default: begin
           packet[3:0] = 4'(OP_ROUTE);
@@ -745,7 +803,7 @@ module dxb_tb;
       // Reject order
       probe.pending = 1;
       if (probe.reject_reason(route_packet(0, 3, 0, '0)) != REASON_PENDING ||
-          probe.reject_reason(seal_packet(58'h5)) != REASON_OPCODE)
+          probe.reject_reason(seal_packet(58'h6)) != REASON_OPCODE)
         fail("model reject order differs from the interface");
       probe.pending = 0;
       if (probe.reject_reason(route_packet(0, 0, 0, 46'd25 << 7)) != REASON_FINE_DELAY ||
@@ -768,8 +826,29 @@ module dxb_tb;
       probe.pending = 0;
       if (probe.reject_reason(mute_packet(16'hffff, '1)) != 0 || probe.reject_reason(seal_packet(58'h4)) != 0 ||
           probe.reject_reason(mute_packet(16'h0001) ^ 64'h1) != REASON_CHECK ||
-          probe.reject_reason(mute_packet(16'h0001) ^ 64'h1 ^ (64'h1 << 58)) != REASON_OPCODE)
-        fail("model reject order for opcodes 4 and 5 differs from the interface");
+          probe.reject_reason(mute_packet(16'h0001) ^ 64'h2 ^ (64'h1 << 59)) != REASON_OPCODE)
+        fail("model reject order for opcodes 4 and 6 differs from the interface");
+
+      // Lock write in the reject order, and reason 6 last
+      probe.pending = 1;
+      if (probe.reject_reason(lock_packet(1)) != REASON_PENDING || probe.reject_reason(lock_packet(0, '1)) != REASON_PENDING)
+        fail("model rejects a lock write while a swap is pending with another reason");
+      probe.pending = 0;
+      if (probe.reject_reason(lock_packet(1, '1)) != 0 || probe.reject_reason(seal_packet(58'h5)) != 0 ||
+          probe.reject_reason(lock_packet(1) ^ (64'h1 << 63)) != REASON_CHECK)
+        fail("model lock write outcome differs from the interface");
+      probe.locked = 1;
+      if (probe.reject_reason(route_packet(0, 0, 0, '0)) != REASON_LOCKED ||
+          probe.reject_reason(delay_packet(0, 0)) != REASON_LOCKED ||
+          probe.reject_reason(swap_packet()) != REASON_LOCKED ||
+          probe.reject_reason(mute_packet(16'hffff)) != 0 || probe.reject_reason(lock_packet(0)) != 0 ||
+          probe.reject_reason(lock_packet(1)) != 0 ||
+          probe.reject_reason(route_packet(0, 3, 0, '0)) != REASON_MEMORY ||
+          probe.reject_reason(route_packet(0, 1, 0, 46'd25 << 30)) != REASON_FINE_DELAY ||
+          probe.reject_reason(seal_packet(58'h6)) != REASON_OPCODE ||
+          probe.reject_reason(swap_packet() ^ (64'h1 << 60)) != REASON_CHECK)
+        fail("model reject order while locked differs from the interface");
+      probe.locked = 0;
 
       // Muted halves of beat 1: remote 3 alone, then remotes 2 and 3
       if (mute_beat(72'hab_1111_2222_3333_4444, 16'h0008, 1) != 72'hab_0000_0000_3333_4444 ||
@@ -800,6 +879,22 @@ module dxb_tb;
       probe.reset();
       if (probe.mute_mask != '0)
         fail("model mask not cleared by reset");
+
+      // The lock write of frame 0 rejects the route-table write of frame 1,
+      // and a reset unlocks
+      for (int frame = 0; frame < 2; frame++)
+        for (int k = 0; k < 8; k++) begin
+          logic [63:0] packet;
+          packet = (frame == 0) ? lock_packet(1) : route_packet(0, 2, 0, '0);
+          void'(probe.beat({packet[8*k +: 8], 64'h0}, k == 7));
+        end
+      if (probe.last_reason != REASON_LOCKED || probe.out_beats[1][71:64] != 8'h68 ||
+          probe.out_beats[2][71:64] != 8'h01)
+        fail($sformatf("model frame after the lock write, reason %0d, status bytes 1 and 2 %h %h, hand values 6 68 01",
+                       probe.last_reason, probe.out_beats[1][71:64], probe.out_beats[2][71:64]));
+      probe.reset();
+      if (probe.locked)
+        fail("model lock not cleared by reset");
     endtask
 
     // TESTS
@@ -870,11 +965,17 @@ module dxb_tb;
           queue_random_delay();
         if (chance(60))
           queue_random_mute();
+        repeat (random_range(1, 3))
+          queue_random_lock();
         shuffle_outbox();
 
-        // An early request holds the writes back until its swap, and they go again after it
-        if (chance(50))
-          send_frame(swap_packet());
+        // An early request holds the writes back until its swap, and they go
+        // again after it. Its ignored bits are random.
+        if (chance(50)) begin
+          logic [53:0] filler;
+          filler = 54'(random64());
+          send_frame(swap_packet(filler));
+        end
         send_outbox(6);
         swap_and_wait(6);
         repeat (random_range(5, 30))
@@ -999,6 +1100,66 @@ module dxb_tb;
       end
     endtask
 
+    // Lock cases outside a wait, aimed at unused words. The writes accepted
+    // while unlocked have bit 12 set and the mute write while locked has it
+    // clear, so a write taken for a lock write changes the next outcome.
+    task lock_cases();
+      logic [63:0] packet;
+      int gap_saved;
+      for (int bit_index = 58; bit_index < 64; bit_index += 5) begin
+        packet = lock_packet(1);
+        packet[bit_index] ^= 1'b1;
+        send_expect(packet, REASON_CHECK, $sformatf("lock write with check bit %0d flipped", bit_index));
+      end
+      send_expect(route_packet(3, 0, 13, 46'h1), ACCEPT, "route-table write after a lock write with a bad check");
+      send_expect(mute_packet(16'h0001), ACCEPT, "mute write of remote 0 while unlocked");
+      send_expect(delay_packet(7, 3), ACCEPT, "delay write after a mute write with bit 12 set");
+
+      // Every outcome while locked
+      send_expect(lock_packet(1), ACCEPT, "lock write");
+      send_expect(route_packet(3, 0, 13, '0), REASON_LOCKED, "route-table write while locked");
+      send_expect(delay_packet(6, 20), REASON_LOCKED, "delay write while locked");
+      send_expect(swap_packet(), REASON_LOCKED, "swap request while locked");
+      if (model.pending)
+        fail("the model holds a swap that the lock rejected");
+      send_expect(mute_packet(16'h0000, '1), ACCEPT, "mute write while locked, bit 12 clear");
+      send_expect(route_packet(3, 2, 13, 46'h2), REASON_LOCKED, "route-table write after a mute write while locked");
+      send_expect(route_packet(1, 3, 2, '0), REASON_MEMORY, "memory 3 while locked");
+      send_expect(route_packet(3, 0, 13, 46'd25 << 7), REASON_FINE_DELAY, "fine delay 25 while locked");
+      send_expect(seal_packet(58'h6), REASON_OPCODE, "reserved opcode 6 while locked");
+      packet = delay_packet(6, 20);
+      packet[62] ^= 1'b1;
+      send_expect(packet, REASON_CHECK, "delay write with a bad check while locked");
+      packet = lock_packet(0);
+      packet[59] ^= 1'b1;
+      send_expect(packet, REASON_CHECK, "unlock write with a bad check");
+      send_expect(filler_packet(), 0, "no-operation while locked");
+      send_expect(delay_packet(6, 20), REASON_LOCKED, "delay write after an unlock write with a bad check");
+      send_expect(lock_packet(1, '1), ACCEPT, "lock write while locked, ignored bits set");
+      send_expect(swap_packet('1), REASON_LOCKED, "swap request after a second lock write");
+      send_expect(lock_packet(0, '1), ACCEPT, "unlock write, ignored bits set");
+      send_expect(route_packet(3, 1, 13, 46'h1), ACCEPT, "route-table write in the frame after an unlock write");
+
+      // Lock writes in consecutive frames, back to back
+      gap_saved = gap_limit;
+      gap_limit = 0;
+      send_expect(lock_packet(1), ACCEPT, "lock write, back to back");
+      send_expect(route_packet(3, 2, 14, 46'h1), REASON_LOCKED, "route-table write in the frame after a lock write");
+      send_expect(lock_packet(0), ACCEPT, "unlock write in the frame after it");
+      send_expect(route_packet(3, 2, 14, 46'h1), ACCEPT, "route-table write in the frame after an unlock write");
+      send_expect(lock_packet(1), ACCEPT, "lock write after an accepted write");
+      send_expect(lock_packet(0), ACCEPT, "unlock write in the next frame");
+      send_expect(delay_packet(8, 5), ACCEPT, "delay write after a lock and an unlock in consecutive frames");
+      send_expect(lock_packet(1), ACCEPT, "lock write");
+      send_expect(lock_packet(1), ACCEPT, "lock write in the next frame");
+      send_expect(delay_packet(8, 5), REASON_LOCKED, "delay write after two lock writes");
+      send_expect(lock_packet(0), ACCEPT, "unlock write");
+      send_expect(lock_packet(0), ACCEPT, "unlock write in the next frame");
+      send_expect(route_packet(3, 0, 14, 46'h1), ACCEPT, "route-table write after two unlock writes");
+      gap_limit = gap_saved;
+      send_expect(mute_packet(16'h0000), ACCEPT, "unmute of remote 0");
+    endtask
+
     task test_delays();
       int long_delay_seen;
       int wait_start;
@@ -1041,7 +1202,7 @@ module dxb_tb;
       outbox.push_back(delay_packet(2, 255));
       queue_fixed_delays();
       send_outbox(0);
-      send_expect(swap_packet(), ACCEPT, "swap request inside 32 frames of the last swap");
+      send_expect(swap_packet('1), ACCEPT, "swap request inside 32 frames of the last swap, ignored bits set");
       send_expect(swap_packet(), REASON_PENDING, "back-to-back swap request");
       wait_start = model.frame;
       while (model.pending_frame > model.frame) begin
@@ -1050,7 +1211,7 @@ module dxb_tb;
         int outcome;
 
         // Kind 0, a route write, falls in the last frame of the wait
-        pick = (model.pending_frame - 1 - model.frame) % 9;
+        pick = (model.pending_frame - 1 - model.frame) % 10;
         outcome = REASON_PENDING;
         case (pick)
           0: packet = route_packet(2, 1, 6, 46'(random64()) & ~(46'h1f << 7) & ~(46'h1f << 30));
@@ -1071,6 +1232,7 @@ module dxb_tb;
             packet = filler_packet();
             outcome = 0;
           end
+          8: packet = lock_packet(1, 53'(random64()));
           default: packet = route_packet(3, 1, 2, 46'(random64()) & ~(46'h1f << 7) & ~(46'h1f << 30));
         endcase
         send_expect(packet, outcome, $sformatf("packet of kind %0d while a swap is pending", pick));
@@ -1096,8 +1258,9 @@ module dxb_tb;
       send_expect(route_packet(3, 2, 12, '1), ACCEPT, "memory 2 with every bit set");
       send_expect(route_packet(1, 3, 2, '0), REASON_MEMORY, "memory 3");
       send_expect(route_packet(1, 3, 2, 46'd31 << 7), REASON_MEMORY, "memory 3 with fine delay 31");
-      for (int opcode = 5; opcode < 16; opcode++)
+      for (int opcode = 6; opcode < 16; opcode++)
         send_expect(seal_packet(58'(opcode)), REASON_OPCODE, $sformatf("reserved opcode %0d", opcode));
+      send_expect(seal_packet(58'h5), ACCEPT, "opcode 5, an unlock write");
       send_expect(seal_packet(58'h4), ACCEPT, "opcode 4, a mute write of an empty mask");
       send_expect(mute_packet(16'h0004, '1), ACCEPT, "mute write of remote 2 with the ignored bits set");
       send_expect(mute_packet(16'h0000), ACCEPT, "mute write that unmutes remote 2");
@@ -1146,6 +1309,8 @@ module dxb_tb;
       end
       if (long_delay_seen == 0)
         fail("no sample came through the delay of 255");
+
+      lock_cases();
     endtask
 
     // RESET
@@ -1207,6 +1372,37 @@ module dxb_tb;
       send_outbox(0);
     endtask
 
+    // Raises test_mode and shifts random bits through every chain for the
+    // given number of scan clock pulses. A reset must follow.
+    task scan_shift(int pulses);
+      ports.test_mode = 1;
+      scanned = 1;
+      scan_bits = random64();
+      scan_pulses = pulses;
+      step(0, '0, 0);
+      while (scan_pulses > 0)
+        step(0, '0, 0);
+      idle(4);
+      ports.test_mode = 0;
+    endtask
+
+    // Locks the configuration before a reset, and checks that it holds. The
+    // outcomes must be seen at the ports before the reset loses them.
+    task lock_before(string what);
+      logic [52:0] filler;
+      filler = 53'(random64());
+      send_expect(lock_packet(1, filler), ACCEPT, $sformatf("lock write before %s", what));
+      send_expect(route_packet(random_below(4), 2, 15, 46'h1), REASON_LOCKED,
+                  $sformatf("route-table write while locked, before %s", what));
+      while (expected.size() > 0)
+        step(0, '0, 0);
+    endtask
+
+    // The first write after the clear must be taken: the reset unlocks
+    task write_after(string what);
+      send_expect(route_packet(random_below(4), 2, 15, 46'h1), ACCEPT, $sformatf("route-table write after %s", what));
+    endtask
+
     task test_reset();
       logic [63:0] packet;
       gap_inside_percent = 8;
@@ -1262,8 +1458,20 @@ module dxb_tb;
       live_pages();
       send_filler(10);
 
-      // Reset right after a frame's last beat, which loses that frame, and a
-      // second reset in the middle of the clear that follows
+      // Locked, then a scan shift with output frames in flight and a reset
+      lock_before("a scan shift");
+      send_filler(2);
+      scan_shift(24);
+      pulse_reset(MIN_RESET_EDGES, 0);
+      restart(0);
+      write_after("a scan shift and a reset while locked");
+      live_pages();
+      send_filler(10);
+
+      // Locked, then a reset right after a frame's last beat, which loses
+      // that frame, and a second reset in the middle of the clear that follows
+      lock_before("a reset");
+      send_filler(3);
       packet = filler_packet();
       send_beats(packet, 7, 8);
       drop_reset_after_edge();
@@ -1273,6 +1481,7 @@ module dxb_tb;
         step_random(60, 15);
       pulse_reset(MIN_RESET_EDGES, 1);
       restart(1);
+      write_after("a reset while locked");
       live_pages();
       send_filler(20);
     endtask
@@ -1304,6 +1513,7 @@ module dxb_tb;
       queue_delays();
       send_outbox(0);
       swap_and_wait(0);
+      lock_before("the memory test");
       send_filler(10);
       idle(LATENCY + 10);
       if (expected.size() != 0)
@@ -1329,6 +1539,7 @@ module dxb_tb;
 
       pulse_reset(MIN_RESET_EDGES, 1);
       run_clear(1);
+      write_after("the memory test and a reset while locked");
       plan_random();
       queue_page();
       queue_delays();
@@ -1531,6 +1742,19 @@ module dxb_tb;
       if (model.last_swap != swap_frame || model.pending)
         fail("a mute write moved the page in the model");
 
+      // Locked: mute writes are taken and apply as usual, and neither write
+      // moves the other's state
+      mute_write(16'h0020, "mute of remote 5 before a lock write");
+      mute_step(lock_packet(1, 53'(random64())), ACCEPT, "lock write after a mute write");
+      mute_filler(1);
+      mute_write(16'h0302, "mute write while locked, bit 12 clear");
+      mute_step(route_packet(0, 2, 13, 46'h1), REASON_LOCKED, "route-table write after a mute write while locked");
+      mute_write(16'h0000, "unmute while locked");
+      mute_step(lock_packet(0, 53'(random64())), ACCEPT, "unlock write after a mute write");
+      mute_write(16'h4001, "mute write after an unlock write");
+      mute_step(route_packet(0, 2, 13, 46'h0), ACCEPT, "route-table write after an unlock and a mute write");
+      mute_write(16'h0000, "unmute of every remote");
+
       // One write a frame with frames back to back: each remote alone, every
       // pattern of two alternate halves, each remote left out, random masks
       gap_limit = 0;
@@ -1635,6 +1859,7 @@ module dxb_tb;
       bist_since_reset = 0;
       memory_fault = 0;
       frozen = 0;
+      scanned = 0;
       held_outputs = '0;
       in_reset = 0;
       checking = 0;
@@ -1701,6 +1926,9 @@ module dxb_tb;
   initial begin
     period_ns = 0.941176;
     void'($value$plusargs("period_ns=%f", period_ns));
+    reset_drop = 0;
+    scan_pulses = 0;
+    scan_bits = '0;
     clk_core = 0;
     fork
       forever begin
