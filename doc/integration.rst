@@ -1,7 +1,120 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the interface document (doc/interface.rst). Release 1.2 (commit 1da3a68) adds spare cells and decap (Release 1.2 below). It is signed off in run r23, the release run of release 1.2. Release 1.1 (commit ec551ac), which adds remote mute, was signed off in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.3 adds a configuration lock, made from spare cells by metal alone (Release 1.3 below). Its figures come from run r24, the sign-off of the release's working build. Release 1.2 (commit 1da3a68), which adds spare cells and decap, was signed off in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top alone, and only on its metal and via layers. Every cell of release 1.2's top, fill and decap included, keeps its master and place (Blenheim-DXB specification, Release 1.3 metal patch). The ports, pin places, outline, bumps and supply pins are release 1.0's, and the slice's views are release 1.2's, byte for byte. ``make signoff`` checks them, with release 1.2's routed top, against ``release/1.2/SHA256SUMS`` before anything else.
+
+For the chip, the change is in the packets (Blenheim-DXB interface, revision 1.3):
+
+- Opcode 5 is the lock write. ``P[12]`` set locks the configuration and clear unlocks it. It applies from the packet of the next frame on.
+- While locked, route-table writes, delay writes and swaps are rejected with reason 6. Mute writes and lock writes are accepted.
+- Opcode 5 has left the reserved set that release 1.1's notes offered for probing the reject path. A probe with opcode 5 now locks or unlocks the configuration silently, so probes must use opcodes 6 to 15.
+- The configuration is unlocked after reset. Scan and the memory BIST must be followed by a reset, as before, and that reset unlocks it. No status bit shows the lock.
+
+The GDS differs from release 1.2's on these layers alone, from ``make gds-layers`` in run r24 (``build/handoff/dxb/dxb_gds_layers.txt``). Every placed cell and every cell's layout is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS number)
+     - Shapes and vias added
+     - Removed
+   * - M2 (20/0)
+     - 119
+     - 87
+   * - V1 (21/0)
+     - 90
+     - 64
+   * - V2 (25/0)
+     - 167
+     - 110
+   * - M3 (30/0)
+     - 123
+     - 54
+   * - V3 (35/0)
+     - 95
+     - 28
+   * - M4 (40/0)
+     - 75
+     - 22
+   * - V4 (45/0)
+     - 68
+     - 9
+   * - M5 (50/0)
+     - 141
+     - 9
+   * - V5 (55/0)
+     - 73
+     - 3
+   * - M6 (60/0)
+     - 75
+     - 2
+   * - V6 (65/0)
+     - 80
+     - 1
+   * - M7 (70/0)
+     - 41
+     - 0
+
+The lock is made from 24 spare cells in four of the top's 13 clusters. The patch list (``flow/dxb/lock_patch.txt``) names each one with its function. The spares left serve a later change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used
+     - Left
+   * - 00
+     - 5: ``aoi0``, ``clkbuf0``, ``nand0``, ``nor0``, ``oai0``
+     - 6
+   * - 05
+     - 5: ``clkbuf0``, ``inv0``, ``nand0``, ``oai0``, ``xor0``
+     - 6
+   * - 07
+     - 8: ``aoi0``, ``clkbuf0``, ``flop0``, ``gate0``, ``nand0``, ``nor0``, ``oai0``, ``xor0``
+     - 3
+   * - 11
+     - 6: ``aoi0``, ``clkbuf0``, ``nand0``, ``nor0``, ``oai0``, ``xor0``
+     - 5
+   * - the other nine
+     - none
+     - 11 each
+
+Of each kind, 12 flops, 12 clock gates, 9 clock buffers, 9 NAND2, 10 NOR2, 10 AOI22, 9 OAI22, 10 XOR2, 12 inverters and every tie cell are left (``make own-spares`` in run r24). The lock register, ``spare_07_flop0``, is a design register now. It is clocked through ``spare_07_gate0`` and ``spare_07_clkbuf0`` from the parent net of the decoder's clock leaves, and its clock arrives at 455.8 ps at SS, within the 430.6 to 476.1 ps of the decoder's registers (``make clock-moves``, run r24). It joins chain 17 between ``u_rounding.g_pair[0].pair[12]`` and ``pair[14]``, so chain 17 holds 550 flops and no longer inverts (Test). Every other spare keeps its inputs tied and its output open.
+
+The top's views of release 1.3 replace release 1.2's, except its LEF, which is the same byte for byte. The slice's views are release 1.2's. The new hashes (run r24) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - GDS (``dxb.gds``)
+     - ``0736c714d137f9db9994230e14e715f303ea970e155d4fa188ccdec750297067``
+   * - Netlist (``dxb.v``)
+     - ``b62c479328ec9dc07e0a4b1b8045234baeaf10e887e85e5d09ee302c6c67bbe0``
+   * - Liberty, SS (``dxb_SS.lib``)
+     - ``41a9dca112bccc2c23db8b89a01839bd357eb1ca84ee5801b7f851d499cbfa22``
+   * - Liberty, TT (``dxb_TT.lib``)
+     - ``fd255d779059daf87ce9e3915bcccea7f46619051dd188a94392587ffd4f511b``
+   * - Liberty, FF (``dxb_FF.lib``)
+     - ``f8661821ad3e348acd3b70d90b354a720633a6a3e7a03f7336480aeb41836e14``
+   * - SPEF, every corner (``dxb_<corner>.spef``)
+     - ``5c92700699f74018f9b4a639a627fe53d4969da26965d5859e32ebe9535270b7``
+   * - SDC, func (``dxb_func.sdc``)
+     - ``054d25ea3a93008f1ca62f21f724c71f87fcd535205337f3222f081860065a96``
+   * - SDC, shift (``dxb_shift.sdc``)
+     - ``4ee9b0817745b6424e054eae2ca252f0b6ff08fa5539b231965b3de42da93872``
+   * - SDC, bist (``dxb_bist.sdc``)
+     - ``e9dda78ddeee516b3250f5f5ea9fe3abb4590ce3c90f81ba132585cf9822bb97``
+   * - Virus activity (``dxb_virus.saif``)
+     - ``5d9b825ddd59925c7cd9b837705df4ee70b16cfc5930edfca0118d913380401d``
+
+The SDCs changed only in their reference pin. The lock register and the moved clock pins moved the mean clock arrival, and the register nearest it is now ``u_delay.g_copy[0].g_remote[2].setting[0]$_DFF_P_/CLK`` in place of ``u_decoder.g_byte[1].control[0]$_DFF_P_/CLK`` (Port budgets). The router rerouted the clock net that feeds the lock register's clock gate, so 101 released register and memory clock pins below it arrive 1 to 8.2 ps later at SS and up to 4.0 ps later at FF, the delay memories 0 and 1 the most.
 
 Release 1.2
 -----------
@@ -62,7 +175,7 @@ Release 1.1 changes the top alone. Its views replace release 1.0's top views, an
 
 For the chip, the change is in the packets and the status bytes (Blenheim-DXB interface, revision 1.1):
 
-- Opcode 4 is the mute write, with the mask in ``P[27:12]``, and opcodes 5 to 15 are reserved (reject reason 2). A head-end that sent opcode 4 as a test of the reject path must now use one of 5 to 15.
+- Opcode 4 is the mute write, with the mask in ``P[27:12]``, and opcodes 5 to 15 are reserved (reject reason 2). A head-end that sent opcode 4 as a test of the reject path must now use one of 5 to 15, and from release 1.3 on one of 6 to 15.
 - A muted remote's half of each beat is zero from the output frame after the write's frame. The mask is outside the pages, and swaps do not change it.
 - Status bytes 6 and 7, zero in release 1.0, carry the mask of each output frame.
 - The mask is zero after reset, and memory BIST is unchanged.
@@ -101,6 +214,9 @@ Hand-off views
    * - Switching activity
      - ``dxb_virus.saif``
      - The virus window of the testbench on both final netlists, 1,920 cycles of 942 ps (see Power and IR drop)
+   * - Changed layers
+     - ``dxb_gds_layers.txt``
+     - The GDS layers that differ from release 1.2's, with the shapes added and removed on each (Release 1.3)
 
 The corners are SS (0.63 V, 100 C), TT and FF, and the modes are func, shift and bist. The slice's own views sit beside them under ``build/handoff/dxb_slice/``, for flat timing of the whole block, with the activity of each slice copy in ``dxb_slice_virus_u_slice<n>.saif``.
 
@@ -144,7 +260,7 @@ Clocks, modes and reset
 
 The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
 
-The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r23). The spare flops have their clocks tied and are not among them.
+The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r24). The lock register is among them, and the unused spare flops, whose clocks are tied, are not.
 
 .. list-table::
    :header-rows: 1
@@ -157,40 +273,40 @@ The chip's clock tree must balance against the block's own insertion delay. The 
      - Latest (ps)
    * - func, bist
      - SS
-     - 18,259
-     - 401.5
-     - 422.1
-     - 459.1
+     - 18,260
+     - 401.6
+     - 422.2
+     - 459.2
    * - shift
      - SS
-     - 18,259
-     - 414.8
-     - 435.4
-     - 472.4
+     - 18,260
+     - 414.9
+     - 435.5
+     - 472.5
    * - func, bist
      - TT
-     - 18,259
+     - 18,260
      - 279.4
-     - 298.6
+     - 298.7
      - 321.3
    * - shift
      - TT
-     - 18,259
-     - 289.7
-     - 309.0
-     - 331.6
+     - 18,260
+     - 289.8
+     - 309.1
+     - 331.7
    * - func, bist
      - FF
-     - 18,259
-     - 209.6
-     - 227.9
-     - 242.8
+     - 18,260
+     - 209.7
+     - 228.0
+     - 242.9
    * - shift
      - FF
-     - 18,259
+     - 18,260
      - 217.5
-     - 235.8
-     - 250.7
+     - 235.9
+     - 250.8
 
 ``test_mode`` and ``bist_en`` are static and must not change while a clock runs. ``rst_n`` may assert at any time. It is synchronized inside, so its release needs no timing from the chip, and it must stay low for at least 4 cycles of ``clk_core``. After the release the block clears its memories and takes beats from the 260th edge on.
 
@@ -221,7 +337,7 @@ Every port is buffered inside the block. The budgets assume a BUFx2 driver and a
 Test
 ----
 
-The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r23), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0, and release 1.2 changed no chain. The spare flops of both levels are on no chain, with their scan pins tied.
+The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r24), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0, and release 1.2 changed no chain. Release 1.3 put the lock register into chain 17, which grew from 549 to 550 flops and no longer inverts. The unused spare flops of both levels are on no chain, with their scan pins tied.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +351,10 @@ The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode
    * - 1, 3, 5, 7, 9, 11, 13, 15
      - 1,001
      - yes
-   * - 16, 17, 18
+   * - 16, 18
      - 549
      - yes
-   * - 19
+   * - 17, 19
      - 550
      - no
 
@@ -254,7 +370,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r23
+   * - Figure, run r24
      - Limit
      - VDD
      - VSS
@@ -268,14 +384,14 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - 1.164%
    * - Top alone (sign-off), virus power
      - 1.8%
-     - 1.095%
+     - 1.096%
      - 1.204%
    * - Slice alone (sign-off), virus power
      - 0.6%
      - 0.176%
      - 0.219%
 
-Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r23), memories at their estimate included. The spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
+Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r24), memories at their estimate included. The unused spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
 
 Limits of these views
 ---------------------
@@ -358,3 +474,5 @@ Not compared were the TT corner, the shift mode and why each timer takes the arr
 On release 1.1's layouts (run r20) the flow gives the top 17.6 ps, sign-off 43.4 ps and the flat timing 9.1 ps. The flow's and sign-off's worst paths are the same as before at ``scan_out[6]``, and sign-off's worst is now the input ``scan_in[0]`` into slice 0 at 43.4 ps, with ``scan_out[6]`` at 43.8 ps. The flat figure fell because the 69 new registers moved the mean clock arrival, and with it the flat timing's reference register, from a register in slice 1 to one in slice 0 (``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``), which shares only the top's clock tree with the launching register in slice 1. The credit for the shared clock path fell from 33.6 ps to 16.4 ps, and the path itself is release 1.0's.
 
 On release 1.2's layouts (run r23) the flow gives the top 17.5 ps, sign-off 43.4 ps and the flat timing 16.8 ps, at the same port and on the same path. The new extraction of both levels, with the spares' tie nets, the nets routed again beside them and the decap in place of fill, made every register clock pin of the flat design 0.05 to 0.27 ps later and the mean arrival 0.12 ps later (``make own-skew`` in runs r20 and r23). The register nearest the mean then changed from ``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``, now 0.06 ps off it, to the top's ``u_delay.wave[3]``, 0.01 ps off it. That register shares more of the top's clock tree with the launching register, so the credit for the shared clock path rose from 16.4 ps to 22.8 ps, and the flat slack from 9.1 ps to 16.8 ps. The hand-off SDCs and the levels' own constraints keep release 1.1's reference pins, so no port budget moved. A choice among registers that lie within hundredths of a picosecond of the mean can move again with any new extraction, by about as much as it moved here.
+
+On release 1.3's layouts (run r24) the flow gives the top 18.3 ps, sign-off 42.7 ps at ``scan_in[0]`` into slice 0 (44.4 ps at ``scan_out[6]``) and the flat timing 21.0 ps, at the same port and on the same path. The lock register and the clock pins that moved with the rerouted clock net moved the mean clock arrival. The flat timing's reference register changed from ``u_delay.wave[3]`` to ``u_slice3/g_lane[1].u_lane.u_mixer.qq_high[5]``, whose clock path shares more of the top's tree with the launching register in slice 1, so the credit rose from 22.8 ps to 27.5 ps. The hand-off SDCs count the port budgets from ``u_delay.g_copy[0].g_remote[2].setting[0]$_DFF_P_/CLK`` now, in place of ``u_decoder.g_byte[1].control[0]$_DFF_P_/CLK``, and ``make handoff`` found each of them to time as the mode's own constraints do.

@@ -313,6 +313,27 @@ Nothing is repaired in these stages, since the spares form no timing path. Every
 
 Sign-off's ``[frozen]`` table on each level compares the final layout with its released start, keeping the placement, the pins, their order and the outline. No released cell is moved or removed, so neither table has an except list.
 
+Release 1.3 metal patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes the configuration lock (Configuration lock, Revisions) from release 1.2's spare cells, on release 1.2's routed top, by metal and vias alone. The slice does not change. Release 1.2's routed top and slice views are rebuilt from committed files and checked against ``release/1.2/SHA256SUMS``, after the checks of releases 1.0 and 1.1 (``make release-check``). The hashes come from run r23, the release run of release 1.2. Release 1.1's decoder and the top's file list stand in ``release/1.1/``, and release 1.1's patch is made from their synthesis, so that the new RTL cannot reach the released starts. The new RTL's synthesis is the reference of sign-off's equivalence check and the source of the patch.
+
+The patch is written by hand from the RTL change as a list of pin moves (``flow/dxb/lock_patch.txt``): each new function on a named spare instance and pin, each released pin that leaves its net and the net that it joins. Its logic:
+
+- The AO32 that gives "opcode at most 4" takes a second copy of one opcode bit in place of another, so that it gives "opcode at most 5", and opcode 5 leaves the reserved set without a gate.
+- The lock register is cluster 07's spare flop. It is clocked through the cluster's clock gate and clock buffer from the parent net of the decoder's leaves, so that it clocks in reset. The gate is enabled by reset or by an accepted lock write, and the data is ``P[12]`` gated by reset. The gate's test enable and the flop's scan enable are on the scan enable tree beside them, and the flop joins chain 17.
+- The accepted lock write is the last decision's accepted flag with no write flag set, a cycle after the decision, from four gates and two drivers in cluster 11 and two gates in cluster 07.
+- The refusal (locked and an opcode of 1 to 3) enters the accepted flag, bits 1 and 2 of the reason and the three write flags through terms that do not depend on the check, so that it joins each cone ahead of the check compare. Reason 6 appears where every other reason is clear.
+
+The four clusters nearest the decoder's decision registers are 00 and 07, 22 and 33 um away, and 05 and 11, 46 and 58 um away, north of the band and south of the delay memories. The monitor's keep-out lies west of them. The patch uses 24 of their 44 cells: 16 gates, five buffers that drive the wires between clusters, the flop, the clock gate and the clock buffer. Each xp33 gate drives a wire of tens of microns, so the gates were placed where their paths have the most slack and judged at global route first (run r24).
+
+Two stages follow the top's ``spare_final``:
+
+- ``lock`` moves the pins of the list, stops when a pin is not on the net that the list gives, removes the wires of every touched net and routes them globally. It checks that no cell, fill and decap included, was added, removed, moved, turned or resized, and times the patched paths on the global route.
+- ``lock_final`` routes the touched nets in detail around the released routing and checks the antennas. A violation stops it, since a diode would change the base layers. It then writes the netlist, the DEF and the extraction.
+
+Any repair of setup or hold may use further spares only. Every mode and corner is timed again on the final layout, with the clock skew, the clock transition and the flat timing, since the router also reroutes neighbouring nets. Sign-off's ``[frozen]`` table on the top compares the final layout with release 1.2's routed top, keeping the base layers, the pins, their order and the outline. ``make gds-layers`` lists the GDS layers that differ from release 1.2's, and fails when a placed cell differs. The slice's ``[frozen]`` table stays as in release 1.2.
+
 Power grid and IR drop
 ----------------------
 

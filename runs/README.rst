@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Run r06, which changed the power grid and the memory power model, is recorded in its own file and moved no row of this table. Run r09, which built the r03 layouts again to trace two clock skew figures, moved none either, nor did run r15, which traced the top's three setup figures on r14's layouts, or run r19, which drew more mutants at the top on r18's layouts. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
+One row for each run that decided something. Run r06, which changed the power grid and the memory power model, is recorded in its own file and moved no row of this table. Run r09, which built the r03 layouts again to trace two clock skew figures, moved none either, nor did run r15, which traced the top's three setup figures on r14's layouts, or run r19, which drew more mutants at the top on r18's layouts, or run r25, which traced an IR figure on r23's layouts. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +273,24 @@ One row for each run that decided something. Run r06, which changed the power gr
      - +43.4
      - 0
      - +12.5
+     - 0
+     - 0
+     - 1,711
+   * - r24
+     - dxb_slice
+     - SIGNOFF PASS on both levels, working build of 8ef273f
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,550
+   * - r24
+     - dxb
+     - SIGNOFF PASS on both levels, release 1.3 metal patch, working build of 8ef273f
+     - +42.7
+     - 0
+     - +11.5
      - 0
      - 0
      - 1,711

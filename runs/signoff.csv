@@ -3,19 +3,19 @@ dxb,bench_cycles,3060
 dxb,bench_route_samples_per_composite,56
 dxb,bench_virus_end_ns,2829
 dxb,bench_virus_start_ns,1020
-dxb,cell_area_um2,1697.84
+dxb,cell_area_um2,1710.67
 dxb,core_area_um2,54400.9
 dxb,die_area_um2,55434.3
 dxb,excepted_endpoints,16
 dxb,exceptions,12
-dxb,hold_slack_ns,0.012451
+dxb,hold_slack_ns,0.011493
 dxb,max_delays_ns,0.941176
 dxb,period_ns,0.941176
-dxb,power_mw,98.5299
-dxb,setup_slack_ns,0.042864
-dxb,synth_cells,6754
-dxb,timed_endpoints,19115
-dxb,wire_length_um,130691
+dxb,power_mw,98.5296
+dxb,setup_slack_ns,0.042696
+dxb,synth_cells,6757
+dxb,timed_endpoints,19126
+dxb,wire_length_um,131967
 dxb_slice,bench_cycles,3060
 dxb_slice,bench_route_samples_per_composite,56
 dxb_slice,bench_virus_end_ns,2829

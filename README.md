@@ -4,44 +4,61 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.2 adds spare-cell clusters and decap to both levels, placed in the free sites of the released layouts with every released cell in place, so that a later fix can be made in metal alone. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of every released cell's place and the check of both released starts included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r23, Release 1.2 below). Release 1.2 is commit 1da3a68, signed off in run r23; the commits after it add only that run's record and report excerpts and point the documents at it. Release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.3 adds a configuration lock to the top's decoder, made from 24 of the top's spare cells by metal and vias alone on release 1.2's routed top, with every cell, fill and decap in its place and the slice unchanged. On the working build of commit 8ef273f, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of the base layers and the equivalence checks included, and passed every check of the project's own, with nothing in `signoff/pending` (run r24, Release 1.3 below). Release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
-The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, and release 1.2 changed no RTL.
+The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, and release 1.3 changed the top's decoder (commit 500e1a8).
 
 ## Targets and results
 
-Figures come from run r23 in `runs/`, the release run of release 1.2 from a clean checkout, whose report excerpts are in `runs/reports/`. Its rehearsal, run r22, gave the same figures. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r24 in `runs/`, the sign-off of release 1.3's working build. The slice's figures equal those of run r23, the release run of release 1.2. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +40.3 ps | +43.4 ps |
-| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.7 ps | +12.5 ps |
-| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +16.8 ps setup, +11.1 ps hold, whole block | |
-| Clock skew through the hierarchy, register and memory clock pins | <= 100 ps | 57.6 ps at SS, 33.2 ps at FF, over 18,259 clock pins, whole block | |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +40.3 ps | +42.7 ps |
+| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.7 ps | +11.5 ps (removal of `rst_n`), +12.5 ps (hold) |
+| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +21.0 ps setup, +11.1 ps hold, whole block | |
+| Clock skew through the hierarchy, register and memory clock pins | <= 100 ps | 57.6 ps at SS, 33.2 ps at FF, over 18,260 clock pins, whole block | |
 | Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 51.6 ps at SS | 47.8 ps at SS at the top's own cells, 51.6 ps inside the slices |
 | Port budgets, uncertainty, derates, driver and load | as specified | sign-off `sdc` passes | sign-off `sdc` passes |
 | SLVT share of cells | <= 28% | 11.8% | 5.4% |
 | Die area | <= 7,984 and 55,435 um2 | 7,983.4 um2 (126.36 x 63.18 um), 53.99% utilization | 55,434.3 um2 (288.36 x 192.24 um), 72.5% utilization, channels 11.86 to 11.93 um |
 | Keep-out, pin edges, macro order and orientation, layers | as specified | layout check passes | layout check passes |
 | Routing | slice M1-M6, top M1-M7, M8-M9 power | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes |
-| Every released cell in place (release 1.2) | frozen placement, pins, pin order, outline | 187 cells added, 0 removed, 0 resized, 0 moved, 52 nets routed again | 143 cells added, 0 removed, 0 resized, 0 moved, 38 nets routed again |
-| Spare clusters, each placed cell within reach | slice 25 um, top 40 um, top about 1% | 17 clusters, 187 cells, 21.3 um2, 15.9 um | 13 clusters, 143 cells (1.17%), 16.3 um2, 32.5 um |
+| Every released cell in place (release 1.2) | frozen placement, pins, pin order, outline | 187 cells added, 0 removed, 0 resized, 0 moved, 52 nets routed again (r23) | 143 cells added, 0 removed, 0 resized, 0 moved, 38 nets routed again (r23) |
+| Metal and vias alone (release 1.3) | frozen base layers, pins, pin order, outline | unchanged, release 1.2's views byte for byte | 0 cells added, removed, resized or moved, 55 nets routed again; GDS differs on M2 to M7 and V1 to V6 alone |
+| Spare clusters, each placed cell within reach | slice 25 um, top 40 um, top about 1% | 17 clusters, 187 cells, 21.3 um2, 15.9 um | 13 clusters, 143 cells (1.17%), 16.3 um2, 32.5 um; 24 used by the lock, 119 left |
 | Decap in the free sites | largest first, none in the keep-out | 15,678 cells, 3,131.9 um2, 92.5% of the free area | 42,640 cells, 12,175.9 um2, 98.7% of the free area, none in the keep-out |
 | Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.540% VDD, 1.164% VSS, flat analysis | |
 | Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.540% VDD, 1.164% VSS; 0.908% and 0.879% by the missing bumps | |
-| Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.176% VDD, 0.219% VSS | 1.095% VDD, 1.204% VSS |
-| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 1.095% at its own cells, 0.783% over the slices' |
+| Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.176% VDD, 0.219% VSS | 1.096% VDD, 1.204% VSS |
+| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 1.096% at its own cells, 0.783% over the slices' |
 | Power under the virus run, TT | | 18.29 mW | 98.53 mW, slices included; 108.97 mW in the flat analysis |
 | Throughput | >= 28 route-samples per composite sample | 56 | |
 | Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | |
-| Scan shift through every chain, final netlists | pass | 4 chains pass, 17 spare flops off them | 20 chains pass, 13 spare flops off them |
+| Scan shift through every chain, final netlists | pass | 4 chains pass, 17 spare flops off them | 20 chains pass, the lock register on chain 17, 12 unused spare flops off them |
 | Memory BIST on the final netlists | pass | gate-level bench passes, a fault planted in each of the 36 memories, one memory test at a time, raises `bist_fail` | gate-level bench passes |
+| Configuration lock on the final netlist | pass | | gate-level bench passes: reason 6, mute while locked, and the lock cleared by the reset after reset, scan shift and memory BIST |
 | Whole block as placed | about 118,000 cells and 36 SRAM macros | 105,106 standard cells (4 x 23,194 + 12,330, without fill, decap and tap cells) and 36 macros | |
-| Cells | locked ceilings 52,000 and 28,000 | 23,194 placed | 12,330 placed |
+| Cells | locked ceilings 52,000 and 28,000 | 23,194 placed | 12,330 placed, the 24 used spares among them |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% |
 
 The kit gives decap no Liberty view, so no capacitance is claimed for it, and the IR figures do not count it. The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
+
+## Release 1.3
+
+Release 1.3 adds a configuration lock (Blenheim-DXB interface, revision 1.3). The packet check is a 6-bit exclusive OR, so about one corrupted packet in 64 passes it and can rewrite a live route, delay or page. Opcode 5 now locks or unlocks the configuration from `P[12]`, from the next frame on, and while it is locked route-table writes, delay writes and swaps are rejected with reason 6. Mute writes pass, reset unlocks, and the reserved opcodes are 6 to 15, so a head-end that probed the reject path with opcode 5 must use 6 to 15 (integration notes, Release 1.3).
+
+Only the top's decoder changed, and the change was made as a metal-only revision of release 1.2's routed top (Blenheim-DXB specification, Release 1.3 metal patch). The patch is written by hand in `flow/dxb/lock_patch.txt`: 85 pin moves that put 16 gates, five wire drivers, the lock register, its clock gate and its clock buffer on 24 spare cells of clusters 00, 05, 07 and 11, move eight released pins to other nets, one of them to join the lock register to chain 17. The `lock` stage moves the pins, checks each one's released net and that no cell was added, moved, turned or resized, and routes the touched nets globally, where the patch was first judged. `lock_final` routes them in detail, with no antenna repair, since a diode would change the base layers. `runs/pictures/dxb_lock.png` shows the used spares and the patched nets.
+
+- `make release-check` now checks release 1.2's routed top and slice views, against `release/1.2/SHA256SUMS` from run r23, after the starts of releases 1.0 and 1.1. Release 1.1's decoder and file list stand in `release/1.1/`, and release 1.1's patch is made from their synthesis, which equals release 1.1's netlist byte for byte.
+- Sign-off's `[frozen]` table keeps the base layers, pins, pin order and outline against release 1.2's routed top: 0 cells added, removed, resized or moved, 55 nets routed again (run r24). `make gds-layers` finds M2 to M7 and V1 to V6 changed and every placed cell the same.
+- Sign-off's equivalence of the final netlist with the new RTL's synthesis, and its check against the RTL, both passed. The gate-level runs of the bench, which take the lock through reset, scan shift and memory BIST, passed on the final netlist.
+- The lock register is clocked through its cluster's clock gate and buffer from the parent net of the decoder's leaves, at 455.8 ps at SS, within the decoder's 430.6 to 476.1 ps. The skew is 57.6 ps at SS and 33.2 ps at FF, as in release 1.2. The rerouted clock net moved 101 released clock pins by 1 to 8.2 ps at SS (`make clock-moves`). Sign-off's setup slack fell from 43.4 to 42.7 ps and its worst hold, the removal of `rst_n` at the reset synchronizer in shift at FF, from 13.9 to 11.5 ps, since that synchronizer's clock moved 2.4 ps later.
+- The own checks read the patch list: a used spare is a design cell (chained, clocked, in skew and latency) and every other spare keeps the spare rules. The spare report gives used and left per cluster.
+- The bench covers the lock in its 12 runs, with 100% of lines and branches. Sign-off's mutant draws 1 to 4 at the top met both rates (test plan, Mutants that survive).
+
+Release 1.3 also traces the rise of sign-off's top IR figure at the clock buffer of delay memory 5 from 0.938% (release 1.1) to 1.095% (release 1.2), by experiment with sign-off's IR check alone on edited copies of release 1.2's top (run r25). The buffer's VDD rail in the 6 um strip between delay memories 4 and 5 is fed from one end only, and the analysis merges every cell's supply pin into its nodes. Release 1.1's fillers, with a supply pin every 0.108 um, pulled the M1 nodes off the M2 nodes, and the vias between them then carried current along the rail as if it had more metal. With the wider decap the nodes line up and the rail reads as M1 and M2 in parallel. Putting release 1.1's fillers back into the two rows of that rail alone restores 0.938%, and removing the spares or the strip's decap changes nothing. A hand calculation of the rail gives 3.94 mV from its feed to the buffer, against 3.96 mV in release 1.2's model and 2.85 mV in release 1.1's, so release 1.2's figure is the faithful one. No released geometry was changed for it.
 
 ## Release 1.2
 
@@ -65,17 +82,21 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 
 ## Open items
 
-* Hold slack at FF is 9.7 ps in the slice and 12.5 ps at the top (11.1 ps flat).
-* The flat setup slack depends on which register lies nearest the mean clock arrival. Release 1.1's patch moved that register into slice 0 and cut the flat slack from 27.5 to 9.1 ps, and release 1.2's extraction moved it to the top's `u_delay.wave[3]` and raised it to 16.8 ps, with the same path and budget. Sign-off reads +43.4 ps on the same port.
+* Hold slack at FF is 9.7 ps in the slice and 12.5 ps at the top (11.1 ps flat), and the removal of `rst_n` at the top's reset synchronizer in shift at FF is 11.5 ps.
+* The flat setup slack depends on which register lies nearest the mean clock arrival. Release 1.1's patch moved that register into slice 0 and cut the flat slack from 27.5 to 9.1 ps, release 1.2's extraction moved it to the top's `u_delay.wave[3]` (16.8 ps), and release 1.3's lock register and clock moves to slice 3's `u_mixer.qq_high[5]` (21.0 ps), with the same path and budget. Sign-off reads +42.7 ps on the same port.
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
 * Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.783% on VDD), as the specification asks (design review row 2.2).
-* The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`), and the flow's timer, sign-off and the flat timing take different arrivals there (integration notes, Timing figures and their correlation).
+* The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`), and the flow's timer, sign-off and the flat timing take different arrivals there (integration notes, Timing figures and their correlation). Release 1.3 moved the hand-off SDCs' reference pin to `u_delay.g_copy[0].g_remote[2].setting[0]`.
 * Six of the 16 `mute_next` clock pins that release 1.1 added lie up to 0.3 ps after the latest released clock pin of the egress at FF (`make clock-moves`, run r20).
-* Mutants that no test catches, each with its reason in the test plan (Top-level testbench, Mutants that survive): in sign-off's draw, slice 13 and 99 and top 20 and 98; in the further draws with `--seed 2` to `4`, slice 28, 10, 12, 96, 100 and 108 and top 5, 97, 1, 21, 101 and 103.
+* Mutants that no test catches, each with its reason in the test plan (Top-level testbench, Mutants that survive): in sign-off's draw, slice 13 and 99 and top 20 and 98; in the further draws, slice 28, 10, 12, 96, 100 and 108 (`--seed 2` to `4`, release 1.2's bench), and top 22 (`--seed 1`), 5 and 97 (`--seed 3`) and 1, 21, 102 and 104 (`--seed 4`). The slice's further draws were not taken again with release 1.3's bench, since the slice's RTL did not change.
 * Each memory model holds its planted faults on one word, so a memory test that is broken for other words alone still goes unseen.
 * The top's spare clusters in the band beside the delay memories are spread over up to 12 rows, since few sites are free there, and a metal change that uses one of them has longer wires.
-* Sign-off's own analysis of the top reads 1.095% on VDD at the clock buffer of delay memory 5, against 0.938% there in release 1.1, with the same power, so the top's margin at its own clock cells fell to 0.105% of the 1.2% share. Only the cells of that 6 um row between two delay memories moved by more than 0.15 mV, and the decap replaced the row's fillers there. The supply wires and vias of the two DEFs are byte for byte the same, and so is the power, so the change lies in how sign-off's analysis joins that row's cells to the rails. It was not traced further. The whole-block analysis reads 1.540% at that buffer in both releases.
+* The VDD rail of the 6 um strip between delay memories 4 and 5 is fed from one end only, and about half of the 7.67 mV at delay memory 5's clock buffer (1.096%, against the top's share of 1.2%) is drop along that rail. A second feed at its other end was not tried, since release 1.3 changes no base layer or supply wire. Sign-off's figure there moves by about 1.1 mV with the kind of fill cells on the rail (run r25).
 * The decap's capacitance is not known, since the kit gives it no Liberty view, and no IR or noise figure counts it.
+* The lock takes any accepted packet that sets none of the four write flags for a lock write. An opcode added later without a flag of its own would therefore write the lock.
+* A lock write is rejected while a swap is pending, so after a swap that had to wait, a controller can wait up to 31 frames before it can lock.
+* The lock register's clock net was rerouted by the router, which moved 101 released clock pins of the decoder, broadcast, ingress, delay memories and reset logic by up to 8.2 ps at SS. Every path was timed again, and the skew and transition are within their limits.
+* The patch's gates are xp33 cells that drive wires of up to about 100 um between the four clusters. The worst patched path, into bit 1 of the reason, has 80.6 ps of setup slack at SS in the flow's timer (run r24), and the spares left in the four clusters beside the decoder are three in cluster 07, six in 00, six in 05 and five in 11.
 
 ## Building
 
@@ -88,10 +109,11 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, and the spare clusters and decap of both levels |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
-| `make release-check` | The slice's release 1.0 views and the top's release 1.0 and 1.1 starts, rebuilt, against `release/1.0/SHA256SUMS` and `release/1.1/SHA256SUMS`; it runs first in `make signoff` |
-| `make clock-moves` | How far the patch moved each released clock pin, and where the new ones lie |
+| `make release-check` | The slice's release 1.0 and 1.2 views and the top's release 1.0, 1.1 and 1.2 starts, rebuilt, against `release/1.0/SHA256SUMS`, `release/1.1/SHA256SUMS` and `release/1.2/SHA256SUMS`; it runs first in `make signoff` |
+| `make clock-moves` | How far release 1.3's patch moved each released clock pin against release 1.2, and where the new ones lie |
+| `make gds-layers` | The GDS layers of the top that differ from release 1.2's, failing if a placed cell differs; `make handoff` copies the list |
 | `make closure-excerpts`, `make worst-paths` | The closure excerpts and the worst paths of a build, written to `runs/reports/` |
-| `make picture-patch`, `make picture-spares` | The cells that release 1.1 added to the top, and the spare clusters and decap of release 1.2 on each level |
+| `make picture-patch`, `make picture-spares`, `make picture-lock` | The cells that release 1.1 added to the top, the spare clusters and decap of release 1.2 on each level, and the spares and wires of release 1.3's lock |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
 
@@ -103,7 +125,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
 | `rtl/` | SystemVerilog of the common wrappers, the slice and the top, with file lists `dxb_slice.f` and `dxb.f` |
-| `release/` | The top's release 1.0 sources that release 1.1 replaced, their file list, and the hashes of the release 1.0 and 1.1 starts |
+| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, and the hashes of the release 1.0, 1.1 and 1.2 starts |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC |
