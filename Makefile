@@ -419,6 +419,8 @@ release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2))
 # SIGN-OFF
 # The released starts first, since one that has drifted stops the run before
 # the spare stages. Then every level from the checkout to GDS and its views,
+# the synthesis of the top's current RTL, which no layout stage reads since
+# release 1.3 but sign-off's equivalence and gate-level checks do,
 # the sign-off command on the slice and the top in turn, and the project's
 # own checks, which read both runs' results, the layout targets on the final
 # layouts and the SLVT share of the final netlists. Each step after the
@@ -429,7 +431,7 @@ SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-fi
 .PHONY: signoff $(SIGNOFF_STEPS)
 
 signoff: release-check
-	@$(MAKE) --no-print-directory handoff memory-views
+	@$(MAKE) --no-print-directory handoff memory-views synth-dxb
 	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
 	@echo "sign-off: every level and every own check passed"
 

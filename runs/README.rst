@@ -294,3 +294,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,711
+   * - r26
+     - dxb_slice
+     - SIGNOFF PASS, release run of 8353978 stopped at the top
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,550
+   * - r26
+     - dxb
+     - SIGNOFF FAIL: the new RTL's synthesis was not built, so size, equivalence and gate level failed
+     - +42.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,711
