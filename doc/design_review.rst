@@ -183,17 +183,17 @@ The change for release 1.3, a configuration lock made by metal alone on the rele
      - A spare flop has no reset pin. Clocked by the decision clock, which reset holds off, a lock set before a reset, or left by scan or the memory BIST, survives it, and the first route-table write after the clear is rejected with reason 6 where the interface says that the block comes out of reset unlocked.
      - Serious
      - The lock register has a synchronous clear on a clock that runs in reset: cluster 07's spare clock gate on the parent net of the decoder's leaves, enabled by reset or by an accepted lock write, with the data gated by reset. The accepted lock write is taken from the decision registers a cycle after the decision (accepted, with no write flag set), apart from the check's cone. The gate's test enable joins the scan enable tree that the top's clock gates use.
-     - The bench's runs ``test=reset`` (lock then reset, and lock, scan shift, reset) and ``test=bist`` (lock, memory BIST, reset), each followed by an accepted route-table write, on the RTL and in sign-off's gate-level runs of the final netlist, see run r24
+     - The bench's runs ``test=reset`` (lock then reset, and lock, scan shift, reset) and ``test=bist`` (lock, memory BIST, reset), each followed by an accepted route-table write, on the RTL and in sign-off's gate-level runs of the final netlist, see runs r24 and r27
    * - 5.2
      - Release 1.1's patch stage reads the top's current synthesis. With the new decoder in the RTL tree, the rebuilt release 1.1 top gains the lock's logic, its hash check fails, and release 1.2's start is no longer release 1.2.
      - Serious
      - Release 1.1's decoder and the top's file list stand in ``release/1.1/``, and release 1.1's patch is made from their synthesis, which equals the netlist of release 1.1's RTL byte for byte. The new RTL's synthesis serves only sign-off's equivalence check and the hand-written patch.
-     - ``make release-check``, first in ``make signoff``: the starts of releases 1.0, 1.1 and 1.2 rebuilt from a clean checkout equal their hashes (``release/1.2/SHA256SUMS`` from run r23), see run r24
+     - ``make release-check``, first in ``make signoff``: the starts of releases 1.0, 1.1 and 1.2 rebuilt from a clean checkout equal their hashes (``release/1.2/SHA256SUMS`` from run r23), see runs r24 and r27
    * - 5.3
      - The project's checks know spares by name. On the patched top the scan check fails on a spare flop in a chain, the spare check fails on spare inputs off the tie nets and on loaded outputs, and the flat timing skips the spare flop, so the skew and latency figures leave out the only new clock sink.
      - Serious
      - The committed patch list names the used spares. The scan, spare, layout, flat timing, skew, latency and IR clock-cell checks read it. A used spare is a design cell (chained, clocked, counted in skew and latency), and the other spares keep the spare rules. The spare report gives used and left per cluster.
-     - Each check on the final top, and the bad inputs ``own-test-metal-scan`` (a used spare flop off its chain), ``own-test-metal-spares`` (an unused spare with an open input, and a list line that the netlist does not hold) and ``own-test-metal-skew`` (a used spare flop without a clock), see run r24
+     - Each check on the final top, and the bad inputs ``own-test-metal-scan`` (a used spare flop off its chain), ``own-test-metal-spares`` (an unused spare with an open input, and a list line that the netlist does not hold) and ``own-test-metal-skew`` (a used spare flop without a clock), see runs r24 and r27
    * - 5.4
      - Release 1.1's integration notes tell a head-end to probe the reject path with any of opcodes 5 to 15, and the bench sends opcode 5 as reserved. Under revision 1.3 such a probe with ``P[12]`` clear unlocks a locked configuration, and with ``P[12]`` set locks it, silently.
      - Serious

@@ -1,7 +1,7 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.3 adds a configuration lock, made from spare cells by metal alone (Release 1.3 below). Its figures come from run r24, the sign-off of the release's working build. Release 1.2 (commit 1da3a68), which adds spare cells and decap, was signed off in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.3 adds a configuration lock, made from spare cells by metal alone (Release 1.3 below). It is signed off in run r27, the release run of release 1.3, and its figures come from that run. Release 1.2 (commit 1da3a68), which adds spare cells and decap, was signed off in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
 
 Release 1.3
 -----------
@@ -15,7 +15,7 @@ For the chip, the change is in the packets (Blenheim-DXB interface, revision 1.3
 - Opcode 5 has left the reserved set that release 1.1's notes offered for probing the reject path. A probe with opcode 5 now locks or unlocks the configuration silently, so probes must use opcodes 6 to 15.
 - The configuration is unlocked after reset. Scan and the memory BIST must be followed by a reset, as before, and that reset unlocks it. No status bit shows the lock.
 
-The GDS differs from release 1.2's on these layers alone, from ``make gds-layers`` in run r24 (``build/handoff/dxb/dxb_gds_layers.txt``). Every placed cell and every cell's layout is the same.
+The GDS differs from release 1.2's on these layers alone, from ``make gds-layers`` in run r27 (``build/handoff/dxb/dxb_gds_layers.txt``). Every placed cell and every cell's layout is the same.
 
 .. list-table::
    :header-rows: 1
@@ -24,40 +24,40 @@ The GDS differs from release 1.2's on these layers alone, from ``make gds-layers
      - Shapes and vias added
      - Removed
    * - M2 (20/0)
-     - 119
-     - 87
-   * - V1 (21/0)
-     - 90
-     - 64
-   * - V2 (25/0)
-     - 167
-     - 110
-   * - M3 (30/0)
      - 123
-     - 54
+     - 90
+   * - V1 (21/0)
+     - 92
+     - 67
+   * - V2 (25/0)
+     - 173
+     - 119
+   * - M3 (30/0)
+     - 122
+     - 59
    * - V3 (35/0)
      - 95
-     - 28
+     - 27
    * - M4 (40/0)
      - 75
-     - 22
+     - 18
    * - V4 (45/0)
-     - 68
-     - 9
+     - 67
+     - 7
    * - M5 (50/0)
-     - 141
-     - 9
+     - 136
+     - 10
    * - V5 (55/0)
-     - 73
-     - 3
+     - 69
+     - 4
    * - M6 (60/0)
-     - 75
+     - 77
      - 2
    * - V6 (65/0)
-     - 80
-     - 1
+     - 87
+     - 0
    * - M7 (70/0)
-     - 41
+     - 43
      - 0
 
 The lock is made from 24 spare cells in four of the top's 13 clusters. The patch list (``flow/dxb/lock_patch.txt``) names each one with its function. The spares left serve a later change.
@@ -84,9 +84,9 @@ The lock is made from 24 spare cells in four of the top's 13 clusters. The patch
      - none
      - 11 each
 
-Of each kind, 12 flops, 12 clock gates, 9 clock buffers, 9 NAND2, 10 NOR2, 10 AOI22, 9 OAI22, 10 XOR2, 12 inverters and every tie cell are left (``make own-spares`` in run r24). The lock register, ``spare_07_flop0``, is a design register now. It is clocked through ``spare_07_gate0`` and ``spare_07_clkbuf0`` from the parent net of the decoder's clock leaves, and its clock arrives at 455.8 ps at SS, within the 430.6 to 476.1 ps of the decoder's registers (``make clock-moves``, run r24). It joins chain 17 between ``u_rounding.g_pair[0].pair[12]`` and ``pair[14]``, so chain 17 holds 550 flops and no longer inverts (Test). Every other spare keeps its inputs tied and its output open.
+Of each kind, 12 flops, 12 clock gates, 9 clock buffers, 9 NAND2, 10 NOR2, 10 AOI22, 9 OAI22, 10 XOR2, 12 inverters and every tie cell are left (``make own-spares`` in run r27). The lock register, ``spare_07_flop0``, is a design register now. It is clocked through ``spare_07_gate0`` and ``spare_07_clkbuf0`` from the parent net of the decoder's clock leaves, and its clock arrives at 455.8 ps at SS, within the 430.6 to 476.1 ps of the decoder's registers (``make clock-moves``, run r27). It joins chain 17 between ``u_rounding.g_pair[0].pair[12]`` and ``pair[14]``, so chain 17 holds 550 flops and no longer inverts (Test). Every other spare keeps its inputs tied and its output open.
 
-The top's views of release 1.3 replace release 1.2's, except its LEF, which is the same byte for byte. The slice's views are release 1.2's. The new hashes (run r24) are:
+The top's views of release 1.3 replace release 1.2's, except its LEF, which is the same byte for byte. The slice's views are release 1.2's. The new hashes (run r27) are:
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ Clocks, modes and reset
 
 The constraints of every mode hold each pin of the clock network to a transition of 60 ps at every corner (Blenheim-DXB specification, Clock transition), and the chip's clocks are assumed to reach ``clk_core`` and ``scan_clk`` through a BUFx2 as the other inputs do.
 
-The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r24). The lock register is among them, and the unused spare flops, whose clocks are tied, are not.
+The chip's clock tree must balance against the block's own insertion delay. The table gives the arrival of the rising clock edge, from ``clk_core`` (or ``scan_clk`` in shift) at the block's pin to every register and memory clock pin of both levels, midway between early and late (``make clock-latency`` in run r27). The lock register is among them, and the unused spare flops, whose clocks are tied, are not.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,7 @@ Every port is buffered inside the block. The budgets assume a BUFx2 driver and a
 Test
 ----
 
-The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r24), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0, and release 1.2 changed no chain. Release 1.3 put the lock register into chain 17, which grew from 549 to 550 flops and no longer inverts. The unused spare flops of both levels are on no chain, with their scan pins tied.
+The top has 20 scan chains at its pins, shifted by ``scan_clk`` with ``test_mode`` and ``scan_en`` high. Chain ``4s + c`` runs through chain ``c`` of slice ``s``, and chains 16 to 19 hold the top's own flops. ASAP7's scan flop has an inverting output, so a chain with an odd number of flops inverts the pattern. The lengths and inversions below were traced from the final netlist by ``make own-scan-dxb`` (run r27), which also shifted a pattern through every chain. Release 1.1 put 17 or 18 new flops into each of chains 16 to 19, which held 532 flops each in release 1.0, and release 1.2 changed no chain. Release 1.3 put the lock register into chain 17, which grew from 549 to 550 flops and no longer inverts. The unused spare flops of both levels are on no chain, with their scan pins tied.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r24
+   * - Figure, run r27
      - Limit
      - VDD
      - VSS
@@ -391,7 +391,7 @@ The specification allows 3% of static drop per rail and 2% at any clock buffer, 
      - 0.176%
      - 0.219%
 
-Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r24), memories at their estimate included. The unused spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
+Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r27), memories at their estimate included. The unused spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
 
 Limits of these views
 ---------------------
@@ -475,4 +475,4 @@ On release 1.1's layouts (run r20) the flow gives the top 17.6 ps, sign-off 43.4
 
 On release 1.2's layouts (run r23) the flow gives the top 17.5 ps, sign-off 43.4 ps and the flat timing 16.8 ps, at the same port and on the same path. The new extraction of both levels, with the spares' tie nets, the nets routed again beside them and the decap in place of fill, made every register clock pin of the flat design 0.05 to 0.27 ps later and the mean arrival 0.12 ps later (``make own-skew`` in runs r20 and r23). The register nearest the mean then changed from ``u_slice0/g_lane[1].u_lane.u_nco.g_phase[5].phase_value[6]``, now 0.06 ps off it, to the top's ``u_delay.wave[3]``, 0.01 ps off it. That register shares more of the top's clock tree with the launching register, so the credit for the shared clock path rose from 16.4 ps to 22.8 ps, and the flat slack from 9.1 ps to 16.8 ps. The hand-off SDCs and the levels' own constraints keep release 1.1's reference pins, so no port budget moved. A choice among registers that lie within hundredths of a picosecond of the mean can move again with any new extraction, by about as much as it moved here.
 
-On release 1.3's layouts (run r24) the flow gives the top 18.3 ps, sign-off 42.7 ps at ``scan_in[0]`` into slice 0 (44.4 ps at ``scan_out[6]``) and the flat timing 21.0 ps, at the same port and on the same path. The lock register and the clock pins that moved with the rerouted clock net moved the mean clock arrival. The flat timing's reference register changed from ``u_delay.wave[3]`` to ``u_slice3/g_lane[1].u_lane.u_mixer.qq_high[5]``, whose clock path shares more of the top's tree with the launching register in slice 1, so the credit rose from 22.8 ps to 27.5 ps. The hand-off SDCs count the port budgets from ``u_delay.g_copy[0].g_remote[2].setting[0]$_DFF_P_/CLK`` now, in place of ``u_decoder.g_byte[1].control[0]$_DFF_P_/CLK``, and ``make handoff`` found each of them to time as the mode's own constraints do.
+On release 1.3's layouts (run r27) the flow gives the top 18.3 ps, sign-off 42.7 ps at ``scan_in[0]`` into slice 0 (44.4 ps at ``scan_out[6]``) and the flat timing 21.0 ps, at the same port and on the same path. The lock register and the clock pins that moved with the rerouted clock net moved the mean clock arrival. The flat timing's reference register changed from ``u_delay.wave[3]`` to ``u_slice3/g_lane[1].u_lane.u_mixer.qq_high[5]``, whose clock path shares more of the top's tree with the launching register in slice 1, so the credit rose from 22.8 ps to 27.5 ps. The hand-off SDCs count the port budgets from ``u_delay.g_copy[0].g_remote[2].setting[0]$_DFF_P_/CLK`` now, in place of ``u_decoder.g_byte[1].control[0]$_DFF_P_/CLK``, and ``make handoff`` found each of them to time as the mode's own constraints do.

@@ -312,3 +312,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,711
+   * - r27
+     - dxb_slice
+     - SIGNOFF PASS and release 1.3 on both levels, clean checkout of 590eb1a
+     - +40.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,550
+   * - r27
+     - dxb
+     - SIGNOFF PASS and release 1.3 on both levels, clean checkout of 590eb1a
+     - +42.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,711

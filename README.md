@@ -4,13 +4,13 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.3 adds a configuration lock to the top's decoder, made from 24 of the top's spare cells by metal and vias alone on release 1.2's routed top, with every cell, fill and decap in its place and the slice unchanged. On the working build of commit 8ef273f, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of the base layers and the equivalence checks included, and passed every check of the project's own, with nothing in `signoff/pending` (run r24, Release 1.3 below). Release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.3 adds a configuration lock to the top's decoder, made from 24 of the top's spare cells by metal and vias alone on release 1.2's routed top, with every cell, fill and decap in its place and the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of the base layers and the equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r27, Release 1.3 below). Release 1.3 is commit 590eb1a, signed off in run r27; the commits after it add only that run's record and report excerpts and point the documents at it. Release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, and release 1.3 changed the top's decoder (commit 500e1a8).
 
 ## Targets and results
 
-Figures come from run r24 in `runs/`, the sign-off of release 1.3's working build. The slice's figures equal those of run r23, the release run of release 1.2. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r27 in `runs/`, the release run of release 1.3 from a clean checkout, whose report excerpts are in `runs/reports/`. Its working run, r24, gave the same figures, and the slice's equal those of run r23, the release run of release 1.2. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
@@ -52,11 +52,12 @@ Release 1.3 adds a configuration lock (Blenheim-DXB interface, revision 1.3). Th
 Only the top's decoder changed, and the change was made as a metal-only revision of release 1.2's routed top (Blenheim-DXB specification, Release 1.3 metal patch). The patch is written by hand in `flow/dxb/lock_patch.txt`: 85 pin moves that put 16 gates, five wire drivers, the lock register, its clock gate and its clock buffer on 24 spare cells of clusters 00, 05, 07 and 11, move eight released pins to other nets, one of them to join the lock register to chain 17. The `lock` stage moves the pins, checks each one's released net and that no cell was added, moved, turned or resized, and routes the touched nets globally, where the patch was first judged. `lock_final` routes them in detail, with no antenna repair, since a diode would change the base layers. `runs/pictures/dxb_lock.png` shows the used spares and the patched nets.
 
 - `make release-check` now checks release 1.2's routed top and slice views, against `release/1.2/SHA256SUMS` from run r23, after the starts of releases 1.0 and 1.1. Release 1.1's decoder and file list stand in `release/1.1/`, and release 1.1's patch is made from their synthesis, which equals release 1.1's netlist byte for byte.
-- Sign-off's `[frozen]` table keeps the base layers, pins, pin order and outline against release 1.2's routed top: 0 cells added, removed, resized or moved, 55 nets routed again (run r24). `make gds-layers` finds M2 to M7 and V1 to V6 changed and every placed cell the same.
+- Sign-off's `[frozen]` table keeps the base layers, pins, pin order and outline against release 1.2's routed top: 0 cells added, removed, resized or moved, 55 nets routed again (run r27). `make gds-layers` finds M2 to M7 and V1 to V6 changed and every placed cell the same.
 - Sign-off's equivalence of the final netlist with the new RTL's synthesis, and its check against the RTL, both passed. The gate-level runs of the bench, which take the lock through reset, scan shift and memory BIST, passed on the final netlist.
 - The lock register is clocked through its cluster's clock gate and buffer from the parent net of the decoder's leaves, at 455.8 ps at SS, within the decoder's 430.6 to 476.1 ps. The skew is 57.6 ps at SS and 33.2 ps at FF, as in release 1.2. The rerouted clock net moved 101 released clock pins by 1 to 8.2 ps at SS (`make clock-moves`). Sign-off's setup slack fell from 43.4 to 42.7 ps and its worst hold, the removal of `rst_n` at the reset synchronizer in shift at FF, from 13.9 to 11.5 ps, since that synchronizer's clock moved 2.4 ps later.
 - The own checks read the patch list: a used spare is a design cell (chained, clocked, in skew and latency) and every other spare keeps the spare rules. The spare report gives used and left per cluster.
 - The bench covers the lock in its 12 runs, with 100% of lines and branches. Sign-off's mutant draws 1 to 4 at the top met both rates (test plan, Mutants that survive).
+- A first clean release run, r26, failed at the top, since no stage built the new RTL's synthesis that sign-off's equivalence and gate-level checks read once release 1.1's patch took its own sources. `make signoff` now builds it, and run r27 passed on the fixed commit (`runs/r27-release-1.3.rst`).
 
 Release 1.3 also traces the rise of sign-off's top IR figure at the clock buffer of delay memory 5 from 0.938% (release 1.1) to 1.095% (release 1.2), by experiment with sign-off's IR check alone on edited copies of release 1.2's top (run r25). The buffer's VDD rail in the 6 um strip between delay memories 4 and 5 is fed from one end only, and the analysis merges every cell's supply pin into its nodes. Release 1.1's fillers, with a supply pin every 0.108 um, pulled the M1 nodes off the M2 nodes, and the vias between them then carried current along the rail as if it had more metal. With the wider decap the nodes line up and the rail reads as M1 and M2 in parallel. Putting release 1.1's fillers back into the two rows of that rail alone restores 0.938%, and removing the spares or the strip's decap changes nothing. A hand calculation of the rail gives 3.94 mV from its feed to the buffer, against 3.96 mV in release 1.2's model and 2.85 mV in release 1.1's, so release 1.2's figure is the faithful one. No released geometry was changed for it.
 
@@ -96,7 +97,7 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 * The lock takes any accepted packet that sets none of the four write flags for a lock write. An opcode added later without a flag of its own would therefore write the lock.
 * A lock write is rejected while a swap is pending, so after a swap that had to wait, a controller can wait up to 31 frames before it can lock.
 * The lock register's clock net was rerouted by the router, which moved 101 released clock pins of the decoder, broadcast, ingress, delay memories and reset logic by up to 8.2 ps at SS. Every path was timed again, and the skew and transition are within their limits.
-* The patch's gates are xp33 cells that drive wires of up to about 100 um between the four clusters. The worst patched path, into bit 1 of the reason, has 80.6 ps of setup slack at SS in the flow's timer (run r24), and the spares left in the four clusters beside the decoder are three in cluster 07, six in 00, six in 05 and five in 11.
+* The patch's gates are xp33 cells that drive wires of up to about 100 um between the four clusters. The worst patched path, into bit 1 of the reason, has 80.6 ps of setup slack at SS in the flow's timer (run r27), and the spares left in the four clusters beside the decoder are three in cluster 07, six in 00, six in 05 and five in 11.
 
 ## Building
 
