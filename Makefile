@@ -101,7 +101,8 @@ PATCH_INPUTS := flow/common/patch_procs.tcl scripts/eco/patch_cones.py scripts/o
 SPARE_INPUTS := flow/common/patch_procs.tcl scripts/eco/spare_sites.py
 
 # RELEASE 1.3 METAL PATCH
-LOCK_INPUTS := flow/common/patch_procs.tcl flow/dxb/lock_patch.txt
+LOCK_PATCH_LIST := flow/dxb/lock_patch.txt
+LOCK_INPUTS := flow/common/patch_procs.tcl $(LOCK_PATCH_LIST)
 
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
@@ -319,13 +320,16 @@ runs/pictures/%_spares.png: build/%/$$(LAST_$$*)/$$*.def flow/common/spare_pictu
 
 # The configuration lock of release 1.3 on the top's final layout: the
 # spares that it used and its wires.
-runs/pictures/dxb_lock.png: build/dxb/$(LAST_dxb)/dxb.def flow/dxb/lock_patch.txt flow/common/metal_picture.tcl \
-  flow/common/metal_wires.py flow/common/boxes_picture.py flow/common/read_layout.tcl
+runs/pictures/dxb_lock.png: build/dxb/$(LAST_dxb)/dxb.def $(LOCK_PATCH_LIST) scripts/own/patch_list.py \
+  scripts/own/layout.py flow/common/metal_picture.tcl flow/common/metal_wires.py flow/common/boxes_picture.py \
+  flow/common/read_layout.tcl
 	@mkdir -p $(@D)
-	@DEF=$< BOXES=build/dxb/$(LAST_dxb)/lock_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" PATCH_LIST=flow/dxb/lock_patch.txt \
+	@$(PYTHON) scripts/own/patch_list.py $(LOCK_PATCH_LIST) --used-spares build/dxb/$(LAST_dxb)/lock_used_spares.txt
+	@DEF=$< BOXES=build/dxb/$(LAST_dxb)/lock_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" \
+	USED_SPARES=build/dxb/$(LAST_dxb)/lock_used_spares.txt \
 	openroad -no_splash -exit flow/common/metal_picture.tcl > build/dxb/$(LAST_dxb)/lock_picture.log 2>&1 \
 	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
-	@$(PYTHON) flow/common/metal_wires.py --def $< --patch-list flow/dxb/lock_patch.txt \
+	@$(PYTHON) flow/common/metal_wires.py --def $< --patch-list $(LOCK_PATCH_LIST) \
 	  --boxes build/dxb/$(LAST_dxb)/lock_boxes.txt >> build/dxb/$(LAST_dxb)/lock_picture.log \
 	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
 	@grep '^picture:' build/dxb/$(LAST_dxb)/lock_picture.log
@@ -439,7 +443,9 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
 
 $(addprefix check-final-layout-,$(LEVELS)): check-final-layout-%:
-	@DATABASE=build/$*/$(LAST_$*)/$*.odb PATCH_LIST=$(OWN_PATCH_LIST_$*) $(MAKE) --no-print-directory check-layout-$*
+	@$(call own_used_spares,$*,build/$*/$(LAST_$*)/used_spares.txt)
+	@DATABASE=build/$*/$(LAST_$*)/$*.odb USED_SPARES=build/$*/$(LAST_$*)/used_spares.txt \
+	  $(MAKE) --no-print-directory check-layout-$*
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v)

@@ -136,14 +136,15 @@ own_sdc = $(or $(OWN_SDC_$(1)),constraints/dxb/$(1).sdc)
 
 # $(call own_flat_session,MODE,CORNER,CHECK,REPORT) writes REPORT and a log
 # beside it. The arrivals take the top's used spares from used_spares.txt in
-# the report's folder, which $(call own_used_spares,FOLDER) writes.
+# the report's folder. $(call own_used_spares,LEVEL,FILE) writes a level's
+# used spares, one name a line, from its patch list, or an empty file.
 own_flat_session = CORNER=$(2) MODE=$(1) CHECK=$(3) REPORT=$(4) TOP=dxb BLOCK=dxb_slice THREADS=$(OWN_THREADS) \
   NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" SDC_FILE=$(call own_sdc,$(1)) \
   USED_SPARES=$(dir $(4))used_spares.txt \
   TOP_SPEF=$(call own_spef,dxb,$(2)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(2)) \
   $(OWN_TIMER) scripts/own/flat_timing.tcl > $(basename $(4)).log 2>&1
-own_used_spares = $(if $(OWN_PATCH_LIST_dxb),$(PYTHON) scripts/own/patch_list.py $(OWN_PATCH_LIST_dxb) \
-  --used-spares $(1)/used_spares.txt,: > $(1)/used_spares.txt)
+own_used_spares = $(if $(OWN_PATCH_LIST_$(1)),$(PYTHON) scripts/own/patch_list.py $(OWN_PATCH_LIST_$(1)) \
+  --used-spares $(2),: > $(2))
 
 own-flat-timing:
 	@mkdir -p $(OWN_OUT)/flat
@@ -156,7 +157,7 @@ own-flat-timing:
 
 own-skew:
 	@mkdir -p $(OWN_OUT)/flat
-	@$(call own_used_spares,$(OWN_OUT)/flat)
+	@$(call own_used_spares,dxb,$(OWN_OUT)/flat/used_spares.txt)
 	@$(foreach corner,$(OWN_CORNERS), \
 	  $(call own_flat_session,func,$(corner),arrivals,$(OWN_OUT)/flat/arrivals_$(corner).tsv) \
 	    || { tail -5 $(OWN_OUT)/flat/arrivals_$(corner).log; exit 1; };)
@@ -200,7 +201,7 @@ OWN_LATENCY_CORNERS := SS TT FF
 
 clock-latency:
 	@mkdir -p $(OWN_OUT)/latency
-	@$(call own_used_spares,$(OWN_OUT)/latency)
+	@$(call own_used_spares,dxb,$(OWN_OUT)/latency/used_spares.txt)
 	@$(foreach corner,$(OWN_LATENCY_CORNERS),$(foreach mode,$(OWN_MODES), \
 	  $(call own_flat_session,$(mode),$(corner),arrivals,$(OWN_OUT)/latency/$(mode)_$(corner).tsv) \
 	    || { tail -5 $(OWN_OUT)/latency/$(mode)_$(corner).log; exit 1; };))

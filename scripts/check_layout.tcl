@@ -445,13 +445,13 @@ proc driver_of {net} {
 }
 
 # Spare flops stay off the chains, with every input tied, until a metal
-# change uses them. A used spare, which the patch list names, is a scan
-# flop of the design.
+# change uses them. A used spare, which the patch list's reader names in
+# USED_SPARES, is a scan flop of the design.
 set used_spares [dict create]
-if {[info exists ::env(PATCH_LIST)] && $::env(PATCH_LIST) ne ""} {
-  set stream [open $::env(PATCH_LIST)]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(spare_[0-9]+_[a-z]+[0-9]+)\s} $line -> name]} {
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set stream [open $::env(USED_SPARES)]
+  foreach name [split [read $stream] \n] {
+    if {$name ne ""} {
       dict set used_spares $name 1
     }
   }

@@ -3,10 +3,11 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
 # USED SPARES
+# One name a line, as the patch list's reader writes them
 set used [dict create]
-set stream [open $::env(PATCH_LIST)]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^(spare_[0-9]+_[a-z]+[0-9]+)\s} $line -> name]} {
+set stream [open $::env(USED_SPARES)]
+foreach name [split [read $stream] \n] {
+  if {$name ne ""} {
     dict set used $name 1
   }
 }

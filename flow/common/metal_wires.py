@@ -1,6 +1,11 @@
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "own"))
+from layout import LayoutError, read_def
+from patch_list import NO_NET, PatchListError, read_patch_list
 
 # Adds the routed wires of the patched nets to a picture's box list, each
 # segment as a box 0.5 um wide, from the routing of the final DEF.
@@ -10,21 +15,18 @@ parser.add_argument("--patch-list", required=True)
 parser.add_argument("--boxes", required=True, help="box list to append to")
 arguments = parser.parse_args()
 
-nets = set()
-with open(arguments.patch_list) as stream:
-    for line in stream:
-        words = line.split()
-        if len(words) == 4 and not words[0].startswith("#") and words[3] != "-":
-            nets.add(words[3])
-
-text = open(arguments.def_file).read()
-units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-section = text.split("\nNETS ", 1)[1].split("\nEND NETS", 1)[0]
+try:
+    nets = {move.after for move in read_patch_list(arguments.patch_list) if move.after != NO_NET}
+    layout = read_def(arguments.def_file, {"NETS"})
+    statements = layout.statements("NETS")
+except (LayoutError, PatchListError) as error:
+    sys.exit(f"metal wires: {error}")
+units = layout.units
 half = 0.25
 segments = 0
 found = set()
 boxes = open(arguments.boxes, "a")
-for entry in section.split(";"):
+for entry in statements:
     words = entry.split()
     if len(words) < 2 or words[0] != "-":
         continue
