@@ -38,15 +38,9 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  puts $channel "$kind [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]"
+  put_box $channel $kind $box $units
 }
-dict for {cluster corners} $clusters {
-  set xs [concat [lmap {x0 y0 x1 y1} $corners {set x0}] [lmap {x0 y0 x1 y1} $corners {set x1}]]
-  set ys [concat [lmap {x0 y0 x1 y1} $corners {set y0}] [lmap {x0 y0 x1 y1} $corners {set y1}]]
-  puts $channel [format "cluster %.3f %.3f %.3f %.3f" \
-    [expr {[tcl::mathfunc::min {*}$xs] / $units - 2}] [expr {[tcl::mathfunc::min {*}$ys] / $units - 2}] \
-    [expr {[tcl::mathfunc::max {*}$xs] / $units + 2}] [expr {[tcl::mathfunc::max {*}$ys] / $units + 2}]]
-}
+put_cluster_outlines $channel $clusters $units
 close $channel
 if {$drawn != [dict size $used]} {
   error "$::env(DEF) holds $drawn of the [dict size $used] spares that the patch list uses"

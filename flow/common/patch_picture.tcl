@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   } else {
     set kind new
   }
-  puts $channel "$kind [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]"
+  put_box $channel $kind $box $units
 }
 close $channel
 puts [format "picture: %d new cells in %.1f %.1f %.1f %.1f um" $count \

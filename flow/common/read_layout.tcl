@@ -8,3 +8,21 @@ foreach lef $::env(BLOCK_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
+
+# BOXES
+# A line of the drawing script's box list: the kind and the box in um.
+proc put_box {channel kind box units} {
+  puts $channel "$kind [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]"
+}
+
+# Each cluster outlined 2 um around its cells, from a dict of the cells'
+# corners in database units.
+proc put_cluster_outlines {channel clusters units} {
+  dict for {cluster corners} $clusters {
+    set xs [concat [lmap {x0 y0 x1 y1} $corners {set x0}] [lmap {x0 y0 x1 y1} $corners {set x1}]]
+    set ys [concat [lmap {x0 y0 x1 y1} $corners {set y0}] [lmap {x0 y0 x1 y1} $corners {set y1}]]
+    puts $channel [format "cluster %.3f %.3f %.3f %.3f" \
+      [expr {[tcl::mathfunc::min {*}$xs] / $units - 2}] [expr {[tcl::mathfunc::min {*}$ys] / $units - 2}] \
+      [expr {[tcl::mathfunc::max {*}$xs] / $units + 2}] [expr {[tcl::mathfunc::max {*}$ys] / $units + 2}]]
+  }
+}
