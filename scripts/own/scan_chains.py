@@ -89,6 +89,11 @@ def tie_driven(design, net):
     return False
 
 
+def net_place(net):
+    """Where a pin's net puts it, for a message."""
+    return "open" if net is None else f"on {net[1] if isinstance(net, tuple) else net}"
+
+
 def check_every_flop(design, chained, used=()):
     """Every scan flop but the unused spares on one chain, those on none with their clocks tied: both counts."""
     flops = [instance for instance in design.module.instances if ANY_SCAN_FLOP.match(instance.master)]
@@ -106,16 +111,14 @@ def check_every_flop(design, chained, used=()):
     for instance in spares:
         net = design.net_of(instance, "CLK")
         if not tie_driven(design, net):
-            where = "open" if net is None else f"on {net[1] if isinstance(net, tuple) else net}"
-            raise NetlistError(f"{design.module.name}: spare flop {instance.name} has its clock {where}, "
+            raise NetlistError(f"{design.module.name}: spare flop {instance.name} has its clock {net_place(net)}, "
                                f"which no tie cell drives")
     for instance in taken:
         if instance.name not in on_chain:
             raise NetlistError(f"{design.module.name}: used spare flop {instance.name} is on no chain")
         net = design.net_of(instance, "CLK")
         if net is None or isinstance(net, tuple) or tie_driven(design, net):
-            where = "open" if net is None else f"on {net[1] if isinstance(net, tuple) else net}"
-            raise NetlistError(f"{design.module.name}: used spare flop {instance.name} has its clock {where}, "
+            raise NetlistError(f"{design.module.name}: used spare flop {instance.name} has its clock {net_place(net)}, "
                                f"which is no clock")
     spare_names = {instance.name for instance in spares}
     free = [instance.name for instance in flops if instance.name not in on_chain and instance.name not in spare_names]
