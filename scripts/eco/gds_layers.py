@@ -1,6 +1,5 @@
 import argparse
 import re
-import sys
 
 import klayout.db as db
 
@@ -47,12 +46,12 @@ def is_via(layout, cell):
 
 
 def placements(layout, cell):
+    via_cells = {child.cell_index() for child in layout.each_cell() if is_via(layout, child)}
     cells = []
     vias = []
     for inst in cell.each_inst():
-        child = layout.cell(inst.cell_index)
-        key = (child.name, str(inst.cplx_trans), inst.size())
-        (vias if is_via(layout, child) else cells).append(key)
+        key = (layout.cell(inst.cell_index).name, str(inst.cplx_trans), inst.size())
+        (vias if inst.cell_index in via_cells else cells).append(key)
     return sorted(cells), sorted(vias)
 
 
@@ -94,10 +93,9 @@ if cells_before != cells_after:
 else:
     lines.append(f"placements: the top cell's {len(cells_after)} placed cells are the same")
 via_changes = {}
-for sign, keys, layout in ((-1, set(vias_before) - set(vias_after), before), (1, set(vias_after) - set(vias_before), after)):
+for column, keys, layout in ((0, set(vias_after) - set(vias_before), after), (1, set(vias_before) - set(vias_after), before)):
     for key in keys:
-        layer = cut_layer(layout, key[0])
-        via_changes.setdefault(layer, [0, 0])[0 if sign > 0 else 1] += 1
+        via_changes.setdefault(cut_layer(layout, key[0]), [0, 0])[column] += 1
 
 # LAYERS
 infos = {}
