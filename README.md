@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.3 adds a configuration lock to the top's decoder, made from 24 of the top's spare cells by metal and vias alone on release 1.2's routed top, with every cell, fill and decap in its place and the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of the base layers and the equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r27, Release 1.3 below). Release 1.3 is commit 590eb1a, signed off in run r27; the commits after it add only that run's record and report excerpts and point the documents at it. Release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.3 adds a configuration lock to the top's decoder, made from 24 of the top's spare cells by metal and vias alone on release 1.2's routed top, with every cell, fill and decap in its place and the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of the base layers and the equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r27, Release 1.3 below). Release 1.3 is commit 590eb1a, signed off in run r27. The commits after it record that run, point the documents at it, and then let four scripts share code that they had copied (the patch list's reader, the picture boxes, the scan check's messages and the GDS layer comparison). After those, the own checks and every bad input passed again, and the pictures, the layout checks and the GDS layer list came out as before, byte for byte where they are files. Release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, and release 1.3 changed the top's decoder (commit 500e1a8).
 
