@@ -32,17 +32,18 @@ proc find_cell {name} {
   error "the released layout has no cell $name"
 }
 
-set stream [open $metal_patch_list]
+# The list is read through the project's one reader, which stops on a pin
+# moved twice or a move onto the same net. METAL_PATCH_LIST puts a bad list
+# in its place.
+if {[info exists ::env(METAL_PATCH_LIST)]} {
+  set metal_patch_list $::env(METAL_PATCH_LIST)
+}
+set moves $results/$stage/moves.txt
+exec $::env(PYTHON) scripts/own/patch_list.py $metal_patch_list --moves $moves
+set stream [open $moves]
 set edits 0
 set used [dict create]
-foreach line [split [read $stream] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  if {[llength $line] != 4} {
-    error "patch list line has not four words: $line"
-  }
+foreach line [split [string trimright [read $stream] \n] \n] {
   lassign $line name pin before after
   set iterm [[find_cell $name] findITerm $pin]
   if {$iterm eq "NULL"} {

@@ -1,10 +1,25 @@
+# LIBRARIES
+
+# The kit's Liberty files of one corner, in every threshold flavour.
+proc kit_libraries {corner} {
+  set libraries {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend libraries $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend libraries $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libraries
+}
+
 # CONSTRAINTS
 
 # Read an SDC and stop on any object that it names but the design lacks,
 # since the timer only warns and then drops the constraint.
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
+  set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
   sta::redirect_string_begin
-  set failed [catch {read_sdc $sdc} message]
+  set failed [catch {read_sdc {*}$options $sdc} message]
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if {$failed} {
@@ -21,16 +36,44 @@ proc check_constrained {} {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
   set text [sta::redirect_string_end]
   puts -nonewline $text
+  judge_setup_text $text
+}
 
-  # Spare flops keep their clocks tied until a metal change uses them, so
-  # they alone may be unclocked.
-  set spares [regexp -all -line {^\s+\S*spare_[0-9]+_flop[0-9]+/CLK$} $text]
-  set unclocked {^Warning: There are ([0-9]+) unclocked register/latch pins\.$}
-  if {[regexp -line $unclocked $text -> count] && $count == $spares} {
-    regsub -line $unclocked $text {} text
-    puts "constraints: $spares spare flops have their clocks tied"
+# Every line of the timer's setup check is either a warning that counts
+# pins or one of the pins that it lists. Other steps' tagged messages may
+# fall among them. Spare flops keep their clocks tied until a metal change
+# uses them, so they alone may be unclocked. The timer words a count of one
+# in the singular.
+proc judge_setup_text {text} {
+  set warnings {}
+  set listed {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || [regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\] } $line]} {
+      continue
+    }
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.*?)\.$} $line -> count kind]} {
+      lappend warnings $count $kind
+      set pins {}
+      dict set listed $kind {}
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $warnings] > 0} {
+      dict lappend listed [lindex $warnings end] $pin
+    } else {
+      error "unparsed line in the timing setup check: $line"
+    }
   }
-  if {[regexp -line {^Warning: .*(unconstrained|unclocked|no clock|loop|not connected)} $text]} {
+
+  set incomplete 0
+  foreach {count kind} $warnings {
+    set pins [dict get $listed $kind]
+    set spares [llength [lsearch -all -regexp $pins {(^|/)spare_[0-9]+_flop[0-9]+/CLK$}]]
+    if {[regexp {^unclocked register/latch pins?$} $kind] && $spares == $count} {
+      puts "constraints: $spares spare flops have their clocks tied"
+      continue
+    }
+    puts "constraints: $count $kind"
+    incr incomplete
+  }
+  if {$incomplete > 0} {
     error "timing setup is incomplete"
   }
   puts "constraints: every endpoint is constrained"

@@ -52,17 +52,26 @@ def used_spares(moves):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the spare cells that a metal patch list uses.")
+    parser = argparse.ArgumentParser(description="Check a metal patch list and write its moves or the spare cells "
+                                     "that it uses.")
     parser.add_argument("patch_list")
-    parser.add_argument("--used-spares", required=True, help="file for the used spares' names, one a line")
+    parser.add_argument("--used-spares", help="file for the used spares' names, one a line")
+    parser.add_argument("--moves", help="file for the checked moves, one a line as instance, pin and the nets "
+                        "before and after")
     arguments = parser.parse_args()
+    if not arguments.used_spares and not arguments.moves:
+        parser.error("give --used-spares, --moves or both")
     try:
-        names = used_spares(read_patch_list(arguments.patch_list))
+        moves = read_patch_list(arguments.patch_list)
     except PatchListError as error:
         print(f"patch list: FAIL: {error}", file=sys.stderr)
         return 1
-    with open(arguments.used_spares, "w") as stream:
-        stream.write("".join(f"{name}\n" for name in names))
+    if arguments.used_spares:
+        with open(arguments.used_spares, "w") as stream:
+            stream.write("".join(f"{name}\n" for name in used_spares(moves)))
+    if arguments.moves:
+        with open(arguments.moves, "w") as stream:
+            stream.write("".join(f"{move.instance} {move.pin} {move.before} {move.after}\n" for move in moves))
     return 0
 
 
