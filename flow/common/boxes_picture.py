@@ -22,6 +22,11 @@ PALETTE = (
     ("spare", 0xd01010, True),
     ("cluster", 0xd01010, False),
     ("wire", 0x1030c0, True),
+    # threshold voltages
+    ("rvt", 0xb0b0b0, True),
+    ("lvt", 0x1f4fd8, True),
+    ("slvt", 0xd01010, True),
+    ("block", 0x404040, False),
 )
 
 layout = pya.Layout()

@@ -68,6 +68,54 @@ if {$::env(CHECK) eq "slack"} {
   if {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0} {
     fail "negative slack"
   }
+
+  # The release's own targets lie above zero.
+  foreach {name side} {SETUP_MIN_PS setup_wns HOLD_MIN_PS hold_wns} {
+    if {[info exists ::env($name)] && $::env($name) ne "" && [dict get $figures $side] < $::env($name)} {
+      fail [format "%s %.1f ps is under the target of %s ps" [lindex [split $side _] 0] [dict get $figures $side] $::env($name)]
+    }
+  }
+  exit 0
+}
+
+# CELLS
+# The worst late slack over the data pins of each listed block cell, taken
+# over every copy of the block. A listed cell that no copy holds fails.
+if {$::env(CHECK) eq "cells"} {
+  set stream [open $::env(CELLS)]
+  set names [lsearch -all -inline -not [split [read $stream] \n] {}]
+  close $stream
+  set found [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    if {[regexp {^([^/]+)/(.+)$} $name -> copy inner] && $copy in $copies} {
+      dict lappend found $inner $cell
+    }
+  }
+  set stream [open $::env(REPORT) w]
+  puts $stream "cell\tsetup_ps"
+  set worst 1e30
+  foreach name $names {
+    if {![dict exists $found $name] || [llength [dict get $found $name]] != [llength $copies]} {
+      fail "cell $name is not in every copy of $block"
+    }
+    set slack 1e30
+    foreach cell [dict get $found $name] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {![sta::is_clock $pin]} {
+          set value [get_property $pin slack_max]
+          if {[string is double -strict $value] && $value < $slack} {
+            set slack $value
+          }
+        }
+      }
+    }
+    puts $stream [format "%s\t%.2f" $name $slack]
+    set worst [expr {min($worst, $slack)}]
+  }
+  close $stream
+  puts [format "flat timing %s %s: %d cells of %s, worst late slack %.1f ps" $mode $corner [llength $names] \
+    $block $worst]
   exit 0
 }
 

@@ -213,7 +213,8 @@ def main():
             f"Closure of {level}, written by {arguments.target} from {arguments.build}/ of {run}.",
             f"Final layout {def_path}, sha256 {def_hash}.",
             "Stage lines are the flow's own, at the end of each stage's log, from the flow's constraints with every",
-            "mode's paths at once; slack in ps. Sign-off's lines are from its report of the same layout.",
+            "mode's paths at once, or in the threshold stages the worst over each mode's own constraints; slack in",
+            "ps. Sign-off's lines are from its report of the same layout.",
             "",
         ]
         for stage in stages:
