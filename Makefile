@@ -1,16 +1,20 @@
 # The slice is laid out as in release 1.0. The top is laid out as in
 # release 1.0, from the netlist of its release 1.0 sources, and release 1.1
 # is patched into that routed layout from the new synthesis. Release 1.2
-# adds spare cells and decap to both released layouts, and release 1.3
-# makes the configuration lock from the top's spares by metal alone.
-# RELEASED is the stage that releases 1.0 and 1.1 handed off, SPARE the
-# one of release 1.2, and LAST the one that this release hands off.
+# adds spare cells and decap to both released layouts, release 1.3 makes
+# the configuration lock from the top's spares by metal alone, and release
+# 1.4 swaps cells of both routed layouts to higher thresholds. RELEASED is
+# the stage that releases 1.0 and 1.1 handed off, SPARE the one of release
+# 1.2, LOCKED the one of release 1.3 and LAST the one that this release
+# hands off.
 RELEASED_dxb_slice := final
 RELEASED_dxb := patch_final
 SPARE_dxb_slice := spare_final
 SPARE_dxb := spare_final
-LAST_dxb_slice := spare_final
-LAST_dxb := lock_final
+LOCKED_dxb_slice := spare_final
+LOCKED_dxb := lock_final
+LAST_dxb_slice := vt_final
+LAST_dxb := vt_final
 
 include tools/tools.mk
 include tools/layout.mk
@@ -23,7 +27,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
 STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final \
-  spare spare_final lock lock_final
+  spare spare_final lock lock_final vt_swap vt_final
 CORNERS := SS TT FF
 MODES := func shift bist
 
@@ -36,7 +40,9 @@ FORCE:
 
 # Synthesis writes each level's netlist. The top needs the slice's views,
 # which come from the routed slice. The top's released stages read the
-# views of the released slice, and its spare stages those of the new one.
+# views of the released slice, its spare and lock stages those of release
+# 1.2, which are kept in a folder of their own, and its threshold stages
+# those of release 1.4.
 NETLIST_dxb_slice ?= build/dxb_slice/synth/synth.v
 NETLIST_dxb ?= build/dxb/start/synth.v
 SYNTH_dxb_slice ?= synth-dxb_slice
@@ -44,10 +50,14 @@ SYNTH_dxb ?= synth-dxb-start
 view_files = $(2)/$(1).lef $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib)
 views = $(call view_files,$(1),build/$(1)/abstract)
 RELEASED_VIEWS := build/dxb_slice/released
+SPARE_SLICE_VIEWS := build/dxb_slice/release_1.2
 BLOCK_VIEWS_dxb_slice :=
 BLOCK_VIEWS_dxb := $(call view_files,dxb_slice,$(RELEASED_VIEWS))
-SPARE_VIEWS_dxb := $(call views,dxb_slice)
-SLICE_VIEWS = $(if $(filter spare spare_final lock lock_final,$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS))
+SPARE_VIEWS_dxb := $(call view_files,dxb_slice,$(SPARE_SLICE_VIEWS))
+LAST_VIEWS_dxb := $(call views,dxb_slice)
+SPARE_STAGES := spare spare_final lock lock_final
+VT_STAGES := vt_swap vt_final
+SLICE_VIEWS = $(if $(filter $(SPARE_STAGES),$(1)),$(SPARE_SLICE_VIEWS),$(if $(filter $(VT_STAGES),$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS)))
 
 COMMON_SCRIPTS := flow/common/setup.tcl flow/common/procs.tcl
 flow_sdc = constraints/$(1)/flow.sdc
@@ -75,6 +85,8 @@ script_spare := spare.tcl
 script_spare_final := spare_final.tcl
 script_lock := metal.tcl
 script_lock_final := metal_final.tcl
+script_vt_swap := vt_swap.tcl
+script_vt_final := vt_final.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
@@ -92,6 +104,9 @@ previous_spare_dxb := $(RELEASED_dxb)
 previous_spare_final := spare
 previous_lock := spare_final
 previous_lock_final := lock
+previous_vt_swap_dxb_slice := $(LOCKED_dxb_slice)
+previous_vt_swap_dxb := $(LOCKED_dxb)
+previous_vt_final := vt_swap
 
 # RELEASE 1.1 PATCH
 PATCH_NETLIST_dxb := build/dxb/synth_1.1/synth.v
@@ -102,16 +117,28 @@ SPARE_INPUTS := flow/common/patch_procs.tcl scripts/eco/spare_sites.py
 
 # RELEASE 1.3 METAL PATCH
 LOCK_PATCH_LIST := flow/dxb/lock_patch.txt
-LOCK_INPUTS := flow/common/patch_procs.tcl $(LOCK_PATCH_LIST)
+LOCK_INPUTS := flow/common/patch_procs.tcl scripts/own/patch_list.py $(LOCK_PATCH_LIST)
+
+# RELEASE 1.4 THRESHOLD SWAPS
+# Each level's swaps are timed in every mode's constraints. The slice's
+# cells next to its ports are judged once more in the flat design, under
+# release 1.3's top, before its final stage.
+vt_inputs = flow/common/scenes.tcl flow/common/vt_procs.tcl scripts/eco/vt_masters.py \
+  $(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))
+VT_JUDGMENT_dxb_slice := $(foreach mode,$(MODES),build/dxb_slice/vt_swap/flat_$(mode).tsv)
+VT_JUDGMENT_dxb :=
 
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
 previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
 previous_database = build/$(1)/$(call previous,$(1),$(2))/$(1).odb
+previous_spef = build/$(1)/$(if $(filter vt_final,$(2)),$(call previous,$(1),vt_swap),$(call previous,$(1),$(2)))/$(1).spef
 
 stage_prerequisites = $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1))) \
   $(if $(filter patch,$(2)),$(PATCH_NETLIST_$(1))) \
-  $(if $(filter spare spare_final lock lock_final,$(2)),$(SPARE_VIEWS_$(1)))
+  $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_VIEWS_$(1))) \
+  $(if $(filter $(VT_STAGES),$(2)),$(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
+  $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1)))
 stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) $(call flow_sdc,$(1)) \
   $(if $(filter clock eco patch spare lock,$(2)),flow/$(1)/$(2).tcl) \
   $(if $(filter lock_final,$(2)),flow/$(1)/lock.tcl) \
@@ -119,7 +146,9 @@ stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) 
   $(if $(filter patch_eco,$(2)),flow/common/patch_procs.tcl) \
   $(if $(filter spare,$(2)),$(SPARE_INPUTS)) \
   $(if $(filter lock,$(2)),$(LOCK_INPUTS)) \
-  $(if $(filter spare spare_final lock lock_final,$(2)),$(SPARE_VIEWS_$(1))) \
+  $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_VIEWS_$(1))) \
+  $(if $(filter $(VT_STAGES),$(2)),$(call vt_inputs,$(1)) $(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
+  $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1))) \
   $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp
@@ -140,6 +169,8 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 	SLICE_VIEWS=$(call SLICE_VIEWS,$(call stage_of,$(dir $*))) \
 	NETLIST=$(NETLIST_$(call level_of,$*)) SDC_FILE=$(call flow_sdc,$(call level_of,$*)) \
 	PATCH_NETLIST=$(PATCH_NETLIST_$(call level_of,$*)) PYTHON=$(PYTHON) \
+	FLAT_JUDGMENT="$(if $(filter vt_final,$(call stage_of,$(dir $*))),$(VT_JUDGMENT_$(call level_of,$*)))" \
+	START_SPEF=$(if $(filter $(VT_STAGES),$(call stage_of,$(dir $*))),$(call previous_spef,$(call level_of,$*),$(call stage_of,$(dir $*)))) \
 	THREADS=$(PNR_THREADS) $(PNR) flow/common/$(script_$(call stage_of,$(dir $*))) \
 	  > $(dir $@)run.log 2>&1 || { tail -25 $(dir $@)run.log; exit 1; }; \
 	echo "$(call level_of,$*) $(call stage_of,$(dir $*)): done in $$(( $$(date +%s) - start )) s"
@@ -148,7 +179,23 @@ build/%.def: build/%.odb ;
 
 # The final stage writes the netlist and the extracted wires beside its
 # database.
-$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LOCKED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt: build/dxb_slice/vt_swap/dxb_slice.odb ;
+
+# The slice's swapped cells next to its ports in the flat design, under
+# release 1.3's top, in each mode at SS.
+VT_JUDGMENT_TOP := $(addprefix build/dxb/$(LOCKED_dxb)/dxb.,v spef)
+
+$(VT_JUDGMENT_dxb_slice) &: build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt \
+  build/dxb_slice/$(LOCKED_dxb_slice)/dxb_slice.spef $(VT_JUDGMENT_TOP) flow/common/procs.tcl \
+  scripts/own/flat_timing.tcl scripts/own/session.tcl $(foreach mode,$(MODES),$(call mode_sdc,dxb,$(mode)))
+	@$(foreach mode,$(MODES),CORNER=SS MODE=$(mode) CHECK=cells CELLS=build/dxb_slice/vt_swap/port_cells.txt \
+	  REPORT=build/dxb_slice/vt_swap/flat_$(mode).tsv TOP=dxb BLOCK=dxb_slice THREADS=$(PNR_THREADS) \
+	  NETLISTS="build/dxb_slice/vt_swap/dxb_slice.v build/dxb/$(LOCKED_dxb)/dxb.v" SDC_FILE=$(call mode_sdc,dxb,$(mode)) \
+	  TOP_SPEF=build/dxb/$(LOCKED_dxb)/dxb.spef BLOCK_SPEF=build/dxb_slice/$(LOCKED_dxb_slice)/dxb_slice.spef \
+	  $(PNR) scripts/own/flat_timing.tcl > build/dxb_slice/vt_swap/flat_$(mode).log 2>&1 \
+	  || { tail -5 build/dxb_slice/vt_swap/flat_$(mode).log; exit 1; }; \
+	  grep -h '^flat timing' build/dxb_slice/vt_swap/flat_$(mode).log | tail -1;)
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
@@ -162,17 +209,23 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): bu
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The top's spare and lock stages take the slice's layout of release 1.2,
+# and its threshold stages that of release 1.4.
 MACRO_LEFS_dxb_slice := $(PLATFORM)/lef/fakeram_32x46.lef $(PLATFORM)/lef/fakeregfile_32x46.lef
 MACRO_LEFS_dxb := $(PLATFORM)/lef/fakeram_256x64.lef build/dxb_slice/abstract/dxb_slice.lef
+SPARE_MACRO_LEFS_dxb := $(PLATFORM)/lef/fakeram_256x64.lef $(SPARE_SLICE_VIEWS)/dxb_slice.lef
 BLOCK_GDS_dxb_slice :=
 BLOCK_GDS_dxb := build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.gds
+SPARE_BLOCK_GDS_dxb := $(SPARE_SLICE_VIEWS)/dxb_slice.gds
+stage_macro_lefs = $(or $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_MACRO_LEFS_$(1))),$(MACRO_LEFS_$(1)))
+stage_block_gds = $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_BLOCK_GDS_$(1)),$(BLOCK_GDS_$(1)))
 
-build/%.gds: build/%.def flow/common/stream.py $$(BLOCK_GDS_$$(notdir $$*))
+build/%.gds: build/%.def flow/common/stream.py $$(call stage_block_gds,$$(notdir $$*),$$(call stage_of,$$(dir $$*)))
 	@level=$(notdir $*); start=$$(date +%s); \
 	klayout -zz -r flow/common/stream.py -rd design=$$level -rd def_file=$< -rd output=$@ \
 	  -rd technology_file=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='fake.*' \
-	  -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS_$(notdir $*))" \
-	  -rd gds_files="$(BLOCK_GDS_$(notdir $*)) $(CELL_GDS)" > $(dir $@)stream.log 2>&1 \
+	  -rd lef_files="$(CELL_LEFS) $(call stage_macro_lefs,$(notdir $*),$(call stage_of,$(dir $*)))" \
+	  -rd gds_files="$(call stage_block_gds,$(notdir $*),$(call stage_of,$(dir $*))) $(CELL_GDS)" > $(dir $@)stream.log 2>&1 \
 	  || { tail -25 $(dir $@)stream.log; exit 1; }; \
 	echo "$$level gds: done in $$(( $$(date +%s) - start )) s"
 
@@ -181,16 +234,40 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/$(LAST_$(level))/$
 
 # The layers of the top's GDS that release 1.3 changed against release
 # 1.2's, which must be metal and via layers alone.
-GDS_LAYERS := build/dxb/$(LAST_dxb)/gds_layers.txt
+GDS_LAYERS := build/dxb/$(LOCKED_dxb)/gds_layers.txt
 
-$(GDS_LAYERS): build/dxb/$(SPARE_dxb)/dxb.gds build/dxb/$(LAST_dxb)/dxb.gds scripts/eco/gds_layers.py
-	@$(PYTHON) scripts/eco/gds_layers.py --before $< --after build/dxb/$(LAST_dxb)/dxb.gds \
+$(GDS_LAYERS): build/dxb/$(SPARE_dxb)/dxb.gds build/dxb/$(LOCKED_dxb)/dxb.gds scripts/eco/gds_layers.py
+	@$(PYTHON) scripts/eco/gds_layers.py --before $< --after build/dxb/$(LOCKED_dxb)/dxb.gds \
 	  --names $(PLATFORM)/KLayout/asap7.lyp --output $@ > $(@D)/gds_layers.log 2>&1 \
 	  || { tail -20 $(@D)/gds_layers.log; exit 1; }
 	@tail -1 $@
 
 gds-layers: $(GDS_LAYERS)
 .PHONY: gds-layers
+
+# The layers of each level's GDS that release 1.4 changed against release
+# 1.3's, which must be the threshold implants alone, with the swaps by kind.
+# Each placed cell, the slice's inside the top included, must keep its place,
+# orientation and function.
+GDS_MASKS_OUT ?= build/own/gds_masks
+GDS_MASKS_BEFORE_dxb_slice ?= build/dxb_slice/$(LOCKED_dxb_slice)/dxb_slice.gds
+GDS_MASKS_BEFORE_dxb ?= build/dxb/$(LOCKED_dxb)/dxb.gds
+GDS_MASKS_AFTER_dxb_slice ?= build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.gds
+GDS_MASKS_AFTER_dxb ?= build/dxb/$(LAST_dxb)/dxb.gds
+
+# $(call gds_masks,BEFORE,AFTER,REPORT) compares two streams of one level.
+gds_masks = $(PYTHON) scripts/eco/gds_masks.py --before $(1) --after $(2) \
+  --names $(PLATFORM)/KLayout/asap7.lyp --output $(3)
+
+$(GDS_MASKS_OUT)/%/gds_masks.txt: $$(GDS_MASKS_BEFORE_$$*) $$(GDS_MASKS_AFTER_$$*) scripts/eco/gds_masks.py
+	@mkdir -p $(@D)
+	@$(call gds_masks,$(GDS_MASKS_BEFORE_$*),$(GDS_MASKS_AFTER_$*),$@.new) > $(@D)/gds_masks.log 2>&1 \
+	  || { tail -20 $(@D)/gds_masks.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+gds-masks: $(foreach level,$(LEVELS),$(GDS_MASKS_OUT)/$(level)/gds_masks.txt)
+.PHONY: gds-masks
 
 # VIEWS
 
@@ -206,9 +283,9 @@ gds-layers: $(GDS_LAYERS)
 define views_rule
 $(3)/inputs.sha: build/$(1)/$(2)/$(1).odb FORCE
 	$$(call update_stamp,$$< build/$(1)/$(2)/$(1).spef $$(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/abstract.tcl \
-	  $$(call flow_sdc,$(1)) $$(SPARE_VIEWS_$(1)),$$(PNR_STAMP))
+	  $$(call flow_sdc,$(1)) $$(LAST_VIEWS_$(1)),$$(PNR_STAMP))
 
-$(call view_files,$(1),$(3)) &: $(3)/inputs.sha $$(SPARE_VIEWS_$(1))
+$(call view_files,$(1),$(3)) &: $(3)/inputs.sha $$(LAST_VIEWS_$(1))
 	@start=$$$$(date +%s); \
 	for corner in $(CORNERS); do \
 	  LEVEL=$(1) STAGE=abstract FROM_STAGE=$(2) CORNER=$$$$corner DXB_VIEW_SDC=1 VIEW_DIR=$(3) \
@@ -220,6 +297,7 @@ $(call view_files,$(1),$(3)) &: $(3)/inputs.sha $$(SPARE_VIEWS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rule,$(level),$(LAST_$(level)),build/$(level)/abstract)))
 $(eval $(call views_rule,dxb_slice,$(RELEASED_dxb_slice),$(RELEASED_VIEWS)))
+$(eval $(call views_rule,dxb_slice,$(SPARE_dxb_slice),$(SPARE_SLICE_VIEWS)))
 
 $(foreach level,$(LEVELS),$(eval abstract-$(level): $(call views,$(level))))
 .PHONY: $(foreach level,$(LEVELS),abstract-$(level))
@@ -253,9 +331,9 @@ $(HANDOFF_ACTIVITY) &: build/activity/dxb_virus.vcd scripts/vcd_to_saif.py
 	  $(foreach copy,0 1 2 3,--scope dxb_tb.dut.u_slice$(copy)=$(HANDOFF)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif \
 	  --design dxb_tb.dut.u_slice$(copy)=dxb_slice)
 
-$(HANDOFF)/dxb/dxb_gds_layers.txt: $(GDS_LAYERS) ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%_masks.txt: $(GDS_MASKS_OUT)/$$(notdir $$*)/gds_masks.txt ; @mkdir -p $(@D) && cp $< $@
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF_ACTIVITY) $(HANDOFF)/dxb/dxb_gds_layers.txt \
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)) $(HANDOFF)/$(level)/$(level)_masks.txt) $(HANDOFF_ACTIVITY) \
   handoff-check-sdc handoff-check-activity
 	@echo "hand-off views in $(HANDOFF)"
 
@@ -318,27 +396,49 @@ runs/pictures/%_spares.png: build/%/$$(LAST_$$*)/$$*.def flow/common/spare_pictu
 	  -rd picture=$@ -rd width=$(PICTURE_WIDTH_$*) >> build/$*/$(LAST_$*)/spare_picture.log 2>&1 \
 	  || { tail -25 build/$*/$(LAST_$*)/spare_picture.log; exit 1; }
 
-# The configuration lock of release 1.3 on the top's final layout: the
-# spares that it used and its wires.
-runs/pictures/dxb_lock.png: build/dxb/$(LAST_dxb)/dxb.def $(LOCK_PATCH_LIST) scripts/own/patch_list.py \
+# The configuration lock of release 1.3 on the top's layout of that
+# release: the spares that it used and its wires.
+runs/pictures/dxb_lock.png: build/dxb/$(LOCKED_dxb)/dxb.def $(LOCK_PATCH_LIST) scripts/own/patch_list.py \
   scripts/own/layout.py flow/common/metal_picture.tcl flow/common/metal_wires.py flow/common/boxes_picture.py \
   flow/common/read_layout.tcl
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/own/patch_list.py $(LOCK_PATCH_LIST) --used-spares build/dxb/$(LAST_dxb)/lock_used_spares.txt
-	@DEF=$< BOXES=build/dxb/$(LAST_dxb)/lock_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_dxb)" \
-	USED_SPARES=build/dxb/$(LAST_dxb)/lock_used_spares.txt \
-	openroad -no_splash -exit flow/common/metal_picture.tcl > build/dxb/$(LAST_dxb)/lock_picture.log 2>&1 \
-	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
+	@$(PYTHON) scripts/own/patch_list.py $(LOCK_PATCH_LIST) --used-spares build/dxb/$(LOCKED_dxb)/lock_used_spares.txt
+	@DEF=$< BOXES=build/dxb/$(LOCKED_dxb)/lock_boxes.txt BLOCK_LEFS="$(SPARE_MACRO_LEFS_dxb)" \
+	USED_SPARES=build/dxb/$(LOCKED_dxb)/lock_used_spares.txt \
+	openroad -no_splash -exit flow/common/metal_picture.tcl > build/dxb/$(LOCKED_dxb)/lock_picture.log 2>&1 \
+	  || { tail -25 build/dxb/$(LOCKED_dxb)/lock_picture.log; exit 1; }
 	@$(PYTHON) flow/common/metal_wires.py --def $< --patch-list $(LOCK_PATCH_LIST) \
-	  --boxes build/dxb/$(LAST_dxb)/lock_boxes.txt >> build/dxb/$(LAST_dxb)/lock_picture.log \
-	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
-	@grep '^picture:' build/dxb/$(LAST_dxb)/lock_picture.log
-	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/dxb/$(LAST_dxb)/lock_boxes.txt \
-	  -rd picture=$@ -rd width=$(PICTURE_WIDTH_dxb) >> build/dxb/$(LAST_dxb)/lock_picture.log 2>&1 \
-	  || { tail -25 build/dxb/$(LAST_dxb)/lock_picture.log; exit 1; }
+	  --boxes build/dxb/$(LOCKED_dxb)/lock_boxes.txt >> build/dxb/$(LOCKED_dxb)/lock_picture.log \
+	  || { tail -25 build/dxb/$(LOCKED_dxb)/lock_picture.log; exit 1; }
+	@grep '^picture:' build/dxb/$(LOCKED_dxb)/lock_picture.log
+	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/dxb/$(LOCKED_dxb)/lock_boxes.txt \
+	  -rd picture=$@ -rd width=$(PICTURE_WIDTH_dxb) >> build/dxb/$(LOCKED_dxb)/lock_picture.log 2>&1 \
+	  || { tail -25 build/dxb/$(LOCKED_dxb)/lock_picture.log; exit 1; }
 
 picture-lock: runs/pictures/dxb_lock.png
 .PHONY: picture-lock
+
+# The standard cells of each level's final layout coloured by threshold
+# flavour. The top draws each slice with the slice's own cells, from the box
+# list that the slice's picture writes.
+THRESHOLD_BLOCKS_dxb := dxb_slice build/dxb_slice/$(LAST_dxb_slice)/threshold_boxes.txt
+
+runs/pictures/dxb_thresholds.png: runs/pictures/dxb_slice_thresholds.png
+
+runs/pictures/%_thresholds.png: build/%/$$(LAST_$$*)/$$*.def flow/common/threshold_picture.tcl \
+  flow/common/boxes_picture.py flow/common/read_layout.tcl
+	@mkdir -p $(@D)
+	@DEF=$< BOXES=build/$*/$(LAST_$*)/threshold_boxes.txt BLOCK_LEFS="$(MACRO_LEFS_$*)" \
+	BLOCK_BOXES="$(THRESHOLD_BLOCKS_$*)" \
+	openroad -no_splash -exit flow/common/threshold_picture.tcl > build/$*/$(LAST_$*)/threshold_picture.log 2>&1 \
+	  || { tail -25 build/$*/$(LAST_$*)/threshold_picture.log; exit 1; }
+	@grep '^picture:' build/$*/$(LAST_$*)/threshold_picture.log
+	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/$*/$(LAST_$*)/threshold_boxes.txt \
+	  -rd picture=$@ -rd width=$(PICTURE_WIDTH_$*) >> build/$*/$(LAST_$*)/threshold_picture.log 2>&1 \
+	  || { tail -25 build/$*/$(LAST_$*)/threshold_picture.log; exit 1; }
+
+picture-thresholds: $(foreach level,$(LEVELS),runs/pictures/$(level)_thresholds.png)
+.PHONY: picture-thresholds
 
 picture-spares: $(foreach level,$(LEVELS),runs/pictures/$(level)_spares.png)
 picture-patch: runs/pictures/dxb_patch.png
@@ -394,29 +494,38 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # and 1.1 shipped, release 1.0's routed top, from which release 1.1 is
 # patched, release 1.1's routed top, to which release 1.2 adds spares, and
 # release 1.2's routed top and slice views, on which release 1.3 is made by
-# metal alone. The slice's release 1.0 views stand in a folder of their own.
+# metal alone, and release 1.3's routed top, whose cells release 1.4 swaps
+# to higher thresholds, with the same slice views. The slice's views of
+# releases 1.0 and 1.2 each stand in a folder of their own.
 RELEASED_SLICE_FILES := $(addprefix $(RELEASED_VIEWS)/,dxb_slice.gds dxb_slice.v \
   $(foreach corner,$(CORNERS),dxb_slice_$(corner).spef) $(foreach mode,$(MODES),dxb_slice_$(mode).sdc)) \
   $(call view_files,dxb_slice,$(RELEASED_VIEWS))
 RELEASE_1_0 := build/dxb/final/dxb.def build/dxb/final/dxb.v $(RELEASED_SLICE_FILES)
 RELEASE_1_1 := build/dxb/patch_final/dxb.def build/dxb/patch_final/dxb.v build/dxb/patch_final/dxb.spef \
   $(RELEASED_SLICE_FILES)
-RELEASE_1_2 := $(addprefix build/dxb/$(SPARE_dxb)/dxb.,def v spef gds) \
-  $(addprefix build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.,gds v spef) $(call views,dxb_slice) \
-  $(foreach mode,$(MODES),$(HANDOFF)/dxb_slice/dxb_slice_$(mode).sdc)
+SPARE_SLICE_FILES := $(addprefix $(SPARE_SLICE_VIEWS)/,dxb_slice.gds dxb_slice.v \
+  $(foreach corner,$(CORNERS),dxb_slice_$(corner).spef) $(foreach mode,$(MODES),dxb_slice_$(mode).sdc)) \
+  $(call view_files,dxb_slice,$(SPARE_SLICE_VIEWS))
+RELEASE_1_2 := $(addprefix build/dxb/$(SPARE_dxb)/dxb.,def v spef gds) $(SPARE_SLICE_FILES)
+RELEASE_1_3 := $(addprefix build/dxb/$(LOCKED_dxb)/dxb.,def v spef gds) $(SPARE_SLICE_FILES)
 RELEASE_1_0_SUMS ?= release/1.0/SHA256SUMS
 RELEASE_1_1_SUMS ?= release/1.1/SHA256SUMS
 RELEASE_1_2_SUMS ?= release/1.2/SHA256SUMS
+RELEASE_1_3_SUMS ?= release/1.3/SHA256SUMS
 
 $(RELEASED_VIEWS)/dxb_slice.gds: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.gds ; @mkdir -p $(@D) && cp $< $@
 $(RELEASED_VIEWS)/dxb_slice.v: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
 $(RELEASED_VIEWS)/dxb_slice_%.spef: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.spef ; @mkdir -p $(@D) && cp $< $@
+$(SPARE_SLICE_VIEWS)/dxb_slice.gds: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.gds ; @mkdir -p $(@D) && cp $< $@
+$(SPARE_SLICE_VIEWS)/dxb_slice.v: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
+$(SPARE_SLICE_VIEWS)/dxb_slice_%.spef: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.spef ; @mkdir -p $(@D) && cp $< $@
 
-release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2))
+release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3))
 	@sha256sum --check --strict $(RELEASE_1_0_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_1_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_2_SUMS)
-	@echo "releases: the slice's views and the top's starts are those of releases 1.0, 1.1 and 1.2"
+	@sha256sum --check --strict $(RELEASE_1_3_SUMS)
+	@echo "releases: the slice's views and the top's starts are those of releases 1.0, 1.1, 1.2 and 1.3"
 
 .PHONY: release-check
 

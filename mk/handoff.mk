@@ -11,7 +11,7 @@ handoff_own = build/$(1)/handoff/own_$(2).tsv
 # $(call handoff_sdc_rule,LEVEL,MODE,STAGE,SDC,FIGURES)
 define handoff_sdc_rule
 $(4) $(5) &: build/$(1)/$(3)/$(1).odb build/$(1)/$(3)/$(1).spef $(call mode_sdc,$(1),$(2)) \
-  flow/common/handoff_sdc.tcl $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(SPARE_VIEWS_$(1))
+  flow/common/handoff_sdc.tcl $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(LAST_VIEWS_$(1))
 	@mkdir -p $(dir $(4)) $(dir $(5))
 	@rm -f $(4) $(5)
 	@LEVEL=$(1) STAGE=handoff FROM_STAGE=$(3) SDC_FILE=$(call mode_sdc,$(1),$(2)) \
@@ -21,6 +21,7 @@ $(4) $(5) &: build/$(1)/$(3)/$(1).odb build/$(1)/$(3)/$(1).spef $(call mode_sdc,
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(LAST_$(level)),$(call handoff_sdc_file,$(level),$(mode)),$(call handoff_own,$(level),$(mode))))))
 $(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,dxb_slice,$(mode),$(RELEASED_dxb_slice),$(RELEASED_VIEWS)/dxb_slice_$(mode).sdc,$(RELEASED_VIEWS)/own_$(mode).tsv)))
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,dxb_slice,$(mode),$(SPARE_dxb_slice),$(SPARE_SLICE_VIEWS)/dxb_slice_$(mode).sdc,$(SPARE_SLICE_VIEWS)/own_$(mode).tsv)))
 
 # CHECK
 

@@ -1,13 +1,13 @@
 include tools/own.mk
 
 OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist own-flat-timing own-skew \
-  own-ir-block own-ir own-clock-slew own-spares
+  own-ir-block own-ir own-clock-slew own-spares own-leakage own-targets
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
   own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start \
   own-test-patch-cones own-test-scan-spares own-test-spares own-test-layout-spares own-test-metal-spares \
-  own-test-metal-scan own-test-metal-skew own-test-gds-layers
+  own-test-metal-scan own-test-metal-skew own-test-gds-layers own-test-check-setup own-test-metal-list own-test-leakage own-test-targets own-test-gds-masks
 
-.PHONY: own-checks own-tests own-reset clock-latency clock-moves $(OWN_CHECKS) $(OWN_TESTS)
+.PHONY: own-checks own-tests own-reset clock-latency clock-moves leakage $(OWN_CHECKS) $(OWN_TESTS)
 
 # INPUTS
 
@@ -139,6 +139,7 @@ own_sdc = $(or $(OWN_SDC_$(1)),constraints/dxb/$(1).sdc)
 # the report's folder. $(call own_used_spares,LEVEL,FILE) writes a level's
 # used spares, one name a line, from its patch list, or an empty file.
 own_flat_session = CORNER=$(2) MODE=$(1) CHECK=$(3) REPORT=$(4) TOP=dxb BLOCK=dxb_slice THREADS=$(OWN_THREADS) \
+  SETUP_MIN_PS=$(OWN_FLAT_SETUP_MIN_PS) HOLD_MIN_PS=$(OWN_FLAT_HOLD_MIN_PS) \
   NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" SDC_FILE=$(call own_sdc,$(1)) \
   USED_SPARES=$(dir $(4))used_spares.txt \
   TOP_SPEF=$(call own_spef,dxb,$(2)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(2)) \
@@ -302,6 +303,55 @@ own-ir-block: $(OWN_ACTIVITY)/dxb_virus.vcd $(OWN_MEMORY_VIEWS)
 	  --rail-limit $(OWN_IR_BLOCK_RAIL_PCT) --clock-limit $(OWN_IR_BLOCK_CLOCK_PCT) \
 	  --missing-bumps $(OWN_MISSING_BUMPS) --maps $(OWN_OUT)/ir_block --report $(OWN_OUT)/ir_block/report.txt
 
+# LEAKAGE
+
+# Leakage of the standard cells of both final netlists and of the whole
+# block, at the slow corner (the kit's only hot one) and at the typical one,
+# against release 1.3's netlists, which the release check holds to their
+# hashes. The whole block's standard cells must leak at least 40% less at
+# SS. The netlists can be given on make's command line.
+LEAKAGE_NETLIST_dxb_slice ?= $(OWN_NETLIST_dxb_slice)
+LEAKAGE_NETLIST_dxb ?= $(OWN_NETLIST_dxb)
+LEAKAGE_START_dxb_slice := build/dxb_slice/$(LOCKED_dxb_slice)/dxb_slice.v
+LEAKAGE_START_dxb := build/dxb/$(LOCKED_dxb)/dxb.v
+LEAKAGE_CORNERS := SS TT
+LEAKAGE_OUT ?= $(OWN_OUT)/leakage
+LEAKAGE_BEFORE ?= $(LEAKAGE_OUT)/release_1.3/leakage.tsv
+LEAKAGE_MIN_SAVING_PCT := 40
+
+$(LEAKAGE_OUT)/release_1.3/leakage.tsv: $(LEAKAGE_START_dxb_slice) $(LEAKAGE_START_dxb) scripts/own/leakage.py scripts/own/netlist.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/own/leakage.py --slice-netlist $(LEAKAGE_START_dxb_slice) --top-netlist $(LEAKAGE_START_dxb) \
+	  --corners $(LEAKAGE_CORNERS) --report $(@D)/report.txt --tsv $@.new > $(@D)/leakage.log 2>&1 \
+	  || { tail -5 $(@D)/leakage.log; exit 1; }
+	@mv $@.new $@
+
+# The outputs of an earlier run are removed first, so that a failed run
+# leaves no figures behind for other scripts to read.
+own-leakage leakage: $(LEAKAGE_BEFORE)
+	@mkdir -p $(LEAKAGE_OUT)
+	@rm -f $(LEAKAGE_OUT)/report.txt $(LEAKAGE_OUT)/leakage.tsv
+	@$(PYTHON) scripts/own/leakage.py --slice-netlist $(LEAKAGE_NETLIST_dxb_slice) --top-netlist $(LEAKAGE_NETLIST_dxb) \
+	  --corners $(LEAKAGE_CORNERS) --before $(LEAKAGE_BEFORE) --min-saving $(LEAKAGE_MIN_SAVING_PCT) \
+	  --report $(LEAKAGE_OUT)/report.txt --tsv $(LEAKAGE_OUT)/leakage.tsv
+
+# RELEASE TARGETS
+# Sign-off's worst setup and hold on each level, and the whole block's flat
+# timing, against the release's own targets, which lie above sign-off's
+# limits, and the power under the virus run against release 1.3's. The
+# whole block's power comes from own-ir-block, which runs before it.
+OWN_TARGET_SETUP_PS := 20
+OWN_TARGET_HOLD_PS := 9
+OWN_FLAT_SETUP_MIN_PS ?= 15
+OWN_FLAT_HOLD_MIN_PS ?= 9
+OWN_TARGET_POWER_MW := dxb_slice=18.29 dxb=98.53
+OWN_TARGET_BLOCK_POWER_MW := 108.97
+
+own-targets:
+	@$(PYTHON) scripts/own/release_targets.py --signoff $(OWN_SIGNOFF_dxb_slice) $(OWN_SIGNOFF_dxb) \
+	  --setup-min-ps $(OWN_TARGET_SETUP_PS) --hold-min-ps $(OWN_TARGET_HOLD_PS) --power-max $(OWN_TARGET_POWER_MW) \
+	  --block-power $(OWN_OUT)/ir_block/power.log --block-power-max $(OWN_TARGET_BLOCK_POWER_MW)
+
 # BAD INPUTS
 
 # Each check is run once on a small hand-written input that it must reject.
@@ -381,15 +431,99 @@ own-test-metal-skew:
 	  OWN_SDC_func=tests/cases/own/flat/tight.sdc \
 	  OWN_PATCH_LIST_dxb=tests/cases/own/flat/lock_flop.txt,$(OWN_TEST_OUT)/metal_skew.log,no clock arrival at spare_00_flop0/CLK)
 
-# The patched top's GDS with one standard cell moved by a site, which the
+# Release 1.3's top GDS with one standard cell moved by a site, which the
 # layer comparison must take for a base-layer change.
-own-test-gds-layers: build/dxb/$(SPARE_dxb)/dxb.gds build/dxb/$(LAST_dxb)/dxb.gds
+own-test-gds-layers: build/dxb/$(SPARE_dxb)/dxb.gds build/dxb/$(LOCKED_dxb)/dxb.gds
 	@mkdir -p $(OWN_TEST_OUT)
-	@$(PYTHON) tests/cases/eco/move_cell.py build/dxb/$(LAST_dxb)/dxb.gds $(OWN_TEST_OUT)/moved_cell.gds \
+	@$(PYTHON) tests/cases/eco/move_cell.py build/dxb/$(LOCKED_dxb)/dxb.gds $(OWN_TEST_OUT)/moved_cell.gds \
 	  > $(OWN_TEST_OUT)/moved_cell.log 2>&1 || { tail -5 $(OWN_TEST_OUT)/moved_cell.log; exit 1; }
 	$(call own_expect_failure,$(PYTHON) scripts/eco/gds_layers.py --before build/dxb/$(SPARE_dxb)/dxb.gds \
 	  --after $(OWN_TEST_OUT)/moved_cell.gds --names $(PLATFORM)/KLayout/asap7.lyp \
 	  --output $(OWN_TEST_OUT)/gds_layers.txt,$(OWN_TEST_OUT)/gds_layers.log,placed cells differ)
+
+# The flow's constraint check on a design with exactly one unclocked
+# register, on one whose only unclocked register is a spare flop, which it
+# must pass, and on a check text with a line that it does not know.
+own-test-check-setup:
+	$(call own_expect_failure,NETLIST=tests/cases/flow/one_unclocked.v $(PNR) tests/cases/flow/check_setup.tcl,$(OWN_TEST_OUT)/check_setup_unclocked.log,1 unclocked register/latch pin$$)
+	@NETLIST=tests/cases/flow/one_spare.v $(PNR) tests/cases/flow/check_setup.tcl > $(OWN_TEST_OUT)/check_setup_spare.log 2>&1 \
+	  || { echo "$@: the check failed on a single spare flop"; tail -5 $(OWN_TEST_OUT)/check_setup_spare.log; exit 1; }
+	@grep -q '^constraints: every endpoint is constrained' $(OWN_TEST_OUT)/check_setup_spare.log \
+	  || { echo "$@: the check did not pass a single spare flop"; exit 1; }
+	$(call own_expect_failure,TEXT=tests/cases/flow/unparsed.txt $(PNR) tests/cases/flow/check_setup.tcl,$(OWN_TEST_OUT)/check_setup_unparsed.log,unparsed line)
+
+# The lock stage given a patch list that moves one pin twice, which the
+# list's reader must refuse before any wire is touched.
+own-test-metal-list: build/dxb/$(SPARE_dxb)/dxb.odb $(SPARE_VIEWS_dxb)
+	$(call own_expect_failure,LEVEL=dxb STAGE=lock FROM_STAGE=$(SPARE_dxb) SLICE_VIEWS=$(SPARE_SLICE_VIEWS) \
+	  SDC_FILE=$(call flow_sdc,dxb) PYTHON=$(PYTHON) THREADS=$(PNR_THREADS) \
+	  METAL_PATCH_LIST=tests/cases/eco/lock_patch_twice.txt $(PNR) flow/common/metal.tcl,$(OWN_TEST_OUT)/metal_list.log,was moved already)
+
+# A slice with a cell of the SRAM flavour, a Liberty file with two
+# statements run together on one line and the same file cut inside a cell,
+# and the top given as the slice. The small good case must then give the
+# figures that were worked out by hand from the kit's Liberty files. Release
+# 1.3's netlists, compared with themselves, must miss the saving.
+OWN_LEAKAGE_CASES := tests/cases/own/leakage
+own_leakage = $(PYTHON) scripts/own/leakage.py --report $(OWN_TEST_OUT)/leakage/$(1).txt \
+  --tsv $(OWN_TEST_OUT)/leakage/$(1).tsv $(2)
+own_leakage_case = --slice-netlist $(OWN_LEAKAGE_CASES)/slice.v --top-netlist $(OWN_LEAKAGE_CASES)/top.v
+
+own-test-leakage: $(LEAKAGE_OUT)/release_1.3/leakage.tsv
+	$(call own_expect_failure,$(call own_leakage,no_view,--slice-netlist $(OWN_LEAKAGE_CASES)/no_view_slice.v \
+	  --top-netlist $(OWN_LEAKAGE_CASES)/top.v),$(OWN_TEST_OUT)/leakage/no_view.log,no Liberty view among the files read for AND2x2_ASAP7_75t_SRAM)
+	$(call own_expect_failure,$(call own_leakage,garbled,$(own_leakage_case) --corners SS \
+	  --library SS=$(OWN_LEAKAGE_CASES)/garbled.lib),$(OWN_TEST_OUT)/leakage/garbled.log,garbled.lib:32: cannot read)
+	$(call own_expect_failure,$(call own_leakage,truncated,$(own_leakage_case) --corners SS \
+	  --library SS=$(OWN_LEAKAGE_CASES)/truncated.lib),$(OWN_TEST_OUT)/leakage/truncated.log,so the file is cut short)
+	$(call own_expect_failure,$(call own_leakage,module,--slice-netlist $(OWN_LEAKAGE_CASES)/top.v \
+	  --top-netlist $(OWN_LEAKAGE_CASES)/top.v),$(OWN_TEST_OUT)/leakage/module.log,holds no module dxb_slice)
+	$(call own_expect_failure,$(own_make) own-leakage LEAKAGE_OUT=$(OWN_TEST_OUT)/leakage/unswapped \
+	  LEAKAGE_BEFORE=$(LEAKAGE_OUT)/release_1.3/leakage.tsv LEAKAGE_NETLIST_dxb_slice=$(LEAKAGE_START_dxb_slice) \
+	  LEAKAGE_NETLIST_dxb=$(LEAKAGE_START_dxb),$(OWN_TEST_OUT)/leakage/unswapped.log,short of 40%)
+	@$(call own_leakage,good,$(own_leakage_case)) > $(OWN_TEST_OUT)/leakage/good.log 2>&1 \
+	  || { tail -5 $(OWN_TEST_OUT)/leakage/good.log; exit 1; }
+	@diff $(OWN_LEAKAGE_CASES)/expected.tsv $(OWN_TEST_OUT)/leakage/good.tsv \
+	  || { echo "$@: the small case's figures differ from those worked out by hand"; exit 1; }
+	@echo "$@: the small case gives the figures worked out by hand"
+
+# A slice whose sign-off setup slack is 15.2 ps, under the release's 20 ps.
+own-test-targets:
+	$(call own_expect_failure,$(PYTHON) scripts/own/release_targets.py --signoff tests/cases/own/targets/low \
+	  --setup-min-ps $(OWN_TARGET_SETUP_PS) --hold-min-ps $(OWN_TARGET_HOLD_PS),$(OWN_TEST_OUT)/targets.log,setup +15.2 ps is under +20 ps)
+
+# Copies of release 1.3's GDS. The slice's with some inverters swapped
+# between thresholds must pass with the implants alone listed. A moved cell,
+# a NAND2x1 turned into a NOR2x1, a second top cell and a missing file must
+# fail, and so must the top with a cell moved inside the slice's cell.
+GDS_MASKS_TESTS := $(GDS_MASKS_OUT)/tests
+GDS_MASKS_THRESHOLD_SWAPS := --swap INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R 20 --swap INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L 5
+
+# $(call gds_masks_case,LEVEL,CASE,EDITS) writes CASE.gds from the level's
+# release 1.3 GDS.
+gds_masks_case = $(PYTHON) tests/cases/eco/gds_swap.py $(GDS_MASKS_BEFORE_$(1)) $(GDS_MASKS_TESTS)/$(2).gds \
+  --library $(CELL_GDS) $(3) > $(GDS_MASKS_TESTS)/$(2)_edit.log 2>&1 || { tail -5 $(GDS_MASKS_TESTS)/$(2)_edit.log; exit 1; }
+gds_masks_failure = $(call own_expect_failure,$(call gds_masks,$(GDS_MASKS_BEFORE_$(1)),$(GDS_MASKS_TESTS)/$(2).gds, \
+  $(GDS_MASKS_TESTS)/$(2).txt),$(GDS_MASKS_TESTS)/$(2).log,$(3))
+
+own-test-gds-masks: $(GDS_MASKS_BEFORE_dxb_slice) $(GDS_MASKS_BEFORE_dxb)
+	@mkdir -p $(GDS_MASKS_TESTS)
+	@$(call gds_masks_case,dxb_slice,dxb_slice_threshold,$(GDS_MASKS_THRESHOLD_SWAPS))
+	@$(call gds_masks,$(GDS_MASKS_BEFORE_dxb_slice),$(GDS_MASKS_TESTS)/dxb_slice_threshold.gds, \
+	  $(GDS_MASKS_TESTS)/dxb_slice_threshold.txt) > $(GDS_MASKS_TESTS)/dxb_slice_threshold.log 2>&1 \
+	  || { echo "$@: the threshold swaps failed"; tail -5 $(GDS_MASKS_TESTS)/dxb_slice_threshold.log; exit 1; }
+	@grep -q '^gds masks: PASS, .* only SLVT drawing, LVT drawing differ$$' $(GDS_MASKS_TESTS)/dxb_slice_threshold.txt \
+	  || { echo "$@: the threshold swaps list other masks"; exit 1; }
+	@echo "$@: passed as it must: $$(tail -1 $(GDS_MASKS_TESTS)/dxb_slice_threshold.txt)"
+	@$(call gds_masks_case,dxb_slice,dxb_slice_moved,--move NAND2x1_ASAP7_75t_R)
+	$(call gds_masks_failure,dxb_slice,dxb_slice_moved,moved from)
+	@$(call gds_masks_case,dxb_slice,dxb_slice_function,--swap NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R 1)
+	$(call gds_masks_failure,dxb_slice,dxb_slice_function,a cell of another function)
+	@$(call gds_masks_case,dxb_slice,dxb_slice_tops,--second-top stray)
+	$(call gds_masks_failure,dxb_slice,dxb_slice_tops,has 2 top cells)
+	$(call gds_masks_failure,dxb_slice,dxb_slice_missing,cannot read)
+	@$(call gds_masks_case,dxb,dxb_moved,--cell dxb_slice --move NAND2x1_ASAP7_75t_R)
+	$(call gds_masks_failure,dxb,dxb_moved,dxb_slice: .* moved from)
 
 own-test-reset:
 	$(call own_expect_failure,$(own_make) own-reset-rtl OWN_OUT=$(OWN_TEST_OUT) OWN_RESET_RTL_LISTS= \
@@ -459,16 +593,18 @@ own-test-patch-cones: build/dxb/patch/dxb.odb
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_dxb)) --output $(OWN_TEST_OUT)/edits.tcl,$(OWN_TEST_OUT)/patch_cones.log,names no released register)
 
 # CLOCK MOVES
-# A report, not a check: how far the metal patch moved the clock arrival at
-# each released register and memory clock pin of the flat design against
-# release 1.2, and where the new registers' arrivals lie against their
-# unit's released pins. The lock register is the decoder's.
-CLOCK_MOVES_START := build/dxb/$(SPARE_dxb)
-CLOCK_MOVES_UNITS := spare_07_flop0=u_decoder
+# A report, not a check: how far the threshold swaps moved the clock arrival
+# at each register and memory clock pin of the flat design against release
+# 1.3, both levels' netlists and parasitics taken from that release. The
+# swaps change the clock pin load of the flops they touch.
+CLOCK_MOVES_START_dxb_slice := build/dxb_slice/$(LOCKED_dxb_slice)
+CLOCK_MOVES_START_dxb := build/dxb/$(LOCKED_dxb)
+CLOCK_MOVES_UNITS :=
 
-clock-moves: $(CLOCK_MOVES_START)/dxb.v $(CLOCK_MOVES_START)/dxb.spef
-	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/start OWN_NETLIST_dxb=$(CLOCK_MOVES_START)/dxb.v \
-	  OWN_SPEF_dxb=$(CLOCK_MOVES_START)/dxb.spef OWN_PATCH_LIST_dxb= > /dev/null
+clock-moves: $(foreach level,$(LEVELS),$(CLOCK_MOVES_START_$(level))/$(level).v $(CLOCK_MOVES_START_$(level))/$(level).spef)
+	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/start \
+	  $(foreach level,$(LEVELS),OWN_NETLIST_$(level)=$(CLOCK_MOVES_START_$(level))/$(level).v \
+	  OWN_SPEF_$(level)=$(CLOCK_MOVES_START_$(level))/$(level).spef) > /dev/null
 	@$(own_make) own-skew OWN_OUT=$(OWN_OUT)/moves/final > /dev/null
 	@$(PYTHON) scripts/eco/clock_moves.py $(addprefix --unit ,$(CLOCK_MOVES_UNITS)) $(foreach corner,$(OWN_CORNERS), \
 	  $(corner)=$(OWN_OUT)/moves/start/flat/arrivals_$(corner).tsv,$(OWN_OUT)/moves/final/flat/arrivals_$(corner).tsv)

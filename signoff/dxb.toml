@@ -3,8 +3,8 @@ design = "designs/dxb.json"
 
 [files]
 synth = "build/dxb/synth/synth.v"
-def = "build/dxb/lock_final/dxb.def"
-gds = "build/dxb/lock_final/dxb.gds"
+def = "build/dxb/vt_final/dxb.def"
+gds = "build/dxb/vt_final/dxb.gds"
 
 [[mode]]
 name = "func"
@@ -108,7 +108,7 @@ reason = "scan chains are stitched by location after placement"
 [[macro]]
 name = "dxb_slice"
 lef = "build/dxb_slice/abstract/dxb_slice.lef"
-gds = "build/dxb_slice/spare_final/dxb_slice.gds"
+gds = "build/dxb_slice/vt_final/dxb_slice.gds"
 lib = { slow = "build/dxb_slice/abstract/dxb_slice_SS.lib", typical = "build/dxb_slice/abstract/dxb_slice_TT.lib", fast = "build/dxb_slice/abstract/dxb_slice_FF.lib" }
 
 [[timing.port]]
@@ -141,11 +141,11 @@ name = "m_axis_cmp_*"
 modes = ["shift"]
 output_pct = [0, 50]
 
-# RELEASE 1.3
-# Release 1.3 makes the configuration lock from release 1.2's spare cells by
-# metal alone. Every cell of release 1.2, fill and decap included, keeps its
-# master and place.
+# RELEASE 1.4
+# Release 1.4 swaps cells of release 1.3's routed top to higher thresholds
+# and reads the slice's release 1.4 views.
 [frozen]
-start = "build/dxb/spare_final/dxb.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a metal-only change of release 1.2's routed top: spare cells take the configuration lock through wires and vias alone, so every cell with its fill and decap, the pins, their order and the outline stay as released"
+start = "build/dxb/lock_final/dxb.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.4 recovers leakage on release 1.3's routed top by swapping cells between the kit's threshold flavours, which share outline, pins and metal: no cell is added, removed or moved, no wire or via changes, and the pins, their order and the outline stay as released"

@@ -3,8 +3,8 @@ design = "designs/dxb_slice.json"
 
 [files]
 synth = "build/dxb_slice/synth/synth.v"
-def = "build/dxb_slice/spare_final/dxb_slice.def"
-gds = "build/dxb_slice/spare_final/dxb_slice.gds"
+def = "build/dxb_slice/vt_final/dxb_slice.def"
+gds = "build/dxb_slice/vt_final/dxb_slice.gds"
 
 [[mode]]
 name = "func"
@@ -118,10 +118,11 @@ name = "drn_*"
 modes = ["shift"]
 output_pct = [0, 50]
 
-# RELEASE 1.2
-# Release 1.2 adds spare cells and decap to the slice's routed layout of
-# release 1.0, which release 1.1 kept. Every released cell keeps its place.
+# RELEASE 1.4
+# Release 1.4 swaps cells of release 1.3's routed slice to higher thresholds.
+# Release 1.3 left the slice as release 1.2 made it.
 [frozen]
-start = "build/dxb_slice/final/dxb_slice.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.2 adds spare cells and decap to the slice's routed layout of release 1.0, which release 1.1 kept: every released cell keeps its place, and the pins, their order and the outline stay as released"
+start = "build/dxb_slice/spare_final/dxb_slice.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.4 recovers leakage on release 1.3's routed slice by swapping cells between the kit's threshold flavours, which share outline, pins and metal: no cell is added, removed or moved, no wire or via changes, and the pins, their order and the outline stay as released"

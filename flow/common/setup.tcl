@@ -6,12 +6,19 @@ set_thread_count $::env(THREADS)
 source flow/common/procs.tcl
 source flow/$level/setup.tcl
 
+# Threshold swaps are judged in every mode at every corner in one session.
+if {$::env(STAGE) in {vt_swap vt_final}} {
+  source flow/common/scenes.tcl
+  return
+}
+
 # CORNERS
 
 # Placement is timed at the slow corner alone. From the clock tree on, the
 # fast corner is loaded beside it so that hold is repaired where it binds.
 # A timing view is written with its own corner alone.
-set tree_stages {clock route eco final patch patch_route patch_eco patch_final spare spare_final lock lock_final}
+set tree_stages {clock route eco final patch patch_route patch_eco patch_final spare spare_final lock lock_final
+  vt_swap vt_final}
 set tree_built [expr {[info exists ::env(FROM_STAGE)] && $::env(FROM_STAGE) in $tree_stages}]
 if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER)]
@@ -35,14 +42,7 @@ foreach lef $block_lefs {
 }
 
 foreach library_corner $corners {
-  set libraries {}
-  foreach vt {RVT LVT SLVT} {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_${date}.lib.gz
-    }
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib
-  }
-  foreach library [concat $libraries [block_libs $library_corner]] {
+  foreach library [concat [kit_libraries $library_corner] [block_libs $library_corner]] {
     if {[llength $corners] > 1} {
       read_liberty -corner $library_corner $library
     } else {

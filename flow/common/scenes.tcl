@@ -1,0 +1,45 @@
+# SCENES
+# Setup is judged at SS, hold at FF and the electrical limits at every
+# corner, each in the three modes' own constraints. The routed wires do not
+# change, so the extracted parasitics of the routed start serve every scene
+# of both stages.
+set corners {SS TT FF}
+set modes {func shift bist}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $block_lefs {
+  read_lef $lef
+}
+foreach corner $corners {
+  set corner_libraries($corner) [concat [kit_libraries $corner] [block_libs $corner]]
+  foreach library $corner_libraries($corner) {
+    read_liberty $library
+  }
+}
+
+read_db $results/$::env(FROM_STAGE)/$level.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef -name extracted $::env(START_SPEF)
+foreach mode $modes {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty $corner_libraries($corner) -spef extracted
+  }
+}
+
+# Each mode's port budgets are taken from the mean clock arrival of the
+# start, as its constraints are read, and hold for the whole session.
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_constraints constraints/$level/$mode.sdc $mode
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set corner SS
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,62 @@
+source flow/common/setup.tcl
+source flow/common/vt_procs.tcl
+set stage $::env(STAGE)
+file mkdir $results/$stage
+set block [ord::get_db_block]
+set swapped_in $results/$::env(FROM_STAGE)
+
+# START
+read_masters $swapped_in/masters.tsv
+set start_masters [read_start $swapped_in]
+set undone [dict create]
+set cell_of [dict create]
+foreach cell [get_cells *] {
+  dict set cell_of [get_full_name $cell] $cell
+}
+
+# FLAT JUDGMENT
+# A slice cell between a port and its first or last register keeps its swap
+# only where the flat design under the top gives its worst path the setup
+# margin in every mode.
+foreach judgment [expr {[info exists ::env(FLAT_JUDGMENT)] ? $::env(FLAT_JUDGMENT) : {}}] {
+  set stream [open $judgment]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name slack
+    if {$slack < $setup_margin && ![dict exists $undone $name]} {
+      replace_cell [dict get $cell_of $name] [dict get $start_masters $name]
+      dict set undone $name "flat setup"
+    }
+  }
+  close $stream
+}
+
+# CHECKS
+# Every swap that stands is timed once more in every mode and corner.
+set sequential [sequential_masters]
+set wide_margins [wide_margin_cells $level]
+set swapped [dict create]
+dict for {name master} [cell_masters] {
+  if {$master ne [dict get $start_masters $name]} {
+    dict set swapped $name [dict get $cell_of $name]
+  }
+}
+set failing [failing_cells $swapped]
+dict for {name failure} $failing {
+  puts "vt check: $name misses its [lindex $failure 0] margin at [lindex $failure 3] ps"
+}
+set reason [design_failure]
+if {[dict size $failing] > 0 || $reason ne ""} {
+  error "the swaps break the rule ([dict size $failing] cells) $reason"
+}
+puts "vt check: [dict size $swapped] swapped cells keep every margin"
+
+# RESULT
+report_swaps $start_masters $baseline
+report_scene_stage
+check_placement -verbose
+check_supplies
+write_verilog $results/$stage/$level.v
+write_stage $stage
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/$stage/$level.spef
