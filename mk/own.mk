@@ -496,7 +496,7 @@ own-test-targets:
 # between thresholds must pass with the implants alone listed. A moved cell,
 # a NAND2x1 turned into a NOR2x1, a second top cell and a missing file must
 # fail, and so must the top with a cell moved inside the slice's cell.
-GDS_MASKS_TESTS := $(GDS_MASKS_OUT)/tests
+GDS_MASKS_TESTS = $(GDS_MASKS_OUT)/tests
 GDS_MASKS_THRESHOLD_SWAPS := --swap INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_R 20 --swap INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L 5
 
 # $(call gds_masks_case,LEVEL,CASE,EDITS) writes CASE.gds from the level's
