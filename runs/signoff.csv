@@ -8,11 +8,11 @@ dxb,core_area_um2,54400.9
 dxb,die_area_um2,55434.3
 dxb,excepted_endpoints,16
 dxb,exceptions,12
-dxb,hold_slack_ns,0.011493
+dxb,hold_slack_ns,0.01131
 dxb,max_delays_ns,0.941176
 dxb,period_ns,0.941176
-dxb,power_mw,98.5296
-dxb,setup_slack_ns,0.042696
+dxb,power_mw,97.8674
+dxb,setup_slack_ns,0.04196
 dxb,synth_cells,6757
 dxb,timed_endpoints,19126
 dxb,wire_length_um,131967
@@ -25,10 +25,10 @@ dxb_slice,core_area_um2,7779.89
 dxb_slice,die_area_um2,7983.42
 dxb_slice,excepted_endpoints,0
 dxb_slice,exceptions,5
-dxb_slice,hold_slack_ns,0.009702
+dxb_slice,hold_slack_ns,0.009634
 dxb_slice,period_ns,0.941176
-dxb_slice,power_mw,18.2945
-dxb_slice,setup_slack_ns,0.040257
+dxb_slice,power_mw,18.1383
+dxb_slice,setup_slack_ns,0.029778
 dxb_slice,synth_cells,20121
 dxb_slice,timed_endpoints,29569
 dxb_slice,wire_length_um,114677
