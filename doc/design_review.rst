@@ -201,3 +201,45 @@ The change for release 1.3, a configuration lock made by metal alone on the rele
      - The bench runs, with reserved opcodes 6 to 15 rejected with reason 2 and opcode 5 accepted, and sign-off's mutant draws with seeds 1 to 4 on the top, see the test plan (Top-level testbench, Mutants that survive)
 
 Five minor findings were taken up as well. The lock register joins chain 17, one of the top's chains of 549 flops, so that the four stay within one flop of each other, and the chain's inversion changes with its length. The link lies between two rounding registers beside cluster 07, where the hold slack of the new scan paths is at least 16 ps at FF (run r24). The router also touches neighbouring nets, so every mode and corner was timed again. The gates were counted against the four clusters nearest the decoder before any was mapped. The lock and opcode terms enter the reason and flag logic ahead of the check compare, which settles last. No cell is added, so the cell counts, SLVT shares, utilization, die area and IR drop are unchanged to first order.
+
+Review of the release 1.4 change
+--------------------------------
+
+The change for release 1.4, leakage recovery by threshold swaps on the routed layouts of both levels, was reviewed as it was first proposed: swaps of SLVT and LVT cells toward RVT wherever the flow's timer kept +25 ps of setup at SS, +50 ps at memory pins, the slice first with its own constraints and then the top, no clock cell touched, setup checked per batch and the rest after the release, and release 1.3's GDS layer comparison as the mask list. One reviewer worked cases through the proposal against the requirements and release 1.3 as landed. The change was fixed as each row states. Its rows are marked 6.n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 6.1
+     - The top's worst setup path leaves slice 1 at its ``scan_out[2]`` (chain end ``g_lane[0].u_lane.carrier_q[7]`` and three buffers) for the top's ``scan_out[6]``, at +21.0 ps flat, while the slice's own SDC gives that output about 225 ps of slack. The slice's swap order takes those cells early, two or three swaps take the flat and top slack below target, and the slice's views are written before the top can see it. The same holds for ``scan_in[0]`` and the carrier, configuration and drain ports.
+     - Serious
+     - Slice cells between a port and its first or last register, the registers included, are judged once more in the flat design, with the swapped slice netlist and parasitics under release 1.3's top, at SS in every mode, against +25 ps, before the slice's final stage. A cell that misses is given back its master there, and the views are written from that stage.
+     - The flat judgment of the slice's ``vt_swap`` stage under release 1.3's top (``build/dxb_slice/vt_swap/flat_<mode>.tsv``), then ``make own-flat-timing`` with the +15 ps setup and +9 ps hold targets and sign-off's timing of both levels, see runs r28 and r29
+   * - 6.2
+     - The top's spare and lock stages, its GDS merge and release 1.2's hash check read the slice's current views. Once the slice ends with the release 1.4 stage, the release check fails on the slice's SS Liberty, the rebuilt 1.2 and 1.3 tops are merged with and timed against the new slice, and sign-off's top configuration still names release 1.2's slice GDS.
+     - Serious
+     - Release 1.2's slice views (GDS, netlist, SPEF, LEF, Liberty per corner and SDCs) are kept in ``build/dxb_slice/release_1.2``, which the rebuilt 1.2 and 1.3 tops, their GDS merge and the hash checks read. Only the top's threshold stages read the slice's release 1.4 views, and sign-off's top configuration names them. ``release/1.3/SHA256SUMS`` lists release 1.3's routed top and the kept slice views.
+     - ``make release-check``, first in ``make signoff``: releases 1.0 to 1.3 rebuilt from a clean checkout equal their hashes before the release 1.4 stages, see runs r28 and r29
+   * - 6.3
+     - Flip-flops leak the most (SDFHx1 at SS: 161.6, 25.3 and 3.7 nW in SLVT, LVT and RVT) and are not excluded, but their clock pin load changes with the threshold. Swaps move register clock arrivals and the mean arrival from which the SDCs and the flat timing take their reference register. The flat target, the hand-off SDCs and a hold target of "at least release 1.3's" can fail with no swapped cell on the path.
+     - Serious
+     - Flop swaps are treated as a clock change: ``make clock-moves`` against release 1.3, skew, latency and clock transition measured again, and the reference registers of the SDCs and the flat timing kept or their move explained. Hold and removal at FF in every mode are in the per-batch rule, and the hold target is the limit plus a margin, at least +9 ps at every level and flat.
+     - ``make clock-moves`` against release 1.3, ``make own-skew``, ``make clock-latency``, ``make own-flat-timing`` and sign-off's slack at FF in every mode, see runs r28 and r29
+   * - 6.4
+     - The per-batch undo tests setup only, and the cells with most slack come first: scan enable, test mode, BIST enable, the reset tree and long buffered wires. At SS a BUFx2 reaches the 320 ps transition limit at about 44 fF in RVT against 63 fF in SLVT, so a swap with hundreds of ps of slack fails sign-off's electrical check.
+     - Serious
+     - Transition (at most 90% of the driver's limit on every net that a swapped cell drives), capacitance and fanout at every corner and mode are in the per-batch rule, and a swap that breaks them is undone. The stages report the undone swaps by reason.
+     - Sign-off's electrical check on both levels and the stages' own lines of undone swaps by reason, see runs r28 and r29
+   * - 6.5
+     - Release 1.3's GDS layer comparison identifies placed cells by name and compares only the top cell's own shapes. Every swap, every master newly used and the changed slice make it fail, and ``make handoff`` with it, while the implant shapes inside the cells are never compared. It runs on the top only, against release 1.2.
+     - Serious
+     - A comparison on both levels against release 1.3's GDS (``scripts/eco/gds_masks.py``), flattened by layer, with each placed instance's place and orientation compared at every level of the hierarchy and its master taken without the threshold suffix. Only the threshold implant layers may differ, and that list is the hand-off's mask list.
+     - ``make gds-masks`` on both final layouts and its bad inputs ``own-test-gds-masks`` (a moved cell in the slice and in the top's slice, a NAND2x1 turned into a NOR2x1, a second top cell, a missing file), see runs r28 and r29
+
+Three minor findings were taken up as well. Each level may give up about 20 ps of setup slack under the release's targets, more than sign-off's record check allows against ``runs/signoff.csv``, so the figures are recorded again before the release run. Release 1.3's power breakdown was not kept, so sign-off's power check was run again on the rebuilt release 1.3 layouts, where the slices count as macro power at the top. The locked pending list lets rows stand while working, and the release has none.

@@ -1,7 +1,134 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.3 adds a configuration lock, made from spare cells by metal alone (Release 1.3 below). It is signed off in run r27, the release run of release 1.3, and its figures come from that run. Release 1.2 (commit 1da3a68), which adds spare cells and decap, was signed off in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.4 swaps standard cells of both levels to higher thresholds to save leakage (Release 1.4 below), and its figures come from run r28. Release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, was signed off in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+
+Release 1.4
+-----------
+
+Release 1.4 is revision 1.4, with no interface change: the ports, pin places, outline, bumps, supply pins, function, scan chains and test sequences are release 1.3's. Standard cells of both levels' routed layouts of release 1.3 were swapped to higher thresholds (Blenheim-DXB specification, Release 1.4 threshold swaps). The kit's flavours of a cell share its outline, pins and metal, so no cell moved and no wire changed. ``make signoff`` checks release 1.3's routed top and the slice views that it read against ``release/1.3/SHA256SUMS`` before the swap stages.
+
+Leakage of the standard cells at SS 0.63 V 100 C and at TT, from ``make leakage`` in run r28 (``runs/reports/leakage.txt``), in uW. The memories are left out, since the kit's views give only a placeholder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells
+     - SS, release 1.3
+     - SS, release 1.4
+     - Saved at SS
+     - TT, release 1.3
+     - TT, release 1.4
+   * - ``dxb_slice``, one copy
+     - 392.65
+     - 208.33
+     - 46.9%
+     - 56.53
+     - 26.27
+   * - ``dxb``, its own cells
+     - 111.87
+     - 46.61
+     - 58.3%
+     - 15.26
+     - 4.68
+   * - Whole block
+     - 1,682.47
+     - 879.92
+     - 47.7%
+     - 241.37
+     - 109.76
+
+Power under the virus run at TT, from sign-off's power check, in mW. Release 1.3's figures come from that check run again on the rebuilt release 1.3 layouts in run r28, and the whole block's from the flat analysis (Power and IR drop). The top counts each slice as macro power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dxb_slice``, 1.3
+     - ``dxb_slice``, 1.4
+     - ``dxb``, 1.3
+     - ``dxb``, 1.4
+   * - Total
+     - 18.295
+     - 18.138
+     - 98.530
+     - 97.867
+   * - Leakage
+     - 0.043
+     - 0.019
+     - 0.012
+     - 0.004
+   * - Internal
+     - 6.238
+     - 6.121
+     - 3.268
+     - 3.242
+   * - Switching
+     - 3.614
+     - 3.599
+     - 2.071
+     - 2.068
+   * - Macro (memories; at the top also the slices)
+     - 8.432
+     - 8.432
+     - 93.265
+     - 92.639
+   * - Whole block, flat
+     -
+     -
+     - 108.97
+     - 108.12
+
+The slice's SLVT share fell from 11.8% to 4.3% and the top's from 5.4% to 0.45%. The mask list, the layers of the GDS that differ from release 1.3's, is the same on both levels (``make gds-masks``, ``build/handoff/<level>/<level>_masks.txt``). Every placed cell of both levels, the slice's inside the top included, keeps its place and orientation and a master of the same function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS number)
+     - Slice, area that differs
+     - Top with its slices, area that differs
+   * - SLVT implant (97/0)
+     - 210.2 um2 in 1,749 shapes
+     - 900.1 um2 in 7,608 shapes
+   * - LVT implant (98/0)
+     - 448.6 um2 in 3,728 shapes
+     - 1,868.2 um2 in 15,569 shapes
+
+The views that changed, with their hashes (run r28). The SPEF of each level holds release 1.3's extraction with the new masters in its cell annotations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``dxb_slice.gds``
+     - ``8dbb2fba881ffcaa962bc8056b17c4138d1e4e0c5b2e04dc09fcbe7fdf05a3f3``
+   * - ``dxb_slice.v``
+     - ``7dbb78dcc333b182e405847f1a857ce95af99dbc4831a521a75189cb31108d4e``
+   * - ``dxb_slice_SS.lib``
+     - ``4909e52d43d40d5984b8f357646bbd255385836858be70332968751c0d381105``
+   * - ``dxb_slice_TT.lib``
+     - ``5c70c2367578a21fcacb611ccdf33a3a71af56bf2862338f00f8e1cd86de1dc4``
+   * - ``dxb_slice_FF.lib``
+     - ``d9e2df6ad1900876e94004e3bff8e92370d49a7d58b92a3e820c8c1713ff1bb1``
+   * - ``dxb_slice_<corner>.spef``
+     - ``33d4cc7c2c70c0d23c2fb7c60e6b5d3a6f2765b7af40e5fbeadd5e6c14b288e4``
+   * - ``dxb.gds``
+     - ``94bd3741a706b7ee491103814f51d4f36819be2aa0cd9bf485a9f13711bb7634``
+   * - ``dxb.v``
+     - ``3fea35a4d9c89889efd3992de989b1139e332bc9d85458f7ed2f8b1d56e6e2da``
+   * - ``dxb_SS.lib``
+     - ``19753f9ba4a49da8913a21ee408008f894b88e27a0a5cb24e48895f2557f574e``
+   * - ``dxb_TT.lib``
+     - ``b0d68281f17d42cdc33c8af6c79f75dde6bf5216311515c9862b55e5ec76b67b``
+   * - ``dxb_FF.lib``
+     - ``cb3297217a57f2543362bc5964554a0ce4db6ba7dd04dd76a098c9e43ccd97c9``
+   * - ``dxb_<corner>.spef``
+     - ``d08dac3c2b8415538088ae5e1a3cc6f4e9a587ad089780cfd8ec4b44fef7faff``
+
+Unchanged, byte for byte against release 1.3: both LEFs, the six hand-off SDCs, whose reference pins therefore stay (Port budgets), and the virus activity of both levels.
+
+Flops were swapped as well, and a flop of a higher threshold loads its clock pin a little less. No register or memory clock pin of the flat design moved by more than 0.18 ps at SS or 0.15 ps at FF against release 1.3 (``make clock-moves``), and the skew and clock transition figures are release 1.3's. The flat timing's own reference register moved from slice 3's ``g_lane[1].u_lane.u_mixer.qq_high[5]`` to slice 1's ``g_lane[1].u_lane.u_mixer.out_q[6]`` (Timing figures and their correlation).
 
 Release 1.3
 -----------
@@ -457,7 +584,7 @@ The flow's reference register is ``u_decoder.g_byte[0].control[0]$_DFF_P_/CLK`` 
 - The reference register, -7.5 ps. Each timer picks the register nearest the mean arrival itself. The flow picks its register with SS and FF loaded and before the extracted parasitics are read, and sign-off at SS alone after reading its own, so the two picks differ.
 - The arrival taken at the reference register, +39.5 ps. For an output delay the layout flow's timer takes the register's early arrival and credits the clock path that it shares with the launching slice, while sign-off's timer takes the late arrival without credit. On sign-off's parasitics and register this is 388.3 ps plus 16.3 ps against 444.4 ps, where sign-off records that register's mean arrival as 416.3 ps. Input delays are counted from the late arrival in both timers, and there the two agree within 0.5 ps.
 
-The flat timing uses the flow's timer and extraction, so it counts the output budget from an early arrival as well. Its reference register is taken over both levels' registers and lies in slice 1 itself (``u_slice1/g_lane[0].u_lane.u_nco.cosine[14]$_DFF_P_/CLK``). That register shares slice 1's clock root with the launching register, so the credit grows from 16.4 ps to 33.6 ps, and the slack from 15.7 ps to 27.5 ps.
+The flat timing uses the flow's timer and extraction, so it counts the output budget from an early arrival as well. Its reference register is taken over both levels' registers and lies in slice 1 itself (``u_slice1/g_lane[0].u_lane.u_nco.cosine[14]$_DFF_P_/CLK``). That register shares slice 1's clock root with the launching register, so the credit grows from 16.4 ps to 33.6 ps, and the slack from 15.7 ps to 27.5 ps. In release 1.4 the flops' swaps put the register nearest the mean arrival in slice 1 again, at ``u_slice1/g_lane[1].u_lane.u_mixer.out_q[6]$_DFF_P_/CLK``, and the flat slack at ``scan_out[6]`` is 28.7 ps (run r28), where release 1.3, with slice 3's ``u_mixer.qq_high[5]``, read 21.0 ps.
 
 Hold at FF correlates more closely. The top reads 12.8 ps in the flow and 12.4 ps at sign-off on the same scan link, and the flow's timer gives 12.4 ps on sign-off's parasitics. The slice reads 11.1 ps in the flow and 9.7 ps at sign-off, whose worst path is the input ``cfg_data[30]``. The flow's timer counts that input from ``u_route_table.u_mem2.u_ram/clk``, a memory clock pin that sign-off leaves out of the registers, and gives 13.5 ps there. The slice's hand-off SDC names the same pin.
 

@@ -373,3 +373,5 @@ Revision 1.3 adds a configuration lock to the decoder of ``dxb``. The packet che
 * The Configuration lock section is new. The lock is outside the pages, it is cleared by reset, and a lock write accepted in frame ``n`` applies from the packet of frame ``n + 1``. There is no status bit for it.
 * Where requests meet has rows for the lock write.
 * Release 1.1's integration notes offered opcode 5 for probing the reject path with a reserved opcode. It is no longer reserved, so probes use opcodes 6 to 15.
+
+Revision 1.4 swaps standard cells of both levels to higher thresholds to save leakage and changes nothing that this document describes.

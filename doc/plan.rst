@@ -334,6 +334,28 @@ Two stages follow the top's ``spare_final``:
 
 Any repair of setup or hold may use further spares only. Every mode and corner is timed again on the final layout, with the clock skew, the clock transition and the flat timing, since the router also reroutes neighbouring nets. Sign-off's ``[frozen]`` table on the top compares the final layout with release 1.2's routed top, keeping the base layers, the pins, their order and the outline. ``make gds-layers`` lists the GDS layers that differ from release 1.2's, and fails when a placed cell differs. The slice's ``[frozen]`` table stays as in release 1.2.
 
+Release 1.4 threshold swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 recovers leakage on the routed layouts of both levels of release 1.3 by swapping standard cells to higher thresholds. The kit's three flavours of a cell share its outline, pins and metal and differ only in the implant layers, so a swap moves no cell and changes no wire, and no legalization or routing step runs. It changes no function, port, pin, outline or RTL. Release 1.3's routed top and the slice views that it read are rebuilt from committed files and checked against ``release/1.3/SHA256SUMS`` after the checks of releases 1.0 to 1.2 (``make release-check``). Release 1.2's slice views stand in ``build/dxb_slice/release_1.2``, which the rebuilt release 1.2 and 1.3 tops, their GDS and the hash checks read. Only the top's release 1.4 stages read the slice's release 1.4 views.
+
+Clock network cells (tree buffers, clock gates, the clock mux and the lock's clock gate and buffer), spare and tie cells, decap, fill, taps and memories keep their masters. Every other SLVT and LVT cell is a candidate. A swap stands only if, in the flow's timer with the start's extracted parasitics, in every mode:
+
+- the worst path through the swapped cell keeps +25 ps of setup at SS, or +50 ps where the cell lies on a path from or to a memory pin (the memories' views are typical only, derated by 10%), or at the top between a port and its first register or slice pin, since the flow's timer and sign-off count port budgets from different reference registers (integration notes, Timing figures and their correlation);
+- the worst hold and removal through the cell keep +9 ps at FF, and the design's worst setup and hold do not fall below these margins or below the start where it was lower;
+- every net that the cell drives keeps its transition within 90% of the driver's limit at every corner, and no capacitance, fanout or transition limit is broken anywhere.
+
+The scenes hold the three modes' own constraints at SS, TT and FF in one session. Each pass takes the largest leakage saved per ps of nominal delay added first, in batches of 100 with incremental timing after each. The first pass moves each candidate one step (SLVT to LVT, LVT to RVT), and the second moves the cells that reached LVT on to RVT. A batch that breaks the rule gives back the swaps on the failing cell's worst path, or the whole batch when none lies there, and the stage counts the undone swaps by reason.
+
+Cells of the slice between a port and its first or last register, the registers and the chains' ends included, are judged once more in the flat design, with the swapped slice netlist and the slice's parasitics under release 1.3's top, at SS in every mode. A cell whose worst flat path has less than +25 ps gets its master back before the slice's final stage. The top is then swapped against the slice's release 1.4 views.
+
+Two stages follow each level's release 1.3 layout:
+
+- ``vt_swap`` records the start, swaps, and writes the netlist and the list of swapped port cells.
+- ``vt_final`` gives the port cells that the flat judgment refused their masters back, times every swap that stands once more, checks that every cell stands where it stood with a master that differs in its threshold alone, and writes the netlist, the DEF and the extraction.
+
+Flip-flops may be swapped, which changes the load on their clock pins, so the release is also a clock change: the clock moves against release 1.3, skew, latency and clock transition are measured again, and the SDCs' and the flat timing's reference registers are kept or their move explained. Sign-off's ``[frozen]`` table on each level compares the final layout with release 1.3's, keeping the logic, the placement, the pins, their order, the outline and every routing and via layer, so only resized cells may differ. ``make gds-masks`` compares each level's GDS with release 1.3's by layer over the whole hierarchy and by placed instance, with each master taken without its threshold suffix, and its list of the layers that differ is the hand-off's mask list.
+
 Power grid and IR drop
 ----------------------
 
@@ -379,3 +401,11 @@ Revision 1.2 adds spare cells and decap to both levels (Spare cells, Decap and f
 - The bench arms a memory fault for one memory test at a time, so that each slice's memories are tested alone.
 
 Revision 1.3 adds a configuration lock. A corrupted packet that passes the 6-bit check, about one in 64, could otherwise rewrite a route or a delay or swap the pages of a block in service. The port behaviour is revision 1.3 of the Blenheim-DXB interface (Configuration lock). Only the decoder changes: opcode 5 becomes the lock write, reason 6 rejects route-table writes, delay writes and swaps while locked, and the reserved opcodes are 6 to 15 (Configuration decoder, Configuration lock). Mute writes are still accepted while locked. The slice, the frame queue, the egress and the status bytes do not change, and no status bit shows the lock.
+
+Revision 1.4 recovers leakage by swapping standard cells of both levels' routed layouts to higher thresholds (Release 1.4 threshold swaps). It changes no function, port, pin or outline, and nothing that the Blenheim-DXB interface describes. A review of the change as first proposed found five faults, each now fixed (Blenheim-DXB design review, rows 6.1 to 6.5):
+
+- The slice's port cells are judged in the flat design under the top before the slice's views are written.
+- Release 1.2's slice views are kept in a folder of their own, and only the release 1.4 top reads the new ones.
+- Flop swaps are treated as a clock change, and hold keeps +9 ps everywhere.
+- Transition, capacitance and fanout are in each batch's rule.
+- The GDS comparison covers both levels by layer and by placed instance.

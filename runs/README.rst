@@ -330,3 +330,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,711
+   * - r28
+     - dxb_slice
+     - SIGNOFF PASS, release 1.4's threshold swaps in the working build at 1b0fedd
+     - +29.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,550
+   * - r28
+     - dxb
+     - SIGNOFF PASS, release 1.4's threshold swaps in the working build at 1b0fedd
+     - +42.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,711

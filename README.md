@@ -4,35 +4,37 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.3 adds a configuration lock to the top's decoder, made from 24 of the top's spare cells by metal and vias alone on release 1.2's routed top, with every cell, fill and decap in its place and the slice unchanged. From a clean checkout of its commit, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen check of the base layers and the equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r27, Release 1.3 below). Release 1.3 is commit 590eb1a, signed off in run r27. The commits after it record that run, point the documents at it, and then let four scripts share code that they had copied (the patch list's reader, the picture boxes, the scan check's messages and the GDS layer comparison). After those, the own checks and every bad input passed again, and the pictures, the layout checks and the GDS layer list came out as before, byte for byte where they are files. Release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.4 recovers leakage by swapping standard cells of both levels' routed layouts of release 1.3 to higher thresholds, with every cell in its place, every wire and via unchanged and no function changed. The whole block's standard cells leak 47.7% less at SS 0.63 V 100 C, and every target of release 1.3 is still met (run r28, Release 1.4 below). Release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
-The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, and release 1.3 changed the top's decoder (commit 500e1a8).
+The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and release 1.4 changed no RTL.
 
 ## Targets and results
 
-Figures come from run r27 in `runs/`, the release run of release 1.3 from a clean checkout, whose report excerpts are in `runs/reports/`. Its working run, r24, gave the same figures, and the slice's equal those of run r23, the release run of release 1.2. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r28 in `runs/`, the working run of release 1.4, whose report excerpts are in `runs/reports/`. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0 | +40.3 ps | +42.7 ps |
-| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0 | +9.7 ps | +11.5 ps (removal of `rst_n`), +12.5 ps (hold) |
-| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +21.0 ps setup, +11.1 ps hold, whole block | |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0; release 1.4 >= +20 ps | +29.8 ps | +42.0 ps |
+| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0; release 1.4 >= +9 ps | +9.6 ps | +11.3 ps (removal of `rst_n`), +14.2 ps (hold) |
+| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0; release 1.4 >= +15 ps and +9 ps | +25.0 ps setup, +11.3 ps hold, whole block | |
+| Standard-cell leakage at SS 0.63 V 100 C, whole block | release 1.4: 40% below release 1.3's | 879.9 uW against 1,682.5 uW, 47.7% less (slice 208.3 uW, 46.9% less) | 46.6 uW, 58.3% less |
 | Clock skew through the hierarchy, register and memory clock pins | <= 100 ps | 57.6 ps at SS, 33.2 ps at FF, over 18,260 clock pins, whole block | |
 | Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 51.6 ps at SS | 47.8 ps at SS at the top's own cells, 51.6 ps inside the slices |
 | Port budgets, uncertainty, derates, driver and load | as specified | sign-off `sdc` passes | sign-off `sdc` passes |
-| SLVT share of cells | <= 28% | 11.8% | 5.4% |
+| SLVT share of cells | <= 28% | 4.3% (11.8% in release 1.3) | 0.45% (5.4% in release 1.3) |
 | Die area | <= 7,984 and 55,435 um2 | 7,983.4 um2 (126.36 x 63.18 um), 53.99% utilization | 55,434.3 um2 (288.36 x 192.24 um), 72.5% utilization, channels 11.86 to 11.93 um |
 | Keep-out, pin edges, macro order and orientation, layers | as specified | layout check passes | layout check passes |
 | Routing | slice M1-M6, top M1-M7, M8-M9 power | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes |
 | Every released cell in place (release 1.2) | frozen placement, pins, pin order, outline | 187 cells added, 0 removed, 0 resized, 0 moved, 52 nets routed again (r23) | 143 cells added, 0 removed, 0 resized, 0 moved, 38 nets routed again (r23) |
-| Metal and vias alone (release 1.3) | frozen base layers, pins, pin order, outline | unchanged, release 1.2's views byte for byte | 0 cells added, removed, resized or moved, 55 nets routed again; GDS differs on M2 to M7 and V1 to V6 alone |
+| Metal and vias alone (release 1.3) | frozen base layers, pins, pin order, outline | unchanged, release 1.2's views byte for byte | 0 cells added, removed, resized or moved, 55 nets routed again; GDS differs on M2 to M7 and V1 to V6 alone (r27) |
+| Threshold swaps alone (release 1.4) | frozen logic, placement, pins, pin order, outline, every routing and via layer | 4,214 cells resized, 0 added, removed or moved, 0 nets routed again; GDS differs on the SLVT and LVT implants alone | 1,128 cells resized, 0 added, removed or moved, 0 nets routed again; GDS differs on the SLVT and LVT implants alone |
 | Spare clusters, each placed cell within reach | slice 25 um, top 40 um, top about 1% | 17 clusters, 187 cells, 21.3 um2, 15.9 um | 13 clusters, 143 cells (1.17%), 16.3 um2, 32.5 um; 24 used by the lock, 119 left |
 | Decap in the free sites | largest first, none in the keep-out | 15,678 cells, 3,131.9 um2, 92.5% of the free area | 42,640 cells, 12,175.9 um2, 98.7% of the free area, none in the keep-out |
-| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.540% VDD, 1.164% VSS, flat analysis | |
-| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.540% VDD, 1.164% VSS; 0.908% and 0.879% by the missing bumps | |
-| Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.176% VDD, 0.219% VSS | 1.096% VDD, 1.204% VSS |
-| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 1.096% at its own cells, 0.783% over the slices' |
-| Power under the virus run, TT | | 18.29 mW | 98.53 mW, slices included; 108.97 mW in the flat analysis |
+| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.537% VDD, 1.160% VSS, flat analysis | |
+| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.537% VDD, 1.160% VSS; 0.901% and 0.872% by the missing bumps | |
+| Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.176% VDD, 0.219% VSS | 1.094% VDD, 1.194% VSS |
+| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 1.094% at its own cells, 0.779% over the slices' |
+| Power under the virus run, TT | release 1.4: not above release 1.3's 18.29, 98.53 and 108.97 mW | 18.14 mW | 97.87 mW, slices included; 108.12 mW in the flat analysis |
 | Throughput | >= 28 route-samples per composite sample | 56 | |
 | Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | |
 | Scan shift through every chain, final netlists | pass | 4 chains pass, 17 spare flops off them | 20 chains pass, the lock register on chain 17, 12 unused spare flops off them |
@@ -44,6 +46,41 @@ Figures come from run r27 in `runs/`, the release run of release 1.3 from a clea
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% |
 
 The kit gives decap no Liberty view, so no capacitance is claimed for it, and the IR figures do not count it. The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
+
+## Release 1.4
+
+Release 1.4 recovers leakage on the routed layouts of both levels of release 1.3 by swapping standard cells to higher thresholds (Blenheim-DXB specification, Release 1.4 threshold swaps). The kit's three flavours of a cell share its outline, pins and metal, so no cell moved and no wire or via changed, and nothing that the Blenheim-DXB interface describes changed (revision 1.4). The slice's SLVT share fell from 11.8% to 4.3% and the top's from 5.4% to 0.45%.
+
+Leakage of the standard cells, from `make leakage` against release 1.3's netlists rebuilt in the same build (run r28). The kit's memory views give only a placeholder leakage, so the memories are left out.
+
+| Standard cells | SS, release 1.3 | SS, release 1.4 | Saved | TT, release 1.3 | TT, release 1.4 |
+|---|---|---|---|---|---|
+| dxb_slice, one copy | 392.65 uW | 208.33 uW | 46.9% | 56.53 uW | 26.27 uW |
+| dxb, its own cells | 111.87 uW | 46.61 uW | 58.3% | 15.26 uW | 4.68 uW |
+| Whole block | 1,682.47 uW | 879.92 uW | 47.7% | 241.37 uW | 109.76 uW |
+
+Power under the virus run at TT, from sign-off's power check. The release 1.3 figures come from that check on the rebuilt release 1.3 layouts, each in a folder of its own (run r28, whose release 1.3 layouts equal run r27's by their hashes). The top counts each slice as macro power, and the whole block's figure is the flat analysis of `make own-ir-block`.
+
+| mW | dxb_slice, 1.3 | dxb_slice, 1.4 | dxb, 1.3 | dxb, 1.4 |
+|---|---|---|---|---|
+| Total | 18.295 | 18.138 | 98.530 | 97.867 |
+| Internal | 6.238 | 6.121 | 3.268 | 3.242 |
+| Switching | 3.614 | 3.599 | 2.071 | 2.068 |
+| Leakage | 0.043 | 0.019 | 0.012 | 0.004 |
+| Clock | 1.916 | 1.913 | 1.217 | 1.217 |
+| Sequential | 4.633 | 4.560 | 2.253 | 2.243 |
+| Combinational | 3.314 | 3.234 | 1.793 | 1.768 |
+| Macro | 8.432 | 8.432 | 93.265 | 92.639 |
+| Whole block, flat | | | 108.97 | 108.12 |
+
+- `make release-check` now also checks release 1.3's routed top, with the slice views that it read, against `release/1.3/SHA256SUMS`, whose hashes equal run r27's build. Release 1.2's slice views stand in `build/dxb_slice/release_1.2`, which the rebuilt release 1.2 and 1.3 tops, their GDS and the hash checks read. Only the top's release 1.4 stages read the slice's new views.
+- Two stages follow each level's release 1.3 layout. `vt_swap` swaps in batches of 100, timed in every mode at SS, TT and FF in one session, and keeps a swap only where the worst path through the cell holds +25 ps of setup at SS (+50 ps on a path from or to a memory pin, and at the top between a port and its first register or slice pin), hold and removal hold +9 ps, the nets that it drives stay within 90% of their transition limit, and no limit is broken anywhere. `vt_final` writes the layout after the flat judgment below and times every swap once more. Both stages gave the same layouts, byte for byte, when run again.
+- The slice took 4,214 swaps (486 SLVT to RVT, 1,263 SLVT to LVT, 2,465 LVT to RVT) and the top 1,128 (472, 140 and 516). Swaps that were undone: in the slice 4,916 for setup and 306 for the memory margin, in the top 78 for setup, 77 for the port margin and 38 for the memory margin. None was undone for hold, transition, capacitance or fanout.
+- The slice's 638 swapped cells next to its ports were judged in the flat design under release 1.3's top at SS in every mode. Three, the chain end `g_lane[0].u_lane.carrier_q[7]` and two buffers on slice 1's `scan_out[2]` path, read -20.5 ps there and got their masters back.
+- Sign-off's `[frozen]` tables keep the logic, the placement, the pins, their order, the outline and every routing and via layer against release 1.3: 4,214 and 1,128 cells resized, none added, removed or moved, no net routed again. `make gds-masks` finds only the SLVT (97/0) and LVT (98/0) implant layers changed on both levels, every placed cell in its place with the same function, and the same swap counts. The SPEF holds release 1.3's extraction with the new masters in its cell annotations. At the top nothing else differs, and in the slice 69 lines differ in the sixth digit of a value.
+- Flops were swapped too, which lowers their clock pin load. No clock pin of the flat design moved by more than 0.18 ps at SS and 0.15 ps at FF (`make clock-moves` against release 1.3), the skew is 57.6 and 33.2 ps and the clock transition 51.6 ps, as in release 1.3. The hand-off SDCs equal release 1.3's byte for byte, so their reference pins stay. The flat timing's reference register moved from slice 3's `u_mixer.qq_high[5]` to slice 1's `u_mixer.out_q[6]`, which shares the clock root of slice 1's `scan_out[2]`, so the flat slack at `scan_out[6]` rose from 21.0 to 28.7 ps, and the worst flat path is now inside slice 1's gain stage at +25.0 ps.
+- Sign-off's setup slack fell from 40.3 to 29.8 ps in the slice, where the swaps used the slack of the gain and mixer paths down to the margin, and from 42.7 to 42.0 ps at the top. Sign-off's equivalence of each final netlist with the same synthesis and its check against the RTL passed, as did the gate-level runs of the bench on the final netlists.
+- Most of the SLVT cells left sit on the slice's lanes, 778 of its 995 in the mixers and gain stages, on paths that would drop below the margin. The clock network keeps 27 SLVT cells in each slice and 36 in the top by rule, and they leak 13.4 and 11.3 uW at SS.
 
 ## Release 1.3
 
@@ -83,16 +120,20 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 
 ## Open items
 
-* Hold slack at FF is 9.7 ps in the slice and 12.5 ps at the top (11.1 ps flat), and the removal of `rst_n` at the top's reset synchronizer in shift at FF is 11.5 ps.
-* The flat setup slack depends on which register lies nearest the mean clock arrival. Release 1.1's patch moved that register into slice 0 and cut the flat slack from 27.5 to 9.1 ps, release 1.2's extraction moved it to the top's `u_delay.wave[3]` (16.8 ps), and release 1.3's lock register and clock moves to slice 3's `u_mixer.qq_high[5]` (21.0 ps), with the same path and budget. Sign-off reads +42.7 ps on the same port.
+* Hold slack at FF is 9.6 ps in the slice and 14.2 ps at the top (11.3 ps flat), and the removal of `rst_n` at the top's reset synchronizer in shift at FF is 11.3 ps, each within 2.7 ps of the +9 ps that release 1.4 keeps.
+* Release 1.4's swaps used the slack of the slice's gain and mixer paths down to the flow's margin of 25 ps, where sign-off reads 29.8 ps, so a later change on those paths has little room.
+* The swap order takes each flavour's delay at the middle of its Liberty tables, not at the cell's own load and slew, so the order is an estimate of the leakage saved per ps. The batch check over all scenes judges setup at TT and FF as well as SS and hold at every corner, which is stricter than the rule.
+* The swap stages and the leakage report each read the kit's Liberty files with a reader of their own. They take leakage by the same rule, and their totals agree to 0.001 uW.
+* The slice's port cells include every flop, since the scan enable reaches them all. They are judged in the flat design like the cells on functional port paths, and the flat judgment takes setup alone; hold is judged in the slice and in the final flat timing.
+* The flat setup slack depends on which register lies nearest the mean clock arrival. Release 1.1's patch moved that register into slice 0 and cut the flat slack from 27.5 to 9.1 ps, release 1.2's extraction moved it to the top's `u_delay.wave[3]` (16.8 ps), release 1.3's lock register and clock moves to slice 3's `u_mixer.qq_high[5]` (21.0 ps), and release 1.4's flop swaps to slice 1's `u_mixer.out_q[6]` (28.7 ps at `scan_out[6]`), with the same path and budget.
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
-* Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.204% on VSS there. The project's check takes the top's share over the slices from the flat analysis instead (0.783% on VDD), as the specification asks (design review row 2.2).
+* Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.194% on VSS there (run r28). The project's check takes the top's share over the slices from the flat analysis instead (0.779% on VDD), as the specification asks (design review row 2.2).
 * The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`), and the flow's timer, sign-off and the flat timing take different arrivals there (integration notes, Timing figures and their correlation). Release 1.3 moved the hand-off SDCs' reference pin to `u_delay.g_copy[0].g_remote[2].setting[0]`.
 * Six of the 16 `mute_next` clock pins that release 1.1 added lie up to 0.3 ps after the latest released clock pin of the egress at FF (`make clock-moves`, run r20).
 * Mutants that no test catches, each with its reason in the test plan (Top-level testbench, Mutants that survive): in sign-off's draw, slice 13 and 99 and top 20 and 98; in the further draws, slice 28, 10, 12, 96, 100 and 108 (`--seed 2` to `4`, release 1.2's bench), and top 22 (`--seed 1`), 5 and 97 (`--seed 3`) and 1, 21, 102 and 104 (`--seed 4`). The slice's further draws were not taken again with release 1.3's bench, since the slice's RTL did not change.
 * Each memory model holds its planted faults on one word, so a memory test that is broken for other words alone still goes unseen.
 * The top's spare clusters in the band beside the delay memories are spread over up to 12 rows, since few sites are free there, and a metal change that uses one of them has longer wires.
-* The VDD rail of the 6 um strip between delay memories 4 and 5 is fed from one end only, and about half of the 7.67 mV at delay memory 5's clock buffer (1.096%, against the top's share of 1.2%) is drop along that rail. A second feed at its other end was not tried, since release 1.3 changes no base layer or supply wire. Sign-off's figure there moves by about 1.1 mV with the kind of fill cells on the rail (run r25).
+* The VDD rail of the 6 um strip between delay memories 4 and 5 is fed from one end only, and about half of the 7.66 mV at delay memory 5's clock buffer (1.094% in run r28, against the top's share of 1.2%) is drop along that rail. A second feed at its other end was not tried, since releases 1.3 and 1.4 change no supply wire. Sign-off's figure there moves by about 1.1 mV with the kind of fill cells on the rail (run r25).
 * The decap's capacitance is not known, since the kit gives it no Liberty view, and no IR or noise figure counts it.
 * The lock takes any accepted packet that sets none of the four write flags for a lock write. An opcode added later without a flag of its own would therefore write the lock.
 * A lock write is rejected while a swap is pending, so after a swap that had to wait, a controller can wait up to 31 frames before it can lock.
@@ -108,13 +149,15 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF, SDC and the virus activity in `build/handoff/`, a check that each SDC read alone times like the constraints it was written from, and a check that the activity read back gives the dump's power |
 | `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share |
-| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, and the spare clusters and decap of both levels |
+| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, and sign-off's slack and power against the release's own targets |
+| `make leakage` | The standard cells' leakage at SS and TT, per level and for the whole block, by threshold and by unit, against release 1.3's; it fails unless the whole block's falls by 40% at SS |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
-| `make release-check` | The slice's release 1.0 and 1.2 views and the top's release 1.0, 1.1 and 1.2 starts, rebuilt, against `release/1.0/SHA256SUMS`, `release/1.1/SHA256SUMS` and `release/1.2/SHA256SUMS`; it runs first in `make signoff` |
-| `make clock-moves` | How far release 1.3's patch moved each released clock pin against release 1.2, and where the new ones lie |
-| `make gds-layers` | The GDS layers of the top that differ from release 1.2's, failing if a placed cell differs; `make handoff` copies the list |
+| `make release-check` | The slice's release 1.0 and 1.2 views and the top's release 1.0 to 1.3 starts, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.3/SHA256SUMS`; it runs first in `make signoff` |
+| `make clock-moves` | How far release 1.4's swaps moved each clock pin of the flat design against release 1.3 |
+| `make gds-masks` | The GDS layers of each level that differ from release 1.3's, failing on any layer but the threshold implants and on a placed cell that moved or changed function; `make handoff` copies the list as the mask list |
+| `make gds-layers` | The GDS layers of release 1.3's top that differ from release 1.2's, failing if a placed cell differs |
 | `make closure-excerpts`, `make worst-paths` | The closure excerpts and the worst paths of a build, written to `runs/reports/` |
-| `make picture-patch`, `make picture-spares`, `make picture-lock` | The cells that release 1.1 added to the top, the spare clusters and decap of release 1.2 on each level, and the spares and wires of release 1.3's lock |
+| `make picture-patch`, `make picture-spares`, `make picture-lock`, `make picture-thresholds` | The cells that release 1.1 added to the top, the spare clusters and decap of release 1.2 on each level, the spares and wires of release 1.3's lock, and each level's cells coloured by threshold after release 1.4 |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
 
@@ -126,7 +169,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
 | `rtl/` | SystemVerilog of the common wrappers, the slice and the top, with file lists `dxb_slice.f` and `dxb.f` |
-| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, and the hashes of the release 1.0, 1.1 and 1.2 starts |
+| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, and the hashes of the release 1.0 to 1.3 starts |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC |
