@@ -1,14 +1,14 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.4 swaps standard cells of both levels to higher thresholds to save leakage (Release 1.4 below), and its figures come from run r28. Release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, was signed off in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.4 (commit 913e8e0) swaps standard cells of both levels to higher thresholds to save leakage (Release 1.4 below). It is signed off in run r29, its release run, and its figures come from that run. Release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, was signed off in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
 
 Release 1.4
 -----------
 
 Release 1.4 is revision 1.4, with no interface change: the ports, pin places, outline, bumps, supply pins, function, scan chains and test sequences are release 1.3's. Standard cells of both levels' routed layouts of release 1.3 were swapped to higher thresholds (Blenheim-DXB specification, Release 1.4 threshold swaps). The kit's flavours of a cell share its outline, pins and metal, so no cell moved and no wire changed. ``make signoff`` checks release 1.3's routed top and the slice views that it read against ``release/1.3/SHA256SUMS`` before the swap stages.
 
-Leakage of the standard cells at SS 0.63 V 100 C and at TT, from ``make leakage`` in run r28 (``runs/reports/leakage.txt``), in uW. The memories are left out, since the kit's views give only a placeholder.
+Leakage of the standard cells at SS 0.63 V 100 C and at TT, from ``make leakage`` in run r29 (``runs/reports/leakage.txt``), in uW. The memories are left out, since the kit's views give only a placeholder.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ Leakage of the standard cells at SS 0.63 V 100 C and at TT, from ``make leakage`
      - 241.37
      - 109.76
 
-Power under the virus run at TT, from sign-off's power check, in mW. Release 1.3's figures come from that check run again on the rebuilt release 1.3 layouts in run r28, and the whole block's from the flat analysis (Power and IR drop). The top counts each slice as macro power.
+Power under the virus run at TT, from sign-off's power check, in mW. Release 1.4's figures come from run r29, and release 1.3's from that check run again on the rebuilt release 1.3 layouts in run r28, and the whole block's from the flat analysis (Power and IR drop). The top counts each slice as macro power.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ The slice's SLVT share fell from 11.8% to 4.3% and the top's from 5.4% to 0.45%.
      - 448.6 um2 in 3,728 shapes
      - 1,868.2 um2 in 15,569 shapes
 
-The views that changed, with their hashes (run r28). The SPEF of each level holds release 1.3's extraction with the new masters in its cell annotations.
+The views that changed, with their hashes (run r29, equal to run r28's). The SPEF of each level holds release 1.3's extraction with the new masters in its cell annotations.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ The views that changed, with their hashes (run r28). The SPEF of each level hold
 
 Unchanged, byte for byte against release 1.3: both LEFs, the six hand-off SDCs, whose reference pins therefore stay (Port budgets), and the virus activity of both levels.
 
-Flops were swapped as well, and a flop of a higher threshold loads its clock pin a little less. No register or memory clock pin of the flat design moved by more than 0.18 ps at SS or 0.15 ps at FF against release 1.3 (``make clock-moves``), and the skew and clock transition figures are release 1.3's. The flat timing's own reference register moved from slice 3's ``g_lane[1].u_lane.u_mixer.qq_high[5]`` to slice 1's ``g_lane[1].u_lane.u_mixer.out_q[6]`` (Timing figures and their correlation).
+Flops were swapped as well, and a flop of a higher threshold loads its clock pin a little less. No register or memory clock pin of the flat design moved by more than 0.18 ps at SS or 0.15 ps at FF against release 1.3 (``make clock-moves``, run r29). The skew and clock transition figures are release 1.3's, and the mean clock latency of each mode and corner is within 0.1 ps of it (``make clock-latency``). The flat timing's own reference register moved from slice 3's ``g_lane[1].u_lane.u_mixer.qq_high[5]`` to slice 1's ``g_lane[1].u_lane.u_mixer.out_q[6]`` (Timing figures and their correlation).
 
 Release 1.3
 -----------

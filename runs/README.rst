@@ -348,3 +348,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,711
+   * - r29
+     - dxb_slice
+     - SIGNOFF PASS and release 1.4 on both levels, clean checkout of 913e8e0
+     - +29.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,550
+   * - r29
+     - dxb
+     - SIGNOFF PASS and release 1.4 on both levels, clean checkout of 913e8e0
+     - +42.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,711

@@ -4,13 +4,13 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.4 recovers leakage by swapping standard cells of both levels' routed layouts of release 1.3 to higher thresholds, with every cell in its place, every wire and via unchanged and no function changed. The whole block's standard cells leak 47.7% less at SS 0.63 V 100 C, and every target of release 1.3 is still met (run r28, Release 1.4 below). Release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.4 recovers leakage by swapping standard cells of both levels' routed layouts of release 1.3 to higher thresholds, with every cell in its place, every wire and via unchanged and no function changed. The whole block's standard cells leak 47.7% less at SS 0.63 V 100 C, and every target of release 1.3 is still met. From a clean checkout of commit 913e8e0, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r29, Release 1.4 below). Release 1.4 is commit 913e8e0, signed off in run r29. Release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and release 1.4 changed no RTL.
 
 ## Targets and results
 
-Figures come from run r28 in `runs/`, the working run of release 1.4, whose report excerpts are in `runs/reports/`. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r29 in `runs/`, the release run of release 1.4 from a clean checkout, whose report excerpts are in `runs/reports/`. Its working run, r28, gave the same layouts and hand-off views byte for byte and the same figures. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
@@ -51,7 +51,7 @@ The kit gives decap no Liberty view, so no capacitance is claimed for it, and th
 
 Release 1.4 recovers leakage on the routed layouts of both levels of release 1.3 by swapping standard cells to higher thresholds (Blenheim-DXB specification, Release 1.4 threshold swaps). The kit's three flavours of a cell share its outline, pins and metal, so no cell moved and no wire or via changed, and nothing that the Blenheim-DXB interface describes changed (revision 1.4). The slice's SLVT share fell from 11.8% to 4.3% and the top's from 5.4% to 0.45%.
 
-Leakage of the standard cells, from `make leakage` against release 1.3's netlists rebuilt in the same build (run r28). The kit's memory views give only a placeholder leakage, so the memories are left out.
+Leakage of the standard cells, from `make leakage` against release 1.3's netlists rebuilt in the same build (run r29). The kit's memory views give only a placeholder leakage, so the memories are left out.
 
 | Standard cells | SS, release 1.3 | SS, release 1.4 | Saved | TT, release 1.3 | TT, release 1.4 |
 |---|---|---|---|---|---|
@@ -59,7 +59,7 @@ Leakage of the standard cells, from `make leakage` against release 1.3's netlist
 | dxb, its own cells | 111.87 uW | 46.61 uW | 58.3% | 15.26 uW | 4.68 uW |
 | Whole block | 1,682.47 uW | 879.92 uW | 47.7% | 241.37 uW | 109.76 uW |
 
-Power under the virus run at TT, from sign-off's power check. The release 1.3 figures come from that check on the rebuilt release 1.3 layouts, each in a folder of its own (run r28, whose release 1.3 layouts equal run r27's by their hashes). The top counts each slice as macro power, and the whole block's figure is the flat analysis of `make own-ir-block`.
+Power under the virus run at TT, from sign-off's power check (run r29). The release 1.3 figures come from that check on the rebuilt release 1.3 layouts, each in a folder of its own (run r28, whose release 1.3 layouts equal run r27's by their hashes, `runs/reports/power_release_1.3.txt`). The top counts each slice as macro power, and the whole block's figure is the flat analysis of `make own-ir-block`.
 
 | mW | dxb_slice, 1.3 | dxb_slice, 1.4 | dxb, 1.3 | dxb, 1.4 |
 |---|---|---|---|---|
@@ -80,6 +80,7 @@ Power under the virus run at TT, from sign-off's power check. The release 1.3 fi
 - Sign-off's `[frozen]` tables keep the logic, the placement, the pins, their order, the outline and every routing and via layer against release 1.3: 4,214 and 1,128 cells resized, none added, removed or moved, no net routed again. `make gds-masks` finds only the SLVT (97/0) and LVT (98/0) implant layers changed on both levels, every placed cell in its place with the same function, and the same swap counts. The SPEF holds release 1.3's extraction with the new masters in its cell annotations. At the top nothing else differs, and in the slice 69 lines differ in the sixth digit of a value.
 - Flops were swapped too, which lowers their clock pin load. No clock pin of the flat design moved by more than 0.18 ps at SS and 0.15 ps at FF (`make clock-moves` against release 1.3), the skew is 57.6 and 33.2 ps and the clock transition 51.6 ps, as in release 1.3. The hand-off SDCs equal release 1.3's byte for byte, so their reference pins stay. The flat timing's reference register moved from slice 3's `u_mixer.qq_high[5]` to slice 1's `u_mixer.out_q[6]`, which shares the clock root of slice 1's `scan_out[2]`, so the flat slack at `scan_out[6]` rose from 21.0 to 28.7 ps, and the worst flat path is now inside slice 1's gain stage at +25.0 ps.
 - Sign-off's setup slack fell from 40.3 to 29.8 ps in the slice, where the swaps used the slack of the gain and mixer paths down to the margin, and from 42.7 to 42.0 ps at the top. Sign-off's equivalence of each final netlist with the same synthesis and its check against the RTL passed, as did the gate-level runs of the bench on the final netlists.
+- The release run, r29, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of commit 913e8e0, with `SIGNOFF PASS` on both levels (`runs/r29-release-1.4.rst`). `runs/pictures/dxb_slice_thresholds.png` and `runs/pictures/dxb_thresholds.png` show the cells by threshold.
 - Most of the SLVT cells left sit on the slice's lanes, 778 of its 995 in the mixers and gain stages, on paths that would drop below the margin. The clock network keeps 27 SLVT cells in each slice and 36 in the top by rule, and they leak 13.4 and 11.3 uW at SS.
 
 ## Release 1.3
@@ -127,13 +128,13 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 * The slice's port cells include every flop, since the scan enable reaches them all. They are judged in the flat design like the cells on functional port paths, and the flat judgment takes setup alone; hold is judged in the slice and in the final flat timing.
 * The flat setup slack depends on which register lies nearest the mean clock arrival. Release 1.1's patch moved that register into slice 0 and cut the flat slack from 27.5 to 9.1 ps, release 1.2's extraction moved it to the top's `u_delay.wave[3]` (16.8 ps), release 1.3's lock register and clock moves to slice 3's `u_mixer.qq_high[5]` (21.0 ps), and release 1.4's flop swaps to slice 1's `u_mixer.out_q[6]` (28.7 ps at `scan_out[6]`), with the same path and budget.
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
-* Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.194% on VSS there (run r28). The project's check takes the top's share over the slices from the flat analysis instead (0.779% on VDD), as the specification asks (design review row 2.2).
+* Sign-off's own IR analysis of the top draws each slice copy's power at the middle of its supply pins and reads 1.194% on VSS there (run r29). The project's check takes the top's share over the slices from the flat analysis instead (0.779% on VDD), as the specification asks (design review row 2.2).
 * The hand-off SDCs give port budgets from a register clock pin (`-reference_pin`), and the flow's timer, sign-off and the flat timing take different arrivals there (integration notes, Timing figures and their correlation). Release 1.3 moved the hand-off SDCs' reference pin to `u_delay.g_copy[0].g_remote[2].setting[0]`.
 * Six of the 16 `mute_next` clock pins that release 1.1 added lie up to 0.3 ps after the latest released clock pin of the egress at FF (`make clock-moves`, run r20).
 * Mutants that no test catches, each with its reason in the test plan (Top-level testbench, Mutants that survive): in sign-off's draw, slice 13 and 99 and top 20 and 98; in the further draws, slice 28, 10, 12, 96, 100 and 108 (`--seed 2` to `4`, release 1.2's bench), and top 22 (`--seed 1`), 5 and 97 (`--seed 3`) and 1, 21, 102 and 104 (`--seed 4`). The slice's further draws were not taken again with release 1.3's bench, since the slice's RTL did not change.
 * Each memory model holds its planted faults on one word, so a memory test that is broken for other words alone still goes unseen.
 * The top's spare clusters in the band beside the delay memories are spread over up to 12 rows, since few sites are free there, and a metal change that uses one of them has longer wires.
-* The VDD rail of the 6 um strip between delay memories 4 and 5 is fed from one end only, and about half of the 7.66 mV at delay memory 5's clock buffer (1.094% in run r28, against the top's share of 1.2%) is drop along that rail. A second feed at its other end was not tried, since releases 1.3 and 1.4 change no supply wire. Sign-off's figure there moves by about 1.1 mV with the kind of fill cells on the rail (run r25).
+* The VDD rail of the 6 um strip between delay memories 4 and 5 is fed from one end only, and about half of the 7.66 mV at delay memory 5's clock buffer (1.094% in run r29, against the top's share of 1.2%) is drop along that rail. A second feed at its other end was not tried, since releases 1.3 and 1.4 change no supply wire. Sign-off's figure there moves by about 1.1 mV with the kind of fill cells on the rail (run r25).
 * The decap's capacitance is not known, since the kit gives it no Liberty view, and no IR or noise figure counts it.
 * The lock takes any accepted packet that sets none of the four write flags for a lock write. An opcode added later without a flag of its own would therefore write the lock.
 * A lock write is rejected while a swap is pending, so after a swap that had to wait, a controller can wait up to 31 frames before it can lock.
