@@ -5,7 +5,7 @@ OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-reset-rtl own-reset-netlist ow
 OWN_TESTS := own-test-scan own-test-reset own-test-flat-timing own-test-skew own-test-ir own-test-ir-share \
   own-test-ir-block own-test-ir-block-limits own-test-clock-slew own-test-release-start \
   own-test-patch-cones own-test-scan-spares own-test-spares own-test-layout-spares own-test-metal-spares \
-  own-test-metal-scan own-test-metal-skew own-test-gds-layers own-test-check-setup own-test-metal-list own-test-leakage own-test-targets own-test-gds-masks
+  own-test-metal-scan own-test-metal-skew own-test-gds-layers own-test-check-setup own-test-metal-list own-test-leakage own-test-targets own-test-gds-masks own-test-flat-targets
 
 .PHONY: own-checks own-tests own-reset clock-latency clock-moves leakage $(OWN_CHECKS) $(OWN_TESTS)
 
@@ -534,6 +534,12 @@ own-test-flat-timing:
 	  OWN_NETLIST_dxb_slice=tests/cases/own/flat/slice.v OWN_NETLIST_dxb=tests/cases/own/flat/top.v \
 	  OWN_SPEF_dxb_slice=tests/cases/own/flat/slice.spef OWN_SPEF_dxb=tests/cases/own/flat/top.spef \
 	  OWN_SDC_func=tests/cases/own/flat/tight.sdc,$(OWN_TEST_OUT)/flat_timing.log,FAIL: negative slack)
+
+# The final layouts in func at SS against a setup target of 30 ps, above the
+# flat slack that they give.
+own-test-flat-targets:
+	$(call own_expect_failure,$(own_make) own-flat-timing OWN_OUT=$(OWN_TEST_OUT)/flat_targets OWN_MODES=func \
+	  OWN_CORNERS=SS OWN_FLAT_SETUP_MIN_PS=30,$(OWN_TEST_OUT)/flat_targets.log,is under the target of 30 ps)
 
 # The last slice clock pin here arrives 145 ps after the top's memory.
 own-test-skew:
