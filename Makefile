@@ -123,7 +123,8 @@ LOCK_INPUTS := flow/common/patch_procs.tcl scripts/own/patch_list.py $(LOCK_PATC
 # Each level's swaps are timed in every mode's constraints. The slice's
 # cells next to its ports are judged once more in the flat design, under
 # release 1.3's top, before its final stage.
-vt_inputs = flow/common/scenes.tcl flow/common/vt_procs.tcl scripts/eco/vt_masters.py \
+vt_inputs = flow/common/scenes.tcl flow/common/vt_procs.tcl scripts/eco/vt_masters.py scripts/own/leakage.py \
+  scripts/own/netlist.py \
   $(foreach mode,$(MODES),$(call mode_sdc,$(1),$(mode)))
 VT_JUDGMENT_dxb_slice := $(foreach mode,$(MODES),build/dxb_slice/vt_swap/flat_$(mode).tsv)
 VT_JUDGMENT_dxb :=

@@ -38,7 +38,7 @@ STATEMENT = re.compile(r"""\s*(?:
     (?P<group>[A-Za-z_][\w.]*)\s*\((?P<argument>[^(){};]*)\)\s*\{
   | (?P<close>\})
   | (?P<name>[A-Za-z_][\w.]*)\s*:\s*(?P<value>"[^"]*"|[^;"{}\s]+)\s*(?:;|$)
-  | [A-Za-z_][\w.]*\s*\((?:"[^"]*"|[^()"{};])*\)\s*;
+  | (?P<complex>[A-Za-z_][\w.]*)\s*\((?P<items>(?:"[^"]*"|[^()"{};])*)\)\s*;
 )""", re.VERBOSE)
 
 
@@ -55,6 +55,9 @@ class Cell:
         self.own = None        # cell_leakage_power
         self.groups = []       # (when or None, value) of each leakage_power group
         self.directions = {}
+        self.delays = []       # middle value of each cell_rise and cell_fall table
+        self.limits = []       # max_transition of each pin that states one
+        self.default_limit = None
 
     def leakage(self):
         """Leakage in library units and how it was found."""
@@ -115,6 +118,17 @@ def number(text, path, line):
         raise LeakageError(f"{path}:{line}: '{text}' is not a number")
 
 
+def middle_value(items, path, line):
+    """The value in the middle of a delay table's rows."""
+    try:
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', items)]
+    except ValueError:
+        raise LeakageError(f"{path}:{line}: unreadable delay table")
+    if not rows or any(len(row) != len(rows[0]) for row in rows):
+        raise LeakageError(f"{path}:{line}: the delay table is not rectangular")
+    return rows[len(rows) // 2][len(rows[0]) // 2]
+
+
 def read_liberty(path):
     """Every cell of one Liberty file, with the file's unit and conditions."""
     opener = gzip.open if path.endswith(".gz") else open
@@ -167,6 +181,12 @@ def read_liberty(path):
                             leakage[name] = number(value, path, line) if name == "value" else value
                         elif where == "pin" and stack[-2] == "cell" and name == "direction":
                             cell.directions[pin] = value
+                        elif where == "pin" and stack[-2] == "cell" and name == "max_transition":
+                            cell.limits.append(number(value, path, line))
+                        elif where == "library" and name == "default_max_transition":
+                            library[name] = value
+                    elif match.group("complex") == "values" and stack and stack[-1] in ("cell_rise", "cell_fall"):
+                        cell.delays.append(middle_value(match.group("items"), path, line))
     except FileNotFoundError:
         raise LeakageError(f"Liberty file {path} does not exist")
     except (OSError, EOFError, zlib.error) as error:
@@ -179,6 +199,10 @@ def read_liberty(path):
         if name not in library:
             raise LeakageError(f"{path} states no {name}")
     factor = power_factor(library["leakage_power_unit"], path)
+    if "default_max_transition" in library:
+        default_limit = number(library["default_max_transition"], path, 0)
+        for cell in cells.values():
+            cell.default_limit = default_limit
     conditions = (number(library["nom_voltage"], path, 0), number(library["nom_temperature"], path, 0))
     return cells, factor, conditions
 

@@ -124,7 +124,6 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 * Hold slack at FF is 9.6 ps in the slice and 14.2 ps at the top (11.3 ps flat), and the removal of `rst_n` at the top's reset synchronizer in shift at FF is 11.3 ps, each within 2.7 ps of the +9 ps that release 1.4 keeps.
 * Release 1.4's swaps used the slack of the slice's gain and mixer paths down to the flow's margin of 25 ps, where sign-off reads 29.8 ps, so a later change on those paths has little room.
 * The swap order takes each flavour's delay at the middle of its Liberty tables, not at the cell's own load and slew, so the order is an estimate of the leakage saved per ps. The batch check over all scenes judges setup at TT and FF as well as SS and hold at every corner, which is stricter than the rule.
-* The swap stages and the leakage report each read the kit's Liberty files with a reader of their own. They take leakage by the same rule, and their totals agree to 0.001 uW.
 * The threshold stages' own checks in `vt_final` (each swap's margins timed once more, every cell in its place with a master of the same function) were not seen to fail on a bad input. Sign-off's frozen check and `make gds-masks`, with its bad inputs, judge the same places and functions on the final layouts.
 * The slice's port cells include every flop, since the scan enable reaches them all. They are judged in the flat design like the cells on functional port paths, and the flat judgment takes setup alone; hold is judged in the slice and in the final flat timing.
 * The flat setup slack depends on which register lies nearest the mean clock arrival. Release 1.1's patch moved that register into slice 0 and cut the flat slack from 27.5 to 9.1 ps, release 1.2's extraction moved it to the top's `u_delay.wave[3]` (16.8 ps), release 1.3's lock register and clock moves to slice 3's `u_mixer.qq_high[5]` (21.0 ps), and release 1.4's flop swaps to slice 1's `u_mixer.out_q[6]` (28.7 ps at `scan_out[6]`), with the same path and budget.
