@@ -1,5 +1,24 @@
 # LIBRARIES
 
+# The kit's technology and cell LEFs, and the level's block LEFs.
+proc read_kit_lefs {block_lefs} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+}
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis, so they get the extraction rules' values.
+proc set_kit_rc {} {
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
 # The kit's Liberty files of one corner, in every threshold flavour.
 proc kit_libraries {corner} {
   set libraries {}
@@ -53,7 +72,6 @@ proc judge_setup_text {text} {
     }
     if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.*?)\.$} $line -> count kind]} {
       lappend warnings $count $kind
-      set pins {}
       dict set listed $kind {}
     } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $warnings] > 0} {
       dict lappend listed [lindex $warnings end] $pin
@@ -77,6 +95,26 @@ proc judge_setup_text {text} {
     error "timing setup is incomplete"
   }
   puts "constraints: every endpoint is constrained"
+}
+
+# TIMING
+
+# The worst slack over a cell's data pins, late or early, and the pin that
+# gives it.
+proc worst_pin {cell side} {
+  set worst 1e30
+  set at ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+      set at $pin
+    }
+  }
+  return [list $worst $at]
 }
 
 # MACROS

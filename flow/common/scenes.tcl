@@ -6,13 +6,7 @@
 set corners {SS TT FF}
 set modes {func shift bist}
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $block_lefs {
-  read_lef $lef
-}
+read_kit_lefs $block_lefs
 foreach corner $corners {
   set corner_libraries($corner) [concat [kit_libraries $corner] [block_libs $corner]]
   foreach library $corner_libraries($corner) {
@@ -39,7 +33,4 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 }
 set corner SS
-
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_kit_rc

@@ -33,13 +33,7 @@ if {[llength $corners] > 1} {
 }
 
 # LIBRARIES
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $block_lefs {
-  read_lef $lef
-}
+read_kit_lefs $block_lefs
 
 foreach library_corner $corners {
   foreach library [concat [kit_libraries $library_corner] [block_libs $library_corner]] {
@@ -69,9 +63,4 @@ if {$tree_built} {
 }
 
 # PARASITICS
-
-# The platform leaves M8 and M9 without resistance, which stops the grid
-# analysis, so they get the extraction rules' values.
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_kit_rc

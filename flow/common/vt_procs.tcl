@@ -133,24 +133,6 @@ proc drives_clock {cell} {
   return 0
 }
 
-# The worst slack over a cell's data pins, late or early, and the pin that
-# gives it.
-proc worst_pin {cell side} {
-  set worst 1e30
-  set at ""
-  foreach pin [get_pins -of_objects $cell] {
-    if {[sta::is_clock $pin]} {
-      continue
-    }
-    set slack [get_property $pin slack_$side]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-      set at $pin
-    }
-  }
-  return [list $worst $at]
-}
-
 # The highest transition on any net that the cell drives.
 proc driven_slew {cell} {
   set worst 0.0

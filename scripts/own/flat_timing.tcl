@@ -99,17 +99,7 @@ if {$::env(CHECK) eq "cells"} {
     if {![dict exists $found $name] || [llength [dict get $found $name]] != [llength $copies]} {
       fail "cell $name is not in every copy of $block"
     }
-    set slack 1e30
-    foreach cell [dict get $found $name] {
-      foreach pin [get_pins -of_objects $cell] {
-        if {![sta::is_clock $pin]} {
-          set value [get_property $pin slack_max]
-          if {[string is double -strict $value] && $value < $slack} {
-            set slack $value
-          }
-        }
-      }
-    }
+    set slack [tcl::mathfunc::min {*}[lmap cell [dict get $found $name] {lindex [worst_pin $cell max] 0}]]
     puts $stream [format "%s\t%.2f" $name $slack]
     set worst [expr {min($worst, $slack)}]
   }
