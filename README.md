@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.4 recovers leakage by swapping standard cells of both levels' routed layouts of release 1.3 to higher thresholds, with every cell in its place, every wire and via unchanged and no function changed. The whole block's standard cells leak 47.7% less at SS 0.63 V 100 C, and every target of release 1.3 is still met. From a clean checkout of commit 913e8e0, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r29, Release 1.4 below). Release 1.4 is commit 913e8e0, signed off in run r29. Release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.4 recovers leakage by swapping standard cells of both levels' routed layouts of release 1.3 to higher thresholds, with every cell in its place, every wire and via unchanged and no function changed. The whole block's standard cells leak 47.7% less at SS 0.63 V 100 C, and every target of release 1.3 is still met. From a clean checkout of commit 913e8e0, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r29, Release 1.4 below). Release 1.4 is commit 913e8e0, signed off in run r29. The commits after it record that run, add a bad input for the flat timing's targets, and let the swap stages share the leakage report's Liberty reader and the layout setup's LEF and resistance procedures. After those, a rebuild in the working build gave releases 1.0 to 1.3 equal to their hashes and release 1.4's layouts, netlists, parasitics and views byte for byte as in r29, and the own checks and the touched checks' bad inputs passed. Release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and release 1.4 changed no RTL.
 
