@@ -7,6 +7,12 @@ set swapped_in $results/$::env(FROM_STAGE)
 
 # START
 read_masters $swapped_in/masters.tsv
+
+# A test's bad input edits the start here, before the checks.
+if {[info exists ::env(VT_FINAL_EDIT)]} {
+  source $::env(VT_FINAL_EDIT)
+}
+
 set start_masters [read_start $swapped_in]
 set undone [dict create]
 set cell_of [dict create]
