@@ -1,0 +1,2 @@
+VDD	30.000	10.000	30.500	50.000
+VSS	90.000	10.000	90.500	50.000
