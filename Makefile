@@ -2,19 +2,23 @@
 # release 1.0, from the netlist of its release 1.0 sources, and release 1.1
 # is patched into that routed layout from the new synthesis. Release 1.2
 # adds spare cells and decap to both released layouts, release 1.3 makes
-# the configuration lock from the top's spares by metal alone, and release
-# 1.4 swaps cells of both routed layouts to higher thresholds. RELEASED is
-# the stage that releases 1.0 and 1.1 handed off, SPARE the one of release
-# 1.2, LOCKED the one of release 1.3 and LAST the one that this release
-# hands off.
+# the configuration lock from the top's spares by metal alone, release 1.4
+# swaps cells of both routed layouts to higher thresholds, and release 1.5
+# adds second feeds to the top's supply rails that are fed from one end.
+# RELEASED is the stage that releases 1.0 and 1.1 handed off, SPARE the one
+# of release 1.2, LOCKED the one of release 1.3, THRESHOLD the one of
+# release 1.4 and LAST the one that this release hands off. The slice has no
+# rail end that can take a feed, so its release 1.5 layout is release 1.4's.
 RELEASED_dxb_slice := final
 RELEASED_dxb := patch_final
 SPARE_dxb_slice := spare_final
 SPARE_dxb := spare_final
 LOCKED_dxb_slice := spare_final
 LOCKED_dxb := lock_final
+THRESHOLD_dxb_slice := vt_final
+THRESHOLD_dxb := vt_final
 LAST_dxb_slice := vt_final
-LAST_dxb := vt_final
+LAST_dxb := feed
 
 include tools/tools.mk
 include tools/layout.mk
@@ -27,7 +31,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
 STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final \
-  spare spare_final lock lock_final vt_swap vt_final
+  spare spare_final lock lock_final vt_swap vt_final feed
 CORNERS := SS TT FF
 MODES := func shift bist
 
@@ -41,8 +45,8 @@ FORCE:
 # Synthesis writes each level's netlist. The top needs the slice's views,
 # which come from the routed slice. The top's released stages read the
 # views of the released slice, its spare and lock stages those of release
-# 1.2, which are kept in a folder of their own, and its threshold stages
-# those of release 1.4.
+# 1.2, which are kept in a folder of their own, and its threshold and feed
+# stages those of release 1.4.
 NETLIST_dxb_slice ?= build/dxb_slice/synth/synth.v
 NETLIST_dxb ?= build/dxb/start/synth.v
 SYNTH_dxb_slice ?= synth-dxb_slice
@@ -57,7 +61,8 @@ SPARE_VIEWS_dxb := $(call view_files,dxb_slice,$(SPARE_SLICE_VIEWS))
 LAST_VIEWS_dxb := $(call views,dxb_slice)
 SPARE_STAGES := spare spare_final lock lock_final
 VT_STAGES := vt_swap vt_final
-SLICE_VIEWS = $(if $(filter $(SPARE_STAGES),$(1)),$(SPARE_SLICE_VIEWS),$(if $(filter $(VT_STAGES),$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS)))
+LATE_STAGES := $(VT_STAGES) feed
+SLICE_VIEWS = $(if $(filter $(SPARE_STAGES),$(1)),$(SPARE_SLICE_VIEWS),$(if $(filter $(LATE_STAGES),$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS)))
 
 COMMON_SCRIPTS := flow/common/setup.tcl flow/common/procs.tcl
 flow_sdc = constraints/$(1)/flow.sdc
@@ -87,6 +92,7 @@ script_lock := metal.tcl
 script_lock_final := metal_final.tcl
 script_vt_swap := vt_swap.tcl
 script_vt_final := vt_final.tcl
+script_feed := feed.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
@@ -107,6 +113,7 @@ previous_lock_final := lock
 previous_vt_swap_dxb_slice := $(LOCKED_dxb_slice)
 previous_vt_swap_dxb := $(LOCKED_dxb)
 previous_vt_final := vt_swap
+previous_feed := vt_final
 
 # RELEASE 1.1 PATCH
 PATCH_NETLIST_dxb := build/dxb/synth_1.1/synth.v
@@ -129,6 +136,12 @@ vt_inputs = flow/common/scenes.tcl flow/common/vt_procs.tcl scripts/eco/vt_maste
 VT_JUDGMENT_dxb_slice := $(foreach mode,$(MODES),build/dxb_slice/vt_swap/flat_$(mode).tsv)
 VT_JUDGMENT_dxb :=
 
+# RELEASE 1.5 SUPPLY FEEDS
+# The free rail ends that the survey of release 1.4's layout selected, and
+# the scripts that place a stack on each and check it.
+FEED_ENDS = flow/$(1)/feed_ends.tsv
+FEED_INPUTS = $(call FEED_ENDS,$(1)) scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
+
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
 previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
@@ -138,7 +151,7 @@ previous_spef = build/$(1)/$(if $(filter vt_final,$(2)),$(call previous,$(1),vt_
 stage_prerequisites = $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),$(SYNTH_$(1)) $(BLOCK_VIEWS_$(1))) \
   $(if $(filter patch,$(2)),$(PATCH_NETLIST_$(1))) \
   $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_VIEWS_$(1))) \
-  $(if $(filter $(VT_STAGES),$(2)),$(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
+  $(if $(filter $(LATE_STAGES),$(2)),$(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
   $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1)))
 stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) $(call flow_sdc,$(1)) \
   $(if $(filter clock eco patch spare lock,$(2)),flow/$(1)/$(2).tcl) \
@@ -148,8 +161,9 @@ stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) 
   $(if $(filter spare,$(2)),$(SPARE_INPUTS)) \
   $(if $(filter lock,$(2)),$(LOCK_INPUTS)) \
   $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_VIEWS_$(1))) \
-  $(if $(filter $(VT_STAGES),$(2)),$(call vt_inputs,$(1)) $(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
+  $(if $(filter $(LATE_STAGES),$(2)),$(call vt_inputs,$(1)) $(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
   $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1))) \
+  $(if $(filter feed,$(2)),$(call FEED_INPUTS,$(1))) \
   $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp
@@ -170,8 +184,9 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 	SLICE_VIEWS=$(call SLICE_VIEWS,$(call stage_of,$(dir $*))) \
 	NETLIST=$(NETLIST_$(call level_of,$*)) SDC_FILE=$(call flow_sdc,$(call level_of,$*)) \
 	PATCH_NETLIST=$(PATCH_NETLIST_$(call level_of,$*)) PYTHON=$(PYTHON) \
+	FEED_ENDS=$(call FEED_ENDS,$(call level_of,$*)) FEED_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$(call level_of,$*))" \
 	FLAT_JUDGMENT="$(if $(filter vt_final,$(call stage_of,$(dir $*))),$(VT_JUDGMENT_$(call level_of,$*)))" \
-	START_SPEF=$(if $(filter $(VT_STAGES),$(call stage_of,$(dir $*))),$(call previous_spef,$(call level_of,$*),$(call stage_of,$(dir $*)))) \
+	START_SPEF=$(if $(filter $(LATE_STAGES),$(call stage_of,$(dir $*))),$(call previous_spef,$(call level_of,$*),$(call stage_of,$(dir $*)))) \
 	THREADS=$(PNR_THREADS) $(PNR) flow/common/$(script_$(call stage_of,$(dir $*))) \
 	  > $(dir $@)run.log 2>&1 || { tail -25 $(dir $@)run.log; exit 1; }; \
 	echo "$(call level_of,$*) $(call stage_of,$(dir $*)): done in $$(( $$(date +%s) - start )) s"
@@ -180,7 +195,7 @@ build/%.def: build/%.odb ;
 
 # The final stage writes the netlist and the extracted wires beside its
 # database.
-$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LOCKED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LOCKED_$(level)) $(THRESHOLD_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt: build/dxb_slice/vt_swap/dxb_slice.odb ;
 
 # The slice's swapped cells next to its ports in the flat design, under
@@ -253,8 +268,8 @@ gds-layers: $(GDS_LAYERS)
 GDS_MASKS_OUT ?= build/own/gds_masks
 GDS_MASKS_BEFORE_dxb_slice ?= build/dxb_slice/$(LOCKED_dxb_slice)/dxb_slice.gds
 GDS_MASKS_BEFORE_dxb ?= build/dxb/$(LOCKED_dxb)/dxb.gds
-GDS_MASKS_AFTER_dxb_slice ?= build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.gds
-GDS_MASKS_AFTER_dxb ?= build/dxb/$(LAST_dxb)/dxb.gds
+GDS_MASKS_AFTER_dxb_slice ?= build/dxb_slice/$(THRESHOLD_dxb_slice)/dxb_slice.gds
+GDS_MASKS_AFTER_dxb ?= build/dxb/$(THRESHOLD_dxb)/dxb.gds
 
 # $(call gds_masks,BEFORE,AFTER,REPORT) compares two streams of one level.
 gds_masks = $(PYTHON) scripts/eco/gds_masks.py --before $(1) --after $(2) \
@@ -332,7 +347,7 @@ $(HANDOFF_ACTIVITY) &: build/activity/dxb_virus.vcd scripts/vcd_to_saif.py
 	  $(foreach copy,0 1 2 3,--scope dxb_tb.dut.u_slice$(copy)=$(HANDOFF)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif \
 	  --design dxb_tb.dut.u_slice$(copy)=dxb_slice)
 
-$(HANDOFF)/%_masks.txt: $(GDS_MASKS_OUT)/$$(notdir $$*)/gds_masks.txt ; @mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/%_masks.txt: $$(GDS_FEEDS_OUT)/$$(notdir $$*)/gds_feeds.txt ; @mkdir -p $(@D) && cp $< $@
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)) $(HANDOFF)/$(level)/$(level)_masks.txt) $(HANDOFF_ACTIVITY) \
   handoff-check-sdc handoff-check-activity
@@ -509,10 +524,13 @@ SPARE_SLICE_FILES := $(addprefix $(SPARE_SLICE_VIEWS)/,dxb_slice.gds dxb_slice.v
   $(call view_files,dxb_slice,$(SPARE_SLICE_VIEWS))
 RELEASE_1_2 := $(addprefix build/dxb/$(SPARE_dxb)/dxb.,def v spef gds) $(SPARE_SLICE_FILES)
 RELEASE_1_3 := $(addprefix build/dxb/$(LOCKED_dxb)/dxb.,def v spef gds) $(SPARE_SLICE_FILES)
+RELEASE_1_4 := $(foreach level,$(LEVELS),$(addprefix build/$(level)/$(THRESHOLD_$(level))/$(level).,def v spef gds)) \
+  $(call views,dxb_slice)
 RELEASE_1_0_SUMS ?= release/1.0/SHA256SUMS
 RELEASE_1_1_SUMS ?= release/1.1/SHA256SUMS
 RELEASE_1_2_SUMS ?= release/1.2/SHA256SUMS
 RELEASE_1_3_SUMS ?= release/1.3/SHA256SUMS
+RELEASE_1_4_SUMS ?= release/1.4/SHA256SUMS
 
 $(RELEASED_VIEWS)/dxb_slice.gds: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.gds ; @mkdir -p $(@D) && cp $< $@
 $(RELEASED_VIEWS)/dxb_slice.v: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
@@ -521,12 +539,13 @@ $(SPARE_SLICE_VIEWS)/dxb_slice.gds: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice
 $(SPARE_SLICE_VIEWS)/dxb_slice.v: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
 $(SPARE_SLICE_VIEWS)/dxb_slice_%.spef: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.spef ; @mkdir -p $(@D) && cp $< $@
 
-release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3))
+release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4))
 	@sha256sum --check --strict $(RELEASE_1_0_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_1_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_2_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_3_SUMS)
-	@echo "releases: the slice's views and the top's starts are those of releases 1.0, 1.1, 1.2 and 1.3"
+	@sha256sum --check --strict $(RELEASE_1_4_SUMS)
+	@echo "releases: the slice's views and the top's starts are those of releases 1.0, 1.1, 1.2, 1.3 and 1.4"
 
 .PHONY: release-check
 
@@ -559,3 +578,10 @@ $(addprefix check-final-layout-,$(LEVELS)): check-final-layout-%:
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v)
+
+# RELEASE 1.5 CHECKS
+include mk/feeds.mk
+include mk/vt_final_tests.mk
+include mk/gds_feeds_tests.mk
+OWN_CHECKS += own-rails own-gds-feeds own-ir-release
+OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release

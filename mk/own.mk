@@ -223,12 +223,14 @@ OWN_IR_SUM_PCT := 1.6
 OWN_IR_BLOCK_VOLTAGES ?= $(OWN_OUT)/ir_block
 
 own-ir:
+	@mkdir -p $(OWN_OUT)
 	@$(PYTHON) scripts/own/ir_clock_cells.py \
 	  --slice-netlist $(OWN_NETLIST_dxb_slice) --slice-signoff $(OWN_SIGNOFF_dxb_slice) \
 	  --top-netlist $(OWN_NETLIST_dxb) --top-def $(OWN_DEF_dxb) --top-signoff $(OWN_SIGNOFF_dxb) \
 	  --block-voltages VDD=$(OWN_IR_BLOCK_VOLTAGES)/VDD.csv VSS=$(OWN_IR_BLOCK_VOLTAGES)/VSS.csv \
 	  --block-scale $(OWN_IR_BLOCK_SCALE) --block-corner $(OWN_IR_BLOCK_CORNER) \
-	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT)
+	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT) \
+	  > $(OWN_OUT)/ir_clock_cells.txt 2>&1; status=$$?; cat $(OWN_OUT)/ir_clock_cells.txt; exit $$status
 
 # VIRUS ACTIVITY
 # The top bench's virus run on both final netlists, at the sign-off period.
@@ -338,14 +340,15 @@ own-leakage leakage: $(LEAKAGE_BEFORE)
 # RELEASE TARGETS
 # Sign-off's worst setup and hold on each level, and the whole block's flat
 # timing, against the release's own targets, which lie above sign-off's
-# limits, and the power under the virus run against release 1.3's. The
-# whole block's power comes from own-ir-block, which runs before it.
+# limits, and the power under the virus run against release 1.4's plus
+# 0.1% (run r29: 18.138, 97.867 and 108.12 mW). The whole block's power
+# comes from own-ir-block, which runs before it.
 OWN_TARGET_SETUP_PS := 20
 OWN_TARGET_HOLD_PS := 9
 OWN_FLAT_SETUP_MIN_PS ?= 15
 OWN_FLAT_HOLD_MIN_PS ?= 9
-OWN_TARGET_POWER_MW := dxb_slice=18.29 dxb=98.53
-OWN_TARGET_BLOCK_POWER_MW := 108.97
+OWN_TARGET_POWER_MW := dxb_slice=18.156 dxb=97.965
+OWN_TARGET_BLOCK_POWER_MW := 108.23
 
 own-targets:
 	@$(PYTHON) scripts/own/release_targets.py --signoff $(OWN_SIGNOFF_dxb_slice) $(OWN_SIGNOFF_dxb) \
@@ -599,12 +602,12 @@ own-test-patch-cones: build/dxb/patch/dxb.odb
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_dxb)) --output $(OWN_TEST_OUT)/edits.tcl,$(OWN_TEST_OUT)/patch_cones.log,names no released register)
 
 # CLOCK MOVES
-# A report, not a check: how far the threshold swaps moved the clock arrival
+# A report, not a check: how far the supply feeds moved the clock arrival
 # at each register and memory clock pin of the flat design against release
-# 1.3, both levels' netlists and parasitics taken from that release. The
-# swaps change the clock pin load of the flops they touch.
-CLOCK_MOVES_START_dxb_slice := build/dxb_slice/$(LOCKED_dxb_slice)
-CLOCK_MOVES_START_dxb := build/dxb/$(LOCKED_dxb)
+# 1.4, both levels' netlists and parasitics taken from that release. The
+# feeds add coupling to the clock wires near them.
+CLOCK_MOVES_START_dxb_slice := build/dxb_slice/$(THRESHOLD_dxb_slice)
+CLOCK_MOVES_START_dxb := build/dxb/$(THRESHOLD_dxb)
 CLOCK_MOVES_UNITS :=
 
 clock-moves: $(foreach level,$(LEVELS),$(CLOCK_MOVES_START_$(level))/$(level).v $(CLOCK_MOVES_START_$(level))/$(level).spef)

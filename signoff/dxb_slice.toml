@@ -120,7 +120,10 @@ output_pct = [0, 50]
 
 # RELEASE 1.4
 # Release 1.4 swaps cells of release 1.3's routed slice to higher thresholds.
-# Release 1.3 left the slice as release 1.2 made it.
+# Release 1.3 left the slice as release 1.2 made it, and release 1.5 leaves
+# it as release 1.4 made it, which make release-check proves by hash. The
+# table stays against release 1.3, since sign-off takes no start that equals
+# the final layout.
 [frozen]
 start = "build/dxb_slice/spare_final/dxb_slice.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]

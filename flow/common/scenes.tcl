@@ -1,8 +1,8 @@
 # SCENES
 # Setup is judged at SS, hold at FF and the electrical limits at every
-# corner, each in the three modes' own constraints. The routed wires do not
-# change, so the extracted parasitics of the routed start serve every scene
-# of both stages.
+# corner, each in the three modes' own constraints. The threshold stages
+# change no routed wire, so the extracted parasitics of the routed start
+# serve every scene of both. The feed stage reads its own once it has drawn.
 set corners {SS TT FF}
 set modes {func shift bist}
 

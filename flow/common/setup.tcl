@@ -6,8 +6,9 @@ set_thread_count $::env(THREADS)
 source flow/common/procs.tcl
 source flow/$level/setup.tcl
 
-# Threshold swaps are judged in every mode at every corner in one session.
-if {$::env(STAGE) in {vt_swap vt_final}} {
+# Threshold swaps and supply feeds are judged in every mode at every corner
+# in one session.
+if {$::env(STAGE) in {vt_swap vt_final feed}} {
   source flow/common/scenes.tcl
   return
 }
@@ -18,7 +19,7 @@ if {$::env(STAGE) in {vt_swap vt_final}} {
 # fast corner is loaded beside it so that hold is repaired where it binds.
 # A timing view is written with its own corner alone.
 set tree_stages {clock route eco final patch patch_route patch_eco patch_final spare spare_final lock lock_final
-  vt_swap vt_final}
+  vt_swap vt_final feed}
 set tree_built [expr {[info exists ::env(FROM_STAGE)] && $::env(FROM_STAGE) in $tree_stages}]
 if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER)]
