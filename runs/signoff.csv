@@ -8,7 +8,7 @@ dxb,core_area_um2,54400.9
 dxb,die_area_um2,55434.3
 dxb,excepted_endpoints,16
 dxb,exceptions,12
-dxb,hold_slack_ns,0.01131
+dxb,hold_slack_ns,0.011055
 dxb,max_delays_ns,0.941176
 dxb,period_ns,0.941176
 dxb,power_mw,97.8674
