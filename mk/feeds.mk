@@ -34,17 +34,21 @@ rail_plan = $(PYTHON) scripts/eco/rail_feeds.py plan --def $(2) --tech-lef $(RAI
 RAIL_START_SIGNOFF_dxb_slice ?= build/signoff/dxb_slice
 RAIL_START_SIGNOFF_dxb ?= build/signoff/dxb
 RAIL_START_RUN ?= the sign-off run of release 1.4
+# The rail of delay memory 5's clock buffer, against the hand calculation of
+# run r25
+RAIL_TRACE_dxb := --trace VDD 116.910 u_delay_u_mem5_u_ram_clock3592
 
 rail-survey: $(foreach level,$(LEVELS),build/$(level)/$(THRESHOLD_$(level))/$(level).def)
 	@$(foreach level,$(LEVELS),mkdir -p $(RAIL_OUT)/start/$(level) && \
 	  $(call rail_survey,$(level),build/$(level)/$(THRESHOLD_$(level))/$(level).def, \
 	  $(call rail_netlists,$(level),$(THRESHOLD_$(level))),$(RAIL_START_SIGNOFF_$(level)),$(RAIL_OUT)/start/$(level), \
-	  --selected-note "Written by scripts/eco/rail_survey.py (make feed-ends) from release 1.4's layout and the IR analysis of $(RAIL_START_RUN).") \
+	  --selected-note "Written by scripts/eco/rail_survey.py (make feed-ends) from release 1.4's layout and the IR analysis of $(RAIL_START_RUN)." \
+	  $(RAIL_TRACE_$(level))) \
 	  > $(RAIL_OUT)/start/$(level)/survey.log 2>&1 || { tail -5 $(RAIL_OUT)/start/$(level)/survey.log; exit 1; } && \
 	  $(call rail_plan,$(level),build/$(level)/$(THRESHOLD_$(level))/$(level).def,$(RAIL_OUT)/start/$(level)/ends.tsv, \
 	  $(RAIL_OUT)/start/$(level)) >> $(RAIL_OUT)/start/$(level)/survey.log 2>&1 \
 	  || { tail -5 $(RAIL_OUT)/start/$(level)/survey.log; exit 1; }; \
-	  grep -h '^rail' $(RAIL_OUT)/start/$(level)/survey.log | grep -v '^rail survey [^:]*: *$$';)
+	  grep -h '^rail\|^trace' $(RAIL_OUT)/start/$(level)/survey.log;)
 
 feed-ends: rail-survey
 	cp $(RAIL_OUT)/start/dxb/ends.tsv $(call FEED_ENDS,dxb)

@@ -322,8 +322,9 @@ def main():
             net_rows = [row for row in rows if row["piece"].net == net]
             ends = [(row, end) for row in net_rows for end in ("west", "east")]
             worst = max(net_rows, key=lambda row: row["drop"])
-            say(f"rail survey {arguments.level} {net}: {len(net_rows)} pieces, worst {worst['drop'] * 1e3:.3f} mV "
-                f"at {worst['worst']['name'] if worst['worst'] else '-'}; free ends over {arguments.bar_mv:g} mV "
+            say(f"rail survey {arguments.level} {net}: {len(net_rows)} pieces, worst pin {worst['drop'] * 1e3:.3f} mV "
+                f"from the strap at {worst['worst']['name'] if worst['worst'] else '-'}; along the rail, free ends over "
+                f"{arguments.bar_mv:g} mV "
                 f"{sum(1 for row, end in ends if row['stretches'][end][0] > bar)}, within {arguments.near_mv:g} mV "
                 f"under it {sum(1 for row, end in ends if bar >= row['stretches'][end][0] > bar - near)}, "
                 f"with a clock cell {sum(1 for row, end in ends if row[end])}; between feeds over "
