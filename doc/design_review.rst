@@ -243,3 +243,40 @@ The change for release 1.4, leakage recovery by threshold swaps on the routed la
      - ``make gds-masks`` on both final layouts and its bad inputs ``own-test-gds-masks`` (a moved cell in the slice and in the top's slice, a NAND2x1 turned into a NOR2x1, a second top cell, a missing file), see runs r28 and r29
 
 Three minor findings were taken up as well. Each level may give up about 20 ps of setup slack under the release's targets, more than sign-off's record check allows against ``runs/signoff.csv``, so the figures are recorded again before the release run. Release 1.3's power breakdown was not kept, so sign-off's power check was run again on the rebuilt release 1.3 layouts, where the slices count as macro power at the top. The locked pending list lets rows stand while working, and the release has none.
+
+Review of the release 1.5 change
+--------------------------------
+
+The change for release 1.5, second feeds for supply rails fed from one end, was reviewed as it was first proposed: a survey of every M1 and M2 rail piece with its feeds and the drop along it, a second feed (V2 to V4 stacks with M3 and M4 pads, or a short M5 piece joined to an existing strap) for every piece with a clock cell beyond its outermost feed or more than 1 mV along it at 1.25 times the virus power, sign-off's frozen table with the layers that the stage draws nothing on, and a GDS comparison flattened by layer against release 1.4. One reviewer worked cases through the proposal against the requirements and release 1.4 as landed. The change was fixed as each row states. Its rows are marked 7.n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 7.1
+     - The core M5 straps come in pairs, VSS 0.192 um west of VDD, every 5.4 um. The strap at 175.07 um beyond the end (174.744 um) of the rail of delay memory 5's clock buffer is the core's next VDD strap, and the VSS strap at 174.82 to 174.94 um lies between. A short M5 piece from it to the VDD rail's end crosses VSS, a short that sign-off's routing and LVS checks reject, and the same holds at every free end that faces a pair with the other net nearer. A bare stack of default vias also leaves M3 and M4 pads below the minimum area.
+     - Serious
+     - A feed reaches a strap of its own net on M4, under the nearer strap of the other net, with V4 only under its own strap. The stacks are the grid's own, with its M3 pad, and every pad meets its layer's minimum area. The stage checks every new shape against both nets' shapes first, then every signal wire, pin, obstruction and blockage, before it writes, and stops on a plan that breaks a rule.
+     - Sign-off's routing, DRC and LVS checks on both levels, and the stage's check refusing a feed drawn across the VSS strap and a V4 under it (``make own-test-feeds``), see runs r30 and r31
+   * - 7.2
+     - Sign-off's frozen check counts a via on its bottom metal, its cut and its top metal. Every new M2 to M3 via counts on M2 and every M4 to M5 via on M5, so listing the layers that the stage draws nothing on either fails at every stack or leaves M2 to M5 unjudged, where a signal wire could move. ``nets_rerouted`` counts VDD and VSS, so a correct build reads 2, not 0.
+     - Serious
+     - The top's ``[frozen]`` table keeps the logic, the base layers, the placement, the pins, their order, the outline and every routing and via layer, and excepts VDD and VSS by name with its reason, so every signal wire stays judged. The top reads 0 cells added, removed, resized or moved and 2 nets routed again, the supplies. The slice takes no feed, and sign-off refuses a frozen start that equals the final layout (``frozen.start is the final layout itself``, run r30), so the slice's table stays against release 1.3 and its layout is proved to be release 1.4's by hash.
+     - Sign-off's frozen check on the top, and ``make release-check`` with the slice's table against release 1.3, see runs r30 and r31. The check took the exception, so no own stand-in was needed.
+   * - 7.3
+     - The top's GDS holds four slice copies, two of them mirrored, so a flattened comparison sees every slice feed as an added shape outside the top stage's boxes. Each new DEF via is written as an instance of a via cell, so an instance comparison reports every via as an added instance. The top stages stream with the slice's last-stage GDS, so a rebuilt release 1.4 top stops matching its hash and the slice's additions vanish from the top's comparison.
+     - Serious
+     - ``scripts/eco/gds_feeds.py`` compares cell by cell: the slice cell against the slice's feed boxes in its own coordinates, the top cell against the top's, with new via instances allowed only inside the boxes and nothing removed, and every other cell unchanged. The slice takes no feed, so its layout and views stay release 1.4's, which the rebuilt release 1.4 top and the release 1.5 top both read. ``release/1.4/SHA256SUMS`` lists both levels' release 1.4 DEF, netlist, SPEF and GDS and the slice's views.
+     - ``make gds-feeds`` on both final layouts and its bad inputs ``own-test-gds-feeds`` (shapes and vias outside the boxes, a removed shape, label and via, a moved or re-mastered cell in the slice and in the top's slice cell, a changed library cell, bad box files and streams), and ``make release-check``, first in ``make signoff``, see runs r30 and r31
+   * - 7.4
+     - The selection bar (1 mV at 1.25 times the virus power) and the survey table (at the virus power) are on different bases, so a piece at 0.8 to 1.0 mV in the table is left unfed. The hand model (M1 and M2 in parallel, about 28 ohm per um) leaves out the feed stack (about 46 ohm for single cuts, worth 1.7 um of rail), and sign-off's figure at a one-ended rail's far end moves about 1.1 mV with the fill on it, so the model and sign-off can rank pieces near the bar differently.
+     - Serious
+     - The survey's table and bar are both at 1.25 times the virus power, each stack's vias (the grid's stack is 20.2 ohm) and any M3 or M4 between them are in series in the model, and an end within 0.3 mV under the bar is judged by sign-off's pin voltages, scaled to the same power. The bar applies to the drop along the rail, each pin's drop less that at its nearest feed, so the stacks set how the current splits between feeds. The table also gives each piece's drop from the strap with the stack. The model's drop from the feed to delay memory 5's clock buffer at the power of sign-off is 3.938 mV, against 3.94 mV worked by hand in run r25.
+     - ``make rail-survey`` on release 1.4's layouts (run r30) and its bad inputs ``own-test-rails`` (a rail piece without a feed, a DEF without special nets, a rail point cut in half, and release 1.4's top against the feed stage's list), and ``make own-rails`` on the final layouts, see runs r30 and r31
+
+One minor finding was taken up as well. A target that no IR figure rises can fail by one rounding step (about 7 uV) where a strap gains load, so it reads that no figure rises by more than 0.005% of the supply, and any that rises is named with its cause. ``make own-ir-release`` compares all 20 IR figures with release 1.4's at the precision that each report prints, names each that rises, and fails on a rise over 0.005% (its bad input lowers one of release 1.4's figures).

@@ -1,7 +1,159 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.4 (commit 913e8e0) swaps standard cells of both levels to higher thresholds to save leakage (Release 1.4 below). It is signed off in run r29, its release run, and its figures come from that run. Release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, was signed off in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+
+Release 1.5
+-----------
+
+Release 1.5 is revision 1.5, with no interface change: the ports, pin places, outline, bumps, supply pins, function, scan chains, test sequences, cells and signal wires are release 1.4's. Seventeen M1 and M2 rail pieces of the top that were fed from one end gained a second feed at their free end: a V2 and V3 stack on the rail, an M4 piece to the nearest strap of the rail's own net beyond the end, under the other net's strap, and a V4 under its own strap (Blenheim-DXB specification, Release 1.5 supply feeds). The slice did not change. ``make signoff`` checks release 1.4's layouts of both levels and the slice's views against ``release/1.4/SHA256SUMS`` before the feed stage.
+
+The survey of release 1.4's layouts (``make rail-survey``, with the IR analysis of run r29, ``runs/reports/rail_survey.txt``) at 1.25 times the virus power. Each row is a free end beyond a piece's outermost feed with a clock cell wholly beyond that feed, the ends with the most drop along the rail first, per level and net. The drop along the rail is each pin's drop less that at its nearest feed, and the drop from the strap adds the feed stack's. The top has 71 such ends and the slice 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, net
+     - Rail (y, x in um)
+     - End, free length
+     - Along the rail
+     - From the strap
+     - Release 1.5
+   * - ``dxb`` VDD
+     - 116.91, 168.75 to 174.74
+     - east, 5.07 um
+     - 4.93 mV
+     - 5.88 mV
+     - fed (delay memory 5's clock buffer)
+   * - ``dxb`` VDD
+     - 115.83, 216.05 to 222.05
+     - east, 3.78 um
+     - 2.40 mV
+     - 3.01 mV
+     - faces delay memory 3
+   * - ``dxb`` VDD
+     - 94.77, 168.75 to 174.74
+     - east, 5.07 um
+     - 2.23 mV
+     - 2.61 mV
+     - fed
+   * - ``dxb`` VDD
+     - 76.41, 216.05 to 222.05
+     - east, 3.78 um
+     - 1.94 mV
+     - 2.43 mV
+     - faces delay memory 3
+   * - ``dxb`` VDD
+     - 78.03, 168.75 to 174.74
+     - east, 5.07 um
+     - 1.34 mV
+     - 1.88 mV
+     - fed
+   * - ``dxb`` VSS
+     - 117.18, 168.75 to 174.74
+     - east, 5.26 um
+     - 4.94 mV
+     - 6.46 mV
+     - fed (delay memory 5's clock buffer)
+   * - ``dxb`` VSS
+     - 116.10, 216.05 to 222.05
+     - east, 3.97 um
+     - 2.51 mV
+     - 3.17 mV
+     - faces delay memory 3
+   * - ``dxb`` VSS
+     - 95.04, 168.75 to 174.74
+     - east, 5.26 um
+     - 2.32 mV
+     - 2.71 mV
+     - fed
+   * - ``dxb`` VSS
+     - 76.68, 216.05 to 222.05
+     - east, 3.97 um
+     - 2.06 mV
+     - 2.55 mV
+     - faces delay memory 3
+   * - ``dxb`` VSS
+     - 77.76, 168.75 to 174.74
+     - east, 5.26 um
+     - 1.54 mV
+     - 2.08 mV
+     - no legal place on M3
+   * - ``dxb_slice`` VDD
+     - 46.17, 80.62 to 92.45
+     - west, 2.11 um
+     - 1.01 mV
+     - 1.52 mV
+     - faces bank 0
+   * - ``dxb_slice`` VSS
+     - 45.90, 80.62 to 92.45
+     - west, 1.92 um
+     - 0.95 mV
+     - 1.47 mV
+     - faces bank 0
+
+Of the top's 71 ends, 17 took a feed, 53 face a memory whose obstruction covers every strap of their net within reach, and one has no legal place. The survey of the final layouts finds every end that still takes a feed among those 54. Thirteen pieces of the top are over 1 mV along the rail between two feeds (up to 1.20 mV), which a feed at a free end does not change.
+
+IR drop before and after, in percent of the supply of 0.7 V (``runs/reports/ir_release.txt``). The whole-block analysis is at 1.25 times the virus power and sign-off at the virus power. Every other figure of both levels and of the whole block is release 1.4's, and none rose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run r29)
+     - Release 1.5 (run r31)
+   * - Whole block, VDD, every cell
+     - 1.537, at delay memory 5's clock buffer
+     - 1.192, at slice 0's bank 2 clock buffer
+   * - Whole block, the top's clock cells, VDD
+     - 1.537
+     - 1.021, at ``clkbuf_leaf_28_u_clock_mux_clk`` between two feeds
+   * - Whole block, the top's clock cells, VSS
+     - 1.130
+     - 0.925, at ``clkbuf_leaf_43_u_clock_mux_clk`` facing delay memory 3
+   * - Whole block, delay memory 5's clock buffer, VDD and VSS
+     - 10.76 and 7.91 mV
+     - 5.59 and 2.36 mV
+   * - Sign-off, ``dxb``, VDD
+     - 1.094
+     - 1.066, at slice 2's pins
+   * - Sign-off, ``dxb``, VSS
+     - 1.194
+     - 1.194
+   * - Sign-off, ``dxb_slice``, VDD and VSS
+     - 0.176 and 0.219
+     - 0.176 and 0.219
+   * - Clock-cell check, the top's own cells, VDD and VSS
+     - 1.094 and 0.740
+     - 0.635 and 0.664
+
+The drop maps of the whole-block analysis are ``runs/pictures/ir_VDD.png`` and ``ir_VSS.png``.
+
+The mask list of release 1.5 (``make gds-feeds``, ``build/handoff/<level>/<level>_masks.txt``): in the top cell V2, M3, V3, M4 and V4 changed, inside the 17 feed boxes alone, with 17 new placements of each of the grid's via cells ``VIA23_1_3_36_36``, ``VIA34_1_2_58_52`` and ``VIA45_1_2_58_58``. The slice cell and every other cell are unchanged, and the slice's own GDS has no change.
+
+The views that changed, with their hashes (run r31, equal to run r30's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``dxb.gds``
+     - ``86dd8f120ee3b3dd0f426a6653e1a79074e78bfec3a5756a17c3de2123fbd3d6``
+   * - ``dxb.lef``
+     - ``c67b52ffbbc7c631cfa8e92186c75236c9bed7e5b8e95f6538d0c2da224c5648``
+   * - ``dxb_SS.lib``
+     - ``282b1802ca18dcd6452b1ed8312adf15a25f9695e62f021d6e5fc411fd865b94``
+   * - ``dxb_TT.lib``
+     - ``b9ea46b887e33f54a8a2147dcc3daa6bab900817e67ad7d833276d6f2f796641``
+   * - ``dxb_FF.lib``
+     - ``d387e0a7f020e7a7cc64d6f608198a785f4509408b4985f741439d0bc98add64``
+   * - ``dxb_<corner>.spef``
+     - ``027ad97ca78a8266e97cea28a9474c449f3e02417f906e42109b4784119461ac``
+
+Unchanged, byte for byte against release 1.4: every view of the slice, the top's netlist, the six hand-off SDCs, whose reference pins therefore stay (Port budgets), and the virus activity of both levels. The LEF's VDD and VSS pins list the feeds' shapes among their ports, inside the block, and every other shape of the LEF is release 1.4's. The Liberty views' arcs differ from release 1.4's by at most 0.02 ps at SS and 0.01 ps at TT and FF, from the new extraction.
+
+The new shapes add coupling to the wires near them. No register or memory clock pin of the flat design moved by more than 0.04 ps at SS or 0.02 ps at FF against release 1.4 (``make clock-moves``, run r31), and skew, clock transition, latency and the flat timing's figures are release 1.4's. Sign-off counts the top's port budgets from the register nearest the mean clock arrival, which moved in shift from ``u_egress.m_axis_cmp_tdata[33]`` to ``u_rounding.g_pair[5].pair[62]``, 0.3 ps earlier, so its removal slack of ``rst_n`` fell from 11.31 to 11.06 ps. The hand-off SDCs name their own reference pins and are unchanged.
 
 Release 1.4
 -----------
@@ -490,35 +642,35 @@ For the memory test, raise ``bist_en`` with ``rst_n`` high and the scan controls
 Power and IR drop
 -----------------
 
-The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.97 mW at TT in run r23). Sign-off's power check runs the same test, seed and period itself.
+The power virus is the testbench run ``test=virus`` (seed 7, at the sign-off period of 0.941176 ns) on both final netlists. The simulator makes each half period a whole number of ps, so its clock runs at 942 ps. The window runs from the first clock edge after every route is enabled, at 1,020.657 ns, to the first edge after 240 frames: 1,808.64 ns, or 1,920 cycles. ``make handoff`` writes the window's activity as SAIF for the whole block (instance path ``dxb_tb/dut``) and for each slice copy (``dxb_tb/dut/u_slice<n>``), converted from the simulator's dump. It then reads the whole-block file back into the timer with the final netlists and parasitics and fails unless it annotates every pin and gives the dump's power (108.12 mW at TT in run r31). Sign-off's power check runs the same test, seed and period itself.
 
 The specification allows 3% of static drop per rail and 2% at any clock buffer, clock gate or the clock mux, at 1.25 times the virus power. It shares these between the levels: 1.8% for the top and 0.6% for a slice per rail, and at clock cells 1.2% for the top and 0.4% for a slice, at the virus power. ``make own-ir-block`` analyses the whole block flat, with each slice copy's cells drawing their own current where they stand and the bumps as the only sources (Blenheim-DXB specification, Power grid and IR drop).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r27
+   * - Figure, run r31
      - Limit
      - VDD
      - VSS
    * - Whole block, every cell and memory, 1.25 times virus power
      - 3%
-     - 1.540%
-     - 1.164%
+     - 1.192%
+     - 1.160%
    * - Whole block, clock cells, 1.25 times virus power
      - 2%
-     - 1.540%
-     - 1.164%
+     - 1.192%
+     - 1.160%
    * - Top alone (sign-off), virus power
      - 1.8%
-     - 1.096%
-     - 1.204%
+     - 1.066%
+     - 1.194%
    * - Slice alone (sign-off), virus power
      - 0.6%
      - 0.176%
      - 0.219%
 
-Power under the virus run at TT is 109.0 mW for the whole block from the flat analysis (run r27), memories at their estimate included. The unused spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
+Power under the virus run at TT is 108.1 mW for the whole block from the flat analysis (run r31), memories at their estimate included. The unused spare cells add only their leakage, and the decap, which has no Liberty view, adds nothing to any of these figures.
 
 Limits of these views
 ---------------------

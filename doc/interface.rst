@@ -375,3 +375,5 @@ Revision 1.3 adds a configuration lock to the decoder of ``dxb``. The packet che
 * Release 1.1's integration notes offered opcode 5 for probing the reject path with a reserved opcode. It is no longer reserved, so probes use opcodes 6 to 15.
 
 Revision 1.4 swaps standard cells of both levels to higher thresholds to save leakage and changes nothing that this document describes.
+
+Revision 1.5 adds second feeds to supply rails of the top that were fed from one end, in supply metal alone, and changes nothing that this document describes.

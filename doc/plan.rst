@@ -206,6 +206,8 @@ The top is a 1.5:1 rectangle, first estimated at 285 x 190 um. Slices 0 and 1 fo
 
 Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 
+Every piece of M1 and M2 rail that carries a clock cell (a tree buffer, a clock gate, the clock mux, or the lock's clock gate and buffer) is fed from both ends, and no rail piece has more than 1 mV of drop along it at 1.25 times the virus power. A rail piece is a connected stretch of followpin of one net, and a feed is a via stack from it to an M5 strap of its own net. Rails are cut at every macro's halo, so a core strap pair must stand in the halo gap beyond the last cells of each rail that ends there, or the rail must stop short of the last strap of its net. The released floorplans predate this rule and keep their grids (Release 1.5 supply feeds).
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -356,6 +358,15 @@ Two stages follow each level's release 1.3 layout:
 
 Flip-flops may be swapped, which changes the load on their clock pins, so the release is also a clock change: the clock moves against release 1.3, skew, latency and clock transition are measured again, and the SDCs' and the flat timing's reference registers are kept or their move explained. Sign-off's ``[frozen]`` table on each level compares the final layout with release 1.3's, keeping the logic, the placement, the pins, their order, the outline and every routing and via layer, so only resized cells may differ. ``make gds-masks`` compares each level's GDS with release 1.3's by layer over the whole hierarchy and by placed instance, with each master taken without its threshold suffix, and its list of the layers that differ is the hand-off's mask list.
 
+Release 1.5 supply feeds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds second feeds to the rail pieces of release 1.4's routed layouts that are fed from one end, as a change of supply metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. A survey of each level's routed DEF (``make rail-survey``) lists every rail piece with its feeds, the cells beyond its outermost feeds, the clock cells among them and the drop along it. The drop is solved along each piece at 1.25 times the virus power, from the instance powers and layer resistances of sign-off's IR analysis, with M1 and M2 in parallel and each feed's vias (and any M3 or M4 between them) in series from an ideal strap. The drop along a piece is each pin's drop less that at its nearest feed, so a feed's stack sets how the current splits between feeds but is not counted along the rail. A free end takes a feed if a clock cell lies wholly beyond its outermost feed or if the drop along the rail beyond that feed is over 1 mV. An end within 0.3 mV under the bar is judged by sign-off's own pin voltages, scaled to the same power, before it is left out.
+
+The feed stage (``feed``) follows release 1.4's ``vt_final`` and draws special wires of VDD and VSS only. Each feed is a V2 and V3 stack on the rail near its free end, an M4 piece to the nearest strap of the rail's own net beyond the end, and a V4 under that strap. The stacks are the grid's own (three V2 cuts, two V3 and two V4) with the grid's M3 pad, and the M4 piece may stand up to two M4 pitches above or below the rail, joined by M3. Where a strap of the other net stands between (the core straps come in pairs, VSS 0.192 um west of VDD), the feed passes under it on M4 with no via there. Every new shape is checked against both nets' shapes, then every signal wire, pin, obstruction and routing blockage, at the layer's spacing (0.018 um on M2 and M3, 0.040 um on M4 and M5, 0.018 um between V2 cuts and 0.034 um between V3 or V4 cuts), and every pad must meet its layer's minimum area. The first place from the end inward that breaks no rule is taken, and an end with none is listed with its reason. A memory's obstruction covers M1 to M4 over the whole memory, so a feed cannot reach a strap over a memory.
+
+The slice's free ends that take a feed all face a memory, so the slice's layout, netlist and views stay release 1.4's byte for byte and only the top changes. Release 1.4's routed layouts of both levels and the slice views are rebuilt from committed files and checked against ``release/1.4/SHA256SUMS`` after the checks of releases 1.0 to 1.3 (``make release-check``). Sign-off's ``[frozen]`` table on the top compares the final layout with release 1.4's, keeping the logic, the base layers, the placement, the pins, their order, the outline and every routing and via layer, with VDD and VSS excepted by name, since a via counts on its bottom and top metal. The slice's final layout is release 1.4's own file, which the hash check proves, and sign-off takes no frozen start that equals the final layout, so the slice's table stays against release 1.3 as in release 1.4. ``make gds-feeds`` compares each level's GDS with release 1.4's cell by cell: the top cell against the top's feed boxes and the slice cell against the slice's, which are none. Its list of the layers that changed is the hand-off's mask list. The stage times every mode at SS, TT and FF again on its own extraction, and fails if any scene loses more than a picosecond of setup or hold.
+
 Power grid and IR drop
 ----------------------
 
@@ -409,3 +420,10 @@ Revision 1.4 recovers leakage by swapping standard cells of both levels' routed 
 - Flop swaps are treated as a clock change, and hold keeps +9 ps everywhere.
 - Transition, capacitance and fanout are in each batch's rule.
 - The GDS comparison covers both levels by layer and by placed instance.
+
+Revision 1.5 adds second feeds to supply rails of the top that were fed from one end (Release 1.5 supply feeds), and the floorplan section gives the rule for later floorplans. It changes no cell, signal wire, function, port, pin or outline, and nothing that the Blenheim-DXB interface describes. A review of the change as first proposed found four faults, each now fixed (Blenheim-DXB design review, rows 7.1 to 7.4):
+
+- A feed reaches a strap of its own net on M4, under the other net's strap, with its V4 under its own strap only, and its pads meet the minimum area.
+- Sign-off's frozen table keeps every routing and via layer and excepts the two supply nets by name.
+- The GDS is compared cell by cell against each cell's own feed boxes, and release 1.4's layouts are checked by hash.
+- The survey and its bar are at 1.25 times the virus power, with the feed stack in the model, and ends near the bar are judged by sign-off's pin voltages.

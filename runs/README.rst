@@ -366,3 +366,39 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,711
+   * - r30
+     - dxb_slice
+     - SIGNOFF PASS, release 1.5's supply feeds in the working build at 1192df1, the slice as in release 1.4
+     - +29.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,550
+   * - r30
+     - dxb
+     - SIGNOFF PASS, release 1.5's supply feeds in the working build at 1192df1
+     - +42.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 1,711
+   * - r31
+     - dxb_slice
+     - SIGNOFF PASS and release 1.5 on both levels, clean checkout of 2ca2e49
+     - +29.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,550
+   * - r31
+     - dxb
+     - SIGNOFF PASS and release 1.5 on both levels, clean checkout of 2ca2e49
+     - +42.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 1,711

@@ -4,20 +4,20 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.4 recovers leakage by swapping standard cells of both levels' routed layouts of release 1.3 to higher thresholds, with every cell in its place, every wire and via unchanged and no function changed. The whole block's standard cells leak 47.7% less at SS 0.63 V 100 C, and every target of release 1.3 is still met. From a clean checkout of commit 913e8e0, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r29, Release 1.4 below). Release 1.4 is commit 913e8e0, signed off in run r29. The commits after it record that run, add a bad input for the flat timing's targets, and let the swap stages share the leakage report's Liberty reader and the layout setup's LEF and resistance procedures. After those, a rebuild in the working build gave releases 1.0 to 1.3 equal to their hashes and release 1.4's layouts, netlists, parasitics and views byte for byte as in r29, and the own checks and the touched checks' bad inputs passed. Release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, and let the rail survey print its trace of the memory 5 buffer's rail. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
-The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and release 1.4 changed no RTL.
+The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and releases 1.4 and 1.5 changed no RTL.
 
 ## Targets and results
 
-Figures come from run r29 in `runs/`, the release run of release 1.4 from a clean checkout, whose report excerpts are in `runs/reports/`. Its working run, r28, gave the same layouts and hand-off views byte for byte and the same figures. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
+Figures come from run r31 in `runs/`, the release run of release 1.5 from a clean checkout, whose report excerpts are in `runs/reports/`. Its working run, r30, gave the same layouts and hand-off views byte for byte and the same figures. Release 1.4's figures, where a row gives them, come from run r29. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
 | Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0; release 1.4 >= +20 ps | +29.8 ps | +42.0 ps |
-| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0; release 1.4 >= +9 ps | +9.6 ps | +11.3 ps (removal of `rst_n`), +14.2 ps (hold) |
+| Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0; release 1.4 >= +9 ps | +9.6 ps | +11.1 ps (removal of `rst_n`; 11.3 ps in release 1.4), +14.2 ps (hold) |
 | Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0; release 1.4 >= +15 ps and +9 ps | +25.0 ps setup, +11.3 ps hold, whole block | |
-| Standard-cell leakage at SS 0.63 V 100 C, whole block | release 1.4: 40% below release 1.3's | 879.9 uW against 1,682.5 uW, 47.7% less (slice 208.3 uW, 46.9% less) | 46.6 uW, 58.3% less |
+| Standard-cell leakage at SS 0.63 V 100 C, whole block | release 1.4: 40% below release 1.3's; release 1.5 unchanged | 879.9 uW against 1,682.5 uW, 47.7% less (slice 208.3 uW, 46.9% less) | 46.6 uW, 58.3% less |
 | Clock skew through the hierarchy, register and memory clock pins | <= 100 ps | 57.6 ps at SS, 33.2 ps at FF, over 18,260 clock pins, whole block | |
 | Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 51.6 ps at SS | 47.8 ps at SS at the top's own cells, 51.6 ps inside the slices |
 | Port budgets, uncertainty, derates, driver and load | as specified | sign-off `sdc` passes | sign-off `sdc` passes |
@@ -27,14 +27,17 @@ Figures come from run r29 in `runs/`, the release run of release 1.4 from a clea
 | Routing | slice M1-M6, top M1-M7, M8-M9 power | 0 router and 0 DRC violations, LVS passes | 0 router and 0 DRC violations, LVS passes |
 | Every released cell in place (release 1.2) | frozen placement, pins, pin order, outline | 187 cells added, 0 removed, 0 resized, 0 moved, 52 nets routed again (r23) | 143 cells added, 0 removed, 0 resized, 0 moved, 38 nets routed again (r23) |
 | Metal and vias alone (release 1.3) | frozen base layers, pins, pin order, outline | unchanged, release 1.2's views byte for byte | 0 cells added, removed, resized or moved, 55 nets routed again; GDS differs on M2 to M7 and V1 to V6 alone (r27) |
+| Supply metal alone (release 1.5) | frozen logic, base layers, placement, pins, pin order, outline, every routing and via layer, VDD and VSS excepted | release 1.4's layout and views byte for byte | 0 cells added, removed, resized or moved, 2 nets routed again (VDD, VSS); GDS differs on V2, M3, V3, M4 and V4 inside the 17 feed boxes alone |
+| Rail pieces with a clock cell fed from both ends, no piece over 1 mV along it at 1.25 times virus power (release 1.5) | every free end that can take a feed without moving a wire or cell | 2 ends selected, both facing a memory, none fed | 71 ends selected, 17 fed, 54 left with their reason (53 face a memory, 1 has no legal place); 13 pieces over 1 mV between two feeds (up to 1.20 mV) |
 | Threshold swaps alone (release 1.4) | frozen logic, placement, pins, pin order, outline, every routing and via layer | 4,214 cells resized, 0 added, removed or moved, 0 nets routed again; GDS differs on the SLVT and LVT implants alone | 1,128 cells resized, 0 added, removed or moved, 0 nets routed again; GDS differs on the SLVT and LVT implants alone |
 | Spare clusters, each placed cell within reach | slice 25 um, top 40 um, top about 1% | 17 clusters, 187 cells, 21.3 um2, 15.9 um | 13 clusters, 143 cells (1.17%), 16.3 um2, 32.5 um; 24 used by the lock, 119 left |
 | Decap in the free sites | largest first, none in the keep-out | 15,678 cells, 3,131.9 um2, 92.5% of the free area | 42,640 cells, 12,175.9 um2, 98.7% of the free area, none in the keep-out |
-| Static IR drop per rail, whole block, 1.25 times virus power | <= 3% | 1.537% VDD, 1.160% VSS, flat analysis | |
-| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.537% VDD, 1.160% VSS; 0.901% and 0.872% by the missing bumps | |
-| Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.176% VDD, 0.219% VSS | 1.094% VDD, 1.194% VSS |
-| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 1.094% at its own cells, 0.779% over the slices' |
-| Power under the virus run, TT | release 1.4: not above release 1.3's 18.29, 98.53 and 108.97 mW | 18.14 mW | 97.87 mW, slices included; 108.12 mW in the flat analysis |
+| Static IR drop per rail, whole block, 1.25 times virus power | <= 3%; release 1.5: none above release 1.4's by 0.005% | 1.192% VDD (1.537% in release 1.4), 1.160% VSS, flat analysis | |
+| Static IR drop at clock buffers, gates and the mux, whole block, 1.25 times virus power | <= 2% | 1.192% VDD, 1.160% VSS (the slices' bank 2 buffers); the top's own 1.021% and 0.925% (1.537% and 1.130% in release 1.4); 0.901% and 0.872% by the missing bumps | |
+| Drop at delay memory 5's clock buffer, whole block, 1.25 times virus power | release 1.5: at least 3 mV below release 1.4's 10.76 mV | 5.59 mV VDD, 2.36 mV VSS (7.91 mV in release 1.4) | |
+| Static IR drop per rail, each level at virus power (shares of 2.4%) | slice 0.6%, top 1.8% | 0.176% VDD, 0.219% VSS | 1.066% VDD (1.094% in release 1.4), 1.194% VSS |
+| IR drop at clock cells, each level at virus power (shares of 1.6%) | slice 0.4%, top 1.2% | 0.219% | 0.664% at its own cells (VSS; 1.094% on VDD in release 1.4), 0.779% over the slices' |
+| Power under the virus run, TT | release 1.5: not above release 1.4's 18.138, 97.867 and 108.12 mW by 0.1% | 18.138 mW | 97.867 mW, slices included; 108.12 mW in the flat analysis |
 | Throughput | >= 28 route-samples per composite sample | 56 | |
 | Carrier in to composite out at zero delay | <= 64 cycles | L + 14 = 54, asserted on every output frame | |
 | Scan shift through every chain, final netlists | pass | 4 chains pass, 17 spare flops off them | 20 chains pass, the lock register on chain 17, 12 unused spare flops off them |
@@ -46,6 +49,31 @@ Figures come from run r29 in `runs/`, the release run of release 1.4 from a clea
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% |
 
 The kit gives decap no Liberty view, so no capacitance is claimed for it, and the IR figures do not count it. The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
+
+## Release 1.5
+
+Release 1.5 adds second feeds to the top's M1 and M2 rail pieces that were fed from one end (Blenheim-DXB specification, Release 1.5 supply feeds). In release 1.4 the whole block's worst IR figure, 1.537% of VDD at 1.25 times the virus power, stood at the clock buffer of delay memory 5, whose rail in the 6 um strip between delay memories 4 and 5 runs from 168.75 to 174.744 um and is fed by the M5 strap at 169.672 um alone. Nothing that the Blenheim-DXB interface describes changed (revision 1.5), and the feeds are VDD and VSS metal only.
+
+- `make rail-survey` lists every rail piece of a level's routed DEF with its feeds, its free ends beyond the outermost feeds, the clock cells there and the drop along it, solved at 1.25 times the virus power from the instance powers and layer resistances of sign-off's IR analysis, with M1 and M2 in parallel (27.91 ohm per um) and each feed's stack in series (20.2 ohm for the grid's stack). For the rail of delay memory 5's buffer it gives 3.938 mV from the feed to the buffer at the power of sign-off, against 3.94 mV worked by hand in run r25. On release 1.4's layouts with the IR analysis of run r29, the top has 2,635 pieces and 9,985 feeds, and 71 free ends take a feed (a clock cell wholly beyond the outermost feed, or more than 1 mV along the rail beyond it, where the 6 ends within 0.3 mV under the bar stayed under it by sign-off's pin voltages as well). The slice has 411 pieces, and its 2 selected ends face memories.
+- The `feed` stage follows the top's `vt_final`. It places on each selected end the first stack from the end inward that breaks no rule: V2 and V3 on the rail with the grid's M3 pad, an M4 piece up to two M4 pitches above or below the rail to the nearest strap of the rail's own net beyond the end, and a V4 under that strap only, passing under the other net's strap. Each shape is checked against both nets' shapes first, then every signal wire, pin, obstruction and blockage, and against cells that have M2 shapes of their own, which the placement check counts as blocked. 17 ends took a feed, all in the strip between delay memories 4 and 5, with the buffer's VDD and VSS rails among them. 53 ends face a memory whose M1 to M4 obstruction covers every strap of their net within reach, and one (VSS at y = 77.76 um) has no legal place (`runs/reports/feeds.txt`). The stage times every mode at SS, TT and FF again on its own extraction, and no scene moved.
+- The slice's ends all face memories, so the slice's layout, netlist, parasitics and views are release 1.4's byte for byte, and only the top changed. `make release-check` checks release 1.4's layouts of both levels and the slice's views against `release/1.4/SHA256SUMS` after releases 1.0 to 1.3. Sign-off's `[frozen]` table on the top keeps the logic, base layers, placement, pins, pin order, outline and every routing and via layer against release 1.4, with VDD and VSS excepted by name: 0 cells changed and 2 nets routed again. Sign-off refuses a frozen start that equals the final layout, so the slice's table stays against release 1.3, and the hash check proves its layout.
+- `make gds-feeds` compares each level's GDS with release 1.4's cell by cell. In the top cell only V2, M3, V3, M4 and V4 changed, all inside the 17 feed boxes, with 17 new instances of each of the grid's three via cells, and every other cell, the slice cell included, is unchanged. That list is the hand-off's mask list.
+- IR before and after, at 1.25 times the virus power in the whole-block analysis and at the virus power in sign-off (runs r29 and r31, `runs/reports/ir_release.txt`). `make own-ir-release` fails if any of the 20 figures rises by more than 0.005% of the supply, and none rose.
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Whole block, VDD, every cell | 1.537% at delay memory 5's clock buffer | 1.192% at slice 0's bank 2 clock buffer |
+| Whole block, delay memory 5's clock buffer, VDD and VSS | 10.76 and 7.91 mV | 5.59 and 2.36 mV |
+| Whole block, the top's clock cells, VDD and VSS | 1.537% and 1.130% | 1.021% and 0.925% |
+| Sign-off, top, VDD | 1.094% at delay memory 5's clock buffer | 1.066% at slice 2's pins |
+| Sign-off, top, delay memory 5's clock buffer, VDD and VSS | 7.66 and 5.18 mV | 3.82 and 1.88 mV |
+| Clock-cell check, the top's own cells, VDD and VSS | 1.094% and 0.740% | 0.635% and 0.664% |
+| Every other figure (slice, slice clock cells, missing bumps, VSS per rail) | | unchanged |
+
+- The new shapes couple to the wires near them, so both levels were extracted and timed again. No clock pin of the flat design moved by more than 0.04 ps at SS or 0.02 ps at FF against release 1.4 (`make clock-moves`), and skew, clock transition and the flat timing's figures are release 1.4's. The hand-off SDCs are release 1.4's byte for byte. Sign-off's own choice of the register nearest the mean clock arrival, from which it counts the top's port budgets in shift, moved from `u_egress.m_axis_cmp_tdata[33]` to `u_rounding.g_pair[5].pair[62]`, 0.3 ps earlier, so the removal of `rst_n` at the reset synchronizer fell from 11.31 to 11.06 ps.
+- The survey of the final layouts (`make own-rails`) finds every end that still takes a feed among those that the stage listed as impossible. `runs/pictures/dxb_feeds.png` marks the feeds (filled) and the ends left (outlined), and `runs/pictures/dxb_strip_1.4.png` and `dxb_strip_1.5.png` show the top of the strip between delay memories 4 and 5 before and after, with VDD rails red, VSS rails blue, the strap pairs outlined and the feeds green.
+- The release run, r31, took `make signoff`, `make handoff`, every own check's bad input and `signoff run signoff/<level>.toml --release` on both levels from a clean checkout of commit 2ca2e49, with `SIGNOFF PASS` on both levels (`runs/r31-release-1.5.rst`). The working run r30 has its own record.
+- `vt_final`'s own checks now have bad inputs: a swap under the setup margin, a NAND2x1 turned into a NOR2x1, and a cell moved by one site (`make own-test-vt-final`), and release 1.4's layouts stay byte for byte as released.
 
 ## Release 1.4
 
@@ -121,10 +149,10 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 
 ## Open items
 
-* Hold slack at FF is 9.6 ps in the slice and 14.2 ps at the top (11.3 ps flat), and the removal of `rst_n` at the top's reset synchronizer in shift at FF is 11.3 ps, each within 2.7 ps of the +9 ps that release 1.4 keeps.
+* Hold slack at FF is 9.6 ps in the slice and 14.2 ps at the top (11.3 ps flat), and the removal of `rst_n` at the top's reset synchronizer in shift at FF is 11.1 ps, each within 2.7 ps of the +9 ps that releases 1.4 and 1.5 keep.
 * Release 1.4's swaps used the slack of the slice's gain and mixer paths down to the flow's margin of 25 ps, where sign-off reads 29.8 ps, so a later change on those paths has little room.
 * The swap order takes each flavour's delay at the middle of its Liberty tables, not at the cell's own load and slew, so the order is an estimate of the leakage saved per ps. The batch check over all scenes judges setup at TT and FF as well as SS and hold at every corner, which is stricter than the rule.
-* The threshold stages' own checks in `vt_final` (each swap's margins timed once more, every cell in its place with a master of the same function) were not seen to fail on a bad input. Sign-off's frozen check and `make gds-masks`, with its bad inputs, judge the same places and functions on the final layouts.
+* Of `vt_final`'s own checks, the design-wide setup and hold check and the hold, transition and electrical branches of the per-cell check have no bad input of their own; the swap under the margin trips both the per-cell and the design-wide setup check.
 * The slice's port cells include every flop, since the scan enable reaches them all. They are judged in the flat design like the cells on functional port paths, and the flat judgment takes setup alone; hold is judged in the slice and in the final flat timing.
 * The flat setup slack depends on which register lies nearest the mean clock arrival. Release 1.1's patch moved that register into slice 0 and cut the flat slack from 27.5 to 9.1 ps, release 1.2's extraction moved it to the top's `u_delay.wave[3]` (16.8 ps), release 1.3's lock register and clock moves to slice 3's `u_mixer.qq_high[5]` (21.0 ps), and release 1.4's flop swaps to slice 1's `u_mixer.out_q[6]` (28.7 ps at `scan_out[6]`), with the same path and budget.
 * The memories have typical timing views only. They are derated by 10%, and every figure that rests on them is an estimate.
@@ -134,7 +162,11 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 * Mutants that no test catches, each with its reason in the test plan (Top-level testbench, Mutants that survive): in sign-off's draw, slice 13 and 99 and top 20 and 98; in the further draws, slice 28, 10, 12, 96, 100 and 108 (`--seed 2` to `4`, release 1.2's bench), and top 22 (`--seed 1`), 5 and 97 (`--seed 3`) and 1, 21, 102 and 104 (`--seed 4`). The slice's further draws were not taken again with release 1.3's bench, since the slice's RTL did not change.
 * Each memory model holds its planted faults on one word, so a memory test that is broken for other words alone still goes unseen.
 * The top's spare clusters in the band beside the delay memories are spread over up to 12 rows, since few sites are free there, and a metal change that uses one of them has longer wires.
-* The VDD rail of the 6 um strip between delay memories 4 and 5 is fed from one end only, and about half of the 7.66 mV at delay memory 5's clock buffer (1.094% in run r29, against the top's share of 1.2%) is drop along that rail. A second feed at its other end was not tried, since releases 1.3 and 1.4 change no supply wire. Sign-off's figure there moves by about 1.1 mV with the kind of fill cells on the rail (run r25).
+* 54 free rail ends of the top and 2 of the slice still take a feed by the rule and cannot have one without entering a memory's M1 to M4 obstruction or moving a wire (`runs/reports/feeds.txt`). The most drop along the rail among them is 2.51 mV on VSS at the east end of the strip between delay memories 2 and 3 (y = 116.10 um, clock buffer `clkbuf_leaf_43_u_clock_mux_clk`), at 1.25 times the virus power. A later floorplan must keep a strap pair of each net in every halo gap that a rail ends in (Blenheim-DXB specification, Floorplan). A feed through a memory's own M4 supply pins was not tried, since the kit's memories have no layout.
+* 13 rail pieces of the top are over 1 mV along the rail between two feeds (up to 1.20 mV), where clock leaf buffers draw about 24 uA each at 1.25 times the virus power between straps 5.4 um apart. A second feed at a free end does not help them, and the release adds none there.
+* The survey's drop along a rail leaves out the stacks' own drop, which it gives beside it (up to 6.46 mV from the strap on release 1.4's worst rail), and its model has a node at each cell's middle. Sign-off's figure at a one-ended rail's far end moves by about 1.1 mV with the kind of fill cells on the rail (run r25).
+* The feed stage's own rule check covers spacing to other shapes, cut spacing and minimum area, and the placement check's blocked cells. The kit's other rules on the new shapes are judged by sign-off's routing, DRC and LVS checks alone, which passed on the top (run r31).
+* The slice's sign-off frozen table compares with release 1.3, since sign-off takes no frozen start that equals the final layout. The hash check proves that the slice is release 1.4's.
 * The decap's capacitance is not known, since the kit gives it no Liberty view, and no IR or noise figure counts it.
 * The lock takes any accepted packet that sets none of the four write flags for a lock write. An opcode added later without a flag of its own would therefore write the lock.
 * A lock write is rejected while a swap is pending, so after a swap that had to wait, a controller can wait up to 31 frames before it can lock.
@@ -150,15 +182,18 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF, SDC and the virus activity in `build/handoff/`, a check that each SDC read alone times like the constraints it was written from, and a check that the activity read back gives the dump's power |
 | `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share |
-| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, and sign-off's slack and power against the release's own targets |
+| `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, sign-off's slack and power against the release's own targets, the rail survey of the final layouts, the GDS against release 1.4's and every IR figure against release 1.4's |
 | `make leakage` | The standard cells' leakage at SS and TT, per level and for the whole block, by threshold and by unit, against release 1.3's; it fails unless the whole block's falls by 40% at SS |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
-| `make release-check` | The slice's release 1.0 and 1.2 views and the top's release 1.0 to 1.3 starts, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.3/SHA256SUMS`; it runs first in `make signoff` |
-| `make clock-moves` | How far release 1.4's swaps moved each clock pin of the flat design against release 1.3 |
-| `make gds-masks` | The GDS layers of each level that differ from release 1.3's, failing on any layer but the threshold implants and on a placed cell that moved or changed function; `make handoff` copies the list as the mask list |
+| `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts and both levels' release 1.4 layouts with the slice's views, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.4/SHA256SUMS`; it runs first in `make signoff` |
+| `make clock-moves` | How far release 1.5's feeds moved each clock pin of the flat design against release 1.4 |
+| `make rail-survey`, `make own-rails` | Every rail piece of release 1.4's layouts with its feeds and the drop along it, with the free ends that take a feed (`make feed-ends` writes the top's list), and the same survey on the final layouts against the ends that the feed stage could not feed |
+| `make gds-feeds` | Each level's GDS against release 1.4's, cell by cell, failing on a removed shape or cell, a shape or via outside the feed boxes or a changed cell; `make handoff` copies its list of changed layers as the mask list |
+| `make own-ir-release` | Every IR figure of both levels and the whole block against release 1.4's, failing on a rise of more than 0.005% of the supply |
+| `make gds-masks` | The GDS layers of each level's release 1.4 layout that differ from release 1.3's, failing on any layer but the threshold implants and on a placed cell that moved or changed function |
 | `make gds-layers` | The GDS layers of release 1.3's top that differ from release 1.2's, failing if a placed cell differs |
 | `make closure-excerpts`, `make worst-paths` | The closure excerpts and the worst paths of a build, written to `runs/reports/` |
-| `make picture-patch`, `make picture-spares`, `make picture-lock`, `make picture-thresholds` | The cells that release 1.1 added to the top, the spare clusters and decap of release 1.2 on each level, the spares and wires of release 1.3's lock, and each level's cells coloured by threshold after release 1.4 |
+| `make picture-patch`, `make picture-spares`, `make picture-lock`, `make picture-thresholds`, `make picture-feeds` | The cells that release 1.1 added to the top, the spare clusters and decap of release 1.2 on each level, the spares and wires of release 1.3's lock, each level's cells coloured by threshold after release 1.4, and release 1.5's feeds on each level with the strip between delay memories 4 and 5 before and after |
 | `make synth-<level>`, `make <stage>-<level>` | One step of the flow, rerun only when the content of its inputs changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
 
@@ -170,7 +205,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
 | `rtl/` | SystemVerilog of the common wrappers, the slice and the top, with file lists `dxb_slice.f` and `dxb.f` |
-| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, and the hashes of the release 1.0 to 1.3 starts |
+| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts, and release 1.4's IR figures |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC |
