@@ -180,12 +180,12 @@ FEED_CLOSE_1.5 := build/dxb/$(LAST_dxb)/dxb.def --plan build/dxb/$(LAST_dxb)/pla
 
 runs/pictures/dxb_strip_1.4.png: build/dxb/$(THRESHOLD_dxb)/dxb.def
 runs/pictures/dxb_strip_1.5.png: build/dxb/$(LAST_dxb)/dxb.def
-runs/pictures/dxb_strip_%.png: flow/common/feed_boxes.py flow/common/feed_close.py
+runs/pictures/dxb_strip_%.png: flow/common/feed_boxes.py flow/common/boxes_picture.py
 	@mkdir -p $(@D) build/own/pictures
 	@$(PYTHON) flow/common/feed_boxes.py --def $(FEED_CLOSE_$*) --lef $(FEED_CLOSE_LEFS) --area $(FEED_CLOSE_BOX) \
 	  --output build/own/pictures/strip_$*.txt
-	@klayout -zz -r flow/common/feed_close.py -rd boxes=build/own/pictures/strip_$*.txt -rd picture=$@ -rd width=1000 \
-	  > build/own/pictures/strip_$*.log 2>&1 || { tail -25 build/own/pictures/strip_$*.log; exit 1; }
+	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/own/pictures/strip_$*.txt -rd palette=supplies \
+	  -rd picture=$@ -rd width=1000 > build/own/pictures/strip_$*.log 2>&1 || { tail -25 build/own/pictures/strip_$*.log; exit 1; }
 
 picture-feeds: $(foreach level,$(LEVELS),runs/pictures/$(level)_feeds.png) runs/pictures/dxb_strip_1.4.png \
   runs/pictures/dxb_strip_1.5.png

@@ -12,22 +12,40 @@ def fail(message):
 
 # KINDS
 # Drawn in this order, each over the ones before it. Clusters are outlined
-# only, so that the cells inside them still show.
-PALETTE = (
-    ("macro", 0x9fc5e8, True),
-    ("released", 0xb0b0b0, True),
-    ("cell", 0xb0b0b0, True),
-    ("decap", 0xa8d8a0, True),
-    ("new", 0xd01010, True),
-    ("spare", 0xd01010, True),
-    ("cluster", 0xd01010, False),
-    ("wire", 0x1030c0, True),
-    # threshold voltages
-    ("rvt", 0xb0b0b0, True),
-    ("lvt", 0x1f4fd8, True),
-    ("slvt", 0xd01010, True),
-    ("block", 0x404040, False),
-)
+# only, so that the cells inside them still show. The supply palette is a
+# close view of rails, straps and feeds over light cells and signal wires.
+PALETTES = {
+    "cells": (
+        ("macro", 0x9fc5e8, True),
+        ("released", 0xb0b0b0, True),
+        ("cell", 0xb0b0b0, True),
+        ("decap", 0xa8d8a0, True),
+        ("new", 0xd01010, True),
+        ("spare", 0xd01010, True),
+        ("cluster", 0xd01010, False),
+        ("wire", 0x1030c0, True),
+        # threshold voltages
+        ("rvt", 0xb0b0b0, True),
+        ("lvt", 0x1f4fd8, True),
+        ("slvt", 0xd01010, True),
+        ("block", 0x404040, False),
+    ),
+    "supplies": (
+        ("macro", 0xd8e4f0, True),
+        ("cell", 0xeeeeee, True),
+        ("signal", 0xc4c4c4, True),
+        ("vdd", 0xd04040, True),
+        ("vss", 0x3060c0, True),
+        ("vdd_strap", 0xe89090, False),
+        ("vss_strap", 0x90b0e0, False),
+        ("stack", 0x404040, True),
+        ("feed", 0x10a010, True),
+    ),
+}
+palette_name = globals().get("palette", "cells")
+if palette_name not in PALETTES:
+    fail(f"no palette {palette_name}")
+PALETTE = PALETTES[palette_name]
 
 layout = pya.Layout()
 layout.dbu = 0.001

@@ -5,7 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "eco"))
-from rails import (SUPPLIES, RailError, Shape, Tech, load_layout, macro_geometry, signal_shapes,  # noqa: E402
+from rails import (SUPPLIES, RailError, Tech, load_layout, macro_geometry, signal_shapes,  # noqa: E402
                    special_shapes, via_definitions)
 
 # Feeds are a micron or less across, so each is drawn at least this wide to
@@ -68,7 +68,41 @@ def close_view(layout, arguments):
                 lines.append(line("stack", shape.rect))
     if arguments.plan and not counted:
         raise RailError(f"no feed shape of {arguments.plan} lies in the area")
-    return lines, counted
+    return lines, f"{len(lines) - 1} boxes, {counted} of them feed shapes"
+
+
+def level_view(layout, arguments):
+    """Boxes of a level's macros, its feeds and the ends left unfed."""
+    units = layout.units
+    macros = macro_geometry(arguments.lef, units)
+    lines = [f"area {layout.die[0] / units} {layout.die[1] / units} {layout.die[2] / units} {layout.die[3] / units}"]
+    for component in layout.components():
+        macro = macros.get(component.master)
+        if macro is None:
+            raise RailError(f"{component.master} has no LEF")
+        if macro["class"] == "BLOCK" and component.x is not None:
+            width, height = macro["size"]
+            if component.orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            lines.append(f"macro {component.x / units} {component.y / units} "
+                         f"{(component.x + width) / units} {(component.y + height) / units}")
+    fed = 0
+    with open(arguments.boxes) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            x1, y1, x2, y2 = (float(row[key]) for key in ("x1", "y1", "x2", "y2"))
+            grow_x, grow_y = max(0.0, (MARK_UM - (x2 - x1)) / 2), max(0.0, (MARK_UM - (y2 - y1)) / 2)
+            lines.append(f"new {x1 - grow_x:.3f} {y1 - grow_y:.3f} {x2 + grow_x:.3f} {y2 + grow_y:.3f}")
+            fed += 1
+    left = 0
+    with open(arguments.feeds) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if row["feed"] != "-":
+                continue
+            x = float(row["x2_um"] if row["end"] == "east" else row["x1_um"])
+            y = float(row["y_um"])
+            lines.append(f"cluster {x - MARK_UM / 2:.3f} {y - MARK_UM / 2:.3f} {x + MARK_UM / 2:.3f} {y + MARK_UM / 2:.3f}")
+            left += 1
+    return lines, f"{fed} feeds, {left} ends left unfed"
 
 
 def main():
@@ -81,55 +115,17 @@ def main():
     parser.add_argument("--plan", help="with --area: the feed stage's plan, whose shapes are drawn as feeds")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
-    if arguments.area:
-        try:
-            lines, counted = close_view(load_layout(arguments.def_file), arguments)
-        except (RailError, OSError, KeyError, ValueError) as error:
-            print(f"feed boxes: {error}", file=sys.stderr)
-            return 1
-        with open(arguments.output, "w") as stream:
-            stream.write("\n".join(lines) + "\n")
-        print(f"picture: {len(lines) - 1} boxes, {counted} of them feed shapes")
-        return 0
-    if not arguments.feeds or not arguments.boxes:
+    if not arguments.area and (not arguments.feeds or not arguments.boxes):
         parser.error("--feeds and --boxes are needed without --area")
     try:
-        layout = load_layout(arguments.def_file)
-        units = layout.units
-        macros = macro_geometry(arguments.lef, units)
-        lines = [f"area {layout.die[0] / units} {layout.die[1] / units} {layout.die[2] / units} {layout.die[3] / units}"]
-        for component in layout.components():
-            macro = macros.get(component.master)
-            if macro is None:
-                raise RailError(f"{component.master} has no LEF")
-            if macro["class"] == "BLOCK" and component.x is not None:
-                width, height = macro["size"]
-                if component.orientation in ("E", "W", "FE", "FW"):
-                    width, height = height, width
-                lines.append(f"macro {component.x / units} {component.y / units} "
-                             f"{(component.x + width) / units} {(component.y + height) / units}")
-        fed = 0
-        with open(arguments.boxes) as stream:
-            for row in csv.DictReader(stream, delimiter="\t"):
-                x1, y1, x2, y2 = (float(row[key]) for key in ("x1", "y1", "x2", "y2"))
-                grow_x, grow_y = max(0.0, (MARK_UM - (x2 - x1)) / 2), max(0.0, (MARK_UM - (y2 - y1)) / 2)
-                lines.append(f"new {x1 - grow_x:.3f} {y1 - grow_y:.3f} {x2 + grow_x:.3f} {y2 + grow_y:.3f}")
-                fed += 1
-        left = 0
-        with open(arguments.feeds) as stream:
-            for row in csv.DictReader(stream, delimiter="\t"):
-                if row["feed"] != "-":
-                    continue
-                x = float(row["x2_um"] if row["end"] == "east" else row["x1_um"])
-                y = float(row["y_um"])
-                lines.append(f"cluster {x - MARK_UM / 2:.3f} {y - MARK_UM / 2:.3f} {x + MARK_UM / 2:.3f} {y + MARK_UM / 2:.3f}")
-                left += 1
+        view = close_view if arguments.area else level_view
+        lines, summary = view(load_layout(arguments.def_file), arguments)
     except (RailError, OSError, KeyError, ValueError) as error:
         print(f"feed boxes: {error}", file=sys.stderr)
         return 1
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"picture: {fed} feeds, {left} ends left unfed")
+    print(f"picture: {summary}")
     return 0
 
 
