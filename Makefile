@@ -275,7 +275,7 @@ GDS_MASKS_AFTER_dxb ?= build/dxb/$(THRESHOLD_dxb)/dxb.gds
 gds_masks = $(PYTHON) scripts/eco/gds_masks.py --before $(1) --after $(2) \
   --names $(PLATFORM)/KLayout/asap7.lyp --output $(3)
 
-$(GDS_MASKS_OUT)/%/gds_masks.txt: $$(GDS_MASKS_BEFORE_$$*) $$(GDS_MASKS_AFTER_$$*) scripts/eco/gds_masks.py
+$(GDS_MASKS_OUT)/%/gds_masks.txt: $$(GDS_MASKS_BEFORE_$$*) $$(GDS_MASKS_AFTER_$$*) scripts/eco/gds_masks.py scripts/eco/gds_reading.py
 	@mkdir -p $(@D)
 	@$(call gds_masks,$(GDS_MASKS_BEFORE_$*),$(GDS_MASKS_AFTER_$*),$@.new) > $(@D)/gds_masks.log 2>&1 \
 	  || { tail -20 $(@D)/gds_masks.log; exit 1; }

@@ -109,7 +109,7 @@ $(GDS_FEEDS_SLICE_BOXES):
 	@printf 'net\tx1\ty1\tx2\ty2\n' > $@
 
 $(GDS_FEEDS_OUT)/%/gds_feeds.txt: $$(GDS_FEEDS_START_$$*) $$(GDS_FEEDS_FINAL_$$*) $(GDS_FEEDS_SLICE_BOXES) \
-  scripts/eco/gds_feeds.py
+  scripts/eco/gds_feeds.py scripts/eco/gds_reading.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/eco/gds_feeds.py --before $(GDS_FEEDS_START_$*) --after $(GDS_FEEDS_FINAL_$*) \
 	  --names $(PLATFORM)/KLayout/asap7.lyp $(GDS_FEEDS_BOXES_$*) --output $@.new > $(@D)/gds_feeds.log 2>&1 \

@@ -5,6 +5,8 @@ import time
 
 import klayout.db as db
 
+from gds_reading import layer_names, read_stream
+
 # A supply feed change may only add metal and vias inside the feed boxes of
 # each named cell. Every other cell of the stream must stay as it was.
 FEED_HEADER = ["net", "x1", "y1", "x2", "y2"]
@@ -39,34 +41,6 @@ def at(point):
 
 
 # INPUTS
-
-def layer_names(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fail(f"cannot read the layer names: {error}")
-    names = {}
-    for name, source in re.findall(r"<name>([^<]*)</name>\s*<source>([^<]*)</source>", text):
-        match = re.match(r"(\d+)/(\d+)", source)
-        words = name.split()
-        if match and len(words) > 3:
-            names[(int(match.group(1)), int(match.group(2)))] = " ".join(words[3:])
-    if not names:
-        fail(f"{path} names no layer")
-    return names
-
-
-def read_gds(path):
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except Exception as error:
-        fail(f"cannot read {path}: {error}")
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        fail(f"{path} has {len(tops)} top cells, so the check cannot run")
-    return layout
-
 
 def read_boxes(path):
     try:
@@ -209,9 +183,9 @@ def inside_box(box, boxes):
     return any(feed.contains(box.p1) and feed.contains(box.p2) for net, feed in boxes)
 
 
-names = layer_names(arguments.names)
-before = read_gds(arguments.before)
-after = read_gds(arguments.after)
+names = layer_names(arguments.names, fail)
+before, _ = read_stream(arguments.before, fail)
+after, _ = read_stream(arguments.after, fail)
 if abs(before.dbu - after.dbu) > 1e-12:
     fail(f"the database units differ, {before.dbu} and {after.dbu} um")
 dbu = before.dbu

@@ -5,6 +5,8 @@ import time
 
 import klayout.db as db
 
+from gds_reading import layer_names, read_stream
+
 # The kit's three flavours of a cell differ only in their threshold marker,
 # which is 97/0 for SLVT and 98/0 for LVT, while RVT cells carry none.
 THRESHOLD_LAYERS = ["97/0", "98/0"]
@@ -35,35 +37,8 @@ def layer_key(text):
     return int(match.group(1)), int(match.group(2))
 
 
-def layer_names(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        fail(f"cannot read the layer names: {error}")
-    names = {}
-    for name, source in re.findall(r"<name>([^<]*)</name>\s*<source>([^<]*)</source>", text):
-        match = re.match(r"(\d+)/(\d+)", source)
-        if match and name.split()[3:]:
-            names[(int(match.group(1)), int(match.group(2)))] = " ".join(name.split()[3:])
-    if not names:
-        fail(f"{path} names no layer")
-    return names
-
-
 def layer_title(key):
     return f"{key[0]}/{key[1]} {names.get(key, 'unnamed')}"
-
-
-def read(path):
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except Exception as error:
-        fail(f"cannot read {path}: {error}")
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        fail(f"{path} has {len(tops)} top cells, so the check cannot run")
-    return layout, tops[0]
 
 
 def counted(number, noun):
@@ -175,10 +150,10 @@ def compare_level(level, before_placed, after_placed):
     return swaps, kept, faults
 
 
-names = layer_names(arguments.names)
+names = layer_names(arguments.names, fail)
 allowed = {layer_key(text) for text in arguments.allowed}
-before, before_top = read(arguments.before)
-after, after_top = read(arguments.after)
+before, before_top = read_stream(arguments.before, fail)
+after, after_top = read_stream(arguments.after, fail)
 if abs(before.dbu - after.dbu) > 1e-12:
     fail(f"the database units differ, {before.dbu} and {after.dbu} um")
 if before_top.name != after_top.name:
