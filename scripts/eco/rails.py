@@ -4,7 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "own"))
 
-from layout import LayoutError, read_def  # noqa: E402
+from layout import LayoutError, lef_lines, read_def  # noqa: E402
 
 SUPPLIES = ("VDD", "VSS")
 RAIL_LAYERS = ("M1", "M2")
@@ -30,17 +30,9 @@ class Tech:
         except OSError as error:
             raise RailError(f"cannot read the technology LEF {path}: {error.strerror}")
         layer = via = via_layer = None
-        properties = False
         with stream:
-            for number, line in enumerate(stream, 1):
-                words = line.replace(";", " ; ").split()
-                if not words or words[0].startswith("#"):
-                    continue
-                if words[0] == "PROPERTYDEFINITIONS" or words[:2] == ["END", "PROPERTYDEFINITIONS"]:
-                    properties = words[0] != "END"
-                elif properties:
-                    continue
-                elif words[0] == "LAYER" and via is None and layer is None:
+            for number, line, words in lef_lines(stream):
+                if words[0] == "LAYER" and via is None and layer is None:
                     layer = words[1]
                     self.layers[layer] = {"type": None, "width": None, "spacing": None, "direction": None}
                 elif layer is not None:
@@ -286,16 +278,8 @@ def macro_geometry(paths, units):
         with stream:
             macro = pin = None
             layer = None
-            properties = False
-            for number, line in enumerate(stream, 1):
-                words = line.replace(";", " ; ").split()
-                if not words or words[0].startswith("#"):
-                    continue
-                if words[0] == "PROPERTYDEFINITIONS" or words[:2] == ["END", "PROPERTYDEFINITIONS"]:
-                    properties = words[0] != "END"
-                elif properties:
-                    continue
-                elif words[0] == "MACRO" and macro is None:
+            for number, line, words in lef_lines(stream):
+                if words[0] == "MACRO" and macro is None:
                     macro = {"name": words[1], "class": None, "size": None, "pins": {}, "obs": {}}
                     macros[words[1]] = macro
                 elif macro is None:

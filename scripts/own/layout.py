@@ -13,6 +13,19 @@ class LayoutError(Exception):
 
 # LEF
 
+def lef_lines(stream):
+    """Each line of a LEF outside its property definitions, with its number and words, comments left out."""
+    properties = False
+    for number, line in enumerate(stream, 1):
+        words = line.replace(";", " ; ").split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "PROPERTYDEFINITIONS" or words[:2] == ["END", "PROPERTYDEFINITIONS"]:
+            properties = words[0] != "END"
+        elif not properties:
+            yield number, line, words
+
+
 def read_lef(paths):
     """Class, width and height of every macro, and width and height of every site, in um."""
     macros, sites = {}, {}
@@ -24,16 +37,8 @@ def read_lef(paths):
         with stream:
             kind = name = None
             found = {}
-            properties = False
-            for line in stream:
-                words = line.replace(";", " ; ").split()
-                if not words:
-                    continue
-                if words[0] == "PROPERTYDEFINITIONS" or words[:2] == ["END", "PROPERTYDEFINITIONS"]:
-                    properties = words[0] != "END"
-                elif properties:
-                    continue
-                elif name is None and words[0] in ("MACRO", "SITE") and len(words) > 1:
+            for _, line, words in lef_lines(stream):
+                if name is None and words[0] in ("MACRO", "SITE") and len(words) > 1:
                     kind, name, found = words[0], words[1], {}
                 elif name is None:
                     continue
