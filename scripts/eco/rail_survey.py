@@ -8,7 +8,7 @@ from rails import (SUPPLIES, RailError, Tech, feed_stacks, load_layout, macro_ge
                    special_shapes, supply_rails, via_definitions)
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "own"))
-from ir_clock_cells import clock_cells  # noqa: E402
+from ir_clock_cells import IrError, clock_cells, read_voltage_file  # noqa: E402
 from netlist import Design, NetlistError, read_lef_pins, read_verilog  # noqa: E402
 
 COLUMNS = ["level", "net", "y_um", "x1_um", "x2_um", "length_um", "feeds", "feed_x_um", "free_west_um",
@@ -131,30 +131,6 @@ def read_refused(path, units):
     return refused
 
 
-def pin_voltages(path, supply):
-    """Sign-off's drop at every instance's supply pin: {instance: [(x, y, volts)]}."""
-    try:
-        stream = open(path)
-    except OSError as error:
-        raise RailError(f"cannot read {path}: {error.strerror}")
-    found = {}
-    with stream:
-        header = stream.readline().strip().split(",")
-        if header != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
-            raise RailError(f"{path}: unexpected header {header}")
-        for number, line in enumerate(stream, 2):
-            fields = line.strip().split(",")
-            if len(fields) != 6:
-                raise RailError(f"{path}:{number}: cannot read '{line.strip()}'")
-            try:
-                value = float(fields[5])
-            except ValueError:
-                raise RailError(f"{path}:{number}: cannot read '{line.strip()}'")
-            drop = supply - value if supply > 0 else value
-            found.setdefault(plain(fields[0]), []).append(drop)
-    return found
-
-
 def stretch_drops(row):
     """The drop along the rail beyond each outermost feed and between the feeds, each pin's drop less that
     at its nearest feed: {part: (volts, cells)}."""
@@ -209,7 +185,8 @@ def signoff_stretch(row, end, cells, drops, scale):
         raise RailError(f"sign-off gives no pin voltage beyond the {end} feed of the {row['piece'].net} rail at "
                         f"y = {row['piece'].y / 1000:.3f} um")
     nearest = min(known, key=lambda cell: abs(cell["x"] - feed))
-    rise = max(max(drops[cell["name"]]) for cell in cells if cell["name"] in drops) - max(drops[nearest["name"]])
+    rise = (max(max(point[2] for point in drops[cell["name"]]) for cell in cells if cell["name"] in drops)
+            - max(point[2] for point in drops[nearest["name"]]))
     return max(rise, 0.0) * scale
 
 
@@ -275,10 +252,10 @@ def main():
             raise RailError("the level has no clock cell")
 
         rows = survey(pieces, per_length, clocks, layout.units)
-        pins = {net: pin_voltages(path, volts if net == "VDD" else 0.0) for net, path in files.items()}
+        pins = {net: read_voltage_file(path, net, volts) for net, path in files.items()}
         select(rows, arguments.bar_mv / 1e3, arguments.near_mv / 1e3, arguments.scale, pins)
         refused = read_refused(arguments.refused, layout.units) if arguments.refused else None
-    except (RailError, NetlistError, OSError) as error:
+    except (RailError, NetlistError, IrError, OSError) as error:
         print(f"rail survey: {error}", file=sys.stderr)
         return 1
 
