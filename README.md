@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, and let the rail survey print its trace of the memory 5 buffer's rail. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+The design is signed off. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and releases 1.4 and 1.5 changed no RTL.
 
