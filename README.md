@@ -185,7 +185,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, sign-off's slack and power against the release's own targets, the rail survey of the final layouts, the GDS against release 1.4's and every IR figure against release 1.4's |
 | `make leakage` | The standard cells' leakage at SS and TT, per level and for the whole block, by threshold and by unit, against release 1.3's; it fails unless the whole block's falls by 40% at SS |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
-| `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts and both levels' release 1.4 layouts with the slice's views, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.4/SHA256SUMS`; it runs first in `make signoff` |
+| `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts, both levels' release 1.4 layouts with the slice's views, and both levels' release 1.5 layouts, netlists, parasitics, GDS and views, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.5/SHA256SUMS`; it runs first in `make signoff` |
 | `make clock-moves` | How far release 1.5's feeds moved each clock pin of the flat design against release 1.4 |
 | `make rail-survey`, `make own-rails` | Every rail piece of release 1.4's layouts with its feeds and the drop along it, with the free ends that take a feed (`make feed-ends` writes the top's list), and the same survey on the final layouts against the ends that the feed stage could not feed |
 | `make gds-feeds` | Each level's GDS against release 1.4's, cell by cell, failing on a removed shape or cell, a shape or via outside the feed boxes or a changed cell; `make handoff` copies its list of changed layers as the mask list |
