@@ -6,7 +6,7 @@ POPPY := poppy
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: synth-dxb_slice synth-dxb synth-dxb-start synth-dxb-1.1 equiv-dxb_slice equiv-dxb FORCE
+.PHONY: synth-dxb_slice synth-dxb synth-dxb-start synth-dxb-1.1 synth-dxb_slice_g2 synth-dxb_g2 equiv-dxb_slice equiv-dxb FORCE
 FORCE:
 
 # LIBRARIES
@@ -17,6 +17,8 @@ SS_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_, \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 MACRO_LIBS_dxb_slice = $(ASAP7_NLDM)/fakeram_32x46.lib $(ASAP7_NLDM)/fakeregfile_32x46.lib
 MACRO_LIBS_dxb = $(ASAP7_NLDM)/fakeram_256x64.lib
+MACRO_LIBS_dxb_slice_g2 = $(MACRO_LIBS_dxb_slice)
+MACRO_LIBS_dxb_g2 = $(MACRO_LIBS_dxb)
 
 # The top takes the slice as a hardened block, timed by the slow view of the
 # released slice, which both of the top's netlists were made with.
@@ -24,14 +26,18 @@ MACRO_LIBS_dxb = $(ASAP7_NLDM)/fakeram_256x64.lib
 # before the slice is placed.
 DXB_SLICE_LIB ?= build/dxb_slice/released/dxb_slice_SS.lib
 BLOCK_LIBS_dxb = $(DXB_SLICE_LIB)
+BLOCK_LIBS_dxb_g2 = $(G2_SLICE_VIEWS)/dxb_slice_g2_SS.lib
 
 # Synthesis writes build/LEVEL/synth from the sources of rtl/LEVEL.f. The
 # top's layout starts from build/dxb/start, the netlist of its release 1.0
 # sources, on which release 1.1 is made as a patch from build/dxb/synth_1.1,
 # the netlist of its release 1.1 sources.
+# A speed grade's level synthesizes the module that it names, from the same
+# sources, with its own constraints.
 synth_level = $(firstword $(subst /, ,$(1)))
+synth_top = $(or $(DESIGN_$(call synth_level,$(1))),$(call synth_level,$(1)))
 synth_folder = $(or $(if $(filter %/start,$(1)),release/1.0),$(if $(filter %/synth_1.1,$(1)),release/1.1),rtl)
-synth_list = $(call synth_folder,$(1))/$(call synth_level,$(1)).f
+synth_list = $(call synth_folder,$(1))/$(call synth_top,$(1)).f
 list_files = $(shell sed -e 's|//.*||' -e 's|#.*||' $(1))
 
 # SYNTHESIS
@@ -39,7 +45,8 @@ list_files = $(shell sed -e 's|//.*||' -e 's|#.*||' $(1))
 # rewritten only when one of them changes, so dates alone rerun nothing.
 .PRECIOUS: build/%/inputs.sha256
 build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 \
-  build/dxb/synth_1.1/inputs.sha256: build/%/inputs.sha256: FORCE
+  build/dxb/synth_1.1/inputs.sha256 build/dxb_slice_g2/synth/inputs.sha256 build/dxb_g2/synth/inputs.sha256: \
+  build/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version && sha256sum $(call synth_list,$*) $(call list_files,$(call synth_list,$*)) \
 	  constraints/$(call synth_level,$*)/func.sdc tools/synth.tcl $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
@@ -47,12 +54,13 @@ build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/star
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 build/dxb/synth_1.1/inputs.sha256: $(DXB_SLICE_LIB)
+build/dxb_g2/synth/inputs.sha256: $(BLOCK_LIBS_dxb_g2)
 
 build/%/synth.v: build/%/inputs.sha256
 	@rm -rf $@ $(@D)/stages
-	@echo "synthesis of $(call synth_list,$*)$(if $(filter dxb,$(call synth_level,$*)), with the slice as $(if $(DXB_SLICE_LIB),$(DXB_SLICE_LIB),a box of ports),)"
+	@echo "synthesis of $(call synth_list,$*) for $(call synth_level,$*)$(if $(BLOCK_LIBS_$(call synth_level,$*)), with the slice as $(BLOCK_LIBS_$(call synth_level,$*)),$(if $(filter dxb,$(call synth_top,$*)), with the slice as a box of ports))"
 	@GATESYN_CACHE=$(abspath build)/tools/liberty; mkdir -p $$GATESYN_CACHE; export GATESYN_CACHE; \
-	$(GATESYN) tools/synth.tcl $(call synth_level,$*) $(@D) $(TOOL_THREADS) $(call synth_list,$*) \
+	$(GATESYN) tools/synth.tcl $(call synth_top,$*) $(@D) $(TOOL_THREADS) $(call synth_list,$*) \
 	  constraints/$(call synth_level,$*)/func.sdc $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
 	  $(BLOCK_LIBS_$(call synth_level,$*)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
@@ -63,6 +71,8 @@ synth-dxb_slice: build/dxb_slice/synth/synth.v
 synth-dxb: build/dxb/synth/synth.v
 synth-dxb-start: build/dxb/start/synth.v
 synth-dxb-1.1: build/dxb/synth_1.1/synth.v
+synth-dxb_slice_g2: build/dxb_slice_g2/synth/synth.v
+synth-dxb_g2: build/dxb_g2/synth/synth.v
 
 # EQUIVALENCE
 # The RTL is proved against the placed netlist by default, with scan held off
