@@ -6,6 +6,11 @@ set_thread_count $::env(THREADS)
 source flow/common/procs.tcl
 source flow/$level/setup.tcl
 
+# A speed grade's level lays out a module of another name
+if {![info exists design]} {
+  set design $level
+}
+
 # Threshold swaps and supply feeds are judged in every mode at every corner
 # in one session.
 if {$::env(STAGE) in {vt_swap vt_final feed}} {
@@ -49,7 +54,7 @@ foreach library_corner $corners {
 # DESIGN
 if {$::env(STAGE) eq "floorplan"} {
   read_verilog $::env(NETLIST)
-  link_design $level
+  link_design $design
 } else {
   read_db $results/$::env(FROM_STAGE)/$level.odb
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -235,6 +235,15 @@ puts [format "clock root: %s at %.2f %.2f um, %.2f um from the middle of the sli
   [$clock_root getName] [expr {double($x) / $units}] [expr {double($y) / $units}] \
   [expr {double($best_distance) / $units}]]
 
+# ROW ENDS
+# Under the feed rule the strap pairs are centred in the core, and the rows
+# are cut around the macros first and then end at strap pairs.
+if {$feed_rule_rows} {
+  set core_strap_offset [centred_strap_offset $core_strap_pitch $core_strap_width $core_strap_spacing]
+  cut_rows -halo_width_x $slice_halo -halo_width_y $slice_halo
+  puts "rows: [trim_rows_to_straps $core_strap_offset $core_strap_pitch $core_strap_width $core_strap_spacing] sites removed at strap pairs"
+}
+
 # TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -275,8 +284,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width $core_strap_width -spacing $core_strap_spacing -pitch $core_strap_pitch -offset $core_strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset $core_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0

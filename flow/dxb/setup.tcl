@@ -43,6 +43,14 @@ set memory_halo 1.08
 set bump_pitch 50.0
 set bump_pad 20.0
 
+# Core grid: a VSS and a VDD strap on M5 and M6 each pitch
+set core_strap_pitch 5.4
+set core_strap_offset 1.0
+set core_strap_width 0.12
+set core_strap_spacing 0.072
+# The released floorplans predate the feed rule and keep their rows
+set feed_rule_rows 0
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7

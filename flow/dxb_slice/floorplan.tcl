@@ -45,6 +45,15 @@ foreach inst [lreverse $banks] orient {R0 MY R0 MY} gap [list $macro_channel 0 $
   set x [expr {$x - $gap - $width}]
 }
 
+# ROW ENDS
+# Under the feed rule the strap pairs are centred in the core, and the rows
+# are cut around the macros first and then end at strap pairs.
+if {$feed_rule_rows} {
+  set core_strap_offset [centred_strap_offset $core_strap_pitch $core_strap_width $core_strap_spacing]
+  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+  puts "rows: [trim_rows_to_straps $core_strap_offset $core_strap_pitch $core_strap_width $core_strap_spacing] sites removed at strap pairs"
+}
+
 # TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -89,8 +98,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width $core_strap_width -spacing $core_strap_spacing -pitch $core_strap_pitch -offset $core_strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset $core_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -27,6 +27,14 @@ set core_margin 0.54
 set macro_channel 14.04
 set macro_halo 1.08
 
+# Core grid: a VSS and a VDD strap on M5 and M6 each pitch
+set core_strap_pitch 2.7
+set core_strap_offset 1.0
+set core_strap_width 0.12
+set core_strap_spacing 0.072
+# The released floorplans predate the feed rule and keep their rows
+set feed_rule_rows 0
+
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
