@@ -83,6 +83,17 @@ foreach wire [[$block findNet VDD] getSWires] {
   }
 }
 
+# Whether a row holds a cell of that width at that place
+proc row_holds {x y width} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
   set pins {}
   foreach entry $memory_pins {
@@ -112,6 +123,7 @@ foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
   }
   set buffer_width [[[ord::get_db] findMaster $memory_clock_buffer] getWidth]
   set strap_distance Inf
+  set fit_distance Inf
   foreach strap $straps {
     lassign $strap strap_x bottom top
     set strap_y [expr {min(max($pin_y, $bottom), $top)}]
@@ -121,9 +133,26 @@ foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
       set buffer_x [expr {$strap_x - $buffer_width / 2}]
       set buffer_y $strap_y
     }
+    if {$memory_buffer_in_row && $distance < $fit_distance &&
+        [row_holds [expr {$strap_x - $buffer_width / 2}] $strap_y $buffer_width]} {
+      set fit_distance $distance
+      set fit_x [expr {$strap_x - $buffer_width / 2}]
+      set fit_y $strap_y
+    }
   }
   if {$strap_distance == Inf} {
     error "no VDD strap on M5 for the clock buffer of [$inst getName]"
+  }
+
+  # Where rows end at strap pairs, the nearest strap can stand at a row's
+  # end, and legalizing would leave the buffer's middle up to a micron from
+  # it, which puts a wide buffer's current over 1 mV along the rail. A strap
+  # up to one pitch further is taken instead if the buffer fits whole beside
+  # it. Further away, the buffer's clock wire would cost more than the rail.
+  if {$memory_buffer_in_row && $fit_distance <= $strap_distance + round($core_strap_pitch * $units)} {
+    set strap_distance $fit_distance
+    set buffer_x $fit_x
+    set buffer_y $fit_y
   }
 
   set name [string map {. _ / _} [$inst getName]]

@@ -50,6 +50,16 @@ proc distance {flop point} {
   return [expr {abs([lindex $flop 0] - [lindex $point 0]) + abs([lindex $flop 1] - [lindex $point 1])}]
 }
 
+# A flop behind a clock gate has a later clock than the tree's mean
+proc gated {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc nearest {flops point} {
   set best 0
   for {set index 1} {$index < [llength $flops]} {incr index} {
@@ -86,8 +96,17 @@ for {set position 0} {$position < $chain_count} {incr position} {
   set index [nearest $stripe $in_pin]
   set head [lindex $stripe $index]
   set stripe [lreplace $stripe $index $index]
-  set index [nearest $stripe $out_pin]
-  set tail [lindex $stripe $index]
+  # A level may end its chains on an ungated flop, whose clock arrives
+  # nearer the mean that the scan output's budget counts from.
+  set candidates $stripe
+  if {$chain_ends_ungated} {
+    set candidates [lmap flop $stripe {expr {[gated [lindex $flop 2]] ? [continue] : $flop}}]
+    if {![llength $candidates]} {
+      error "chain $chain has no ungated flop to end on"
+    }
+  }
+  set tail [lindex $candidates [nearest $candidates $out_pin]]
+  set index [lsearch -exact $stripe $tail]
   set stripe [lreplace $stripe $index $index]
 
   # Of the two ways round the stripe, the one whose ends lie nearer the

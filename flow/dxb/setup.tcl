@@ -62,14 +62,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # CLOCK TREE
 set memory_clock_buffer BUFx12f_ASAP7_75t_R
+set tree_max_slew 50
 set setup_margin 10
 set hold_margin 10
+# The released trees place each memory's clock buffer on the nearest strap
+set memory_buffer_in_row 0
 
 # ROUTING STAGE
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
+# The released chains end on the flop nearest each scan output
+set chain_ends_ungated 0
 
 # Chain 4s+c passes through chain c of slice s; chains 16 to 19 hold the
 # top's own flops.

@@ -9,4 +9,4 @@ set_wire_rc -clock -layer M5
 # 50 ps, those nets reached 64.6 ps at SS after routing.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_slew 40
+  -max_slew $tree_max_slew

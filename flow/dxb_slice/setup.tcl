@@ -48,13 +48,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # A register file's two clock pins take 50 fF on one buffer, which a BUFx12f
 # drove at 76 ps at SS.
 set memory_clock_buffer BUFx24_ASAP7_75t_R
+set tree_max_slew 40
 set setup_margin 10
 set hold_margin 10
+# The released trees place each memory's clock buffer on the nearest strap
+set memory_buffer_in_row 0
 
 # ROUTING STAGE
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
+# The released chains end on the flop nearest each scan output
+set chain_ends_ungated 0
 set own_chains {0 1 2 3}
 set through_chains {}
