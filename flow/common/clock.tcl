@@ -147,9 +147,10 @@ foreach inst [lsort -unique [lmap entry $memory_pins {lindex $entry 0}]] {
   # Where rows end at strap pairs, the nearest strap can stand at a row's
   # end, and legalizing would leave the buffer's middle up to a micron from
   # it, which puts a wide buffer's current over 1 mV along the rail. A strap
-  # up to one pitch further is taken instead if the buffer fits whole beside
-  # it. Further away, the buffer's clock wire would cost more than the rail.
-  if {$memory_buffer_in_row && $fit_distance <= $strap_distance + round($core_strap_pitch * $units)} {
+  # up to two pitches further is taken instead if the buffer fits whole
+  # beside it. Further away, the buffer's clock wire would cost more than
+  # the rail.
+  if {$memory_buffer_in_row && $fit_distance <= $strap_distance + round(2 * $core_strap_pitch * $units)} {
     set strap_distance $fit_distance
     set buffer_x $fit_x
     set buffer_y $fit_y
