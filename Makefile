@@ -20,6 +20,7 @@ THRESHOLD_dxb := vt_final
 LAST_dxb_slice := vt_final
 LAST_dxb := feed
 
+include mk/grade2.mk
 include tools/tools.mk
 include tools/layout.mk
 include mk/own.mk
@@ -164,6 +165,7 @@ stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) 
   $(if $(filter $(LATE_STAGES),$(2)),$(call vt_inputs,$(1)) $(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
   $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1))) \
   $(if $(filter feed,$(2)),$(call FEED_INPUTS,$(1))) \
+  $(call G2_FLOW_INPUTS,$(1)) \
   $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp
@@ -196,6 +198,7 @@ build/%.def: build/%.odb ;
 # The final stage writes the netlist and the extracted wires beside its
 # database.
 $(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LOCKED_$(level)) $(THRESHOLD_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(G2_LEVELS),$(foreach stage,final $(LAST_$(level)),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt: build/dxb_slice/vt_swap/dxb_slice.odb ;
 
 # The slice's swapped cells next to its ports in the flat design, under
@@ -215,7 +218,9 @@ $(VT_JUDGMENT_dxb_slice) &: build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
-.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
+$(foreach level,$(G2_LEVELS),$(foreach stage,$(G2_STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
+  $(foreach level,$(G2_LEVELS),$(foreach stage,$(G2_STAGES),$(stage)-$(level)))
 
 # GDS
 
@@ -238,15 +243,15 @@ stage_block_gds = $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_BLOCK_GDS_$(1)),$(
 
 build/%.gds: build/%.def flow/common/stream.py $$(call stage_block_gds,$$(notdir $$*),$$(call stage_of,$$(dir $$*)))
 	@level=$(notdir $*); start=$$(date +%s); \
-	klayout -zz -r flow/common/stream.py -rd design=$$level -rd def_file=$< -rd output=$@ \
+	klayout -zz -r flow/common/stream.py -rd design=$(call design_of,$(notdir $*)) -rd def_file=$< -rd output=$@ \
 	  -rd technology_file=$(PLATFORM)/KLayout/asap7.lyt -rd allow_empty='fake.*' \
 	  -rd lef_files="$(CELL_LEFS) $(call stage_macro_lefs,$(notdir $*),$(call stage_of,$(dir $*)))" \
 	  -rd gds_files="$(call stage_block_gds,$(notdir $*),$(call stage_of,$(dir $*))) $(CELL_GDS)" > $(dir $@)stream.log 2>&1 \
 	  || { tail -25 $(dir $@)stream.log; exit 1; }; \
 	echo "$$level gds: done in $$(( $$(date +%s) - start )) s"
 
-$(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/$(LAST_$(level))/$(level).gds))
-.PHONY: $(foreach level,$(LEVELS),gds-$(level))
+$(foreach level,$(LEVELS) $(G2_LEVELS),$(eval gds-$(level): build/$(level)/$(LAST_$(level))/$(level).gds))
+.PHONY: $(foreach level,$(LEVELS) $(G2_LEVELS),gds-$(level))
 
 # The layers of the top's GDS that release 1.3 changed against release
 # 1.2's, which must be metal and via layers alone.
@@ -311,12 +316,12 @@ $(call view_files,$(1),$(3)) &: $(3)/inputs.sha $$(LAST_VIEWS_$(1))
 	done; \
 	echo "$(1) views of $(2): done in $$$$(( $$$$(date +%s) - start )) s"
 endef
-$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level),$(LAST_$(level)),build/$(level)/abstract)))
+$(foreach level,$(LEVELS) $(G2_LEVELS),$(eval $(call views_rule,$(level),$(LAST_$(level)),build/$(level)/abstract)))
 $(eval $(call views_rule,dxb_slice,$(RELEASED_dxb_slice),$(RELEASED_VIEWS)))
 $(eval $(call views_rule,dxb_slice,$(SPARE_dxb_slice),$(SPARE_SLICE_VIEWS)))
 
-$(foreach level,$(LEVELS),$(eval abstract-$(level): $(call views,$(level))))
-.PHONY: $(foreach level,$(LEVELS),abstract-$(level))
+$(foreach level,$(LEVELS) $(G2_LEVELS),$(eval abstract-$(level): $(call views,$(level))))
+.PHONY: $(foreach level,$(LEVELS) $(G2_LEVELS),abstract-$(level))
 
 # HAND-OFF
 
@@ -464,8 +469,9 @@ picture-patch: runs/pictures/dxb_patch.png
 check-layout-%: build/%/place/$$*.odb
 	@LEVEL=$* STAGE=check FROM_STAGE=place THREADS=$(PNR_THREADS) $(PNR) scripts/check_layout.tcl
 
-# CI runs the slice through placement with its chains and checks it.
-ci-flow: place-dxb_slice check-layout-dxb_slice
+# CI runs the slice of each grade through placement with its chains and
+# checks it.
+ci-flow: place-dxb_slice check-layout-dxb_slice place-dxb_slice_g2 check-layout-dxb_slice_g2
 
 # MEMORY POWER VIEWS
 # Sign-off reads the memories through copies of the kit's views whose
@@ -483,17 +489,20 @@ memory-views: $(MEMORY_VIEWS)
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants of each level, the slice through placement with its
 # chains, the placed slice proved against the RTL, and the early sign-off of
-# each level: the slice on its placed layout, the top on its netlist.
+# each level: the slice on its placed layout, the top on its netlist. Grade
+# 2's levels follow, the top on the netlist that its synthesis gives with
+# the routed grade 2 slice's slow view.
 SIGNOFF ?= signoff
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-designs ci-function-dxb_slice ci-function-dxb ci-early-dxb_slice ci-early-dxb
+.PHONY: ci ci-designs ci-function-dxb_slice ci-function-dxb ci-early-dxb_slice ci-early-dxb \
+  ci-function-dxb_slice_g2 ci-function-dxb_g2 ci-early-dxb_slice_g2 ci-early-dxb_g2
 
 ci-designs:
 	$(PYTHON) scripts/gen_designs.py --check
 
 # A static pattern, since make skips implicit rules for phony targets
-ci-function-dxb_slice ci-function-dxb: ci-function-%: ci-designs memory-views
+ci-function-dxb_slice ci-function-dxb ci-function-dxb_slice_g2 ci-function-dxb_g2: ci-function-%: ci-designs memory-views
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/$*.function
 
 ci-early-dxb_slice: place-dxb_slice memory-views
@@ -502,7 +511,14 @@ ci-early-dxb_slice: place-dxb_slice memory-views
 ci-early-dxb: synth-dxb memory-views
 	$(SIGNOFF) run signoff/dxb.toml --early build/dxb/synth/synth.v
 
-ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb
+ci-early-dxb_slice_g2: place-dxb_slice_g2 memory-views
+	$(SIGNOFF) run signoff/dxb_slice_g2.toml --early build/dxb_slice_g2/place/dxb_slice_g2.def
+
+ci-early-dxb_g2: synth-dxb_g2 memory-views
+	$(SIGNOFF) run signoff/dxb_g2.toml --early build/dxb_g2/synth/synth.v
+
+ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb \
+  ci-function-dxb_slice_g2 ci-function-dxb_g2 ci-early-dxb_slice_g2 ci-early-dxb_g2
 
 # RELEASES
 # Each released start is rebuilt from committed files and must equal its
@@ -561,22 +577,30 @@ release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3
 # release 1.3 but sign-off's equivalence and gate-level checks do,
 # the sign-off command on the slice and the top in turn, and the project's
 # own checks, which read both runs' results, the layout targets on the final
-# layouts and the SLVT share of the final netlists. Each step after the
-# views runs even when one before it failed (make -k), one at a time even
-# under make -j, and the target fails at the end if any did. Every step is a
-# target of its own, so that make -n signoff only prints them.
+# layouts and the SLVT share of the final netlists. Speed grade 2 follows
+# in the same way, with its SLVT share held to the 20% that its timing
+# closure may spend. Each step after the views runs even when one before it
+# failed (make -k), one at a time even under make -j, and the target fails
+# at the end if any did. Every step is a target of its own, so that make -n
+# signoff only prints them.
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
-.PHONY: signoff $(SIGNOFF_STEPS)
+G2_SIGNOFF_STEPS := $(addprefix signoff-,$(G2_LEVELS)) g2-own-checks $(addprefix check-final-layout-,$(G2_LEVELS)) \
+  g2-slvt-share g2-rail-survey
+G2_SLVT_LIMIT_PCT := 20
+.PHONY: signoff g2-layouts $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS)
 
 signoff: release-check
-	@$(MAKE) --no-print-directory handoff memory-views synth-dxb
-	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
+	@$(MAKE) --no-print-directory handoff memory-views synth-dxb g2-layouts
+	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS) \
+	  || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
 	@echo "sign-off: every level and every own check passed"
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+g2-layouts: $(foreach level,$(G2_LEVELS),gds-$(level) abstract-$(level))
+
+$(addprefix signoff-,$(LEVELS) $(G2_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
 
-$(addprefix check-final-layout-,$(LEVELS)): check-final-layout-%:
+$(addprefix check-final-layout-,$(LEVELS) $(G2_LEVELS)): check-final-layout-%:
 	@$(call own_used_spares,$*,build/$*/$(LAST_$*)/used_spares.txt)
 	@DATABASE=build/$*/$(LAST_$*)/$*.odb USED_SPARES=build/$*/$(LAST_$*)/used_spares.txt \
 	  $(MAKE) --no-print-directory check-layout-$*
@@ -584,9 +608,13 @@ $(addprefix check-final-layout-,$(LEVELS)): check-final-layout-%:
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v)
 
+g2-slvt-share:
+	$(PYTHON) scripts/slvt_share.py --limit $(G2_SLVT_LIMIT_PCT) $(foreach level,$(G2_LEVELS),build/$(level)/$(LAST_$(level))/$(level).v)
+
 # RELEASE 1.5 CHECKS
 include mk/feeds.mk
 include mk/vt_final_tests.mk
 include mk/gds_feeds_tests.mk
 OWN_CHECKS += own-rails own-gds-feeds own-ir-release
-OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release
+OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release own-test-slvt-share \
+  own-test-feed-rule

@@ -83,7 +83,8 @@ own-scan-dxb_slice own-scan-dxb: own-scan-%: $(SIM_CELL_MODELS)
 # the process monitor's keep-out.
 OWN_SPARE_DISTANCE_dxb_slice := 25
 OWN_SPARE_DISTANCE_dxb := 40
-OWN_SPARE_OPTIONS_dxb := --share-limits 0.8 1.2 --keep-out --block-lef build/dxb_slice/abstract/dxb_slice.lef
+OWN_SLICE_LEF ?= build/dxb_slice/abstract/dxb_slice.lef
+OWN_SPARE_OPTIONS_dxb = --share-limits 0.8 1.2 --keep-out --block-lef $(OWN_SLICE_LEF)
 
 own-spares:
 	@failed=0; \
@@ -277,7 +278,7 @@ OWN_KIT_LEFS = $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap
 # window's activity, with a log beside the report.
 own_block_power = CORNER=$(OWN_IR_BLOCK_CORNER) THREADS=$(OWN_THREADS) TOP=dxb BLOCK=dxb_slice \
   NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" TOP_SPEF=$(OWN_SPEF_dxb) BLOCK_SPEF=$(OWN_SPEF_dxb_slice) \
-  SDC_FILE=constraints/dxb/func.sdc ACTIVITY=$(1) SCOPE=dxb_tb/dut \
+  SDC_FILE=$(call own_sdc,func) ACTIVITY=$(1) SCOPE=dxb_tb/dut \
   MEMORY_VIEWS="$(OWN_MEMORY_VIEWS)" MEMORY_MW="$(OWN_MEMORY_MW)" REPORT=$(2) \
   $(OWN_TIMER) scripts/own/ir_block_power.tcl > $(basename $(2)).log 2>&1 \
   || { tail -5 $(basename $(2)).log; exit 1; }

@@ -16,6 +16,23 @@ dxb,setup_slack_ns,0.04196
 dxb,synth_cells,6757
 dxb,timed_endpoints,19126
 dxb,wire_length_um,131967
+dxb_g2,bench_cycles,3060
+dxb_g2,bench_route_samples_per_composite,56
+dxb_g2,bench_virus_end_ns,2505
+dxb_g2,bench_virus_start_ns,903
+dxb_g2,cell_area_um2,1760.35
+dxb_g2,core_area_um2,56011.8
+dxb_g2,die_area_um2,57503.5
+dxb_g2,excepted_endpoints,16
+dxb_g2,exceptions,12
+dxb_g2,hold_slack_ns,0.010813
+dxb_g2,max_delays_ns,0.833333
+dxb_g2,period_ns,0.833333
+dxb_g2,power_mw,112.242
+dxb_g2,setup_slack_ns,0.035076
+dxb_g2,synth_cells,7139
+dxb_g2,timed_endpoints,19122
+dxb_g2,wire_length_um,136771
 dxb_slice,bench_cycles,3060
 dxb_slice,bench_route_samples_per_composite,56
 dxb_slice,bench_virus_end_ns,2829
@@ -32,3 +49,19 @@ dxb_slice,setup_slack_ns,0.029778
 dxb_slice,synth_cells,20121
 dxb_slice,timed_endpoints,29569
 dxb_slice,wire_length_um,114677
+dxb_slice_g2,bench_cycles,3060
+dxb_slice_g2,bench_route_samples_per_composite,56
+dxb_slice_g2,bench_virus_end_ns,2505
+dxb_slice_g2,bench_virus_start_ns,903
+dxb_slice_g2,cell_area_um2,3734.17
+dxb_slice_g2,core_area_um2,8113.48
+dxb_slice_g2,die_area_um2,8328.24
+dxb_slice_g2,excepted_endpoints,0
+dxb_slice_g2,exceptions,5
+dxb_slice_g2,hold_slack_ns,0.010493
+dxb_slice_g2,period_ns,0.833333
+dxb_slice_g2,power_mw,20.8433
+dxb_slice_g2,setup_slack_ns,0.031931
+dxb_slice_g2,synth_cells,20901
+dxb_slice_g2,timed_endpoints,29569
+dxb_slice_g2,wire_length_um,115337

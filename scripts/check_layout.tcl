@@ -3,6 +3,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner SS
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/place/$level.odb"}]
 source flow/$level/setup.tcl
+if {![info exists design]} {
+  set design $level
+}
 read_db $database
 
 set block [ord::get_db_block]
@@ -92,7 +95,7 @@ proc index_of {inst word} {
 # clock tree, hold buffers and repair still add cells.
 set targets(dxb_slice) {ratio 2.0 utilization 54 placed_utilization {48 54} chains 4}
 set targets(dxb) {ratio 1.5 chains 20 channel 12.0 monitor 24.0}
-array set target $targets($level)
+array set target $targets($design)
 
 # OUTLINE
 set ratio [expr {$die_width / $die_height}]
@@ -170,7 +173,7 @@ foreach bterm [$block getBTerms] {
   if {[pin_layer_level $bterm] > $top_level} {
     lappend high_pins $name
   }
-  if {$level eq "dxb_slice"} {
+  if {$design eq "dxb_slice"} {
     set expected south
     if {[regexp {^(car_|cfg_)} $name]} {
       set group 0
@@ -202,7 +205,7 @@ verdict pin_edges [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "every pin on its edge"}]
 verdict pin_layers [expr {[llength $high_pins] == 0}] \
   [expr {[llength $high_pins] ? "above $top_layer: [lrange $high_pins 0 9]" : "all pins at or below $top_layer"}]
-if {$level eq "dxb_slice"} {
+if {$design eq "dxb_slice"} {
   set ordered [expr {[tcl::mathfunc::max {*}$span(0)] < [tcl::mathfunc::min {*}$span(1)] &&
                      [tcl::mathfunc::max {*}$span(1)] < [tcl::mathfunc::min {*}$span(2)]}]
   verdict pin_order $ordered "car_ and cfg_ west, clock and test in the middle, drn_ east"
@@ -260,7 +263,7 @@ proc check_memory_row {master word order} {
   return $memories
 }
 
-if {$level eq "dxb_slice"} {
+if {$design eq "dxb_slice"} {
   set route_table [check_memory_row fakeram_32x46 mem {0 1 2}]
   set banks [check_memory_row fakeregfile_32x46 bank {0 1 2 3}]
   set west_end [tcl::mathfunc::max {*}[lmap inst $route_table {[$inst getBBox] xMax}]]
@@ -521,7 +524,7 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
       break
     }
   }
-  if {$level eq "dxb" && $chain < 16} {
+  if {$design eq "dxb" && $chain < 16} {
     set wanted "u_slice[expr {$chain / 4}] [expr {$chain % 4}]"
     if {$through ne [list $wanted] || $flops > 0} {
       lappend chain_faults "chain $chain holds $flops flops and passes [expr {[llength $through] ? $through : {no slice}}], not $wanted alone"

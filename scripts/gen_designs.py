@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes designs/dxb.json and designs/dxb_slice.json from the RTL file lists."""
+"""Writes the designs of both speed grades from the RTL file lists."""
 import json
 import pathlib
 import sys
@@ -43,14 +43,15 @@ def file_list(name):
     return [line for line in lines if line and not line.startswith("#")]
 
 
-def bench(top_files, instance=None):
+def bench(top_files, instance=None, period_ns=None):
+    runs = BENCH_RUNS if period_ns is None else [f"{run} +period_ns={period_ns}" for run in BENCH_RUNS]
     entry = {
         "top": "dxb_tb",
         "files": top_files + BENCH_FILES,
         "inc": [],
         "data": [],
         "seconds": 40,
-        "plusargs": BENCH_RUNS,
+        "plusargs": runs,
     }
     if instance:
         entry["instance"] = instance
@@ -75,36 +76,44 @@ def design(top, files, clocks, reset, bench_entry, sdc, macros):
     }
 
 
+# Speed grade 1 runs the bench at its default period, and grade 2 at its own
+# clock in every run.
+GRADES = {"": (0.941176, None), "_g2": (0.833333, "0.833333")}
+
+
 def main():
     top_files = file_list("dxb.f")
     slice_files = file_list("dxb_slice.f")
     rest = [path for path in top_files if path not in slice_files]
 
-    clock_core = {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176}
-    clock_scan = {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
-    top = design(
-        "dxb",
-        top_files,
-        [clock_core, clock_scan],
-        {"port": "rst_n", "active": "low", "sync": False},
-        bench(top_files),
-        ["constraints/dxb/func.sdc"],
-        MACROS + ["dxb_slice"],
-    )
-    slice_design = design(
-        "dxb_slice",
-        slice_files,
-        [{"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176}],
-        {"port": "rst_n", "active": "low", "sync": True},
-        bench(rest + slice_files, "dut.u_slice0"),
-        ["constraints/dxb_slice/func.sdc"],
-        MACROS[:2],
-    )
+    designs = []
+    for suffix, (period, plusarg) in GRADES.items():
+        clock_core = {"port": "clk_core", "period_ns": period, "target_ns": period}
+        clock_scan = {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+        top = design(
+            "dxb",
+            top_files,
+            [clock_core, clock_scan],
+            {"port": "rst_n", "active": "low", "sync": False},
+            bench(top_files, period_ns=plusarg),
+            [f"constraints/dxb{suffix}/func.sdc"],
+            MACROS + ["dxb_slice"],
+        )
+        slice_design = design(
+            "dxb_slice",
+            slice_files,
+            [{"port": "clk", "period_ns": period, "target_ns": period}],
+            {"port": "rst_n", "active": "low", "sync": True},
+            bench(rest + slice_files, "dut.u_slice0", plusarg),
+            [f"constraints/dxb_slice{suffix}/func.sdc"],
+            MACROS[:2],
+        )
+        designs += [(f"dxb{suffix}", top), (f"dxb_slice{suffix}", slice_design)]
 
     out = ROOT / "designs"
     out.mkdir(exist_ok=True)
     status = 0
-    for name, data in (("dxb", top), ("dxb_slice", slice_design)):
+    for name, data in designs:
         text = json.dumps(data, indent=2) + "\n"
         path = out / f"{name}.json"
         if "--check" in sys.argv:

@@ -196,6 +196,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--design", help="the module that the level lays out, if its name is not the level's")
     parser.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, and the slice's for the top")
     parser.add_argument("--roots", nargs="+", required=True, help="the level's clock ports")
     parser.add_argument("--ir", nargs=2, metavar="NET=SCRIPT", required=True,
@@ -244,9 +245,10 @@ def main():
         modules = {}
         for path in arguments.netlist:
             modules.update(read_verilog(path))
-        if arguments.level not in modules:
-            raise RailError(f"no netlist holds {arguments.level}")
-        design = Design(modules[arguments.level], modules, read_lef_pins(arguments.lef))
+        top = arguments.design or arguments.level
+        if top not in modules:
+            raise RailError(f"no netlist holds {top}")
+        design = Design(modules[top], modules, read_lef_pins(arguments.lef))
         clocks = {plain(name) for name in clock_cells(design, arguments.roots)}
         if not clocks:
             raise RailError("the level has no clock cell")

@@ -1,0 +1,39 @@
+source flow/dxb/setup.tcl
+source flow/common/feed_rows.tcl
+set design dxb
+
+# LIBRARIES
+# The grade 2 slice's views, whatever the stage
+set slice_views build/dxb_slice_g2/abstract
+set block_lefs [list \
+  $platform/lef/fakeram_256x64.lef \
+  $slice_views/dxb_slice_g2.lef]
+
+proc block_libs {corner} {
+  return [list \
+    $::platform/lib/NLDM/fakeram_256x64.lib \
+    $::slice_views/dxb_slice_g2_$corner.lib]
+}
+
+# FLOORPLAN
+
+# Feed rule: every row ends at a strap pair, and the core straps stand at
+# grade 1's slice pitch of 2.7 um. At 5.4 um, grade 1's worst rail pieces read
+# 1.20 mV between two feeds at 1.0625 GHz, which would be about 1.36 mV at
+# 1.2 GHz.
+set feed_rule_rows 1
+set core_strap_pitch 2.7
+
+# CLOCK TREE
+# A memory's clock buffer may move two straps further to fit beside it in a row
+set memory_buffer_in_row 1
+# The memory clock buffers join nets one level above the leaves, and at 50
+# ps one of them reached 60.3 ps at SS (run r32), so the top's tree aims 20
+# ps under the limit, as the slice's does.
+set tree_max_slew 40
+
+# SCAN
+# Chains end on an ungated flop: at 416.7 ps for the test pins in func, a
+# chain end behind a clock gate, 42 ps after the mean arrival, left
+# scan_out[0] at -19.6 ps in flat timing (run r32).
+set chain_ends_ungated 1

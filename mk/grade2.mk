@@ -1,0 +1,185 @@
+# SPEED GRADE 2
+# The same RTL laid out afresh at clk_core 1.2 GHz, as two levels of their own
+# beside grade 1's. Each names the module that it lays out and reads its own
+# synthesis, constraints and settings; its level scripts in flow/LEVEL start
+# from those of the grade 1 level it is built like. Grade 1's release lists
+# and comparisons name grade 1's levels alone.
+G2_LEVELS := dxb_slice_g2 dxb_g2
+G2_STAGES := floorplan swap global stitch place clock route eco final spare spare_final
+
+DESIGN_dxb_slice_g2 := dxb_slice
+DESIGN_dxb_g2 := dxb
+BASE_dxb_slice_g2 := dxb_slice
+BASE_dxb_g2 := dxb
+design_of = $(or $(DESIGN_$(1)),$(1))
+
+# Spares and decap follow the final stage, as on grade 1's release 1.2.
+previous_spare_dxb_slice_g2 := final
+previous_spare_dxb_g2 := final
+LAST_dxb_slice_g2 := spare_final
+LAST_dxb_g2 := spare_final
+
+# SYNTHESIS
+# The top is synthesized with the slow view of the routed grade 2 slice.
+NETLIST_dxb_slice_g2 := build/dxb_slice_g2/synth/synth.v
+NETLIST_dxb_g2 := build/dxb_g2/synth/synth.v
+SYNTH_dxb_slice_g2 := synth-dxb_slice_g2
+SYNTH_dxb_g2 := synth-dxb_g2
+G2_SLICE_VIEWS := build/dxb_slice_g2/abstract
+BLOCK_VIEWS_dxb_slice_g2 :=
+BLOCK_VIEWS_dxb_g2 = $(call view_files,dxb_slice_g2,$(G2_SLICE_VIEWS))
+LAST_VIEWS_dxb_g2 = $(BLOCK_VIEWS_dxb_g2)
+
+# LAYOUT
+# A grade 2 stage also reads the level scripts of the grade 1 level whose
+# settings it starts from, and the feed rule's row trimming.
+G2_FLOW_INPUTS = $(if $(BASE_$(1)),$(wildcard flow/$(BASE_$(1))/*.tcl) flow/common/feed_rows.tcl)
+
+# GDS
+MACRO_LEFS_dxb_slice_g2 = $(MACRO_LEFS_dxb_slice)
+MACRO_LEFS_dxb_g2 = $(PLATFORM)/lef/fakeram_256x64.lef $(G2_SLICE_VIEWS)/dxb_slice_g2.lef
+BLOCK_GDS_dxb_slice_g2 :=
+BLOCK_GDS_dxb_g2 = build/dxb_slice_g2/$(LAST_dxb_slice_g2)/dxb_slice_g2.gds
+PICTURE_WIDTH_dxb_slice_g2 := 800
+PICTURE_WIDTH_dxb_g2 := 1200
+SPARE_BLOCK_GDS_dxb_g2 = $(BLOCK_GDS_dxb_g2)
+
+# PATH FAMILIES
+# The worst path of every endpoint, setup at SS and hold at FF, in each mode
+# at the placed, tree and routed stages, summed up by family.
+FAMILY_LEVELS ?= $(G2_LEVELS)
+FAMILY_STAGES ?= place clock route
+FAMILY_MODES ?= func bist
+FAMILY_OUT ?= build/families
+FAMILY_TITLE ?=
+
+path-families:
+	@failed=0; \
+	for level in $(FAMILY_LEVELS); do for mode in $(FAMILY_MODES); do \
+	  mkdir -p $(FAMILY_OUT)/$$level/$$mode; stages=""; \
+	  for stage in $(FAMILY_STAGES); do \
+	    LEVEL=$$level STAGE=families FROM_STAGE=$$stage SDC_FILE=constraints/$$level/$$mode.sdc \
+	    REPORT=$(FAMILY_OUT)/$$level/$$mode/$$stage.tsv THREADS=$(PNR_THREADS) \
+	    $(PNR) scripts/reports/path_families.tcl > $(FAMILY_OUT)/$$level/$$mode/$$stage.log 2>&1 \
+	      || { tail -5 $(FAMILY_OUT)/$$level/$$mode/$$stage.log; failed=1; }; \
+	    stages="$$stages --stage $$stage=$(FAMILY_OUT)/$$level/$$mode/$$stage.tsv"; \
+	  done; \
+	  $(PYTHON) scripts/reports/path_families.py --level $$level --title "$$mode mode$(if $(FAMILY_TITLE),$(comma) $(FAMILY_TITLE))" $$stages \
+	    --out $(FAMILY_OUT)/$$level/$$mode.txt > /dev/null || failed=1; \
+	  echo "path families: $(FAMILY_OUT)/$$level/$$mode.txt"; \
+	done; done; exit $$failed
+
+# The same for grade 1's own stages timed with grade 2's func constraints,
+# as the base line against which grade 2's synthesis and floorplan gained.
+# The top's released stages read the released slice's views.
+path-families-grade1:
+	@failed=0; \
+	$(foreach level,$(LEVELS), \
+	  out=$(FAMILY_OUT)/grade1_at_833/$(level)/func; mkdir -p $$out; stages=""; \
+	  for stage in $(FAMILY_STAGES); do \
+	    LEVEL=$(level) STAGE=families FROM_STAGE=$$stage SLICE_VIEWS=$(RELEASED_VIEWS) \
+	    SDC_FILE=constraints/$(level)_g2/func.sdc REPORT=$$out/$$stage.tsv THREADS=$(PNR_THREADS) \
+	    $(PNR) scripts/reports/path_families.tcl > $$out/$$stage.log 2>&1 || { tail -5 $$out/$$stage.log; failed=1; }; \
+	    stages="$$stages --stage $$stage=$$out/$$stage.tsv"; \
+	  done; \
+	  $(PYTHON) scripts/reports/path_families.py --level $(level) \
+	    --title "func mode, grade 1's stages timed at 833.333 ps" $$stages --out $$out.txt > /dev/null || failed=1; \
+	  echo "path families: $$out.txt";) \
+	exit $$failed
+.PHONY: path-families path-families-grade1
+
+# OWN CHECKS
+# The project's own checks of both final layouts, as for grade 1, on grade
+# 2's netlists, parasitics, constraints and sign-off runs, with the virus
+# run and the memories' power at 1.2 GHz. Flat timing is held to sign-off's
+# bar of zero slack until grade 2's release sets targets of its own.
+G2_OWN_OUT ?= build/own_g2
+G2_OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-spares own-flat-timing own-skew own-clock-slew own-ir-block own-ir
+g2_final = build/$(1)/$(LAST_$(1))/$(1)
+G2_OWN_SETTINGS = OWN_OUT=$(G2_OWN_OUT) OWN_PATCH_LIST_dxb= OWN_FLAT_SETUP_MIN_PS=0 OWN_FLAT_HOLD_MIN_PS=0 \
+  $(foreach level,dxb_slice dxb,OWN_NETLIST_$(level)=$(call g2_final,$(level)_g2).v \
+    OWN_DEF_$(level)=$(call g2_final,$(level)_g2).def OWN_SPEF_$(level)=$(call g2_final,$(level)_g2).spef \
+    OWN_SIGNOFF_$(level)=build/signoff/$(level)_g2 \
+    $(foreach mode,$(MODES),OWN_CLOCK_SDC_$(level)_$(mode)=constraints/$(level)_g2/$(mode).sdc)) \
+  $(foreach mode,$(MODES),OWN_SDC_$(mode)=constraints/dxb_g2/$(mode).sdc) \
+  OWN_SLICE_LEF=$(G2_SLICE_VIEWS)/dxb_slice_g2.lef OWN_BUMPS=signoff/dxb_g2.bumps.toml \
+  OWN_ACTIVITY=build/activity_g2 OWN_VIRUS_PERIOD_NS=0.833333 \
+  OWN_MEMORY_MW="fakeram_32x46 1.355 fakeregfile_32x46 1.355 fakeram_256x64 2.824"
+
+g2-own-checks:
+	@failed=""; \
+	for check in $(G2_OWN_CHECKS); do $(own_make) $$check $(G2_OWN_SETTINGS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "grade 2 own checks failed:$$failed"; exit 1; fi; \
+	echo "grade 2 own checks: all passed"
+.PHONY: g2-own-checks
+
+# SLVT SHARE
+# A flat netlist whose share is over grade 2's 20%, and one with two
+# modules, which is not flat and must not pass either.
+own-test-slvt-share:
+	$(call own_expect_failure,$(PYTHON) scripts/slvt_share.py --limit $(G2_SLVT_LIMIT_PCT) \
+	  tests/cases/own/slvt/over.v,$(OWN_TEST_OUT)/slvt_over.log,over the limit of 20%)
+	$(call own_expect_failure,$(PYTHON) scripts/slvt_share.py --limit $(G2_SLVT_LIMIT_PCT) \
+	  tests/cases/own/slvt/two_modules.v,$(OWN_TEST_OUT)/slvt_modules.log,where a flat netlist has one)
+.PHONY: own-test-slvt-share
+
+# FEED RULE
+# Grade 2's rails after the clock stage and on the final layouts: no piece
+# that carries a clock cell has one beyond its outermost feed, and none drops
+# over 1 mV along it at 1.25 times the virus power. The cells draw the power
+# of their level's grade 2 sign-off run, the clock stage's by name, and the
+# top's clock cells are traced through the grade 2 slice's final netlist.
+G2_RAIL_OUT ?= build/rails_g2
+G2_RAIL_STAGES = clock $(LAST_$(1))
+RAIL_LEFS_dxb_slice_g2 = $(RAIL_LEFS_dxb_slice)
+RAIL_LEFS_dxb_g2 = $(filter-out $(RAIL_TECH_LEF),$(CELL_LEFS)) $(MACRO_LEFS_dxb_g2)
+RAIL_ROOTS_dxb_slice_g2 := clk
+RAIL_ROOTS_dxb_g2 := clk_core scan_clk
+g2_rail_block_netlist = $(if $(filter dxb_g2,$(1)),$(call g2_final,dxb_slice_g2).v)
+
+g2-rail-survey:
+	@failed=0; \
+	$(foreach level,$(G2_LEVELS),$(foreach stage,$(call G2_RAIL_STAGES,$(level)), \
+	  out=$(G2_RAIL_OUT)/$(level)/$(stage); mkdir -p $$out; netlist=build/$(level)/$(stage)/$(level).v; \
+	  if [ ! -f $$netlist ]; then netlist=$$out/$(level).v; \
+	    LEVEL=$(level) STAGE=netlist FROM_STAGE=$(stage) SDC_FILE=$(call flow_sdc,$(level)) NETLIST_OUT=$$netlist \
+	    THREADS=$(PNR_THREADS) $(PNR) flow/common/netlist.tcl > $$out/netlist.log 2>&1 \
+	    || { tail -5 $$out/netlist.log; failed=1; }; fi; \
+	  $(call rail_survey,$(level),build/$(level)/$(stage)/$(level).def,$$netlist $(call g2_rail_block_netlist,$(level)),$\
+	    build/signoff/$(level),$$out,--design $(DESIGN_$(level))) > $$out/survey.log 2>&1 \
+	    || { tail -5 $$out/survey.log; failed=1; }; \
+	  $(PYTHON) scripts/eco/feed_rule.py --table $$out/survey.tsv --bar-mv $(RAIL_BAR_MV) --label "$(level) $(stage)" \
+	    > $$out/feed_rule.txt; status=$$?; head -1 $$out/feed_rule.txt; tail -1 $$out/feed_rule.txt; \
+	  [ $$status -eq 0 ] || failed=1;)) \
+	exit $$failed
+
+# A table with a clock cell beyond a piece's outermost feed and a piece over
+# the bar (two of release 1.5's top), one with the second alone, and a table
+# cut short must fail, and two good pieces of the same table must pass.
+FEED_RULE_CASES := tests/cases/eco/feed_rule
+feed_rule_case = $(PYTHON) scripts/eco/feed_rule.py --table $(FEED_RULE_CASES)/$(1).tsv --bar-mv $(RAIL_BAR_MV) --label $(1)
+
+own-test-feed-rule:
+	$(call own_expect_failure,$(call feed_rule_case,release_1_5_top),$(OWN_TEST_OUT)/feed_rule_top.log,one-ended: VDD y 96.390)
+	$(call own_expect_failure,$(call feed_rule_case,over_bar),$(OWN_TEST_OUT)/feed_rule_over.log,over the bar: VDD y 121.230)
+	$(call own_expect_failure,$(call feed_rule_case,cut_row),$(OWN_TEST_OUT)/feed_rule_cut.log,where the header has 22)
+	@$(call feed_rule_case,good) > $(OWN_TEST_OUT)/feed_rule_good.log || { echo "$@: the good table failed"; exit 1; }
+	@echo "$@: the good table passes: $$(head -1 $(OWN_TEST_OUT)/feed_rule_good.log)"
+.PHONY: g2-rail-survey own-test-feed-rule
+
+# LEAKAGE AND POWER
+# A report, not a check: the standard cells' leakage of grade 2's final
+# netlists against release 1.5's, which the release check holds to their
+# hashes, as the grade's cost.
+G2_LEAKAGE_OUT ?= $(G2_OWN_OUT)/leakage
+
+g2-leakage: $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v) \
+  $(foreach level,$(G2_LEVELS),$(call g2_final,$(level)).v)
+	@mkdir -p $(G2_LEAKAGE_OUT)
+	@$(PYTHON) scripts/own/leakage.py --slice-netlist build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.v \
+	  --top-netlist build/dxb/$(LAST_dxb)/dxb.v --corners $(LEAKAGE_CORNERS) \
+	  --report $(G2_LEAKAGE_OUT)/release_1.5.txt --tsv $(G2_LEAKAGE_OUT)/release_1.5.tsv > /dev/null
+	@$(PYTHON) scripts/own/leakage.py --slice-netlist $(call g2_final,dxb_slice_g2).v \
+	  --top-netlist $(call g2_final,dxb_g2).v --corners $(LEAKAGE_CORNERS) --before $(G2_LEAKAGE_OUT)/release_1.5.tsv \
+	  --report $(G2_LEAKAGE_OUT)/report.txt --tsv $(G2_LEAKAGE_OUT)/leakage.tsv
+.PHONY: g2-leakage
