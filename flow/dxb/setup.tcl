@@ -1,20 +1,24 @@
 # LIBRARIES
 # The released stages read the released slice's views, and the rest the
-# new ones.
-if {[info exists ::env(SLICE_VIEWS)]} {
-  set slice_views $::env(SLICE_VIEWS)
-} else {
-  set slice_views build/dxb_slice/abstract
+# new ones. A speed grade's top names its own slice's views before it reads
+# these settings.
+if {![info exists slice_views]} {
+  if {[info exists ::env(SLICE_VIEWS)]} {
+    set slice_views $::env(SLICE_VIEWS)
+  } else {
+    set slice_views build/dxb_slice/abstract
+  }
+  set slice_view dxb_slice
 }
 set block_lefs [list \
   $platform/lef/fakeram_256x64.lef \
-  $slice_views/dxb_slice.lef]
+  $slice_views/$slice_view.lef]
 
 # The delay memory has one view, which serves every corner.
 proc block_libs {corner} {
   return [list \
     $::platform/lib/NLDM/fakeram_256x64.lib \
-    $::slice_views/dxb_slice_$corner.lib]
+    $::slice_views/${::slice_view}_$corner.lib]
 }
 
 # FLOORPLAN

@@ -1,19 +1,11 @@
-source flow/dxb/setup.tcl
-source flow/common/feed_rows.tcl
-set design dxb
-
 # LIBRARIES
 # The grade 2 slice's views, whatever the stage
 set slice_views build/dxb_slice_g2/abstract
-set block_lefs [list \
-  $platform/lef/fakeram_256x64.lef \
-  $slice_views/dxb_slice_g2.lef]
+set slice_view dxb_slice_g2
 
-proc block_libs {corner} {
-  return [list \
-    $::platform/lib/NLDM/fakeram_256x64.lib \
-    $::slice_views/dxb_slice_g2_$corner.lib]
-}
+source flow/dxb/setup.tcl
+source flow/common/feed_rows.tcl
+set design dxb
 
 # FLOORPLAN
 
