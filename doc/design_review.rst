@@ -280,3 +280,47 @@ The change for release 1.5, second feeds for supply rails fed from one end, was 
      - ``make rail-survey`` on release 1.4's layouts (run r30) and its bad inputs ``own-test-rails`` (a rail piece without a feed, a DEF without special nets, a rail point cut in half, and release 1.4's top against the feed stage's list), and ``make own-rails`` on the final layouts, see runs r30 and r31
 
 One minor finding was taken up as well. A target that no IR figure rises can fail by one rounding step (about 7 uV) where a strap gains load, so it reads that no figure rises by more than 0.005% of the supply, and any that rises is named with its cause. ``make own-ir-release`` compares all 20 IR figures with release 1.4's at the precision that each report prints, names each that rises, and fails on a rise over 0.005% (its bad input lowers one of release 1.4's figures).
+
+Review of the release 2.0 change
+--------------------------------
+
+The change for release 2.0, a second speed grade, was reviewed as it was first proposed: both levels implemented afresh at 833.333 ps as ``dxb_slice_g2`` and ``dxb_g2`` with release 1.5's function cycle for cycle, four levers of timing closure judged at placement with SLVT up to 28%, the RTL and the outlines frozen after the first full pass whether or not it was clean, carriers at 150 MS/s, and release 1.5's feed rule built into the floorplan. One reviewer worked cases through the proposal against the requirements and release 1.5 as landed. The change was fixed as each row states. Its rows are marked 8.n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 8.1
+     - The first lever, synthesis for the new period, changes the synthesis script, whose hash is in every synthesis stamp, release 1.0's start and release 1.1's synthesis among them. The feed rule and the moved chain ends change floorplan and scan scripts that grade 1 shares, and in run r28 one change to the shared flow rebuilt every stage of both levels. New levels in the level list would also enter release 1.4's list, the mask and feed comparisons, the rail survey and the clock moves. ``make release-check`` runs first in ``make signoff``, so any such drift stops the run before either grade is judged, and release 1.5 had no hash list to hold it to.
+     - Serious
+     - ``release/1.5/SHA256SUMS`` holds both levels' DEF, netlist, SPEF and GDS and their views from run r31's clean build of commit 2ca2e49, and ``make release-check`` checks it after releases 1.0 to 1.4 before any grade 2 commit lands. Grade 2's settings, stage lists, synthesis settings and floorplan changes stand in files and level-keyed variables of its own, and the release lists and comparisons name grade 1's levels alone. A change to a shared script, the synthesis script or the Makefile lands only after ``make release-check`` passes on it.
+     - ``make release-check`` (releases 1.0 to 1.5), first in every ``make signoff`` and in the release run of release 2.0, and its bad input with a changed release 1.5 hash (``own-test-release-start``)
+   * - 8.2
+     - Placed timing does not predict the tree. In run r31 the slice went from -22.5 ps placed to +31.5 ps after the clock stage's repair, and the top from +21.0 to -40.3 ps, and sign-off's worst slice path carries 32.9 ps of skew against it. Memory clock pins, clock-gate enables and the ports' reference at the mean clock arrival exist only after the clock stage, so a lever or a decision to restructure taken at placement can pass the 5% gate and then lose 60 ps at the tree.
+     - Serious
+     - Placed setup within 5% of the period stays the first gate. Every lever and the decision to restructure are judged on the clock stage's repaired timing and confirmed by the first routed pass in sign-off, and the memory, clock-gate, port and BIST paths are listed from the clock stage.
+     - The trial's run record, with placed, post-tree and routed sign-off slack per path family and each lever's gain (``make path-families``, against release 1.5's stages timed at 833.333 ps by ``make path-families-grade1``), see runs r32 and r33. Synthesis for the new period was the only lever used: the slice's gain and mixer first stage went from -130.3, -76.3 and -72.6 ps (release 1.5's stages, placed, after the tree and routed) to -9.1, +28.5 and +26.9 ps, and the top's ports read -23.2, -3.3 and +8.0 ps in the flow's timer against +35.1 ps in sign-off.
+   * - 8.3
+     - The proposal could spend SLVT up to 28% to reach the 5% gate, then freeze the RTL and take the outlines as die-area goals after a first pass that was not clean. Closure would still have to find the remaining slack and the gap between the flow's timer and sign-off with only sizing and buffering left, while the cells grow 8 to 24% by the final layout inside a fixed outline. Release 1.0 was frozen only after run r03 met timing in every mode and corner.
+     - Serious
+     - Grade 2's RTL and outlines are frozen only after a routed pass meets setup and hold in sign-off in every mode and corner with SLVT at or below 20% per level, and the die-area goals are taken from that pass.
+     - The routed pass's sign-off timing in every mode and corner and its SLVT share per level, recorded before the freeze, see runs r32 and r33: ``SIGNOFF PASS`` on both levels, setup +31.9 and +35.1 ps at SS and hold +10.5 and +10.8 ps at FF in func and bist (shift hold +10.5 and +10.8 ps), SLVT 10.55% and 9.49% (``make g2-slvt-share`` holds them to 20%)
+   * - 8.4
+     - At 1.2 GHz a clock leaf buffer draws about 27 uA at 1.25 times the virus power, against 24 uA at 1.0625 GHz. The 13 rail pieces of release 1.5's top that read up to 1.20 mV between two feeds 5.4 um apart would read about 1.36 mV, and every piece now over 0.89 mV would cross the 1 mV rule. A second feed at a free end does not help these pieces.
+     - Serious
+     - The top's core straps on M5 and M6 stand every 2.7 um and the slice's every 2.16 um, every row piece ends at a strap pair from the first floorplan, and each memory's clock buffer stands whole beside a strap (Blenheim-DXB specification, Speed grade 2). The rail survey runs after the clock stage and on the final layouts, and the straps are judged for timing and routing at global route.
+     - ``make g2-rail-survey`` on grade 2's clock-stage database and final layouts, with no clock-carrying piece fed from one end and none over 1 mV along it at 1.25 times the virus power, and its bad inputs in ``own-test-feed-rule``, see runs r32 and r33: worst 0.583 mV in the slice and 0.646 mV in the top after the clock stage and on the final layouts, with no clock cell beyond any piece's outermost feed. At grade 1's 2.7 um the slice read 1.078 mV, and the slice's straps now stand every 2.16 um
+   * - 8.5
+     - Eight beats of 150 MS/s make 1,200.0 M beats a second against a 1,200.0 MHz clock, so the stream never idles, where grade 1 keeps 94 ppm of idle beats (132.8 MS/s against 1062.5 MHz / 8). The stream has no backpressure, so a source 1 ppm fast of ``clk_core`` loses a frame about every 6.7 ms.
+     - Serious
+     - Grade 2 serves carriers up to 149.985 MS/s, which is ``clk_core`` / 8 less grade 1's 94 ppm, and a 150.000 MS/s source must be locked to the reference of ``clk_core``. The specification and the integration notes both state it.
+     - The bench's long runs with idle cycles at grade 1's rate, unchanged, since the testbench is locked, and the specification's rate table (Speed grade 2)
+
+Four minor findings were taken up as well. Sign-off's clock check holds the top's port registers within 5% of the period of the mean clock arrival, 41.7 ps at 833.333 ps, where release 1.5's top reads 36.9 ps, so grade 2's top tree is built to that window, and it reads 21.3 ps at SS in func (run r32). The figures behind the proposal were corrected from run r31's reports. The slice's worst path takes 834.5 ps from the launch clock pin to its endpoint in sign-off (830.2 ps in the flow's timer). Chain 6 at ``scan_out[6]`` reads +19.9 ps in the flow's timer and +46.7 ps in sign-off against 470.6 ps, which would be about -34 and -7 ps against 416.7 ps. Chain 0 at slice 0's ``scan_in[0]`` would read about -12 ps in sign-off. ``bist_done`` and ``bist_fail`` are held to 50% of ``clk_core`` in bist, not of the scan clock. Grade 2's limits stood in the lock from the start, so sign-off's lock check failed until they were copied into ``signoff/``.
+
+The budgets that the reviewer recomputed close, and the trial confirmed them (run r32): the whole block reads 1.106% on VDD at 1.25 times the virus power, every port budget is met in sign-off, and the outlines held. At 1.2 GHz dynamic power scales by 1.129, which takes the whole block's drop from 1.192% to about 1.35% at 1.25 times the virus power, against 3% per rail and 2% at clock cells. The composite output leaves 363 ps and the carrier input 458 ps from the clock edge. Hold does not depend on the period. The slice's outline grows with its final area at 54%, and the top's outline follows the slices, the band and the channels of at most 12 um.

@@ -1,7 +1,37 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12. A second speed grade at 1.2 GHz is in work (Speed grade 2 below).
+
+Speed grade 2
+-------------
+
+A second speed grade, at ``clk_core`` 1.2 GHz (833.333 ps), is in work as release 2.0 (Blenheim-DXB specification, Speed grade 2). It is the same RTL laid out afresh, with release 1.5's function, ports, latency and throughput, so all that the interface document states in cycles of ``clk_core`` holds for it. Its outline is 293.76 x 195.75 um (grade 1: 288.36 x 192.24 um), with the pins on the same edges in the same order as at grade 1. The outline and the RTL are frozen from the first routed pass of the grade, which met setup and hold in sign-off in every mode and corner (runs r32 and r33).
+
+Grade 2 serves carriers up to 149.985 MS/s, against 132.8 MS/s at grade 1. At 150.000 MS/s the eight beats of each sample fill every cycle of the 1.2 GHz clock, and the stream has no backpressure, so a source 1 ppm fast of ``clk_core`` loses a frame about every 6.7 ms. A 150.000 MS/s source must be locked to the reference of ``clk_core``.
+
+The port budgets are the same absolute figures as at grade 1, so less of the cycle is left inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, as delay outside the block
+     - Left inside at 833.333 ps
+   * - ``s_axis_car_*``
+     - 375 ps input delay in func and bist
+     - 458.3 ps
+   * - ``m_axis_cmp_*``
+     - 470 ps output delay in func and bist
+     - 363.3 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 50% of ``scan_clk`` in shift, 50% of ``clk_core`` (416.7 ps) in the other modes
+     -
+   * - ``bist_done``, ``bist_fail``
+     - 50% of ``clk_core`` in bist (416.7 ps)
+     -
+
+The budgets are counted from the mean clock arrival at the registers, with the same drivers and loads as at grade 1 (Port budgets). Grade 2's hand-off views, its timing figures and its virus activity at 0.833333 ns come with release 2.0, and none is handed off yet. Grade 1's release 1.5 views do not change, and ``make release-check`` checks both levels' DEF, netlist, SPEF and GDS and their views against ``release/1.5/SHA256SUMS`` (from run r31), first in every ``make signoff``.
 
 Release 1.5
 -----------

@@ -18,7 +18,7 @@ All functional ports are synchronous to ``clk_core`` and sampled or driven on it
    * - ``clk_core``
      - in
      - 1
-     - Functional clock, 1.0625 GHz (941.176 ps)
+     - Functional clock, 1.0625 GHz (941.176 ps); 1.2 GHz (833.333 ps) in speed grade 2
    * - ``rst_n``
      - in
      - 1
@@ -377,3 +377,5 @@ Revision 1.3 adds a configuration lock to the decoder of ``dxb``. The packet che
 Revision 1.4 swaps standard cells of both levels to higher thresholds to save leakage and changes nothing that this document describes.
 
 Revision 1.5 adds second feeds to supply rails of the top that were fed from one end, in supply metal alone, and changes nothing that this document describes.
+
+Revision 2.0 adds speed grade 2, in which ``clk_core`` runs at 1.2 GHz. Everything that this document states in cycles holds for it unchanged. The stream has no backpressure, so at grade 2 each carrier may run at up to 149.985 MS/s, and a source at 150.000 MS/s must be locked to the reference of ``clk_core`` (Blenheim-DXB specification, Speed grade 2).

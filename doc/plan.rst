@@ -3,7 +3,7 @@ Blenheim-DXB specification
 
 Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end. Sixteen carriers arrive on one 72-bit AXI4-Stream. For each of sixteen remotes the block builds one composite signal from up to 28 routes, each route taking one carrier, shifting it in frequency with its own NCO, scaling it by a complex gain and adding it at a fine delay of up to 24 samples. A per-remote delay of up to 255 samples follows, and the sixteen composites leave on a second 72-bit stream. A head-end holds two of these blocks, one per 16 remotes.
 
-The block runs on one functional clock, ``clk_core`` at 1.0625 GHz (941.176 ps), in ASAP7. It is built as two levels: four copies of the hardened slice ``dxb_slice`` under the top ``dxb``. What is seen at the ports is specified in the Blenheim-DXB interface document, which this specification does not repeat.
+The block runs on one functional clock, ``clk_core`` at 1.0625 GHz (941.176 ps), in ASAP7. It is built as two levels: four copies of the hardened slice ``dxb_slice`` under the top ``dxb``. A second speed grade runs the same design at 1.2 GHz (Speed grade 2). What is seen at the ports is specified in the Blenheim-DXB interface document, which this specification does not repeat.
 
 Frames and rates
 ----------------
@@ -367,6 +367,161 @@ The feed stage (``feed``) follows release 1.4's ``vt_final`` and draws special w
 
 The slice's free ends that take a feed all face a memory, so the slice's layout, netlist and views stay release 1.4's byte for byte and only the top changes. Release 1.4's routed layouts of both levels and the slice views are rebuilt from committed files and checked against ``release/1.4/SHA256SUMS`` after the checks of releases 1.0 to 1.3 (``make release-check``). Sign-off's ``[frozen]`` table on the top compares the final layout with release 1.4's, keeping the logic, the base layers, the placement, the pins, their order, the outline and every routing and via layer, with VDD and VSS excepted by name, since a via counts on its bottom and top metal. The slice's final layout is release 1.4's own file, which the hash check proves, and sign-off takes no frozen start that equals the final layout, so the slice's table stays against release 1.3 as in release 1.4. ``make gds-feeds`` compares each level's GDS with release 1.4's cell by cell: the top cell against the top's feed boxes and the slice cell against the slice's, which are none. Its list of the layers that changed is the hand-off's mask list. The stage times every mode at SS, TT and FF again on its own extraction, and fails if any scene loses more than a picosecond of setup or hold.
 
+Speed grade 2
+~~~~~~~~~~~~~
+
+A second speed grade runs ``clk_core`` at 1.2 GHz (833.333 ps). It implements the same RTL afresh as two new levels, ``dxb_slice_g2`` and ``dxb_g2``, which lay out the modules ``dxb_slice`` and ``dxb``. Each has its own synthesis, constraints for func, shift and bist and for the flow, settings, sign-off configuration and limits. Its locked limits are grade 1's with ``clk_core`` at 0.833333 ns and no die-area goal, and its die-area goals stand in its sign-off configurations from its freeze (Timing closure and freeze below). The function, latency and throughput are release 1.5's cycle for cycle, so all that the interface document states in cycles holds for both grades. Grade 2 is released as release 2.0.
+
+Grade 1, the levels ``dxb_slice`` and ``dxb`` at 1.0625 GHz, stays as released in release 1.5 (commit 2ca2e49, run r31). ``release/1.5/SHA256SUMS`` holds both levels' DEF, netlist, SPEF and GDS and their views from run r31, and ``make release-check`` checks them after releases 1.0 to 1.4, first in every ``make signoff``. Grade 2's settings, stage lists, synthesis settings and floorplan changes stand in files and level-keyed variables of its own, and the release lists and comparisons name grade 1's levels alone. A change to a shared script, the synthesis script or the Makefile lands only after ``make release-check`` passes on it, because a drift there stops the sign-off of both grades.
+
+Rates
+^^^^^
+
+A frame is eight beats at both grades, and the stream has no backpressure, so the clock must carry eight beats for every carrier sample with some idle cycles to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_core``
+     - Period
+     - Frame rate limit (``clk_core`` / 8)
+     - Carrier rate served
+     - Idle share
+   * - 1
+     - 1.0625 GHz
+     - 941.176 ps
+     - 132.8125 M frames/s
+     - up to 132.8 MS/s
+     - 94 ppm, one cycle in about 10,625
+   * - 2
+     - 1.2 GHz
+     - 833.333 ps
+     - 150.000 M frames/s
+     - up to 149.985 MS/s
+     - 100 ppm, one cycle in 10,000
+
+Grade 2's rate is 150.000 MS/s less grade 1's 94 ppm (149.9859 MS/s), rounded down, so it keeps at least grade 1's idle share. A carrier at 150.000 MS/s would need 8 x 150.000 = 1,200.0 M beats a second from a 1,200.0 MHz clock, and the stream would never idle. A source 1 ppm fast of ``clk_core`` would then send 1,200 beats a second more than the block takes and lose a frame about every 6.7 ms. A 150.000 MS/s source must therefore be locked to the reference of ``clk_core``.
+
+Clock and budgets
+^^^^^^^^^^^^^^^^^
+
+The port budgets are the requirements' absolute figures, so the time left inside the block shrinks with the period. The slice's share of its carrier, configuration and drain ports is set again for the shorter cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade 1
+     - Grade 2
+   * - ``clk_core`` period in func and bist
+     - 941.176 ps
+     - 833.333 ps
+   * - Carrier input delay in func and bist, and what it leaves inside
+     - 375 ps, 566.2 ps
+     - 375 ps, 458.3 ps
+   * - Composite output delay in func and bist, and what it leaves inside
+     - 470 ps, 471.2 ps
+     - 470 ps, 363.3 ps
+   * - Scan pins in shift
+     - 50% of ``scan_clk``
+     - 50% of ``scan_clk``
+   * - ``bist_done`` and ``bist_fail`` in bist, and the test pins in func
+     - 470.6 ps
+     - 416.7 ps
+   * - Slice's carrier, configuration and drain ports, the top's side and the slice's
+     - 600 ps and 341 ps
+     - 500 ps and 333 ps
+   * - Top's port registers around the mean clock arrival (5% of the period, sign-off's clock check)
+     - 47.1 ps
+     - 41.7 ps
+
+Release 1.5's top reads 36.9 ps in that last check (run r31), so grade 2's top tree is built to the narrower window. At a 60 ps clock transition the flops' and clock gates' minimum pulse widths at SS (69 and 60 ps) stay far below the half period of 416.7 ps.
+
+Everything else is as in release 1.5 and is given in full in the sections named:
+
+- uncertainty of 30 ps for setup and 10 ps for hold, SS at 0.63 V and 100 C with OCV derates, and hold also at FF (Clocks, modes and reset)
+- SLVT at most 28% of cells per level, skew at most 100 ps through the hierarchy (Clock skew) and clock transition at most 60 ps (Clock transition)
+- a 2:1 slice at 54% utilization, a 1.5:1 top with channels of at most 12 um, the pin edges, the routing layers, the monitor keep-out and the bumps (Floorplan, Power grid and IR drop)
+- static IR drop of at most 3% per rail and 2% at any clock cell at 1.25 times the virus power, with the shares of 0.6% for a slice and 1.8% for the top at the virus power (Power grid and IR drop)
+- full scan, clock gating and memory BIST, shown on the final netlists (Scan and clock gating, Memory BIST)
+- a latency of L + 14 = 54 cycles, equal for every route (Latency), and 56 route-samples per composite sample (Sizing and LANES)
+
+Power at 1.2 GHz
+^^^^^^^^^^^^^^^^
+
+Dynamic power scales with the clock, by 1.2 / 1.0625 = 1.129. The virus run of grade 2 takes ``+period_ns=0.833333``, as every bench run of the grade 2 designs does, so its activity and sign-off's power are at the grade's own clock. Memory power for IR is the requirements' estimate scaled by the same factor: 1.355 mW per 32 x 46 and 2.824 mW per 256 x 64 (1.2 and 2.5 mW at grade 1). It is an estimate, and so is every IR figure that rests on it. Scaled alike, release 1.5's worst whole-block drop of 1.192% (run r31) would become about 1.35% at 1.25 times the virus power, against 3% per rail and 2% at clock cells. Grade 2's own analysis (``make own-ir-block`` with grade 2's settings, run r32) reads 1.106% on VDD and 1.072% on VSS at 1.25 times the virus power, at slice clock buffers, with the whole block at 124.4 mW at TT. The top's denser straps take up the difference.
+
+Floorplan of grade 2
+^^^^^^^^^^^^^^^^^^^^
+
+Grade 2 follows the feed rule of the Floorplan section from its first floorplan. The rows are cut around the macros first. Every row piece, and so both rails on it, is then shortened at both ends to the site just beyond a core strap pair (a VSS strap, then VDD 0.192 um east of it, each 0.12 um wide), so that no rail runs past its last feed. A piece that holds no whole pair is removed. The pairs are centred in the core, so that the rows lose as little at the core's west and east edges as the pitch allows.
+
+The strap pitch is set from the 1.2 GHz currents. At 1.2 GHz a clock leaf buffer draws about 27 uA at 1.25 times the virus power, against 24 uA at grade 1, and the drop along a rail beside a buffer grows with its distance to the nearest feed. The top's core straps on M5 and M6 stand every 2.7 um, where grade 1's top has 5.4 um: at 5.4 um the worst rail pieces of grade 1's top read up to 1.20 mV between two feeds at 1.0625 GHz (run r31), about 1.36 mV at 1.2 GHz. The slice's straps stand every 2.16 um. At grade 1's 2.7 um, a clock buffer midway between two pairs read 1.011 mV and a register file's clock buffer at a row's end 1.078 mV along the rail (run r32). Each memory's clock buffer stands centred on the nearest VDD strap where it fits whole in the row, up to two pitches further than the nearest strap, since at a row's end legalizing left the buffer's middle up to a micron from its feed. The rail survey of grade 2 (``make g2-rail-survey``) runs on the clock stage's database and on the final layouts of both levels, and fails on any clock-carrying piece with a clock cell beyond its outermost feed and on any piece over 1 mV along it. In run r32 the worst pieces read 0.583 mV in the slice and 0.646 mV in the top, and no piece of either level has a clock cell beyond its outermost feed.
+
+Outside shift the test pins are timed at half of ``clk_core``, 416.7 ps at grade 2. In release 1.5 (run r31) chain 6 read +46.7 ps at ``scan_out[6]`` against 470.6 ps in sign-off, which would be about -7 ps at 416.7 ps, and chain 0 at slice 0's ``scan_in[0]`` about -12 ps. The test pins stay in the south channel, as the requirements place them. The scan stitch starts each chain at the flop nearest its scan input and ends it at the ungated flop nearest its scan output, at both levels. A chain end behind a clock gate is clocked up to 42 ps after the mean arrival that the budget counts from, and in run r32 such an end left ``scan_out[0]`` at -19.6 ps in flat timing. The top's flow constraints time the scan pins at half of ``clk_core`` too, so repair buffers the long wires from the northern slices. In sign-off (run r32) ``scan_in[0]`` to slice 0 reads +35.1 ps and ``scan_out[6]`` +48.1 ps.
+
+The first synthesis at 833 ps (run r32) gave 3,039.8 um2 of standard cells in 20,908 cells for the slice, 2.5% over grade 1's 2,965.8 um2. Grade 1's cells grew 19% from synthesis to the first full pass (runs r01 and r03). With 3 points more for the shorter cycle and 648 um2 of macros and taps, 54% needs a core of about 8,070 um2. 235 rows of 2,370 sites make a 2:1 die of 129.06 x 64.53 um. The top's outline follows from the slices, the band and three channels of 11.88 um. It is 2 x 129.06 + 3 x 11.88 = 293.76 um wide and, at 1.5:1 in whole rows, 195.75 um high. The first routed pass kept both outlines. Its utilization is sign-off's, cells over the rows that remain after trimming:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Ratio
+     - Channels
+     - Utilization (run r32)
+   * - ``dxb_slice_g2``
+     - 129.06 x 64.53 um, 8,328.2 um2
+     - 2.0:1
+     - pin channels of 14.04 um between facing memories
+     - 54.0%
+   * - ``dxb_g2``
+     - 293.76 x 195.75 um, 57,503.5 um2
+     - 1.5:1
+     - 11.86 to 11.92 um
+     - 73.0%, the slices counted as macros
+
+Timing closure and freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We close timing with these levers, in order:
+
+1. synthesis for the new period
+2. placement of the lane cones
+3. SLVT, at or below 20% of cells per level
+4. only where a report shows that the first three cannot reach it, a restructure of one stage within its own cycle, which keeps every register's cycle and with it the function and the latency
+
+Placed setup within 5% of the period stays the first gate, but placed timing does not predict the tree (Blenheim-DXB design review, row 8.2). Memory clock pins, clock-gate enables and the ports' reference at the mean clock arrival exist only after the clock stage. Path families, the memory, clock-gate enable, port and BIST paths among them, are therefore read on the clock stage's repaired timing, and every lever and the decision to restructure are judged there and confirmed by the first routed pass in sign-off. ``make path-families`` gives each family's placed, post-tree and routed sign-off slack.
+
+Grade 2's RTL freeze and its outlines follow only from a routed pass that meets setup and hold in sign-off in every mode and corner with SLVT at or below 20% per level. The die-area goals are taken from that pass's outlines. The SLVT bar leaves 8 points under the limit for the repair after freeze.
+
+Synthesis for the new period was the only lever needed. Neither synthesis relaxed its clock, and the first routed pass of run r32 met setup and hold in sign-off in every mode and corner on both levels, so the placement of the lane cones, more SLVT and a restructure were not tried. ``make path-families`` gives each family's worst slack at placement, after the tree and routed, in the flow's timer with each mode's sign-off constraints, and ``make path-families-grade1`` times release 1.5's own stages with grade 2's constraints as the base line. On release 1.5's slice at 833.333 ps the gain and mixer first stage reads -130.3 ps placed, -76.3 ps after the tree and -72.6 ps routed, and on grade 2's slice -9.1, +28.5 and +26.9 ps (run r32, Blenheim-DXB design review, row 8.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, first routed pass (run r32)
+     - ``dxb_slice_g2``
+     - ``dxb_g2``
+   * - Setup slack at SS, func and bist
+     - +31.9 ps
+     - +35.1 ps
+   * - Hold slack, worst corner (FF), func and bist
+     - +10.5 ps
+     - +10.8 ps
+   * - Hold slack in shift, worst corner (FF)
+     - +10.5 ps
+     - +10.8 ps
+   * - SLVT share
+     - 10.55%
+     - 9.49%
+   * - Flat setup and hold across the hierarchy
+     - +9.9 and +10.7 ps, whole block
+     -
+
+Grade 2's RTL is release 1.5's, and it is frozen as it stands at commit 2ca2e49. The die-area goals of 8,329 um2 for ``dxb_slice_g2`` and 57,504 um2 for ``dxb_g2`` stand in the grade's sign-off configurations.
+
 Power grid and IR drop
 ----------------------
 
@@ -427,3 +582,11 @@ Revision 1.5 adds second feeds to supply rails of the top that were fed from one
 - Sign-off's frozen table keeps every routing and via layer and excepts the two supply nets by name.
 - The GDS is compared cell by cell against each cell's own feed boxes, and release 1.4's layouts are checked by hash.
 - The survey and its bar are at 1.25 times the virus power, with the feed stack in the model, and ends near the bar are judged by sign-off's pin voltages.
+
+Revision 2.0 adds a second speed grade at 1.2 GHz (Speed grade 2), implemented afresh from release 1.5's RTL, which it does not change, and the rate table that limits its carriers to 149.985 MS/s. Grade 1 stays as released. Grade 2's release, with its hand-off views, follows later under this revision. A review of the change as first proposed found five faults, each now fixed (Blenheim-DXB design review, rows 8.1 to 8.5):
+
+- Release 1.5 is held to its hashes before anything else, and grade 2's settings stand apart from grade 1's.
+- Levers and the decision to restructure are judged after the clock stage and confirmed in sign-off.
+- The freeze waits for a routed pass that meets timing in sign-off with SLVT at or below 20% per level.
+- The strap pitch of each level is set from the 1.2 GHz currents, and the rails are surveyed after the clock stage and on the final layouts.
+- A 150.000 MS/s source must be locked to the reference of ``clk_core``.

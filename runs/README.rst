@@ -402,3 +402,39 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 1,711
+   * - r32
+     - dxb_slice_g2
+     - SIGNOFF PASS at 1.2 GHz, working build, fifth pass
+     - +31.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,734
+   * - r32
+     - dxb_g2
+     - SIGNOFF PASS at 1.2 GHz, working build, fifth pass
+     - +35.1
+     - 0
+     - +10.8
+     - 3
+     - 0
+     - 1,760
+   * - r33
+     - dxb_slice_g2
+     - SIGNOFF PASS at 1.2 GHz, clean checkout of 75912f7, equal to r32
+     - +31.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,734
+   * - r33
+     - dxb_g2
+     - SIGNOFF PASS at 1.2 GHz, clean checkout of 75912f7, equal to r32
+     - +35.1
+     - 0
+     - +10.8
+     - 3
+     - 0
+     - 1,760

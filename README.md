@@ -6,6 +6,8 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 The design is signed off. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
+A second speed grade at 1.2 GHz, levels `dxb_slice_g2` and `dxb_g2`, is implemented afresh from the same RTL and meets setup and hold in sign-off in every mode and corner on its first routed pass, with every check of both levels passing (Speed grade 2 below). It is not yet released: its hand-off views, release targets and leakage recovery come with release 2.0.
+
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and releases 1.4 and 1.5 changed no RTL.
 
 ## Targets and results
@@ -49,6 +51,38 @@ Figures come from run r31 in `runs/`, the release run of release 1.5 from a clea
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% |
 
 The kit gives decap no Liberty view, so no capacitance is claimed for it, and the IR figures do not count it. The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
+
+## Speed grade 2
+
+Grade 2 runs `clk_core` at 1.2 GHz (833.333 ps) with release 1.5's function cycle for cycle at every port, for head-ends with faster carriers: up to 149.985 MS/s, where a 150.000 MS/s source must be locked to `clk_core`'s reference (Blenheim-DXB specification, Speed grade 2). Its levels `dxb_slice_g2` and `dxb_g2` lay out the modules `dxb_slice` and `dxb` from synthesis on, with their own constraints (`constraints/<level>_g2/`), settings (`flow/<level>_g2/`, `mk/grade2.mk`), sign-off configurations and limits. Every requirement stands with the period changed. Grade 1 stays as released, and `make release-check` holds both levels of release 1.5 to their hashes before anything else.
+
+Figures come from the working run r32 and run r33, a clean checkout of commit 75912f7, whose grade 2 layouts, netlists, parasitics and views are equal byte for byte (runs/r32-grade2-first-pass.rst, runs/r33-grade2-clean.rst).
+
+| Target | Limit | dxb_slice_g2 | dxb_g2 |
+|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | pass, 27 checks | pass, 31 checks |
+| Setup slack, SS, every mode | >= 0 | +31.9 ps | +35.1 ps (`scan_in[0]` to slice 0) |
+| Hold slack, SS, TT and FF, every mode | >= 0 | +10.5 ps | +10.8 ps |
+| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +9.9 ps setup, +10.7 ps hold, whole block | |
+| Clock skew through the hierarchy | <= 100 ps | 73.0 ps at SS, 32.1 ps at FF, whole block | |
+| Port registers around the mean clock arrival, func | <= 41.7 ps (5% of the period) | 17.2 ps at SS | 21.3 ps at SS |
+| Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 52.0 ps at SS | 58.5 ps at SS, at delay memory 7's clock buffer input |
+| SLVT share | <= 20% for the freeze (28% limit) | 10.55% | 9.49% |
+| Static IR drop, sign-off, virus at 1.2 GHz | <= 0.6% and 1.8% | 0.171% (VSS) | 1.264% (VSS) |
+| Whole block at 1.25 times the virus power | <= 3% per rail, 2% at clock cells | 1.106% VDD, 1.072% VSS, both at slice clock buffers | |
+| Feed rule: rail pieces, clock stage and final | no clock cell beyond the outermost feed, <= 1 mV along | 0.583 mV, none beyond | 0.646 mV, none beyond |
+| Die area and utilization | goals 8,329 and 57,504 um2 | 8,328.2 um2 (129.06 x 64.53 um), 54.0% | 57,503.5 um2 (293.76 x 195.75 um), 73.0%, channels 11.86 to 11.92 um |
+| Power, virus at TT | cost against release 1.5 | 20.84 mW (18.14) | 112.24 mW (97.87); whole block 124.4 mW (108.1) |
+| Standard-cell leakage at SS | cost against release 1.5 | 408.5 uW (208.3) | 170.3 uW (46.6); whole block 1,804.4 uW (879.9) |
+| Scan shift, spares, layout targets, latency and throughput | as specified | pass | pass |
+
+- The first routed pass met timing in sign-off, so grade 2's RTL is release 1.5's and is frozen as it stands, and its outlines are frozen with it. The die-area goals stand in `signoff/dxb_slice_g2.toml` and `signoff/dxb_g2.toml`.
+- Synthesis for 833 ps was the only lever. Neither synthesis relaxed its clock (`tools/logs/r32-grade2-synthesis.txt`). `make path-families` gives the worst slack of each path family placed, after the tree and routed, and `make path-families-grade1` the same for release 1.5's stages timed at 833.333 ps, the base line (`runs/reports/g2_path_families.txt`).
+- The floorplans follow the feed rule from the start: every row ends at a strap pair, the top's straps stand at 2.7 um and the slice's at 2.16 um, and each memory's clock buffer stands whole beside a strap. The trial in run r32 needed four turns to get there, each recorded with its cause (runs/r32-grade2-first-pass.rst).
+- The test pins stay on the south edge, and chains end on ungated flops, since in func the test pins are timed at half of `clk_core`.
+- Leakage and power are reported as the grade's cost (`make g2-leakage`). Grade 2 has no threshold recovery yet, so its leakage is about twice release 1.5's.
+
+Open in grade 2, for its release: the hand-off views and notes, release targets with margin (hold is within 2 ps of the +9 ps that grade 1's releases keep, flat setup is +9.9 ps, and the top's clock transition of 58.5 ps at a delay memory's clock buffer input is 1.5 ps under the limit), leakage recovery, the equivalence proof of the placed grade 2 slice in CI (sign-off's own equivalence check passes on both levels), and a run of `signoff run --release` on the grade 2 levels.
 
 ## Release 1.5
 
@@ -179,12 +213,14 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the slice through placement with its layout check, the placed slice proved equal to the RTL, and sign-off's early checks on both levels. `.ci/run` calls it. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels of each grade, each grade's slice through placement with its layout check, grade 1's placed slice proved equal to the RTL, and sign-off's early checks on all four levels. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF, SDC and the virus activity in `build/handoff/`, a check that each SDC read alone times like the constraints it was written from, and a check that the activity read back gives the dump's power |
-| `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share |
+| `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share, and the same for speed grade 2's two levels |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, sign-off's slack and power against the release's own targets, the rail survey of the final layouts, the GDS against release 1.4's and every IR figure against release 1.4's |
 | `make leakage` | The standard cells' leakage at SS and TT, per level and for the whole block, by threshold and by unit, against release 1.3's; it fails unless the whole block's falls by 40% at SS |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
+| `make g2-layouts`, `make path-families`, `make path-families-grade1` | Speed grade 2's levels to GDS with their views, and the worst slack of each path family placed, after the tree and routed, for grade 2 and for release 1.5's stages at 833.333 ps |
+| `make g2-own-checks`, `make g2-rail-survey`, `make g2-slvt-share`, `make g2-leakage` | Grade 2's own checks (scan shift, spares, flat timing, skew, clock transition, whole-block and clock-cell IR at 1.2 GHz), the feed rule on its clock-stage and final layouts, its SLVT share against 20%, and its leakage against release 1.5's; `make signoff` runs all but the last |
 | `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts, both levels' release 1.4 layouts with the slice's views, and both levels' release 1.5 layouts, netlists, parasitics, GDS and views, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.5/SHA256SUMS`; it runs first in `make signoff` |
 | `make clock-moves` | How far release 1.5's feeds moved each clock pin of the flat design against release 1.4 |
 | `make rail-survey`, `make own-rails` | Every rail piece of release 1.4's layouts with its feeds and the drop along it, with the free ends that take a feed (`make feed-ends` writes the top's list), and the same survey on the final layouts against the ends that the feed stage could not feed |
@@ -205,11 +241,11 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
 | `rtl/` | SystemVerilog of the common wrappers, the slice and the top, with file lists `dxb_slice.f` and `dxb.f` |
-| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts, and release 1.4's IR figures |
+| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts and of release 1.5, and release 1.4's IR figures |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
-| `constraints/` | SDC for each level and mode, and the flow's own SDC |
-| `flow/` | Layout scripts: common stages and each level's setup, floorplan, clock and ECO files |
+| `constraints/` | SDC for each level and mode, and the flow's own SDC, for both speed grades |
+| `flow/` | Layout scripts: common stages and each level's setup, floorplan, clock and ECO files; a grade 2 level's files start from its grade 1 level's |
 | `tools/` | Everything that names the team's tools: make includes, synthesis script, equivalence job |
 | `scripts/` | Own checks, generators and small tools of the flow |
 | `tests/cases/` | Test inputs written for the project: fault patches for sign-off and bad inputs for each own check |
