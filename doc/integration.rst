@@ -24,8 +24,11 @@ The port budgets are the same absolute figures as at grade 1, so less of the cyc
    * - ``m_axis_cmp_*``
      - 470 ps output delay in func and bist
      - 363.3 ps
-   * - ``scan_in``, ``scan_en``, ``scan_out``
-     - 50% of ``scan_clk`` in shift, 50% of ``clk_core`` (416.7 ps) in the other modes
+   * - ``scan_in``, ``scan_out``
+     - 50% of ``scan_clk`` in shift, 50% of ``clk_core`` (416.7 ps) in func and bist
+     -
+   * - ``scan_en``
+     - 50% of ``scan_clk`` in shift
      -
    * - ``bist_done``, ``bist_fail``
      - 50% of ``clk_core`` in bist (416.7 ps)

@@ -60,7 +60,7 @@ Figures come from the working run r32 and run r33, a clean checkout of commit 75
 
 | Target | Limit | dxb_slice_g2 | dxb_g2 |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | pass, 27 checks | pass, 31 checks |
+| Sign-off, run r33 | `SIGNOFF PASS` | pass, 29 checks | pass, 32 checks |
 | Setup slack, SS, every mode | >= 0 | +31.9 ps | +35.1 ps (`scan_in[0]` to slice 0) |
 | Hold slack, SS, TT and FF, every mode | >= 0 | +10.5 ps | +10.8 ps |
 | Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +9.9 ps setup, +10.7 ps hold, whole block | |
