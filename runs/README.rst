@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Run r06, which changed the power grid and the memory power model, is recorded in its own file and moved no row of this table. Run r09, which built the r03 layouts again to trace two clock skew figures, moved none either, nor did run r15, which traced the top's three setup figures on r14's layouts, or run r19, which drew more mutants at the top on r18's layouts, or run r25, which traced an IR figure on r23's layouts. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
+One row for each run that decided something. Run r06, which changed the power grid and the memory power model, is recorded in its own file and moved no row of this table. Run r09, which built the r03 layouts again to trace two clock skew figures, moved none either, nor did run r15, which traced the top's three setup figures on r14's layouts, or run r19, which drew more mutants at the top on r18's layouts, or run r25, which traced an IR figure on r23's layouts, or run r34, which ran sign-off's release bars on the grade 2 layouts of r33. Timing is at the slow corner with 5% OCV and the project's constraints. Figures of layouts before extraction use placement parasitics and ideal clocks.
 
 .. list-table::
    :header-rows: 1

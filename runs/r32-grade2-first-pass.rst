@@ -143,5 +143,5 @@ The tree moved the slice's accumulate loop from +45.8 to +12.0 ps and the top's 
 Not run
 -------
 
-- Grade 2's hand-off views, ``signoff run --release`` on its levels, and the project's release targets on it: they belong to grade 2's release.
+- Grade 2's hand-off views and the project's release targets on it, which belong to grade 2's release. ``signoff run --release`` ran later, in run r34.
 - The placed grade 2 slice's equivalence proof in CI; sign-off's own equivalence check passed on both levels.

@@ -25,4 +25,4 @@ Sign-off's lines and figures of the grade 2 levels are in ``runs/reports/dxb_sli
 
 After this run, commit 630c54b changed how the grade 2 top names its slice's views. ``make release-check`` passed on it, and the grade 2 top built again from it gave the same layout, netlist, parasitics, GDS and synthesis byte for byte.
 
-Not run: ``signoff run --release`` on either grade, and grade 2's hand-off views, which come with grade 2's release.
+Not run here: ``signoff run --release`` (run r34 took it on the grade 2 levels of the working build, which equal this run's), and grade 2's hand-off views, which come with grade 2's release.

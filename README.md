@@ -82,7 +82,7 @@ Figures come from the working run r32 and run r33, a clean checkout of commit 75
 - The test pins stay on the south edge, and chains end on ungated flops, since in func the test pins are timed at half of `clk_core`.
 - Leakage and power are reported as the grade's cost (`make g2-leakage`). Grade 2 has no threshold recovery yet, so its leakage is about twice release 1.5's.
 
-Open in grade 2, for its release: the hand-off views and notes, release targets with margin (hold is within 2 ps of the +9 ps that grade 1's releases keep, flat setup is +9.9 ps, and the top's clock transition of 58.5 ps at a delay memory's clock buffer input is 1.5 ps under the limit), leakage recovery, the equivalence proof of the placed grade 2 slice in CI (sign-off's own equivalence check passes on both levels), and a run of `signoff run --release` on the grade 2 levels.
+Open in grade 2, for its release: the hand-off views and notes, release targets with margin (hold is within 2 ps of the +9 ps that grade 1's releases keep, flat setup is +9.9 ps, and the top's clock transition of 58.5 ps at a delay memory's clock buffer input is 1.5 ps under the limit), leakage recovery, and the equivalence proof of the placed grade 2 slice in CI (sign-off's own equivalence check passes on both levels). `signoff run --release` already passes on both grade 2 levels, with nothing pending (run r34).
 
 ## Release 1.5
 
