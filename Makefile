@@ -617,4 +617,4 @@ include mk/vt_final_tests.mk
 include mk/gds_feeds_tests.mk
 OWN_CHECKS += own-rails own-gds-feeds own-ir-release
 OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release own-test-slvt-share \
-  own-test-feed-rule
+  own-test-feed-rule own-test-g2-reports

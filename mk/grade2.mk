@@ -183,3 +183,17 @@ g2-leakage: $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v
 	  --top-netlist $(call g2_final,dxb_g2).v --corners $(LEAKAGE_CORNERS) --before $(G2_LEAKAGE_OUT)/release_1.5.tsv \
 	  --report $(G2_LEAKAGE_OUT)/report.txt --tsv $(G2_LEAKAGE_OUT)/leakage.tsv
 .PHONY: g2-leakage
+
+# REPORT BAD INPUTS
+# An endpoint table without its header, one with a slack that is not a
+# number, and a sign-off report without a slack check must each stop the
+# report that reads them.
+G2_REPORT_CASES := tests/cases/reports/g2
+
+own-test-g2-reports:
+	$(call own_expect_failure,$(PYTHON) scripts/reports/path_families.py --level dxb_slice_g2 \
+	  --stage place=$(G2_REPORT_CASES)/no_check_column.tsv --out $(OWN_TEST_OUT)/families.txt,$(OWN_TEST_OUT)/families_header.log,has no endpoint table)
+	$(call own_expect_failure,$(PYTHON) scripts/reports/path_families.py --level dxb_slice_g2 \
+	  --stage place=$(G2_REPORT_CASES)/bad_slack.tsv --out $(OWN_TEST_OUT)/families.txt,$(OWN_TEST_OUT)/families_slack.log,is not a number)
+	$(call own_expect_failure,$(PYTHON) scripts/reports/signoff_slack.py $(G2_REPORT_CASES)/no_slack.json,$(OWN_TEST_OUT)/signoff_slack.log,has no slack check)
+.PHONY: own-test-g2-reports
