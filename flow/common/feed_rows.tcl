@@ -54,7 +54,7 @@ proc centred_strap_offset {pitch width spacing} {
   set core [$block getCoreArea]
   set core_width [expr {double([$core xMax] - [$core xMin]) / $units}]
   set pair [expr {2 * $width + $spacing}]
-  set site 0.054
+  set site [expr {double([[lindex [$block getRows] 0] getSpacing]) / $units}]
   set pitches [expr {floor(($core_width - $pair - 4 * $site) / $pitch)}]
   set margin [expr {($core_width - $pair - $pitches * $pitch) / 2}]
   return [format %.3f [expr {$margin + $width / 2}]]
