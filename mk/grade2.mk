@@ -51,22 +51,23 @@ FAMILY_LEVELS ?= $(G2_LEVELS)
 FAMILY_STAGES ?= place clock route
 FAMILY_MODES ?= func bist
 FAMILY_OUT ?= build/families
-FAMILY_TITLE ?=
+
+# $(call family_report,LEVEL,SDC,FOLDER,TITLE,ENVIRONMENT) times each stage
+# of LEVEL with SDC into FOLDER and sums its endpoints up in FOLDER.txt. It
+# sets the shell's failed to 1 on any error.
+family_report = mkdir -p $(3); stages=""; \
+  for stage in $(FAMILY_STAGES); do \
+    $(5) LEVEL=$(1) STAGE=families FROM_STAGE=$$stage SDC_FILE=$(2) REPORT=$(3)/$$stage.tsv THREADS=$(PNR_THREADS) \
+    $(PNR) scripts/reports/path_families.tcl > $(3)/$$stage.log 2>&1 || { tail -5 $(3)/$$stage.log; failed=1; }; \
+    stages="$$stages --stage $$stage=$(3)/$$stage.tsv"; \
+  done; \
+  $(PYTHON) scripts/reports/path_families.py --level $(1) --title "$(4)" $$stages --out $(3).txt > /dev/null || failed=1; \
+  echo "path families: $(3).txt"
 
 path-families:
 	@failed=0; \
 	for level in $(FAMILY_LEVELS); do for mode in $(FAMILY_MODES); do \
-	  mkdir -p $(FAMILY_OUT)/$$level/$$mode; stages=""; \
-	  for stage in $(FAMILY_STAGES); do \
-	    LEVEL=$$level STAGE=families FROM_STAGE=$$stage SDC_FILE=constraints/$$level/$$mode.sdc \
-	    REPORT=$(FAMILY_OUT)/$$level/$$mode/$$stage.tsv THREADS=$(PNR_THREADS) \
-	    $(PNR) scripts/reports/path_families.tcl > $(FAMILY_OUT)/$$level/$$mode/$$stage.log 2>&1 \
-	      || { tail -5 $(FAMILY_OUT)/$$level/$$mode/$$stage.log; failed=1; }; \
-	    stages="$$stages --stage $$stage=$(FAMILY_OUT)/$$level/$$mode/$$stage.tsv"; \
-	  done; \
-	  $(PYTHON) scripts/reports/path_families.py --level $$level --title "$$mode mode$(if $(FAMILY_TITLE),$(comma) $(FAMILY_TITLE))" $$stages \
-	    --out $(FAMILY_OUT)/$$level/$$mode.txt > /dev/null || failed=1; \
-	  echo "path families: $(FAMILY_OUT)/$$level/$$mode.txt"; \
+	  $(call family_report,$$level,constraints/$$level/$$mode.sdc,$(FAMILY_OUT)/$$level/$$mode,$$mode mode); \
 	done; done; exit $$failed
 
 # The same for grade 1's own stages timed with grade 2's func constraints,
@@ -74,17 +75,9 @@ path-families:
 # The top's released stages read the released slice's views.
 path-families-grade1:
 	@failed=0; \
-	$(foreach level,$(LEVELS), \
-	  out=$(FAMILY_OUT)/grade1_at_833/$(level)/func; mkdir -p $$out; stages=""; \
-	  for stage in $(FAMILY_STAGES); do \
-	    LEVEL=$(level) STAGE=families FROM_STAGE=$$stage SLICE_VIEWS=$(RELEASED_VIEWS) \
-	    SDC_FILE=constraints/$(level)_g2/func.sdc REPORT=$$out/$$stage.tsv THREADS=$(PNR_THREADS) \
-	    $(PNR) scripts/reports/path_families.tcl > $$out/$$stage.log 2>&1 || { tail -5 $$out/$$stage.log; failed=1; }; \
-	    stages="$$stages --stage $$stage=$$out/$$stage.tsv"; \
-	  done; \
-	  $(PYTHON) scripts/reports/path_families.py --level $(level) \
-	    --title "func mode, grade 1's stages timed at 833.333 ps" $$stages --out $$out.txt > /dev/null || failed=1; \
-	  echo "path families: $$out.txt";) \
+	$(foreach level,$(LEVELS),$(call family_report,$(level),constraints/$(level)_g2/func.sdc,$\
+	  $(FAMILY_OUT)/grade1_at_833/$(level)/func,func mode$(comma) grade 1's stages timed at 833.333 ps,$\
+	  SLICE_VIEWS=$(RELEASED_VIEWS));) \
 	exit $$failed
 .PHONY: path-families path-families-grade1
 
