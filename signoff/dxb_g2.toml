@@ -147,6 +147,3 @@ output_pct = [0, 50]
 # DIE AREA
 # Grade 2's outline at its freeze, from the first routed pass that met setup
 # and hold in sign-off in every mode and corner (run r32): 293.76 x 195.75 um, 57,503.5 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 57504

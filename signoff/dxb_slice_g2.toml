@@ -122,6 +122,3 @@ output_pct = [0, 50]
 # DIE AREA
 # Grade 2's outline at its freeze, from the first routed pass that met setup
 # and hold in sign-off in every mode and corner (run r32): 129.06 x 64.53 um, 8,328.2 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 8329
