@@ -78,27 +78,32 @@ synth-dxb_g2: build/dxb_g2/synth/synth.v
 # The RTL is proved against the placed netlist by default, with scan held off
 # and the scan outputs, which the RTL ties low, taken off both sides.
 # EQUIV_NETLIST_<level>=build/<level>/synth/synth.v proves synthesis alone.
+# A speed grade's level is proved against the RTL of the module that it
+# lays out, and takes that module's clocks, rules and boxes.
 EQUIV_NETLIST_dxb_slice ?= build/dxb_slice/place/placed.v
 EQUIV_NETLIST_dxb ?= build/dxb/place/placed.v
+EQUIV_NETLIST_dxb_slice_g2 ?= build/dxb_slice_g2/place/placed.v
 EQUIV_CLOCKS_dxb_slice := 'clk'
 EQUIV_CLOCKS_dxb := 'clk_core', 'scan_clk'
 EQUIV_RULES_dxb := control_rule: off
 EQUIV_BLACKBOX_dxb := --blackbox dxb_slice
 EQUIV_WALL_S := 3600
 
+# $(call equiv_recipe,LEVEL,MODULE,NETLIST) proves NETLIST equal to the RTL
+# of MODULE, in build/LEVEL/equiv and with the synthesis stages of LEVEL.
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs in in/.
 define equiv_recipe
 	@root=$$(realpath build) || exit 1; dir=$$root/$(1)/equiv; rm -rf $$dir; mkdir -p $$dir/in; \
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS_$(1))) $(EQUIV_BLACKBOX_$(1)) \
+	$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS_$(1))) $(EQUIV_BLACKBOX_$(2)) \
 	  --threads $(TOOL_THREADS) --remove-port scan_out --findings $$dir/ref.found \
-	  -f rtl/$(1).f -o $$dir/in/ref.v > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
-	$(PYTHON) tools/drop_outputs.py --top $(1) --port scan_out $(2) $$dir/in/net.v || exit 1; \
+	  -f rtl/$(2).f -o $$dir/in/ref.v > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
+	$(PYTHON) tools/drop_outputs.py --top $(2) --port scan_out $(3) $$dir/in/net.v || exit 1; \
 	cp -r build/$(1)/synth/stages $$dir/in/stages; \
-	sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|" -e "s|@RULES@|$(EQUIV_RULES_$(1))|" \
+	sed -e "s|@TOP@|$(2)|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(2))|" -e "s|@RULES@|$(EQUIV_RULES_$(2))|" \
 	  -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SS_LIBS) $(MACRO_LIBS_$(1))))|" \
 	  -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" tools/equiv.yaml.in > $$dir/job.yaml; \
-	echo "equivalence of $(1): $(2) against rtl/$(1).f"; \
+	echo "equivalence of $(1): $(3) against rtl/$(2).f"; \
 	cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' run.log || tail -20 run.log; \
 	exit $$status
@@ -107,10 +112,24 @@ comma := ,
 space := $(subst ,, )
 
 equiv-dxb_slice: $(EQUIV_NETLIST_dxb_slice) build/dxb_slice/synth/synth.v
-	$(call equiv_recipe,dxb_slice,$<)
+	$(call equiv_recipe,dxb_slice,dxb_slice,$<)
 
 equiv-dxb: $(EQUIV_NETLIST_dxb) build/dxb/synth/synth.v
-	$(call equiv_recipe,dxb,$<)
+	$(call equiv_recipe,dxb,dxb,$<)
+
+equiv-dxb_slice_g2: $(EQUIV_NETLIST_dxb_slice_g2) build/dxb_slice_g2/synth/synth.v
+	$(call equiv_recipe,dxb_slice_g2,$(call design_of,dxb_slice_g2),$<)
+
+# The placed grade 2 slice with one NAND2 turned into a NOR2 must fail.
+EQUIV_TEST_OUT = $(OWN_TEST_OUT)/equiv_g2
+
+own-test-equiv-g2: build/dxb_slice_g2/place/placed.v
+	@mkdir -p $(EQUIV_TEST_OUT)
+	@sed -e 's/^\( *\)NAND2x1_ASAP7_75t_R _23800_ /\1NOR2x1_ASAP7_75t_R _23800_ /' $< > $(EQUIV_TEST_OUT)/placed.v
+	@if cmp -s $< $(EQUIV_TEST_OUT)/placed.v; then echo "$@: cell _23800_ is not a NAND2x1 here"; exit 1; fi
+	$(call own_expect_failure,$(own_make) equiv-dxb_slice_g2 EQUIV_NETLIST_dxb_slice_g2=$(EQUIV_TEST_OUT)/placed.v,$\
+	  $(EQUIV_TEST_OUT).log,Verdict: NOT-EQUIVALENT)
+.PHONY: equiv-dxb_slice_g2 own-test-equiv-g2
 
 # SIMULATOR
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS,LOG) runs a bench in four states
