@@ -11,11 +11,11 @@ handoff_own = build/$(1)/handoff/own_$(2).tsv
 # $(call handoff_sdc_rule,LEVEL,MODE,STAGE,SDC,FIGURES)
 define handoff_sdc_rule
 $(4) $(5) &: build/$(1)/$(3)/$(1).odb build/$(1)/$(3)/$(1).spef $(call mode_sdc,$(1),$(2)) \
-  flow/common/handoff_sdc.tcl $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(LAST_VIEWS_$(1))
+  flow/common/handoff_sdc.tcl $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(LAST_VIEWS_$(1)) $(PORT_REFERENCE_$(1))
 	@mkdir -p $(dir $(4)) $(dir $(5))
 	@rm -f $(4) $(5)
 	@LEVEL=$(1) STAGE=handoff FROM_STAGE=$(3) SDC_FILE=$(call mode_sdc,$(1),$(2)) \
-	HANDOFF_SDC=$(4) FIGURES=$(5) \
+	HANDOFF_SDC=$(4) FIGURES=$(5) PORT_REFERENCE=$(PORT_REFERENCE_$(1)) \
 	THREADS=$(PNR_THREADS) $(PNR) flow/common/handoff_sdc.tcl > $(basename $(5)).log 2>&1 \
 	  || { tail -25 $(basename $(5)).log; exit 1; }
 endef
@@ -40,7 +40,8 @@ HANDOFF_CHECK_OUT ?= build/handoff_check
 
 HANDOFF_MEMORY_LIBS_dxb_slice := $(PLATFORM)/lib/NLDM/fakeram_32x46.lib $(PLATFORM)/lib/NLDM/fakeregfile_32x46.lib
 HANDOFF_MEMORY_LIBS_dxb := $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
-handoff_block_libs = $(HANDOFF_MEMORY_LIBS_$(1)) $(if $(filter dxb,$(1)),$(HANDOFF)/dxb_slice/dxb_slice_$(2).lib)
+HANDOFF_BLOCK_dxb := dxb_slice
+handoff_block_libs = $(HANDOFF_MEMORY_LIBS_$(1)) $(foreach block,$(HANDOFF_BLOCK_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib)
 
 # HANDOFF_SDC_<level>_<mode> puts another file in the place of a hand-off SDC.
 handoff_check_sdc = $(or $(HANDOFF_SDC_$(1)_$(2)),$(call handoff_sdc_file,$(1),$(2)))
@@ -56,7 +57,7 @@ handoff_check_inputs = $(foreach level,$(HANDOFF_CHECK_LEVELS), \
 # $(call handoff_timing,LEVEL,MODE,CORNER) writes the figures and a log
 # beside them, and prints why it failed.
 handoff_timing = rm -f $(call handoff_figures,$(1),$(2),$(3)); \
-  LEVEL=$(1) MODE=$(2) CORNER=$(3) THREADS=$(PNR_THREADS) NETLIST=$(HANDOFF)/$(1)/$(1).v \
+  LEVEL=$(1) DESIGN=$(call design_of,$(1)) MODE=$(2) CORNER=$(3) THREADS=$(PNR_THREADS) NETLIST=$(HANDOFF)/$(1)/$(1).v \
   SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_FILE=$(call handoff_check_sdc,$(1),$(2)) \
   BLOCK_LIBS="$(call handoff_block_libs,$(1),$(3))" FIGURES=$(call handoff_figures,$(1),$(2),$(3)) \
   $(PNR) scripts/handoff/sdc_timing.tcl > $(call handoff_log,$(1),$(2),$(3)) 2>&1 \

@@ -141,7 +141,7 @@ own_sdc = $(or $(OWN_SDC_$(1)),constraints/dxb/$(1).sdc)
 # used spares, one name a line, from its patch list, or an empty file.
 own_flat_session = CORNER=$(2) MODE=$(1) CHECK=$(3) REPORT=$(4) TOP=dxb BLOCK=dxb_slice THREADS=$(OWN_THREADS) \
   SETUP_MIN_PS=$(OWN_FLAT_SETUP_MIN_PS) HOLD_MIN_PS=$(OWN_FLAT_HOLD_MIN_PS) \
-  NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" SDC_FILE=$(call own_sdc,$(1)) \
+  NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" SDC_FILE=$(call own_sdc,$(1)) PORT_REFERENCE=$(OWN_PORT_REFERENCE) \
   USED_SPARES=$(dir $(4))used_spares.txt \
   TOP_SPEF=$(call own_spef,dxb,$(2)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(2)) \
   $(OWN_TIMER) scripts/own/flat_timing.tcl > $(basename $(4)).log 2>&1

@@ -1,3 +1,8 @@
+# A level whose hand-off counts its port budgets from a named register
+# sets it before its constraints are read.
+if {[info exists ::env(PORT_REFERENCE)] && $::env(PORT_REFERENCE) ne ""} {
+  source $::env(PORT_REFERENCE)
+}
 source flow/common/setup.tcl
 read_stage_parasitics $::env(FROM_STAGE)
 check_constrained

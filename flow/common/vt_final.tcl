@@ -23,24 +23,51 @@ foreach cell [get_cells *] {
 # FLAT JUDGMENT
 # A slice cell between a port and its first or last register keeps its swap
 # only where the flat design under the top gives its worst path the setup
-# margin in every mode.
-foreach judgment [expr {[info exists ::env(FLAT_JUDGMENT)] ? $::env(FLAT_JUDGMENT) : {}}] {
+# margin in every mode. Each such cell that vt_swap listed must have a
+# judgment in every file given, and a level judged so must be given one.
+set port_cells {}
+if {$design in $flat_judged_designs} {
+  set stream [open $swapped_in/port_cells.txt]
+  set port_cells [lsearch -all -inline -not [split [read $stream] \n] {}]
+  close $stream
+}
+set judgments [expr {[info exists ::env(FLAT_JUDGMENT)] ? $::env(FLAT_JUDGMENT) : {}}]
+if {[llength $port_cells] > 0 && [llength $judgments] == 0} {
+  error "[llength $port_cells] swapped port cells of $design have no flat judgment"
+}
+foreach judgment $judgments {
   set stream [open $judgment]
   gets $stream
+  set judged [dict create]
   while {[gets $stream line] >= 0} {
     lassign [split $line \t] name slack
+    if {![string is double -strict $slack]} {
+      error "$judgment: the slack of $name is not a number"
+    }
+    dict set judged $name 1
     if {$slack < $setup_margin && ![dict exists $undone $name]} {
       replace_cell [dict get $cell_of $name] [dict get $start_masters $name]
       dict set undone $name "flat setup"
     }
   }
   close $stream
+  foreach name $port_cells {
+    if {![dict exists $judged $name]} {
+      error "$judgment has no judgment of port cell $name"
+    }
+  }
+}
+
+# A level's port cells are guarded by the port margin or by the flat
+# judgment, and never by neither.
+if {$design ni $port_margin_designs && $design ni $flat_judged_designs} {
+  error "the port cells of $design have neither the port margin nor a flat judgment"
 }
 
 # CHECKS
 # Every swap that stands is timed once more in every mode and corner.
 set sequential [sequential_masters]
-set wide_margins [wide_margin_cells $level]
+set wide_margins [wide_margin_cells $design]
 set swapped [dict create]
 dict for {name master} [cell_masters] {
   if {$master ne [dict get $start_masters $name]} {

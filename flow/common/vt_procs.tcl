@@ -12,6 +12,13 @@ set hold_margin 9.0
 set slew_share 0.9
 set batch_size 100
 
+# The top's cells between a port and its first register or slice pin take
+# the port margin; the slice's are judged in the flat design under the top
+# instead, and vt_final fails where that judgment is missing. Both follow
+# the module that a level lays out, whatever the level's name.
+set port_margin_designs {dxb}
+set flat_judged_designs {dxb_slice}
+
 # MASTERS
 
 # Each swappable master's flavour, leakage at SS (nW), nominal delay (ps)
@@ -28,6 +35,17 @@ proc read_masters {path} {
   if {[dict size $::masters] == 0} {
     error "$path lists no master"
   }
+}
+
+# One step down, RVT to LVT and LVT to SLVT, where the library has it.
+proc lower_flavour {master} {
+  set base [dict get $::masters $master base]
+  switch [dict get $::masters $master flavour] {
+    R {set target ${base}L}
+    L {set target ${base}SL}
+    default {return ""}
+  }
+  return [expr {[dict exists $::masters $target] ? $target : ""}]
 }
 
 proc next_flavour {master} {
@@ -265,7 +283,7 @@ proc port_cone_cells {} {
 # The cells that take a wider margin than the setup margin, with the
 # margin and its reason. A slice's port cells are judged in the flat design
 # instead.
-proc wide_margin_cells {level} {
+proc wide_margin_cells {design} {
   set memories {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^fake(ram|regfile)_} [[$inst getMaster] getName]]} {
@@ -273,7 +291,7 @@ proc wide_margin_cells {level} {
     }
   }
   set wide [dict create]
-  if {$level eq "dxb"} {
+  if {$design in $::port_margin_designs} {
     foreach name [dict keys [port_cone_cells]] {
       dict set wide $name [list $::port_margin "port setup"]
     }
@@ -462,4 +480,74 @@ proc report_swaps {start_masters baseline} {
   set after [leakage_of [cell_masters]]
   puts [format "vt leakage at SS: %.1f nW before, %.1f nW after, %.1f%% less" $before $after \
     [expr {100.0 * ($before - $after) / $before}]]
+}
+
+# LEVEL FIXES
+# A level's settings may name cells that take a lower threshold before the
+# swaps start, each as a fix of its own: the buffers between the named
+# output ports and their last registers go to SLVT (vt_fast_output_ports),
+# and the driver of each clock net that reaches a pin over the transition
+# target in some scene steps down until it is under it or at SLVT
+# (vt_clock_slew_target, ps). The fixed cells keep their masters through
+# the swaps. Returns {name {from to reason}}.
+proc level_fixes {} {
+  set fixes [dict create]
+  if {[info exists ::vt_fast_output_ports]} {
+    set nets {}
+    foreach port [get_ports $::vt_fast_output_ports] {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "output port [get_full_name $port] has no net"
+      }
+      lappend nets [$bterm getNet]
+    }
+    if {[llength $nets] == 0} {
+      error "vt_fast_output_ports names no port"
+    }
+    dict for {name cell} [walk_cone $nets back] {
+      set master [get_property $cell ref_name]
+      if {[dict get $::sequential $master] || ![dict exists $::masters $master]} {
+        continue
+      }
+      set target $master
+      while {[lower_flavour $target] ne ""} {
+        set target [lower_flavour $target]
+      }
+      if {$target ne $master} {
+        replace_cell $cell $target
+        dict set fixes $name [list $master $target "output port path"]
+      }
+    }
+  }
+  if {[info exists ::vt_clock_slew_target]} {
+    foreach cell [get_cells *] {
+      if {![drives_clock $cell] || ![dict exists $::masters [get_property $cell ref_name]]} {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set slew [driven_slew $cell]
+      while {$slew > $::vt_clock_slew_target && [lower_flavour [get_property $cell ref_name]] ne ""} {
+        replace_cell $cell [lower_flavour [get_property $cell ref_name]]
+        set before $slew
+        set slew [driven_slew $cell]
+        puts [format "vt fix: %s %s, clock transition %.1f to %.1f ps" [get_full_name $cell] \
+          [get_property $cell ref_name] $before $slew]
+      }
+      if {[get_property $cell ref_name] ne $master} {
+        dict set fixes [get_full_name $cell] [list $master [get_property $cell ref_name] \
+          [format "clock transition %.1f ps" $slew]]
+      }
+    }
+  }
+  return $fixes
+}
+
+proc write_fixes {path fixes} {
+  set stream [open $path w]
+  puts $stream "cell\tfrom\tto\treason"
+  dict for {name fix} $fixes {
+    puts $stream [join [list $name {*}$fix] \t]
+  }
+  close $stream
+  puts "vt fixes: [dict size $fixes] cells before the swaps"
 }

@@ -7,6 +7,17 @@ set block [ord::get_db_block]
 # MASTERS
 exec $::env(PYTHON) scripts/eco/vt_masters.py --corner SS --output $results/$stage/masters.tsv
 read_masters $results/$stage/masters.tsv
+set cell_of [dict create]
+foreach cell [get_cells *] {
+  dict set cell_of [get_full_name $cell] $cell
+}
+set sequential [sequential_masters]
+
+# LEVEL FIXES
+set fixes [level_fixes]
+if {[dict size $fixes] > 0} {
+  write_fixes $results/$stage/fixes.tsv $fixes
+}
 
 # START
 # The start's cells and worst figures are kept for the final stage, which
@@ -23,13 +34,11 @@ if {[electrical_violators] ne ""} {
 # Clock network cells, spares, ties, decap, fill, taps and macros keep their
 # masters. A cell whose output is a clock is part of the network.
 set candidates {}
-set cell_of [dict create]
 set kept 0
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
-  dict set cell_of $name $cell
   set master [get_property $cell ref_name]
-  if {![dict exists $::masters $master] || [string match spare_* $name]
+  if {![dict exists $::masters $master] || [string match spare_* $name] || [dict exists $fixes $name]
       || [regexp {^(TIE|DECAP|FILL|TAP|ICG)} $master] || [drives_clock $cell]} {
     incr kept
     continue
@@ -40,12 +49,11 @@ foreach cell [get_cells *] {
 }
 puts "vt candidates: [dict size $candidates] cells, $kept others kept as they are"
 
-set sequential [sequential_masters]
-set wide_margins [wide_margin_cells $level]
+set wide_margins [wide_margin_cells $design]
 
 # Slice cells between a port and its first or last register are judged
 # again in the flat design under the top, so their names are kept.
-if {$level eq "dxb_slice"} {
+if {$design in $flat_judged_designs} {
   set port_cone [port_cone_cells]
   puts "vt port cone: [dict size $port_cone] cells"
 }
@@ -89,7 +97,7 @@ report_swaps $start_masters $baseline
 report_scene_stage
 write_stage $stage
 write_verilog $results/$stage/$level.v
-if {$level eq "dxb_slice"} {
+if {$design in $flat_judged_designs} {
   set stream [open $results/$stage/port_cells.txt w]
   foreach name [lsort [dict keys $port_cone]] {
     if {[get_property [dict get $port_cone $name] ref_name] ne [dict get $start_masters $name]} {

@@ -22,7 +22,7 @@ read_kit_liberty $corner $::env(BLOCK_LIBS)
 
 # DESIGN
 read_verilog $::env(NETLIST)
-link_design $level
+link_design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 read_spef $::env(SPEF)
 
 # CONSTRAINTS

@@ -38,12 +38,51 @@ puts "flat timing: every loaded driver has parasitics"
 # The SDC sets port delays from the mean clock arrival, which it measures
 # only once it is told that the tree is built.
 set ::clock_tree_built 1
+# Where a file names the register that the port budgets count from, the
+# constraints take it in place of the register nearest the mean.
+if {[info exists ::env(PORT_REFERENCE)] && $::env(PORT_REFERENCE) ne ""} {
+  if {![file readable $::env(PORT_REFERENCE)]} {
+    fail "$::env(PORT_REFERENCE) does not exist"
+  }
+  source $::env(PORT_REFERENCE)
+  if {![info exists ::port_reference_pin] || [llength [get_pins -quiet $::port_reference_pin]] != 1} {
+    fail "$::env(PORT_REFERENCE) names no register clock pin of $top"
+  }
+}
 if {[catch {read_constraints $::env(SDC_FILE)} message]} {
   fail $message
 }
 set_propagated_clock [all_clocks]
 if {[catch check_constrained message]} {
   fail $message
+}
+
+# The reference's clock arrival against the mean of the top's own
+# registers and of every register of the flat design, midway between early
+# and late as the constraints measure it.
+if {[info exists ::port_reference_pin]} {
+  set pin [get_pins $::port_reference_pin]
+  set clock [expr {$mode eq "shift" ? "scan_clk" : "clk_core"}]
+  set all {}
+  set own {}
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    dict for {sink time} $pins {
+      lappend all $time
+      if {![string match */* [get_full_name [$sink instance]]]} {
+        lappend own $time
+      }
+      if {$sink eq $pin} {
+        set at $time
+      }
+    }
+  }
+  if {![info exists at] || [llength $own] == 0} {
+    fail "no $clock arrival at the reference [get_full_name $pin]"
+  }
+  set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  puts [format "flat timing %s %s: reference %s at %.2f ps, %+.2f ps from the mean of the top's %d registers, %+.2f ps from that of all %d" \
+    $mode $corner [get_full_name $pin] $at [expr {$at - $own_mean}] [llength $own] [expr {$at - $all_mean}] [llength $all]]
 }
 
 # SLACK
