@@ -198,8 +198,9 @@ build/%.def: build/%.odb ;
 # The final stage writes the netlist and the extracted wires beside its
 # database.
 $(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LOCKED_$(level)) $(THRESHOLD_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
-$(foreach level,$(G2_LEVELS),$(foreach stage,final $(LAST_$(level)),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(G2_LEVELS),$(foreach stage,$(sort final $(PRESWAP_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt: build/dxb_slice/vt_swap/dxb_slice.odb ;
+build/dxb_slice_g2/vt_swap/dxb_slice_g2.v build/dxb_slice_g2/vt_swap/port_cells.txt: build/dxb_slice_g2/vt_swap/dxb_slice_g2.odb ;
 
 # The slice's swapped cells next to its ports in the flat design, under
 # release 1.3's top, in each mode at SS.
@@ -215,6 +216,19 @@ $(VT_JUDGMENT_dxb_slice) &: build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/
 	  $(PNR) scripts/own/flat_timing.tcl > build/dxb_slice/vt_swap/flat_$(mode).log 2>&1 \
 	  || { tail -5 build/dxb_slice/vt_swap/flat_$(mode).log; exit 1; }; \
 	  grep -h '^flat timing' build/dxb_slice/vt_swap/flat_$(mode).log | tail -1;)
+
+# The grade 2 slice's, under the grade 2 top before its swaps.
+$(VT_JUDGMENT_dxb_slice_g2) &: build/dxb_slice_g2/vt_swap/dxb_slice_g2.v build/dxb_slice_g2/vt_swap/port_cells.txt \
+  build/dxb_slice_g2/$(PRESWAP_dxb_slice_g2)/dxb_slice_g2.spef $(G2_JUDGMENT_TOP) flow/common/procs.tcl \
+  scripts/own/flat_timing.tcl scripts/own/session.tcl $(G2_PORT_REFERENCE) $(foreach mode,$(MODES),$(call mode_sdc,dxb_g2,$(mode)))
+	@$(foreach mode,$(MODES),CORNER=SS MODE=$(mode) CHECK=cells CELLS=build/dxb_slice_g2/vt_swap/port_cells.txt \
+	  REPORT=build/dxb_slice_g2/vt_swap/flat_$(mode).tsv TOP=dxb BLOCK=dxb_slice THREADS=$(PNR_THREADS) \
+	  NETLISTS="build/dxb_slice_g2/vt_swap/dxb_slice_g2.v build/dxb_g2/$(PRESWAP_dxb_g2)/dxb_g2.v" \
+	  SDC_FILE=$(call mode_sdc,dxb_g2,$(mode)) PORT_REFERENCE=$(G2_PORT_REFERENCE) \
+	  TOP_SPEF=build/dxb_g2/$(PRESWAP_dxb_g2)/dxb_g2.spef BLOCK_SPEF=build/dxb_slice_g2/$(PRESWAP_dxb_slice_g2)/dxb_slice_g2.spef \
+	  $(PNR) scripts/own/flat_timing.tcl > build/dxb_slice_g2/vt_swap/flat_$(mode).log 2>&1 \
+	  || { tail -5 build/dxb_slice_g2/vt_swap/flat_$(mode).log; exit 1; }; \
+	  grep -h '^flat timing' build/dxb_slice_g2/vt_swap/flat_$(mode).log | tail -1;)
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))
@@ -319,6 +333,7 @@ endef
 $(foreach level,$(LEVELS) $(G2_LEVELS),$(eval $(call views_rule,$(level),$(LAST_$(level)),build/$(level)/abstract)))
 $(eval $(call views_rule,dxb_slice,$(RELEASED_dxb_slice),$(RELEASED_VIEWS)))
 $(eval $(call views_rule,dxb_slice,$(SPARE_dxb_slice),$(SPARE_SLICE_VIEWS)))
+$(eval $(call views_rule,dxb_slice_g2,$(PRESWAP_dxb_slice_g2),$(G2_SLICE_VIEWS)))
 
 $(foreach level,$(LEVELS) $(G2_LEVELS),$(eval abstract-$(level): $(call views,$(level))))
 .PHONY: $(foreach level,$(LEVELS) $(G2_LEVELS),abstract-$(level))
@@ -359,6 +374,8 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)) $(HANDOFF)/$(l
 	@echo "hand-off views in $(HANDOFF)"
 
 include mk/handoff.mk
+include mk/grade2_handoff.mk
+include mk/grade2_bars.mk
 
 # TIMING
 
@@ -518,7 +535,7 @@ ci-early-dxb_g2: synth-dxb_g2 memory-views
 	$(SIGNOFF) run signoff/dxb_g2.toml --early build/dxb_g2/synth/synth.v
 
 ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_slice ci-early-dxb \
-  ci-function-dxb_slice_g2 ci-function-dxb_g2 ci-early-dxb_slice_g2 ci-early-dxb_g2
+  ci-function-dxb_slice_g2 ci-function-dxb_g2 equiv-dxb_slice_g2 ci-early-dxb_slice_g2 ci-early-dxb_g2
 
 # RELEASES
 # Each released start is rebuilt from committed files and must equal its
@@ -585,7 +602,7 @@ release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3
 # signoff only prints them.
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
 G2_SIGNOFF_STEPS := $(addprefix signoff-,$(G2_LEVELS)) g2-own-checks $(addprefix check-final-layout-,$(G2_LEVELS)) \
-  g2-slvt-share g2-rail-survey
+  g2-slvt-share g2-rail-survey g2-targets g2-clock-slew-bar g2-leakage handoff-g2
 G2_SLVT_LIMIT_PCT := 20
 .PHONY: signoff g2-layouts $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS)
 
@@ -617,4 +634,4 @@ include mk/vt_final_tests.mk
 include mk/gds_feeds_tests.mk
 OWN_CHECKS += own-rails own-gds-feeds own-ir-release
 OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release own-test-slvt-share \
-  own-test-feed-rule own-test-g2-reports
+  own-test-feed-rule own-test-g2-reports own-test-clock-slew-bar own-test-g2-targets own-test-vt-final-g2 own-test-equiv-g2 own-test-flat-reference

@@ -5,7 +5,7 @@
 # from those of the grade 1 level it is built like. Grade 1's release lists
 # and comparisons name grade 1's levels alone.
 G2_LEVELS := dxb_slice_g2 dxb_g2
-G2_STAGES := floorplan swap global stitch place clock route eco final spare spare_final
+G2_STAGES := floorplan swap global stitch place clock route eco final spare spare_final vt_swap vt_final
 
 DESIGN_dxb_slice_g2 := dxb_slice
 DESIGN_dxb_g2 := dxb
@@ -13,36 +13,63 @@ BASE_dxb_slice_g2 := dxb_slice
 BASE_dxb_g2 := dxb
 design_of = $(or $(DESIGN_$(1)),$(1))
 
-# Spares and decap follow the final stage, as on grade 1's release 1.2.
+# Spares and decap follow the final stage, as on grade 1's release 1.2, and
+# the threshold stages follow them, as on grade 1's release 1.4. PRESWAP is
+# the last stage before the swaps, LAST the one that grade 2 hands off.
 previous_spare_dxb_slice_g2 := final
 previous_spare_dxb_g2 := final
-LAST_dxb_slice_g2 := spare_final
-LAST_dxb_g2 := spare_final
+PRESWAP_dxb_slice_g2 := spare_final
+PRESWAP_dxb_g2 := spare_final
+previous_vt_swap_dxb_slice_g2 := $(PRESWAP_dxb_slice_g2)
+previous_vt_swap_dxb_g2 := $(PRESWAP_dxb_g2)
+LAST_dxb_slice_g2 := vt_final
+LAST_dxb_g2 := vt_final
 
 # SYNTHESIS
-# The top is synthesized with the slow view of the routed grade 2 slice.
+# The top is synthesized with the slow view of the routed grade 2 slice
+# before its swaps, whose views are kept in a folder of their own, and laid
+# out with them through spare_final. Only the top's threshold stages, its
+# GDS, sign-off and the hand-off read the swapped slice's views, so the
+# slice's swaps leave the top's synthesis and earlier stages as they were.
 NETLIST_dxb_slice_g2 := build/dxb_slice_g2/synth/synth.v
 NETLIST_dxb_g2 := build/dxb_g2/synth/synth.v
 SYNTH_dxb_slice_g2 := synth-dxb_slice_g2
 SYNTH_dxb_g2 := synth-dxb_g2
-G2_SLICE_VIEWS := build/dxb_slice_g2/abstract
+G2_SLICE_VIEWS := build/dxb_slice_g2/preswap
+G2_SLICE_FINAL_VIEWS := build/dxb_slice_g2/abstract
 BLOCK_VIEWS_dxb_slice_g2 :=
 BLOCK_VIEWS_dxb_g2 = $(call view_files,dxb_slice_g2,$(G2_SLICE_VIEWS))
-LAST_VIEWS_dxb_g2 = $(BLOCK_VIEWS_dxb_g2)
+LAST_VIEWS_dxb_g2 = $(call view_files,dxb_slice_g2,$(G2_SLICE_FINAL_VIEWS))
+
+# THRESHOLD SWAPS
+# As on grade 1: each level's swaps are timed in every mode's constraints,
+# and the slice's cells next to its ports are judged once more in the flat
+# design, under the grade 2 top before its swaps, with grade 2's top
+# constraints and the port reference of flat timing.
+VT_JUDGMENT_dxb_slice_g2 = $(foreach mode,$(MODES),build/dxb_slice_g2/vt_swap/flat_$(mode).tsv)
+VT_JUDGMENT_dxb_g2 :=
+G2_JUDGMENT_TOP := $(addprefix build/dxb_g2/$(PRESWAP_dxb_g2)/dxb_g2.,v spef)
+G2_PORT_REFERENCE := constraints/dxb_g2/port_reference.tcl
 
 # LAYOUT
 # A grade 2 stage also reads the level scripts of the grade 1 level whose
 # settings it starts from, and the feed rule's row trimming.
-G2_FLOW_INPUTS = $(if $(BASE_$(1)),$(wildcard flow/$(BASE_$(1))/*.tcl) flow/common/feed_rows.tcl)
+G2_FLOW_INPUTS = $(if $(BASE_$(1)),$(wildcard flow/$(BASE_$(1))/*.tcl) flow/common/feed_rows.tcl) \
+  $(if $(filter dxb_g2,$(1)),$(G2_PORT_REFERENCE))
 
 # GDS
 MACRO_LEFS_dxb_slice_g2 = $(MACRO_LEFS_dxb_slice)
-MACRO_LEFS_dxb_g2 = $(PLATFORM)/lef/fakeram_256x64.lef $(G2_SLICE_VIEWS)/dxb_slice_g2.lef
+# The top's spare stages take the slice's layout before its swaps, and its
+# threshold stages the swapped one.
+MACRO_LEFS_dxb_g2 = $(PLATFORM)/lef/fakeram_256x64.lef $(G2_SLICE_FINAL_VIEWS)/dxb_slice_g2.lef
+SPARE_MACRO_LEFS_dxb_g2 = $(PLATFORM)/lef/fakeram_256x64.lef $(G2_SLICE_VIEWS)/dxb_slice_g2.lef
 BLOCK_GDS_dxb_slice_g2 :=
 BLOCK_GDS_dxb_g2 = build/dxb_slice_g2/$(LAST_dxb_slice_g2)/dxb_slice_g2.gds
+SPARE_BLOCK_GDS_dxb_g2 = build/dxb_slice_g2/$(PRESWAP_dxb_slice_g2)/dxb_slice_g2.gds
 PICTURE_WIDTH_dxb_slice_g2 := 800
 PICTURE_WIDTH_dxb_g2 := 1200
-SPARE_BLOCK_GDS_dxb_g2 = $(BLOCK_GDS_dxb_g2)
+THRESHOLD_BLOCKS_dxb_g2 = dxb_slice build/dxb_slice_g2/$(LAST_dxb_slice_g2)/threshold_boxes.txt
+runs/pictures/dxb_g2_thresholds.png: runs/pictures/dxb_slice_g2_thresholds.png
 
 # PATH FAMILIES
 # The worst path of every endpoint, setup at SS and hold at FF, in each mode
@@ -84,19 +111,20 @@ path-families-grade1:
 # OWN CHECKS
 # The project's own checks of both final layouts, as for grade 1, on grade
 # 2's netlists, parasitics, constraints and sign-off runs, with the virus
-# run and the memories' power at 1.2 GHz. Flat timing is held to sign-off's
-# bar of zero slack until grade 2's release sets targets of its own.
+# run and the memories' power at 1.2 GHz. Flat timing counts the top's port
+# budgets from the named reference register and is held to the release's
+# +15 / +9 ps.
 G2_OWN_OUT ?= build/own_g2
 G2_OWN_CHECKS := own-scan-dxb_slice own-scan-dxb own-spares own-flat-timing own-skew own-clock-slew own-ir-block own-ir
 g2_final = build/$(1)/$(LAST_$(1))/$(1)
-G2_OWN_SETTINGS = OWN_OUT=$(G2_OWN_OUT) OWN_PATCH_LIST_dxb= OWN_FLAT_SETUP_MIN_PS=0 OWN_FLAT_HOLD_MIN_PS=0 \
+G2_OWN_SETTINGS = OWN_OUT=$(G2_OWN_OUT) OWN_PATCH_LIST_dxb= \
   $(foreach level,dxb_slice dxb,OWN_NETLIST_$(level)=$(call g2_final,$(level)_g2).v \
     OWN_DEF_$(level)=$(call g2_final,$(level)_g2).def OWN_SPEF_$(level)=$(call g2_final,$(level)_g2).spef \
     OWN_SIGNOFF_$(level)=build/signoff/$(level)_g2 \
     $(foreach mode,$(MODES),OWN_CLOCK_SDC_$(level)_$(mode)=constraints/$(level)_g2/$(mode).sdc)) \
   $(foreach mode,$(MODES),OWN_SDC_$(mode)=constraints/dxb_g2/$(mode).sdc) \
-  OWN_SLICE_LEF=$(G2_SLICE_VIEWS)/dxb_slice_g2.lef OWN_BUMPS=signoff/dxb_g2.bumps.toml \
-  OWN_ACTIVITY=build/activity_g2 OWN_VIRUS_PERIOD_NS=0.833333 \
+  OWN_SLICE_LEF=$(G2_SLICE_FINAL_VIEWS)/dxb_slice_g2.lef OWN_BUMPS=signoff/dxb_g2.bumps.toml \
+  OWN_PORT_REFERENCE=$(G2_PORT_REFERENCE) OWN_ACTIVITY=build/activity_g2 OWN_VIRUS_PERIOD_NS=0.833333 \
   OWN_MEMORY_MW="fakeram_32x46 1.355 fakeregfile_32x46 1.355 fakeram_256x64 2.824"
 
 g2-own-checks:
@@ -160,21 +188,27 @@ own-test-feed-rule:
 	@echo "$@: the good table passes: $$(head -1 $(OWN_TEST_OUT)/feed_rule_good.log)"
 .PHONY: g2-rail-survey own-test-feed-rule
 
-# LEAKAGE AND POWER
-# A report, not a check: the standard cells' leakage of grade 2's final
-# netlists against release 1.5's, which the release check holds to their
-# hashes, as the grade's cost.
+# LEAKAGE
+# The standard cells' leakage of grade 2's final netlists against the same
+# layouts before their swaps, which must save at least 30% of the whole
+# block's at SS, and, as a report of the grade's cost, against release 1.5's,
+# which the release check holds to their hashes.
 G2_LEAKAGE_OUT ?= $(G2_OWN_OUT)/leakage
+G2_LEAKAGE_MIN_SAVING_PCT := 30
+g2_leakage = $(PYTHON) scripts/own/leakage.py --slice-netlist $(1) --top-netlist $(2) --corners $(LEAKAGE_CORNERS)
 
 g2-leakage: $(foreach level,$(LEVELS),build/$(level)/$(LAST_$(level))/$(level).v) \
-  $(foreach level,$(G2_LEVELS),$(call g2_final,$(level)).v)
+  $(foreach level,$(G2_LEVELS),$(call g2_final,$(level)).v build/$(level)/$(PRESWAP_$(level))/$(level).v)
 	@mkdir -p $(G2_LEAKAGE_OUT)
-	@$(PYTHON) scripts/own/leakage.py --slice-netlist build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.v \
-	  --top-netlist build/dxb/$(LAST_dxb)/dxb.v --corners $(LEAKAGE_CORNERS) \
-	  --report $(G2_LEAKAGE_OUT)/release_1.5.txt --tsv $(G2_LEAKAGE_OUT)/release_1.5.tsv > /dev/null
-	@$(PYTHON) scripts/own/leakage.py --slice-netlist $(call g2_final,dxb_slice_g2).v \
-	  --top-netlist $(call g2_final,dxb_g2).v --corners $(LEAKAGE_CORNERS) --before $(G2_LEAKAGE_OUT)/release_1.5.tsv \
-	  --report $(G2_LEAKAGE_OUT)/report.txt --tsv $(G2_LEAKAGE_OUT)/leakage.tsv
+	@rm -f $(addprefix $(G2_LEAKAGE_OUT)/,report.txt leakage.tsv release_1.5.txt)
+	@$(call g2_leakage,build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.v,build/dxb/$(LAST_dxb)/dxb.v) \
+	  --report $(G2_LEAKAGE_OUT)/release_1.5_cells.txt --tsv $(G2_LEAKAGE_OUT)/release_1.5.tsv > /dev/null
+	@$(call g2_leakage,build/dxb_slice_g2/$(PRESWAP_dxb_slice_g2)/dxb_slice_g2.v,build/dxb_g2/$(PRESWAP_dxb_g2)/dxb_g2.v) \
+	  --report $(G2_LEAKAGE_OUT)/preswap.txt --tsv $(G2_LEAKAGE_OUT)/preswap.tsv > /dev/null
+	@$(call g2_leakage,$(call g2_final,dxb_slice_g2).v,$(call g2_final,dxb_g2).v) --before $(G2_LEAKAGE_OUT)/release_1.5.tsv \
+	  --report $(G2_LEAKAGE_OUT)/release_1.5.txt --tsv $(G2_LEAKAGE_OUT)/against_1.5.tsv > /dev/null
+	@$(call g2_leakage,$(call g2_final,dxb_slice_g2).v,$(call g2_final,dxb_g2).v) --before $(G2_LEAKAGE_OUT)/preswap.tsv \
+	  --min-saving $(G2_LEAKAGE_MIN_SAVING_PCT) --report $(G2_LEAKAGE_OUT)/report.txt --tsv $(G2_LEAKAGE_OUT)/leakage.tsv
 .PHONY: g2-leakage
 
 # REPORT BAD INPUTS

@@ -40,3 +40,28 @@ own-test-vt-final:
 	$(call vt_final_failure,other_function,cell _28746_ changed from NAND2x1_ASAP7_75t_SL to NOR2x1_ASAP7_75t_R)
 	$(call vt_final_failure,moved,cell _22511_ has moved)
 	@rm -rf $(addprefix $(VT_FINAL_TESTS)/,under_margin other_function moved)
+
+# GRADE 2 PORT GUARDS
+# The grade 2 slice's final threshold stage given no flat judgment, and the
+# grade 2 top's with the port margin taken off its module, must both fail.
+VT_FINAL_G2_TESTS := $(OWN_TEST_OUT)/vt_final_g2
+vt_final_g2_inputs = $(addprefix build/$(1)/vt_swap/,$(1).odb masters.tsv start.tsv baseline.tsv) \
+  $(call previous_spef,$(1),vt_final) $(LAST_VIEWS_$(1)) $(if $(filter dxb_slice_g2,$(1)),build/$(1)/vt_swap/port_cells.txt)
+
+# $(call vt_final_g2_failure,LEVEL,CASE,JUDGMENT,EDIT,MESSAGE)
+define vt_final_g2_failure
+	@rm -rf $(VT_FINAL_G2_TESTS)/$(2) && mkdir -p $(VT_FINAL_G2_TESTS)/$(2) \
+	  && cp --parents $(call vt_final_g2_inputs,$(1)) $(VT_FINAL_G2_TESTS)/$(2) \
+	  && ln -s $(CURDIR)/flow $(CURDIR)/constraints $(VT_FINAL_G2_TESTS)/$(2) \
+	  || { echo "$@: cannot run, since the start of $(1) is incomplete"; exit 1; }
+	$(call own_expect_failure,(cd $(VT_FINAL_G2_TESTS)/$(2) && LEVEL=$(1) STAGE=vt_final FROM_STAGE=vt_swap \
+	  FLAT_JUDGMENT="$(3)" START_SPEF=$(call previous_spef,$(1),vt_final) THREADS=$(PNR_THREADS) \
+	  $(if $(4),VT_FINAL_EDIT=$(CURDIR)/$(4)) $(PNR) flow/common/vt_final.tcl),$(VT_FINAL_G2_TESTS)/$(2).log,$(5))
+	@rm -rf $(VT_FINAL_G2_TESTS)/$(2)
+endef
+
+own-test-vt-final-g2: $(foreach level,$(G2_LEVELS),$(call vt_final_g2_inputs,$(level)))
+	$(call vt_final_g2_failure,dxb_slice_g2,no_judgment,,,swapped port cells of dxb_slice have no flat judgment)
+	$(call vt_final_g2_failure,dxb_g2,no_port_margin,,tests/cases/eco/vt_final/no_port_margin.tcl,$\
+	  the port cells of dxb have neither the port margin nor a flat judgment)
+.PHONY: own-test-vt-final-g2

@@ -3,8 +3,8 @@ design = "designs/dxb_g2.json"
 
 [files]
 synth = "build/dxb_g2/synth/synth.v"
-def = "build/dxb_g2/spare_final/dxb_g2.def"
-gds = "build/dxb_g2/spare_final/dxb_g2.gds"
+def = "build/dxb_g2/vt_final/dxb_g2.def"
+gds = "build/dxb_g2/vt_final/dxb_g2.gds"
 
 [[mode]]
 name = "func"
@@ -110,7 +110,7 @@ reason = "scan chains are stitched by location after placement"
 [[macro]]
 name = "dxb_slice"
 lef = "build/dxb_slice_g2/abstract/dxb_slice_g2.lef"
-gds = "build/dxb_slice_g2/spare_final/dxb_slice_g2.gds"
+gds = "build/dxb_slice_g2/vt_final/dxb_slice_g2.gds"
 lib = { slow = "build/dxb_slice_g2/abstract/dxb_slice_g2_SS.lib", typical = "build/dxb_slice_g2/abstract/dxb_slice_g2_TT.lib", fast = "build/dxb_slice_g2/abstract/dxb_slice_g2_FF.lib" }
 report = "build/signoff/dxb_slice_g2/report.json"
 

@@ -3,8 +3,8 @@ design = "designs/dxb_slice_g2.json"
 
 [files]
 synth = "build/dxb_slice_g2/synth/synth.v"
-def = "build/dxb_slice_g2/spare_final/dxb_slice_g2.def"
-gds = "build/dxb_slice_g2/spare_final/dxb_slice_g2.gds"
+def = "build/dxb_slice_g2/vt_final/dxb_slice_g2.def"
+gds = "build/dxb_slice_g2/vt_final/dxb_slice_g2.gds"
 
 [[mode]]
 name = "func"

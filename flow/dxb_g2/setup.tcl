@@ -1,6 +1,14 @@
 # LIBRARIES
-# The grade 2 slice's views, whatever the stage
-set slice_views build/dxb_slice_g2/abstract
+# The grade 2 slice's views before its threshold swaps, kept in a folder of
+# their own, for every stage through spare_final and whatever reads those
+# stages; the top's threshold stages, and all that reads them, take the
+# swapped slice's views.
+set slice_views build/dxb_slice_g2/preswap
+foreach name {STAGE FROM_STAGE} {
+  if {[info exists ::env($name)] && $::env($name) in {vt_swap vt_final}} {
+    set slice_views build/dxb_slice_g2/abstract
+  }
+}
 set slice_view dxb_slice_g2
 
 source flow/dxb/setup.tcl
@@ -29,3 +37,19 @@ set tree_max_slew 40
 # chain end behind a clock gate, 42 ps after the mean arrival, left
 # scan_out[0] at -19.6 ps in flat timing (run r32).
 set chain_ends_ungated 1
+
+# THRESHOLD STAGES
+# Before the swaps, the driver of a clock net over 50 ps steps down a
+# threshold: the net from clkbuf_leaf_20 to delay memories 6 and 7's clock
+# buffers, 40 um east, read 58.5 ps at SS, and LVT takes it to 49.6 ps
+# without a new wire (run r35).
+set vt_clock_slew_target 50
+
+# The threshold stages count the port budgets from the register that flat
+# timing and the hand-off name. A pick at the mean moved between vt_swap and
+# vt_final to a register that shares 22 ps less of the clock path with the
+# composite outputs' registers, and 270 port cells fell under their margin
+# at vt_final (run r35).
+if {$::env(STAGE) in {vt_swap vt_final}} {
+  source constraints/dxb_g2/port_reference.tcl
+}

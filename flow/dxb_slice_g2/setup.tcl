@@ -27,3 +27,12 @@ set memory_buffer_in_row 1
 # chain end behind a clock gate, 42 ps after the mean arrival, left
 # scan_out[0] at -19.6 ps in flat timing (run r32).
 set chain_ends_ungated 1
+
+# THRESHOLD STAGES
+# Before the swaps, the buffers between each scan output and its chain's
+# last flop go to SLVT. Slice 1's chains reach the top's south test pins
+# through about 160 ps of the top's wire, and in flat timing against the
+# top's reference register scan_out[6] read +6.2 ps at SS in func; the two
+# buffers of each chain at SLVT take the worst scan output to +26.1 ps
+# (run r35).
+set vt_fast_output_ports {scan_out*}
