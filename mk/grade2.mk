@@ -147,9 +147,10 @@ own-test-slvt-share:
 # FEED RULE
 # Grade 2's rails after the clock stage and on the final layouts: no piece
 # that carries a clock cell has one beyond its outermost feed, and none drops
-# over 1 mV along it at 1.25 times the virus power. The cells draw the power
-# of their level's grade 2 sign-off run, the clock stage's by name, and the
-# top's clock cells are traced through the grade 2 slice's final netlist.
+# over 1 mV along it at 1.25 times the virus power. On the final layout the
+# cells draw the power of their level's grade 2 sign-off run, and the top's
+# clock cells are traced through the grade 2 slice's final netlist. The
+# layer resistances and the supply always come from that run.
 G2_RAIL_OUT ?= build/rails_g2
 G2_RAIL_STAGES = clock $(LAST_$(1))
 RAIL_LEFS_dxb_slice_g2 = $(RAIL_LEFS_dxb_slice)
@@ -157,6 +158,31 @@ RAIL_LEFS_dxb_g2 = $(filter-out $(RAIL_TECH_LEF),$(CELL_LEFS)) $(MACRO_LEFS_dxb_
 RAIL_ROOTS_dxb_slice_g2 := clk
 RAIL_ROOTS_dxb_g2 := clk_core scan_clk
 g2_rail_block_netlist = $(if $(filter dxb_g2,$(1)),$(call g2_final,dxb_slice_g2).v)
+
+# Most clock buffers are renamed or resized after the clock stage, and the
+# repair buffers come later, so sign-off's powers by name would leave them
+# at zero there. The clock stage takes its powers from its own analysis, at
+# sign-off's corner and mode, with the virus window's activity. Outputs that
+# keep their name and function from the clock stage to the final layout
+# carry their activity over, and the timer propagates it to the rest. Each
+# slice output takes the highest rate of the four copies.
+G2_RAIL_POWER_STAGES := clock
+G2_RAIL_CORNER := TT
+G2_RAIL_ACTIVITY := build/activity_g2/dxb_virus.vcd
+G2_RAIL_SCOPES_dxb_slice_g2 := $(foreach copy,0 1 2 3,dxb_tb/dut/u_slice$(copy))
+G2_RAIL_SCOPES_dxb_g2 := dxb_tb/dut
+g2_power_settings = LEVEL=$(1) CORNER=$(G2_RAIL_CORNER) SDC_FILE=constraints/$(1)/func.sdc THREADS=$(PNR_THREADS)
+g2_own_power = $(if $(filter $(1),$(G2_RAIL_POWER_STAGES)),--power $(2)/power.tsv)
+
+# $(call g2_stage_power,LEVEL,STAGE,FOLDER) writes FOLDER/power.tsv, with a
+# log of each step. It sets the shell's failed to 1 on any error.
+g2_stage_power = rm -f $(3)/carried.tsv $(3)/power.tsv; \
+  $(call g2_power_settings,$(1)) STAGE=activity FROM_STAGE=$(LAST_$(1)) ACTIVITY=$(G2_RAIL_ACTIVITY) \
+    SCOPES="$(G2_RAIL_SCOPES_$(1))" CARRIED=$(3)/carried.tsv $(PNR) scripts/eco/stage_power.tcl > $(3)/activity.log 2>&1 \
+  && $(call g2_power_settings,$(1)) STAGE=power FROM_STAGE=$(2) CARRIED=$(3)/carried.tsv REPORT=$(3)/power.tsv \
+    $(PNR) scripts/eco/stage_power.tcl > $(3)/power.log 2>&1 \
+  && grep '^stage power: $(1)' $(3)/power.log \
+  || { tail -5 $(3)/activity.log $(3)/power.log 2> /dev/null; failed=1; }
 
 g2-rail-survey:
 	@failed=0; \
@@ -166,8 +192,9 @@ g2-rail-survey:
 	    LEVEL=$(level) STAGE=netlist FROM_STAGE=$(stage) SDC_FILE=$(call flow_sdc,$(level)) NETLIST_OUT=$$netlist \
 	    THREADS=$(PNR_THREADS) $(PNR) flow/common/netlist.tcl > $$out/netlist.log 2>&1 \
 	    || { tail -5 $$out/netlist.log; failed=1; }; fi; \
+	  $(if $(call g2_own_power,$(stage)),$(call g2_stage_power,$(level),$(stage),$$out);) \
 	  $(call rail_survey,$(level),build/$(level)/$(stage)/$(level).def,$$netlist $(call g2_rail_block_netlist,$(level)),$\
-	    build/signoff/$(level),$$out,--design $(DESIGN_$(level))) > $$out/survey.log 2>&1 \
+	    build/signoff/$(level),$$out,--design $(DESIGN_$(level)) $(call g2_own_power,$(stage),$$out)) > $$out/survey.log 2>&1 \
 	    || { tail -5 $$out/survey.log; failed=1; }; \
 	  $(PYTHON) scripts/eco/feed_rule.py --table $$out/survey.tsv --bar-mv $(RAIL_BAR_MV) --label "$(level) $(stage)" \
 	    > $$out/feed_rule.txt; status=$$?; head -1 $$out/feed_rule.txt; tail -1 $$out/feed_rule.txt; \
@@ -176,14 +203,22 @@ g2-rail-survey:
 
 # A table with a clock cell beyond a piece's outermost feed and a piece over
 # the bar (two of release 1.5's top), one with the second alone, and a table
-# cut short must fail, and two good pieces of the same table must pass.
+# cut short must fail, and two good pieces of the same table must pass. The
+# grade 2 slice's clock-stage survey must stop on a power table with a value
+# that is not a power, and on one that misses placed cells.
 FEED_RULE_CASES := tests/cases/eco/feed_rule
 feed_rule_case = $(PYTHON) scripts/eco/feed_rule.py --table $(FEED_RULE_CASES)/$(1).tsv --bar-mv $(RAIL_BAR_MV) --label $(1)
+power_table_case = $(call rail_survey,dxb_slice_g2,build/dxb_slice_g2/clock/dxb_slice_g2.def,$(call g2_final,dxb_slice_g2).v,$\
+  build/signoff/dxb_slice_g2,$(OWN_TEST_OUT)/$(1),--design $(DESIGN_dxb_slice_g2) --power $(FEED_RULE_CASES)/$(1).tsv)
 
 own-test-feed-rule:
 	$(call own_expect_failure,$(call feed_rule_case,release_1_5_top),$(OWN_TEST_OUT)/feed_rule_top.log,one-ended: VDD y 96.390)
 	$(call own_expect_failure,$(call feed_rule_case,over_bar),$(OWN_TEST_OUT)/feed_rule_over.log,over the bar: VDD y 121.230)
 	$(call own_expect_failure,$(call feed_rule_case,cut_row),$(OWN_TEST_OUT)/feed_rule_cut.log,where the header has 22)
+	$(call own_expect_failure,$(call power_table_case,power_not_a_number), \
+	  $(OWN_TEST_OUT)/power_not_a_number/survey.log,power_not_a_number.tsv:4: the power .-nan. is not a power)
+	$(call own_expect_failure,$(call power_table_case,power_missing_cells), \
+	  $(OWN_TEST_OUT)/power_missing_cells/survey.log,the power table misses)
 	@$(call feed_rule_case,good) > $(OWN_TEST_OUT)/feed_rule_good.log || { echo "$@: the good table failed"; exit 1; }
 	@echo "$@: the good table passes: $$(head -1 $(OWN_TEST_OUT)/feed_rule_good.log)"
 .PHONY: g2-rail-survey own-test-feed-rule

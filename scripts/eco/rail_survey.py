@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -53,15 +54,45 @@ def read_ir_script(path):
     return watts, ohms, volts
 
 
+def read_power_table(path):
+    """The power of each instance from a table of the layout's own power analysis."""
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise RailError(f"cannot read {path}: {error.strerror}")
+    with stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            raise RailError(f"{path}: the header must name the columns instance and total_w")
+        name_column, watts_column = header.index("instance"), header.index("total_w")
+        watts = {}
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(header):
+                    raise ValueError
+                value = float(fields[watts_column])
+            except ValueError:
+                raise RailError(f"{path}:{number}: cannot read '{line.strip()}'")
+            if not math.isfinite(value) or value < 0:
+                raise RailError(f"{path}:{number}: the power '{fields[watts_column]}' is not a power")
+            watts[fields[name_column]] = value
+    if not watts:
+        raise RailError(f"{path} lists no instance")
+    return watts
+
+
 # SURVEY
 
-def attach_cells(pieces, layout, macros, watts, scale, volts):
-    """Each standard cell's current on the rail piece under each of its supply pins."""
+def attach_cells(pieces, layout, macros, watts, scale, volts, complete=False):
+    """Each standard cell's current on the rail piece under each of its supply pins. With complete, every
+    placed standard cell must have a power of its own."""
     index = {}
     for piece in pieces:
         index.setdefault((piece.net, piece.y), []).append(piece)
     rails = {}
     missing = []
+    unpowered = []
     for component in layout.components():
         macro = macros.get(component.master)
         if macro is None:
@@ -73,6 +104,9 @@ def attach_cells(pieces, layout, macros, watts, scale, volts):
             rails[component.master] = supply_rails(macro, layout.units)
         width, height = macro["size"]
         name = plain(component.name)
+        if complete and name not in watts:
+            unpowered.append(name)
+            continue
         amps = watts.get(name, 0.0) * scale / volts
         centre = component.x + width // 2
         for net, heights in rails[component.master].items():
@@ -85,6 +119,9 @@ def attach_cells(pieces, layout, macros, watts, scale, volts):
                                       "x1": component.x, "x2": component.x + width})
     if missing:
         raise RailError(f"{len(set(missing))} masters have no LEF, {sorted(set(missing))[:5]}")
+    if unpowered:
+        raise RailError(f"the power table misses {len(unpowered)} placed standard cells, such as "
+                        f"{', '.join(unpowered[:5])}")
 
 
 def survey(pieces, per_length, clocks, units):
@@ -201,6 +238,8 @@ def main():
     parser.add_argument("--roots", nargs="+", required=True, help="the level's clock ports")
     parser.add_argument("--ir", nargs=2, metavar="NET=SCRIPT", required=True,
                         help="sign-off's IR script of each net, for the instance powers and layer resistances")
+    parser.add_argument("--power", help="the layout's own instance powers in place of sign-off's, a table with "
+                        "the columns instance and total_w that must hold every placed standard cell")
     parser.add_argument("--voltages", nargs=2, metavar="NET=CSV", required=True,
                         help="sign-off's pin voltages of each net, for pieces near the bar")
     parser.add_argument("--scale", type=float, required=True, help="times the virus power")
@@ -220,6 +259,7 @@ def main():
         files = dict(item.split("=", 1) for item in arguments.voltages)
         if sorted(scripts) != sorted(SUPPLIES) or sorted(files) != sorted(SUPPLIES):
             raise RailError("--ir and --voltages take VDD= and VSS=")
+        own_watts = read_power_table(arguments.power) if arguments.power else None
         powers = {net: read_ir_script(path) for net, path in scripts.items()}
         _, ohms, volts = powers["VDD"]
         per_length = 1.0 / sum(1.0 / (ohms[layer] / 0.018) for layer in ("M1", "M2"))
@@ -237,10 +277,12 @@ def main():
             piece.feeds = [(x, resistance) for (x, y), resistance in stacks[piece.net].items()
                            if y == piece.y and piece.x1 <= x <= piece.x2]
         macros = macro_geometry([arguments.tech_lef] + arguments.lef, layout.units)
-        watts = {}
-        for net in SUPPLIES:
-            watts.update(powers[net][0])
-        attach_cells(pieces, layout, macros, watts, arguments.scale, volts)
+        watts = own_watts
+        if watts is None:
+            watts = {}
+            for net in SUPPLIES:
+                watts.update(powers[net][0])
+        attach_cells(pieces, layout, macros, watts, arguments.scale, volts, complete=own_watts is not None)
 
         modules = {}
         for path in arguments.netlist:
