@@ -42,8 +42,9 @@ own-test-vt-final:
 	@rm -rf $(addprefix $(VT_FINAL_TESTS)/,under_margin other_function moved)
 
 # GRADE 2 PORT GUARDS
-# The grade 2 slice's final threshold stage given no flat judgment, and the
-# grade 2 top's with the port margin taken off its module, must both fail.
+# The grade 2 slice's final threshold stage given no flat judgment, or one
+# that judges a single port cell, and the grade 2 top's with the port margin
+# taken off its module, must each fail.
 VT_FINAL_G2_TESTS := $(OWN_TEST_OUT)/vt_final_g2
 vt_final_g2_inputs = $(addprefix build/$(1)/vt_swap/,$(1).odb masters.tsv start.tsv baseline.tsv) \
   $(call previous_spef,$(1),vt_final) $(LAST_VIEWS_$(1)) $(if $(filter dxb_slice_g2,$(1)),build/$(1)/vt_swap/port_cells.txt)
@@ -62,6 +63,8 @@ endef
 
 own-test-vt-final-g2: $(foreach level,$(G2_LEVELS),$(call vt_final_g2_inputs,$(level)))
 	$(call vt_final_g2_failure,dxb_slice_g2,no_judgment,,,swapped port cells of dxb_slice have no flat judgment)
+	$(call vt_final_g2_failure,dxb_slice_g2,one_cell,$(CURDIR)/tests/cases/eco/vt_final/judgment_one_cell.tsv,,$\
+	  has no judgment of port cell)
 	$(call vt_final_g2_failure,dxb_g2,no_port_margin,,tests/cases/eco/vt_final/no_port_margin.tcl,$\
 	  the port cells of dxb have neither the port margin nor a flat judgment)
 .PHONY: own-test-vt-final-g2

@@ -1,0 +1,2 @@
+cell	setup_ps
+_23167_	415.41
