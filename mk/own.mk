@@ -597,6 +597,7 @@ own-test-release-start:
 	$(call own_expect_failure,$(own_make) release-check RELEASE_1_0_SUMS=tests/cases/eco/release_1_0_changed.sha256,$(OWN_TEST_OUT)/release_1_0_start.log,FAILED)
 	$(call own_expect_failure,$(own_make) release-check RELEASE_1_1_SUMS=tests/cases/eco/release_1_1_changed.sha256,$(OWN_TEST_OUT)/release_1_1_start.log,FAILED)
 	$(call own_expect_failure,$(own_make) release-check RELEASE_1_5_SUMS=tests/cases/eco/release_1_5_changed.sha256,$(OWN_TEST_OUT)/release_1_5.log,FAILED)
+	$(call own_expect_failure,$(own_make) release-check RELEASE_2_0_SUMS=tests/cases/eco/release_2_0_changed.sha256,$(OWN_TEST_OUT)/release_2_0.log,FAILED)
 
 own-test-patch-cones: build/dxb/patch/dxb.odb
 	$(call own_expect_failure,$(PYTHON) scripts/eco/patch_cones.py --top dxb --netlist $(PATCH_NETLIST_dxb) \
