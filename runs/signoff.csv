@@ -28,8 +28,8 @@ dxb_g2,exceptions,12
 dxb_g2,hold_slack_ns,0.010813
 dxb_g2,max_delays_ns,0.833333
 dxb_g2,period_ns,0.833333
-dxb_g2,power_mw,112.242
-dxb_g2,setup_slack_ns,0.035076
+dxb_g2,power_mw,111.597
+dxb_g2,setup_slack_ns,0.030324
 dxb_g2,synth_cells,7139
 dxb_g2,timed_endpoints,19122
 dxb_g2,wire_length_um,136771
@@ -58,10 +58,10 @@ dxb_slice_g2,core_area_um2,8113.48
 dxb_slice_g2,die_area_um2,8328.24
 dxb_slice_g2,excepted_endpoints,0
 dxb_slice_g2,exceptions,5
-dxb_slice_g2,hold_slack_ns,0.010493
+dxb_slice_g2,hold_slack_ns,0.0108
 dxb_slice_g2,period_ns,0.833333
-dxb_slice_g2,power_mw,20.8433
-dxb_slice_g2,setup_slack_ns,0.031931
+dxb_slice_g2,power_mw,20.6972
+dxb_slice_g2,setup_slack_ns,0.028535
 dxb_slice_g2,synth_cells,20901
 dxb_slice_g2,timed_endpoints,29569
 dxb_slice_g2,wire_length_um,115337
