@@ -12,7 +12,7 @@
 VT_FINAL_TESTS := $(OWN_TEST_OUT)/vt_final
 VT_FINAL_CASES := tests/cases/eco/vt_final
 VT_FINAL_START_SPEF := $(call previous_spef,dxb_slice,vt_final)
-VT_FINAL_INPUTS := $(addprefix build/dxb_slice/vt_swap/,dxb_slice.odb masters.tsv start.tsv baseline.tsv) \
+VT_FINAL_INPUTS := $(addprefix build/dxb_slice/vt_swap/,dxb_slice.odb masters.tsv start.tsv baseline.tsv port_cells.txt) \
   $(VT_JUDGMENT_dxb_slice) $(VT_FINAL_START_SPEF)
 
 # $(call vt_final_copy,CASE) lays out the case's folder afresh.
