@@ -2,7 +2,7 @@ source flow/common/setup.tcl
 
 # Placed stages are timed on placement estimates, like the flow's own
 # report, and routed ones on their extraction.
-if {$::env(FROM_STAGE) in {route eco final spare spare_final}} {
+if {$::env(FROM_STAGE) in {route eco final spare spare_final vt_final}} {
   read_stage_parasitics $::env(FROM_STAGE)
 } else {
   estimate_parasitics -placement
