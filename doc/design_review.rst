@@ -324,3 +324,35 @@ The change for release 2.0, a second speed grade, was reviewed as it was first p
 Four minor findings were taken up as well. Sign-off's clock check holds the top's port registers within 5% of the period of the mean clock arrival, 41.7 ps at 833.333 ps, where release 1.5's top reads 36.9 ps, so grade 2's top tree is built to that window, and it reads 21.3 ps at SS in func (run r32). The figures behind the proposal were corrected from run r31's reports. The slice's worst path takes 834.5 ps from the launch clock pin to its endpoint in sign-off (830.2 ps in the flow's timer). Chain 6 at ``scan_out[6]`` reads +19.9 ps in the flow's timer and +46.7 ps in sign-off against 470.6 ps, which would be about -34 and -7 ps against 416.7 ps. Chain 0 at slice 0's ``scan_in[0]`` would read about -12 ps in sign-off. ``bist_done`` and ``bist_fail`` are held to 50% of ``clk_core`` in bist, not of the scan clock. Grade 2's limits stood in the lock from the start, so sign-off's lock check failed until they were copied into ``signoff/``.
 
 The budgets that the reviewer recomputed close, and the trial confirmed them (run r32): the whole block reads 1.106% on VDD at 1.25 times the virus power, every port budget is met in sign-off, and the outlines held. At 1.2 GHz dynamic power scales by 1.129, which takes the whole block's drop from 1.192% to about 1.35% at 1.25 times the virus power, against 3% per rail and 2% at clock cells. The composite output leaves 363 ps and the carrier input 458 ps from the clock edge. Hold does not depend on the period. The slice's outline grows with its final area at 54%, and the top's outline follows the slices, the band and the channels of at most 12 um.
+
+Review of release 2.0's closure
+-------------------------------
+
+Grade 2's closure was reviewed as it was first proposed, after the grade had landed at its freeze (runs r32 to r34): grade 1's release bars, release 1.4's threshold stages run on the grade 2 layouts for 30% less leakage, then hand-off views and release 2.0. One reviewer worked the proposal through against the requirements, the rows above and the grade as landed. The change was fixed as each row states. Its rows are marked 9.n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 9.1
+     - The grade 2 top is synthesized against the grade 2 slice's slow view, and its floorplan stamp hashes the slice's views, which are written from the slice's last stage. Once that stage is the slice's threshold stage, the top would be synthesized and laid out again, and the top that closure had fixed would be gone. A flat judgment of the slice that read the grade 2 top would close a cycle in make, and sign-off's slice macro still named ``spare_final``'s GDS while the merged top followed the last stage.
+     - Serious
+     - The grade 2 slice's views before its swaps stand in ``build/dxb_slice_g2/preswap``, which the top's synthesis, its stages through ``spare_final`` and the slice's flat judgment read. Only the top's threshold stages, its GDS merge, sign-off's slice macro and the hand-off read the swapped slice's views, and sign-off's slice macro names the GDS that the top merges (``build/dxb_slice_g2/vt_final``).
+     - The release run r36 from a clean checkout: the grade 2 top's synthesis, each stage's database and DEF through ``spare_final``, their netlists and parasitics and the slice's views before the swaps equal run r33's byte for byte (60 SHA-256 sums), and ``make signoff`` ran without a cycle
+   * - 9.2
+     - The threshold stages keyed their port guards on the level's name: the top's 50 ps port margin held only where the level is ``dxb``, the slice's port-cell list was written only for ``dxb_slice``, and the flat judgment was defined for ``dxb_slice`` alone under release 1.3's top. On the grade 2 levels both guards would drop silently, and ``vt_final`` would pass with an empty judgment.
+     - Serious
+     - Both guards follow the module that a level lays out. The grade 2 slice is judged under the grade 2 top before its swaps, with grade 2's top constraints and the port reference of row 9.3. ``vt_final`` fails where a flat-judged level's swapped port cells have no judgment in a file given, and where a level's port cells have neither guard. The scripts landed after ``make release-check`` passed on them (run r35).
+     - ``own-test-vt-final-g2``: the grade 2 slice's ``vt_final`` with no judgment fails on its 655 swapped port cells, with a judgment of one port cell it fails on the first cell missing, and the grade 2 top's with the port margin taken off its module fails (run r36). ``make release-check`` in runs r35 and r36. The grade 2 top's threshold stages give 8,229 cells a wider margin, 2,857 of them port cells outside the memory cones (run r35)
+   * - 9.3
+     - Flat port budgets counted from the register nearest the mean clock arrival, and candidates lie within hundredths of a ps of each other. The swap session fixes its budgets at its start and the final check picks again, so a flat figure reached before the swaps could fall after them, and a new clock buffer for the transition fix moves the pick the same way. Balancing the top's insertion to the slices' would move sign-off's top-only reference by about 23 ps.
+     - Serious
+     - Flat timing, the hand-off SDCs and the top's threshold stages count the top's port budgets from one register, ``u_delay.wave[15]$_DFF_P_/CLK``, the top's register nearest the mean arrival of the top's own registers at SS in func at the freeze, named in ``constraints/dxb_g2/port_reference.tcl`` and kept (Blenheim-DXB specification, Port reference). The flat setup was closed against it by putting the slice's scan-out buffers at SLVT, not by a looser budget or an exception. The tree was left as it was. The one clock driver that the transition fix changed lies outside the reference's branch, and the fix was judged in flat and sign-off terms. Flat timing runs on both swapped netlists before the hand-off views are written and stops them under +15 ps. No swap needed undoing: the slice's port cells keep +25 ps in the flat judgment and the top's +50 ps against the same register.
+     - Flat timing of the whole block on the final netlists in every mode at SS and FF against +15 and +9 ps (``make g2-own-checks``, and again first in ``make handoff-g2``), with the reference named and its arrival against both means in each record: +25.0 and +10.7 ps, the reference +0.35 ps from the top's mean at SS (run r36). Its bad input ``own-test-flat-reference`` names a register that the top lacks
+
+Three minor findings were taken up as well. Grade 1's release targets carry grade 1's power caps, which grade 2 fails at 1.2 GHz, so ``make g2-targets`` holds grade 2 to its own caps, its release run's figures plus 0.1% (20.718, 111.709 and 123.72 mW), reported as 14% over release 1.5. The 55 ps bar on clock transition has a check of its own, apart from the constraints' 60 ps limit (``make g2-clock-slew-bar``), and its bad input with grade 2's top at 58.48 ps at SS fails (``own-test-clock-slew-bar``). The 30% leakage target could have met the three-attempt rule, since most of the slice's leakage sat in the lane cones close to the 25 ps swap margin. The first attempt, release 1.4's rule as it stands, saved 43.6% of the whole block's standard-cell leakage at SS (1,804.4 to 1,017.0 uW, run r36), so no other attempt was needed.

@@ -1,16 +1,47 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12. A second speed grade at 1.2 GHz is in work (Speed grade 2 below).
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12. Release 2.0 adds a second speed grade at 1.2 GHz, signed off in its release run r36 (Release 2.0 below), and grade 1 stays release 1.5 byte for byte.
 
-Speed grade 2
--------------
+Release 2.0
+-----------
 
-A second speed grade, at ``clk_core`` 1.2 GHz (833.333 ps), is in work as release 2.0 (Blenheim-DXB specification, Speed grade 2). It is the same RTL laid out afresh, with release 1.5's function, ports, latency and throughput, so all that the interface document states in cycles of ``clk_core`` holds for it. Its outline is 293.76 x 195.75 um (grade 1: 288.36 x 192.24 um), with the pins on the same edges in the same order as at grade 1. The outline and the RTL are frozen from the first routed pass of the grade, which met setup and hold in sign-off in every mode and corner (runs r32 and r33).
+Release 2.0 is revision 2.0 of the interface and adds a second speed grade, with ``clk_core`` at 1.2 GHz (833.333 ps), beside grade 1 at 1.0625 GHz. Both grades are the same RTL (release 1.5's, commit 2ca2e49) with the same function, ports, latency and throughput, so all that the interface document states in cycles of ``clk_core`` holds for both. Grade 2 is laid out afresh as the levels ``dxb_slice_g2`` and ``dxb_g2``, whose modules are named ``dxb_slice`` and ``dxb`` as at grade 1. Grade 1's views are release 1.5's, and ``make release-check`` holds them to ``release/1.5/SHA256SUMS`` and grade 2's to ``release/2.0/SHA256SUMS``.
 
-Grade 2 serves carriers up to 149.985 MS/s, against 132.8 MS/s at grade 1. At 150.000 MS/s the eight beats of each sample fill every cycle of the 1.2 GHz clock, and the stream has no backpressure, so a source 1 ppm fast of ``clk_core`` loses a frame about every 6.7 ms. A 150.000 MS/s source must be locked to the reference of ``clk_core``.
+Choosing a grade
+~~~~~~~~~~~~~~~~
 
-The port budgets are the same absolute figures as at grade 1, so less of the cycle is left inside the block:
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Grade 1 (release 1.5)
+     - Grade 2 (release 2.0)
+   * - ``clk_core``
+     - 1.0625 GHz (941.2 ps)
+     - 1.2 GHz (833.333 ps)
+   * - Carrier rate, each carrier
+     - up to 132.8 MS/s
+     - up to 149.985 MS/s; 150.000 MS/s only locked to the reference of ``clk_core``
+   * - Outline
+     - 288.36 x 192.24 um
+     - 293.76 x 195.75 um, pins on the same edges in the same order
+   * - Virus power at TT, whole block (with the memory estimates)
+     - 108.12 mW (run r31)
+     - 123.60 mW (run r36)
+   * - Standard-cell leakage at SS, whole block
+     - 879.9 uW (run r31)
+     - 1,017.0 uW (run r36)
+   * - Hand-off folder
+     - ``build/handoff``
+     - ``build/handoff_g2``
+
+A chip that needs carriers above 132.8 MS/s takes grade 2. At 150.000 MS/s the eight beats of each sample fill every cycle of the 1.2 GHz clock, and the stream has no backpressure, so a source 1 ppm fast of ``clk_core`` loses a frame about every 6.7 ms. A 150.000 MS/s source must therefore be locked to the reference of ``clk_core``. Otherwise grade 1 costs about 13% less power.
+
+Port budgets of grade 2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the same absolute figures as at grade 1, so less of the cycle is left inside the block:
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +65,71 @@ The port budgets are the same absolute figures as at grade 1, so less of the cyc
      - 50% of ``clk_core`` in bist (416.7 ps)
      -
 
-The budgets are counted from the mean clock arrival at the registers, with the same drivers and loads as at grade 1 (Port budgets). Grade 2's hand-off views, its timing figures and its virus activity at 0.833333 ns come with release 2.0, and none is handed off yet. Grade 1's release 1.5 views do not change, and ``make release-check`` checks both levels' DEF, netlist, SPEF and GDS and their views against ``release/1.5/SHA256SUMS`` (from run r31), first in every ``make signoff``.
+Grade 2's hand-off SDCs count every port budget from one named register, ``u_delay.wave[15]$_DFF_P_/CLK``, in every mode (in shift it takes ``scan_clk`` through the clock mux). It is the top's register nearest the mean clock arrival of the top's own registers at SS in func on the layout at grade 2's freeze, and it stays named (Blenheim-DXB specification, Port reference). At SS on the final layout it lies +0.35 ps from the mean of the top's 2,208 registers and +13.42 ps from the mean of all 18,244 registers of the block. Grade 1's SDCs keep the register nearest the mean (Port budgets). The chip's timing of the whole block from the hand-off SDC and the flat timing below use the same register.
+
+Grade 2 figures
+~~~~~~~~~~~~~~~
+
+All from the release run r36, a clean checkout of commit fd3a503, with sign-off at 833.333 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dxb_slice_g2``
+     - ``dxb_g2``
+     - Release bar
+   * - Sign-off setup at SS, worst mode
+     - +28.5 ps
+     - +30.3 ps
+     - +20 ps
+   * - Sign-off hold, worst corner (FF), every mode
+     - +10.8 ps
+     - +10.8 ps
+     - +9 ps
+   * - Flat setup and hold of the whole block, SS and FF, every mode
+     - +25.0 and +10.7 ps
+     -
+     - +15 and +9 ps
+   * - Clock transition, worst pin, SS
+     - 52.0 ps
+     - 49.6 ps (the top's own pins)
+     - 55 ps
+   * - Clock skew through the hierarchy, SS and FF
+     - 63.8 and 32.1 ps
+     -
+     - 100 ps
+   * - SLVT share of standard cells
+     - 4.40%
+     - 1.30%
+     - 20%
+   * - Sign-off IR, worst rail, at virus power
+     - 0.171%
+     - 1.255%
+     - 0.6% and 1.8%
+   * - Whole-block IR at 1.25 times the virus power, VDD and VSS
+     - 1.102% and 1.069%
+     -
+     - 3%
+   * - Virus power at TT
+     - 20.70 mW
+     - 111.60 mW
+     - 20.718 and 111.709 mW
+   * - Standard-cell leakage at SS
+     - 237.0 uW
+     - 69.1 uW
+     - whole block at most 1,263 uW
+
+The whole block draws 123.60 mW at TT under the virus run at 1.2 GHz, 14.3% more than grade 1's 108.12 mW, with the memories at the estimates of 1.355 mW per 32 x 46 and 2.824 mW per 256 x 64 (Power and IR drop). The threshold stages took the standard cells' leakage at SS from 1,804.4 to 1,017.0 uW (43.6% less), which is 15.6% over grade 1's 879.9 uW. The memories' power rests on estimates, and every figure built on it is an estimate.
+
+The rails meet the feed rule: no rail piece that carries a clock cell has one beyond its outermost feed, and none drops more than 0.65 mV along it at 1.25 times the virus power (0.583 mV in the slice and 0.648 mV in the top on the final layouts, 0.600 and 0.653 mV after the clock stage).
+
+Views of grade 2
+~~~~~~~~~~~~~~~~
+
+``make handoff-g2`` builds grade 2's views into ``build/handoff_g2/<level>/`` from the final layouts, after flat timing of the whole block on both final netlists has met +15 and +9 ps. The files are those of Hand-off views, named by level (``dxb_g2.gds``, ``dxb_g2.lef``, ``dxb_g2_SS.lib`` and so on, and ``dxb_slice_g2`` beside them), with the virus activity at 833.333 ps in ``dxb_g2_virus.saif`` and ``dxb_slice_g2_virus_u_slice<n>.saif``. The LEF's macro and the Liberty's cell are named ``dxb`` and ``dxb_slice``, as at grade 1, so a chip instantiates one grade or the other under the same names. ``make handoff-g2`` times each SDC alone at SS and FF, fails unless its worst setup and hold equal those of the mode's own constraints on the final layout, and reads the SAIF back for the whole block's power (123.60 mW, as the dump gives).
+
+Grade 2 is a new implementation, so every mask layer is its own and no list of changed layers against grade 1 comes with it.
 
 Release 1.5
 -----------

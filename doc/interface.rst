@@ -378,4 +378,4 @@ Revision 1.4 swaps standard cells of both levels to higher thresholds to save le
 
 Revision 1.5 adds second feeds to supply rails of the top that were fed from one end, in supply metal alone, and changes nothing that this document describes.
 
-Revision 2.0 adds speed grade 2, in which ``clk_core`` runs at 1.2 GHz. Everything that this document states in cycles holds for it unchanged. The stream has no backpressure, so at grade 2 each carrier may run at up to 149.985 MS/s, and a source at 150.000 MS/s must be locked to the reference of ``clk_core`` (Blenheim-DXB specification, Speed grade 2).
+Revision 2.0 adds speed grade 2, in which ``clk_core`` runs at 1.2 GHz. Everything that this document states in cycles holds for it unchanged. The stream has no backpressure, so at grade 2 each carrier may run at up to 149.985 MS/s, and a source at 150.000 MS/s must be locked to the reference of ``clk_core`` (Blenheim-DXB specification, Speed grade 2). Release 2.0 delivers grade 2 as its own hard macro under the same module and pin names, with the same pins in the same order, so a chip takes one grade or the other without a change at its ports. Grade 1 stays release 1.5. Nothing else in this document changes.

@@ -370,7 +370,7 @@ The slice's free ends that take a feed all face a memory, so the slice's layout,
 Speed grade 2
 ~~~~~~~~~~~~~
 
-A second speed grade runs ``clk_core`` at 1.2 GHz (833.333 ps). It implements the same RTL afresh as two new levels, ``dxb_slice_g2`` and ``dxb_g2``, which lay out the modules ``dxb_slice`` and ``dxb``. Each has its own synthesis, constraints for func, shift and bist and for the flow, settings, sign-off configuration and limits. Its locked limits are grade 1's with ``clk_core`` at 0.833333 ns and no die-area goal, and its die-area goals stand in its sign-off configurations from its freeze (Timing closure and freeze below). The function, latency and throughput are release 1.5's cycle for cycle, so all that the interface document states in cycles holds for both grades. Grade 2 is released as release 2.0.
+A second speed grade runs ``clk_core`` at 1.2 GHz (833.333 ps). It implements the same RTL afresh as two new levels, ``dxb_slice_g2`` and ``dxb_g2``, which lay out the modules ``dxb_slice`` and ``dxb``. Each has its own synthesis, constraints for func, shift and bist and for the flow, settings, sign-off configuration and limits. Its locked limits are grade 1's with ``clk_core`` at 0.833333 ns and, since its freeze, the die-area goals of its outlines (Timing closure and freeze below). The function, latency and throughput are release 1.5's cycle for cycle, so all that the interface document states in cycles holds for both grades. Grade 2 is released as release 2.0.
 
 Grade 1, the levels ``dxb_slice`` and ``dxb`` at 1.0625 GHz, stays as released in release 1.5 (commit 2ca2e49, run r31). ``release/1.5/SHA256SUMS`` holds both levels' DEF, netlist, SPEF and GDS and their views from run r31, and ``make release-check`` checks them after releases 1.0 to 1.4, first in every ``make signoff``. Grade 2's settings, stage lists, synthesis settings and floorplan changes stand in files and level-keyed variables of its own, and the release lists and comparisons name grade 1's levels alone. A change to a shared script, the synthesis script or the Makefile lands only after ``make release-check`` passes on it, because a drift there stops the sign-off of both grades.
 
@@ -520,7 +520,52 @@ Synthesis for the new period was the only lever needed. Neither synthesis relaxe
      - +9.9 and +10.7 ps, whole block
      -
 
-Grade 2's RTL is release 1.5's, and it is frozen as it stands at commit 2ca2e49. The die-area goals of 8,329 um2 for ``dxb_slice_g2`` and 57,504 um2 for ``dxb_g2`` stand in the grade's sign-off configurations.
+Grade 2's RTL is release 1.5's, and it is frozen as it stands at commit 2ca2e49. The die-area goals of 8,329 um2 for ``dxb_slice_g2`` and 57,504 um2 for ``dxb_g2`` stand in the grade's locked limits.
+
+Threshold stages and release margins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Grade 2's release keeps the margins of grade 1's releases and recovers leakage with release 1.4's threshold stages. Its bars are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+   * - Sign-off setup at SS, every mode, each level
+     - at least +20 ps
+   * - Sign-off hold at SS, TT and FF, every mode, each level
+     - at least +9 ps
+   * - Flat setup and hold of the whole block at SS and FF, every mode
+     - at least +15 and +9 ps
+   * - Clock transition at every clock-network pin, SS, TT and FF
+     - at most 55 ps (the constraints' limit is 60 ps)
+   * - Clock skew through the hierarchy
+     - at most 100 ps
+   * - SLVT share per level
+     - at most 20%
+   * - Whole-block IR at 1.25 times the virus power
+     - at most 3% per rail and 2% at clock cells, with the feed rule
+   * - Standard-cell leakage of the whole block at SS
+     - at least 30% under the layouts before the swaps (1,804.4 uW, run r33)
+   * - Virus power at 1.2 GHz
+     - the release run's figures plus 0.1%
+
+``vt_swap`` and ``vt_final`` follow ``spare_final`` on both levels with release 1.4's rule (Release 1.4 threshold swaps) and one change. The port guards follow the module that a level lays out: the top's cells between a port and its first register or slice pin keep +50 ps, and the slice's are judged in the flat design under the grade 2 top before its swaps, with grade 2's top constraints. ``vt_final`` fails where a level judged in the flat design has swapped port cells and no judgment, and where a level's port cells have neither guard.
+
+The slice's views before its swaps stand in ``build/dxb_slice_g2/preswap``. The top's synthesis and its stages through ``spare_final`` read them, and so does the slice's flat judgment, so the slice's swaps leave the top's start as it was and make has no cycle. Only the top's threshold stages, its GDS merge, sign-off's slice macro and the hand-off read the swapped slice's views (``build/dxb_slice_g2/abstract``).
+
+Two fixes take a lower threshold before the swaps, as settings of the level. They change no wire and no cell's place:
+
+- The two buffers between each of the slice's scan outputs and its chain's last flop go to SLVT. Slice 1's chains reach the top's south test pins through about 160 ps of the top's wire, and ``scan_out[6]`` read +6.2 ps in flat timing against the reference register below. With those eight buffers at SLVT the worst scan output reads +26.1 ps (run r35).
+- The driver of a top clock net whose worst pin is over 50 ps in some scene steps down until it is under. Only ``clkbuf_leaf_20_u_clock_mux_clk`` is, whose net runs 61 um with ten loads and reaches the clock buffers of delay memories 6 and 7 about 40 um east. It goes from RVT to LVT, and the buffers' inputs go from 58.5 to 49.6 ps at SS. The subtree below it moves 14 ps earlier (run r35).
+
+Port reference
+^^^^^^^^^^^^^^
+
+Sign-off counts each level's port budgets from the register nearest the mean clock arrival of that level's registers. In the flat design the same rule takes the mean over every register of the block, most of them in the slices, and that mean lies 13.4 ps before the top's own. Candidates lie within hundredths of a ps of each other but share very different parts of the clock tree with the port registers. Run r32's flat pick was a register of slice 1, which shared the slice's tree with chain 6's last flop and gave ``scan_out[6]`` 35 ps of reconvergence credit. The top's own pick moved between ``vt_swap`` and ``vt_final`` to a register that left the composite outputs 22 ps less setup, and 270 port cells fell under their margin at ``vt_final`` (run r35).
+
+Flat timing of the whole block, the hand-off SDCs and the top's threshold stages therefore count the top's port budgets from one register, named in ``constraints/dxb_g2/port_reference.tcl``: ``u_delay.wave[15]$_DFF_P_/CLK``. It is the top's register nearest the mean arrival of the top's own registers at SS in func on the layout at the freeze (run r33), and it stays named whatever later arrivals do. Sign-off's own sessions keep its rule. Each flat record gives the reference's arrival against both means: +0.35 ps from the top's mean and +13.42 ps from the block's at SS on the final layouts (runs r35 and r36). Another register near the mean, ``u_delay.wave[16]``, gives a flat setup 5.5 ps lower (run r35), which is what a pick by arrival alone would risk.
 
 Power grid and IR drop
 ----------------------
@@ -583,10 +628,16 @@ Revision 1.5 adds second feeds to supply rails of the top that were fed from one
 - The GDS is compared cell by cell against each cell's own feed boxes, and release 1.4's layouts are checked by hash.
 - The survey and its bar are at 1.25 times the virus power, with the feed stack in the model, and ends near the bar are judged by sign-off's pin voltages.
 
-Revision 2.0 adds a second speed grade at 1.2 GHz (Speed grade 2), implemented afresh from release 1.5's RTL, which it does not change, and the rate table that limits its carriers to 149.985 MS/s. Grade 1 stays as released. Grade 2's release, with its hand-off views, follows later under this revision. A review of the change as first proposed found five faults, each now fixed (Blenheim-DXB design review, rows 8.1 to 8.5):
+Revision 2.0 adds a second speed grade at 1.2 GHz (Speed grade 2), implemented afresh from release 1.5's RTL, which it does not change, and the rate table that limits its carriers to 149.985 MS/s. Grade 1 stays as released. Grade 2 is released with its threshold stages, release margins and hand-off views (Threshold stages and release margins, Port reference). A review of the change as first proposed found five faults, each now fixed (Blenheim-DXB design review, rows 8.1 to 8.5):
 
 - Release 1.5 is held to its hashes before anything else, and grade 2's settings stand apart from grade 1's.
 - Levers and the decision to restructure are judged after the clock stage and confirmed in sign-off.
 - The freeze waits for a routed pass that meets timing in sign-off with SLVT at or below 20% per level.
 - The strap pitch of each level is set from the 1.2 GHz currents, and the rails are surveyed after the clock stage and on the final layouts.
 - A 150.000 MS/s source must be locked to the reference of ``clk_core``.
+
+A review of grade 2's closure as first proposed found three faults, each now fixed (Blenheim-DXB design review, rows 9.1 to 9.3):
+
+- The slice's views before its swaps are kept apart, so the slice's swaps do not rebuild the top that closure fixed.
+- The threshold stages' port guards follow the module, and ``vt_final`` fails on a missing judgment or guard.
+- Flat timing and the hand-off count the port budgets from one named register, and flat timing runs on the swapped netlists before the views are written.

@@ -438,3 +438,39 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 3
      - 0
      - 1,760
+   * - r35
+     - dxb_slice_g2
+     - SIGNOFF PASS at 1.2 GHz after the threshold stages, working build
+     - +28.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,734
+   * - r35
+     - dxb_g2
+     - SIGNOFF PASS at 1.2 GHz after the threshold stages, working build
+     - +30.3
+     - 0
+     - +10.8
+     - 3
+     - 0
+     - 1,760
+   * - r36
+     - dxb_slice_g2
+     - SIGNOFF PASS at 1.2 GHz, release 2.0, clean checkout of fd3a503, equal to r35
+     - +28.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,734
+   * - r36
+     - dxb_g2
+     - SIGNOFF PASS at 1.2 GHz, release 2.0, clean checkout of fd3a503, equal to r35
+     - +30.3
+     - 0
+     - +10.8
+     - 3
+     - 0
+     - 1,760

@@ -4,13 +4,11 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
-
-A second speed grade at 1.2 GHz, levels `dxb_slice_g2` and `dxb_g2`, is implemented afresh from the same RTL and meets setup and hold in sign-off in every mode and corner on its first routed pass, with every check of both levels passing (Speed grade 2 below). It is not yet released: its hand-off views, release targets and leakage recovery come with release 2.0.
+The design is signed off in two speed grades. Release 2.0 adds grade 2, at 1.2 GHz, as levels `dxb_slice_g2` and `dxb_g2` of their own: from a clean checkout of commit fd3a503, `make signoff` gave `SIGNOFF PASS` on all four levels, every check of the project's own and every release bar of grade 2, and `signoff run --release` passed on both grade 2 levels (run r36, Release 2.0 below). Grade 1 is release 1.5 byte for byte. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and releases 1.4 and 1.5 changed no RTL.
 
-## Targets and results
+## Targets and results, grade 1
 
 Figures come from run r31 in `runs/`, the release run of release 1.5 from a clean checkout, whose report excerpts are in `runs/reports/`. Its working run, r30, gave the same layouts and hand-off views byte for byte and the same figures. Release 1.4's figures, where a row gives them, come from run r29. Memory timing and power rest on typical-only views and the power estimate, so IR and power figures are estimates.
 
@@ -52,37 +50,36 @@ Figures come from run r31 in `runs/`, the release run of release 1.5 from a clea
 
 The kit gives decap no Liberty view, so no capacitance is claimed for it, and the IR figures do not count it. The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
 
-## Speed grade 2
+## Release 2.0: speed grade 2
 
-Grade 2 runs `clk_core` at 1.2 GHz (833.333 ps) with release 1.5's function cycle for cycle at every port, for head-ends with faster carriers: up to 149.985 MS/s, where a 150.000 MS/s source must be locked to `clk_core`'s reference (Blenheim-DXB specification, Speed grade 2). Its levels `dxb_slice_g2` and `dxb_g2` lay out the modules `dxb_slice` and `dxb` from synthesis on, with their own constraints (`constraints/<level>_g2/`), settings (`flow/<level>_g2/`, `mk/grade2.mk`), sign-off configurations and limits. Every requirement stands with the period changed. Grade 1 stays as released, and `make release-check` holds both levels of release 1.5 to their hashes before anything else.
+Release 2.0 adds a second speed grade. Grade 2 runs `clk_core` at 1.2 GHz (833.333 ps) with release 1.5's function cycle for cycle at every port, for head-ends with faster carriers: up to 149.985 MS/s, where a 150.000 MS/s source must be locked to `clk_core`'s reference (Blenheim-DXB specification, Speed grade 2). Its levels `dxb_slice_g2` and `dxb_g2` lay out the modules `dxb_slice` and `dxb` from synthesis on, with their own constraints (`constraints/<level>_g2/`), settings (`flow/<level>_g2/`, `mk/grade2.mk`), sign-off configurations and limits. Grade 1 stays release 1.5 byte for byte. Which grade to take, and grade 2's budgets, views and figures, are in the integration notes (Release 2.0).
 
-Figures come from the working run r32 and run r33, a clean checkout of commit 75912f7, whose grade 2 layouts, netlists, parasitics and views are equal byte for byte (runs/r32-grade2-first-pass.rst, runs/r33-grade2-clean.rst).
+Grade 2's RTL and outlines were frozen at its first routed pass (runs r32 and r33). Release 2.0 then took it to the release margins: release 1.4's threshold stages after `spare_final` on both levels, two fixes that take a lower threshold before the swaps, one named register for the top's port budgets in flat timing and the hand-off, and the grade's hand-off views (Blenheim-DXB specification, Threshold stages and release margins, Port reference). Figures come from run r36, the release run from a clean checkout of commit fd3a503, whose grade 2 layouts equal those of the working run r35 byte for byte; the "r33" column is the grade at its freeze.
 
-| Target | Limit | dxb_slice_g2 | dxb_g2 |
-|---|---|---|---|
-| Sign-off, run r33 | `SIGNOFF PASS` | pass, 29 checks | pass, 32 checks |
-| Setup slack, SS, every mode | >= 0 | +31.9 ps | +35.1 ps (`scan_in[0]` to slice 0) |
-| Hold slack, SS, TT and FF, every mode | >= 0 | +10.5 ps | +10.8 ps |
-| Flat setup and hold across the hierarchy, SS and FF, every mode | >= 0 | +9.9 ps setup, +10.7 ps hold, whole block | |
-| Clock skew through the hierarchy | <= 100 ps | 73.0 ps at SS, 32.1 ps at FF, whole block | |
-| Port registers around the mean clock arrival, func | <= 41.7 ps (5% of the period) | 17.2 ps at SS | 21.3 ps at SS |
-| Clock transition at every clock-network pin, SS, TT and FF, every mode | <= 60 ps | 52.0 ps at SS | 58.5 ps at SS, at delay memory 7's clock buffer input |
-| SLVT share | <= 20% for the freeze (28% limit) | 10.55% | 9.49% |
-| Static IR drop, sign-off, virus at 1.2 GHz | <= 0.6% and 1.8% | 0.171% (VSS) | 1.264% (VSS) |
-| Whole block at 1.25 times the virus power | <= 3% per rail, 2% at clock cells | 1.106% VDD, 1.072% VSS, both at slice clock buffers | |
-| Feed rule: rail pieces, clock stage and final | no clock cell beyond the outermost feed, <= 1 mV along | 0.583 mV, none beyond | 0.646 mV, none beyond |
-| Die area and utilization | goals 8,329 and 57,504 um2 | 8,328.2 um2 (129.06 x 64.53 um), 54.0% | 57,503.5 um2 (293.76 x 195.75 um), 73.0%, channels 11.86 to 11.92 um |
-| Power, virus at TT | cost against release 1.5 | 20.84 mW (18.14) | 112.24 mW (97.87); whole block 124.4 mW (108.1) |
-| Standard-cell leakage at SS | cost against release 1.5 | 408.5 uW (208.3) | 170.3 uW (46.6); whole block 1,804.4 uW (879.9) |
-| Scan shift, spares, layout targets, latency and throughput | as specified | pass | pass |
+| Target | Release bar | dxb_slice_g2, r33 | dxb_slice_g2, r36 | dxb_g2, r33 | dxb_g2, r36 |
+|---|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS`, and `--release` | pass | pass, 29 checks; `--release` passes | pass | pass, 32 checks; `--release` passes |
+| Setup slack, SS, every mode | >= +20 ps | +31.9 ps | +28.5 ps | +35.1 ps | +30.3 ps |
+| Hold slack, SS, TT and FF, every mode | >= +9 ps | +10.5 ps | +10.8 ps | +10.8 ps | +10.8 ps |
+| Flat setup and hold, whole block, SS and FF, every mode | >= +15 and +9 ps | +9.9 and +10.7 ps (the flat pick's reference) | +25.0 and +10.7 ps against `u_delay.wave[15]` | | |
+| Clock transition, every clock-network pin, SS, TT and FF | <= 55 ps (limit 60 ps) | 52.0 ps | 52.0 ps | 58.5 ps | 49.6 ps at the top's own pins |
+| Clock skew through the hierarchy | <= 100 ps | 73.0 ps SS, 32.1 ps FF | 63.8 ps SS, 32.1 ps FF | | |
+| Port registers around the mean clock arrival, func, SS | <= 41.7 ps | 17.2 ps | 17.1 ps | 21.3 ps | 21.7 ps |
+| SLVT share | <= 20% | 10.55% | 4.40% | 9.49% | 1.30% |
+| Static IR drop, sign-off, virus at 1.2 GHz | <= 0.6% and 1.8% | 0.171% | 0.171% | 1.264% | 1.255% |
+| Whole block at 1.25 times the virus power | <= 3% per rail, 2% at clock cells | 1.106% VDD, 1.072% VSS | 1.102% VDD, 1.069% VSS | | |
+| Feed rule, clock stage and final | no clock cell beyond the outermost feed, <= 1 mV along | 0.583 mV | 0.600 and 0.583 mV | 0.646 mV | 0.653 and 0.648 mV |
+| Standard-cell leakage, SS | whole block >= 30% below r33's 1,804.4 uW | 408.5 uW | 237.0 uW | 170.3 uW | 69.1 uW; whole block 1,017.0 uW, 43.6% less |
+| Power, virus at TT | the release run's plus 0.1% | 20.84 mW | 20.70 mW | 112.24 mW | 111.60 mW; whole block 123.60 mW |
+| Die area and utilization | goals 8,329 and 57,504 um2 | 8,328.2 um2, 54.0% | unchanged | 57,503.5 um2, 73.0% | unchanged |
+| Scan shift, spares, layout targets, BIST and gate-level runs, hand-off SDC and activity checks | pass | pass | pass | pass | pass |
 
-- The first routed pass met timing in sign-off, so grade 2's RTL is release 1.5's and is frozen as it stands, and its outlines are frozen with it. The die-area goals stand in `signoff/dxb_slice_g2.toml` and `signoff/dxb_g2.toml`.
-- Synthesis for 833 ps was the only lever. Neither synthesis relaxed its clock (`tools/logs/r32-grade2-synthesis.txt`). `make path-families` gives the worst slack of each path family placed, after the tree and routed, and `make path-families-grade1` the same for release 1.5's stages timed at 833.333 ps, the base line (`runs/reports/g2_path_families.txt`).
-- The floorplans follow the feed rule from the start: every row ends at a strap pair, the top's straps stand at 2.7 um and the slice's at 2.16 um, and each memory's clock buffer stands whole beside a strap. The trial in run r32 needed four turns to get there, each recorded with its cause (runs/r32-grade2-first-pass.rst).
-- The test pins stay on the south edge, and chains end on ungated flops, since in func the test pins are timed at half of `clk_core`.
-- Leakage and power are reported as the grade's cost (`make g2-leakage`). Grade 2 has no threshold recovery yet, so its leakage is about twice release 1.5's.
-
-Open in grade 2, for its release: the hand-off views and notes, release targets with margin (hold is within 2 ps of the +9 ps that grade 1's releases keep, flat setup is +9.9 ps, and the top's clock transition of 58.5 ps at a delay memory's clock buffer input is 1.5 ps under the limit), leakage recovery, and the equivalence proof of the placed grade 2 slice in CI (sign-off's own equivalence check passes on both levels). `signoff run --release` already passes on both grade 2 levels, with nothing pending (run r34).
+- The threshold stages swapped 4,375 cells of the slice (42.0% less leakage) and 1,710 of the top (59.4% less). Against release 1.5, grade 2's standard cells leak 15.6% more (1,017.0 against 879.9 uW) and the whole block draws 14.3% more power (123.60 against 108.12 mW), the grade's cost (`make g2-leakage`, `runs/reports/g2_leakage.txt`).
+- Flat setup was +9.9 ps at `scan_out[6]`, launched from the last flop of slice 1's chain 2 and counted from a register of slice 1 that the flat pick took at the mean of the whole block. Against the top's named register it was +6.2 ps, and the scan-out buffers at SLVT took the worst scan output to +26.1 ps. The flat figure is now +25.0 ps, on the lane paths inside the slices.
+- The top's clock transition of 58.5 ps came from one leaf net of 61 um with ten loads, whose driver now is LVT: 49.6 ps, with the subtree 14 ps earlier and the skew, sign-off and flat timing judged again.
+- With the swaps in, the grade 2 top's synthesis and its stages through `spare_final` equal run r33's byte for byte (60 SHA-256 sums, run r36), since they read the slice's views before its swaps (`build/dxb_slice_g2/preswap`).
+- Release 2.0 is commit fd3a503, signed off in the release run r36 (`runs/r36-release-2.0.rst`, with the working run in `runs/r35-release-2.0-working.rst`). The commits after it change no layout, netlist or view: a bad input of grade 1's threshold stage that lacked the slice's list of port cells, which r36's first test run found (1c244cf), a third bad input of the port guards (d3f92ff), the path-family report's timing of `vt_final` on its extraction (f30daf5), release 2.0's hashes (132e1d3), the sign-off record (69ab1c4) and the documents. r36's second test run, with these, failed every check on its bad input (115 failure lines).
+- `make handoff-g2` writes grade 2's views to `build/handoff_g2/`. Grade 2 is a new implementation, so it has no mask list against grade 1. `release/2.0/SHA256SUMS` holds both levels' final layout, netlist, parasitics, GDS and views from run r36, and `make release-check` checks it after release 1.5.
 
 ## Release 1.5
 
@@ -183,6 +180,17 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 
 ## Open items
 
+Grade 2 (run r36):
+
+* Hold slack is +10.8 ps on both levels, 1.8 ps over the +9 ps bar, and the slice's setup in the flow's timer ends at +25.0 ps after the swaps, the swap margin itself (sign-off +28.5 ps), so a later change on the lane paths has little room.
+* The flat setup figure depends on which register counts the port budgets. The named register `u_delay.wave[15]` gives +25.0 ps; its neighbour at the mean, `u_delay.wave[16]`, would give +19.5 ps. The register is named by rule and kept, and sign-off's own sessions still pick at the mean, so sign-off's top figures and the hand-off SDC's can differ.
+* The clock fix moved the subtree under `clkbuf_leaf_20_u_clock_mux_clk` (leaf buffers 101 to 104, two clock gates and the clock buffers of delay memories 2, 3, 6 and 7) 14 ps earlier at SS. Skew, hold, sign-off and flat timing were judged again and pass, but the tree is no longer built as the clock stage balanced it.
+* The clock stage's rail survey takes the virus window's activity by name and function from the final netlist and lets the timer propagate the rest, and each slice output takes the highest rate of its four copies. It reads about a third more standard-cell power than sign-off's final analysis (14.9 against 11.2 mW on the slice), so it errs high. Pieces near the bar would still be judged by the final layout's pin voltages, and none came near.
+* The bad input for the top's port guard takes the margin off the top's module; no input plants a swapped top port cell between +25 and +50 ps.
+* The grade 2 top is proved equal to the RTL by sign-off's own check only; CI proves the placed grade 2 slice.
+
+Grade 1:
+
 * Hold slack at FF is 9.6 ps in the slice and 14.2 ps at the top (11.3 ps flat), and the removal of `rst_n` at the top's reset synchronizer in shift at FF is 11.1 ps, each within 2.7 ps of the +9 ps that releases 1.4 and 1.5 keep.
 * Release 1.4's swaps used the slack of the slice's gain and mixer paths down to the flow's margin of 25 ps, where sign-off reads 29.8 ps, so a later change on those paths has little room.
 * The swap order takes each flavour's delay at the middle of its Liberty tables, not at the cell's own load and slew, so the order is an estimate of the leakage saved per ps. The batch check over all scenes judges setup at TT and FF as well as SS and hold at every corner, which is stricter than the rule.
@@ -213,15 +221,16 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels of each grade, each grade's slice through placement with its layout check, grade 1's placed slice proved equal to the RTL, and sign-off's early checks on all four levels. `.ci/run` calls it. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels of each grade, each grade's slice through placement with its layout check, each grade's placed slice proved equal to the RTL, and sign-off's early checks on all four levels. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF, SDC and the virus activity in `build/handoff/`, a check that each SDC read alone times like the constraints it was written from, and a check that the activity read back gives the dump's power |
 | `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share, and the same for speed grade 2's two levels |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, sign-off's slack and power against the release's own targets, the rail survey of the final layouts, the GDS against release 1.4's and every IR figure against release 1.4's |
 | `make leakage` | The standard cells' leakage at SS and TT, per level and for the whole block, by threshold and by unit, against release 1.3's; it fails unless the whole block's falls by 40% at SS |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
-| `make g2-layouts`, `make path-families`, `make path-families-grade1` | Speed grade 2's levels to GDS with their views, and the worst slack of each path family placed, after the tree and routed, for grade 2 and for release 1.5's stages at 833.333 ps |
-| `make g2-own-checks`, `make g2-rail-survey`, `make g2-slvt-share`, `make g2-leakage` | Grade 2's own checks (scan shift, spares, flat timing, skew, clock transition, whole-block and clock-cell IR at 1.2 GHz), the feed rule on its clock-stage and final layouts, its SLVT share against 20%, and its leakage against release 1.5's; `make signoff` runs all but the last |
-| `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts, both levels' release 1.4 layouts with the slice's views, and both levels' release 1.5 layouts, netlists, parasitics, GDS and views, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.5/SHA256SUMS`; it runs first in `make signoff` |
+| `make g2-layouts`, `make path-families`, `make path-families-grade1` | Speed grade 2's levels through their threshold stages to GDS with their views, and the worst slack of each path family by stage, for grade 2 and for release 1.5's stages at 833.333 ps |
+| `make g2-own-checks`, `make g2-rail-survey`, `make g2-slvt-share`, `make g2-targets`, `make g2-clock-slew-bar`, `make g2-leakage` | Grade 2's own checks (scan shift, spares, flat timing against +15 and +9 ps, skew, clock transition, whole-block and clock-cell IR at 1.2 GHz), the feed rule on its clock-stage and final layouts with the clock stage's own power, its SLVT share against 20%, sign-off's setup, hold and power against its release targets, every clock pin against 55 ps, and its leakage against the layouts before the swaps (at least 30% less) and against release 1.5's |
+| `make handoff-g2` | Grade 2's views of both levels in `build/handoff_g2/`, after flat timing of the whole block, with the same SDC and activity checks as `make handoff` |
+| `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts, both levels' release 1.4 layouts with the slice's views, both levels' release 1.5 layouts, netlists, parasitics, GDS and views, and the same of both grade 2 levels, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.5/SHA256SUMS` and `release/2.0/SHA256SUMS`; it runs first in `make signoff` |
 | `make clock-moves` | How far release 1.5's feeds moved each clock pin of the flat design against release 1.4 |
 | `make rail-survey`, `make own-rails` | Every rail piece of release 1.4's layouts with its feeds and the drop along it, with the free ends that take a feed (`make feed-ends` writes the top's list), and the same survey on the final layouts against the ends that the feed stage could not feed |
 | `make gds-feeds` | Each level's GDS against release 1.4's, cell by cell, failing on a removed shape or cell, a shape or via outside the feed boxes or a changed cell; `make handoff` copies its list of changed layers as the mask list |
@@ -241,7 +250,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
 | `rtl/` | SystemVerilog of the common wrappers, the slice and the top, with file lists `dxb_slice.f` and `dxb.f` |
-| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts and of release 1.5, and release 1.4's IR figures |
+| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts, of release 1.5 and of release 2.0's grade 2, and release 1.4's IR figures |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC, for both speed grades |
