@@ -43,8 +43,9 @@ own-test-vt-final:
 
 # GRADE 2 PORT GUARDS
 # The grade 2 slice's final threshold stage given no flat judgment, or one
-# that judges a single port cell, and the grade 2 top's with the port margin
-# taken off its module, must each fail.
+# that judges a single port cell, the grade 2 top's with the port margin
+# taken off its module, and the top's with a port cell swapped to keep only
+# the setup margin, must each fail.
 VT_FINAL_G2_TESTS := $(OWN_TEST_OUT)/vt_final_g2
 vt_final_g2_inputs = $(addprefix build/$(1)/vt_swap/,$(1).odb masters.tsv start.tsv baseline.tsv) \
   $(call previous_spef,$(1),vt_final) $(LAST_VIEWS_$(1)) $(if $(filter dxb_slice_g2,$(1)),build/$(1)/vt_swap/port_cells.txt)
@@ -67,4 +68,6 @@ own-test-vt-final-g2: $(foreach level,$(G2_LEVELS),$(call vt_final_g2_inputs,$(l
 	  has no judgment of port cell)
 	$(call vt_final_g2_failure,dxb_g2,no_port_margin,,tests/cases/eco/vt_final/no_port_margin.tcl,$\
 	  the port cells of dxb have neither the port margin nor a flat judgment)
+	$(call vt_final_g2_failure,dxb_g2,port_cell,,tests/cases/eco/vt_final/top_port_under_margin.tcl,$\
+	  vt check: rebuffer67 misses its port setup margin)
 .PHONY: own-test-vt-final-g2

@@ -186,7 +186,6 @@ Grade 2 (run r36):
 * The flat setup figure depends on which register counts the port budgets. The named register `u_delay.wave[15]` gives +25.0 ps; its neighbour at the mean, `u_delay.wave[16]`, would give +19.5 ps. The register is named by rule and kept, and sign-off's own sessions still pick at the mean, so sign-off's top figures and the hand-off SDC's can differ.
 * The clock fix moved the subtree under `clkbuf_leaf_20_u_clock_mux_clk` (leaf buffers 101 to 104, two clock gates and the clock buffers of delay memories 2, 3, 6 and 7) 14 ps earlier at SS. Skew, hold, sign-off and flat timing were judged again and pass, but the tree is no longer built as the clock stage balanced it.
 * The clock stage's rail survey takes the virus window's activity by name and function from the final netlist and lets the timer propagate the rest, and each slice output takes the highest rate of its four copies. It reads about a third more standard-cell power than sign-off's final analysis (14.9 against 11.2 mW on the slice), so it errs high. Pieces near the bar would still be judged by the final layout's pin voltages, and none came near.
-* The bad input for the top's port guard takes the margin off the top's module; no input plants a swapped top port cell between +25 and +50 ps.
 * The grade 2 top is proved equal to the RTL by sign-off's own check only; CI proves the placed grade 2 slice.
 
 Grade 1:
