@@ -348,7 +348,7 @@ Grade 2's closure was reviewed as it was first proposed, after the grade had lan
      - The threshold stages keyed their port guards on the level's name: the top's 50 ps port margin held only where the level is ``dxb``, the slice's port-cell list was written only for ``dxb_slice``, and the flat judgment was defined for ``dxb_slice`` alone under release 1.3's top. On the grade 2 levels both guards would drop silently, and ``vt_final`` would pass with an empty judgment.
      - Serious
      - Both guards follow the module that a level lays out. The grade 2 slice is judged under the grade 2 top before its swaps, with grade 2's top constraints and the port reference of row 9.3. ``vt_final`` fails where a flat-judged level's swapped port cells have no judgment in a file given, and where a level's port cells have neither guard. The scripts landed after ``make release-check`` passed on them (run r35).
-     - ``own-test-vt-final-g2``: the grade 2 slice's ``vt_final`` with no judgment fails on its 655 swapped port cells, with a judgment of one port cell it fails on the first cell missing, and the grade 2 top's fails with the port margin taken off its module (run r36) and with a composite output buffer (``rebuffer67``) swapped from LVT to RVT, which keeps +37.2 ps, over the setup margin but under the port margin that the level's name had dropped (run r35). ``make release-check`` in runs r35 and r36. The grade 2 top's threshold stages give 8,229 cells a wider margin, 2,857 of them port cells outside the memory cones (run r35)
+     - ``own-test-vt-final-g2``: the grade 2 slice's ``vt_final`` with no judgment fails on its 655 swapped port cells, with a judgment of one port cell it fails on the first cell missing, and the grade 2 top's fails with the port margin taken off its module (run r36) and with a composite output buffer (``rebuffer67``) swapped from LVT to RVT, which keeps +37.2 ps, over the setup margin but under the port margin. Release 1.5's threshold scripts, keyed on the level's name, pass that input on the grade 2 top with no port margin at all (run r35). ``make release-check`` in runs r35 and r36. The grade 2 top's threshold stages give 8,229 cells a wider margin, 2,857 of them port cells outside the memory cones (run r35)
    * - 9.3
      - Flat port budgets counted from the register nearest the mean clock arrival, and candidates lie within hundredths of a ps of each other. The swap session fixes its budgets at its start and the final check picks again, so a flat figure reached before the swaps could fall after them, and a new clock buffer for the transition fix moves the pick the same way. Balancing the top's insertion to the slices' would move sign-off's top-only reference by about 23 ps.
      - Serious
