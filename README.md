@@ -78,7 +78,7 @@ Grade 2's RTL and outlines were frozen at its first routed pass (runs r32 and r3
 - Flat setup was +9.9 ps at `scan_out[6]`, launched from the last flop of slice 1's chain 2 and counted from a register of slice 1 that the flat pick took at the mean of the whole block. Against the top's named register it was +6.2 ps, and the scan-out buffers at SLVT took the worst scan output to +26.1 ps. The flat figure is now +25.0 ps, on the lane paths inside the slices.
 - The top's clock transition of 58.5 ps came from one leaf net of 61 um with ten loads, whose driver now is LVT: 49.6 ps, with the subtree 14 ps earlier and the skew, sign-off and flat timing judged again.
 - With the swaps in, the grade 2 top's synthesis and its stages through `spare_final` equal run r33's byte for byte (60 SHA-256 sums, run r36), since they read the slice's views before its swaps (`build/dxb_slice_g2/preswap`).
-- Release 2.0 is commit fd3a503, signed off in the release run r36 (`runs/r36-release-2.0.rst`, with the working run in `runs/r35-release-2.0-working.rst`). The commits after it change no layout, netlist or view: a bad input of grade 1's threshold stage that lacked the slice's list of port cells, which r36's first test run found (1c244cf), a third bad input of the port guards (d3f92ff), the path-family report's timing of `vt_final` on its extraction (f30daf5), release 2.0's hashes (132e1d3), the sign-off record (69ab1c4) and the documents. r36's second test run, with these, failed every check on its bad input (115 failure lines).
+- Release 2.0 is commit fd3a503, signed off in the release run r36 (`runs/r36-release-2.0.rst`, with the working run in `runs/r35-release-2.0-working.rst`). The commits after it change no layout, netlist or view: a bad input of grade 1's threshold stage that lacked the slice's list of port cells, which r36's first test run found (1c244cf), a third and a fourth bad input of the port guards (d3f92ff, and ea6233a, which ran on r35's build), the path-family report's timing of `vt_final` on its extraction (f30daf5), release 2.0's hashes (132e1d3), the sign-off record (69ab1c4) and the documents. r36's second test run, with these, failed every check on its bad input (115 failure lines).
 - `make handoff-g2` writes grade 2's views to `build/handoff_g2/`. Grade 2 is a new implementation, so it has no mask list against grade 1. `release/2.0/SHA256SUMS` holds both levels' final layout, netlist, parasitics, GDS and views from run r36, and `make release-check` checks it after release 1.5.
 
 ## Release 1.5
