@@ -35,7 +35,8 @@ own-test-clock-slew-bar:
 # RELEASE TARGETS
 # Grade 1's bars on sign-off's worst setup and hold, with power caps of grade
 # 2's own: the virus power of its final layouts at 1.2 GHz plus 0.1% (run
-# r35: 20.697, 111.597 and 123.60 mW, 14% over release 1.5's).
+# r35, equal to the release run r36: 20.697, 111.597 and 123.60 mW, 14% over
+# release 1.5's).
 G2_TARGET_SETUP_PS := 20
 G2_TARGET_HOLD_PS := 9
 G2_TARGET_POWER_MW := dxb_slice_g2=20.718 dxb_g2=111.709
