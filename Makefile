@@ -345,15 +345,20 @@ $(foreach level,$(LEVELS) $(G2_LEVELS),$(eval abstract-$(level): $(call views,$(
 # constraints of each mode. ASAP7 has one set of extraction rules, so the
 # three SPEF files of a level hold the same extraction.
 HANDOFF := build/handoff
-handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
+handoff_files = $(addprefix $(or $(2),$(HANDOFF))/$(1)/,$(1).gds $(1).lef $(1).v \
   $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(MODES),$(1)_$(mode).sdc))
 
-$(HANDOFF)/%.gds: build/$$(notdir $$*)/$$(LAST_$$(notdir $$*))/$$(notdir $$*).gds ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.lef: build/$$(notdir $$*)/abstract/$$(notdir $$*).lef ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.lib: build/$$(call level_of,$$*)/abstract/$$(notdir $$*).lib ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.v: build/$$(notdir $$*)/$$(LAST_$$(notdir $$*))/$$(notdir $$*).v ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/%.spef: build/$$(call level_of,$$*)/$$(LAST_$$(call level_of,$$*))/$$(call level_of,$$*).spef ; @mkdir -p $(@D) && cp $< $@
+# $(call handoff_copies,FOLDER) copies each level's final layout, netlist,
+# extraction and views into FOLDER/LEVEL.
+define handoff_copies
+$(1)/%.gds: build/$$$$(notdir $$$$*)/$$$$(LAST_$$$$(notdir $$$$*))/$$$$(notdir $$$$*).gds ; @mkdir -p $$(@D) && cp $$< $$@
+$(1)/%.lef: build/$$$$(notdir $$$$*)/abstract/$$$$(notdir $$$$*).lef ; @mkdir -p $$(@D) && cp $$< $$@
+$(1)/%.lib: build/$$$$(call level_of,$$$$*)/abstract/$$$$(notdir $$$$*).lib ; @mkdir -p $$(@D) && cp $$< $$@
+$(1)/%.v: build/$$$$(notdir $$$$*)/$$$$(LAST_$$$$(notdir $$$$*))/$$$$(notdir $$$$*).v ; @mkdir -p $$(@D) && cp $$< $$@
+$(1)/%.spef: build/$$$$(call level_of,$$$$*)/$$$$(LAST_$$$$(call level_of,$$$$*))/$$$$(call level_of,$$$$*).spef ; @mkdir -p $$(@D) && cp $$< $$@
+endef
+$(eval $(call handoff_copies,$(HANDOFF)))
 
 # VIRUS ACTIVITY
 # The switching activity of the virus window on the final netlists, from the

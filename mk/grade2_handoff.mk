@@ -12,15 +12,7 @@ HANDOFF_MEMORY_LIBS_dxb_slice_g2 := $(HANDOFF_MEMORY_LIBS_dxb_slice)
 HANDOFF_MEMORY_LIBS_dxb_g2 := $(HANDOFF_MEMORY_LIBS_dxb)
 HANDOFF_BLOCK_dxb_g2 := dxb_slice_g2
 
-g2_handoff_files = $(addprefix $(HANDOFF_G2)/$(1)/,$(1).gds $(1).lef $(1).v \
-  $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(MODES),$(1)_$(mode).sdc))
-
-$(HANDOFF_G2)/%.gds: build/$$(notdir $$*)/$$(LAST_$$(notdir $$*))/$$(notdir $$*).gds ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF_G2)/%.lef: build/$$(notdir $$*)/abstract/$$(notdir $$*).lef ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF_G2)/%.lib: build/$$(call level_of,$$*)/abstract/$$(notdir $$*).lib ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF_G2)/%.v: build/$$(notdir $$*)/$$(LAST_$$(notdir $$*))/$$(notdir $$*).v ; @mkdir -p $(@D) && cp $< $@
-$(HANDOFF_G2)/%.spef: build/$$(call level_of,$$*)/$$(LAST_$$(call level_of,$$*))/$$(call level_of,$$*).spef ; @mkdir -p $(@D) && cp $< $@
+$(eval $(call handoff_copies,$(HANDOFF_G2)))
 
 $(foreach level,$(G2_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode),$(LAST_$(level)),$\
   $(HANDOFF_G2)/$(level)/$(level)_$(mode).sdc,$(call handoff_own,$(level),$(mode))))))
@@ -38,7 +30,7 @@ $(HANDOFF_G2_ACTIVITY) &: build/activity_g2/dxb_virus.vcd scripts/vcd_to_saif.py
 # CHECKS
 # The hand-off SDC read alone with the hand-off netlist, Liberty and SPEF,
 # and the SAIF read back for the whole block's power, as for grade 1.
-g2-handoff-check-sdc: $(foreach level,$(G2_LEVELS),$(call g2_handoff_files,$(level)))
+g2-handoff-check-sdc: $(foreach level,$(G2_LEVELS),$(call handoff_files,$(level),$(HANDOFF_G2)))
 	@$(own_make) handoff-check-sdc HANDOFF=$(HANDOFF_G2) HANDOFF_CHECK_LEVELS="$(G2_LEVELS)" HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_G2_OUT)
 
 g2-handoff-check-activity: $(HANDOFF_G2_ACTIVITY)
@@ -47,7 +39,7 @@ g2-handoff-check-activity: $(HANDOFF_G2_ACTIVITY)
 
 # The whole block is timed flat on both final netlists against the release's
 # bars before any view is written.
-g2-handoff-views: $(foreach level,$(G2_LEVELS),$(call g2_handoff_files,$(level))) $(HANDOFF_G2_ACTIVITY)
+g2-handoff-views: $(foreach level,$(G2_LEVELS),$(call handoff_files,$(level),$(HANDOFF_G2))) $(HANDOFF_G2_ACTIVITY)
 
 handoff-g2:
 	@$(own_make) own-flat-timing $(G2_OWN_SETTINGS)
