@@ -202,33 +202,26 @@ $(foreach level,$(G2_LEVELS),$(foreach stage,$(sort final $(PRESWAP_$(level)) $(
 build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt: build/dxb_slice/vt_swap/dxb_slice.odb ;
 build/dxb_slice_g2/vt_swap/dxb_slice_g2.v build/dxb_slice_g2/vt_swap/port_cells.txt: build/dxb_slice_g2/vt_swap/dxb_slice_g2.odb ;
 
-# The slice's swapped cells next to its ports in the flat design, under
-# release 1.3's top, in each mode at SS.
-VT_JUDGMENT_TOP := $(addprefix build/dxb/$(LOCKED_dxb)/dxb.,v spef)
-
-$(VT_JUDGMENT_dxb_slice) &: build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt \
-  build/dxb_slice/$(LOCKED_dxb_slice)/dxb_slice.spef $(VT_JUDGMENT_TOP) flow/common/procs.tcl \
-  scripts/own/flat_timing.tcl scripts/own/session.tcl $(foreach mode,$(MODES),$(call mode_sdc,dxb,$(mode)))
-	@$(foreach mode,$(MODES),CORNER=SS MODE=$(mode) CHECK=cells CELLS=build/dxb_slice/vt_swap/port_cells.txt \
-	  REPORT=build/dxb_slice/vt_swap/flat_$(mode).tsv TOP=dxb BLOCK=dxb_slice THREADS=$(PNR_THREADS) \
-	  NETLISTS="build/dxb_slice/vt_swap/dxb_slice.v build/dxb/$(LOCKED_dxb)/dxb.v" SDC_FILE=$(call mode_sdc,dxb,$(mode)) \
-	  TOP_SPEF=build/dxb/$(LOCKED_dxb)/dxb.spef BLOCK_SPEF=build/dxb_slice/$(LOCKED_dxb_slice)/dxb_slice.spef \
-	  $(PNR) scripts/own/flat_timing.tcl > build/dxb_slice/vt_swap/flat_$(mode).log 2>&1 \
-	  || { tail -5 build/dxb_slice/vt_swap/flat_$(mode).log; exit 1; }; \
-	  grep -h '^flat timing' build/dxb_slice/vt_swap/flat_$(mode).log | tail -1;)
-
-# The grade 2 slice's, under the grade 2 top before its swaps.
-$(VT_JUDGMENT_dxb_slice_g2) &: build/dxb_slice_g2/vt_swap/dxb_slice_g2.v build/dxb_slice_g2/vt_swap/port_cells.txt \
-  build/dxb_slice_g2/$(PRESWAP_dxb_slice_g2)/dxb_slice_g2.spef $(G2_JUDGMENT_TOP) flow/common/procs.tcl \
-  scripts/own/flat_timing.tcl scripts/own/session.tcl $(G2_PORT_REFERENCE) $(foreach mode,$(MODES),$(call mode_sdc,dxb_g2,$(mode)))
-	@$(foreach mode,$(MODES),CORNER=SS MODE=$(mode) CHECK=cells CELLS=build/dxb_slice_g2/vt_swap/port_cells.txt \
-	  REPORT=build/dxb_slice_g2/vt_swap/flat_$(mode).tsv TOP=dxb BLOCK=dxb_slice THREADS=$(PNR_THREADS) \
-	  NETLISTS="build/dxb_slice_g2/vt_swap/dxb_slice_g2.v build/dxb_g2/$(PRESWAP_dxb_g2)/dxb_g2.v" \
-	  SDC_FILE=$(call mode_sdc,dxb_g2,$(mode)) PORT_REFERENCE=$(G2_PORT_REFERENCE) \
-	  TOP_SPEF=build/dxb_g2/$(PRESWAP_dxb_g2)/dxb_g2.spef BLOCK_SPEF=build/dxb_slice_g2/$(PRESWAP_dxb_slice_g2)/dxb_slice_g2.spef \
-	  $(PNR) scripts/own/flat_timing.tcl > build/dxb_slice_g2/vt_swap/flat_$(mode).log 2>&1 \
-	  || { tail -5 build/dxb_slice_g2/vt_swap/flat_$(mode).log; exit 1; }; \
-	  grep -h '^flat timing' build/dxb_slice_g2/vt_swap/flat_$(mode).log | tail -1;)
+# The slice's swapped cells next to its ports in the flat design, in each
+# mode at SS: grade 1's under release 1.3's top, grade 2's under the grade 2
+# top before its swaps, counting the port budgets from flat timing's named
+# register.
+# $(call vt_judgment_rule,LEVEL,START,TOP_LEVEL,TOP_STAGE,REFERENCE)
+define vt_judgment_rule
+$(VT_JUDGMENT_$(1)) &: build/$(1)/vt_swap/$(1).v build/$(1)/vt_swap/port_cells.txt build/$(1)/$(2)/$(1).spef \
+  $(addprefix build/$(3)/$(4)/$(3).,v spef) flow/common/procs.tcl scripts/own/flat_timing.tcl scripts/own/session.tcl \
+  $(5) $(foreach mode,$(MODES),$(call mode_sdc,$(3),$(mode)))
+	@$$(foreach mode,$$(MODES),CORNER=SS MODE=$$(mode) CHECK=cells CELLS=build/$(1)/vt_swap/port_cells.txt \
+	  REPORT=build/$(1)/vt_swap/flat_$$(mode).tsv TOP=$(call design_of,$(3)) BLOCK=$(call design_of,$(1)) \
+	  THREADS=$$(PNR_THREADS) NETLISTS="build/$(1)/vt_swap/$(1).v build/$(3)/$(4)/$(3).v" \
+	  SDC_FILE=$$(call mode_sdc,$(3),$$(mode)) $(if $(5),PORT_REFERENCE=$(5)) \
+	  TOP_SPEF=build/$(3)/$(4)/$(3).spef BLOCK_SPEF=build/$(1)/$(2)/$(1).spef \
+	  $$(PNR) scripts/own/flat_timing.tcl > build/$(1)/vt_swap/flat_$$(mode).log 2>&1 \
+	  || { tail -5 build/$(1)/vt_swap/flat_$$(mode).log; exit 1; }; \
+	  grep -h '^flat timing' build/$(1)/vt_swap/flat_$$(mode).log | tail -1;)
+endef
+$(eval $(call vt_judgment_rule,dxb_slice,$(LOCKED_dxb_slice),dxb,$(LOCKED_dxb),))
+$(eval $(call vt_judgment_rule,dxb_slice_g2,$(PRESWAP_dxb_slice_g2),dxb_g2,$(PRESWAP_dxb_g2),$(G2_PORT_REFERENCE)))
 build/%/place/placed.v: build/%/place/$$*.odb ;
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage)/$(level).odb)))

@@ -48,7 +48,6 @@ LAST_VIEWS_dxb_g2 = $(call view_files,dxb_slice_g2,$(G2_SLICE_FINAL_VIEWS))
 # constraints and the port reference of flat timing.
 VT_JUDGMENT_dxb_slice_g2 = $(foreach mode,$(MODES),build/dxb_slice_g2/vt_swap/flat_$(mode).tsv)
 VT_JUDGMENT_dxb_g2 :=
-G2_JUDGMENT_TOP := $(addprefix build/dxb_g2/$(PRESWAP_dxb_g2)/dxb_g2.,v spef)
 G2_PORT_REFERENCE := constraints/dxb_g2/port_reference.tcl
 
 # LAYOUT
