@@ -6,7 +6,7 @@ POPPY := poppy
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: synth-dxb_slice synth-dxb synth-dxb-start synth-dxb-1.1 synth-dxb_slice_g2 synth-dxb_g2 equiv-dxb_slice equiv-dxb FORCE
+.PHONY: synth-dxb_slice synth-dxb synth-dxb-start synth-dxb-1.1 synth-dxb_slice_g2 synth-dxb_g2 synth-dxb_lr equiv-dxb_slice equiv-dxb FORCE
 FORCE:
 
 # LIBRARIES
@@ -19,6 +19,7 @@ MACRO_LIBS_dxb_slice = $(ASAP7_NLDM)/fakeram_32x46.lib $(ASAP7_NLDM)/fakeregfile
 MACRO_LIBS_dxb = $(ASAP7_NLDM)/fakeram_256x64.lib
 MACRO_LIBS_dxb_slice_g2 = $(MACRO_LIBS_dxb_slice)
 MACRO_LIBS_dxb_g2 = $(MACRO_LIBS_dxb)
+MACRO_LIBS_dxb_lr = $(ASAP7_NLDM)/fakeram7_2048x39.lib
 
 # The top takes the slice as a hardened block, timed by the slow view of the
 # released slice, which both of the top's netlists were made with.
@@ -27,6 +28,12 @@ MACRO_LIBS_dxb_g2 = $(MACRO_LIBS_dxb)
 DXB_SLICE_LIB ?= build/dxb_slice/released/dxb_slice_SS.lib
 BLOCK_LIBS_dxb = $(DXB_SLICE_LIB)
 BLOCK_LIBS_dxb_g2 = $(G2_SLICE_VIEWS)/dxb_slice_g2_SS.lib
+# The long-reach top takes the slow view of the slice as released in release
+# 1.5, with a script of its own, since the released levels' script is on
+# every release's synthesis stamp.
+BLOCK_LIBS_dxb_lr = build/dxb_slice/abstract/dxb_slice_SS.lib
+SYNTH_SCRIPT_dxb_lr := tools/synth_lr.tcl
+synth_script = $(or $(SYNTH_SCRIPT_$(call synth_level,$(1))),tools/synth.tcl)
 
 # Synthesis writes build/LEVEL/synth from the sources of rtl/LEVEL.f. The
 # top's layout starts from build/dxb/start, the netlist of its release 1.0
@@ -45,22 +52,23 @@ list_files = $(shell sed -e 's|//.*||' -e 's|#.*||' $(1))
 # rewritten only when one of them changes, so dates alone rerun nothing.
 .PRECIOUS: build/%/inputs.sha256
 build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 \
-  build/dxb/synth_1.1/inputs.sha256 build/dxb_slice_g2/synth/inputs.sha256 build/dxb_g2/synth/inputs.sha256: \
-  build/%/inputs.sha256: FORCE
+  build/dxb/synth_1.1/inputs.sha256 build/dxb_slice_g2/synth/inputs.sha256 build/dxb_g2/synth/inputs.sha256 \
+  build/dxb_lr/synth/inputs.sha256: build/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version && sha256sum $(call synth_list,$*) $(call list_files,$(call synth_list,$*)) \
-	  constraints/$(call synth_level,$*)/func.sdc tools/synth.tcl $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
+	  constraints/$(call synth_level,$*)/func.sdc $(call synth_script,$*) $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
 	  $(BLOCK_LIBS_$(call synth_level,$*)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 build/dxb/synth_1.1/inputs.sha256: $(DXB_SLICE_LIB)
 build/dxb_g2/synth/inputs.sha256: $(BLOCK_LIBS_dxb_g2)
+build/dxb_lr/synth/inputs.sha256: $(BLOCK_LIBS_dxb_lr)
 
 build/%/synth.v: build/%/inputs.sha256
 	@rm -rf $@ $(@D)/stages
 	@echo "synthesis of $(call synth_list,$*) for $(call synth_level,$*)$(if $(BLOCK_LIBS_$(call synth_level,$*)), with the slice as $(BLOCK_LIBS_$(call synth_level,$*)),$(if $(filter dxb,$(call synth_top,$*)), with the slice as a box of ports))"
 	@GATESYN_CACHE=$(abspath build)/tools/liberty; mkdir -p $$GATESYN_CACHE; export GATESYN_CACHE; \
-	$(GATESYN) tools/synth.tcl $(call synth_top,$*) $(@D) $(TOOL_THREADS) $(call synth_list,$*) \
+	$(GATESYN) $(call synth_script,$*) $(call synth_top,$*) $(@D) $(TOOL_THREADS) $(call synth_list,$*) \
 	  constraints/$(call synth_level,$*)/func.sdc $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
 	  $(BLOCK_LIBS_$(call synth_level,$*)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
@@ -73,6 +81,7 @@ synth-dxb-start: build/dxb/start/synth.v
 synth-dxb-1.1: build/dxb/synth_1.1/synth.v
 synth-dxb_slice_g2: build/dxb_slice_g2/synth/synth.v
 synth-dxb_g2: build/dxb_g2/synth/synth.v
+synth-dxb_lr: build/dxb_lr/synth/synth.v
 
 # EQUIVALENCE
 # The RTL is proved against the placed netlist by default, with scan held off
