@@ -1,4 +1,4 @@
-// Frame-level reference model of dxb, the scoreboard of the testbench.
+// Frame-level reference model of dxb and dxb_lr, the scoreboard of the testbench.
 `timescale 1ns/1ps
 
 package dxb_model_pkg;
@@ -7,12 +7,25 @@ package dxb_model_pkg;
   localparam int LANES = 2;           // lanes per slice in this build
   localparam int LATENCY = 40;        // last input beat to first output beat, in edges
   localparam int FIRST_BEAT_EDGE = 260;
-  localparam int BIST_LIMIT = 3000;
-  localparam int BIST_RUN_EDGES = 2562;    // edges with bist_en high that the test takes
   localparam int BIST_OUTPUT_EDGES = 2;    // from bist_en sampled to bist_done seen
   localparam int MIN_RESET_EDGES = 4;
   localparam int RESET_OUTPUT_EDGES = 3;   // edges with rst_n low at which the outputs are free
   localparam int SWAP_SPACING = 32;
+
+  // DESIGN
+  // The long-reach derivative dxb_lr is built with DXB_LR defined. Its delay
+  // field is packet bits [21:12], and its delay memories hold 2,048 words, so
+  // its memory test is eight times as long.
+`ifdef DXB_LR
+  localparam bit LONG_REACH = 1;
+`else
+  localparam bit LONG_REACH = 0;
+`endif
+  localparam int DELAY_BITS = LONG_REACH ? 10 : 8;
+  localparam int MAX_DELAY = (1 << DELAY_BITS) - 1;
+  localparam int HISTORY_DEPTH = 1 << DELAY_BITS;
+  localparam int BIST_RUN_EDGES = LONG_REACH ? 20482 : 2562;   // edges with bist_en high that the test takes
+  localparam int BIST_LIMIT = LONG_REACH ? 21000 : 3000;
 
   // OPCODES AND REJECT REASONS
   localparam int OP_NOP = 0;
@@ -66,13 +79,14 @@ package dxb_model_pkg;
     return seal_packet(body);
   endfunction
 
+  // The filler goes to the ignored bits above the delay field
   function automatic logic [63:0] delay_packet(int remote, int delay, logic [37:0] filler = '0);
     logic [57:0] body;
     body = '0;
     body[3:0] = 4'(OP_DELAY);
     body[7:4] = 4'(remote);
-    body[19:12] = 8'(delay);
-    body[57:20] = filler;
+    body[12 +: DELAY_BITS] = DELAY_BITS'(delay);
+    body[57:12 + DELAY_BITS] = filler[45 - DELAY_BITS:0];
     return seal_packet(body);
   endfunction
 
@@ -169,11 +183,11 @@ package dxb_model_pkg;
 
     // MEMORIES
     logic [45:0] route_table[4][3][32];
-    logic [7:0] remote_delay[2][16];
+    logic [DELAY_BITS-1:0] remote_delay[2][16];
     logic [22:0] slot_i[16][32];
     logic [22:0] slot_q[16][32];
-    logic [15:0] history_i[16][256];
-    logic [15:0] history_q[16][256];
+    logic [15:0] history_i[16][HISTORY_DEPTH];
+    logic [15:0] history_q[16][HISTORY_DEPTH];
 
     // RESULTS OF THE LAST GOOD FRAME
     logic [71:0] out_beats[8];
@@ -376,7 +390,7 @@ package dxb_model_pkg;
       shadow = int'(!active_page);
       case (opcode)
         OP_ROUTE: route_table[packet[5:4]][packet[7:6]][16 * shadow + int'(packet[11:8])] = packet[57:12];
-        OP_DELAY: remote_delay[shadow][packet[7:4]] = packet[19:12];
+        OP_DELAY: remote_delay[shadow][packet[7:4]] = packet[12 +: DELAY_BITS];
         OP_SWAP: begin
           pending = 1;
           pending_frame = frame + 1;
@@ -448,16 +462,17 @@ package dxb_model_pkg;
         drained_q[remote] = saturate16(slot_value(slot_q[remote][slot]));
         slot_i[remote][slot] = '0;
         slot_q[remote][slot] = '0;
-        history_i[remote][frame % 256] = 16'(drained_i[remote]);
-        history_q[remote][frame % 256] = 16'(drained_q[remote]);
+        history_i[remote][frame % HISTORY_DEPTH] = 16'(drained_i[remote]);
+        history_q[remote][frame % HISTORY_DEPTH] = 16'(drained_q[remote]);
+        // dxb_lr's frame counter stops at 1023, which gives the same rule
         delay = int'(remote_delay[int'(active_page)][remote]);
         if (frame - delay < 0) begin
           composite_i[remote] = 0;
           composite_q[remote] = 0;
         end
         else begin
-          composite_i[remote] = int'(signed'(history_i[remote][(frame - delay) % 256]));
-          composite_q[remote] = int'(signed'(history_q[remote][(frame - delay) % 256]));
+          composite_i[remote] = int'(signed'(history_i[remote][(frame - delay) % HISTORY_DEPTH]));
+          composite_q[remote] = int'(signed'(history_q[remote][(frame - delay) % HISTORY_DEPTH]));
         end
       end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the designs of both speed grades from the RTL file lists."""
+"""Writes the designs of both speed grades and of dxb_lr from the RTL file lists."""
 import json
 import pathlib
 import sys
@@ -38,13 +38,38 @@ BENCH_RUNS = [
 MACROS = ["fakeram_32x46", "fakeregfile_32x46", "fakeram_256x64"]
 
 
+# dxb_lr's delay memories take a test each, and so does one memory of each
+# slice, whose kind turns from run to run. The slices' other memories keep
+# their tests in dxb's runs, since the slices are the same.
+def long_reach_fault_run(slice_number):
+    slice_memory = ["route_table.u_mem0", "u_bank1", "route_table.u_mem2", "u_bank3@zeros"][slice_number]
+    groups = [
+        [f"u_slice{slice_number}:{slice_memory}"],
+        [f"u_delay.u_mem{2 * slice_number}", f"u_delay.u_mem{2 * slice_number + 1}@zeros"],
+    ]
+    turn = slice_number % len(groups)
+    memories = sum(groups[turn:] + groups[:turn], [])
+    return f"+test=bist_fault +seed={9 + slice_number} +memory_fault={','.join(memories)}"
+
+
+LONG_REACH_RUNS = [
+    "+test=normal +seed=1",
+    "+test=long_delays +seed=2",
+] + BENCH_RUNS[2:8] + [long_reach_fault_run(slice_number) for slice_number in range(4)]
+LONG_REACH_MACROS = ["fakeram_32x46", "fakeregfile_32x46", "fakeram7_2048x39"]
+
+
 def file_list(name):
-    lines = (ROOT / "rtl" / name).read_text().split()
+    path = ROOT / "rtl" / name
+    if not path.exists():
+        sys.exit(f"rtl/{name} is missing")
+    lines = path.read_text().split()
     return [line for line in lines if line and not line.startswith("#")]
 
 
-def bench(top_files, instance=None, period_ns=None):
-    runs = BENCH_RUNS if period_ns is None else [f"{run} +period_ns={period_ns}" for run in BENCH_RUNS]
+def bench(top_files, instance=None, period_ns=None, runs=BENCH_RUNS, defines=None):
+    if period_ns is not None:
+        runs = [f"{run} +period_ns={period_ns}" for run in runs]
     entry = {
         "top": "dxb_tb",
         "files": top_files + BENCH_FILES,
@@ -55,6 +80,8 @@ def bench(top_files, instance=None, period_ns=None):
     }
     if instance:
         entry["instance"] = instance
+    if defines:
+        entry["defines"] = defines
     return entry
 
 
@@ -109,6 +136,23 @@ def main():
             MACROS[:2],
         )
         designs += [(f"dxb{suffix}", top), (f"dxb_slice{suffix}", slice_design)]
+
+    # The bench and the model take dxb_lr's delay field and memory test
+    # from the define
+    long_reach_files = file_list("dxb_lr.f")
+    long_reach = design(
+        "dxb_lr",
+        long_reach_files,
+        [
+            {"port": "clk_core", "period_ns": GRADES[""][0], "target_ns": GRADES[""][0]},
+            {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0},
+        ],
+        {"port": "rst_n", "active": "low", "sync": False},
+        bench(long_reach_files, runs=LONG_REACH_RUNS, defines=["DXB_LR"]),
+        ["constraints/dxb_lr/func.sdc"],
+        LONG_REACH_MACROS + ["dxb_slice"],
+    )
+    designs.append(("dxb_lr", long_reach))
 
     out = ROOT / "designs"
     out.mkdir(exist_ok=True)

@@ -64,7 +64,12 @@ module dxb_tb;
       scan_pulses = 0;
     end
 
+  // dxb_lr has the ports of dxb
+`ifdef DXB_LR
+  dxb_lr dut (
+`else
   dxb dut (
+`endif
     .clk_core          (clk_core),
     .rst_n             (pins.rst_n),
     .s_axis_car_tvalid (pins.s_axis_car_tvalid),
@@ -594,7 +599,7 @@ module dxb_tb;
 
     function int random_delay();
       if (chance(12))
-        return 255;
+        return MAX_DELAY;
       return random_range(0, 40);
     endfunction
 
@@ -895,6 +900,20 @@ module dxb_tb;
       probe.reset();
       if (probe.locked)
         fail("model lock not cleared by reset");
+
+      // dxb_lr's delay field is [21:12]: 768 sets bits [21:20] and no bit
+      // of the low byte, and a delay write reaches the shadow copy whole
+      if (LONG_REACH) begin
+        logic [63:0] packet;
+        packet = delay_packet(7, 768, '1);
+        if (packet[21:12] != 10'h300 || packet[7:4] != 4'd7 || packet[57:22] != '1)
+          fail($sformatf("model delay write of 768 to remote 7 is %h", packet));
+        probe.apply_packet(packet);
+        if (probe.remote_delay[1][7] != 10'd768 || probe.remote_delay[0][7] != '0)
+          fail($sformatf("model delay write of 768 sets the copies to %0d and %0d",
+                         probe.remote_delay[0][7], probe.remote_delay[1][7]));
+        probe.reset();
+      end
     endtask
 
     // TESTS
@@ -1313,6 +1332,104 @@ module dxb_tb;
       lock_cases();
     endtask
 
+    // LONG DELAYS
+    // dxb_lr only. Routes 0 and 1 of each lane reach both of its remotes, so
+    // every remote has samples, and only words 0 and 1 are written.
+    function void plan_every_remote();
+      plan_silent();
+      for (int slice = 0; slice < 4; slice++)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int route = 0; route < 2; route++) begin
+            int carrier;
+            int fine_delay;
+            carrier = random_below(16);
+            fine_delay = random_fine_delay();
+            set_route(slice, lane, route, random_route_to(1, carrier, 2 * lane + route, fine_delay));
+          end
+    endfunction
+
+    task long_delay_page();
+      for (int slice = 0; slice < 4; slice++)
+        for (int word = 0; word < 2; word++)
+          queue_word(slice, word);
+      queue_delays();
+      send_outbox(0);
+      swap_and_wait(0);
+    endtask
+
+    // Sends filler frames up to the last frame given, and fails unless each
+    // remote named sent a non-zero sample in some frame from the first one
+    task long_delay_frames(int first_frame, int last_frame, int remotes[$], string what);
+      int live[16];
+      live = '{default: 0};
+      while (model.frame <= last_frame) begin
+        send_filler(1);
+        if (model.frame > first_frame)
+          for (int remote = 0; remote < 16; remote++)
+            if (model.composite_i[remote] != 0 || model.composite_q[remote] != 0)
+              live[remote]++;
+      end
+      foreach (remotes[k]) begin
+        $display("long delays: remote %0d at delay %0d sent %0d non-zero samples from frame %0d to %0d",
+                 remotes[k], model.remote_delay[int'(model.active_page)][remotes[k]], live[remotes[k]],
+                 first_frame, last_frame);
+        if (live[remotes[k]] == 0)
+          fail($sformatf("%s: no sample of remote %0d came through its delay", what, remotes[k]));
+      end
+    endtask
+
+    task test_long_delays();
+      int first_live;
+      if (!LONG_REACH) begin
+        fail("test=long_delays needs the delay field of dxb_lr");
+        return;
+      end
+      carrier_style = CARRIER_RANDOM;
+
+      // Fresh memories, frames back to back. Delays 768 and 512 have bits
+      // [21:20] set and a low byte of zero. Remotes 6 and 11 swap from a
+      // short delay to 1000, and remote 9 from 1020 to 3, before frame 1023.
+      gap_inside_percent = 0;
+      gap_between_percent = 0;
+      gap_limit = 0;
+      plan_every_remote();
+      delay_plan = '{1023, 1023, 0, 1, 256, 255, 2, 768, 512, 1020, 1000, 5, 0, 0, 0, 0};
+      for (int remote = 12; remote < 16; remote++)
+        delay_plan[remote] = random_range(0, MAX_DELAY);
+      long_delay_page();
+      first_live = model.frame - 1;
+      delay_plan[6] = 1000;
+      delay_plan[9] = 3;
+      delay_plan[11] = 1000;
+      long_delay_page();
+      if (model.frame > 1023)
+        fail("the swap to the long delays comes after frame 1023");
+
+      // On past the frame counter's limit of 1023, until the first live
+      // samples, which a fine delay of 24 holds back, come out through a
+      // delay of 1023
+      long_delay_frames(first_live + 1000, first_live + 1023 + 40, '{0, 1, 6, 10, 11}, "fresh memories");
+
+      // A reset leaves every delay word holding samples, and the delays
+      // must still read zero while n < D
+      send_filler(2);
+      pulse_reset(MIN_RESET_EDGES, 1);
+      restart(1);
+      gap_inside_percent = 5;
+      gap_between_percent = 20;
+      gap_limit = 3;
+      plan_every_remote();
+      delay_plan = '{1023, 1000, 0, 1, 256, 255, 4, 768, 600, 3, 0, 0, 0, 0, 0, 0};
+      for (int remote = 10; remote < 16; remote++)
+        delay_plan[remote] = random_range(256, MAX_DELAY);
+      long_delay_page();
+      first_live = model.frame - 1;
+      delay_plan[6] = 1000;
+      delay_plan[9] = 1023;
+      long_delay_page();
+      long_delay_frames(first_live + 255, first_live + 256 + 40, '{4, 5}, "after the reset");
+    endtask
+
     // RESET
     task check_silent_frame(string what);
       for (int remote = 0; remote < 16; remote++)
@@ -1502,8 +1619,13 @@ module dxb_tb;
     endtask
 
     task test_bist();
-      int break_cycles[3];
-      break_cycles = '{301, 302, 10};
+      int break_cycles[$];
+      // dxb_lr's delay memories take 2,048 writes before their first read,
+      // so their read and write are broken at 2,401 and 2,402
+      if (LONG_REACH)
+        break_cycles = '{301, 2401, 2402, 10};
+      else
+        break_cycles = '{301, 302, 10};
       gap_inside_percent = 5;
       gap_between_percent = 10;
       gap_limit = 2;
@@ -1884,7 +2006,7 @@ module dxb_tb;
       foreach (delay_plan[r])
         delay_plan[r] = 0;
 
-      watchdog_cycles = 80000;
+      watchdog_cycles = LONG_REACH ? 120000 : 80000;
       void'($value$plusargs("watchdog=%d", watchdog_cycles));
       fork
         begin
@@ -1903,6 +2025,7 @@ module dxb_tb;
         "normal": test_normal();
         "framing": test_framing();
         "delays": test_delays();
+        "long_delays": test_long_delays();
         "reset": test_reset();
         "bist": test_bist();
         "bist_fault": test_bist_fault();
