@@ -31,6 +31,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 LEVELS := dxb_slice dxb
+# The long-reach derivative's top, set up in mk/dxb_lr.mk
+LR_LEVELS := dxb_lr
 STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final \
   spare spare_final lock lock_final vt_swap vt_final feed
 CORNERS := SS TT FF
@@ -143,6 +145,9 @@ VT_JUDGMENT_dxb :=
 FEED_ENDS = flow/$(1)/feed_ends.tsv
 FEED_INPUTS = $(call FEED_ENDS,$(1)) scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
 
+# A level may run a stage from a script of its own
+stage_script = $(or $(script_$(2)_$(1)),flow/common/$(script_$(2)))
+
 level_of = $(firstword $(subst /, ,$(1)))
 stage_of = $(lastword $(subst /, ,$(1)))
 previous = $(or $(previous_$(2)_$(1)),$(previous_$(2)))
@@ -154,7 +159,7 @@ stage_prerequisites = $(if $(call previous,$(1),$(2)),$(call previous_database,$
   $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_VIEWS_$(1))) \
   $(if $(filter $(LATE_STAGES),$(2)),$(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
   $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1)))
-stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl flow/common/$(script_$(2)) $(call flow_sdc,$(1)) \
+stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(call stage_script,$(1),$(2)) $(call flow_sdc,$(1)) \
   $(if $(filter clock eco patch spare lock,$(2)),flow/$(1)/$(2).tcl) \
   $(if $(filter lock_final,$(2)),flow/$(1)/lock.tcl) \
   $(if $(filter patch,$(2)),$(PATCH_INPUTS) $(PATCH_NETLIST_$(1))) \
@@ -189,7 +194,7 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 	FEED_ENDS=$(call FEED_ENDS,$(call level_of,$*)) FEED_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$(call level_of,$*))" \
 	FLAT_JUDGMENT="$(if $(filter vt_final,$(call stage_of,$(dir $*))),$(VT_JUDGMENT_$(call level_of,$*)))" \
 	START_SPEF=$(if $(filter $(LATE_STAGES),$(call stage_of,$(dir $*))),$(call previous_spef,$(call level_of,$*),$(call stage_of,$(dir $*)))) \
-	THREADS=$(PNR_THREADS) $(PNR) flow/common/$(script_$(call stage_of,$(dir $*))) \
+	THREADS=$(PNR_THREADS) $(PNR) $(call stage_script,$(call level_of,$*),$(call stage_of,$(dir $*))) \
 	  > $(dir $@)run.log 2>&1 || { tail -25 $(dir $@)run.log; exit 1; }; \
 	echo "$(call level_of,$*) $(call stage_of,$(dir $*)): done in $$(( $$(date +%s) - start )) s"
 
@@ -609,17 +614,17 @@ G2_SLVT_LIMIT_PCT := 20
 .PHONY: signoff g2-layouts $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS)
 
 signoff: release-check
-	@$(MAKE) --no-print-directory handoff memory-views synth-dxb g2-layouts
-	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS) \
+	@$(MAKE) --no-print-directory handoff memory-views synth-dxb g2-layouts lr-layouts
+	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS) $(LR_SIGNOFF_STEPS) \
 	  || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
 	@echo "sign-off: every level and every own check passed"
 
 g2-layouts: $(foreach level,$(G2_LEVELS),gds-$(level) abstract-$(level))
 
-$(addprefix signoff-,$(LEVELS) $(G2_LEVELS)): signoff-%:
+$(addprefix signoff-,$(LEVELS) $(G2_LEVELS) $(LR_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
 
-$(addprefix check-final-layout-,$(LEVELS) $(G2_LEVELS)): check-final-layout-%:
+$(addprefix check-final-layout-,$(LEVELS) $(G2_LEVELS) $(LR_LEVELS)): check-final-layout-%:
 	@$(call own_used_spares,$*,build/$*/$(LAST_$*)/used_spares.txt)
 	@DATABASE=build/$*/$(LAST_$*)/$*.odb USED_SPARES=build/$*/$(LAST_$*)/used_spares.txt \
 	  $(MAKE) --no-print-directory check-layout-$*
@@ -634,6 +639,9 @@ g2-slvt-share:
 include mk/feeds.mk
 include mk/vt_final_tests.mk
 include mk/gds_feeds_tests.mk
+
+# LONG-REACH DERIVATIVE
+include mk/dxb_lr.mk
 OWN_CHECKS += own-rails own-gds-feeds own-ir-release
 OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release own-test-slvt-share \
   own-test-feed-rule own-test-g2-reports own-test-clock-slew-bar own-test-g2-targets own-test-vt-final-g2 own-test-equiv-g2 own-test-flat-reference

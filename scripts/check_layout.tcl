@@ -94,13 +94,20 @@ proc index_of {inst word} {
 # on the final layout, so a placed layout must lie a little below it: the
 # clock tree, hold buffers and repair still add cells.
 set targets(dxb_slice) {ratio 2.0 utilization 54 placed_utilization {48 54} chains 4}
-set targets(dxb) {ratio 1.5 chains 20 channel 12.0 monitor 24.0}
+set targets(dxb) {ratio 1.5 chains 20 channel 12.0 monitor 24.0 memory fakeram_256x64 memory_order {0 1 4 5 2 3 6 7}
+  clock_edge north}
+# DXB-LR's own outline: the memories' height sets the die's, and the slice
+# block, the memory row and the egress strip its width. Its memory row
+# stands east of the slice block, so its slices have no east channel, and
+# its clock pins stand at the slice block's middle channel.
+set targets(dxb_lr) {ratio 2.72 chains 20 channel 12.0 monitor 24.0 memory fakeram7_2048x39
+  memory_order {2 3 6 7 0 1 4 5} clock_edge south}
 array set target $targets($design)
 
 # OUTLINE
 set ratio [expr {$die_width / $die_height}]
 verdict outline [expr {abs($ratio - $target(ratio)) <= 0.005 * $target(ratio)}] \
-  [format "%.3f x %.3f um, %.4f:1 against %.1f:1" $die_width $die_height $ratio $target(ratio)]
+  [format "%.3f x %.3f um, %.4f:1 against %g:1" $die_width $die_height $ratio $target(ratio)]
 
 # UTILIZATION
 
@@ -160,6 +167,11 @@ proc pin_layer_level {bterm} {
 }
 
 set centre [expr {[$die xCenter]}]
+if {$design eq "dxb_lr"} {
+  set slice_boxes [lmap inst [lsort -command {apply {{a b} {expr {[index_of $a slice] - [index_of $b slice]}}}} \
+    [instances_of dxb_slice]] {$inst getBBox}]
+  set centre [expr {([[lindex $slice_boxes 0] xMax] + [[lindex $slice_boxes 1] xMin]) / 2}]
+}
 set misplaced {}
 set high_pins {}
 array set span {}
@@ -189,7 +201,7 @@ foreach bterm [$block getBTerms] {
     } elseif {[string match m_axis_cmp_* $name]} {
       set expected east
     } elseif {$name in {clk_core rst_n}} {
-      set expected north
+      set expected $target(clock_edge)
     } else {
       set expected south
     }
@@ -277,7 +289,7 @@ if {$design eq "dxb_slice"} {
   verdict macro_row [expr {$west_end < $east_start && $north_row}] \
     "route table west of the banks, all along the north edge"
 } else {
-  set memories [check_memory_row fakeram_256x64 mem {0 1 4 5 2 3 6 7}]
+  set memories [check_memory_row $target(memory) mem $target(memory_order)]
 
   # SLICES AND CHANNELS
   set slices [lsort -command {apply {{a b} {expr {[index_of $a slice] - [index_of $b slice]}}}} [instances_of dxb_slice]]
@@ -290,7 +302,7 @@ if {$design eq "dxb_slice"} {
   set channels [list \
     "west [microns [expr {min([$box0 xMin], [$box2 xMin]) - [$die xMin]}]]" \
     "middle [microns [expr {max([$box1 xMin] - [$box0 xMax], [$box3 xMin] - [$box2 xMax])}]]" \
-    "east [microns [expr {[$die xMax] - min([$box1 xMax], [$box3 xMax])}]]" \
+    {*}[expr {$design eq "dxb_lr" ? {} : [list "east [microns [expr {[$die xMax] - min([$box1 xMax], [$box3 xMax])}]]"]}] \
     "north [microns [expr {[$die yMax] - min([$box0 yMax], [$box1 yMax])}]]" \
     "south [microns [expr {max([$box2 yMin], [$box3 yMin]) - [$die yMin]}]]"]
   set wide 0
@@ -358,7 +370,7 @@ if {$design eq "dxb_slice"} {
   # outline is a bump but for the four around the monitor, and VDD and VSS
   # alternate. Each must have feed points on its own net within its pad, and
   # each pad must lie inside the outline.
-  set bump_file build/dxb/floorplan/bumps.toml
+  set bump_file build/$level/floorplan/bumps.toml
   set stream [open $bump_file]
   set bump_text [read $stream]
   close $stream
@@ -524,7 +536,7 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
       break
     }
   }
-  if {$design eq "dxb" && $chain < 16} {
+  if {$design in {dxb dxb_lr} && $chain < 16} {
     set wanted "u_slice[expr {$chain / 4}] [expr {$chain % 4}]"
     if {$through ne [list $wanted] || $flops > 0} {
       lappend chain_faults "chain $chain holds $flops flops and passes [expr {[llength $through] ? $through : {no slice}}], not $wanted alone"

@@ -1,0 +1,42 @@
+# LIBRARIES
+# The slice is grade 1's as released in release 1.5, read through its final
+# views, which every stage of this level takes.
+set slice_views build/dxb_slice/abstract
+set slice_view dxb_slice
+
+source flow/dxb/setup.tcl
+source flow/common/feed_rows.tcl
+set design dxb_lr
+
+set block_lefs [list \
+  $platform/lef/fakeram7_2048x39.lef \
+  $slice_views/$slice_view.lef]
+
+# The delay memory has one view, which serves every corner.
+proc block_libs {corner} {
+  return [list \
+    $::platform/lib/NLDM/fakeram7_2048x39.lib \
+    $::slice_views/${::slice_view}_$corner.lib]
+}
+
+# FLOORPLAN
+
+# The memories' 166.6 um height sets the die's, with rows above and below
+# them, and the slice block, the memory row and the egress strip its width.
+set memory_margin 9.2
+set memory_gap 12.0
+set memory_channel 10.0
+set egress_strip 9.6
+
+# Feed rule from the first floorplan: every row ends at a strap pair, and the
+# core straps stand at the slice's pitch of 2.7 um.
+set feed_rule_rows 1
+set core_strap_pitch 2.7
+
+# CLOCK TREE
+# A memory's clock buffer may move two straps further to fit beside it in a row
+set memory_buffer_in_row 1
+set tree_max_slew 40
+
+# SCAN
+set chain_ends_ungated 1

@@ -1,0 +1,52 @@
+# LONG-REACH DERIVATIVE
+# DXB-LR is a top of its own, dxb_lr, around grade 1's slice as released in
+# release 1.5: its synthesis and every stage read that slice's final views,
+# and its GDS takes that slice's final layout. Its settings start from the
+# grade 1 top's, whose level scripts its stages therefore also read.
+LR_STAGES := floorplan swap global stitch place clock route eco final
+BASE_dxb_lr := dxb
+NETLIST_dxb_lr := build/dxb_lr/synth/synth.v
+SYNTH_dxb_lr := synth-dxb_lr
+BLOCK_VIEWS_dxb_lr = $(call views,dxb_slice)
+LAST_dxb_lr := final
+
+$(foreach stage,$(LR_STAGES),$(eval $(stage)-dxb_lr: build/dxb_lr/$(stage)/dxb_lr.odb))
+.PHONY: $(foreach stage,$(LR_STAGES),$(stage)-dxb_lr) gds-dxb_lr
+build/dxb_lr/final/dxb_lr.v build/dxb_lr/final/dxb_lr.spef: build/dxb_lr/final/dxb_lr.odb ;
+
+# GDS
+MACRO_LEFS_dxb_lr = $(PLATFORM)/lef/fakeram7_2048x39.lef build/dxb_slice/abstract/dxb_slice.lef
+BLOCK_GDS_dxb_lr = build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.gds
+gds-dxb_lr: build/dxb_lr/$(LAST_dxb_lr)/dxb_lr.gds
+PICTURE_WIDTH_dxb_lr := 1600
+
+# MEMORY POWER VIEW
+memory-views: build/views/fakeram7_2048x39.lib
+
+# SCAN
+# The own chains take their ends next to the test pins (flow/dxb_lr/scan_stitch.tcl)
+script_stitch_dxb_lr := flow/dxb_lr/scan_stitch.tcl
+
+# SIGN-OFF
+# The long-reach top is signed off after both grades, with its SLVT share
+# held to the 20% of its freeze.
+LR_SIGNOFF_STEPS := signoff-dxb_lr lr-own-checks check-final-layout-dxb_lr lr-slvt-share
+.PHONY: lr-layouts $(LR_SIGNOFF_STEPS)
+lr-layouts: gds-dxb_lr
+
+# CONTINUOUS INTEGRATION
+# The bench, coverage and mutants of dxb_lr, and its early sign-off on the
+# netlist that its synthesis gives with the slow view of the release 1.0
+# slice, which CI builds in minutes, where the release 1.5 slice's views
+# need every released stage.
+ci-function-dxb_lr: ci-designs memory-views
+	$(SIGNOFF) run signoff/dxb_lr.toml --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/dxb_lr.function
+
+ci-early-dxb_lr: memory-views
+	$(MAKE) --no-print-directory synth-dxb_lr BLOCK_LIBS_dxb_lr=$(RELEASED_VIEWS)/dxb_slice_SS.lib
+	$(SIGNOFF) run signoff/dxb_lr.toml --early build/dxb_lr/synth/synth.v
+
+.PHONY: ci-function-dxb_lr ci-early-dxb_lr
+ci: ci-function-dxb_lr ci-early-dxb_lr
+
+include mk/dxb_lr_checks.mk
