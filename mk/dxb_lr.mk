@@ -26,6 +26,8 @@ memory-views: build/views/fakeram7_2048x39.lib
 # SCAN
 # The own chains take their ends next to the test pins (flow/dxb_lr/scan_stitch.tcl)
 script_stitch_dxb_lr := flow/dxb_lr/scan_stitch.tcl
+# The placement stage also repairs setup (flow/dxb_lr/detail_place.tcl)
+script_place_dxb_lr := flow/dxb_lr/detail_place.tcl
 
 # SIGN-OFF
 # The long-reach top is signed off after both grades, with its SLVT share
