@@ -32,7 +32,7 @@ script_place_dxb_lr := flow/dxb_lr/detail_place.tcl
 # SIGN-OFF
 # The long-reach top is signed off after both grades, with its SLVT share
 # held to the 20% of its freeze.
-LR_SIGNOFF_STEPS := signoff-dxb_lr lr-own-checks check-final-layout-dxb_lr lr-slvt-share
+LR_SIGNOFF_STEPS := signoff-dxb_lr lr-own-checks check-final-layout-dxb_lr lr-slvt-share lr-own-tests
 .PHONY: lr-layouts $(LR_SIGNOFF_STEPS)
 lr-layouts: gds-dxb_lr
 

@@ -22,6 +22,14 @@ OWN_SPEF_dxb ?= build/dxb/$(LAST_dxb)/dxb.spef
 OWN_SIGNOFF_dxb_slice ?= build/signoff/dxb_slice
 OWN_SIGNOFF_dxb ?= build/signoff/dxb
 OWN_OUT ?= build/own
+# The module of the top, which the long-reach derivative names dxb_lr, and
+# the LEFs of its macros that the released design does not use
+OWN_TOP ?= dxb
+OWN_TOP_LEFS ?=
+own_module = $(if $(filter dxb,$(1)),$(OWN_TOP),$(1))
+# The top's scripts are given both only where they differ from dxb's, so
+# that the released command lines stay as they were
+own_top_option = $(if $(filter-out dxb,$(OWN_TOP)), --top $(OWN_TOP))$(if $(OWN_TOP_LEFS), --lef $(OWN_TOP_LEFS))
 
 # The metal patch that the top's final layout holds. A spare cell named in
 # it is a design cell, and every other spare keeps the spare rules.
@@ -68,7 +76,7 @@ OWN_SCAN_DEFINES_dxb := SCAN_TOP
 own-scan-dxb_slice own-scan-dxb: own-scan-%: $(SIM_CELL_MODELS)
 	@mkdir -p $(OWN_OUT)/scan/$*
 	@$(PYTHON) scripts/own/scan_chains.py --level $* --netlist $(OWN_NETLIST_$*) --chains $(OWN_CHAINS_$*) \
-	  $(if $(filter dxb,$*),--block-netlist $(OWN_NETLIST_dxb_slice)) $(call own_patch_option,$*) --out $(OWN_OUT)/scan/$*
+	  $(if $(filter dxb,$*),--block-netlist $(OWN_NETLIST_dxb_slice)$(own_top_option)) $(call own_patch_option,$*) --out $(OWN_OUT)/scan/$*
 	@$(PYTHON) scripts/own/empty_cells.py --out $(OWN_OUT)/scan/$*/empty_cells.v $(own_netlists_$*)
 	@$(call own_simulate_netlist,scan_shift_tb,$(OWN_SCAN_DEFINES_$*),$(OWN_OUT)/scan/$*,,$(OWN_CELL_MODELS) \
 	  $(OWN_OUT)/scan/$*/empty_cells.v $(OWN_MACRO_MODELS) $(own_netlists_$*) scripts/own/scan_shift_tb.sv, \
@@ -139,7 +147,7 @@ own_sdc = $(or $(OWN_SDC_$(1)),constraints/dxb/$(1).sdc)
 # beside it. The arrivals take the top's used spares from used_spares.txt in
 # the report's folder. $(call own_used_spares,LEVEL,FILE) writes a level's
 # used spares, one name a line, from its patch list, or an empty file.
-own_flat_session = CORNER=$(2) MODE=$(1) CHECK=$(3) REPORT=$(4) TOP=dxb BLOCK=dxb_slice THREADS=$(OWN_THREADS) \
+own_flat_session = CORNER=$(2) MODE=$(1) CHECK=$(3) REPORT=$(4) TOP=$(OWN_TOP) BLOCK=dxb_slice THREADS=$(OWN_THREADS) \
   SETUP_MIN_PS=$(OWN_FLAT_SETUP_MIN_PS) HOLD_MIN_PS=$(OWN_FLAT_HOLD_MIN_PS) \
   NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" SDC_FILE=$(call own_sdc,$(1)) PORT_REFERENCE=$(OWN_PORT_REFERENCE) \
   USED_SPARES=$(dir $(4))used_spares.txt \
@@ -163,7 +171,7 @@ own-skew:
 	@$(foreach corner,$(OWN_CORNERS), \
 	  $(call own_flat_session,func,$(corner),arrivals,$(OWN_OUT)/flat/arrivals_$(corner).tsv) \
 	    || { tail -5 $(OWN_OUT)/flat/arrivals_$(corner).log; exit 1; };)
-	@$(PYTHON) scripts/own/clock_skew.py --top dxb --copies 4 --limit-ps $(OWN_SKEW_LIMIT_PS) \
+	@$(PYTHON) scripts/own/clock_skew.py --top $(OWN_TOP) --copies 4 --limit-ps $(OWN_SKEW_LIMIT_PS) \
 	  $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN_OUT)/flat/arrivals_$(corner).tsv)
 
 # CLOCK SLEW
@@ -180,7 +188,7 @@ own_clock_block_dxb := dxb_slice
 
 # $(call own_clock_session,LEVEL,MODE,CORNER) writes a TSV of every pin and a
 # log beside it.
-own_clock_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) TOP=$(1) BLOCK=$(own_clock_block_$(1)) \
+own_clock_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) TOP=$(call own_module,$(1)) BLOCK=$(own_clock_block_$(1)) \
   KINDS="$(OWN_CLOCK_KINDS_$(1))" THREADS=$(OWN_THREADS) NETLISTS="$(own_netlists_$(1))" \
   TOP_SPEF=$(call own_spef,$(1),$(3)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(3)) \
   SDC_FILE=$(call own_clock_sdc,$(1),$(2)) REPORT=$(OWN_OUT)/clock_slew/$(1)_$(2)_$(3).tsv \
@@ -227,7 +235,7 @@ own-ir:
 	@mkdir -p $(OWN_OUT)
 	@$(PYTHON) scripts/own/ir_clock_cells.py \
 	  --slice-netlist $(OWN_NETLIST_dxb_slice) --slice-signoff $(OWN_SIGNOFF_dxb_slice) \
-	  --top-netlist $(OWN_NETLIST_dxb) --top-def $(OWN_DEF_dxb) --top-signoff $(OWN_SIGNOFF_dxb) \
+	  --top-netlist $(OWN_NETLIST_dxb)$(own_top_option) --top-def $(OWN_DEF_dxb) --top-signoff $(OWN_SIGNOFF_dxb) \
 	  --block-voltages VDD=$(OWN_IR_BLOCK_VOLTAGES)/VDD.csv VSS=$(OWN_IR_BLOCK_VOLTAGES)/VSS.csv \
 	  --block-scale $(OWN_IR_BLOCK_SCALE) --block-corner $(OWN_IR_BLOCK_CORNER) \
 	  --slice-limit $(OWN_IR_SLICE_PCT) --top-limit $(OWN_IR_TOP_PCT) --sum-limit $(OWN_IR_SUM_PCT) \
@@ -242,13 +250,16 @@ OWN_ACTIVITY := build/activity
 OWN_VIRUS_SEED := 7
 OWN_VIRUS_PERIOD_NS := 0.941176
 OWN_BENCH_FILES := rtl/common/dxb_pkg.sv model/dxb_model_pkg.sv tb/dxb_tb.sv scripts/own/virus_dump.sv
+# The long-reach derivative runs the same bench with DXB_LR defined
+OWN_BENCH_DEFINES :=
+own_bench_defines = $(if $(OWN_BENCH_DEFINES), $(addprefix -D,$(OWN_BENCH_DEFINES)))
 
 $(OWN_ACTIVITY)/dxb_virus.vcd: $(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb) $(OWN_BENCH_FILES) $(OWN_MACRO_MODELS) \
   $(SIM_CELL_MODELS) scripts/own/clock_gate_cells.v scripts/own/empty_cells.py scripts/own/vcd_window.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/own/empty_cells.py --out $(@D)/empty_cells.v $(own_netlists_dxb)
 	@$(call own_simulate_netlist_seeded,dxb_tb virus_dump,$(OWN_VIRUS_SEED),$(OWN_CELL_MODELS) $(@D)/empty_cells.v \
-	  $(OWN_MACRO_MODELS) $(own_netlists_dxb) $(OWN_BENCH_FILES) +test=virus +seed=$(OWN_VIRUS_SEED) \
+	  $(OWN_MACRO_MODELS) $(own_netlists_dxb) $(OWN_BENCH_FILES)$(own_bench_defines) +test=virus +seed=$(OWN_VIRUS_SEED) \
 	  +period_ns=$(OWN_VIRUS_PERIOD_NS) +activity=$(@D)/dump.vcd,$(@D)/virus.log) || { tail -20 $(@D)/virus.log; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/virus.log || { tail -20 $(@D)/virus.log; exit 1; }
 	@$(PYTHON) scripts/own/vcd_window.py $(@D)/dump.vcd $@.new
@@ -276,7 +287,7 @@ OWN_KIT_LEFS = $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap
 # $(call own_block_power,ACTIVITY,REPORT) times both final netlists with
 # each copy's parasitics and writes every instance's power at the virus
 # window's activity, with a log beside the report.
-own_block_power = CORNER=$(OWN_IR_BLOCK_CORNER) THREADS=$(OWN_THREADS) TOP=dxb BLOCK=dxb_slice \
+own_block_power = CORNER=$(OWN_IR_BLOCK_CORNER) THREADS=$(OWN_THREADS) TOP=$(OWN_TOP) BLOCK=dxb_slice \
   NETLISTS="$(OWN_NETLIST_dxb_slice) $(OWN_NETLIST_dxb)" TOP_SPEF=$(OWN_SPEF_dxb) BLOCK_SPEF=$(OWN_SPEF_dxb_slice) \
   SDC_FILE=$(call own_sdc,func) ACTIVITY=$(1) SCOPE=dxb_tb/dut \
   MEMORY_VIEWS="$(OWN_MEMORY_VIEWS)" MEMORY_MW="$(OWN_MEMORY_MW)" REPORT=$(2) \
@@ -301,7 +312,7 @@ own-ir-block: $(OWN_ACTIVITY)/dxb_virus.vcd $(OWN_MEMORY_VIEWS)
 	done
 	@$(PYTHON) scripts/own/ir_block.py --voltages VDD=$(OWN_OUT)/ir_block/VDD.csv VSS=$(OWN_OUT)/ir_block/VSS.csv \
 	  --power $(OWN_OUT)/ir_block/power.tsv --flat-def $(OWN_OUT)/ir_block/flat.def --bumps $(OWN_BUMPS) \
-	  --slice-netlist $(OWN_NETLIST_dxb_slice) --top-netlist $(OWN_NETLIST_dxb) \
+	  --slice-netlist $(OWN_NETLIST_dxb_slice) --top-netlist $(OWN_NETLIST_dxb)$(own_top_option) \
 	  --supply $(OWN_IR_BLOCK_SUPPLY_V) --scale $(OWN_IR_BLOCK_SCALE) \
 	  --rail-limit $(OWN_IR_BLOCK_RAIL_PCT) --clock-limit $(OWN_IR_BLOCK_CLOCK_PCT) \
 	  --missing-bumps $(OWN_MISSING_BUMPS) --maps $(OWN_OUT)/ir_block --report $(OWN_OUT)/ir_block/report.txt

@@ -9,7 +9,7 @@ set top $::env(TOP)
 set block $::env(BLOCK)
 set kinds $::env(KINDS)
 set_thread_count $::env(THREADS)
-set macros {fakeram_32x46 fakeregfile_32x46 fakeram_256x64}
+set macros {fakeram_32x46 fakeregfile_32x46 fakeram_256x64 fakeram7_2048x39}
 
 proc fail {message} {
   puts "clock slew $::level $::mode $::corner: FAIL: $message"

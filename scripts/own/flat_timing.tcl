@@ -20,7 +20,7 @@ foreach file [concat $::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) $::env
 }
 
 # LIBRARIES
-set macros {fakeram_32x46 fakeregfile_32x46 fakeram_256x64}
+set macros {fakeram_32x46 fakeregfile_32x46 fakeram_256x64 fakeram7_2048x39}
 read_kit $corner [lmap macro $macros {set lib $platform/lib/NLDM/$macro.lib}]
 
 # DESIGN AND PARASITICS

@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--bumps", required=True)
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top", default="dxb", help="the top's module")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEFs of the top's macros that the kit's list lacks")
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--scale", type=float, required=True, help="times the virus power that the voltages were solved at")
     parser.add_argument("--rail-limit", type=float, required=True, help="percent of the supply")
@@ -161,17 +163,17 @@ def main():
         expected = read_power(arguments.power, re.compile(arguments.skip))
 
         flow_home = os.environ["FLOW_HOME"]
-        lef_pins = read_lef_pins(kit_lefs(flow_home))
+        lef_pins = read_lef_pins(kit_lefs(flow_home) + arguments.lef)
         slice_modules = read_verilog(arguments.slice_netlist)
         top_modules = read_verilog(arguments.top_netlist)
-        if "dxb_slice" not in slice_modules or "dxb" not in top_modules:
-            raise BlockIrError("the netlists must hold dxb_slice and dxb")
+        if "dxb_slice" not in slice_modules or arguments.top not in top_modules:
+            raise BlockIrError(f"the netlists must hold dxb_slice and {arguments.top}")
         modules = {**slice_modules, **top_modules}
         slice_cells = clock_cells(Design(slice_modules["dxb_slice"], modules, lef_pins), ["clk"])
-        top_cells = clock_cells(Design(top_modules["dxb"], modules, lef_pins), ["clk_core", "scan_clk"])
+        top_cells = clock_cells(Design(top_modules[arguments.top], modules, lef_pins), ["clk_core", "scan_clk"])
         if not slice_cells or not top_cells:
             raise BlockIrError("a level has no clock cell")
-        copies = sorted((plain(instance.name) for instance in top_modules["dxb"].instances
+        copies = sorted((plain(instance.name) for instance in top_modules[arguments.top].instances
                          if instance.master == "dxb_slice"), key=slice_index)
         if not copies:
             raise BlockIrError(f"{arguments.top_netlist} holds no copy of dxb_slice")

@@ -19,7 +19,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_32x46 fakeregfile_32x46 fakeram_256x64} {
+foreach macro {fakeram_32x46 fakeregfile_32x46 fakeram_256x64 fakeram7_2048x39} {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(FLAT_DEF)

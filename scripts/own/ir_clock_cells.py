@@ -152,6 +152,8 @@ def main():
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--slice-signoff", required=True, help="sign-off's output folder of the slice")
     parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top", default="dxb", help="the top's module")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEFs of the top's macros that the kit's list lacks")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-signoff", required=True, help="sign-off's output folder of the top")
     parser.add_argument("--block-voltages", nargs=2, metavar="RAIL=CSV", required=True,
@@ -166,18 +168,19 @@ def main():
 
     try:
         flow_home = os.environ["FLOW_HOME"]
-        lef_pins = read_lef_pins(kit_lefs(flow_home))
+        lef_pins = read_lef_pins(kit_lefs(flow_home) + arguments.lef)
         slice_modules = read_verilog(arguments.slice_netlist)
         top_modules = read_verilog(arguments.top_netlist)
-        if "dxb_slice" not in slice_modules or "dxb" not in top_modules:
-            raise IrError("the netlists must hold dxb_slice and dxb")
+        if "dxb_slice" not in slice_modules or arguments.top not in top_modules:
+            raise IrError(f"the netlists must hold dxb_slice and {arguments.top}")
         modules = {**slice_modules, **top_modules}
         slice_cells = clock_cells(Design(slice_modules["dxb_slice"], modules, lef_pins), ["clk"])
-        top_design = Design(top_modules["dxb"], modules, lef_pins)
+        top_design = Design(top_modules[arguments.top], modules, lef_pins)
         top_cells = clock_cells(top_design, ["clk_core", "scan_clk"])
         if not slice_cells or not top_cells:
             raise IrError("a level has no clock cell")
-        copies = sorted(plain(instance.name) for instance in top_modules["dxb"].instances if instance.master == "dxb_slice")
+        copies = sorted(plain(instance.name) for instance in top_modules[arguments.top].instances
+                        if instance.master == "dxb_slice")
         copies.sort(key=slice_index)
 
         run, corner = virus_corner(arguments.slice_signoff)

@@ -135,6 +135,8 @@ def main():
     parser.add_argument("--level", required=True, choices=["dxb_slice", "dxb"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--block-netlist", help="the slice's netlist, for the top")
+    parser.add_argument("--top", default="dxb", help="the module of the level dxb")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEFs of the top's macros that the kit's list lacks")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--patch-list", help="the metal patch list applied to the level")
     parser.add_argument("--out", required=True, help="folder for chains.svh and chains.txt")
@@ -142,10 +144,11 @@ def main():
 
     try:
         used = used_spares(read_patch_list(arguments.patch_list)) if arguments.patch_list else []
-        lef_pins = read_lef_pins(kit_lefs(os.environ["FLOW_HOME"]))
+        lef_pins = read_lef_pins(kit_lefs(os.environ["FLOW_HOME"]) + arguments.lef)
         modules = read_verilog(arguments.netlist)
-        if arguments.level not in modules:
-            raise NetlistError(f"{arguments.netlist} has no module {arguments.level}")
+        module = arguments.top if arguments.level == "dxb" else arguments.level
+        if module not in modules:
+            raise NetlistError(f"{arguments.netlist} has no module {module}")
         if arguments.level == "dxb":
             if not arguments.block_netlist:
                 raise NetlistError("the top needs the slice's netlist (--block-netlist)")
@@ -154,11 +157,11 @@ def main():
                 raise NetlistError(f"{arguments.block_netlist} has no module dxb_slice")
             modules = {**block_modules, **modules}
 
-        design = Design(modules[arguments.level], modules, lef_pins)
+        design = Design(modules[module], modules, lef_pins)
         for port in ("scan_in", "scan_out"):
             width = len(design.module.port_bits(port))
             if width != arguments.chains:
-                raise NetlistError(f"{arguments.level} has {width} {port} bits, not {arguments.chains}")
+                raise NetlistError(f"{module} has {width} {port} bits, not {arguments.chains}")
 
         rows = []
         spare_counts = {}
@@ -207,7 +210,7 @@ def main():
                     raise NetlistError(f"scan_out[{chain}] is fed from {start[1]}")
                 own_flops += flops
                 rows.append((chain, route, length, inversions % 2))
-            spare_counts["dxb"] = check_every_flop(design, own_flops, used)
+            spare_counts[module] = check_every_flop(design, own_flops, used)
     except (NetlistError, PatchListError, KeyError, ValueError) as error:
         print(f"scan chains: FAIL: {error}", file=sys.stderr)
         return 1
@@ -220,12 +223,12 @@ def main():
     with open(os.path.join(arguments.out, "chains.txt"), "w") as stream:
         stream.write("\n".join(table) + "\n")
     print("\n".join(table))
-    for module, (count, taken) in spare_counts.items():
-        if arguments.patch_list and module == arguments.level:
-            print(f"scan chains {module}: {taken} used spare flop{'' if taken == 1 else 's'} on the chains, "
+    for name, (count, taken) in spare_counts.items():
+        if arguments.patch_list and name == module:
+            print(f"scan chains {name}: {taken} used spare flop{'' if taken == 1 else 's'} on the chains, "
                   f"{count} spare flops off them, clock tied")
         else:
-            print(f"scan chains {module}: {count} spare flops, off the chains, clock tied")
+            print(f"scan chains {name}: {count} spare flops, off the chains, clock tied")
 
     # TESTBENCH PARAMETERS
     lengths = ", ".join(str(length) for _, _, length, _ in rows)

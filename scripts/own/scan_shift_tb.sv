@@ -18,7 +18,12 @@ module scan_shift_tb;
   wire  [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_TOP
+  // dxb_lr has the ports of dxb
+`ifdef DXB_LR
+  dxb_lr dut (
+`else
   dxb dut (
+`endif
     .clk_core          (clk_core),
     .rst_n             (1'b1),
     .s_axis_car_tvalid (1'b0),

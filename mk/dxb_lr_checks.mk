@@ -1,0 +1,127 @@
+# OWN CHECKS
+# The project's own checks of DXB-LR's final layout, as grade 1's, through
+# the top's settings of mk/own.mk: dxb_lr's netlist, parasitics, constraints
+# and sign-off run stand in for dxb's, beside the slice's final netlist and
+# sign-off run of release 1.5. The virus run is the top bench's with DXB_LR
+# defined, and each 2048x39 memory draws its estimate of 6.7 mW, each 32x46
+# its 1.2 mW. The slice's own checks are release 1.5's, and own-spares is
+# left out, since this first pass places no spare cells.
+LR_OWN_OUT ?= build/own_lr
+LR_OWN_CHECKS := own-scan-dxb own-flat-timing own-skew own-clock-slew own-ir-block own-ir lr-rail-survey
+lr_final = build/dxb_lr/$(LAST_dxb_lr)/dxb_lr
+LR_ACTIVITY = $(LR_OWN_OUT)/activity/dxb_virus.vcd
+LR_MACRO_MODELS := macros/memory_fault_pkg.sv macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram7_2048x39.v
+LR_MEMORY_VIEWS := build/views/fakeram_32x46.lib build/views/fakeregfile_32x46.lib build/views/fakeram7_2048x39.lib
+LR_KIT_LEFS = $(filter-out %/fakeram_256x64.lef,$(OWN_KIT_LEFS)) $(PLATFORM)/lef/fakeram7_2048x39.lef
+# The four bump sites around the process monitor, which stands at a third of
+# the die's width and half its height
+LR_MISSING_BUMPS := 142.5,67.5 192.5,67.5 142.5,117.5 192.5,117.5
+
+LR_OWN_SETTINGS = OWN_OUT=$(LR_OWN_OUT) OWN_TOP=dxb_lr OWN_TOP_LEFS=$(PLATFORM)/lef/fakeram7_2048x39.lef \
+  OWN_PATCH_LIST_dxb= OWN_NETLIST_dxb=$(lr_final).v OWN_DEF_dxb=$(lr_final).def OWN_SPEF_dxb=$(lr_final).spef \
+  OWN_SIGNOFF_dxb=build/signoff/dxb_lr OWN_CLOCK_LEVELS=dxb \
+  $(foreach mode,$(MODES),OWN_SDC_$(mode)=constraints/dxb_lr/$(mode).sdc \
+    OWN_CLOCK_SDC_dxb_$(mode)=constraints/dxb_lr/$(mode).sdc) \
+  OWN_SCAN_DEFINES_dxb="SCAN_TOP DXB_LR" OWN_BENCH_DEFINES=DXB_LR OWN_MACRO_MODELS="$(LR_MACRO_MODELS)" \
+  OWN_ACTIVITY=$(LR_OWN_OUT)/activity OWN_MEMORY_VIEWS="$(LR_MEMORY_VIEWS)" \
+  OWN_MEMORY_MW="fakeram_32x46 1.2 fakeregfile_32x46 1.2 fakeram7_2048x39 6.7" \
+  OWN_BUMPS=signoff/dxb_lr.bumps.toml OWN_MISSING_BUMPS="$(LR_MISSING_BUMPS)" OWN_KIT_LEFS="$(LR_KIT_LEFS)"
+
+# The checks judge the layouts as they stand. Each runs in a make of its own
+# that takes both final databases and their stamps as old, so that none can
+# rebuild or stamp a layout stage.
+LR_KEEP = $(foreach level,dxb_lr dxb_slice,-o build/$(level)/$(LAST_$(level))/inputs.sha \
+  -o build/$(level)/$(LAST_$(level))/$(level).odb)
+
+lr-own-checks:
+	@failed=""; \
+	for check in $(LR_OWN_CHECKS); do $(own_make) $$check $(LR_OWN_SETTINGS) $(LR_KEEP) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "DXB-LR own checks failed:$$failed"; exit 1; fi; \
+	echo "DXB-LR own checks: all passed"
+
+# FEED RULE
+# As for grade 2, after the clock stage and on the final layout. The clock
+# stage's cells draw the power of its own analysis with the activity of
+# DXB-LR's virus run, by grade 2's recipe, and the final layout's those of
+# DXB-LR's sign-off run. Clock cells are traced through the slice's final
+# netlist.
+LR_RAIL_STAGES = clock $(LAST_dxb_lr)
+RAIL_LEFS_dxb_lr = $(filter-out $(RAIL_TECH_LEF),$(CELL_LEFS)) $(MACRO_LEFS_dxb_lr)
+RAIL_ROOTS_dxb_lr := clk_core scan_clk
+G2_RAIL_SCOPES_dxb_lr := dxb_tb/dut
+
+lr-rail-survey: G2_RAIL_ACTIVITY = $(LR_ACTIVITY)
+lr-rail-survey:
+	@$(own_make) $(LR_ACTIVITY) $(LR_OWN_SETTINGS) $(LR_KEEP)
+	@failed=0; \
+	$(foreach stage,$(LR_RAIL_STAGES), \
+	  out=$(LR_OWN_OUT)/rails/$(stage); mkdir -p $$out; netlist=build/dxb_lr/$(stage)/dxb_lr.v; \
+	  if [ ! -f $$netlist ]; then netlist=$$out/dxb_lr.v; \
+	    LEVEL=dxb_lr STAGE=netlist FROM_STAGE=$(stage) SDC_FILE=$(call flow_sdc,dxb_lr) NETLIST_OUT=$$netlist \
+	    THREADS=$(PNR_THREADS) $(PNR) flow/common/netlist.tcl > $$out/netlist.log 2>&1 \
+	    || { tail -5 $$out/netlist.log; failed=1; }; fi; \
+	  $(if $(filter clock,$(stage)),$(call g2_stage_power,dxb_lr,$(stage),$$out);) \
+	  $(call rail_survey,dxb_lr,build/dxb_lr/$(stage)/dxb_lr.def,$$netlist $(OWN_NETLIST_dxb_slice),$\
+	    build/signoff/dxb_lr,$$out,$(if $(filter clock,$(stage)),--power $$out/power.tsv)) > $$out/survey.log 2>&1 \
+	    || { tail -5 $$out/survey.log; failed=1; }; \
+	  $(PYTHON) scripts/eco/feed_rule.py --table $$out/survey.tsv --bar-mv $(RAIL_BAR_MV) --label "dxb_lr $(stage)" \
+	    > $$out/feed_rule.txt; status=$$?; head -1 $$out/feed_rule.txt; tail -1 $$out/feed_rule.txt; \
+	  [ $$status -eq 0 ] || failed=1;) \
+	exit $$failed
+
+# SLVT SHARE
+# Held to 20% until the layout is frozen
+LR_SLVT_LIMIT_PCT := 20
+
+lr-slvt-share:
+	$(PYTHON) scripts/slvt_share.py --limit $(LR_SLVT_LIMIT_PCT) $(lr_final).v
+
+# BAD INPUTS
+# Flat timing, skew, clock slew, the feed rule and the SLVT share run the
+# scripts of grades 1 and 2 on DXB-LR's files, and their bad inputs in
+# own-tests cover them.
+LR_TEST_OUT = $(LR_OWN_OUT)/tests
+LR_OWN_TESTS := own-test-lr-top own-test-lr-scan own-test-lr-memory-power
+
+lr-own-tests:
+	@failed=""; \
+	for test in $(LR_OWN_TESTS); do $(own_make) $$test || failed="$$failed $$test"; done; \
+	if [ -n "$$failed" ]; then echo "DXB-LR own check tests failed:$$failed"; exit 1; fi; \
+	echo "DXB-LR own check tests: every check failed on its bad input"
+
+# The small case of own-test-ir, whose top is dxb, taken for dxb_lr by the
+# scan tracer, the clock-cell IR check and the whole-block IR report
+LR_IR_CASE := tests/cases/own/ir
+
+own-test-lr-top:
+	$(call own_expect_failure,$(PYTHON) scripts/own/scan_chains.py --level dxb --top dxb_lr --chains 20 \
+	  --netlist $(LR_IR_CASE)/top.v --block-netlist $(LR_IR_CASE)/slice.v --out $(LR_TEST_OUT)/top_scan, \
+	  $(LR_TEST_OUT)/top_scan.log,has no module dxb_lr)
+	$(call own_expect_failure,$(own_make) own-ir OWN_TOP=dxb_lr OWN_OUT=$(LR_TEST_OUT) \
+	  OWN_NETLIST_dxb_slice=$(LR_IR_CASE)/slice.v OWN_IR_BLOCK_VOLTAGES=$(LR_IR_CASE)/block \
+	  OWN_SIGNOFF_dxb_slice=$(LR_IR_CASE)/slice OWN_NETLIST_dxb=$(LR_IR_CASE)/top.v \
+	  OWN_DEF_dxb=$(LR_IR_CASE)/top.def OWN_SIGNOFF_dxb=$(LR_IR_CASE)/top,$(LR_TEST_OUT)/top_ir.log,must hold dxb_slice and dxb_lr)
+	$(call own_expect_failure,$(PYTHON) scripts/own/ir_block.py --top dxb_lr \
+	  --voltages VDD=tests/cases/own/ir_block/VDD.csv VSS=tests/cases/own/ir_block/VSS.csv \
+	  --power tests/cases/own/ir_block/power.tsv --flat-def tests/cases/own/ir_block/flat.def \
+	  --bumps tests/cases/own/ir_block/bumps.toml --slice-netlist $(LR_IR_CASE)/slice.v \
+	  --top-netlist $(LR_IR_CASE)/top.v --supply $(OWN_IR_BLOCK_SUPPLY_V) --scale $(OWN_IR_BLOCK_SCALE) \
+	  --rail-limit $(OWN_IR_BLOCK_RAIL_PCT) --clock-limit $(OWN_IR_BLOCK_CLOCK_PCT) \
+	  --maps $(LR_TEST_OUT)/top_ir_block --report $(LR_TEST_OUT)/top_ir_block.txt,$(LR_TEST_OUT)/top_ir_block.log,must hold dxb_slice and dxb_lr)
+
+# dxb_lr's final netlist with the scan enable of the first scan flop in the
+# file tied low, so that the flop takes its data input in the middle of a
+# chain
+own-test-lr-scan:
+	@mkdir -p $(LR_TEST_OUT)
+	@sed "0,/\.SE(/s/\.SE([^)]*)/.SE(1'b0)/" $(lr_final).v > $(LR_TEST_OUT)/scan_enable_tied.v
+	$(call own_expect_failure,$(own_make) own-scan-dxb $(LR_OWN_SETTINGS) $(LR_KEEP) OWN_OUT=$(LR_TEST_OUT) \
+	  OWN_NETLIST_dxb=$(LR_TEST_OUT)/scan_enable_tied.v,$(LR_TEST_OUT)/scan.log,SCAN FAIL)
+
+# The whole-block analysis with 100 mW for each 2048x39 memory in place of
+# 6.7 mW, which would pass if the estimates missed the memories
+own-test-lr-memory-power:
+	$(call own_expect_failure,$(own_make) own-ir-block $(LR_OWN_SETTINGS) $(LR_KEEP) OWN_OUT=$(LR_TEST_OUT)/memory_power \
+	  OWN_MEMORY_MW="fakeram_32x46 1.2 fakeregfile_32x46 1.2 fakeram7_2048x39 100",$(LR_TEST_OUT)/memory_power.log,figures are over their limits)
+
+.PHONY: lr-own-checks lr-rail-survey lr-slvt-share lr-own-tests $(LR_OWN_TESTS)
