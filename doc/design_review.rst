@@ -356,3 +356,40 @@ Grade 2's closure was reviewed as it was first proposed, after the grade had lan
      - Flat timing of the whole block on the final netlists in every mode at SS and FF against +15 and +9 ps (``make g2-own-checks``, and again first in ``make handoff-g2``), with the reference named and its arrival against both means in each record: +25.0 and +10.7 ps, the reference +0.35 ps from the top's mean at SS (run r36). Its bad input ``own-test-flat-reference`` names a register that the top lacks
 
 Three minor findings were taken up as well. Grade 1's release targets carry grade 1's power caps, which grade 2 fails at 1.2 GHz, so ``make g2-targets`` holds grade 2 to its own caps, its release run's figures plus 0.1% (20.718, 111.709 and 123.72 mW), reported as 14% over release 1.5. The 55 ps bar on clock transition has a check of its own, apart from the constraints' 60 ps limit (``make g2-clock-slew-bar``), and its bad input with grade 2's top at 58.48 ps at SS fails (``own-test-clock-slew-bar``). The 30% leakage target could have met the three-attempt rule, since most of the slice's leakage sat in the lane cones close to the 25 ps swap margin. The first attempt, release 1.4's rule as it stands, saved 43.6% of the whole block's standard-cell leakage at SS (1,804.4 to 1,017.0 uW, run r36), so no other attempt was needed.
+
+Review of the long-reach derivative DXB-LR
+------------------------------------------
+
+The long-reach derivative DXB-LR was reviewed as it was first proposed: a top ``dxb_lr`` around release 1.5's slices, eight 2048 x 39 delay memories cleared after reset, the delay width, the memory and the clear length as parameters of release 1.5's units, an outline of 503 x 185 um, and a grade 1 controller said to work unchanged. The change was fixed as each row states. Its rows are marked 10.n. No run of the derivative has been made yet, so the last column names the check that must cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 10.1
+     - The proposal said that a grade 1 controller works unchanged, but it moved two port edges. The clear of 2,048 words moved the first beat taken from edge 260 to about edge 2,052, and the longer memory test moved ``bist_done`` from ``b + 2563`` to about ``b + 20483``. A controller that starts its stream at edge 260 loses about 224 frames with no count or status, and its frame numbers in status byte 0 are off by 224. A BIST sequencer with the bench's limit of 3,000 cycles reports a hung test. Release 1.5 also ignores the delay write's bits outside ``[19:12]``, and the released bench sends a delay packet with all ones, which on DXB-LR sets a delay of 1,023.
+     - Serious
+     - The delay memories are not cleared. A frame counter forces a remote's sample to zero while ``n < D``, so beats are taken from edge 260. The interface and the integration notes list the longer memory test and the ``[21:20]`` field as the derivative's two differences at the ports.
+     - The ``dxb_lr`` bench runs against the model: the first beat at edge 260, delays of 0, 1, 255, 256 and 1023, a swap from a short to a long delay before frame 1023, a delay write with bits ``[21:20]`` set, and ``bist_done`` at its stated edge (``test=long_delays``, ``test=bist`` and the four fault runs, on the RTL and both netlists, run r37)
+   * - 10.2
+     - Only the delay width, the memory and the clear length were to be parameters. The BIST length (2,562 edges) and limit (3,000) in the model's package, the watchdog of 80,000 cycles and the twelve fixed runs stayed as they were, so the BIST runs stop at 3,000 cycles. With the length corrected a fault run takes about 246,000 cycles, and the 36 faulted tests about 1.1 M cycles a bench pass against about 176,000 now, repeated in gate-level simulation and once for each mutant in CI.
+     - Serious
+     - The BIST length and limit, the watchdog and the fault runs are parameters. The fault runs of ``dxb_lr`` plant faults in the eight 2048 x 39 memories and in one memory of each slice, two or more a run. The run table's cycle counts are published before the bench lands.
+     - The test plan's run table for ``dxb_lr``, 513,148 cycles over its 12 runs; sign-off's bench, gate-level and mutant checks of ``dxb_lr`` pass within their time-outs (run r37), and CI runs them
+   * - 10.3
+     - Release 1.0's file list reads the package, the BIST controller, the delay unit and the rounding from the working tree, and the synthesis stamp hashes every file that synthesis reads, so parameterizing them synthesizes every released level again. The list of changed units was short as well. The frame queue carries the delay in 8 bits and builds the mute mask around it, the egress takes the odd remote from the upper half of a 64-bit read, the rounding holds one 64-bit pair word, and the BIST controller walks 256 words. A delay of 1,000 would reach the delay unit as 232.
+     - Serious
+     - ``dxb_lr`` has its own package and its own file for every unit that changes and shares the units that do not. No file on a release list is edited.
+     - ``make release-check`` (releases 1.0 to 2.0) in every ``make signoff``, with no released level built again, and ``test=long_delays`` with a delay of 1,000 through the whole path (run r37)
+   * - 10.4
+     - The requirements give the top a 1.5:1 rectangle. The proposal's outline is 503 x 185 um (2.72:1) and calls that ratio ``dxb``'s, while the layout check holds a top to 1.5:1 within 0.5%. The memories cannot be turned, since their pins are on M4.
+     - Serious
+     - 1.5:1 is ``dxb``'s slot in the released head-end. DXB-LR states its own outline as its requirement, with the reason (Blenheim-DXB specification, Long-reach derivative DXB-LR). The layout check holds ``dxb_lr`` to its stated ratio within 0.5% and to every other rule of the top.
+     - The layout check on ``dxb_lr``'s final layout against its ratio (2.7171:1 against 2.72:1), channels, keep-out, edges and layers (run r37); the die-area goal of the frozen outline, 92,942 um2, for the locked limits
+
+Three minor findings were taken up as well. The memory power estimate was corrected from 6.0 to 6.7 mW per 2048 x 39 memory. The released floorplan puts the clock, reset and test pins at half the die's width, which on DXB-LR lies over slices 1 and 3, so they stand at the slice block's middle channel. With the reads at fixed steps, memories 6 and 7 cannot write at steps ``k`` and ``k + 1`` as the others do, since the next frame's drain overwrites their pair register first, so the specification gives each memory's four steps with back-to-back frames.

@@ -3,6 +3,82 @@ Blenheim-DXB integration notes
 
 Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12. Release 2.0 adds a second speed grade at 1.2 GHz, signed off in its release run r36 (Release 2.0 below), and grade 1 stays release 1.5 byte for byte.
 
+DXB-LR
+------
+
+DXB-LR is the long-reach derivative of grade 1, for remotes up to about 1.5 km of fibre away. Its top, ``dxb_lr``, delays each remote by 0 to 1023 samples (7.70 us at 132.8 MS/s), where ``dxb`` gives 0 to 255 samples (1.92 us, about 380 m). It runs ``clk_core`` at 1.0625 GHz around four copies of release 1.5's slice, which is not laid out again (Blenheim-DXB specification, Long-reach derivative DXB-LR).
+
+DXB-LR is not yet released. Its first routed pass (run r37) gave ``SIGNOFF PASS`` and passed the project's own checks, and its RTL and outline are frozen there. Closure to the release bars, the hand-off views and release 3.0 follow, and no figure in the rest of these notes applies to it. From run r37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dxb_lr``
+   * - Setup and hold in sign-off, every mode and corner
+     - +72.3 ps and +11.9 ps
+   * - Flat setup and hold, whole block
+     - +25.0 ps and +11.3 ps
+   * - Clock skew through the hierarchy, SS and FF
+     - 47.3 ps and 32.5 ps
+   * - Port registers from the mean clock arrival, SS
+     - 20.0 ps
+   * - Power under the virus run, TT
+     - 132.7 mW, an estimate (6.7 mW per 2048 x 39 memory)
+   * - Static IR drop, whole block at 1.25 times the virus power
+     - 1.005% VDD, 1.041% VSS, estimates
+   * - Standard cells of the top
+     - 14,728 on the final layout
+   * - SLVT share of the top
+     - 11.79%
+
+Changes for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+``dxb_lr`` has the ports of ``dxb`` with the same names, widths, directions and order. Its function is release 1.5's cycle for cycle except at two ports (Blenheim-DXB interface, Differences of dxb_lr), and a head-end controller built for grade 1 must be checked against both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port behaviour
+     - ``dxb`` and ``dxb_g2``
+     - ``dxb_lr``
+     - What the controller must do
+   * - Delay write (opcode 2)
+     - Delay in ``P[19:12]``, ``P[21:20]`` ignored
+     - Delay in ``P[21:12]``, 0 to 1023 samples
+     - Send the delay in 10 bits and keep ``P[21:20]`` clear for delays under 256
+   * - ``bist_done`` after ``bist_en`` rises
+     - Edge ``b + 2563``
+     - Edge ``b + 20483``
+     - Wait at least 20,483 cycles before it treats the memory test as hung
+
+A controller that sets ``P[21:20]`` in a delay write, for example with filler bits, gets a delay 256, 512 or 768 samples longer than it meant. One that times the memory test out earlier, as the grade 1 testbench does at 3,000 cycles, reports a good block as failed. After reset, beats are taken from edge 260 as at grade 1, and a remote sends zero while the frame number since reset is below its delay.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+DXB-LR does not fit ``dxb``'s slot. Its outline is 502.524 x 184.950 um (2.72:1, 92,941.8 um2), against 288.36 x 192.24 um (1.5:1) for ``dxb``, because its eight 2048 x 39 delay memories stand upright in one row east of the slices and their 166.6 um height sets the die's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge on ``dxb_lr``
+   * - ``s_axis_car_*``
+     - West, within the band between the slice rows
+   * - ``m_axis_cmp_*``
+     - East, over the memory row's height
+   * - ``clk_core``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_en``, ``bist_done``, ``bist_fail``
+     - South, in the slice block's middle channel at about x = 144 um
+
+On ``dxb`` the clock and reset enter at the middle of the north edge, so a chip that takes ``dxb_lr`` must bring them to the south edge. The monitor keep-out stands at one third of the width and half the height, and the bumps follow ``dxb``'s 50 um grid on M9 with the four around the monitor left out. The bump list is ``signoff/dxb_lr.bumps.toml``, 36 bumps.
+
+Views of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass builds the final layout, netlist and parasitics of ``dxb_lr`` and its GDS with release 1.5's slice merged in, in ``build/dxb_lr/final/``. It writes no hand-off views, so the LEF, the Liberty views, the SDCs and the virus activity follow with release 3.0. The slice's own views are release 1.5's.
+
 Release 2.0
 -----------
 

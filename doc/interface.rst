@@ -351,6 +351,33 @@ Where requests meet
    * - A beat at edge 260 after the reset
      - Taken as beat 0 of a frame
 
+Differences of dxb_lr
+---------------------
+
+``dxb_lr`` is the long-reach derivative of grade 1, whose remotes have a delay of 0 to 1023 samples. It has exactly the ports of ``dxb``, with the same names, widths, directions and order, and only the module name differs. Everything that this document states holds for ``dxb_lr`` cycle for cycle, except for the rows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dxb`` and ``dxb_g2``
+     - ``dxb_lr``
+   * - Delay write (opcode 2)
+     - ``P[19:12]`` is the delay, 0 to 255 samples, and ``P[21:20]`` is ignored
+     - ``P[21:12]`` is the delay, 0 to 1023 samples
+   * - Delay settings, active and shadow
+     - 0 to 255 samples
+     - 0 to 1023 samples
+   * - Memory BIST, edge at which ``bist_done`` rises
+     - ``b + 2563``
+     - ``b + 20483``
+
+In a delay write the remote is in ``P[7:4]`` as before, and the rest of the data, ``P[57:22]``, is ignored. A delay write with ``P[21:20]`` set, for example by filler bits, therefore sets a delay 256, 512 or 768 samples longer on ``dxb_lr`` than on ``dxb``. The mute write is unchanged, with its mask in ``P[27:12]``.
+
+The memory test covers the top's eight delay memories over 2,048 words, so ``bist_done`` rises at edge ``b + 20483`` (10 x 2,048 + 3), where ``b`` is the first rising edge that samples ``bist_en`` high. ``bist_done`` falls at edge ``f + 2``, and a reset must follow the test, as for ``dxb``.
+
+``dxb_lr`` does not clear its delay memories after reset. A frame counter gives the same outputs instead. ``z(n)`` is zero while ``n < D``, the first beat taken after reset is the one sampled at edge 260, and both delay copies are zero after reset. Each delay memory takes two writes and two reads a frame. Both writes come first, so a delay of 0 returns the sample of the same frame.
+
 Revisions
 ---------
 
@@ -379,3 +406,5 @@ Revision 1.4 swaps standard cells of both levels to higher thresholds to save le
 Revision 1.5 adds second feeds to supply rails of the top that were fed from one end, in supply metal alone, and changes nothing that this document describes.
 
 Revision 2.0 adds speed grade 2, in which ``clk_core`` runs at 1.2 GHz. Everything that this document states in cycles holds for it unchanged. The stream has no backpressure, so at grade 2 each carrier may run at up to 149.985 MS/s, and a source at 150.000 MS/s must be locked to the reference of ``clk_core`` (Blenheim-DXB specification, Speed grade 2). Release 2.0 delivers grade 2 as its own hard macro under the same module and pin names, with the same pins in the same order, so a chip takes one grade or the other without a change at its ports. Grade 1 stays release 1.5. Nothing else in this document changes.
+
+Revision 3.0 adds ``dxb_lr``, the long-reach derivative of grade 1 (Differences of dxb_lr). Its delay field is ``P[21:12]``, its delays run to 1023 samples, and its memory test ends at edge ``b + 20483``. Everything else in this document holds for it, and nothing changes for ``dxb`` and ``dxb_g2``. As first proposed, the derivative cleared its delay memories after reset and was said to work with a grade 1 controller unchanged. The clear would have moved the first beat taken from edge 260 to about edge 2,052, so the memories are not cleared and a frame counter keeps ``z(n)`` at zero while ``n < D`` (Blenheim-DXB design review, row 10.1). A controller that sets ``P[21:20]`` in a delay write, or that times the memory test out before edge ``b + 20483``, must change for ``dxb_lr``.

@@ -567,6 +567,169 @@ Sign-off counts each level's port budgets from the register nearest the mean clo
 
 Flat timing of the whole block, the hand-off SDCs and the top's threshold stages therefore count the top's port budgets from one register, named in ``constraints/dxb_g2/port_reference.tcl``: ``u_delay.wave[15]$_DFF_P_/CLK``. It is the top's register nearest the mean arrival of the top's own registers at SS in func on the layout at the freeze (run r33), and it stays named whatever later arrivals do. Sign-off's own sessions keep its rule. Each flat record gives the reference's arrival against both means: +0.35 ps from the top's mean and +13.42 ps from the block's at SS on the final layouts (runs r35 and r36). Another register near the mean, ``u_delay.wave[16]``, gives a flat setup 5.5 ps lower (run r35), which is what a pick by arrival alone would risk.
 
+Long-reach derivative DXB-LR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DXB-LR is a derivative of grade 1 for remotes on long fibre. Its per-remote delay runs from 0 to 1023 samples, which is 7.70 us at 132.8 MS/s or about 1.5 km of fibre, where release 1.5 gives 0 to 255 samples (1.92 us, about 380 m). It is a level and a top module of its own, ``dxb_lr``, at grade 1's clock of 1.0625 GHz. The four slices are grade 1's ``dxb_slice`` as released in release 1.5 and are not laid out again. The top is synthesized and signed off against the slice's final views, whose hashes stand in ``release/1.5/SHA256SUMS``. The block holds 36 macros as placed, 4 x 7 in the slices and 8 in the top.
+
+The function is release 1.5's cycle for cycle at every port but two, which the interface document gives (Blenheim-DXB interface, Differences of dxb_lr):
+
+- The delay write carries the delay in packet bits ``[21:12]``. Release 1.5 used ``[19:12]`` and ignored ``[21:20]``.
+- The memory BIST runs March C- over the 2,048 words of each of the top's eight memories, so ``bist_done`` rises at edge ``b + 20483`` in place of ``b + 2563``.
+
+The latency is L = 40 at zero delay, equal for every route and remote, so L + 14 = 54 cycles from carrier beat to composite beat meets the limit of 64 as in release 1.5 (Latency). The throughput stays at 56 route-samples per composite sample, against the goal of at least 28.
+
+Start after reset
+^^^^^^^^^^^^^^^^^
+
+Release 1.5 clears its delay memories after reset, so that a word beyond the newest frame reads zero. A clear of 2,048 words would move the first beat taken from edge 260 to about edge 2,052 (Blenheim-DXB design review, row 10.1), so the delay memories of DXB-LR are not cleared. A frame counter starts at reset and saturates at 1023. While a remote's frame number ``n`` is below its active delay ``D``, the delay unit flags the remote's read, whatever the memory returns, and the egress sends zero in that remote's 32 bits as it does for a muted remote. This keeps the interface's rule ``z(n) = y(n - D)``, or zero when ``n - D < 0``, which release 1.5 met through the clear. Once the counter saturates, no delay of at most 1023 can exceed it.
+
+The rest of the clear is unchanged. The slices clear their banks and both route pages in 32 cycles, and a start counter in the delay unit keeps the 256-cycle start, so the ingress is told at the same edge as in release 1.5 and beats are taken from edge 260.
+
+Delay memories
+^^^^^^^^^^^^^^
+
+The top holds eight single-port ``fakeram7_2048x39`` memories of the kit. Each is 20.33 x 166.6 um, with its pins on M4 along the west edge over the whole height and M1 to M4 obstructed. Memory ``k`` holds remotes ``2k`` and ``2k+1``, one remote-sample a word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - Address ``[10]``
+     - Remote, 0 for ``2k`` and 1 for ``2k+1``
+   * - Address ``[9:0]``
+     - Sample index, the frame number mod 1024
+   * - Word ``[15:0]``
+     - I, as in one half of a composite beat
+   * - Word ``[31:16]``
+     - Q
+   * - Word ``[38:32]``
+     - Spare, written zero
+
+Each memory takes four operations a frame, two writes and two reads, at fixed steps of release 1.5's wave (bit ``j`` set ``j + 1`` cycles after slice 0 drains pair 0, the pointer moving on at step 7). Release 1.5 wrote memory ``k`` at step ``k`` and read it at ``k + 6`` and ``k + 7``. DXB-LR keeps the reads at those steps, so the egress and L stay as released, and adds the odd remote's write at ``k + 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Write, even remote
+     - Write, odd remote
+     - Read, even remote
+     - Read, odd remote
+   * - ``k``, 0 to 7
+     - ``k``
+     - ``k + 1``
+     - ``k + 6``
+     - ``k + 7``
+
+A step ``s`` is an operation at the memory's edge ``23 + s``, counted from the edge at which the slices take beat index 7, with the controls registered one edge earlier. A memory's four operations of frame ``n`` lie in the eight steps ``k`` to ``k + 7``, and frame ``n + 1`` starts eight or more steps later, whatever idle cycles come between the frames, so the frames' operations never meet. Both writes come before the reads, so a delay of 0 returns the sample of the same frame. With a delay of 1023, frame ``n`` reads the word that frame ``n + 1`` writes, and reads it first. The odd write of memory 7 at step 8 comes after the pointer has moved on and subtracts one, as the reads from step 8 on do.
+
+The write data is registered with the other controls, at the step before its write, from the rounding's pair register as release 1.5 holds it. The pair of an even memory is replaced by the next frame's drain at edge 29 and that of an odd memory at edge 30, and the last writes take their data at those edges: memory 6's odd remote at edge 29 and memory 7's at edge 30. Without the register, memories 6 and 7 would write their odd remote after the pair had been replaced. The register also splits the path from the rounding to the memory row, up to 350 um, into two cycles.
+
+Each memory stands behind a wrapper with its BIST multiplexer, ``dxb_lr_mem_sp2048x39``. Simulation uses the project's own model, ``macros/fakeram7_2048x39.v``, which behaves as the model of the 256 x 64 memory does (a write cycle returns the old word, and the output holds while the memory is disabled) and has the same fault hooks. The fault "ones" makes a write of all ones to word 1224 invert bit 17 of word 1225, and "zeros" makes a write of all zeros to word 1224 set that bit. Both words lie in the odd remote's half, so the test exercises the top address bit.
+
+The top's BIST controller runs the shared March C- controller over 2,048 words of 39 bits, the spare bits included, which takes about 20,480 cycles. The slices' BIST is unchanged, and ``bist_done`` and ``bist_fail`` combine the levels as in release 1.5.
+
+RTL and testbench
+^^^^^^^^^^^^^^^^^
+
+Release 1.0's file list reads the package, the BIST controller, the delay unit and the rounding from the working tree, and the synthesis stamp hashes every file that synthesis reads. A parameter added to any of them would synthesize every released level again (Blenheim-DXB design review, row 10.3). DXB-LR therefore has its own package and its own file for every unit that changes, in ``rtl/lr/`` with the list ``rtl/dxb_lr.f``, and no file on a release list is edited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - File in ``rtl/lr/``
+     - Change against release 1.5
+   * - Package
+     - ``dxb_lr_pkg.sv``
+     - Only the widths that differ (delay 10 bits, delay address 11 bits, delay word 39 bits, remote-sample 32 bits). It may import ``dxb_pkg`` for the rest
+   * - Decoder
+     - ``dxb_lr_decoder.sv``
+     - Delay value from packet bits ``[21:12]``
+   * - Frame queue
+     - ``dxb_lr_frame_queue.sv``
+     - 10-bit delay value, with the mute mask's upper six bits beside it, since the mask's lower ten bits share the delay field
+   * - Delay
+     - ``dxb_lr_delay.sv``
+     - Eight 2048 x 39 memories, four operations a frame with registered write data, the frame counter and the start counter
+   * - Egress
+     - ``dxb_lr_egress.sv``
+     - Each remote from a read of its own, in place of the halves of one 64-bit read, and zero for a flagged read
+   * - Top BIST
+     - ``dxb_lr_bist.sv``
+     - 2,048 words of 39 bits in place of 256 words of 64 bits
+   * - Memory wrapper
+     - ``dxb_lr_mem_sp2048x39.sv``
+     - New
+   * - Top
+     - ``dxb_lr.sv``
+     - New, with ``dxb``'s ports
+
+The units that do not change are shared by name: the clock gate, the clock mux, the reset synchronizer, the March C- controller, the slice and its units, the reset tree, the ingress, the broadcast and the rounding, whose 64-bit pair registers the delay unit reads half by half. Instance names are those of ``dxb`` (``u_slice0`` to ``u_slice3``, ``u_delay`` with ``u_mem0`` to ``u_mem7``, ``u_rounding``, ``u_egress``, ``u_decoder``, ``u_frame_queue``, ``u_bist`` and the rest), so fault names such as ``u_delay.u_mem3`` and the scan and floorplan scripts carry over.
+
+The reference model and the testbench serve both designs. The define ``DXB_LR`` in the bench entry of ``designs/dxb_lr.json`` selects the delay width, the memory depth, the BIST length and limit, the watchdog and the fault runs (Blenheim-DXB design review, row 10.2). The fault runs of ``dxb_lr`` plant faults in the eight 2048 x 39 memories and in one memory of each slice, two or more a run. The cycle counts of ``dxb_lr``'s runs go into the test plan's run table (Top-level testbench, Runs) before the bench lands.
+
+Targets of DXB-LR
+^^^^^^^^^^^^^^^^^
+
+DXB-LR takes the requirements' targets at grade 1's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Clocks
+     - ``clk_core`` 0.941176 ns in func and bist, ``scan_clk`` 10 ns in shift, asynchronous to each other
+   * - Timing
+     - Setup at SS 0.63 V 100 C with OCV, hold at SS and FF, uncertainty 30 ps for setup and 10 ps for hold
+   * - Port budgets
+     - Carrier input 375 ps, composite output 470 ps, test pins 50% of the clock
+   * - SLVT share
+     - At most 28% of cells, and at most 20% at the freeze
+   * - Clock skew through the hierarchy
+     - At most 100 ps
+   * - Clock transition
+     - At most 60 ps at every clock-network pin
+   * - Static IR drop
+     - 3% per rail at 1.25 times the virus power and 2% at any clock cell, with the top's share 1.8% at the virus power
+   * - Supply rails
+     - The feed rule of the Floorplan section from the first floorplan
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 for power
+   * - Test
+     - Full scan with 20 chains at the pins (16 through the slices, 4 of the top's own), clock gating and memory BIST
+   * - Top's own cells
+     - About 13,000 placed, ceiling 28,000
+
+Floorplan of DXB-LR
+^^^^^^^^^^^^^^^^^^^
+
+The requirements' 1.5:1 rectangle is ``dxb``'s slot in the released head-end. DXB-LR has an outline of its own, and it is stated here as a requirement of DXB-LR. The memories cannot be turned, since their pins are on M4, so their 166.6 um height sets the die's. A 1.5:1 outline around the same parts would need about 458 x 305 um, 140,000 against 93,000 um2, with about 190 um of empty rows beside each slice row. The layout check holds ``dxb_lr`` to its stated ratio of 2.72:1 within 0.5% and to every other rule of the top, and ``dxb`` and ``dxb_g2`` keep 1.5:1 (Blenheim-DXB design review, row 10.4).
+
+The height is the memories' 166.6 um with 9.2 um of rows above and below, in whole rows of 0.27 um inside the core margin of 1.08 um, which gives 677 rows and 184.95 um. West to east the width holds the 11.88 um channel at the west edge, the two slices with their middle channel (2 x 126.36 + 11.88 = 264.6 um), a gap of 12 um, four memory pairs of 2 x 20.33 + 10 um with the wide-metal spacing of 0.072 um and a site between pairs, and the egress strip. The strip starts at 9.6 um and widens a site at a time until every bump pad lies inside the outline, since the bump grid moves with W/3. The outline is 502.524 x 184.950 um (2.72:1, 92,941.8 um2), and the layout check holds ``dxb_lr`` to 2.72:1 within 0.5%.
+
+- Grade 1's 2 x 2 slice block is kept. Slices 0 and 1 form the north row and slices 2 and 3 the south row, mirrored about the x axis, so that every pin edge faces the band between the rows. The channels to the west edge and between the slices are 11.88 um, and the slices stand 1.08 um from the north and south edges.
+- The band holds the ingress, the decoder, the broadcast, the rounding and the monitor keep-out, 24 x 24 um at (W/3, H/2). The carrier pins are on the west edge at the band.
+- The eight memories stand upright (R0 or MY) in one row 12 um east of the slice block, in four face-to-face pairs (MY, then R0), ordered by x as memories 2, 3, 6, 7, 0, 1, 4, 5. The pairs of the eastern slices come first, nearest their drain pins. Each pair's pin edges face a 10 um channel, and the pairs stand back to back 0.072 um apart or more, the spacing of two wide M4 obstructions.
+- The composite pins stand on the east edge beside the egress strip, over the memory row's height. The placer puts the egress and the memory controls where their paths are shortest, mostly in the rows above and below the memory row and in the band. Fences that held them in the channels and the strip kept clock and repair buffers out and broke the clock transition and setup (run r37), so none is set.
+- ``clk_core``, ``rst_n``, ``scan_clk`` and the test pins are on the south edge in the slice block's middle channel, at about x = 144 um. Half the die's width, where ``dxb`` puts them, lies over slices 1 and 3 on DXB-LR and would lengthen the path to slice 0's ``scan_in[0]`` by about 110 um, where release 1.5 has +42.0 ps in sign-off (run r31).
+- The cell that drives the slices' clock pins, the root of the tree, is fixed in the row nearest the middle of the four slices' clock pins, on the band's centre line west of the keep-out.
+- The rows end at strap pairs from the first floorplan, with the core straps on M5 and M6 every 2.7 um. M7 straps run over everything and land on the slices' M6 pins. Bumps stand on the 50 um grid on M9 as on ``dxb``, less the four nearest the monitor.
+
+Three risks are known before the first pass. The composite and write data cross up to about 200 um between the rounding, the memory channels and the egress. The top's tree spans about 500 um, while sign-off holds the top's port registers (ingress in the west, egress in the east) within 47 ps of the mean arrival and the released slice fixes the slices' insertion delay. Routes over the memories must use M5 to M7.
+
+Memory power for IR is an estimate of 6.7 mW per 2048 x 39 under the virus run. It is release 1.5's 2.5 mW per 256 x 64 at three accesses a frame, times 4/3 for four accesses and times two for an access to the larger array. The 32 x 46 memories keep 1.2 mW. Every IR figure that rests on these is an estimate.
+
+The first routed pass met every target (run r37): ``SIGNOFF PASS`` with +72.3 ps of setup and +11.9 ps of hold, 11.79% SLVT, 47.3 ps of skew through the hierarchy, 51.6 ps of clock transition, 1.041% of drop on the worst rail of the whole block at 1.25 times the virus power, and 0.567 mV along the worst rail piece with a clock cell. The top has 7,332 cells at synthesis and 14,728 on the final layout, at 67.2% utilization.
+
+Freeze of DXB-LR
+^^^^^^^^^^^^^^^^
+
+The RTL of ``dxb_lr`` and its outline of 502.524 x 184.950 um are frozen at commit 003de17, after the routed pass of run r37 met setup and hold in sign-off in every mode and corner with 11.79% SLVT. The die area is 92,941.8 um2 and the final layout's utilization 67.2%. A later change to its RTL needs a reason from a report, a review or a failing test. Closure to the release bars, the hand-off views and release 3.0 follow.
+
 Power grid and IR drop
 ----------------------
 
@@ -641,3 +804,10 @@ A review of grade 2's closure as first proposed found three faults, each now fix
 - The slice's views before its swaps are kept apart, so the slice's swaps do not rebuild the top that closure fixed.
 - The threshold stages' port guards follow the module, and ``vt_final`` fails on a missing judgment or guard.
 - Flat timing and the hand-off count the port budgets from one named register, and flat timing runs on the swapped netlists before the views are written.
+
+Revision 3.0 adds the long-reach derivative DXB-LR (Long-reach derivative DXB-LR), a top of its own, ``dxb_lr``, around release 1.5's slices with a per-remote delay of up to 1023 samples. Its port behaviour is revision 3.0 of the Blenheim-DXB interface (Differences of dxb_lr). ``dxb`` and ``dxb_g2`` do not change. A review of the change as first proposed found four faults, each now fixed (Blenheim-DXB design review, rows 10.1 to 10.4):
+
+- The delay memories are not cleared, and a frame counter forces zero while ``n < D``, so beats are taken from edge 260. The delay field ``[21:12]`` and the longer memory test are the derivative's two differences at the ports.
+- The BIST length and limit, the watchdog and the fault runs are parameters of the bench.
+- ``dxb_lr`` has its own package and files for every unit that changes, and no file on a release list is edited.
+- The outline of about 2.72:1 is a requirement of DXB-LR's own, and 1.5:1 stays ``dxb``'s slot.

@@ -474,3 +474,12 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 3
      - 0
      - 1,760
+   * - r37
+     - dxb_lr
+     - SIGNOFF PASS, DXB-LR's first routed pass and freeze, working build of 003de17
+     - +72.3
+     - 0
+     - +11.9
+     - 1
+     - 0
+     - 2,057

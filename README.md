@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-The design is signed off in two speed grades. Release 2.0 adds grade 2, at 1.2 GHz, as levels `dxb_slice_g2` and `dxb_g2` of their own: from a clean checkout of commit fd3a503, `make signoff` gave `SIGNOFF PASS` on all four levels, every check of the project's own and every release bar of grade 2, and `signoff run --release` passed on both grade 2 levels (run r36, Release 2.0 below). Grade 1 is release 1.5 byte for byte. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+A long-reach derivative, DXB-LR (top `dxb_lr`), delays each remote by up to 1023 samples around four copies of release 1.5's slice; its first routed pass gave `SIGNOFF PASS` and froze its RTL and outline, and it is not released yet (DXB-LR below). The design is signed off in two speed grades. Release 2.0 adds grade 2, at 1.2 GHz, as levels `dxb_slice_g2` and `dxb_g2` of their own: from a clean checkout of commit fd3a503, `make signoff` gave `SIGNOFF PASS` on all four levels, every check of the project's own and every release bar of grade 2, and `signoff run --release` passed on both grade 2 levels (run r36, Release 2.0 below). Grade 1 is release 1.5 byte for byte. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and releases 1.4 and 1.5 changed no RTL.
 
@@ -49,6 +49,33 @@ Figures come from run r31 in `runs/`, the release run of release 1.5 from a clea
 | Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% |
 
 The kit gives decap no Liberty view, so no capacitance is claimed for it, and the IR figures do not count it. The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
+
+## DXB-LR: long-reach derivative, first pass
+
+DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away: the same block at 1.0625 GHz with a per-remote delay of 0 to 1023 samples (7.70 us) in eight 2048 x 39 memories, around four copies of release 1.5's slice, which is not laid out again. Its top, `dxb_lr`, has its own RTL for the units that change (`rtl/lr/`, `rtl/dxb_lr.f`), constraints (`constraints/dxb_lr/`), settings (`flow/dxb_lr/`, `mk/dxb_lr.mk`) and sign-off configuration, and its own outline of 502.524 x 184.950 um (2.72:1), which the specification states with its reason (Blenheim-DXB specification, Long-reach derivative DXB-LR). At the ports it differs from release 1.5 in the delay field, packet bits `[21:12]`, and in the memory test, whose `bist_done` rises at edge `b + 20483` (Blenheim-DXB interface, Differences of dxb_lr). The testbench and model serve it through the define `DXB_LR`.
+
+Its first routed pass is run r37, on the working build of commit 003de17, where its RTL and outline are frozen. `make signoff` now adds `dxb_lr` after both grades, and the release check holds every released level to its hashes. Closure to the release bars, the hand-off views and release 3.0 follow.
+
+| Target | Limit | dxb_lr, run r37 |
+|---|---|---|
+| Setup slack, SS, every mode | >= 0 | +72.3 ps (sign-off) |
+| Hold slack, SS and FF, every mode | >= 0 | +11.9 ps (sign-off) |
+| Flat setup and hold, whole block | >= 0 | +25.0 ps and +11.3 ps |
+| Placed setup at SS, sign-off constraints | within 5% of the period | +26.5 ps, func and bist |
+| Clock skew through the hierarchy | <= 100 ps | 47.3 ps at SS, 32.5 ps at FF |
+| Clock transition, every clock pin | <= 60 ps | 51.6 ps at SS |
+| Port registers from the mean arrival | <= 47.1 ps | 20.0 ps |
+| SLVT share | <= 20% at the freeze | 11.79% |
+| Static IR, whole block, 1.25 times virus power | <= 3% | 1.005% VDD, 1.041% VSS (estimate) |
+| Static IR, top's share at virus power | <= 1.8% | 0.893% VDD, 0.997% VSS (estimate) |
+| IR at clock cells, virus power | top 1.2%, both levels 1.6% | 0.559%, 0.833% (estimate) |
+| Feed rule | <= 1 mV, no clock cell beyond a feed | 0.567 mV after the clock stage, 0.559 mV final |
+| Outline | 2.72:1 within 0.5%, channels <= 12 um | 502.524 x 184.950 um, 2.7171:1, channels 11.86 to 11.88 um, 92,941.8 um2 |
+| Cells of the top | about 13,000, ceiling 28,000 | 7,332 at synthesis, 14,728 placed and routed |
+| Throughput, latency | >= 28; L + 14 <= 64 | 56; L = 40 |
+| Coverage, mutants | >= 90%; >= 85% and 70% | 100% lines and branches; 96.7% and 90% |
+| Scan shift and BIST on the final netlist | pass | 20 chains pass; gate-level bench passes |
+| DRC, LVS, routing | pass | pass, 0 router violations |
 
 ## Release 2.0: speed grade 2
 
@@ -180,6 +207,16 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 
 ## Open items
 
+DXB-LR (run r37):
+
+* The hand-off views of `dxb_lr` (LEF, Liberty per corner, SDC per mode, virus activity) are not built in this pass, and its die-area goal of 92,942 um2 is not yet in the locked limits.
+* The egress port registers stand 85 to 180 um from the composite pins, in the rows above and below the memory row, and the pair channels and the east strip hold little logic. Fences that held the logic there kept the clock and repair buffers out and broke timing (run r37), so the placer places freely.
+* Memories 4 and 5 have no register leaf of the clock tree nearby, and the ECO stage steps up the driver of their clock buffers' net to BUFx12; a change that moves registers may need it again.
+* The slices' clock arrival is fixed by release 1.5's views, and the whole block's skew is 47.3 ps; the top's tree is not balanced to the slices by any rule of its own.
+* Hold is +11.9 ps in sign-off and flat hold +11.3 ps, close to grade 1's release bar of +9 ps.
+* Each slice's BIST controller meets one fault kind in `dxb_lr`'s fault runs; the slices' other memories keep their recorded runs at `dxb`.
+* The scan bad input of `lr-own-tests` ties the first scan enable in the netlist's text, so it follows the netlist's order.
+
 Grade 2 (run r36):
 
 * Hold slack is +10.8 ps on both levels, 1.8 ps over the +9 ps bar, and the slice's setup in the flow's timer ends at +25.0 ps after the swaps, the swap margin itself (sign-off +28.5 ps), so a later change on the lane paths has little room.
@@ -220,14 +257,15 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels of each grade, each grade's slice through placement with its layout check, each grade's placed slice proved equal to the RTL, and sign-off's early checks on all four levels. `.ci/run` calls it. |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels of each grade, each grade's slice through placement with its layout check, each grade's placed slice proved equal to the RTL, and sign-off's early checks on all four levels, then the same function checks of `dxb_lr` and its early check on its synthesized netlist. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF, SDC and the virus activity in `build/handoff/`, a check that each SDC read alone times like the constraints it was written from, and a check that the activity read back gives the dump's power |
-| `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share, and the same for speed grade 2's two levels |
+| `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share, the same for speed grade 2's two levels, and the same for DXB-LR's top |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, sign-off's slack and power against the release's own targets, the rail survey of the final layouts, the GDS against release 1.4's and every IR figure against release 1.4's |
 | `make leakage` | The standard cells' leakage at SS and TT, per level and for the whole block, by threshold and by unit, against release 1.3's; it fails unless the whole block's falls by 40% at SS |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
 | `make g2-layouts`, `make path-families`, `make path-families-grade1` | Speed grade 2's levels through their threshold stages to GDS with their views, and the worst slack of each path family by stage, for grade 2 and for release 1.5's stages at 833.333 ps |
 | `make g2-own-checks`, `make g2-rail-survey`, `make g2-slvt-share`, `make g2-targets`, `make g2-clock-slew-bar`, `make g2-leakage` | Grade 2's own checks (scan shift, spares, flat timing against +15 and +9 ps, skew, clock transition, whole-block and clock-cell IR at 1.2 GHz), the feed rule on its clock-stage and final layouts with the clock stage's own power, its SLVT share against 20%, sign-off's setup, hold and power against its release targets, every clock pin against 55 ps, and its leakage against the layouts before the swaps (at least 30% less) and against release 1.5's |
+| `make lr-layouts`, `make lr-own-checks`, `make lr-slvt-share`, `make lr-own-tests` | DXB-LR's top to GDS, its own checks (scan shift, flat timing, skew, clock transition, whole-block and clock-cell IR, feed rule), its SLVT share against 20%, and the bad inputs of its checks |
 | `make handoff-g2` | Grade 2's views of both levels in `build/handoff_g2/`, after flat timing of the whole block, with the same SDC and activity checks as `make handoff` |
 | `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts, both levels' release 1.4 layouts with the slice's views, both levels' release 1.5 layouts, netlists, parasitics, GDS and views, and the same of both grade 2 levels, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.5/SHA256SUMS` and `release/2.0/SHA256SUMS`; it runs first in `make signoff` |
 | `make clock-moves` | How far release 1.5's feeds moved each clock pin of the flat design against release 1.4 |
@@ -248,9 +286,9 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
-| `rtl/` | SystemVerilog of the common wrappers, the slice and the top, with file lists `dxb_slice.f` and `dxb.f` |
+| `rtl/` | SystemVerilog of the common wrappers, the slice, the top and DXB-LR's units (`rtl/lr/`), with file lists `dxb_slice.f`, `dxb.f` and `dxb_lr.f` |
 | `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts, of release 1.5 and of release 2.0's grade 2, and release 1.4's IR figures |
-| `macros/` | Behavioural models of the three SRAM macros |
+| `macros/` | Behavioural models of the four SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC, for both speed grades |
 | `flow/` | Layout scripts: common stages and each level's setup, floorplan, clock and ECO files; a grade 2 level's files start from its grade 1 level's |
