@@ -96,6 +96,10 @@ EQUIV_CLOCKS_dxb_slice := 'clk'
 EQUIV_CLOCKS_dxb := 'clk_core', 'scan_clk'
 EQUIV_RULES_dxb := control_rule: off
 EQUIV_BLACKBOX_dxb := --blackbox dxb_slice
+EQUIV_CLOCKS_dxb_lr := $(EQUIV_CLOCKS_dxb)
+EQUIV_RULES_dxb_lr := $(EQUIV_RULES_dxb)
+EQUIV_BLACKBOX_dxb_lr := $(EQUIV_BLACKBOX_dxb)
+EQUIV_NETLIST_dxb_lr ?= build/dxb_lr/place/placed.v
 EQUIV_WALL_S := 3600
 
 # $(call equiv_recipe,LEVEL,MODULE,NETLIST) proves NETLIST equal to the RTL
@@ -126,6 +130,9 @@ equiv-dxb_slice: $(EQUIV_NETLIST_dxb_slice) build/dxb_slice/synth/synth.v
 equiv-dxb: $(EQUIV_NETLIST_dxb) build/dxb/synth/synth.v
 	$(call equiv_recipe,dxb,dxb,$<)
 
+equiv-dxb_lr: $(EQUIV_NETLIST_dxb_lr) build/dxb_lr/synth/synth.v
+	$(call equiv_recipe,dxb_lr,dxb_lr,$<)
+
 equiv-dxb_slice_g2: $(EQUIV_NETLIST_dxb_slice_g2) build/dxb_slice_g2/synth/synth.v
 	$(call equiv_recipe,dxb_slice_g2,$(call design_of,dxb_slice_g2),$<)
 
@@ -138,7 +145,7 @@ own-test-equiv-g2: build/dxb_slice_g2/place/placed.v
 	@if cmp -s $< $(EQUIV_TEST_OUT)/placed.v; then echo "$@: cell _23800_ is not a NAND2x1 here"; exit 1; fi
 	$(call own_expect_failure,$(own_make) equiv-dxb_slice_g2 EQUIV_NETLIST_dxb_slice_g2=$(EQUIV_TEST_OUT)/placed.v,$\
 	  $(EQUIV_TEST_OUT).log,Verdict: NOT-EQUIVALENT)
-.PHONY: equiv-dxb_slice_g2 own-test-equiv-g2
+.PHONY: equiv-dxb_slice_g2 equiv-dxb_lr own-test-equiv-g2
 
 # SIMULATOR
 # $(call simulate,FILE_LIST,TOP,SEED,PLUSARGS,LOG) runs a bench in four states
