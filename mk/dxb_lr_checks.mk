@@ -81,7 +81,7 @@ lr-slvt-share:
 # scripts of grades 1 and 2 on DXB-LR's files, and their bad inputs in
 # own-tests cover them.
 LR_TEST_OUT = $(LR_OWN_OUT)/tests
-LR_OWN_TESTS := own-test-lr-top own-test-lr-scan own-test-lr-memory-power
+LR_OWN_TESTS := own-test-lr-top own-test-lr-scan own-test-lr-memory-power own-test-lr-layout
 
 lr-own-tests:
 	@failed=""; \
@@ -123,5 +123,14 @@ own-test-lr-scan:
 own-test-lr-memory-power:
 	$(call own_expect_failure,$(own_make) own-ir-block $(LR_OWN_SETTINGS) $(LR_KEEP) OWN_OUT=$(LR_TEST_OUT)/memory_power \
 	  OWN_MEMORY_MW="fakeram_32x46 1.2 fakeregfile_32x46 1.2 fakeram7_2048x39 100",$(LR_TEST_OUT)/memory_power.log,figures are over their limits)
+
+# dxb_lr's layout targets on release 1.5's top, whose outline is 1.5:1, whose
+# clock pins stand on the north edge and whose memories are 256x64
+own-test-lr-layout:
+	$(call own_expect_failure,$(own_make) check-layout-dxb_lr DATABASE=build/dxb/$(LAST_dxb)/dxb.odb $(LR_KEEP),$\
+	  $(LR_TEST_OUT)/layout.log,FAIL outline: 288.360 x 192.240 um, 1.5000:1 against 2.72:1)
+	@grep -q 'FAIL pin_edges: .*clk_core on north' $(LR_TEST_OUT)/layout.log \
+	  || { echo "$@: the north clock pin was not found"; exit 1; }
+	@echo "$@: $$(grep -m1 '^FAIL pin_edges' $(LR_TEST_OUT)/layout.log)"
 
 .PHONY: lr-own-checks lr-rail-survey lr-slvt-share lr-own-tests $(LR_OWN_TESTS)
