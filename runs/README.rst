@@ -483,3 +483,12 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 1
      - 0
      - 2,057
+   * - r38
+     - dxb_lr
+     - SIGNOFF PASS, clean checkout of 8a69d08, equal to r37
+     - +72.3
+     - 0
+     - +11.9
+     - 1
+     - 0
+     - 2,057

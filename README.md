@@ -54,7 +54,7 @@ The kit gives decap no Liberty view, so no capacitance is claimed for it, and th
 
 DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away: the same block at 1.0625 GHz with a per-remote delay of 0 to 1023 samples (7.70 us) in eight 2048 x 39 memories, around four copies of release 1.5's slice, which is not laid out again. Its top, `dxb_lr`, has its own RTL for the units that change (`rtl/lr/`, `rtl/dxb_lr.f`), constraints (`constraints/dxb_lr/`), settings (`flow/dxb_lr/`, `mk/dxb_lr.mk`) and sign-off configuration, and its own outline of 502.524 x 184.950 um (2.72:1), which the specification states with its reason (Blenheim-DXB specification, Long-reach derivative DXB-LR). At the ports it differs from release 1.5 in the delay field, packet bits `[21:12]`, and in the memory test, whose `bist_done` rises at edge `b + 20483` (Blenheim-DXB interface, Differences of dxb_lr). The testbench and model serve it through the define `DXB_LR`.
 
-Its first routed pass is run r37, on the working build of commit 003de17, where its RTL and outline are frozen. `make signoff` now adds `dxb_lr` after both grades, and the release check holds every released level to its hashes. Closure to the release bars, the hand-off views and release 3.0 follow.
+Its first routed pass is run r37, on the working build of commit 003de17, where its RTL and outline are frozen. `make signoff` now adds `dxb_lr` after both grades, and the release check holds every released level to its hashes: from a clean checkout of commit 8a69d08, `make signoff` passed in 73 min 55 s with `SIGNOFF PASS` on all five levels, and `dxb_lr`'s layouts equal r37's byte for byte (run r38), so the figures below hold for the checkout. Closure to the release bars, the hand-off views and release 3.0 follow.
 
 | Target | Limit | dxb_lr, run r37 |
 |---|---|---|
