@@ -21,4 +21,6 @@ A clean clone of commit 8a69d08, with an empty build folder and a HOME of its ow
    * - DXB-LR's synthesis, placed DEF, final DEF, netlist, SPEF and GDS
      - equal to run r37's working build byte for byte (six SHA-256 sums)
 
+After it, in the same checkout, ``make own-tests handoff-test-sdc handoff-test-activity reports-test`` passed in 11 min 44 s: every released own check and report generator failed on its bad inputs as it must, after the own checks' generalization for ``dxb_lr``.
+
 So every DXB-LR figure of run r37 holds for the checkout. The excerpts in ``runs/reports/dxb_lr_*.txt`` are this run's. The later commits add a bad input of the layout check's ``dxb_lr`` targets (``own-test-lr-layout``, which fails as it must on release 1.5's top), the equivalence target of the placed top, tool notes and comments, and change no layout input.
