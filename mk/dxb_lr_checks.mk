@@ -40,7 +40,7 @@ lr-own-checks:
 	echo "DXB-LR own checks: all passed"
 
 # FEED RULE
-# As for grade 2, after the clock stage and on the final layout. The clock
+# As for grade 2, by its rule, after the clock stage and on the final layout. The clock
 # stage's cells draw the power of its own analysis with the activity of
 # DXB-LR's virus run, by grade 2's recipe, and the final layout's those of
 # DXB-LR's sign-off run. Clock cells are traced through the slice's final
@@ -55,18 +55,7 @@ lr-rail-survey:
 	@$(own_make) $(LR_ACTIVITY) $(LR_OWN_SETTINGS) $(LR_KEEP)
 	@failed=0; \
 	$(foreach stage,$(LR_RAIL_STAGES), \
-	  out=$(LR_OWN_OUT)/rails/$(stage); mkdir -p $$out; netlist=build/dxb_lr/$(stage)/dxb_lr.v; \
-	  if [ ! -f $$netlist ]; then netlist=$$out/dxb_lr.v; \
-	    LEVEL=dxb_lr STAGE=netlist FROM_STAGE=$(stage) SDC_FILE=$(call flow_sdc,dxb_lr) NETLIST_OUT=$$netlist \
-	    THREADS=$(PNR_THREADS) $(PNR) flow/common/netlist.tcl > $$out/netlist.log 2>&1 \
-	    || { tail -5 $$out/netlist.log; failed=1; }; fi; \
-	  $(if $(filter clock,$(stage)),$(call g2_stage_power,dxb_lr,$(stage),$$out);) \
-	  $(call rail_survey,dxb_lr,build/dxb_lr/$(stage)/dxb_lr.def,$$netlist $(OWN_NETLIST_dxb_slice),$\
-	    build/signoff/dxb_lr,$$out,$(if $(filter clock,$(stage)),--power $$out/power.tsv)) > $$out/survey.log 2>&1 \
-	    || { tail -5 $$out/survey.log; failed=1; }; \
-	  $(PYTHON) scripts/eco/feed_rule.py --table $$out/survey.tsv --bar-mv $(RAIL_BAR_MV) --label "dxb_lr $(stage)" \
-	    > $$out/feed_rule.txt; status=$$?; head -1 $$out/feed_rule.txt; tail -1 $$out/feed_rule.txt; \
-	  [ $$status -eq 0 ] || failed=1;) \
+	  $(call stage_rail_rule,dxb_lr,$(stage),$(LR_OWN_OUT)/rails/$(stage),$(OWN_NETLIST_dxb_slice))) \
 	exit $$failed
 
 # SLVT SHARE

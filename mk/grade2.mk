@@ -183,21 +183,28 @@ g2_stage_power = rm -f $(3)/carried.tsv $(3)/power.tsv; \
   && grep '^stage power: $(1)' $(3)/power.log \
   || { tail -5 $(3)/activity.log $(3)/power.log 2> /dev/null; failed=1; }
 
+# $(call stage_rail_rule,LEVEL,STAGE,FOLDER,BLOCK_NETLIST) surveys the rails
+# of one stage of LEVEL into FOLDER, with the stage's netlist (written from
+# its database where the stage keeps none) and the block's, against the
+# level's sign-off run, and holds them to the feed rule. The clock stage
+# takes its own powers. It sets the shell's failed to 1 on any error.
+stage_rail_rule = out=$(3); mkdir -p $$out; netlist=build/$(1)/$(2)/$(1).v; \
+  if [ ! -f $$netlist ]; then netlist=$$out/$(1).v; \
+    LEVEL=$(1) STAGE=netlist FROM_STAGE=$(2) SDC_FILE=$(call flow_sdc,$(1)) NETLIST_OUT=$$netlist \
+    THREADS=$(PNR_THREADS) $(PNR) flow/common/netlist.tcl > $$out/netlist.log 2>&1 \
+    || { tail -5 $$out/netlist.log; failed=1; }; fi; \
+  $(if $(call g2_own_power,$(2)),$(call g2_stage_power,$(1),$(2),$$out);) \
+  $(call rail_survey,$(1),build/$(1)/$(2)/$(1).def,$$netlist $(4),$\
+    build/signoff/$(1),$$out,$(if $(DESIGN_$(1)),--design $(DESIGN_$(1))) $(call g2_own_power,$(2),$$out)) > $$out/survey.log 2>&1 \
+    || { tail -5 $$out/survey.log; failed=1; }; \
+  $(PYTHON) scripts/eco/feed_rule.py --table $$out/survey.tsv --bar-mv $(RAIL_BAR_MV) --label "$(1) $(2)" \
+    > $$out/feed_rule.txt; status=$$?; head -1 $$out/feed_rule.txt; tail -1 $$out/feed_rule.txt; \
+  [ $$status -eq 0 ] || failed=1;
+
 g2-rail-survey:
 	@failed=0; \
 	$(foreach level,$(G2_LEVELS),$(foreach stage,$(call G2_RAIL_STAGES,$(level)), \
-	  out=$(G2_RAIL_OUT)/$(level)/$(stage); mkdir -p $$out; netlist=build/$(level)/$(stage)/$(level).v; \
-	  if [ ! -f $$netlist ]; then netlist=$$out/$(level).v; \
-	    LEVEL=$(level) STAGE=netlist FROM_STAGE=$(stage) SDC_FILE=$(call flow_sdc,$(level)) NETLIST_OUT=$$netlist \
-	    THREADS=$(PNR_THREADS) $(PNR) flow/common/netlist.tcl > $$out/netlist.log 2>&1 \
-	    || { tail -5 $$out/netlist.log; failed=1; }; fi; \
-	  $(if $(call g2_own_power,$(stage)),$(call g2_stage_power,$(level),$(stage),$$out);) \
-	  $(call rail_survey,$(level),build/$(level)/$(stage)/$(level).def,$$netlist $(call g2_rail_block_netlist,$(level)),$\
-	    build/signoff/$(level),$$out,--design $(DESIGN_$(level)) $(call g2_own_power,$(stage),$$out)) > $$out/survey.log 2>&1 \
-	    || { tail -5 $$out/survey.log; failed=1; }; \
-	  $(PYTHON) scripts/eco/feed_rule.py --table $$out/survey.tsv --bar-mv $(RAIL_BAR_MV) --label "$(level) $(stage)" \
-	    > $$out/feed_rule.txt; status=$$?; head -1 $$out/feed_rule.txt; tail -1 $$out/feed_rule.txt; \
-	  [ $$status -eq 0 ] || failed=1;)) \
+	  $(call stage_rail_rule,$(level),$(stage),$(G2_RAIL_OUT)/$(level)/$(stage),$(call g2_rail_block_netlist,$(level))))) \
 	exit $$failed
 
 # A table with a clock cell beyond a piece's outermost feed and a piece over

@@ -95,13 +95,13 @@ proc index_of {inst word} {
 # clock tree, hold buffers and repair still add cells.
 set targets(dxb_slice) {ratio 2.0 utilization 54 placed_utilization {48 54} chains 4}
 set targets(dxb) {ratio 1.5 chains 20 channel 12.0 monitor 24.0 memory fakeram_256x64 memory_order {0 1 4 5 2 3 6 7}
-  clock_edge north}
+  clock_edge north clock_centre die east_channel 1}
 # DXB-LR's own outline: the memories' height sets the die's, and the slice
 # block, the memory row and the egress strip its width. Its memory row
 # stands east of the slice block, so its slices have no east channel, and
 # its clock pins stand at the slice block's middle channel.
 set targets(dxb_lr) {ratio 2.72 chains 20 channel 12.0 monitor 24.0 memory fakeram7_2048x39
-  memory_order {2 3 6 7 0 1 4 5} clock_edge south}
+  memory_order {2 3 6 7 0 1 4 5} clock_edge south clock_centre slices east_channel 0}
 array set target $targets($design)
 
 # OUTLINE
@@ -166,11 +166,16 @@ proc pin_layer_level {bterm} {
   return $highest
 }
 
+proc slices_in_order {} {
+  return [lsort -command {apply {{a b} {expr {[index_of $a slice] - [index_of $b slice]}}}} [instances_of dxb_slice]]
+}
+
+# The clock pins stand at the die's centre or in the middle channel between
+# the slices
 set centre [expr {[$die xCenter]}]
-if {$design eq "dxb_lr"} {
-  set slice_boxes [lmap inst [lsort -command {apply {{a b} {expr {[index_of $a slice] - [index_of $b slice]}}}} \
-    [instances_of dxb_slice]] {$inst getBBox}]
-  set centre [expr {([[lindex $slice_boxes 0] xMax] + [[lindex $slice_boxes 1] xMin]) / 2}]
+if {[info exists target(clock_centre)] && $target(clock_centre) eq "slices"} {
+  lassign [lmap inst [slices_in_order] {$inst getBBox}] box0 box1
+  set centre [expr {([$box0 xMax] + [$box1 xMin]) / 2}]
 }
 set misplaced {}
 set high_pins {}
@@ -292,7 +297,7 @@ if {$design eq "dxb_slice"} {
   set memories [check_memory_row $target(memory) mem $target(memory_order)]
 
   # SLICES AND CHANNELS
-  set slices [lsort -command {apply {{a b} {expr {[index_of $a slice] - [index_of $b slice]}}}} [instances_of dxb_slice]]
+  set slices [slices_in_order]
   lassign [lmap inst $slices {$inst getBBox}] box0 box1 box2 box3
   set orients [lmap inst $slices {$inst getOrient}]
   verdict slice_orientation [expr {$orients eq {R0 R0 MX MX}}] "u_slice0 to 3: $orients"
@@ -302,7 +307,7 @@ if {$design eq "dxb_slice"} {
   set channels [list \
     "west [microns [expr {min([$box0 xMin], [$box2 xMin]) - [$die xMin]}]]" \
     "middle [microns [expr {max([$box1 xMin] - [$box0 xMax], [$box3 xMin] - [$box2 xMax])}]]" \
-    {*}[expr {$design eq "dxb_lr" ? {} : [list "east [microns [expr {[$die xMax] - min([$box1 xMax], [$box3 xMax])}]]"]}] \
+    {*}[expr {$target(east_channel) ? [list "east [microns [expr {[$die xMax] - min([$box1 xMax], [$box3 xMax])}]]"] : {}}] \
     "north [microns [expr {[$die yMax] - min([$box0 yMax], [$box1 yMax])}]]" \
     "south [microns [expr {max([$box2 yMin], [$box3 yMin]) - [$die yMin]}]]"]
   set wide 0
