@@ -59,3 +59,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_route_samples_per_composite"
 min = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 92942
