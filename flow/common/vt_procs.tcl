@@ -9,14 +9,18 @@ set setup_margin 25.0
 set memory_margin 50.0
 set port_margin 50.0
 set hold_margin 9.0
+# Every kit memory that the project uses: fakeram_*, fakeregfile_* and
+# fakeram7_*.
+set memory_masters {^fake(ram|regfile)7?_\d+x\d+$}
 set slew_share 0.9
 set batch_size 100
 
 # The top's cells between a port and its first register or slice pin take
 # the port margin; the slice's are judged in the flat design under the top
 # instead, and vt_final fails where that judgment is missing. Both follow
-# the module that a level lays out, whatever the level's name.
-set port_margin_designs {dxb}
+# the module that a level lays out, whatever the level's name: both grades'
+# top and the long-reach top take the port margin.
+set port_margin_designs {dxb dxb_lr}
 set flat_judged_designs {dxb_slice}
 
 # MASTERS
@@ -286,7 +290,7 @@ proc port_cone_cells {} {
 proc wide_margin_cells {design} {
   set memories {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^fake(ram|regfile)_} [[$inst getMaster] getName]]} {
+    if {[regexp $::memory_masters [[$inst getMaster] getName]]} {
       lappend memories $inst
     }
   }

@@ -22,8 +22,8 @@ PHYSICAL = {"tap": re.compile(r"^TAPCELL_ASAP7_75t_"), "fill": re.compile(r"^FIL
             "decap": re.compile(r"^DECAPx\d+_ASAP7_75t_")}
 
 # The kit's memory views are single-corner placeholders, so their leakage is
-# listed apart and never added.
-MEMORY = re.compile(r"^(fakeram|fakeregfile)_\d+x\d+$")
+# listed apart and never added: fakeram_*, fakeregfile_* and fakeram7_*.
+MEMORY = re.compile(r"^(fakeram|fakeregfile)7?_\d+x\d+$")
 
 LANE = re.compile(r"^g_lane\[\d+\]$")
 LANE_UNITS = ("u_mixer", "u_gain", "u_nco")
@@ -538,8 +538,10 @@ def main():
                         help="a Liberty file to read in place of the kit's list for that corner")
     parser.add_argument("--before", help="the TSV of an earlier run, to compare against at SS")
     parser.add_argument("--min-saving", type=float, metavar="PCT",
-                        help="fail unless the whole block's standard cells leak at least this much less at SS "
+                        help="fail unless the standard cells of --saving-of leak at least this much less at SS "
                              "than in --before")
+    parser.add_argument("--saving-of", choices=("block", "top"), default="block",
+                        help="what --min-saving holds: the whole block (the default) or the top's own cells")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tsv", required=True)
     arguments = parser.parse_args()
@@ -655,7 +657,8 @@ def main():
                     (cells_before, old), (cells_after, new) = before[key], after[key]
                     report.append(f"{level:<12}{threshold:>10}{old / 1000:>12.3f}{new / 1000:>12.3f}"
                                   f"{saved(old, new):>8.1f}%{cells_before:>14}{cells_after:>13}")
-            block_saving = saved(before[("SS", "block", "all")][1], after[("SS", "block", "all")][1])
+            held = "block" if arguments.saving_of == "block" else top_name
+            block_saving = saved(before[("SS", held, "all")][1], after[("SS", held, "all")][1])
             summaries.insert(0, "saved at SS: " + ", ".join(
                 f"{level} {saved(before[('SS', level, 'all')][1], after[('SS', level, 'all')][1]):.1f}%"
                 for level in (slice_name, top_name, "block")))
@@ -673,7 +676,8 @@ def main():
     print(f"leakage: report in {arguments.report}, figures in {arguments.tsv}")
     print("\n".join(summaries))
     if arguments.min_saving is not None and block_saving < arguments.min_saving:
-        print(f"leakage: FAIL: the block's standard cells leak {block_saving:.1f}% less at SS, "
+        whose = "the block's" if arguments.saving_of == "block" else f"{top_name}'s own"
+        print(f"leakage: FAIL: {whose} standard cells leak {block_saving:.1f}% less at SS, "
               f"short of {arguments.min_saving:g}%")
         return 1
     return 0
