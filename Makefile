@@ -170,7 +170,7 @@ stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(call stage_script,$(1),$(
   $(if $(filter $(LATE_STAGES),$(2)),$(call vt_inputs,$(1)) $(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
   $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1))) \
   $(if $(filter feed,$(2)),$(call FEED_INPUTS,$(1))) \
-  $(call G2_FLOW_INPUTS,$(1)) \
+  $(call G2_FLOW_INPUTS,$(1)) $(LEVEL_INPUTS_$(1)) $(LEVEL_INPUTS_$(1)_$(2)) \
   $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
 define update_stamp

@@ -3,20 +3,37 @@
 # release 1.5: its synthesis and every stage read that slice's final views,
 # and its GDS takes that slice's final layout. Its settings start from the
 # grade 1 top's, whose level scripts its stages therefore also read.
-LR_STAGES := floorplan swap global stitch place clock route eco final
+# Spares and decap follow the final stage and the threshold stages follow
+# them, as on grade 2. PRESWAP is the last stage before the swaps, LAST the
+# one that release 3.0 hands off.
+LR_STAGES := floorplan swap global stitch place clock route eco final spare spare_final vt_swap vt_final
 BASE_dxb_lr := dxb
 NETLIST_dxb_lr := build/dxb_lr/synth/synth.v
 SYNTH_dxb_lr := synth-dxb_lr
 BLOCK_VIEWS_dxb_lr = $(call views,dxb_slice)
-LAST_dxb_lr := final
+LAST_VIEWS_dxb_lr = $(call views,dxb_slice)
+previous_spare_dxb_lr := final
+PRESWAP_dxb_lr := spare_final
+previous_vt_swap_dxb_lr := $(PRESWAP_dxb_lr)
+LAST_dxb_lr := vt_final
+VT_JUDGMENT_dxb_lr :=
+
+# Every stage reads the composite output registers' placement
+# (flow/dxb_lr/port_registers.tcl), and the threshold stages the port
+# reference, which is named on the layout after the spares.
+LR_PORT_REFERENCE := constraints/dxb_lr/port_reference.tcl
+LEVEL_INPUTS_dxb_lr := flow/dxb_lr/port_registers.tcl
+LEVEL_INPUTS_dxb_lr_vt_swap := $(LR_PORT_REFERENCE)
+LEVEL_INPUTS_dxb_lr_vt_final := $(LR_PORT_REFERENCE)
 
 $(foreach stage,$(LR_STAGES),$(eval $(stage)-dxb_lr: build/dxb_lr/$(stage)/dxb_lr.odb))
 .PHONY: $(foreach stage,$(LR_STAGES),$(stage)-dxb_lr) gds-dxb_lr
-build/dxb_lr/final/dxb_lr.v build/dxb_lr/final/dxb_lr.spef: build/dxb_lr/final/dxb_lr.odb ;
+$(foreach stage,final $(PRESWAP_dxb_lr) $(LAST_dxb_lr),$(eval build/dxb_lr/$(stage)/dxb_lr.v build/dxb_lr/$(stage)/dxb_lr.spef: build/dxb_lr/$(stage)/dxb_lr.odb ;))
 
 # GDS
 MACRO_LEFS_dxb_lr = $(PLATFORM)/lef/fakeram7_2048x39.lef build/dxb_slice/abstract/dxb_slice.lef
 BLOCK_GDS_dxb_lr = build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.gds
+SPARE_BLOCK_GDS_dxb_lr = $(BLOCK_GDS_dxb_lr)
 gds-dxb_lr: build/dxb_lr/$(LAST_dxb_lr)/dxb_lr.gds
 PICTURE_WIDTH_dxb_lr := 1600
 
@@ -28,6 +45,12 @@ memory-views: build/views/fakeram7_2048x39.lib
 script_stitch_dxb_lr := flow/dxb_lr/scan_stitch.tcl
 # The placement stage also repairs setup (flow/dxb_lr/detail_place.tcl)
 script_place_dxb_lr := flow/dxb_lr/detail_place.tcl
+# Global placement starts with the composite output registers fixed beside
+# their pins (flow/dxb_lr/global_place.tcl)
+script_global_dxb_lr := flow/dxb_lr/global_place.tcl
+# The clock stage sizes the drivers of the nets that take memory buffers
+# (flow/dxb_lr/clock_stage.tcl)
+script_clock_dxb_lr := flow/dxb_lr/clock_stage.tcl
 
 # SIGN-OFF
 # The long-reach top is signed off after both grades, with its SLVT share

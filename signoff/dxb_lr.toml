@@ -3,8 +3,8 @@ design = "designs/dxb_lr.json"
 
 [files]
 synth = "build/dxb_lr/synth/synth.v"
-def = "build/dxb_lr/final/dxb_lr.def"
-gds = "build/dxb_lr/final/dxb_lr.gds"
+def = "build/dxb_lr/vt_final/dxb_lr.def"
+gds = "build/dxb_lr/vt_final/dxb_lr.gds"
 
 [[mode]]
 name = "func"

@@ -29,7 +29,14 @@ set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
+# Flat timing, the threshold stages and the hand-off constraints name the
+# register that the port budgets count from (port_reference.tcl); sign-off
+# counts from the mean.
+if {[info exists ::port_reference_pin]} {
+  set core [list -clock clk_core -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set core [at_mean_arrival clk_core]
+}
 
 # CARRIER INPUT
 set_input_delay {*}$core -max 375 [get_ports s_axis_car_*]

@@ -31,7 +31,14 @@ set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
-set scan [at_mean_arrival scan_clk]
+# Flat timing, the threshold stages and the hand-off constraints name the
+# register that the port budgets count from (port_reference.tcl); sign-off
+# counts from the mean.
+if {[info exists ::port_reference_pin]} {
+  set scan [list -clock scan_clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set scan [at_mean_arrival scan_clk]
+}
 
 # ALL PORTS
 # The tester drives and strobes every pin at half the shift period. That

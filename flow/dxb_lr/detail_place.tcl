@@ -7,6 +7,11 @@ source flow/common/setup.tcl
 set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs
 
+# Each composite output's buffer stands between its register and its pin
+# (flow/dxb_lr/port_registers.tcl).
+source flow/dxb_lr/port_registers.tcl
+place_port_buffers
+
 # REPAIR
 
 # The scan enable is held by case analysis in the functional mode, and the
@@ -26,6 +31,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+fix_port_cells
 
 # CHECKS
 global_connect

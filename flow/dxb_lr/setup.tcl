@@ -40,3 +40,12 @@ set tree_max_slew 40
 
 # SCAN
 set chain_ends_ungated 1
+
+# THRESHOLD STAGES
+# The threshold stages count the port budgets from the register that flat
+# timing and the hand-off name (constraints/dxb_lr/port_reference.tcl), so
+# that a pick at the mean cannot move between vt_swap and vt_final as it did
+# on grade 2 (run r35).
+if {$::env(STAGE) in {vt_swap vt_final}} {
+  source constraints/dxb_lr/port_reference.tcl
+}
