@@ -13,4 +13,4 @@
 # not move with later arrival changes; each flat record gives its arrival
 # against the mean. Picked in run r39: 531.61 ps, +0.00 ps from the mean of
 # the top's 2,601 registers.
-set port_reference_pin {u_delay.mem_wdata[239]$_DFF_P_/CLK}
+set port_reference_pin {u_rounding.g_pair[6].pair[50]$_DFF_P_/CLK}

@@ -49,3 +49,10 @@ set chain_ends_ungated 1
 if {$::env(STAGE) in {vt_swap vt_final}} {
   source constraints/dxb_lr/port_reference.tcl
 }
+# The cells between each composite output register and its pin go to SLVT
+# before the swaps and keep it. Left to the swaps, some of those inverters,
+# port buffers and hold buffers went to RVT and others stayed, and the
+# clock-to-out spread across the bus, which the serializers absorb, grew
+# from 30.9 to 68.7 ps at SS; kept at SLVT it is 51.1 ps, for 26 uW more of
+# the top's leakage at SS (run r39).
+set vt_fast_output_ports {m_axis_cmp_*}
