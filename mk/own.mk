@@ -82,7 +82,7 @@ own-scan-dxb_slice own-scan-dxb: own-scan-%: $(SIM_CELL_MODELS)
 	  $(OWN_OUT)/scan/$*/empty_cells.v $(OWN_MACRO_MODELS) $(own_netlists_$*) scripts/own/scan_shift_tb.sv, \
 	  $(OWN_OUT)/scan/$*/shift.log) || { tail -20 $(OWN_OUT)/scan/$*/shift.log; exit 1; }
 	@grep -q '^SCAN PASS' $(OWN_OUT)/scan/$*/shift.log || { tail -20 $(OWN_OUT)/scan/$*/shift.log; exit 1; }
-	@echo "scan shift $*: every chain shifts its pattern ($(OWN_OUT)/scan/$*/shift.log)"
+	@echo "scan shift $(call own_module,$*): every chain shifts its pattern ($(OWN_OUT)/scan/$*/shift.log)"
 
 # SPARES AND DECAP
 
@@ -188,19 +188,19 @@ own_clock_block_dxb := dxb_slice
 
 # $(call own_clock_session,LEVEL,MODE,CORNER) writes a TSV of every pin and a
 # log beside it.
-own_clock_session = LEVEL=$(1) MODE=$(2) CORNER=$(3) TOP=$(call own_module,$(1)) BLOCK=$(own_clock_block_$(1)) \
+own_clock_session = LEVEL=$(call own_module,$(1)) MODE=$(2) CORNER=$(3) TOP=$(call own_module,$(1)) BLOCK=$(own_clock_block_$(1)) \
   KINDS="$(OWN_CLOCK_KINDS_$(1))" THREADS=$(OWN_THREADS) NETLISTS="$(own_netlists_$(1))" \
   TOP_SPEF=$(call own_spef,$(1),$(3)) BLOCK_SPEF=$(call own_spef,dxb_slice,$(3)) \
-  SDC_FILE=$(call own_clock_sdc,$(1),$(2)) REPORT=$(OWN_OUT)/clock_slew/$(1)_$(2)_$(3).tsv \
-  $(OWN_TIMER) scripts/own/clock_slew.tcl > $(OWN_OUT)/clock_slew/$(1)_$(2)_$(3).log 2>&1
+  SDC_FILE=$(call own_clock_sdc,$(1),$(2)) REPORT=$(OWN_OUT)/clock_slew/$(call own_module,$(1))_$(2)_$(3).tsv \
+  $(OWN_TIMER) scripts/own/clock_slew.tcl > $(OWN_OUT)/clock_slew/$(call own_module,$(1))_$(2)_$(3).log 2>&1
 
 own-clock-slew:
 	@mkdir -p $(OWN_OUT)/clock_slew
 	@failed=0; \
 	$(foreach level,$(OWN_CLOCK_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CLOCK_CORNERS), \
 	  $(call own_clock_session,$(level),$(mode),$(corner)) || failed=1; \
-	  grep -h '^clock slew $(level) $(mode) $(corner):' $(OWN_OUT)/clock_slew/$(level)_$(mode)_$(corner).log \
-	    || { tail -5 $(OWN_OUT)/clock_slew/$(level)_$(mode)_$(corner).log; failed=1; };))) \
+	  grep -h '^clock slew $(call own_module,$(level)) $(mode) $(corner):' $(OWN_OUT)/clock_slew/$(call own_module,$(level))_$(mode)_$(corner).log \
+	    || { tail -5 $(OWN_OUT)/clock_slew/$(call own_module,$(level))_$(mode)_$(corner).log; failed=1; };))) \
 	exit $$failed
 
 # CLOCK LATENCY

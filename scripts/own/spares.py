@@ -154,12 +154,15 @@ def main():
                         help="percent of the level's other standard cells")
     parser.add_argument("--keep-out", action="store_true", help="the level must hold a placement blockage")
     parser.add_argument("--patch-list", help="the metal patch list applied to the level")
+    parser.add_argument("--top", default="dxb", help="the module of the level dxb")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEFs of the top's macros that the kit's list lacks")
     arguments = parser.parse_args()
-    level = arguments.level
+    # The level's module names the reports: the top's may be dxb_lr
+    level = arguments.top if arguments.level == "dxb" else arguments.level
     problems = []
 
     try:
-        lefs = kit_lefs(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) + arguments.block_lef
+        lefs = kit_lefs(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) + arguments.block_lef + arguments.lef
         macros, sites = read_lef(lefs)
         layout = read_def(arguments.def_path, ["COMPONENTS", "BLOCKAGES"], complete=True)
         units = layout.units
