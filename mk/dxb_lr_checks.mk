@@ -4,10 +4,12 @@
 # and sign-off run stand in for dxb's, beside the slice's final netlist and
 # sign-off run of release 1.5. The virus run is the top bench's with DXB_LR
 # defined, and each 2048x39 memory draws its estimate of 6.7 mW, each 32x46
-# its 1.2 mW. The slice's own checks are release 1.5's, and own-spares is
-# left out, since this first pass places no spare cells.
+# its 1.2 mW. The slice's own checks are release 1.5's. Flat timing counts
+# the top's port budgets from the named reference register and is held to
+# the release's +15 / +9 ps. Spares: every cell within 40 um of a cluster,
+# the share reported and not held, since the distance governs.
 LR_OWN_OUT ?= build/own_lr
-LR_OWN_CHECKS := own-scan-dxb own-flat-timing own-skew own-clock-slew own-ir-block own-ir lr-rail-survey
+LR_OWN_CHECKS := own-scan-dxb own-spares own-flat-timing own-skew own-clock-slew own-ir-block own-ir lr-rail-survey
 lr_final = build/dxb_lr/$(LAST_dxb_lr)/dxb_lr
 LR_ACTIVITY = $(LR_OWN_OUT)/activity/dxb_virus.vcd
 LR_MACRO_MODELS := macros/memory_fault_pkg.sv macros/fakeram_32x46.v macros/fakeregfile_32x46.v macros/fakeram7_2048x39.v
@@ -25,7 +27,9 @@ LR_OWN_SETTINGS = OWN_OUT=$(LR_OWN_OUT) OWN_TOP=dxb_lr OWN_TOP_LEFS=$(PLATFORM)/
   OWN_SCAN_DEFINES_dxb="SCAN_TOP DXB_LR" OWN_BENCH_DEFINES=DXB_LR OWN_MACRO_MODELS="$(LR_MACRO_MODELS)" \
   OWN_ACTIVITY=$(LR_OWN_OUT)/activity OWN_MEMORY_VIEWS="$(LR_MEMORY_VIEWS)" \
   OWN_MEMORY_MW="fakeram_32x46 1.2 fakeregfile_32x46 1.2 fakeram7_2048x39 6.7" \
-  OWN_BUMPS=signoff/dxb_lr.bumps.toml OWN_MISSING_BUMPS="$(LR_MISSING_BUMPS)" OWN_KIT_LEFS="$(LR_KIT_LEFS)"
+  OWN_BUMPS=signoff/dxb_lr.bumps.toml OWN_MISSING_BUMPS="$(LR_MISSING_BUMPS)" OWN_KIT_LEFS="$(LR_KIT_LEFS)" \
+  OWN_PORT_REFERENCE=$(LR_PORT_REFERENCE) \
+  OWN_SPARE_OPTIONS_dxb="--keep-out --block-lef $(OWN_SLICE_LEF) --top dxb_lr --lef $(PLATFORM)/lef/fakeram7_2048x39.lef"
 
 # The checks judge the layouts as they stand. Each runs in a make of its own
 # that takes both final databases and their stamps as old, so that none can
@@ -70,7 +74,9 @@ lr-slvt-share:
 # scripts of grades 1 and 2 on DXB-LR's files, and their bad inputs in
 # own-tests cover them.
 LR_TEST_OUT = $(LR_OWN_OUT)/tests
-LR_OWN_TESTS := own-test-lr-top own-test-lr-scan own-test-lr-memory-power own-test-lr-layout
+LR_OWN_TESTS := own-test-lr-top own-test-lr-scan own-test-lr-memory-power own-test-lr-layout own-test-lr-unchained own-test-lr-spares \
+  own-test-lr-flat-reference own-test-lr-port-registers own-test-lr-clock-slew-bar own-test-lr-targets \
+  own-test-lr-leakage own-test-vt-final-lr
 
 lr-own-tests:
 	@failed=""; \
@@ -107,6 +113,20 @@ own-test-lr-scan:
 	$(call own_expect_failure,$(own_make) own-scan-dxb $(LR_OWN_SETTINGS) $(LR_KEEP) OWN_OUT=$(LR_TEST_OUT) \
 	  OWN_NETLIST_dxb=$(LR_TEST_OUT)/scan_enable_tied.v,$(LR_TEST_OUT)/scan.log,SCAN FAIL)
 
+# dxb_lr's final netlist with its first spare flop named as a design flop,
+# which then stands on no chain
+own-test-lr-unchained:
+	@mkdir -p $(LR_TEST_OUT)
+	@sed 's/ spare_00_flop0 (/ extra_00_flop0 (/' $(lr_final).v > $(LR_TEST_OUT)/spare_renamed.v
+	$(call own_expect_failure,$(own_make) own-scan-dxb $(LR_OWN_SETTINGS) $(LR_KEEP) OWN_OUT=$(LR_TEST_OUT) \
+	  OWN_NETLIST_dxb=$(LR_TEST_OUT)/spare_renamed.v,$(LR_TEST_OUT)/unchained.log,scan flops are on no chain$(comma) such as extra_00_flop0)
+
+# The spare check of dxb_lr with a distance limit of 30 um, under the 38 um
+# that the final layout needs
+own-test-lr-spares:
+	$(call own_expect_failure,$(own_make) own-spares $(LR_OWN_SETTINGS) $(LR_KEEP) OWN_SPARE_DISTANCE_dxb=30,$\
+	  $(LR_TEST_OUT)/spares.log,over the limit of 30 um)
+
 # The whole-block analysis with 100 mW for each 2048x39 memory in place of
 # 6.7 mW, which would pass if the estimates missed the memories
 own-test-lr-memory-power:
@@ -123,3 +143,5 @@ own-test-lr-layout:
 	@echo "$@: $$(grep -m1 '^FAIL pin_edges' $(LR_TEST_OUT)/layout.log)"
 
 .PHONY: lr-own-checks lr-rail-survey lr-slvt-share lr-own-tests $(LR_OWN_TESTS)
+
+include mk/dxb_lr_release.mk
