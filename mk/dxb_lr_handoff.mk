@@ -46,9 +46,28 @@ $(HANDOFF_LR_ACTIVITY) &: $(LR_ACTIVITY) scripts/vcd_to_saif.py
 lr-handoff-check-sdc: $(call handoff_files,dxb_lr,$(HANDOFF_LR)) $(HANDOFF_LR_SLICE_FILES)
 	@$(own_make) handoff-check-sdc HANDOFF=$(HANDOFF_LR) HANDOFF_CHECK_LEVELS=dxb_lr HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_LR_OUT)
 
+# dxb_lr does not clear its delay memories, so words read before they are
+# written are unknown in the gate-level virus run: 4,114 nets of the dump
+# hold X for 75% of the window. The timer reads X from the dump and from the
+# SAIF differently (143.40 and 143.18 mW in run r39); with X taken as 0 in
+# the dump, both give 143.37 mW. The SAIF keeps the X time (TX), and is
+# held to the dump's power within 0.2%.
+LR_HANDOFF_ACTIVITY_TOLERANCE_PCT := 0.2
+lr_handoff_check_activity = $(own_make) handoff-check-activity $(LR_OWN_SETTINGS) $(LR_KEEP) \
+  HANDOFF_ACTIVITY_TOLERANCE_PCT=$(LR_HANDOFF_ACTIVITY_TOLERANCE_PCT) HANDOFF_ACTIVITY_SAIF=$(1) HANDOFF_CHECK_OUT=$(2)
+
 lr-handoff-check-activity: $(HANDOFF_LR_ACTIVITY)
-	@$(own_make) handoff-check-activity $(LR_OWN_SETTINGS) $(LR_KEEP) \
-	  HANDOFF_ACTIVITY_SAIF=$(HANDOFF_LR)/dxb_lr/dxb_lr_virus.saif HANDOFF_CHECK_OUT=$(HANDOFF_CHECK_LR_OUT)
+	@$(call lr_handoff_check_activity,$(HANDOFF_LR)/dxb_lr/dxb_lr_virus.saif,$(HANDOFF_CHECK_LR_OUT))
+
+# The hand-off SAIF with every toggle count ten times over must fail the
+# tolerance.
+own-test-lr-activity: $(HANDOFF_LR)/dxb_lr/dxb_lr_virus.saif
+	@mkdir -p $(LR_TEST_OUT)
+	@sed -E 's/\(TC ([0-9]+)\)/(TC \10)/g' $< > $(LR_TEST_OUT)/virus_toggles_x10.saif
+	$(call own_expect_failure,$(call lr_handoff_check_activity,$(LR_TEST_OUT)/virus_toggles_x10.saif,$(LR_TEST_OUT)/activity),$\
+	  $(LR_TEST_OUT)/activity.log,over 0.2% apart)
+.PHONY: own-test-lr-activity
+
 
 # The hand-off SDC names the reference register of the port reference file
 lr-handoff-reference: $(foreach mode,$(MODES),$(HANDOFF_LR)/dxb_lr/dxb_lr_$(mode).sdc)

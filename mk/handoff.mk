@@ -95,7 +95,12 @@ handoff-test-sdc:
 
 # The top's SAIF, read alone, must annotate every pin of both final netlists
 # and give the power that the dump it came from gives, to the printed digit.
+# A level whose dump holds unknown values may be given a tolerance in
+# percent instead (HANDOFF_ACTIVITY_TOLERANCE_PCT), since the timer reads
+# X from a dump and from a SAIF differently.
 HANDOFF_ACTIVITY_SAIF ?= $(HANDOFF)/dxb/dxb_virus.saif
+HANDOFF_ACTIVITY_TOLERANCE_PCT ?=
+handoff_mw = $$(echo "$(1)" | sed -n 's/.* instances, \([0-9.]*\) mW .*/\1/p')
 
 handoff-check-activity: $(HANDOFF_ACTIVITY_SAIF) $(OWN_ACTIVITY)/dxb_virus.vcd $(OWN_MEMORY_VIEWS)
 	@mkdir -p $(HANDOFF_CHECK_OUT)/activity
@@ -103,9 +108,16 @@ handoff-check-activity: $(HANDOFF_ACTIVITY_SAIF) $(OWN_ACTIVITY)/dxb_virus.vcd $
 	@$(call own_block_power,$(HANDOFF_ACTIVITY_SAIF),$(HANDOFF_CHECK_OUT)/activity/saif.tsv)
 	@dump=$$(grep '^block power: .* mW' $(HANDOFF_CHECK_OUT)/activity/vcd.log); \
 	saif=$$(grep '^block power: .* mW' $(HANDOFF_CHECK_OUT)/activity/saif.log); \
-	if [ -z "$$dump" ] || [ "$${dump%%, in *}" != "$${saif%%, in *}" ]; then \
+	if [ -z "$$dump" ] || [ -z "$$saif" ]; then \
 	  echo "hand-off activity: FAIL: the dump gives '$${dump%%, in *}' and the SAIF '$${saif%%, in *}'"; exit 1; fi; \
-	echo "hand-off activity: the SAIF gives the dump's power: $${saif%%, in *}"
+	if [ -n "$(HANDOFF_ACTIVITY_TOLERANCE_PCT)" ]; then \
+	  $(PYTHON) -c 'import sys; d, s, t = map(float, sys.argv[1:]); sys.exit(abs(s - d) > t / 100 * d)' \
+	    $(call handoff_mw,$$dump) $(call handoff_mw,$$saif) $(HANDOFF_ACTIVITY_TOLERANCE_PCT) \
+	  || { echo "hand-off activity: FAIL: the dump gives '$${dump%%, in *}' and the SAIF '$${saif%%, in *}', over $(HANDOFF_ACTIVITY_TOLERANCE_PCT)% apart"; exit 1; }; \
+	  echo "hand-off activity: the SAIF gives the dump's power within $(HANDOFF_ACTIVITY_TOLERANCE_PCT)%: $${saif%%, in *} against $(call handoff_mw,$$dump) mW"; \
+	elif [ "$${dump%%, in *}" != "$${saif%%, in *}" ]; then \
+	  echo "hand-off activity: FAIL: the dump gives '$${dump%%, in *}' and the SAIF '$${saif%%, in *}'"; exit 1; \
+	else echo "hand-off activity: the SAIF gives the dump's power: $${saif%%, in *}"; fi
 
 # A SAIF of another scope annotates nothing.
 handoff-test-activity:
