@@ -35,7 +35,14 @@ MACRO_LEFS_dxb_lr = $(PLATFORM)/lef/fakeram7_2048x39.lef build/dxb_slice/abstrac
 BLOCK_GDS_dxb_lr = build/dxb_slice/$(LAST_dxb_slice)/dxb_slice.gds
 SPARE_BLOCK_GDS_dxb_lr = $(BLOCK_GDS_dxb_lr)
 gds-dxb_lr: build/dxb_lr/$(LAST_dxb_lr)/dxb_lr.gds
-PICTURE_WIDTH_dxb_lr := 1600
+# At 2400 pixels, 0.21 um to a pixel as dxb's picture has it, the top's
+# standard cells are drawn; at 1600 they were left out.
+PICTURE_WIDTH_dxb_lr := 2400
+# The threshold picture draws each slice with the slice's own cells
+THRESHOLD_BLOCKS_dxb_lr = dxb_slice build/dxb_slice/$(LAST_dxb_slice)/threshold_boxes.txt
+runs/pictures/dxb_lr_thresholds.png: runs/pictures/dxb_slice_thresholds.png
+picture-lr: runs/pictures/dxb_lr.png runs/pictures/dxb_lr_thresholds.png runs/pictures/dxb_lr_spares.png
+.PHONY: picture-lr
 
 # MEMORY POWER VIEW
 memory-views: build/views/fakeram7_2048x39.lib

@@ -76,7 +76,7 @@ lr-slvt-share:
 LR_TEST_OUT = $(LR_OWN_OUT)/tests
 LR_OWN_TESTS := own-test-lr-top own-test-lr-scan own-test-lr-memory-power own-test-lr-layout own-test-lr-unchained own-test-lr-spares \
   own-test-lr-flat-reference own-test-lr-port-registers own-test-lr-clock-slew-bar own-test-lr-targets \
-  own-test-lr-leakage own-test-vt-final-lr
+  own-test-lr-leakage own-test-vt-final-lr own-test-lr-activity
 
 lr-own-tests:
 	@failed=""; \
@@ -104,12 +104,14 @@ own-test-lr-top:
 	  --rail-limit $(OWN_IR_BLOCK_RAIL_PCT) --clock-limit $(OWN_IR_BLOCK_CLOCK_PCT) \
 	  --maps $(LR_TEST_OUT)/top_ir_block --report $(LR_TEST_OUT)/top_ir_block.txt,$(LR_TEST_OUT)/top_ir_block.log,must hold dxb_slice and dxb_lr)
 
-# dxb_lr's final netlist with the scan enable of the first scan flop in the
-# file tied low, so that the flop takes its data input in the middle of a
-# chain
+# dxb_lr's final netlist with the scan enable of the first chained scan flop
+# in the file tied low, so that the flop takes its data input in the middle
+# of a chain. The spare flops come first in the file, and theirs is tied
+# already.
 own-test-lr-scan:
 	@mkdir -p $(LR_TEST_OUT)
-	@sed "0,/\.SE(/s/\.SE([^)]*)/.SE(1'b0)/" $(lr_final).v > $(LR_TEST_OUT)/scan_enable_tied.v
+	@sed "0,/\.SE(\([^s]\|s[^p]\)/s/\.SE(\([^s]\|s[^p]\)[^)]*)/.SE(1'b0)/" $(lr_final).v > $(LR_TEST_OUT)/scan_enable_tied.v
+	@! cmp -s $(lr_final).v $(LR_TEST_OUT)/scan_enable_tied.v || { echo "$@: no scan enable was tied"; exit 1; }
 	$(call own_expect_failure,$(own_make) own-scan-dxb $(LR_OWN_SETTINGS) $(LR_KEEP) OWN_OUT=$(LR_TEST_OUT) \
 	  OWN_NETLIST_dxb=$(LR_TEST_OUT)/scan_enable_tied.v,$(LR_TEST_OUT)/scan.log,SCAN FAIL)
 

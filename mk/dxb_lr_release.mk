@@ -64,11 +64,13 @@ own-test-lr-clock-slew-bar:
 
 # RELEASE TARGETS
 # Sign-off's worst setup and hold at +20 and +9 ps, and power caps of
-# DXB-LR's own: the virus power of its final layout plus 0.1% (run r39).
+# DXB-LR's own: the virus power of its final layout plus 0.1% (run r39:
+# 132.77 mW from sign-off, 143.40 mW for the whole block, 35.7% and 32.6%
+# over release 1.5's 97.867 and 108.12 mW).
 LR_TARGET_SETUP_PS := 20
 LR_TARGET_HOLD_PS := 9
-LR_TARGET_POWER_MW := dxb_lr=0
-LR_TARGET_BLOCK_POWER_MW := 0
+LR_TARGET_POWER_MW := dxb_lr=132.903
+LR_TARGET_BLOCK_POWER_MW := 143.54
 
 # $(call lr_targets,SETUP_PS,POWER_MW,BLOCK_POWER_MW)
 lr_targets = $(PYTHON) scripts/own/release_targets.py --signoff build/signoff/dxb_lr \
