@@ -549,8 +549,9 @@ ci: ci-function-dxb_slice ci-function-dxb ci-flow equiv-dxb_slice ci-early-dxb_s
 # metal alone, and release 1.3's routed top, whose cells release 1.4 swaps
 # to higher thresholds, with the same slice views. Release 1.5 is checked
 # whole: both levels' final layouts, netlists, parasitics, GDS and views,
-# which every later release and speed grade must leave as they are, and
-# release 2.0 likewise for both grade 2 levels. The slice's views of
+# which every later release and speed grade must leave as they are,
+# release 2.0 likewise for both grade 2 levels, and release 3.0 for DXB-LR's
+# top. The slice's views of
 # releases 1.0 and 1.2 each stand in a folder of their own.
 RELEASED_SLICE_FILES := $(addprefix $(RELEASED_VIEWS)/,dxb_slice.gds dxb_slice.v \
   $(foreach corner,$(CORNERS),dxb_slice_$(corner).spef) $(foreach mode,$(MODES),dxb_slice_$(mode).sdc)) \
@@ -567,6 +568,9 @@ RELEASE_1_4 := $(foreach level,$(LEVELS),$(addprefix build/$(level)/$(THRESHOLD_
   $(call views,dxb_slice)
 RELEASE_1_5 := $(foreach level,$(LEVELS),$(addprefix build/$(level)/$(LAST_$(level))/$(level).,def v spef gds) $(call views,$(level)))
 RELEASE_2_0 := $(foreach level,$(G2_LEVELS),$(addprefix build/$(level)/$(LAST_$(level))/$(level).,def v spef gds) $(call views,$(level)))
+# DXB-LR's top is set up after this file (mk/dxb_lr.mk), so its list is
+# expanded at the second expansion.
+RELEASE_3_0 = $(foreach level,$(LR_LEVELS),$(addprefix build/$(level)/$(LAST_$(level))/$(level).,def v spef gds) $(call views,$(level)))
 RELEASE_1_0_SUMS ?= release/1.0/SHA256SUMS
 RELEASE_1_1_SUMS ?= release/1.1/SHA256SUMS
 RELEASE_1_2_SUMS ?= release/1.2/SHA256SUMS
@@ -574,6 +578,7 @@ RELEASE_1_3_SUMS ?= release/1.3/SHA256SUMS
 RELEASE_1_4_SUMS ?= release/1.4/SHA256SUMS
 RELEASE_1_5_SUMS ?= release/1.5/SHA256SUMS
 RELEASE_2_0_SUMS ?= release/2.0/SHA256SUMS
+RELEASE_3_0_SUMS ?= release/3.0/SHA256SUMS
 
 $(RELEASED_VIEWS)/dxb_slice.gds: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.gds ; @mkdir -p $(@D) && cp $< $@
 $(RELEASED_VIEWS)/dxb_slice.v: build/dxb_slice/$(RELEASED_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
@@ -582,7 +587,7 @@ $(SPARE_SLICE_VIEWS)/dxb_slice.gds: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice
 $(SPARE_SLICE_VIEWS)/dxb_slice.v: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.v ; @mkdir -p $(@D) && cp $< $@
 $(SPARE_SLICE_VIEWS)/dxb_slice_%.spef: build/dxb_slice/$(SPARE_dxb_slice)/dxb_slice.spef ; @mkdir -p $(@D) && cp $< $@
 
-release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5) $(RELEASE_2_0))
+release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3) $(RELEASE_1_4) $(RELEASE_1_5) $(RELEASE_2_0)) $$(RELEASE_3_0)
 	@sha256sum --check --strict $(RELEASE_1_0_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_1_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_2_SUMS)
@@ -590,7 +595,8 @@ release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3
 	@sha256sum --check --strict $(RELEASE_1_4_SUMS)
 	@sha256sum --check --strict $(RELEASE_1_5_SUMS)
 	@sha256sum --check --strict $(RELEASE_2_0_SUMS)
-	@echo "releases: the slice's views and the top's starts are those of releases 1.0, 1.1, 1.2, 1.3 and 1.4, both levels' layouts and views those of release 1.5, and both grade 2 levels' those of release 2.0"
+	@sha256sum --check --strict $(RELEASE_3_0_SUMS)
+	@echo "releases: the slice's views and the top's starts are those of releases 1.0, 1.1, 1.2, 1.3 and 1.4, both levels' layouts and views those of release 1.5, both grade 2 levels' those of release 2.0, and DXB-LR's top's those of release 3.0"
 
 .PHONY: release-check
 

@@ -602,13 +602,14 @@ own-test-clock-slew:
 	  OWN_CLOCK_SDC_dxb_slice_func=tests/cases/own/clock_slew/func.sdc,$(OWN_TEST_OUT)/clock_slew.log,pins over the limit)
 
 # RELEASED STARTS AND PATCH
-# Each release list with one hash changed (releases 1.0, 1.1 and 1.5), and a
+# Each release list with one hash changed (releases 1.0, 1.1, 1.5, 2.0 and 3.0), and a
 # patch that names a register the netlists lack.
 own-test-release-start:
 	$(call own_expect_failure,$(own_make) release-check RELEASE_1_0_SUMS=tests/cases/eco/release_1_0_changed.sha256,$(OWN_TEST_OUT)/release_1_0_start.log,FAILED)
 	$(call own_expect_failure,$(own_make) release-check RELEASE_1_1_SUMS=tests/cases/eco/release_1_1_changed.sha256,$(OWN_TEST_OUT)/release_1_1_start.log,FAILED)
 	$(call own_expect_failure,$(own_make) release-check RELEASE_1_5_SUMS=tests/cases/eco/release_1_5_changed.sha256,$(OWN_TEST_OUT)/release_1_5.log,FAILED)
 	$(call own_expect_failure,$(own_make) release-check RELEASE_2_0_SUMS=tests/cases/eco/release_2_0_changed.sha256,$(OWN_TEST_OUT)/release_2_0.log,FAILED)
+	$(call own_expect_failure,$(own_make) release-check RELEASE_3_0_SUMS=tests/cases/eco/release_3_0_changed.sha256,$(OWN_TEST_OUT)/release_3_0.log,FAILED)
 
 own-test-patch-cones: build/dxb/patch/dxb.odb
 	$(call own_expect_failure,$(PYTHON) scripts/eco/patch_cones.py --top dxb --netlist $(PATCH_NETLIST_dxb) \
