@@ -31,13 +31,16 @@ $(HANDOFF_LR)/slice_views.sha256: $(HANDOFF_LR_SLICE_FILES)
 	@echo "slice views: $$(wc -l < $@) files of release 1.5's slice, named by hash in $@"
 
 # VIRUS ACTIVITY
+# The slice copies' activity under dxb_lr stands beside the top's, apart from
+# the slice's release 1.5 files, whose grade 1 activity names it would
+# otherwise take.
 HANDOFF_LR_ACTIVITY := $(HANDOFF_LR)/dxb_lr/dxb_lr_virus.saif \
-  $(foreach copy,0 1 2 3,$(HANDOFF_LR)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif)
+  $(foreach copy,0 1 2 3,$(HANDOFF_LR)/dxb_lr/dxb_slice_virus_u_slice$(copy).saif)
 
 $(HANDOFF_LR_ACTIVITY) &: $(LR_ACTIVITY) scripts/vcd_to_saif.py
-	@mkdir -p $(HANDOFF_LR)/dxb_lr $(HANDOFF_LR)/dxb_slice
+	@mkdir -p $(HANDOFF_LR)/dxb_lr
 	$(PYTHON) scripts/vcd_to_saif.py $< --scope dxb_tb.dut=$(HANDOFF_LR)/dxb_lr/dxb_lr_virus.saif --design dxb_tb.dut=dxb_lr \
-	  $(foreach copy,0 1 2 3,--scope dxb_tb.dut.u_slice$(copy)=$(HANDOFF_LR)/dxb_slice/dxb_slice_virus_u_slice$(copy).saif \
+	  $(foreach copy,0 1 2 3,--scope dxb_tb.dut.u_slice$(copy)=$(HANDOFF_LR)/dxb_lr/dxb_slice_virus_u_slice$(copy).saif \
 	  --design dxb_tb.dut.u_slice$(copy)=dxb_slice)
 
 # CHECKS
