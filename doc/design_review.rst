@@ -393,3 +393,40 @@ The long-reach derivative DXB-LR was reviewed as it was first proposed: a top ``
      - The layout check on ``dxb_lr``'s final layout against its ratio (2.7171:1 against 2.72:1), channels, keep-out, edges and layers (run r37); the die-area goal of the frozen outline, 92,942 um2, for the locked limits
 
 Three minor findings were taken up as well. The memory power estimate was corrected from 6.0 to 6.7 mW per 2048 x 39 memory. The released floorplan puts the clock, reset and test pins at half the die's width, which on DXB-LR lies over slices 1 and 3, so they stand at the slice block's middle channel. With the reads at fixed steps, memories 6 and 7 cannot write at steps ``k`` and ``k + 1`` as the others do, since the next frame's drain overwrites their pair register first, so the specification gives each memory's four steps with back-to-back frames.
+
+Review of DXB-LR's closure
+--------------------------
+
+DXB-LR's closure was reviewed as it was first proposed, after the derivative had landed at its freeze (runs r37 and r38): the composite output registers moved into the east strip by a placement region, the tree rebuilt near memories 4 and 5, spares and decap after ``final`` as grade 2 has them, release 1.4's threshold stages for 40% less leakage of the top's own cells than r37's, hand-off views and release 3.0. The change was fixed as each row states. Its rows are marked 11.n. Run r39 is the working build of the closure, run r40 its release run from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 11.1
+     - The threshold stages found the memories by a master-name pattern for ``fakeram_`` and ``fakeregfile_``, which ``fakeram7_2048x39`` does not match, so on ``dxb_lr`` no memory pin would take the 50 ps memory margin, with nothing to say so. The leakage script's memory pattern stopped on the same master, and the top's port margin named ``dxb`` alone.
+     - Serious
+     - One pattern matches every kit memory that the project uses (``fakeram_``, ``fakeregfile_`` and ``fakeram7_``) in the threshold stages and the leakage script, and the port margin names ``dxb`` and ``dxb_lr``, in one change of those stage inputs, which landed after ``make release-check`` passed on it: grade 1's and grade 2's threshold stages ran again and every release equalled its hashes (run r39).
+     - ``make lr-vt-memories``: the swap log counts all eight 2048 x 39 memories under the memory margin, 4,414 cells on their paths (run r39). ``own-test-vt-final-lr``: a swap log that counts no memory fails, and ``vt_final`` given ``rebuffer3329``, a buffer into memory 1's write data, swapped SLVT to RVT fails at +32.7 ps, under the memory margin. The leakage report of ``dxb_lr`` runs to its end; the script before the change stopped on the 2048 x 39 memories (run r39)
+   * - 11.2
+     - ``dxb_lr``'s mode constraints took every port budget from the register at the mean clock arrival. The threshold stages read the constraints again at their start, flop swaps change clock-pin loads, and the register move, the tree change and the spares all move the mean, so each stage, sign-off and the hand-off SDC could pick another register, as grade 2's pick moved between ``vt_swap`` and ``vt_final`` (row 9.3).
+     - Serious
+     - ``constraints/dxb_lr/port_reference.tcl`` names ``u_rounding.g_pair[6].pair[50]$_DFF_P_/CLK``, the top's register nearest the mean arrival of its own registers at SS in func on ``spare_final`` (row 9.3's rule, ``make lr-port-reference``). The three mode constraints take it when a session sets it: the threshold stages, flat timing and the hand-off SDC. Sign-off keeps its own pick.
+     - Flat timing of the whole block against the named register in every mode at SS and FF: +25.0 and +11.3 ps, the reference +0.02 ps from the mean of the top's 2,601 registers and +9.19 ps from that of all 18,637 at SS (run r39). ``own-test-lr-flat-reference`` fails on a register that the top lacks; ``make lr-handoff-reference`` finds the pin in every mode's hand-off SDC
+   * - 11.3
+     - A placement region that holds only the output registers is the mechanism that failed in r37: the fences kept the clock and repair buffers out, and the clock transition reached 124 ps and setup -394.6 ps. A region in the 9 um strip would push out the port buffers, the strip's leaf buffer, hold buffers, spares and decap.
+     - Serious
+     - No region. Global placement starts with the 74 composite output registers placed by script in the strip row nearest each pin, a gap left east of each, and fixed; the placement stage puts each register's inverter and buffers into that gap and fixes them after legalizing (``flow/dxb_lr/port_registers.tcl``). The rest of the strip holds the leaf buffers, hold buffers, spares and decap. The flow's half-period budget on the static BIST enable, which no sign-off mode times, became a quarter period, since that path alone read -395.5 ps at global placement once the registers stood 250 um from the pin.
+     - ``make lr-port-registers`` on the final layout at SS and FF, per bit, held to 30 um: 4.12 to 6.08 um from register to pin (89.71 to 255.92 um on r37's layout), clock-to-out spread 51.1 ps at SS and 20.7 ps at FF (161.6 and 73.3 ps), clock transition at the registers 32.5 ps at SS from five strip leaves, a spare cell within 29.8 um of every register (run r39); its bad input, the layout before placement, fails
+   * - 11.4
+     - "40% below r37's leakage" rested on a figure that no report held, and r37's final netlist cannot be rebuilt from the release commit once the registers and the tree change.
+     - Serious
+     - The top's own standard-cell leakage of r37's layout was measured with the mended script on run r38's clean build of 8a69d08, which equals r37 by its hashes: 294.44 uW at SS, SLVT 248.43 uW, committed with its run (``runs/reports/dxb_lr_leakage_r37.txt``, run r39). ``make lr-leakage`` holds ``vt_final`` to at least 40% below it and reports it against the same build's ``spare_final``, by threshold and unit.
+     - ``make lr-leakage``: 98.17 uW at SS, 66.7% below r37's layout and 61.3% below the same build's ``spare_final`` (253.40 uW), runs r39 and r40; ``own-test-lr-leakage`` holds ``spare_final`` to the same target and fails at 13.9%
+
+Three minor findings were taken up as well. Sign-off's configuration of ``dxb_lr`` names ``vt_final``'s DEF and GDS, and the recorded figures were taken again on that layout before the release run (``signoff run --record``, run r39: setup +39.0 ps, hold +12.5 ps, cell area 2,165.7 um2). The clock stage hangs each memory's clock buffer on the net one level above the nearest register leaf, and moving the output registers east did not change that net's level for memories 4 and 5, whose clock pins stand at the north end of the memory row (y = 173.9 um) while the composite pins stand in the south half of the east edge (y = 21.1 to 105.5 um). ``dxb_lr`` has a clock stage of its own with a tree rule: a memory whose nearest register leaf lies over 20 um from its clock pins gets its buffer midway between that leaf's driver and its pins, on the same net, and every net that takes memory buffers has its driver sized for them at the clock stage. The ECO stage's driver step-up then finds nothing to do, and memories 4 and 5's buffer inputs read 46.0 and 45.8 ps at SS (51.15 ps in r37 after the step-up). About 1% spares and every cell within 40 um of a cluster could not both hold over four memory channels and the strip; the distance governs, and the share is reported: 32 clusters of 352 cells, 2.25% of the top's cells, every cell within 38.2 um (run r39).

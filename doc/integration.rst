@@ -1,36 +1,48 @@
 Blenheim-DXB integration notes
 ==============================
 
-Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12. Release 2.0 adds a second speed grade at 1.2 GHz, signed off in its release run r36 (Release 2.0 below), and grade 1 stays release 1.5 byte for byte.
+Blenheim-DXB is delivered as one hard macro, ``dxb``, with its four slices and 36 memories inside. A head-end chip places two copies, one for each group of 16 remotes. These notes cover what the chip needs to place, connect, time and test it. The behaviour at the ports is in the Blenheim-DXB interface document. Release 1.5 (commit 2ca2e49) adds second feeds to supply rails of the top that were fed from one end (Release 1.5 below). It is signed off in run r31, its release run, and its figures come from that run. Release 1.4 (commit 913e8e0), which swaps standard cells to higher thresholds to save leakage, was signed off in run r29, release 1.3 (commit 590eb1a), which adds a configuration lock made from spare cells by metal alone, in run r27, release 1.2 (commit 1da3a68), which adds spare cells and decap, in run r23, release 1.1 (commit ec551ac), which adds remote mute, in run r20, and release 1.0 (commit a3ed9ee) in run r12. Release 2.0 adds a second speed grade at 1.2 GHz, signed off in its release run r36 (Release 2.0 below), and grade 1 stays release 1.5 byte for byte. Release 3.0 adds DXB-LR, a long-reach top ``dxb_lr`` of its own, signed off in its release run r40 (Release 3.0: DXB-LR below); ``dxb`` and both grades stay as released.
 
-DXB-LR
-------
+Release 3.0: DXB-LR
+-------------------
 
-DXB-LR is the long-reach derivative of grade 1, for remotes up to about 1.5 km of fibre away. Its top, ``dxb_lr``, delays each remote by 0 to 1023 samples (7.70 us at 132.8 MS/s), where ``dxb`` gives 0 to 255 samples (1.92 us, about 380 m). It runs ``clk_core`` at 1.0625 GHz around four copies of release 1.5's slice, which is not laid out again (Blenheim-DXB specification, Long-reach derivative DXB-LR).
+DXB-LR is the long-reach derivative of grade 1, for remotes up to about 1.5 km of fibre away. Its top, ``dxb_lr``, delays each remote by 0 to 1023 samples (7.70 us at 132.8 MS/s), where ``dxb`` gives 0 to 255 samples (1.92 us, about 380 m). It runs ``clk_core`` at 1.0625 GHz around four copies of release 1.5's slice, which is not laid out again (Blenheim-DXB specification, Long-reach derivative DXB-LR). These notes are revision 3.0 and apply to release 3.0 of ``dxb_lr``, signed off in run r40 from a clean checkout; its working build, run r39, gave the same layout byte for byte. Where a figure below names run r39, the release run gave the same.
 
-DXB-LR is not yet released. Its first routed pass (run r37) gave ``SIGNOFF PASS`` and passed the project's own checks, and its RTL and outline are frozen there. Closure to the release bars, the hand-off views and release 3.0 follow, and no figure in the rest of these notes applies to it. From run r37:
+Choosing dxb or dxb_lr
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - ``dxb_lr``
-   * - Setup and hold in sign-off, every mode and corner
-     - +72.3 ps and +11.9 ps
-   * - Flat setup and hold, whole block
-     - +25.0 ps and +11.3 ps
-   * - Clock skew through the hierarchy, SS and FF
-     - 47.3 ps and 32.5 ps
-   * - Port registers from the mean clock arrival, SS
-     - 20.0 ps
-   * - Power under the virus run, TT
-     - 132.7 mW, an estimate (6.7 mW per 2048 x 39 memory)
-   * - Static IR drop, whole block at 1.25 times the virus power
-     - 1.005% VDD, 1.041% VSS, estimates
-   * - Standard cells of the top
-     - 14,728 on the final layout
-   * - SLVT share of the top
-     - 11.79%
+   * -
+     - ``dxb`` (release 1.5)
+     - ``dxb_lr`` (release 3.0)
+   * - Delay per remote
+     - 0 to 255 samples, 1.92 us, about 380 m of fibre
+     - 0 to 1023 samples, 7.70 us, about 1.5 km
+   * - Delay field of the delay write
+     - ``P[19:12]``
+     - ``P[21:12]``
+   * - Memory test, ``bist_done`` rises at
+     - edge ``b + 2563``
+     - edge ``b + 20483``
+   * - Outline
+     - 288.36 x 192.24 um (1.5:1), 55,434.3 um2
+     - 502.524 x 184.950 um (2.72:1), 92,941.8 um2
+   * - Clock, reset and test pins
+     - north edge, middle
+     - south edge, slice block's middle channel, about x = 144 um
+   * - Virus power at TT, sign-off / whole block (estimates)
+     - 97.867 / 108.12 mW (run r31)
+     - 132.77 / 143.40 mW (run r39), 35.7% / 32.6% more
+   * - Standard-cell leakage at SS, whole block / top's own cells
+     - 879.9 / 46.6 uW (run r31)
+     - 931.5 / 98.2 uW (run r39)
+   * - Composite clock-to-out spread across the bus, SS / FF
+     - not specified by release 1.5
+     - 51.1 / 20.7 ps (run r39)
+
+A chip takes ``dxb_lr`` only where a remote lies beyond ``dxb``'s 255 samples. It needs a slot of its own, its clock and reset brought to the south edge, and a controller that sends the delay in 10 bits and waits for the longer memory test.
 
 Changes for the chip
 ~~~~~~~~~~~~~~~~~~~~
@@ -68,16 +80,75 @@ DXB-LR does not fit ``dxb``'s slot. Its outline is 502.524 x 184.950 um (2.72:1,
    * - ``s_axis_car_*``
      - West, within the band between the slice rows
    * - ``m_axis_cmp_*``
-     - East, over the memory row's height
+     - East, from y = 21.1 to 105.5 um
    * - ``clk_core``, ``rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_en``, ``bist_done``, ``bist_fail``
      - South, in the slice block's middle channel at about x = 144 um
 
-On ``dxb`` the clock and reset enter at the middle of the north edge, so a chip that takes ``dxb_lr`` must bring them to the south edge. The monitor keep-out stands at one third of the width and half the height, and the bumps follow ``dxb``'s 50 um grid on M9 with the four around the monitor left out. The bump list is ``signoff/dxb_lr.bumps.toml``, 36 bumps.
+On ``dxb`` the clock and reset enter at the middle of the north edge, so a chip that takes ``dxb_lr`` must bring them to the south edge. The monitor keep-out stands at one third of the width and half the height, and the bumps follow ``dxb``'s 50 um grid on M9 with the four around the monitor left out. The bump list is ``signoff/dxb_lr.bumps.toml``, 36 bumps. The LEF in the hand-off gives the pins' exact places.
 
-Views of the first pass
-~~~~~~~~~~~~~~~~~~~~~~~
+Budgets and the reference register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first pass builds the final layout, netlist and parasitics of ``dxb_lr`` and its GDS with release 1.5's slice merged in, in ``build/dxb_lr/final/``. It writes no hand-off views, so the LEF, the Liberty views, the SDCs and the virus activity follow with release 3.0. The slice's own views are release 1.5's.
+The port budgets are ``dxb``'s: 375 ps of input delay on the carrier inputs and 470 ps of output delay on the composite outputs, each counted from the clock edge at the reference register, and half the period on the test and BIST pins in func and bist. In ``dxb_lr``'s hand-off SDCs every budget counts from one register's clock pin, ``u_rounding.g_pair[6].pair[50]$_DFF_P_/CLK`` (``constraints/dxb_lr/port_reference.tcl``), the top's register nearest the mean clock arrival of its own registers at SS in func on the layout after the spares (Blenheim-DXB specification, Port reference). At SS in func its clock arrives 531.61 ps after ``clk_core`` at the pin, +0.02 ps from the mean of the top's 2,601 registers and +9.19 ps from that of all 18,637 registers of the block; at FF 290.24 ps, +1.74 and +8.06 ps (run r39). The chip's clock tree should balance ``clk_core`` at the pin against that arrival. Sign-off counts its own budgets from the register nearest the mean, and the hand-off SDC gives the same slack as the mode's own constraints at SS and FF in every mode (run r39). The port registers lie within 21.9 ps of the mean arrival at SS, against 47.1 ps.
+
+Composite outputs
+~~~~~~~~~~~~~~~~~
+
+Each ``m_axis_cmp_*`` bit leaves its own register, which stands 4.1 to 6.1 um from its pin with its output inverter and buffers between them, all at SLVT. The clock-to-out at the pin, from ``clk_core``'s edge at its pin with the clock tree's latency, spans the bus as below (func, ``make lr-port-registers``, run r39). The serializers that take the composite should budget for the spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest bit
+     - Latest bit
+     - Spread
+   * - SS, late arrival
+     - 695.3 ps
+     - 746.4 ps
+     - 51.1 ps
+   * - FF, early arrival
+     - 331.7 ps
+     - 352.4 ps
+     - 20.7 ps
+
+The first pass, with the registers 90 to 256 um from their pins, spread 161.6 ps at SS and 73.3 ps at FF.
+
+Timing, power, leakage and IR
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dxb_lr``, run r39
+   * - Setup and hold in sign-off, every mode, SS, TT and FF
+     - +39.0 ps (delay memory addressing, SS) and +12.5 ps (composite register scan input, FF)
+   * - Flat setup and hold, whole block, against the reference register
+     - +25.0 ps and +11.3 ps
+   * - Clock skew through the hierarchy, SS and FF
+     - 54.9 ps and 42.5 ps
+   * - Clock transition, every clock-network pin
+     - 51.6 ps at SS inside the slices; 48.7 ps at the top's own cells
+   * - Power under the virus run, TT
+     - 132.77 mW in sign-off, 143.40 mW for the whole block, estimates with 6.7 mW per 2048 x 39 memory
+   * - Standard-cell leakage at SS
+     - 98.17 uW of the top's own cells, 66.7% below the first pass; 931.47 uW for the whole block
+   * - Static IR drop, whole block at 1.25 times the virus power
+     - 1.006% VDD, 1.042% VSS; 0.785% and 0.590% at the top's own clock cells (estimates)
+   * - Static IR drop, top's share at the virus power, sign-off
+     - 0.893% VDD, 0.998% VSS (estimates)
+   * - Rail pieces with a clock cell
+     - 0.484 mV along at most, none fed from one end
+   * - Standard cells of the top
+     - 15,977 on the final layout, 2.43% SLVT, 352 of them spares in 32 clusters
+
+Views
+~~~~~
+
+``make handoff-lr`` writes ``build/handoff_lr/``: ``dxb_lr``'s GDS with release 1.5's slice layout merged in, its LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, an SDC for each mode that reads alone, and the virus activity as a SAIF for the top and for each slice copy, all in ``dxb_lr/``. The slice's files that the views take are release 1.5's, copied into ``dxb_slice/`` and named with their hashes in ``slice_views.sha256``; ``make release-check`` holds them to release 1.5's list. DXB-LR is a new top with masks of its own, so it carries no list of the masks that changed against ``dxb``.
+
+Flat timing of the whole block against the release's bars runs before the views are written, and two checks read them back. Each hand-off SDC, read alone with the hand-off netlist, Liberty and SPEF, gives the slack of the mode's own constraints at SS and FF to 0.01 ps and names the reference register. The SAIF, read alone, annotates every pin and gives the dump's power within 0.2%: 143.18 against 143.40 mW. ``dxb_lr`` does not clear its delay memories, so in the gate-level virus run 4,114 nets carry unknown values for 75% of the window, which the timer reads from a dump and from a SAIF differently; with those values taken as 0, both give 143.37 mW (run r39).
 
 Release 2.0
 -----------

@@ -728,7 +728,21 @@ The first routed pass met every target (run r37): ``SIGNOFF PASS`` with +72.3 ps
 Freeze of DXB-LR
 ^^^^^^^^^^^^^^^^
 
-The RTL of ``dxb_lr`` and its outline of 502.524 x 184.950 um are frozen at commit 003de17, after the routed pass of run r37 met setup and hold in sign-off in every mode and corner with 11.79% SLVT. The die area is 92,941.8 um2 and the final layout's utilization 67.2%. A later change to its RTL needs a reason from a report, a review or a failing test. Closure to the release bars, the hand-off views and release 3.0 follow.
+The RTL of ``dxb_lr`` and its outline of 502.524 x 184.950 um are frozen at commit 003de17, after the routed pass of run r37 met setup and hold in sign-off in every mode and corner with 11.79% SLVT. The die area is 92,941.8 um2 and the final layout's utilization 67.2%. A later change to its RTL needs a reason from a report, a review or a failing test. Closure to the release bars changed neither.
+
+DXB-LR closure stages
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 lays out ``dxb_lr`` with the production stages that every released level has, after the stages of the first pass, and holds it to the margins of the released levels (Threshold stages and release margins). The RTL and outline stay as frozen; no RTL change was needed.
+
+- Composite output registers. The 74 registers that drive ``m_axis_cmp_*`` stand in the egress strip, each in the row nearest its pin, with its output inverter and buffers beside it. Global placement starts with the registers placed by script and fixed; the placement stage puts the inverter and buffers into the gap left east of each register and fixes them after legalizing. No placement region marks the strip, which also holds the tree's leaves, the repair and hold buffers, spares and decap (Blenheim-DXB design review, row 11.3). The composite pins stand in the south half of the east edge (y = 21.1 to 105.5 um), and the registers lie 4.1 to 6.1 um from them. The flow's budget for the static BIST enable, which sign-off holds constant in every mode, is a quarter period, so that its wire to the registers is buffered without drawing the repair from sign-off's paths.
+- Clock tree at memories 4 and 5. Each memory's clock buffer joins the net one level above the register leaf nearest its clock pins. Memories 4 and 5 stand east of every register leaf, 50 to 61 um from the nearest, so their buffers stand midway between that leaf's driver and their pins, on the same net, and each net that takes memory buffers has its driver sized for them in the clock stage. The ECO stage's driver step-up finds nothing to do.
+- Spares and decap. Stages ``spare`` and ``spare_final`` follow ``final`` with release 1.2's rules: a cluster of eleven spare kinds within 40 um of every placed cell, the memory channels and the strip included, the spare flops off the chains with every input tied, and decap largest first in the free sites, none in the keep-out. The distance governs and the share is reported: 32 clusters, 2.25% of the top's cells (run r39).
+- Port reference. ``constraints/dxb_lr/port_reference.tcl`` names the top's register nearest the mean clock arrival of its own registers at SS in func on ``spare_final`` (row 9.3's rule), kept by name. The mode constraints, the threshold stages, flat timing and the hand-off SDC count the port budgets from it; sign-off keeps its own pick (Port reference; Blenheim-DXB design review, row 11.2).
+- Threshold stages. ``vt_swap`` and ``vt_final`` follow ``spare_final`` with release 1.4's rule in every batch: 25 ps of setup, 50 ps on paths from or to a memory and between a port and its first register, 9 ps of hold, transition, capacitance and fanout, every mode at SS, TT and FF, the clock network left out. All eight 2048 x 39 memories take the memory margin (row 11.1). The cells between each composite register and its pin go to SLVT first and keep it, which holds the clock-to-out spread across the bus to 51.1 ps at SS. The slices are release 1.5's swapped views and are not swapped again.
+- Release margins. Sign-off setup of at least +20 ps and hold of at least +9 ps in every mode and corner, flat setup and hold of the whole block of at least +15 and +9 ps against the reference register, 55 ps of clock transition at every clock-network pin, the top's own standard-cell leakage at SS at least 40% below run r37's layout (294.44 uW; row 11.4), and power caps of the derivative's own, its release figures plus 0.1%.
+
+Run r39 built these stages and met every margin: sign-off setup +39.0 ps and hold +12.5 ps, flat +25.0 and +11.3 ps, 51.6 ps of clock transition (inside the slices, 48.7 ps at the top's own cells), the top's own leakage 98.17 uW at SS (66.7% below run r37's layout), 132.77 mW under the virus run at TT in sign-off and 143.40 mW for the whole block (35.7% and 32.6% over release 1.5's top), and 1.042% of drop on the worst rail of the whole block at 1.25 times the virus power.
 
 Power grid and IR drop
 ----------------------
@@ -811,3 +825,10 @@ Revision 3.0 adds the long-reach derivative DXB-LR (Long-reach derivative DXB-LR
 - The BIST length and limit, the watchdog and the fault runs are parameters of the bench.
 - ``dxb_lr`` has its own package and files for every unit that changes, and no file on a release list is edited.
 - The outline of about 2.72:1 is a requirement of DXB-LR's own, and 1.5:1 stays ``dxb``'s slot.
+
+Release 3.0 takes DXB-LR to the release margins with spares and decap, threshold stages, a named port reference, the composite output registers beside their pins and a tree rule for delay memories 4 and 5 (DXB-LR closure stages), and hands off its views. A review of the closure as first proposed found four faults, each now fixed (Blenheim-DXB design review, rows 11.1 to 11.4):
+
+- The threshold stages and the leakage report find every kit memory that the project uses, and the port margin covers ``dxb_lr``.
+- A named port reference, picked on the layout after the spares, serves the threshold stages, flat timing and the hand-off SDC.
+- The output registers are placed by script and fixed, with no placement region.
+- The leakage target counts from run r37's layout as measured on a clean rebuild of it, a figure committed with its run.

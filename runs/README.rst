@@ -492,3 +492,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 1
      - 0
      - 2,057
+   * - r39
+     - dxb_lr
+     - SIGNOFF PASS, DXB-LR's closure to release 3.0 (spares, threshold stages, composite registers at their pins), working build of 1ba455c
+     - +39.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 2,166
+   * - r40
+     - dxb_lr
+     - SIGNOFF PASS and ``--release``, release 3.0, clean checkout of 1ba455c, equal to r39
+     - +39.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 2,166

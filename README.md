@@ -4,7 +4,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 
 <img src="runs/pictures/dxb.png" width="480" alt="Routed top level: four slices, the band with the delay memories and the monitor keep-out">
 
-A long-reach derivative, DXB-LR (top `dxb_lr`), delays each remote by up to 1023 samples around four copies of release 1.5's slice; its first routed pass gave `SIGNOFF PASS` and froze its RTL and outline, and it is not released yet (DXB-LR below). The design is signed off in two speed grades. Release 2.0 adds grade 2, at 1.2 GHz, as levels `dxb_slice_g2` and `dxb_g2` of their own: from a clean checkout of commit fd3a503, `make signoff` gave `SIGNOFF PASS` on all four levels, every check of the project's own and every release bar of grade 2, and `signoff run --release` passed on both grade 2 levels (run r36, Release 2.0 below). Grade 1 is release 1.5 byte for byte. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
+Release 3.0 adds DXB-LR, a long-reach derivative with a top of its own, `dxb_lr`, which delays each remote by up to 1023 samples around four copies of release 1.5's slice: from a clean checkout of commit 1ba455c, `make signoff` gave `SIGNOFF PASS` on all five levels, every check of the project's own and every release bar of DXB-LR, and `signoff run --release` passed on `dxb_lr` (run r40, Release 3.0 below). The design is signed off in two speed grades. Release 2.0 adds grade 2, at 1.2 GHz, as levels `dxb_slice_g2` and `dxb_g2` of their own: from a clean checkout of commit fd3a503, `make signoff` gave `SIGNOFF PASS` on all four levels, every check of the project's own and every release bar of grade 2, and `signoff run --release` passed on both grade 2 levels (run r36, Release 2.0 below). Grade 1 is release 1.5 byte for byte. Release 1.5 adds second feeds to supply rails of the top that were fed from one end, as a change of VDD and VSS metal alone: no cell is added, removed, resized or moved, no signal wire changes and no function changes. Seventeen rail ends in the strip between delay memories 4 and 5 take a V2 to V4 stack that reaches a strap of their own net on M4, and the whole block's drop at delay memory 5's clock buffer, the worst figure of release 1.4, falls from 10.76 to 5.59 mV at 1.25 times the virus power. No IR figure rises, and every target of release 1.4 is still met. The slice's rail ends that would take a feed all face a memory, so the slice is release 1.4's byte for byte. From a clean checkout of commit 2ca2e49, `make signoff` gave `SIGNOFF PASS` from the `signoff` command on both levels, the frozen and equivalence checks included, and passed every check of the project's own; `make handoff` passed, and `signoff run --release` passed on both levels, with nothing in `signoff/pending` (run r31, Release 1.5 below). Release 1.5 is commit 2ca2e49, signed off in run r31. The commits after it record that run, let the rail survey print its trace of the memory 5 buffer's rail, and let the feed pictures, the two GDS comparisons, the LEF readers and the survey's reading of sign-off's pin voltages share code with the project's existing scripts in place of copies. After those, the working build gave the same feed DEF, survey tables, GDS reports and pictures as run r31, and the touched checks and their bad inputs passed. Release 1.4 is commit 913e8e0, signed off in run r29, release 1.3 is commit 590eb1a, signed off in run r27, release 1.2 is commit 1da3a68, signed off in run r23, release 1.1 is commit ec551ac, signed off in run r20, and release 1.0 is commit a3ed9ee, signed off in run r12.
 
 The RTL was frozen at commit e9bd79f (Blenheim-DXB specification, RTL freeze), with outlines of 126.36 x 63.18 um for the slice and 288.36 x 192.24 um for the top. Release 1.1 changed the top's RTL as an ECO (commit 724bc71) and kept both outlines, release 1.2 changed no RTL, release 1.3 changed the top's decoder (commit 500e1a8), and releases 1.4 and 1.5 changed no RTL.
 
@@ -50,32 +50,39 @@ Figures come from run r31 in `runs/`, the release run of release 1.5 from a clea
 
 The kit gives decap no Liberty view, so no capacitance is claimed for it, and the IR figures do not count it. The whole block holds 12% fewer cells than the estimate. The top's datapath is narrow and most of its storage is in the eight delay memories, so its first synthesis gave 6,560 cells of its own against the estimate of 14,000 (r01), and the slice came to 23,007 against 26,000.
 
-## DXB-LR: long-reach derivative, first pass
+## Release 3.0: DXB-LR, the long-reach derivative
 
-DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away: the same block at 1.0625 GHz with a per-remote delay of 0 to 1023 samples (7.70 us) in eight 2048 x 39 memories, around four copies of release 1.5's slice, which is not laid out again. Its top, `dxb_lr`, has its own RTL for the units that change (`rtl/lr/`, `rtl/dxb_lr.f`), constraints (`constraints/dxb_lr/`), settings (`flow/dxb_lr/`, `mk/dxb_lr.mk`) and sign-off configuration, and its own outline of 502.524 x 184.950 um (2.72:1), which the specification states with its reason (Blenheim-DXB specification, Long-reach derivative DXB-LR). At the ports it differs from release 1.5 in the delay field, packet bits `[21:12]`, and in the memory test, whose `bist_done` rises at edge `b + 20483` (Blenheim-DXB interface, Differences of dxb_lr). The testbench and model serve it through the define `DXB_LR`.
+DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away: the same block at 1.0625 GHz with a per-remote delay of 0 to 1023 samples (7.70 us) in eight 2048 x 39 memories, around four copies of release 1.5's slice, which is not laid out again. Its top, `dxb_lr`, has its own RTL for the units that change (`rtl/lr/`, `rtl/dxb_lr.f`), constraints (`constraints/dxb_lr/`), settings (`flow/dxb_lr/`, `mk/dxb_lr*.mk`) and sign-off configuration, and its own outline of 502.524 x 184.950 um (2.72:1), which the specification states with its reason (Blenheim-DXB specification, Long-reach derivative DXB-LR). At the ports it differs from release 1.5 in the delay field, packet bits `[21:12]`, and in the memory test, whose `bist_done` rises at edge `b + 20483` (Blenheim-DXB interface, Differences of dxb_lr). The testbench and model serve it through the define `DXB_LR`. Its first routed pass, run r37 on commit 003de17, froze its RTL and outline; run r38 rebuilt it from a clean checkout of 8a69d08 byte for byte.
 
-Its first routed pass is run r37, on the working build of commit 003de17, where its RTL and outline are frozen. `make signoff` now adds `dxb_lr` after both grades, and the release check holds every released level to its hashes: from a clean checkout of commit 8a69d08, `make signoff` passed in 73 min 55 s with `SIGNOFF PASS` on all five levels, and `dxb_lr`'s layouts equal r37's byte for byte (run r38), so the figures below hold for the checkout. Closure to the release bars, the hand-off views and release 3.0 follow.
+<img src="runs/pictures/dxb_lr.png" width="720" alt="Final layout of dxb_lr: four slices in the west, the band with the top's cells and the monitor keep-out, the eight delay memories in one row, and the composite output registers in the egress strip at the east edge">
 
-| Target | Limit | dxb_lr, run r37 |
-|---|---|---|
-| Setup slack, SS, every mode | >= 0 | +72.3 ps (sign-off) |
-| Hold slack, SS and FF, every mode | >= 0 | +11.9 ps (sign-off) |
-| Flat setup and hold, whole block | >= 0 | +25.0 ps and +11.3 ps |
-| Placed setup at SS, sign-off constraints | within 5% of the period | +26.5 ps, func and bist |
-| Clock skew through the hierarchy | <= 100 ps | 47.3 ps at SS, 32.5 ps at FF |
-| Clock transition, every clock pin | <= 60 ps | 51.6 ps at SS |
-| Port registers from the mean arrival | <= 47.1 ps | 20.0 ps |
-| SLVT share | <= 20% at the freeze | 11.79% |
-| Static IR, whole block, 1.25 times virus power | <= 3% | 1.005% VDD, 1.041% VSS (estimate) |
-| Static IR, top's share at virus power | <= 1.8% | 0.893% VDD, 0.997% VSS (estimate) |
-| IR at clock cells, virus power | top 1.2%, both levels 1.6% | 0.559%, 0.833% (estimate) |
-| Feed rule | <= 1 mV, no clock cell beyond a feed | 0.567 mV after the clock stage, 0.559 mV final |
-| Outline | 2.72:1 within 0.5%, channels <= 12 um | 502.524 x 184.950 um, 2.7171:1, channels 11.86 to 11.88 um, 92,941.8 um2 |
-| Cells of the top | about 13,000, ceiling 28,000 | 7,332 at synthesis, 14,728 placed and routed |
-| Throughput, latency | >= 28; L + 14 <= 64 | 56; L = 40 |
-| Coverage, mutants | >= 90%; >= 85% and 70% | 100% lines and branches; 96.7% and 90% |
-| Scan shift and BIST on the final netlist | pass | 20 chains pass; gate-level bench passes |
-| DRC, LVS, routing | pass | pass, 0 router violations |
+`runs/pictures/dxb_lr_thresholds.png` shows the cells by threshold and `runs/pictures/dxb_lr_spares.png` the spare clusters.
+
+Release 3.0 takes it to the margins of the released levels with the production stages that they have (Blenheim-DXB specification, DXB-LR closure stages): the 74 composite output registers placed by script beside their pins and fixed before the tree, with no placement region; a tree rule for delay memories 4 and 5, which stand east of every register leaf; spares and decap after `final`; release 1.4's threshold stages with the memory margin on all eight 2048 x 39 memories and the port budgets counted from a named reference register; and its hand-off views (`make handoff-lr`). The RTL and outline did not change. The closure's working build is run r39 on commit 1ba455c, and its release run r40 built the same commit from a clean checkout (`runs/r39-dxb-lr-release-3.0-working.rst`, `runs/r40-release-3.0.rst`). Grades 1 and 2 stay as released: `make release-check` found releases 1.0 to 2.0 equal to their hashes after the shared threshold and leakage scripts changed (design review row 11.1).
+
+| Target | Bar for release 3.0 | First pass, run r37 | Release 3.0, run r39 |
+|---|---|---|---|
+| Sign-off setup, SS, every mode | >= +20 ps | +72.3 ps | +39.0 ps (delay memory addressing) |
+| Sign-off hold, SS, TT and FF, every mode | >= +9 ps | +11.9 ps | +12.5 ps (composite register scan input, FF) |
+| Flat setup and hold, whole block, SS and FF, every mode | >= +15 and +9 ps against the named reference | +25.0 and +11.3 ps against the mean pick | +25.0 and +11.3 ps against `u_rounding.g_pair[6].pair[50]` |
+| Clock transition, every clock-network pin, SS, TT and FF | <= 55 ps (constraints 60 ps) | 51.6 ps | 51.6 ps inside the slices, 48.7 ps at the top's own cells; no ECO step-up |
+| Clock skew through the hierarchy | <= 100 ps | 47.3 ps SS, 32.5 ps FF | 54.9 ps SS, 42.5 ps FF |
+| Port registers from the mean arrival, func, SS | <= 47.1 ps | 20.0 ps | 21.9 ps |
+| Composite output registers to their pins | within 30 um; spread reported | 89.7 to 255.9 um; spread 161.6 ps SS, 73.3 ps FF | 4.1 to 6.1 um; spread 51.1 ps SS, 20.7 ps FF |
+| SLVT share | <= 20% | 11.79% | 2.43% |
+| Static IR, whole block, 1.25 times virus power | <= 3% per rail, <= 2% at clock cells | 1.005% VDD, 1.041% VSS | 1.006% VDD, 1.042% VSS; clock cells 1.006% (slice's), 0.785% (top's) |
+| Static IR, top's share at virus power (sign-off) | <= 1.8% | 0.893% VDD, 0.997% VSS | 0.893% VDD, 0.998% VSS |
+| IR at clock cells, virus power | top 1.2%, both levels 1.6% | 0.559%, 0.833% | 0.619%, 0.834% |
+| Feed rule, clock stage and final | <= 1 mV along, no clock cell beyond a feed | 0.567 / 0.559 mV | 0.516 / 0.484 mV |
+| Top's own standard-cell leakage, SS | >= 40% below r37's layout | 294.44 uW (measured in run r39 on r38's rebuild) | 98.17 uW, 66.7% below; 61.3% below the same build's `spare_final` |
+| Spares and decap | every cell within 40 um of a cluster; share reported | none | 32 clusters, 352 cells (2.25%), 38.2 um; 75,403 decap cells, 98.8% of the free sites |
+| Power under the virus run, TT | own caps: run r39 + 0.1% | 132.7 mW | 132.77 mW in sign-off, 143.40 mW whole block (35.7% and 32.6% over release 1.5's top) |
+| Die area | locked goal 92,942 um2 | 92,941.8 um2 | 92,941.8 um2, goal met in sign-off |
+| Sign-off | `SIGNOFF PASS`, and `--release` | pass, 32 checks | pass, 32 checks; `--release` in run r40 |
+| Scan shift, memory BIST with dxb_lr's fault runs, lock and mute on the final netlist | pass | pass | 20 chains, 32 spare flops off them; sign-off's gate-level bench passes all 12 runs on the final netlist |
+| Hand-off views | SDC read alone, activity read back | none | `make handoff-lr` passes; SAIF within 0.2% of the dump (143.18 against 143.40 mW) |
+
+Memory timing and power rest on the typical-only memory views and the power estimate of 6.7 mW per 2048 x 39, so timing on memory paths, IR and power figures are estimates. `make signoff` adds the release 3.0 steps of `dxb_lr` after both grades: sign-off, the project's own checks, the layout check, the SLVT share, the release targets, the 55 ps clock transition bar, the leakage target, the composite register report, the memory count of the threshold stages, the hand-off and every bad input of these checks (`mk/dxb_lr_checks.mk`, `mk/dxb_lr_release.mk`, `mk/dxb_lr_handoff.mk`).
 
 ## Release 2.0: speed grade 2
 
@@ -207,15 +214,20 @@ Release 1.0 is commit a3ed9ee. It closed the whole block's IR drop with each sli
 
 ## Open items
 
-DXB-LR (run r37):
+DXB-LR (runs r39 and r40):
 
-* The hand-off views of `dxb_lr` (LEF, Liberty per corner, SDC per mode, virus activity) are not built in this pass, and its die-area goal of 92,942 um2 is not yet in the locked limits.
-* The egress port registers stand 85 to 180 um from the composite pins, in the rows above and below the memory row, and the pair channels and the east strip hold little logic. Fences that held the logic there kept the clock and repair buffers out and broke timing (run r37), so the placer places freely.
-* Memories 4 and 5 have no register leaf of the clock tree nearby, and the ECO stage steps up the driver of their clock buffers' net to BUFx12; a change that moves registers may need it again.
-* The slices' clock arrival is fixed by release 1.5's views, and the whole block's skew is 47.3 ps; the top's tree is not balanced to the slices by any rule of its own.
-* Hold is +11.9 ps in sign-off and flat hold +11.3 ps, close to grade 1's release bar of +9 ps.
+* Hold is +12.5 ps in sign-off (the composite registers' own scan path in the strip, at FF) and flat hold +11.3 ps, within 3.5 ps of the +9 ps bar.
+* The composite clock-to-out spreads 51.1 ps across the bus at SS. The output inverters and buffers stay at SLVT through the threshold stages, which costs about 26 uW of the top's leakage at SS; the hold buffers that the outputs' zero hold budget needs, one or two a bit, make most of the rest.
+* The spares take 2.25% of the top's cells where about 1% was expected, since 40 um around four memory channels and the strip needs 32 clusters. The legalizer spread two clusters over about 30 um, in rows crowded by the channels' buffers.
+* The hand-off SAIF of `dxb_lr` is held to the dump's power within 0.2%, not to the printed digit as for both grades, since the gate-level virus run carries unknown values on 4,114 nets (delay memory words read before they are written) and the timer reads X from a dump and from a SAIF differently.
+* The tree rule puts the buffers of memories 4 and 5 midway to their leaf's driver. On the clock stage's placement estimates memory 5's clock pin reads 67.9 ps, over the 60 ps limit, which the routed layout brings to 45.9 ps at SS; the stage repairs on the estimates.
+* The flow gives the static BIST enable a quarter period, where the other test pins have half; sign-off holds it constant in every mode and times no path from it.
+* `dxb_lr`'s clock, floorplan, scan stitch, global and detailed placement stages run scripts of its own, copies of the common ones with their changes, since the common ones are inputs of released stages.
+* The slices' clock arrival is fixed by release 1.5's views, and the whole block's skew is 54.9 ps; the top's tree is not balanced to the slices by any rule of its own.
+* The flat setup depends on which register counts the port budgets, and sign-off's own sessions still pick at the mean, so sign-off's top figures and the hand-off SDC's can differ.
 * Each slice's BIST controller meets one fault kind in `dxb_lr`'s fault runs; the slices' other memories keep their recorded runs at `dxb`.
-* The scan bad input of `lr-own-tests` ties the first scan enable in the netlist's text, so it follows the netlist's order.
+* The bad inputs of the scan check edit the final netlist's text (the first chained scan enable, the first spare flop), so they follow the netlist's order, and the threshold stage's bad input names `rebuffer3329`, so both follow the layout.
+* CI runs `dxb_lr`'s function checks and its early check on a netlist synthesized with the release 1.0 slice's slow view, which it leaves in `build/dxb_lr/synth`; its layout and equivalence run in `make signoff` alone.
 
 Grade 2 (run r36):
 
@@ -259,13 +271,16 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks on both levels of each grade, each grade's slice through placement with its layout check, each grade's placed slice proved equal to the RTL, and sign-off's early checks on all four levels, then the same function checks of `dxb_lr` and its early check on its synthesized netlist. `.ci/run` calls it. |
 | `make handoff` | Both levels to GDS, with LEF, Liberty per corner, netlist, SPEF, SDC and the virus activity in `build/handoff/`, a check that each SDC read alone times like the constraints it was written from, and a check that the activity read back gives the dump's power |
-| `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share, the same for speed grade 2's two levels, and the same for DXB-LR's top |
+| `make signoff` | The released starts against their hashes, then everything from the checkout to GDS, the sign-off command on the slice and the top, the project's own checks, the layout targets on the final layouts and the SLVT share, the same for speed grade 2's two levels, and the same for DXB-LR's top with its release bars and hand-off |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, clock skew, clock transition at every corner, the whole block's IR drop, IR drop at clock cells, the spare clusters and decap of both levels, the leakage against release 1.3's, sign-off's slack and power against the release's own targets, the rail survey of the final layouts, the GDS against release 1.4's and every IR figure against release 1.4's |
 | `make leakage` | The standard cells' leakage at SS and TT, per level and for the whole block, by threshold and by unit, against release 1.3's; it fails unless the whole block's falls by 40% at SS |
 | `make clock-latency` | Clock arrival at every register and memory clock pin, per mode and corner, for the chip's clock tree |
 | `make g2-layouts`, `make path-families`, `make path-families-grade1` | Speed grade 2's levels through their threshold stages to GDS with their views, and the worst slack of each path family by stage, for grade 2 and for release 1.5's stages at 833.333 ps |
 | `make g2-own-checks`, `make g2-rail-survey`, `make g2-slvt-share`, `make g2-targets`, `make g2-clock-slew-bar`, `make g2-leakage` | Grade 2's own checks (scan shift, spares, flat timing against +15 and +9 ps, skew, clock transition, whole-block and clock-cell IR at 1.2 GHz), the feed rule on its clock-stage and final layouts with the clock stage's own power, its SLVT share against 20%, sign-off's setup, hold and power against its release targets, every clock pin against 55 ps, and its leakage against the layouts before the swaps (at least 30% less) and against release 1.5's |
-| `make lr-layouts`, `make lr-own-checks`, `make lr-slvt-share`, `make lr-own-tests` | DXB-LR's top to GDS, its own checks (scan shift, flat timing, skew, clock transition, whole-block and clock-cell IR, feed rule), its SLVT share against 20%, and the bad inputs of its checks |
+| `make lr-layouts`, `make lr-own-checks`, `make lr-slvt-share`, `make lr-own-tests` | DXB-LR's top through its threshold stages to GDS, its own checks (scan shift, spares, flat timing against the named reference at +15 and +9 ps, skew, clock transition, whole-block and clock-cell IR, feed rule), its SLVT share against 20%, and the bad inputs of its checks |
+| `make lr-targets`, `make lr-clock-slew-bar`, `make lr-leakage`, `make lr-port-registers`, `make lr-vt-memories`, `make lr-port-reference` | DXB-LR's release bars: sign-off's setup, hold and power against its targets, every clock pin against 55 ps, the top's own leakage at least 40% below run r37's (and against `spare_final`), the composite output registers within 30 um of their pins with the clock-to-out spread, the eight memories under the swap stage's memory margin, and the reference register's pick |
+| `make handoff-lr` | DXB-LR's views in `build/handoff_lr/`, after flat timing of the whole block, with the SDC, reference-pin and activity checks and the release 1.5 slice views named by hash |
+| `make picture-lr` | DXB-LR's layout, its cells by threshold and its spare clusters |
 | `make handoff-g2` | Grade 2's views of both levels in `build/handoff_g2/`, after flat timing of the whole block, with the same SDC and activity checks as `make handoff` |
 | `make release-check` | The slice's release 1.0 and 1.2 views, the top's release 1.0 to 1.3 starts, both levels' release 1.4 layouts with the slice's views, both levels' release 1.5 layouts, netlists, parasitics, GDS and views, and the same of both grade 2 levels, rebuilt, against `release/1.0/SHA256SUMS` to `release/1.5/SHA256SUMS` and `release/2.0/SHA256SUMS`; it runs first in `make signoff` |
 | `make clock-moves` | How far release 1.5's feeds moved each clock pin of the flat design against release 1.4 |
@@ -287,7 +302,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 |---|---|
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review table, integration notes |
 | `rtl/` | SystemVerilog of the common wrappers, the slice, the top and DXB-LR's units (`rtl/lr/`), with file lists `dxb_slice.f`, `dxb.f` and `dxb_lr.f` |
-| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts, of release 1.5 and of release 2.0's grade 2, and release 1.4's IR figures |
+| `release/` | The top's release 1.0 sources that release 1.1 replaced and release 1.1's decoder that release 1.3 replaced, their file lists, the hashes of the release 1.0 to 1.4 starts, of release 1.5, of release 2.0's grade 2 and of release 3.0's `dxb_lr`, and release 1.4's IR figures |
 | `macros/` | Behavioural models of the four SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC, for both speed grades |
