@@ -510,3 +510,12 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 2,166
+   * - r41
+     - dxb_lr
+     - SIGNOFF PASS on all five levels, clean checkout of 0d435b4 with release 3.0's hashes, equal to r39
+     - +39.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 2,166
