@@ -28,7 +28,7 @@ own-test-lr-flat-reference:
 LR_PORT_REGISTER_MAX_UM := 30
 LR_PORT_REGISTER_OUT = $(LR_OWN_OUT)/port_registers
 lr_port_registers = LEVEL=dxb_lr STAGE=report FROM_STAGE=$(1) CORNER=$(2) SDC_FILE=constraints/dxb_lr/func.sdc \
-  SPEF=build/dxb_lr/$(1)/dxb_lr.spef REPORT=$(3).tsv MAX_DISTANCE_UM=$(LR_PORT_REGISTER_MAX_UM) \
+  REPORT=$(3).tsv MAX_DISTANCE_UM=$(LR_PORT_REGISTER_MAX_UM) \
   THREADS=$(PNR_THREADS) $(PNR) scripts/reports/port_registers.tcl > $(3).log 2>&1
 
 lr-port-registers:

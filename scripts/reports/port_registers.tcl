@@ -13,11 +13,7 @@ source flow/common/setup.tcl
 source flow/dxb_lr/port_registers.tcl
 
 if {$::env(FROM_STAGE) in {route eco final spare spare_final vt_swap vt_final}} {
-  set spef $::env(SPEF)
-  if {![file readable $spef]} {
-    error "$spef does not exist"
-  }
-  read_spef $spef
+  read_stage_parasitics $::env(FROM_STAGE)
 } else {
   estimate_parasitics -placement
 }
