@@ -6,7 +6,8 @@ POPPY := poppy
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: synth-dxb_slice synth-dxb synth-dxb-start synth-dxb-1.1 synth-dxb_slice_g2 synth-dxb_g2 synth-dxb_lr equiv-dxb_slice equiv-dxb FORCE
+.PHONY: synth-dxb_slice synth-dxb synth-dxb-start synth-dxb-1.1 synth-dxb_slice_g2 synth-dxb_g2 synth-dxb_lr \
+  synth-dxb_slice_c synth-dxb_c equiv-dxb_slice equiv-dxb FORCE
 FORCE:
 
 # LIBRARIES
@@ -20,6 +21,8 @@ MACRO_LIBS_dxb = $(ASAP7_NLDM)/fakeram_256x64.lib
 MACRO_LIBS_dxb_slice_g2 = $(MACRO_LIBS_dxb_slice)
 MACRO_LIBS_dxb_g2 = $(MACRO_LIBS_dxb)
 MACRO_LIBS_dxb_lr = $(ASAP7_NLDM)/fakeram7_2048x39.lib
+MACRO_LIBS_dxb_slice_c = $(MACRO_LIBS_dxb_slice)
+MACRO_LIBS_dxb_c = $(MACRO_LIBS_dxb)
 
 # The top takes the slice as a hardened block, timed by the slow view of the
 # released slice, which both of the top's netlists were made with.
@@ -32,6 +35,8 @@ BLOCK_LIBS_dxb_g2 = $(G2_SLICE_VIEWS)/dxb_slice_g2_SS.lib
 # 1.5, with a script of its own, since the released levels' script is on
 # every release's synthesis stamp.
 BLOCK_LIBS_dxb_lr = build/dxb_slice/abstract/dxb_slice_SS.lib
+# DXB-C's top takes the slow view of its own routed slice
+BLOCK_LIBS_dxb_c = build/dxb_slice_c/abstract/dxb_slice_c_SS.lib
 SYNTH_SCRIPT_dxb_lr := tools/synth_lr.tcl
 synth_script = $(or $(SYNTH_SCRIPT_$(call synth_level,$(1))),tools/synth.tcl)
 
@@ -53,7 +58,8 @@ list_files = $(shell sed -e 's|//.*||' -e 's|#.*||' $(1))
 .PRECIOUS: build/%/inputs.sha256
 build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 \
   build/dxb/synth_1.1/inputs.sha256 build/dxb_slice_g2/synth/inputs.sha256 build/dxb_g2/synth/inputs.sha256 \
-  build/dxb_lr/synth/inputs.sha256: build/%/inputs.sha256: FORCE
+  build/dxb_lr/synth/inputs.sha256 build/dxb_slice_c/synth/inputs.sha256 \
+  build/dxb_c/synth/inputs.sha256: build/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version && sha256sum $(call synth_list,$*) $(call list_files,$(call synth_list,$*)) \
 	  constraints/$(call synth_level,$*)/func.sdc $(call synth_script,$*) $(SS_LIBS) $(MACRO_LIBS_$(call synth_level,$*)) \
@@ -63,6 +69,7 @@ build/dxb_slice/synth/inputs.sha256 build/dxb/synth/inputs.sha256 build/dxb/star
 build/dxb/synth/inputs.sha256 build/dxb/start/inputs.sha256 build/dxb/synth_1.1/inputs.sha256: $(DXB_SLICE_LIB)
 build/dxb_g2/synth/inputs.sha256: $(BLOCK_LIBS_dxb_g2)
 build/dxb_lr/synth/inputs.sha256: $(BLOCK_LIBS_dxb_lr)
+build/dxb_c/synth/inputs.sha256: $(BLOCK_LIBS_dxb_c)
 
 build/%/synth.v: build/%/inputs.sha256
 	@rm -rf $@ $(@D)/stages
@@ -82,6 +89,8 @@ synth-dxb-1.1: build/dxb/synth_1.1/synth.v
 synth-dxb_slice_g2: build/dxb_slice_g2/synth/synth.v
 synth-dxb_g2: build/dxb_g2/synth/synth.v
 synth-dxb_lr: build/dxb_lr/synth/synth.v
+synth-dxb_slice_c: build/dxb_slice_c/synth/synth.v
+synth-dxb_c: build/dxb_c/synth/synth.v
 
 # EQUIVALENCE
 # The RTL is proved against the placed netlist by default, with scan held off
