@@ -621,8 +621,8 @@ G2_SLVT_LIMIT_PCT := 20
 .PHONY: signoff g2-layouts $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS)
 
 signoff: release-check
-	@$(MAKE) --no-print-directory handoff memory-views synth-dxb g2-layouts lr-layouts
-	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS) $(LR_SIGNOFF_STEPS) \
+	@$(MAKE) --no-print-directory handoff memory-views synth-dxb g2-layouts lr-layouts c-layouts
+	@$(MAKE) --no-print-directory -j1 -k $(SIGNOFF_STEPS) $(G2_SIGNOFF_STEPS) $(LR_SIGNOFF_STEPS) $(C_SIGNOFF_STEPS) \
 	  || { echo "sign-off failed: see the steps that stopped above"; exit 1; }
 	@echo "sign-off: every level and every own check passed"
 
@@ -649,6 +649,9 @@ include mk/gds_feeds_tests.mk
 
 # LONG-REACH DERIVATIVE
 include mk/dxb_lr.mk
+
+# COMPACT DERIVATIVE
+include mk/dxb_c.mk
 OWN_CHECKS += own-rails own-gds-feeds own-ir-release
 OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release own-test-slvt-share \
   own-test-feed-rule own-test-g2-reports own-test-clock-slew-bar own-test-g2-targets own-test-vt-final-g2 own-test-equiv-g2 own-test-flat-reference

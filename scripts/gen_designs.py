@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the designs of both speed grades and of dxb_lr from the RTL file lists."""
+"""Writes the designs of both speed grades, of dxb_lr and of DXB-C from the RTL file lists."""
 import json
 import pathlib
 import sys
@@ -104,8 +104,9 @@ def design(top, files, clocks, reset, bench_entry, sdc, macros):
 
 
 # Speed grade 1 runs the bench at its default period, and grade 2 at its own
-# clock in every run.
-GRADES = {"": (0.941176, None), "_g2": (0.833333, "0.833333")}
+# clock in every run. The compact derivative DXB-C is grade 1 laid out
+# afresh.
+GRADES = {"": (0.941176, None), "_g2": (0.833333, "0.833333"), "_c": (0.941176, None)}
 
 
 def main():

@@ -1,0 +1,1 @@
+source constraints/dxb_c/flow.sdc

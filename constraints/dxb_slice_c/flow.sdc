@@ -1,0 +1,46 @@
+set_units -time ps -capacitance fF
+
+# CLK_CORE
+# The flow times every mode at clk_core, with the test controls left free so
+# that repair also sees the shift and BIST paths. Sign-off holds them per mode.
+set period 941.176
+create_clock -name clk_core -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# CLOCK TRANSITION
+# Every pin of the clock network, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memories have only a typical view, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_32x46 */fakeregfile_32x46}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_32x46 */fakeregfile_32x46}]
+
+# PORT DRIVERS AND LOADS
+set_load 10 [all_outputs]
+# The layout writes each level's timing views with DXB_VIEW_SDC set, since a
+# view would count the port driver into every arc.
+if {![info exists ::env(DXB_VIEW_SDC)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# CARRIER, CONFIGURATION AND DRAIN PORTS
+set_input_delay {*}$core -max 600 [get_ports {rst_n car_* cfg_*}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n car_* cfg_*}]
+set_output_delay {*}$core -max 600 [get_ports drn_*]
+set_output_delay {*}$core -min 0 [get_ports drn_*]
+
+# TEST PORTS
+# scan_en is timed at half of clk_core here, which gives it a buffer tree well
+# inside the shift budget.
+set half [expr {$period / 2}]
+set_input_delay {*}$core -max $half [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max $half [get_ports {scan_out* bist_done bist_fail}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out* bist_done bist_fail}]

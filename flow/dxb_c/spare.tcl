@@ -1,0 +1,1 @@
+source flow/dxb/spare.tcl

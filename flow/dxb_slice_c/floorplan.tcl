@@ -1,0 +1,1 @@
+source flow/dxb_slice/floorplan.tcl
