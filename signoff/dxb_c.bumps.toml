@@ -1,17 +1,14 @@
 # Written by flow/dxb_c/floorplan.tcl from the bump grid and the M9 straps.
 [power]
 sources.VDD = [
-  ["M9", 36.080, 2.725],
   ["M9", 36.080, 6.725],
   ["M9", 36.080, 10.725],
   ["M9", 36.080, 14.725],
   ["M9", 36.080, 18.725],
-  ["M9", 30.080, 2.725],
   ["M9", 30.080, 6.725],
   ["M9", 30.080, 10.725],
   ["M9", 30.080, 14.725],
   ["M9", 30.080, 18.725],
-  ["M9", 24.080, 2.725],
   ["M9", 24.080, 6.725],
   ["M9", 24.080, 10.725],
   ["M9", 24.080, 14.725],
@@ -35,28 +32,22 @@ sources.VDD = [
   ["M9", 84.080, 156.725],
   ["M9", 84.080, 160.725],
   ["M9", 84.080, 164.725],
-  ["M9", 84.080, 168.725],
   ["M9", 78.080, 152.725],
   ["M9", 78.080, 156.725],
   ["M9", 78.080, 160.725],
   ["M9", 78.080, 164.725],
-  ["M9", 78.080, 168.725],
   ["M9", 72.080, 152.725],
   ["M9", 72.080, 156.725],
   ["M9", 72.080, 160.725],
   ["M9", 72.080, 164.725],
-  ["M9", 72.080, 168.725],
-  ["M9", 132.080, 2.725],
   ["M9", 132.080, 6.725],
   ["M9", 132.080, 10.725],
   ["M9", 132.080, 14.725],
   ["M9", 132.080, 18.725],
-  ["M9", 126.080, 2.725],
   ["M9", 126.080, 6.725],
   ["M9", 126.080, 10.725],
   ["M9", 126.080, 14.725],
   ["M9", 126.080, 18.725],
-  ["M9", 120.080, 2.725],
   ["M9", 120.080, 6.725],
   ["M9", 120.080, 10.725],
   ["M9", 120.080, 14.725],
@@ -80,28 +71,22 @@ sources.VDD = [
   ["M9", 186.080, 156.725],
   ["M9", 186.080, 160.725],
   ["M9", 186.080, 164.725],
-  ["M9", 186.080, 168.725],
   ["M9", 180.080, 152.725],
   ["M9", 180.080, 156.725],
   ["M9", 180.080, 160.725],
   ["M9", 180.080, 164.725],
-  ["M9", 180.080, 168.725],
   ["M9", 174.080, 152.725],
   ["M9", 174.080, 156.725],
   ["M9", 174.080, 160.725],
   ["M9", 174.080, 164.725],
-  ["M9", 174.080, 168.725],
-  ["M9", 234.080, 2.725],
   ["M9", 234.080, 6.725],
   ["M9", 234.080, 10.725],
   ["M9", 234.080, 14.725],
   ["M9", 234.080, 18.725],
-  ["M9", 228.080, 2.725],
   ["M9", 228.080, 6.725],
   ["M9", 228.080, 10.725],
   ["M9", 228.080, 14.725],
   ["M9", 228.080, 18.725],
-  ["M9", 222.080, 2.725],
   ["M9", 222.080, 6.725],
   ["M9", 222.080, 10.725],
   ["M9", 222.080, 14.725],

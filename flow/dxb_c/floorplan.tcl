@@ -443,8 +443,12 @@ foreach site [bump_sites $die_width $die_height] {
         continue
       }
       set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      # The pads of the southmost row reach below the VDD straps' ends
       for {set step -8} {$step <= 8} {incr step 4} {
-        dict lappend feeds $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
+        set feed_y [expr {$y + $step}]
+        if {$feed_y * $units >= [$box yMin] && $feed_y * $units <= [$box yMax]} {
+          dict lappend feeds $net [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+        }
       }
     }
   }

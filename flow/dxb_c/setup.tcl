@@ -11,16 +11,20 @@ set design dxb
 
 # The outline stops rather than shrink a channel or the band under the
 # plan's figures, taken at a 110.70 x 55.35 um slice: 11.88 um channels and a
-# 58.59 um band.
+# 60.75 um band. The slices stand flush on the north and south edges, which
+# gives the band 2.16 um more than grade 1's edge gap would.
 set channel_least 11.88
-set band_least 58.5
+set band_least 60.75
 set edge_gap 0.0
 
-# All eight delay memories east of the monitor, each facing pair sharing a
-# pin channel of about 5.7 um with no rows in it. The floorplan stops on a
-# channel under 5.6 um.
+# Delay memories 0 and 1 stand west of the monitor and the other six east of
+# it, each facing pair sharing a pin channel of 8.1 um with no rows in it.
+# With all eight east, the four channels came to 5.7 um and the floorplan
+# trial's global route overflowed on 34 gcell edges in the strips beside
+# them (run r42). What the east group leaves is shared equally between the
+# gap between its groups and the band's east end, as on grade 1.
 set memory_arrangement west_pair
-set memory_channel_least 5.6
+set memory_channel_least 8.1
 set memory_gap_share 0.5
 
 # Feed rule: every row ends at a strap pair, and the core straps stand at
