@@ -53,9 +53,14 @@ PICTURE_WIDTH_dxb_slice_c := 800
 PICTURE_WIDTH_dxb_c := 2400
 
 # SIGN-OFF
-C_SIGNOFF_STEPS := $(addprefix signoff-,$(C_LEVELS)) $(addprefix check-final-layout-,$(C_LEVELS))
+# Both levels after grade 1, grade 2 and DXB-LR: sign-off, the layout check
+# against DXB-C's table, the placement gate, the own checks, the feed rule,
+# the SLVT share, the target table, the floorplan trial's IR estimate, the
+# path families and the bad inputs of DXB-C's checks
+C_SIGNOFF_STEPS := $(addprefix signoff-,$(C_LEVELS)) $(addprefix check-final-layout-,$(C_LEVELS)) c-placement-gate \
+  c-own-checks c-rail-survey c-slvt-share c-targets c-floorplan-ir c-path-families c-own-tests
 .PHONY: c-layouts $(C_SIGNOFF_STEPS)
-c-layouts: $(foreach level,$(C_LEVELS),gds-$(level) abstract-$(level))
+c-layouts: $(foreach level,$(C_LEVELS),gds-$(level) abstract-$(level)) c-floorplan-trial build/dxb_c_trial/place/placed.v
 
 $(addprefix signoff-,$(C_LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
@@ -89,3 +94,90 @@ script_groute_dxb_c_trial := $(C_GROUTE_SCRIPT)
 $(foreach stage,$(C_TRIAL_STAGES),$(eval $(stage)-dxb_c_trial: build/dxb_c_trial/$(stage)/dxb_c_trial.odb))
 c-floorplan-trial: groute-dxb_c_trial
 .PHONY: c-floorplan-trial $(foreach stage,$(C_TRIAL_STAGES),$(stage)-dxb_c_trial) $(foreach level,$(C_LEVELS),groute-$(level))
+
+# PLACEMENT GATE
+# Placed setup at SS in every mode, with the scan flops, clock gates, OCV and
+# uncertainty, within 5% of the period
+C_PLACEMENT_BAR_PS := -47.1
+c_placement_logs = $(foreach level,$(C_LEVELS),$(foreach mode,$(MODES),$(level):$(mode)=build/$(level)/place/timing_$(mode).log))
+
+c-placement-gate: $(foreach level,$(C_LEVELS),build/$(level)/place/$(level).odb)
+	@$(foreach level,$(C_LEVELS),$(MAKE) --no-print-directory timing-$(level) TIMING_STAGE=place || exit 1;)
+	@$(PYTHON) scripts/own/placement_gate.py --bar-ps $(C_PLACEMENT_BAR_PS) $(c_placement_logs)
+
+# A bar that every mode misses, and a timing log without its setup line at
+# SS, must fail the gate
+C_TEST_OUT = build/own_c/tests
+
+own-test-c-placement-gate:
+	$(call own_expect_failure,$(PYTHON) scripts/own/placement_gate.py --bar-ps 100 $(c_placement_logs),$\
+	  $(C_TEST_OUT)/placement_gate_bar.log,modes under +100.0 ps)
+	$(call own_expect_failure,$(PYTHON) scripts/own/placement_gate.py --bar-ps $(C_PLACEMENT_BAR_PS) $\
+	  dxb_c:func=tests/cases/own/placement_gate/no_setup.log,$(C_TEST_OUT)/placement_gate_cut.log,gives 0 setup lines at SS)
+
+# PATH FAMILIES
+# The worst slack of each path family of both DXB-C levels at placement,
+# after the tree, routed and final, beside release 1.5's own stages timed
+# with grade 1's constraints, whose top reads the released slice's views.
+C_FAMILY_OUT ?= build/families_c
+C_FAMILY_STAGES := place clock route spare_final
+
+c-path-families:
+	@failed=0; \
+	$(MAKE) --no-print-directory c-path-families-levels FAMILY_STAGES="$(C_FAMILY_STAGES)" || failed=1; \
+	$(MAKE) --no-print-directory c-path-families-release FAMILY_STAGES="place clock route" || failed=1; \
+	exit $$failed
+
+c-path-families-levels:
+	@failed=0; \
+	$(foreach level,$(C_LEVELS),$(foreach mode,func bist,$(call family_report,$(level),constraints/$(level)/$(mode).sdc,$\
+	  $(C_FAMILY_OUT)/$(level)/$(mode),$(mode) mode);)) \
+	exit $$failed
+
+c-path-families-release:
+	@failed=0; \
+	$(foreach level,$(LEVELS),$(foreach mode,func bist,$(call family_report,$(level),constraints/$(level)/$(mode).sdc,$\
+	  $(C_FAMILY_OUT)/release_1.5/$(level)/$(mode),$(mode) mode$(comma) release 1.5's stages,SLICE_VIEWS=$(RELEASED_VIEWS));)) \
+	exit $$failed
+.PHONY: c-placement-gate own-test-c-placement-gate c-path-families c-path-families-levels c-path-families-release
+
+# PICTURES
+# Both final layouts with their standard cells, and the slice's routed
+# track usage per 1.08 um tile, the busiest layer's in each tile
+C_CONGESTION_PICTURE := runs/pictures/dxb_slice_c_congestion.png
+c_congestion = $(PYTHON) scripts/reports/congestion_map.py --def $(1) --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  --macro-lefs $(MACRO_LEFS_dxb_slice_c) --picture $(2)
+
+$(C_CONGESTION_PICTURE): build/dxb_slice_c/$(LAST_dxb_slice_c)/dxb_slice_c.def scripts/reports/congestion_map.py
+	@mkdir -p $(@D)
+	@$(call c_congestion,$<,$@)
+
+picture-c: $(foreach level,$(C_LEVELS),runs/pictures/$(level).png) $(C_CONGESTION_PICTURE)
+
+# A placed layout has no routed wires to map
+own-test-c-congestion: build/dxb_slice_c/place/dxb_slice_c.def
+	$(call own_expect_failure,$(call c_congestion,$<,$(C_TEST_OUT)/congestion.png),$(C_TEST_OUT)/congestion.log,has no routed wires)
+.PHONY: picture-c own-test-c-congestion
+
+# CHECKS
+include mk/dxb_c_checks.mk
+include mk/dxb_c_targets.mk
+include mk/dxb_c_floorplan_ir.mk
+c-own-tests: own-test-c-placement-gate own-test-c-congestion $(C_TARGETS_TESTS) own-test-c-floorplan-ir
+
+# CONTINUOUS INTEGRATION
+# DXB-C's slice through placement with its layout check against DXB-C's
+# table, and the early sign-off of both levels: the slice on its placed
+# layout, the top on the netlist that synthesis gives with the routed DXB-C
+# slice's slow view. The function checks are grade 1's, on the same RTL and
+# bench, which CI runs for dxb_slice and dxb.
+.PHONY: ci-flow-c ci-early-dxb_slice_c ci-early-dxb_c
+ci-flow-c: place-dxb_slice_c check-layout-dxb_slice_c
+
+ci-early-dxb_slice_c: place-dxb_slice_c memory-views
+	$(SIGNOFF) run signoff/dxb_slice_c.toml --early build/dxb_slice_c/place/dxb_slice_c.def --out build/signoff/dxb_slice_c.early
+
+ci-early-dxb_c: synth-dxb_c memory-views
+	$(SIGNOFF) run signoff/dxb_c.toml --early build/dxb_c/synth/synth.v --out build/signoff/dxb_c.early
+
+ci: ci-flow-c ci-early-dxb_slice_c ci-early-dxb_c

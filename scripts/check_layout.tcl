@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner SS
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/place/$level.odb"}]
+set placed [expr {$database eq "build/$level/place/$level.odb"}]
 source flow/$level/setup.tcl
 if {![info exists design]} {
   set design $level
@@ -94,15 +95,24 @@ proc index_of {inst word} {
 # on the final layout, so a placed layout must lie a little below it: the
 # clock tree, hold buffers and repair still add cells.
 set targets(dxb_slice) {ratio 2.0 utilization 54 placed_utilization {48 54} chains 4}
+# DXB-C's slice is held to its band on any layout but the placed one.
+# Later stages add 3.4 points (67.0% placed, 70.4% final, working build of 2026-12-27), so 66% placed can still reach 69%.
+set targets(dxb_slice_c) {ratio 2.0 utilization 70 final_utilization {69 71} placed_utilization {66 71} chains 4}
 set targets(dxb) {ratio 1.5 chains 20 channel 12.0 monitor 24.0 memory fakeram_256x64 memory_order {0 1 4 5 2 3 6 7}
   clock_edge north clock_centre die east_channel 1}
+# DXB-C's top: grade 1's outline rules on a smaller die, with the slices
+# flush on the north and south edges and the bump columns centred
+set targets(dxb_c) {ratio 1.5 chains 20 channel 12.0 monitor 24.0 memory fakeram_256x64 memory_order {0 1 4 5 2 3 6 7}
+  clock_edge north clock_centre die east_channel 1 bump_columns centred}
 # DXB-LR's own outline: the memories' height sets the die's, and the slice
 # block, the memory row and the egress strip its width. Its memory row
 # stands east of the slice block, so its slices have no east channel, and
 # its clock pins stand at the slice block's middle channel.
 set targets(dxb_lr) {ratio 2.72 chains 20 channel 12.0 monitor 24.0 memory fakeram7_2048x39
   memory_order {2 3 6 7 0 1 4 5} clock_edge south clock_centre slices east_channel 0}
-array set target $targets($design)
+
+# A level's own table first, else its design's
+array set target [expr {[info exists targets($level)] ? $targets($level) : $targets($design)}]
 
 # OUTLINE
 set ratio [expr {$die_width / $die_height}]
@@ -121,7 +131,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-if {[info exists target(placed_utilization)]} {
+if {!$placed && [info exists target(final_utilization)]} {
+  lassign $target(final_utilization) low high
+  verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "%.1f%% on the final layout, between %d%% and %d%%" $utilization $low $high]
+} elseif {[info exists target(placed_utilization)]} {
   lassign $target(placed_utilization) low high
   verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [format "%.1f%% placed, between %d%% and %d%% for %d%% on the final layout" $utilization $low $high $target(utilization)]
@@ -316,7 +330,18 @@ if {$design eq "dxb_slice"} {
       set wide 1
     }
   }
-  verdict channels [expr {!$wide}] "[join $channels {, }] um, limit $target(channel)"
+
+  # Each channel above is the widest of its pair, so a slice past the die's
+  # edge beside a flush one is caught here.
+  set outside {}
+  foreach inst $slices {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend outside [$inst getName]
+    }
+  }
+  verdict channels [expr {!$wide && [llength $outside] == 0}] \
+    "[join $channels {, }] um, limit $target(channel)[expr {[llength $outside] ? ", $outside outside the die" : ""}]"
 
   # MONITOR KEEP-OUT
   set half [expr {$target(monitor) / 2 * $units}]
@@ -370,12 +395,14 @@ if {$design eq "dxb_slice"} {
 
   # BUMPS
 
-  # The sites are derived here afresh: the grid's squares have the monitor's
-  # centre at the middle of one, every site with its centre inside the
-  # outline is a bump but for the four around the monitor, and VDD and VSS
-  # alternate. Each must have feed points on its own net within its pad, and
-  # each pad must lie inside the outline.
-  set bump_file build/$level/floorplan/bumps.toml
+  # The sites are derived here afresh: every site of the 50 um grid with its
+  # centre inside the outline is a bump but for the four around the monitor,
+  # and VDD and VSS alternate. Grade 1's grid has the monitor's centre at the
+  # middle of one square, and DXB-C's keeps only its rows there. Each site
+  # must have feed points on its own net within its pad, and each pad must
+  # lie inside the outline. A BUMP_FILE in the environment stands in for the
+  # level's own list.
+  set bump_file [expr {[info exists ::env(BUMP_FILE)] ? $::env(BUMP_FILE) : "build/$level/floorplan/bumps.toml"}]
   set stream [open $bump_file]
   set bump_text [read $stream]
   close $stream
@@ -393,37 +420,78 @@ if {$design eq "dxb_slice"} {
   set centre_x [expr {$die_width / 3}]
   set centre_y [expr {$die_height / 2}]
   set faults {}
+  set sites {}
+
+  # DXB-C's columns stand symmetric about the die's middle, as many as fit
+  # with their 20 um pads inside, and its checkerboard counts from the
+  # south-west site. The four sites nearest the monitor's centre are left
+  # out, so a tie for the fourth is a fault.
+  if {[info exists target(bump_columns)] && $target(bump_columns) eq "centred"} {
+    set columns [expr {int(floor(($die_width - 20) / 50)) + 1}]
+    set rows {}
+    for {set row -10} {$row <= 10} {incr row} {
+      set y [expr {$centre_y + 25 + 50 * $row}]
+      if {$y > 0 && $y < $die_height} {
+        lappend rows $y
+      }
+    }
+    set candidates {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$die_width / 2 + 50 * ($column - ($columns - 1) / 2.0)}]
+      for {set row 0} {$row < [llength $rows]} {incr row} {
+        set y [lindex $rows $row]
+        lappend candidates [list $x $y [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}] \
+          [expr {hypot($x - $centre_x, $y - $centre_y)}]]
+      }
+    }
+    set nearest [lsort -real -index 3 $candidates]
+    if {[llength $nearest] < 5} {
+      lappend faults "[llength $nearest] grid sites on the die, too few to leave four out"
+    } elseif {[lindex $nearest 4 3] - [lindex $nearest 3 3] < 0.001} {
+      lappend faults [format "the fourth and fifth sites both lie %.3f um from the monitor" [lindex $nearest 3 3]]
+    }
+    foreach site $candidates {
+      if {$site ni [lrange $nearest 0 3]} {
+        lappend sites [lrange $site 0 2]
+      }
+    }
+  } else {
+    for {set column -10} {$column <= 10} {incr column} {
+      for {set row -10} {$row <= 10} {incr row} {
+        set x [expr {$centre_x + 25 + 50 * $column}]
+        set y [expr {$centre_y + 25 + 50 * $row}]
+        if {$x <= 0 || $x >= $die_width || $y <= 0 || $y >= $die_height} {
+          continue
+        }
+        if {$column in {-1 0} && $row in {-1 0}} {
+          continue
+        }
+        lappend sites [list $x $y [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]]
+      }
+    }
+  }
+
   set bumps 0
   set matched {}
-  for {set column -10} {$column <= 10} {incr column} {
-    for {set row -10} {$row <= 10} {incr row} {
-      set x [expr {$centre_x + 25 + 50 * $column}]
-      set y [expr {$centre_y + 25 + 50 * $row}]
-      if {$x <= 0 || $x >= $die_width || $y <= 0 || $y >= $die_height} {
-        continue
-      }
-      if {$column in {-1 0} && $row in {-1 0}} {
-        continue
-      }
-      incr bumps
-      set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-      if {$x < 10 || $x > $die_width - 10 || $y < 10 || $y > $die_height - 10} {
-        lappend faults [format "pad at %.1f %.1f crosses the edge" $x $y]
-      }
-      set count 0
-      foreach feed $feeds {
-        lassign $feed feed_net feed_x feed_y
-        if {abs($feed_x - $x) <= 10 && abs($feed_y - $y) <= 10} {
-          if {$feed_net ne $net} {
-            lappend faults [format "%s feed in the %s pad at %.1f %.1f" $feed_net $net $x $y]
-          }
-          incr count
-          lappend matched $feed
+  foreach site $sites {
+    lassign $site x y net
+    incr bumps
+    if {$x < 10 || $x > $die_width - 10 || $y < 10 || $y > $die_height - 10} {
+      lappend faults [format "pad at %.1f %.1f crosses the edge" $x $y]
+    }
+    set count 0
+    foreach feed $feeds {
+      lassign $feed feed_net feed_x feed_y
+      if {abs($feed_x - $x) <= 10 && abs($feed_y - $y) <= 10} {
+        if {$feed_net ne $net} {
+          lappend faults [format "%s feed in the %s pad at %.1f %.1f" $feed_net $net $x $y]
         }
+        incr count
+        lappend matched $feed
       }
-      if {$count == 0} {
-        lappend faults [format "no feed in the %s pad at %.1f %.1f" $net $x $y]
-      }
+    }
+    if {$count == 0} {
+      lappend faults [format "no feed in the %s pad at %.1f %.1f" $net $x $y]
     }
   }
   if {[llength [lsort -unique $matched]] != [llength $feeds]} {
