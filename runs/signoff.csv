@@ -16,6 +16,23 @@ dxb,setup_slack_ns,0.04196
 dxb,synth_cells,6757
 dxb,timed_endpoints,19126
 dxb,wire_length_um,131967
+dxb_c,bench_cycles,3060
+dxb_c,bench_route_samples_per_composite,56
+dxb_c,bench_virus_end_ns,2829
+dxb_c,bench_virus_start_ns,1020
+dxb_c,cell_area_um2,1874.58
+dxb_c,core_area_um2,43588.1
+dxb_c,die_area_um2,44069.5
+dxb_c,excepted_endpoints,16
+dxb_c,exceptions,12
+dxb_c,hold_slack_ns,0.012391
+dxb_c,max_delays_ns,0.941176
+dxb_c,period_ns,0.941176
+dxb_c,power_mw,98.6916
+dxb_c,setup_slack_ns,0.023577
+dxb_c,synth_cells,6755
+dxb_c,timed_endpoints,19122
+dxb_c,wire_length_um,146065
 dxb_g2,bench_cycles,3060
 dxb_g2,bench_route_samples_per_composite,56
 dxb_g2,bench_virus_end_ns,2505
@@ -66,6 +83,22 @@ dxb_slice,setup_slack_ns,0.029778
 dxb_slice,synth_cells,20121
 dxb_slice,timed_endpoints,29569
 dxb_slice,wire_length_um,114677
+dxb_slice_c,bench_cycles,3060
+dxb_slice_c,bench_route_samples_per_composite,56
+dxb_slice_c,bench_virus_end_ns,2829
+dxb_slice_c,bench_virus_start_ns,1020
+dxb_slice_c,cell_area_um2,3546.82
+dxb_slice_c,core_area_um2,5884.6
+dxb_slice_c,die_area_um2,6127.24
+dxb_slice_c,excepted_endpoints,0
+dxb_slice_c,exceptions,5
+dxb_slice_c,hold_slack_ns,0.008433
+dxb_slice_c,period_ns,0.941176
+dxb_slice_c,power_mw,18.2502
+dxb_slice_c,setup_slack_ns,0.034284
+dxb_slice_c,synth_cells,20121
+dxb_slice_c,timed_endpoints,29569
+dxb_slice_c,wire_length_um,104634
 dxb_slice_g2,bench_cycles,3060
 dxb_slice_g2,bench_route_samples_per_composite,56
 dxb_slice_g2,bench_virus_end_ns,2505
