@@ -430,3 +430,45 @@ DXB-LR's closure was reviewed as it was first proposed, after the derivative had
      - ``make lr-leakage``: 98.17 uW at SS, 66.7% below r37's layout and 61.3% below the same build's ``spare_final`` (253.40 uW), runs r39 and r40; ``own-test-lr-leakage`` holds ``spare_final`` to the same target and fails at 13.9%
 
 Three minor findings were taken up as well. Sign-off's configuration of ``dxb_lr`` names ``vt_final``'s DEF and GDS, and the recorded figures were taken again on that layout before the release run (``signoff run --record``, run r39: setup +39.0 ps, hold +12.5 ps, cell area 2,165.7 um2). The clock stage hangs each memory's clock buffer on the net one level above the nearest register leaf, and moving the output registers east did not change that net's level for memories 4 and 5, whose clock pins stand at the north end of the memory row (y = 173.9 um) while the composite pins stand in the south half of the east edge (y = 21.1 to 105.5 um). ``dxb_lr`` has a clock stage of its own with a tree rule: a memory whose nearest register leaf lies over 20 um from its clock pins gets its buffer midway between that leaf's driver and its pins, on the same net, and every net that takes memory buffers has its driver sized for them at the clock stage. The ECO stage's driver step-up then finds nothing to do, and memories 4 and 5's buffer inputs read 46.0 and 45.8 ps at SS (51.15 ps in r37 after the step-up). About 1% spares and every cell within 40 um of a cluster could not both hold over four memory channels and the strip; the distance governs, and the share is reported: 32 clusters of 352 cells, 2.25% of the top's cells, every cell within 38.2 um (run r39).
+
+Review of the compact derivative DXB-C
+--------------------------------------
+
+DXB-C was reviewed as it was first proposed: ``dxb_slice_c`` and ``dxb_c``, release 1.5's RTL, bench and clock laid out afresh, the slice 2:1 at 70% utilization in place of 54%, a 1.5:1 top around it with channels of at most 12 um, the delay memories in one row east of the monitor, grade 1's stages and settings, IR judged at the first full pass, every release 1.5 figure of merit kept, and no area goal locked before the freeze. The change was fixed as each row states. Its rows are marked 12.n. Run r42 is the floorplan trial and run r43 the first full pass, which met every target of part 1 and froze the outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 12.1
+     - With the released top's floorplan terms a 110.7 x 55.35 um slice leaves about 23 um east of the keep-out for four memory channels, at most 5.8 um each, where the released floorplan needs 8.1 um and stops. A facing pair brings 128 read-data pins into each channel, the band has 6.1 um of rows above and below the memories, and memory 7 stands at the core's east edge beside the composite pins.
+     - Serious
+     - The specification derives the outline, band, rows and channels from the floorplan's own terms (Compact derivative DXB-C). A trial placed release 1.5's top netlist in the new outline around the new slice's abstract with the grid in place and routed it globally: all eight memories east overflowed on 34 gcell edges in the strips below them; memories 0 and 1 west of the keep-out with 8.1 um channels left one track over on one edge; with the slices also flush on the north and south edges (2.16 um more band), one track. The last is DXB-C's floorplan. Rows in the channels are removed, and the floorplan stops on a channel or band under its figures.
+     - The trial's record, outline, band, rows, channels, global-route usage and overflow per layer and fill by unit (run r42). DXB-C's own top after placement: no overflow; after the tree: one track over on one edge; detailed routing of both levels with no violation; the layout check on both final layouts (run r43). One track of overflow remains in the trial and is listed as open.
+   * - 12.2
+     - Rail current per um follows row fill, which rises from 51.6% to about 70%. At grade 1's 2.7 um the slice's worst pieces would read about 1.2 to 1.3 mV against the 1 mV rule, and the pitch fixes the M5 and M6 tracks before pin escape is judged.
+     - Serious
+     - Rows end at strap pairs from the first floorplan: the slice's straps every 2.16 um, the top's every 2.7 um. The strap tracks stand in the layouts that the trial and both levels route globally.
+     - ``make c-rail-survey``: no clock cell beyond its piece's outermost feed, worst piece 0.558 mV after the clock stage and 0.546 mV on the final slice, 0.601 and 0.585 mV on the top, at 1.25 times the virus power (run r43); global-route usage per layer with the grid in place (runs r42 and r43)
+   * - 12.3
+     - "Every release 1.5 figure of merit stands" takes in release 1.5's change bars, which a new layout cannot meet, and leaves the derivative without targets of its own.
+     - Serious
+     - DXB-C has its own target table (Targets of DXB-C), and the specification lists the release 1.5 rows that do not carry over and why. The 70% is DXB-C's own requirement with its reason, and the layout check keeps ``dxb_slice`` and ``dxb_slice_g2`` at 54%.
+     - ``make c-targets`` (sign-off's setup and hold in every mode, the die area, the slice's utilization) and its bad inputs; ``own-test-c-layout-utilization``: release 1.5's slice fails DXB-C's 70% at 54.0%; the released levels' layout checks print the same lines before and after the change (run r43)
+   * - 12.4
+     - The bump grid anchored on the monitor leaves 46 um between the last column and the east edge, over slices 1 and 3's banks, and IR would first be judged at the first full pass, when only the outline or grid metal could mend it.
+     - Serious
+     - The flat whole-block IR analysis ran on the floorplan trial with release 1.5's instance powers at their new places, for both grids, before the slice outline was fixed (``make c-floorplan-ir``). The columns are centred across the die, both margins 28.52 um.
+     - Floorplan-stage analysis at 1.25 times the virus power: centred 1.056% VDD and 1.087% VSS, anchored on the monitor 1.141% and 1.107% (run r42). On the first full pass: 1.136% and 1.190% on every cell, the same at clock cells, top's share at its clock cells 0.815% and 0.881%, slice's 0.134% and 0.156% (run r43)
+   * - 12.5
+     - With no die-area goal locked before the freeze, a fallback outline of 49,100 um2 (11% below release 1.5) would pass every lock check and sign-off and become the goal, and nothing locked would hold the 18% bar.
+     - Serious
+     - ``dxb_c``'s locked limits take a die-area goal of at most 45,456 um2 now. The slice's 70% is held by the project's layout check, since sign-off's utilization counts the bounding box.
+     - Sign-off's goals check on ``dxb_c``: 44,069.5 um2; the layout check on ``dxb_slice_c``: 70.4% on the final layout, within 69% to 71% (run r43)
+
+Six minor findings were taken up as well. Grade 1's placement density of 0.62 lies below the 67% that the slice's movable cells fill in its trimmed rows, so global placement takes its density from those rows, the cells' share plus 0.10 and never below 0.62 (0.766 on the slice, run r43). The floorplan script stops on a channel or band under its figures rather than shrinking the channels. Spares enter at a stage of their own after ``final``, once every cell is placed, and no repair follows them: 11 clusters on the slice within 18.8 um of every cell and 13 on the top within 28.2 um (run r43). The clock-cell shares are part of the targets and of ``make c-own-checks``. The slice's outline is whole rows, 201 rows of 0.27 um. The locked bench's pending row stays ``*``, and the released levels stay guarded by their hashes in ``make release-check``. A seventh, that part 2's threshold stages take grade 2's form and judge the slice's port cells under DXB-C's own top before its swaps, stands for part 2.

@@ -744,6 +744,94 @@ Release 3.0 lays out ``dxb_lr`` with the production stages that every released l
 
 Run r39 built these stages and met every margin: sign-off setup +39.0 ps and hold +12.5 ps, flat +25.0 and +11.3 ps, 51.6 ps of clock transition (inside the slices, 48.7 ps at the top's own cells), the top's own leakage 98.17 uW at SS (66.7% below run r37's layout), 132.77 mW under the virus run at TT in sign-off and 143.40 mW for the whole block (35.7% and 32.6% over release 1.5's top), and 1.042% of drop on the worst rail of the whole block at 1.25 times the virus power.
 
+Compact derivative DXB-C
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+DXB-C is grade 1 for a cost-reduced head-end board: release 1.5's RTL, bench, clock, modes, ports and pin edges, laid out afresh from synthesis as two levels of their own, ``dxb_slice_c`` (module ``dxb_slice``) and ``dxb_c`` (module ``dxb``). It is not an ECO, and grade 1, grade 2 and DXB-LR stay as released. Its purpose is die area, so the slice is filled to 70% where grade 1's holds 54%. This is DXB-C's own requirement, stated here as row 10.4 did for DXB-LR's outline: a 70% slice shrinks the slice from 7,983.4 to 6,127.2 um2 and with it the top, while the layout check keeps ``dxb_slice`` and ``dxb_slice_g2`` at 54% (Blenheim-DXB design review, row 12.3). Every other requirement stands as written, and no limit is eased.
+
+Outline of DXB-C
+^^^^^^^^^^^^^^^^
+
+The outlines follow from the floorplan's own terms (row 12.1).
+
+- Slice. Grade 1's final slice holds 4,177 um2 of cells, taps and macros, so 70% needs a core of about 5,967 um2. The slice takes 201 whole rows of 0.27 um (54.27 um) and, at 2:1, 2,030 sites of 0.054 um (109.62 um), a core of 5,949 um2 inside a margin of 0.54 um, and a die of 110.70 x 55.35 um (6,127.2 um2). Its seven memories keep grade 1's row along the north edge with 14.04 um pin channels.
+- Top channels. The three channels (west edge, between the slices, east edge) take the widest whole sites under 12 um less 0.1 um for the slices' snap to the M5 grid, 11.88 um. The width is 2 x 110.70 + 3 x 11.88 = 257.04 um. At 1.5:1 inside a core margin of 1.08 um the height is 627 whole rows, 171.45 um (1.4992:1, 44,069.5 um2, 20.5% below release 1.5's 55,434.3 um2). After the snap the channels are 11.856, 11.892 and 11.892 um.
+- Band. The slices stand flush on the north and south die edges, where grade 1's stand 1.08 um off them, which gives a band of 171.45 - 2 x 55.35 = 60.75 um. The 42 um delay memories are centred in it, with 7.2 um of rows above and below them inside the halos of 1.08 um (release 1.5: 8.7 um). With grade 1's edge gap the band would be 58.59 um and the rows 6.1 um.
+- Keep-out. The monitor keep-out is 24 x 24 um at (W/3, H/2) = (85.68, 85.725) um, x 73.68 to 97.68 um.
+- Delay memories. Memories 0 and 1 stand as a facing pair west of the keep-out (x 30.94 to 72.56 um), where the band otherwise holds only the ingress, decoder and broadcast. Memories 4, 5, 2, 3, 6 and 7 stand east of it from x = 98.77 um, in facing pairs across 8.1 um pin channels, with the pairs 2 and 3 and 6 and 7 back to back. The 32.1 um that the east group leaves is split equally between the gap after memory 5 and the band's east end, so that the composite pins on the east edge face rows. The row pieces left between two facing memories are removed, so that each channel carries pin escape alone, and each memory's clock buffer stands in the rows above or below it. The order by x is 0, 1, 4, 5, 2, 3, 6, 7, as on grade 1.
+- Pins. The carrier pins are on the west edge and the composite pins on the east edge within the band, ``clk_core`` and ``rst_n`` at the north centre and ``scan_clk`` and the test pins at the south centre. With the slices flush, the core's M5 straps reach the north and south edges, so the pins there keep 0.1 um clear of every strap pair.
+
+The floorplan script stops on a channel, band or memory channel below these figures and on a bump pad outside the outline, rather than shrinking a channel (row 12.1, minor).
+
+Floorplan trial
+^^^^^^^^^^^^^^^
+
+The memory arrangement was chosen by a trial before the slice outline was fixed (``make c-floorplan-trial``): release 1.5's top netlist placed in DXB-C's outline around the DXB-C slice's abstract, with the feed-rule grid in place, and globally routed with the router's 25% reserve, the strap tracks and the pin escape over the memory bodies counted. The first arrangement of the review, all eight memories east of the keep-out with four channels of 5.7 um, overflowed on 34 gcell edges in the strips below the memories. The pair west of the keep-out with 8.1 um channels left one track over on one edge, and the slices flush on the die edges also one (run r42). The last was taken. DXB-C's own netlist on it routes globally with no overflow after placement, one track over on one edge after the tree, and with no violation in detailed routing (run r43).
+
+Power grid and bumps of DXB-C
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rows end at strap pairs from the first floorplan on both levels (row 12.2). At 70% a slice rail carries about 1.35 times grade 1's current per um, so the slice's M5 and M6 straps stand every 2.16 um, as on grade 2's slice. The top's stand every 2.7 um, as on ``dxb_g2`` and ``dxb_lr``. M7 straps at 5.4 um land on the slices' M6 pins, and M8 and M9 carry power at 6 um as on grade 1.
+
+Bumps stand on a 50 um grid with 20 um pads on M9, VDD and VSS in a checkerboard, minus the four sites nearest the monitor. Grade 1 anchors the grid's columns on the monitor. On DXB-C's 257.04 um width that leaves 46.4 um between the east edge and the last column, over the slices' banks. DXB-C centres its five columns across the die (x = 28.52 + 50k um, both margins 28.52 um), and the rows stay 25 um off the monitor's centre line (y = 10.725 + 50k um). This leaves 16 bumps, 8 a net (release 1.5: 10). The four sites left out are (78.52, 60.725), (128.52, 60.725), (78.52, 110.725) and (128.52, 110.725) um. Each bump is given to sign-off as the points every 4 um along its own net's M9 straps within its pad, and points beyond a strap's end are left out (225 points).
+
+The grid was chosen by the flat whole-block IR analysis on the floorplan trial, with release 1.5's instance powers at their new places, before the slice outline was fixed (``make c-floorplan-ir``, row 12.4). At 1.25 times the virus power the centred grid read 1.056% on VDD and 1.087% on VSS, the grid anchored on the monitor 1.141% and 1.107%, both under the 3% rail limit and the 2% clock-cell limit (run r42). These figures rest on release 1.5's activity and the typical-only memory views and are estimates.
+
+Targets of DXB-C
+^^^^^^^^^^^^^^^^
+
+DXB-C has its own target table (row 12.3). Part 2 of the derivative adds the release margins, the threshold stages and the caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Slice
+     - 2:1, 70% utilization within one point by the layout check's measure (standard cells, taps, spares and macros over the core, on the final layout before decap and fill)
+   * - Top
+     - 1.5:1, channels between the slices and to the die edges at most 12 um, die area at least 18% below release 1.5's 55,434.3 um2 (at most 45,456 um2)
+   * - Clocks and modes
+     - ``clk_core`` 1.0625 GHz, ``scan_clk`` 100 MHz asynchronous, modes func, shift and bist
+   * - Timing
+     - Setup in sign-off at SS, hold at SS and FF, 5% OCV, 30 and 10 ps of uncertainty, every mode. At part 2, +20 and +9 ps, and flat +15 and +9 ps against a named register
+   * - Port budgets
+     - Carrier input 375 ps, composite output 470 ps, test pins 50%
+   * - SLVT share
+     - At most 28% per level, and at most 20% at the freeze
+   * - Clock
+     - Skew at most 100 ps through the hierarchy, transition at most 60 ps at every clock-network pin (55 ps at part 2)
+   * - Placement gate
+     - Placed setup at SS in every mode, with scan flops, clock gates, OCV and uncertainty, at -47.1 ps or better (5% of the period)
+   * - Pins and layers
+     - Carrier west, composite east, test south. Slices M1 to M6, top M1 to M7, M8 and M9 power. The 24 x 24 um keep-out at (W/3, H/2) with no cells and no M1 to M4
+   * - Bumps
+     - 50 um pitch on M9 across the outline, minus the four nearest the monitor
+   * - Static IR drop
+     - At most 3% per rail and 2% at any clock cell at 1.25 times the virus power. At the virus power the slice's share at most 0.6% and the top's 1.8%, at clock cells 0.4% and 1.2%
+   * - Feed rule
+     - Every clock cell's rail piece fed from both ends, none over 1 mV along it at 1.25 times the virus power, after the clock stage and on the final layouts
+   * - Test
+     - Full scan, clock gating and memory BIST on the final netlists
+   * - Function
+     - Latency L + 14 = 54 for every route, throughput 56
+   * - Spares and decap
+     - As release 1.2, counted in the slice's 70%: slice every placed cell within 25 um of a cluster, top 40 um, decap in the free sites, none in the keep-out
+   * - Power and leakage
+     - Reported against release 1.5 as the derivative's own figures, and capped at part 2 from DXB-C's own release run plus 0.1%
+
+Release 1.5's change bars do not carry over, since each compares a change with a start layout that DXB-C does not have: no IR figure above release 1.4's by more than 0.005% of the supply (``own-ir-release``), delay memory 5's clock buffer at or under 7.76 mV, power within 0.1% of 18.138, 97.867 and 108.12 mW, and the frozen, metal-only and threshold-only tables of releases 1.2 to 1.5. With 8 bumps a net in place of 10 at the same power, every IR figure also starts from another base.
+
+Layout of DXB-C
+^^^^^^^^^^^^^^^
+
+Both levels run grade 1's stages from synthesis: ``floorplan``, ``swap``, ``global``, ``stitch``, ``place``, ``clock``, ``route``, ``eco``, ``final``, then release 1.2's ``spare`` and ``spare_final``. Spares enter after the final stage, at a stage of their own, once every cell is placed and no repair follows. The chains end on an ungated flop and the memory clock buffers fit in a row, as on grade 2. Grade 1's fixed placement density of 0.62 lies below the 67% that the slice's movable cells fill in its trimmed rows, at which the placer stops at once, so global placement takes its density from the rows that remain after trimming, the cells' share plus 0.10, and never below 0.62 (row 12.1, minor). A ``groute`` stage beside each level's chain routes the placed layout globally, to judge a floorplan before the tree.
+
+Freeze of DXB-C
+^^^^^^^^^^^^^^^
+
+The first routed pass of both levels met every target of part 1 in sign-off (run r43): ``SIGNOFF PASS`` on ``dxb_slice_c`` with +34.3 ps of setup and +8.4 ps of hold, and on ``dxb_c`` with +23.6 and +12.4 ps, in every mode and corner, with 10.86% and 4.48% SLVT, the slice at 70.4% utilization, and the whole block's IR, clock-cell limit, shares and feed rule held. The outlines of DXB-C are frozen on that pass: ``dxb_slice_c`` 110.70 x 55.35 um (6,127.2 um2) and ``dxb_c`` 257.04 x 171.45 um (44,069.5 um2, 20.5% below release 1.5). The RTL is release 1.5's. The top's die-area goal in sign-off is the lock's 45,456 um2, which the frozen outline meets, and the slice's 70% is held by the layout check.
+
 Power grid and IR drop
 ----------------------
 
@@ -832,3 +920,11 @@ Release 3.0 takes DXB-LR to the release margins with spares and decap, threshold
 - A named port reference, picked on the layout after the spares, serves the threshold stages, flat timing and the hand-off SDC.
 - The output registers are placed by script and fixed, with no placement region.
 - The leakage target counts from run r37's layout as measured on a clean rebuild of it, a figure committed with its run.
+
+Revision 4.0, part 1, adds the compact derivative DXB-C (Compact derivative DXB-C): grade 1's RTL laid out afresh as ``dxb_slice_c`` and ``dxb_c``, the slice at 70% utilization and the top 20.5% smaller than release 1.5's, with targets of its own and outlines frozen on its first routed pass. No port behaviour and no released level changes. A review of the change as first proposed found five faults, each now fixed (Blenheim-DXB design review, rows 12.1 to 12.5):
+
+- The outline, band, rows and channels follow from the floorplan's terms, and a floorplan trial chose the memory arrangement: memories 0 and 1 west of the keep-out, the slices flush on the die edges.
+- The slice's straps stand every 2.16 um and the top's every 2.7 um from the first floorplan, with rows ending at strap pairs.
+- DXB-C has its own target table, and release 1.5's change bars do not carry over.
+- The bump columns are centred across the die, chosen by a whole-block IR analysis of the floorplan before the slice outline was fixed.
+- The top's die-area goal of 45,456 um2 is locked from the start, and the slice's 70% is held by the layout check.

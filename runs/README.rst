@@ -519,3 +519,30 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 2,166
+   * - r42
+     - dxb_c
+     - global route of the floorplan trial: release 1.5's top netlist in DXB-C's outline, three memory arrangements, bump grid chosen by the floorplan's IR
+     - +46.0 (third arrangement, global route)
+     - 0
+     - n/a
+     - 1
+     - n/a
+     - 1,191
+   * - r43
+     - dxb_slice_c
+     - SIGNOFF PASS, DXB-C's first routed pass and freeze, working build of ec39207
+     - +34.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,547
+   * - r43
+     - dxb_c
+     - SIGNOFF PASS, DXB-C's first routed pass and freeze, working build of ec39207
+     - +23.6
+     - 0
+     - +12.4
+     - 1
+     - 0
+     - 1,875
