@@ -141,3 +141,8 @@ input_pct = [0, 50]
 name = "m_axis_cmp_*"
 modes = ["shift"]
 output_pct = [0, 50]
+
+# DIE AREA
+# DXB-C's top outline at its freeze, from the first routed pass that met
+# setup and hold in sign-off in every mode and corner (run r43): 257.04 x
+# 171.45 um, 44,069.5 um2, under the locked goal of 45,456 um2.

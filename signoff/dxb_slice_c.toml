@@ -117,3 +117,8 @@ input_pct = [0, 50]
 name = "drn_*"
 modes = ["shift"]
 output_pct = [0, 50]
+
+# DIE AREA
+# DXB-C's slice outline at its freeze, from the first routed pass that met
+# setup and hold in sign-off in every mode and corner (run r43): 110.70 x
+# 55.35 um, 6,127.2 um2. Its 70% utilization is held by the layout check.
