@@ -50,9 +50,9 @@ Layout
    * - Global placement density
      - 0.766, the movable cells filling 66.6% of the trimmed rows
      - 0.620, 13.5% fill
-   * - Standard cells on the final layout
-     - 23,237, 3,546.8 um2 in sign-off
-     - 14,370, 1,874.6 um2
+   * - Standard cells on the final layout, spares included, without taps, fill and decap
+     - 23,237, 3,546.8 um2 in sign-off (release 1.5: 23,194, 3,550.4 um2)
+     - 14,370, 1,874.6 um2 (release 1.5: 12,330, 1,710.7 um2)
    * - SLVT
      - 10.86%
      - 4.48%
