@@ -51,7 +51,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `macros/` | Behavioural models of the four SRAM macros |
 | `model/`, `tb/` | Reference model and self-checking testbench, with the test plan in `tb/README.rst` |
 | `constraints/` | SDC for each level and mode, and the flow's own SDC |
-| `flow/` | Layout scripts, the common stages and each level's setup, floorplan, clock and ECO files (grade 2's start from grade 1's) |
+| `flow/` | Layout scripts, the common stages and each level's setup, floorplan, clock and ECO files (grade 2's and DXB-C's start from grade 1's) |
 | `tools/` | Everything that names the team's tools: make includes, synthesis script, equivalence job |
 | `scripts/` | Own checks, generators and small tools of the flow |
 | `tests/cases/` | Fault patches for sign-off and bad inputs for each own check |
