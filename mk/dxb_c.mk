@@ -58,7 +58,7 @@ PICTURE_WIDTH_dxb_c := 2400
 # the SLVT share, the target table, the floorplan trial's IR estimate, the
 # path families and the bad inputs of DXB-C's checks
 C_SIGNOFF_STEPS := $(addprefix signoff-,$(C_LEVELS)) $(addprefix check-final-layout-,$(C_LEVELS)) c-placement-gate \
-  c-own-checks c-rail-survey c-slvt-share c-targets c-floorplan-ir c-path-families c-own-tests
+  c-own-checks c-rail-survey c-slvt-share c-targets c-floorplan-ir c-unit-fill c-path-families c-own-tests
 .PHONY: c-layouts $(C_SIGNOFF_STEPS)
 c-layouts: $(foreach level,$(C_LEVELS),gds-$(level) abstract-$(level)) c-floorplan-trial build/dxb_c_trial/place/placed.v
 
@@ -94,6 +94,24 @@ script_groute_dxb_c_trial := $(C_GROUTE_SCRIPT)
 $(foreach stage,$(C_TRIAL_STAGES),$(eval $(stage)-dxb_c_trial: build/dxb_c_trial/$(stage)/dxb_c_trial.odb))
 c-floorplan-trial: groute-dxb_c_trial
 .PHONY: c-floorplan-trial $(foreach stage,$(C_TRIAL_STAGES),$(stage)-dxb_c_trial) $(foreach level,$(C_LEVELS),groute-$(level))
+
+# The trial's cells by unit and the fill of the rows around them
+C_UNIT_FILL := build/own_c/unit_fill.txt
+c_unit_fill = $(PYTHON) scripts/reports/unit_fill.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS_dxb_c)
+
+c-unit-fill: build/dxb_c_trial/place/dxb_c_trial.odb
+	@mkdir -p $(dir $(C_UNIT_FILL))
+	@$(call c_unit_fill,build/dxb_c_trial/place/dxb_c_trial.def) > $(C_UNIT_FILL)
+	@cat $(C_UNIT_FILL)
+
+# The trial's floorplan has no placed cell, and a layout without its rows
+# gives no fill
+own-test-c-unit-fill: build/dxb_c_trial/place/dxb_c_trial.odb
+	@mkdir -p $(C_TEST_OUT)
+	@grep -v '^ROW ' build/dxb_c_trial/place/dxb_c_trial.def > $(C_TEST_OUT)/no_rows.def
+	$(call own_expect_failure,$(call c_unit_fill,build/dxb_c_trial/floorplan/dxb_c_trial.def),$(C_TEST_OUT)/unit_fill_unplaced.log,is not placed)
+	$(call own_expect_failure,$(call c_unit_fill,$(C_TEST_OUT)/no_rows.def),$(C_TEST_OUT)/unit_fill_rows.log,has no rows)
+.PHONY: c-unit-fill own-test-c-unit-fill
 
 # PLACEMENT GATE
 # Placed setup at SS in every mode, with the scan flops, clock gates, OCV and
@@ -163,7 +181,7 @@ own-test-c-congestion: build/dxb_slice_c/place/dxb_slice_c.def
 include mk/dxb_c_checks.mk
 include mk/dxb_c_targets.mk
 include mk/dxb_c_floorplan_ir.mk
-c-own-tests: own-test-c-placement-gate own-test-c-congestion $(C_TARGETS_TESTS) own-test-c-floorplan-ir
+c-own-tests: own-test-c-placement-gate own-test-c-congestion own-test-c-unit-fill $(C_TARGETS_TESTS) own-test-c-floorplan-ir
 
 # CONTINUOUS INTEGRATION
 # DXB-C's slice through placement with its layout check against DXB-C's

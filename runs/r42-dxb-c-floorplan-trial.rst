@@ -85,7 +85,7 @@ Usage of each layer, and overflowed edges, at global route. Release 1.5's top is
 Fill by unit
 ------------
 
-Cells of each unit placed in attempt 3 and how full the rows are in the 5.4 um bins that its cells occupy (``scripts/reports/unit_fill.py``). Synthesis names most gates of the flat top by number, and those count as unnamed logic.
+Cells of each unit placed in attempt 3 and how full the rows are in the 5.4 um bins that its cells occupy (``make c-unit-fill``). Synthesis names most gates of the flat top by number, and those count as unnamed logic.
 
 .. list-table::
    :header-rows: 1
