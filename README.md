@@ -36,7 +36,7 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 | `make rail-survey`, `own-rails`, `feed-ends`, `gds-feeds`, `own-ir-release`, `gds-masks`, `gds-layers` | Grade 1's rail feeds, GDS and IR against release 1.4, and the GDS layers that releases 1.4 and 1.3 changed |
 | `make g2-layouts`, `g2-own-checks`, `g2-rail-survey`, `g2-slvt-share`, `g2-targets`, `g2-clock-slew-bar`, `g2-leakage`, `path-families`, `path-families-grade1` | Grade 2's layouts, own checks, feed rule, SLVT share, release bars and leakage, and each path family's worst slack by stage for grade 2 and for release 1.5's stages at 833.333 ps |
 | `make lr-layouts`, `lr-own-checks`, `lr-slvt-share`, `lr-own-tests`, `lr-targets`, `lr-clock-slew-bar`, `lr-leakage`, `lr-port-registers`, `lr-vt-memories`, `lr-port-reference` | DXB-LR's layout, own checks, SLVT share, bad inputs and release bars |
-| `make c-layouts`, `c-floorplan-trial`, `c-floorplan-ir`, `c-placement-gate`, `c-own-checks`, `c-rail-survey`, `c-slvt-share`, `c-targets`, `c-path-families`, `c-own-tests`, `picture-c`, `groute-<level>` | DXB-C's layouts, floorplan trial and its IR, checks, targets, path families, bad inputs and pictures, and a placed level's global route |
+| `make c-layouts`, `c-floorplan-trial`, `c-floorplan-ir`, `c-placement-gate`, `c-own-checks`, `c-rail-survey`, `c-slvt-share`, `c-targets`, `c-unit-fill`, `c-path-families`, `c-own-tests`, `picture-c`, `groute-<level>` | DXB-C's layouts, floorplan trial and its IR, checks, targets, path families, bad inputs and pictures, and a placed level's global route |
 | `make closure-excerpts`, `worst-paths`, `picture-patch`, `picture-spares`, `picture-lock`, `picture-thresholds`, `picture-feeds`, `picture-lr` | Excerpts and worst paths in `runs/reports/`, pictures in `runs/pictures/` |
 | `make synth-<level>`, `<stage>-<level>` | One step of the flow, rerun only when its inputs' content changed |
 | `scripts/run_bench.sh` | The testbench's runs in Verilator |
