@@ -546,3 +546,12 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 1
      - 0
      - 1,875
+   * - r44
+     - all seven levels
+     - SIGNOFF PASS on all seven levels, clean checkout of f3a0f09, DXB-C's files equal to r43
+     - +23.6 (dxb_c)
+     - 0
+     - +8.4 (dxb_slice_c)
+     - 1 (dxb_c)
+     - 0
+     - 3,547 and 1,875

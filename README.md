@@ -11,8 +11,8 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 | `dxb_slice_g2` | Speed grade 2 slice at 1.2 GHz | 2.0 | fd3a503 | r36 | Released |
 | `dxb_g2` | Speed grade 2 top at 1.2 GHz | 2.0 | fd3a503 | r36 | Released |
 | `dxb_lr` | Long-reach derivative DXB-LR, a top around release 1.5's slice | 3.0 | 1ba455c | r40, clean re-run r41 (at 0d435b4) | Released |
-| `dxb_slice_c` | Compact derivative DXB-C, grade 1's RTL laid out afresh at 70% slice utilization in a smaller top | none yet (4.0 planned) | ec39207 | r43 | Part 1 closed, outline frozen |
-| `dxb_c` | Top of the compact derivative DXB-C, 20.5% smaller than release 1.5's | none yet (4.0 planned) | ec39207 | r43 | Part 1 closed, outline frozen |
+| `dxb_slice_c` | Compact derivative DXB-C, grade 1's RTL laid out afresh at 70% slice utilization in a smaller top | none yet (4.0 planned) | ec39207 | r43, clean re-run r44 (at f3a0f09) | Part 1 closed, outline frozen |
+| `dxb_c` | Top of the compact derivative DXB-C, 20.5% smaller than release 1.5's | none yet (4.0 planned) | ec39207 | r43, clean re-run r44 (at f3a0f09) | Part 1 closed, outline frozen |
 
 Releases 2.0 and 3.0 leave grade 1 byte for byte as release 1.5, and release 3.0 leaves grade 2 as released. What each release changed, with the commits and runs of releases 1.0 to 1.4, is in the [Release notes](doc/release_notes.rst), and the runs in [runs/README.rst](runs/README.rst).
 
@@ -182,7 +182,7 @@ Open items (runs r39 and r40):
 
 ## DXB-C: dxb_slice_c and dxb_c
 
-DXB-C is grade 1 for a cost-reduced board: release 1.5's RTL, bench, clock, modes and ports laid out afresh with the slice at 70% utilization and a 1.5:1 top 20.5% smaller than release 1.5's (Blenheim-DXB specification, Compact derivative DXB-C). Delay memories 0 and 1 stand west of the monitor, the slices flush on the north and south edges, and the bump columns are centred, as a floorplan trial and its IR analysis chose (run r42). Part 1 is closed: the first routed pass met every target below in sign-off and froze the outlines (run r43, working build of ec39207). Part 2 adds the release margins, threshold stages, caps and hand-off views.
+DXB-C is grade 1 for a cost-reduced board: release 1.5's RTL, bench, clock, modes and ports laid out afresh with the slice at 70% utilization and a 1.5:1 top 20.5% smaller than release 1.5's (Blenheim-DXB specification, Compact derivative DXB-C). Delay memories 0 and 1 stand west of the monitor, the slices flush on the north and south edges, and the bump columns are centred, as a floorplan trial and its IR analysis chose (run r42). Part 1 is closed: the first routed pass met every target below in sign-off and froze the outlines (run r43, working build of ec39207), and a clean checkout of f3a0f09 gave the same files and `SIGNOFF PASS` on all seven levels (run r44). Part 2 adds the release margins, threshold stages, caps and hand-off views.
 
 <img src="runs/pictures/dxb_c.png" width="480" alt="Final layout of dxb_c: four slices flush on the north and south edges, delay memories 0 and 1 west of the monitor keep-out and six east of it">
 
