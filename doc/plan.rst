@@ -830,7 +830,7 @@ Both levels run grade 1's stages from synthesis: ``floorplan``, ``swap``, ``glob
 Freeze of DXB-C
 ^^^^^^^^^^^^^^^
 
-The first routed pass of both levels met every target of part 1 in sign-off (run r43): ``SIGNOFF PASS`` on ``dxb_slice_c`` with +34.3 ps of setup and +8.4 ps of hold, and on ``dxb_c`` with +23.6 and +12.4 ps, in every mode and corner, with 10.86% and 4.48% SLVT, the slice at 70.4% utilization, and the whole block's IR, clock-cell limit, shares and feed rule held. The outlines of DXB-C are frozen on that pass: ``dxb_slice_c`` 110.70 x 55.35 um (6,127.2 um2) and ``dxb_c`` 257.04 x 171.45 um (44,069.5 um2, 20.5% below release 1.5). The RTL is release 1.5's. The top's die-area goal in sign-off is the lock's 45,456 um2, which the frozen outline meets, and the slice's 70% is held by the layout check.
+The first routed pass of both levels met every target of part 1 in sign-off (run r43): ``SIGNOFF PASS`` on ``dxb_slice_c`` with +34.3 ps of setup and +8.4 ps of hold, and on ``dxb_c`` with +23.6 and +12.4 ps, in every mode and corner, with 10.86% and 4.48% SLVT, the slice at 70.4% utilization, and the whole block's IR, clock-cell limit, shares and feed rule held. The outlines of DXB-C are frozen on that pass: ``dxb_slice_c`` 110.70 x 55.35 um (6,127.2 um2) and ``dxb_c`` 257.04 x 171.45 um (44,069.5 um2, 20.5% below release 1.5). The RTL is release 1.5's. The top's die-area goal in sign-off is the lock's 45,456 um2, which the frozen outline meets, and the slice's 70% is held by the layout check. Run r44 rebuilt both levels from a clean checkout of f3a0f09 byte for byte, with ``SIGNOFF PASS`` on all seven levels.
 
 Power grid and IR drop
 ----------------------
