@@ -609,10 +609,10 @@ release-check: $(sort $(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3
 # own checks, which read both runs' results, the layout targets on the final
 # layouts and the SLVT share of the final netlists. Speed grade 2 follows
 # in the same way, with its SLVT share held to the 20% that its timing
-# closure may spend, and DXB-LR's top follows with its own checks
-# (mk/dxb_lr.mk). Each step after the views runs even when one before it
-# failed (make -k), one at a time even under make -j, and the target fails
-# at the end if any did. Every step is a target of its own, so that make -n
+# closure may spend, DXB-LR's top follows with its own checks
+# (mk/dxb_lr.mk), and DXB-C's two levels with theirs (mk/dxb_c.mk). Each
+# step after the views runs even when one before it failed (make -k), one
+# at a time even under make -j, and the target fails at the end if any did. Every step is a target of its own, so that make -n
 # signoff only prints them.
 SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) own-checks $(addprefix check-final-layout-,$(LEVELS)) slvt-share
 G2_SIGNOFF_STEPS := $(addprefix signoff-,$(G2_LEVELS)) g2-own-checks $(addprefix check-final-layout-,$(G2_LEVELS)) \
