@@ -155,7 +155,7 @@ Worst setup at SS in func by stage, in ps, from ``make c-path-families`` (``runs
      - 186.7 / 200.4 / 132.2
      - 188.8 / 170.1 / 141.5
 
-The slice's lane paths lose 5 to 14 ps after routing at 70% against release 1.5's 54%. The top's memory inputs lose most: memories 0 and 1 stand west of the keep-out, up to about 170 um from the rounding's pair registers in the east of the band, and their write data and controls run through buffers along the strips.
+The slice's lane paths lose 5 to 14 ps after routing at 70% against release 1.5's 54%. The top's memory inputs lose most: memories 0 and 1 stand west of the keep-out, their pin channel (x = 47.7 to 55.8 um) about 100 um west of the median of the rounding's 520 registers (x = 152 um, from 44 to 228 um).
 
 The placement gate holds every mode's placed setup at SS to -47.1 ps (``make c-placement-gate``): the slice reads +8.22 ps in func and bist, the top +45.35 ps.
 

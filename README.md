@@ -191,7 +191,7 @@ DXB-C is grade 1 for a cost-reduced board: release 1.5's RTL, bench, clock, mode
 | Outline | slice 2:1, top 1.5:1, channels <= 12 um | 110.70 x 55.35 um, 6,127.2 um2 | 257.04 x 171.45 um, 44,069.5 um2, channels 11.86 to 11.89 um |
 | Utilization, layout check, final layout | slice 70% within one point | 70.4% | |
 | Die area | <= 45,456 um2 (18% below 55,434.3) | | 44,069.5 um2, 20.5% below |
-| Sign-off | `SIGNOFF PASS` | pass, 27 checks | pass, 31 checks |
+| Sign-off | `SIGNOFF PASS` | pass, 27 checks (28 in r44, the recorded figures compared) | pass, 31 checks (32 in r44) |
 | Setup and hold, sign-off, every mode | >= 0 (part 2: +20 and +9 ps) | +34.3 and +8.4 ps | +23.6 and +12.4 ps |
 | Placed setup at SS, every mode | >= -47.1 ps | +8.2 ps | +45.4 ps |
 | Flat setup and hold, whole block | >= 0 | +16.0 and +11.1 ps | |
@@ -209,6 +209,6 @@ Memory timing, IR and power are estimates (typical-only memory views, estimated 
 Open items (runs r42 and r43):
 
 * The floorplan trial leaves one track over on one gcell edge at global route, where the rule allows none, and `dxb_c`'s route stage one as well. Detailed routing of both levels has no violation.
-* The slice's hold is +8.4 ps, under part 2's +9 ps, and its lane paths keep 25 to 34 ps in the flow's timer. The top's memory inputs keep 16.0 ps after routing (release 1.5: 95.8 ps), since memories 0 and 1 stand up to about 170 um from the rounding.
+* The slice's hold is +8.4 ps, under part 2's +9 ps, and its lane paths keep 25 to 34 ps in the flow's timer. The top's memory inputs keep 16.0 ps after routing (release 1.5: 95.8 ps), since memories 0 and 1's pin channel (x = 47.7 to 55.8 um) stands about 100 um west of the rounding registers' median (x = 152 um).
 * The floorplan IR analysis maps release 1.5's powers by name: 4,746 matched instances are other cells in the trial, and the top's clock-tree power is spread over its units, so its drop at clock buffers may read low.
 * CI runs the slice through placement with its layout check and both levels' early sign-off. The function checks are grade 1's, on the same RTL and bench.
