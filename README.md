@@ -127,19 +127,19 @@ Grade 2 runs `clk_core` at 1.2 GHz (833.333 ps) with release 1.5's function cycl
 | Standard-cell leakage, SS | whole block >= 30% below r33's 1,804.4 uW | 408.5 uW | 237.0 uW | 170.3 uW | 69.1 uW, whole block 1,017.0 uW, 43.6% less |
 | Power, virus at TT | the release run's plus 0.1% | 20.84 mW | 20.70 mW | 112.24 mW | 111.60 mW, whole block 123.60 mW |
 | Die area and utilization | goals 8,329 and 57,504 um2 | 8,328.2 um2, 54.0% | unchanged | 57,503.5 um2, 73.0% | unchanged |
-| Scan, spares, layout targets, BIST, gate-level runs, hand-off checks | pass | pass | pass | pass | pass |
+| Scan, spares, layout, BIST, gate-level runs, hand-off | pass | pass | pass | pass | pass |
 
 Open items (run r36):
 
 * Hold is +10.8 ps on both levels, 1.8 ps over the bar. The slice's setup in the flow's timer ends at the swap margin of +25.0 ps (sign-off +28.5 ps), so a later change on the lane paths has little room.
 * The named reference `u_delay.wave[15]` gives a flat setup of +25.0 ps, and its neighbour at the mean, `u_delay.wave[16]`, would give +19.5 ps. Sign-off's own sessions still pick at the mean, so sign-off's top figures and the hand-off SDC's can differ.
-* The clock fix moved the subtree under `clkbuf_leaf_20_u_clock_mux_clk` (leaf buffers 101 to 104, two clock gates and the clock buffers of delay memories 2, 3, 6 and 7) 14 ps earlier at SS. Skew, hold, sign-off and flat timing pass again, but the tree is no longer as the clock stage balanced it.
-* The clock stage's rail survey takes the virus activity from the final netlist by name, propagates the rest and gives each slice output the highest rate of its four copies. It reads about a third more standard-cell power than sign-off (14.9 against 11.2 mW on the slice), so it errs high, and no piece came near the bar.
+* The clock fix moved the subtree under `clkbuf_leaf_20_u_clock_mux_clk` (leaf buffers 101 to 104, two clock gates, delay memories 2, 3, 6 and 7's buffers) 14 ps earlier at SS, so the tree is no longer as the clock stage balanced it, though every check passes.
+* The clock stage's rail survey takes the virus activity from the final netlist by name and propagates the rest, each slice output at the highest rate of its four copies. It reads about a third more power than sign-off (14.9 against 11.2 mW on the slice), so it errs high.
 * The grade 2 top is proved equal to the RTL by sign-off's own check only. CI proves the placed grade 2 slice.
 
 ## DXB-LR: dxb_lr
 
-DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away. Its top delays each remote by 0 to 1023 samples (7.70 us) in eight 2048 x 39 memories around four copies of release 1.5's slice (Blenheim-DXB specification, Long-reach derivative DXB-LR), and its ports differ from release 1.5 in the delay field and the memory test (Blenheim-DXB interface, Differences of dxb_lr). Release 3.0's figures come from the working build r39, which the release run r40 equals byte for byte.
+DXB-LR's top delays each remote by 0 to 1023 samples (7.70 us, about 1.5 km of fibre) in eight 2048 x 39 memories around four copies of release 1.5's slice (Blenheim-DXB specification, Long-reach derivative DXB-LR). Its ports differ from release 1.5 in the delay field and the memory test (Blenheim-DXB interface, Differences of dxb_lr). Release 3.0's figures come from the working build r39, which the release run r40 equals byte for byte.
 
 | Target | Bar for release 3.0 | First pass, run r37 | Release 3.0, run r39 |
 |---|---|---|---|
