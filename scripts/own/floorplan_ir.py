@@ -6,6 +6,7 @@ import sys
 from collections import defaultdict
 
 from flat_def import FlatError, read_bumps
+from ir_block import BlockIrError, read_die
 from ir_figures import BLOCK
 from layout import LayoutError, read_def, read_lef
 
@@ -404,18 +405,11 @@ def read_report(path, scale, supply):
 
 
 def die_width(path):
-    units = None
     try:
-        with open(path) as stream:
-            for line in stream:
-                if line.startswith("UNITS"):
-                    units = float(line.split()[3])
-                if line.startswith("DIEAREA") and units:
-                    values = [int(value) for value in re.findall(r"-?\d+", line)]
-                    return (values[2] - values[0]) / units
-    except (OSError, IndexError, ValueError) as error:
-        raise MapError(f"cannot read the die of {path}: {error}")
-    raise MapError(f"{path} has no units and die area")
+        left, _, right, _ = read_die(path)
+    except BlockIrError as error:
+        raise MapError(str(error))
+    return right - left
 
 
 def print_table(arguments):

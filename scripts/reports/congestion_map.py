@@ -68,6 +68,16 @@ def macro_sizes(lef_paths):
     return sizes
 
 
+def pieces(low, high, origin, tile, count):
+    """Each tile that a wire from low to high along one axis crosses, and its length in that tile."""
+    position = low
+    while position < high:
+        index = min(count - 1, int((position - origin) / tile))
+        step = min(high, origin + (index + 1) * tile) - position
+        yield index, step
+        position += max(step, 1e-6)
+
+
 def tile_usage(die, segments, pitches, tile):
     columns = int((die[2] - die[0]) / tile) + 1
     rows = int((die[3] - die[1]) / tile) + 1
@@ -75,23 +85,13 @@ def tile_usage(die, segments, pitches, tile):
     for layer, x0, y0, x1, y1 in segments:
         grid = length[layer]
         if y0 == y1:
-            low, high = sorted((x0, x1))
             row = min(rows - 1, int((y0 - die[1]) / tile))
-            position = low
-            while position < high:
-                column = min(columns - 1, int((position - die[0]) / tile))
-                step = min(high, die[0] + (column + 1) * tile) - position
+            for column, step in pieces(*sorted((x0, x1)), die[0], tile, columns):
                 grid[row][column] += step
-                position += max(step, 1e-6)
         else:
-            low, high = sorted((y0, y1))
             column = min(columns - 1, int((x0 - die[0]) / tile))
-            position = low
-            while position < high:
-                row = min(rows - 1, int((position - die[1]) / tile))
-                step = min(high, die[1] + (row + 1) * tile) - position
+            for row, step in pieces(*sorted((y0, y1)), die[1], tile, rows):
                 grid[row][column] += step
-                position += max(step, 1e-6)
     capacity = {layer: tile / pitch * tile for layer, pitch in pitches.items()}
     usage = [[max(length[layer][row][column] / capacity[layer] for layer in pitches)
               for column in range(columns)] for row in range(rows)]
