@@ -407,6 +407,6 @@ Revision 1.5 adds second feeds to supply rails of the top that were fed from one
 
 Revision 2.0 adds speed grade 2, in which ``clk_core`` runs at 1.2 GHz. Everything that this document states in cycles holds for it unchanged. The stream has no backpressure, so at grade 2 each carrier may run at up to 149.985 MS/s, and a source at 150.000 MS/s must be locked to the reference of ``clk_core`` (Blenheim-DXB specification, Speed grade 2). Release 2.0 delivers grade 2 as its own hard macro under the same module and pin names, with the same pins in the same order, so a chip takes one grade or the other without a change at its ports. Grade 1 stays release 1.5. Nothing else in this document changes.
 
-Revision 3.0 adds ``dxb_lr``, the long-reach derivative of grade 1 (Differences of dxb_lr). Its delay field is ``P[21:12]``, its delays run to 1023 samples, and its memory test ends at edge ``b + 20483``. Everything else in this document holds for it, and nothing changes for ``dxb`` and ``dxb_g2``. As first proposed, the derivative cleared its delay memories after reset and was said to work with a grade 1 controller unchanged. The clear would have moved the first beat taken from edge 260 to about edge 2,052, so the memories are not cleared and a frame counter keeps ``z(n)`` at zero while ``n < D`` (Blenheim-DXB design review, row 10.1). A controller that sets ``P[21:20]`` in a delay write, or that times the memory test out before edge ``b + 20483``, must change for ``dxb_lr``.
+Revision 3.0 adds ``dxb_lr``, the long-reach derivative of grade 1 (Differences of dxb_lr). Its delay field is ``P[21:12]``, its delays run to 1023 samples, and its ``bist_done`` is first sampled high at edge ``b + 20483``. Everything else in this document holds for it, and nothing changes for ``dxb`` and ``dxb_g2``. As first proposed, the derivative cleared its delay memories after reset and was said to work with a grade 1 controller unchanged. The clear would have moved the first beat taken from edge 260 to about edge 2,052, so the memories are not cleared and a frame counter keeps ``z(n)`` at zero while ``n < D`` (Blenheim-DXB design review, row 10.1). A controller that sets ``P[21:20]`` in a delay write, or that times the memory test out before edge ``b + 20483``, must change for ``dxb_lr``.
 
 Revision 3.0 is final with release 3.0, which lays out ``dxb_lr`` to the release margins and hands off its views. Its closure changes nothing that this document describes: the function, the ports, their order and the edges above are those of the first pass, cycle for cycle (run r39 and the release run r40 pass the same bench on the final netlist).

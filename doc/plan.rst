@@ -743,7 +743,7 @@ DXB-LR closure stages
 
 Release 3.0 lays out ``dxb_lr`` with the production stages that every released level has, after the stages of the first pass, and holds it to the margins of the released levels (Threshold stages and release margins). The RTL and outline stay as frozen; no RTL change was needed.
 
-- Composite output registers. The 74 registers that drive ``m_axis_cmp_*`` stand in the egress strip, each in the row nearest its pin, with its output inverter and buffers beside it. Global placement starts with the registers placed by script and fixed; the placement stage puts the inverter and buffers into the gap left east of each register and fixes them after legalizing. No placement region marks the strip, which also holds the tree's leaves, the repair and hold buffers, spares and decap (Blenheim-DXB design review, row 11.3). The composite pins stand in the south half of the east edge (y = 21.1 to 105.5 um), and the registers lie 4.1 to 6.1 um from them. The flow's budget for the static BIST enable, which sign-off holds constant in every mode, is a quarter period, so that its wire to the registers is buffered without drawing the repair from sign-off's paths.
+- Composite output registers. The 74 registers that drive ``m_axis_cmp_*`` stand in the egress strip, each in the row nearest its pin, with its output inverter and buffers beside it. Global placement starts with the registers placed by script and fixed; the placement stage puts the inverter and buffers into the gap left east of each register and fixes them after legalizing. No placement region marks the strip, which also holds the tree's leaves, the repair and hold buffers, spares and decap (Blenheim-DXB design review, row 11.3). The composite pins stand in the south half of the east edge (y = 21.1 to 105.5 um), and the registers lie 4.1 to 6.1 um from them. Release 3.0's stages give ``bist_en`` a quarter period in the flow, so that its wire to the registers is buffered without drawing the repair from other paths. bist mode times it at half the period (BIST enable stage).
 - Clock tree at memories 4 and 5. Each memory's clock buffer joins the net one level above the register leaf nearest its clock pins. Memories 4 and 5 stand east of every register leaf, 50 to 61 um from the nearest, so their buffers stand midway between that leaf's driver and their pins, on the same net, and each net that takes memory buffers has its driver sized for them in the clock stage. The ECO stage's driver step-up finds nothing to do.
 - Spares and decap. Stages ``spare`` and ``spare_final`` follow ``final`` with release 1.2's rules: a cluster of eleven spare kinds within 40 um of every placed cell, the memory channels and the strip included, the spare flops off the chains with every input tied, and decap largest first in the free sites, none in the keep-out. The distance governs and the share is reported: 32 clusters, 2.25% of the top's cells (run r39).
 - Port reference. ``constraints/dxb_lr/port_reference.tcl`` names the top's register nearest the mean clock arrival of its own registers at SS in func on ``spare_final`` (row 9.3's rule), kept by name. The mode constraints, the threshold stages, flat timing and the hand-off SDC count the port budgets from it; sign-off keeps its own pick (Port reference; Blenheim-DXB design review, row 11.2).

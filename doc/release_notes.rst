@@ -80,7 +80,7 @@ Release 3.0: DXB-LR, the long-reach derivative
 
 Release 3.0 adds DXB-LR, a long-reach derivative with a top of its own, ``dxb_lr``, which delays each remote by up to 1023 samples around four copies of release 1.5's slice. From a clean checkout of commit 1ba455c, ``make signoff`` gave ``SIGNOFF PASS`` on all five levels, every check of the project's own and every release bar of DXB-LR, and ``signoff run --release`` passed on ``dxb_lr`` (run r40).
 
-DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away: the same block at 1.0625 GHz with a per-remote delay of 0 to 1023 samples (7.70 us) in eight 2048 x 39 memories, around four copies of release 1.5's slice, which is not laid out again. Its top, ``dxb_lr``, has its own RTL for the units that change (``rtl/lr/``, ``rtl/dxb_lr.f``), constraints (``constraints/dxb_lr/``), settings (``flow/dxb_lr/``, ``mk/dxb_lr*.mk``) and sign-off configuration, and its own outline of 502.524 x 184.950 um (2.72:1), which the specification states with its reason (Blenheim-DXB specification, Long-reach derivative DXB-LR). At the ports it differs from release 1.5 in the delay field, packet bits ``[21:12]``, and in the memory test, whose ``bist_done`` rises at edge ``b + 20483`` (Blenheim-DXB interface, Differences of dxb_lr). The testbench and model serve it through the define ``DXB_LR``. Its first routed pass, run r37 on commit 003de17, froze its RTL and outline; run r38 rebuilt it from a clean checkout of 8a69d08 byte for byte.
+DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away: the same block at 1.0625 GHz with a per-remote delay of 0 to 1023 samples (7.70 us) in eight 2048 x 39 memories, around four copies of release 1.5's slice, which is not laid out again. Its top, ``dxb_lr``, has its own RTL for the units that change (``rtl/lr/``, ``rtl/dxb_lr.f``), constraints (``constraints/dxb_lr/``), settings (``flow/dxb_lr/``, ``mk/dxb_lr*.mk``) and sign-off configuration, and its own outline of 502.524 x 184.950 um (2.72:1), which the specification states with its reason (Blenheim-DXB specification, Long-reach derivative DXB-LR). At the ports it differs from release 1.5 in the delay field, packet bits ``[21:12]``, and in the memory test, whose ``bist_done`` is first sampled high at edge ``b + 20483`` (Blenheim-DXB interface, Differences of dxb_lr). The testbench and model serve it through the define ``DXB_LR``. Its first routed pass, run r37 on commit 003de17, froze its RTL and outline; run r38 rebuilt it from a clean checkout of 8a69d08 byte for byte.
 
 .. image:: ../runs/pictures/dxb_lr.png
    :width: 720px
