@@ -31,6 +31,7 @@ LR_PORT_REFERENCE := constraints/dxb_lr/port_reference.tcl
 LEVEL_INPUTS_dxb_lr := flow/dxb_lr/port_registers.tcl
 LEVEL_INPUTS_dxb_lr_vt_swap := $(LR_PORT_REFERENCE)
 LEVEL_INPUTS_dxb_lr_vt_final := $(LR_PORT_REFERENCE)
+LEVEL_INPUTS_dxb_lr_bist := flow/dxb_lr/bist.tcl
 
 $(foreach stage,$(LR_STAGES),$(eval $(stage)-dxb_lr: build/dxb_lr/$(stage)/dxb_lr.odb))
 .PHONY: $(foreach stage,$(LR_STAGES),$(stage)-dxb_lr) gds-dxb_lr

@@ -135,9 +135,12 @@ output_pct = [0, 50]
 
 # RELEASE 3.0
 # The bist stage steps cells of release 3.0's routed top to lower thresholds
-# on the paths from bist_en, then sizes those that still miss and routes the
-# changed nets. It is not released: bist_en still misses (signoff/pending).
+# on the paths from bist_en, shortens the buffer chains to the slices'
+# bist_en pins, sizes what still misses, delays the clock of the composite
+# output registers, repairs hold off the paths from bist_en and routes the
+# changed nets (flow/dxb_lr/bist.tcl). It is not released: its paths from
+# bist_en keep less than the release margins.
 [frozen]
 start = "build/dxb_lr/vt_final/dxb_lr.def"
 keep = ["logic", "pins", "pin_order", "outline"]
-reason = "the bist stage changes release 3.0's routed top only by the thresholds and sizes of cells on paths from bist_en, with decap and fill placed again around the resized cells and their nets routed again: the logic, the pins, their order and the outline stay as released"
+reason = "the bist stage changes release 3.0's routed top only by the thresholds and sizes of cells on paths from bist_en, three buffers taken out of and one input moved on the chains to the slices' bist_en pins, the buffers that timing repair adds, three clock buffers ahead of the composite output registers' branches and hold buffers off the paths from bist_en, with decap and fill placed again and the changed nets routed again: the logic, the pins, their order and the outline stay as released"

@@ -45,6 +45,12 @@ set rounds 8
 set bist_repair [expr {$level eq "dxb_lr"}]
 set bist_repair_margin 20
 set bist_repair_passes 200
+# A level's own edits (flow/LEVEL/bist.tcl, which says what they are) come
+# ahead of timing repair and after it.
+set bist_level_script flow/$level/bist.tcl
+if {[file exists $bist_level_script]} {
+  source $bist_level_script
+}
 
 # MASTERS
 exec $::env(PYTHON) scripts/eco/vt_masters.py --corner SS --output $results/$stage/masters.tsv
@@ -132,7 +138,13 @@ if {$bist_repair && [llength [bist_paths $bist_repair_margin]] > 0} {
   }
   remove_fillers
   global_route -start_incremental
+  if {[llength [info procs bist_level_edits]] > 0} {
+    bist_level_edits
+  }
   repair_timing -setup -setup_margin $bist_repair_margin -max_passes $bist_repair_passes
+  if {[llength [info procs bist_level_after]] > 0} {
+    bist_level_after
+  }
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
