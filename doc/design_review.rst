@@ -490,5 +490,5 @@ The requirements give the test pins 50% of the period, and the interface defines
    * - 13.1
      - ``bist_en`` reaches the March controllers and the valid registers unsynchronized, and no signed-off mode timed a path from it. A fall that reaches the controller's first register group before an edge and its ``check`` register after it sets ``done`` with the test unfinished, so ``bist_done`` rises with memories untested and ``bist_fail`` low. The released threshold stages, judged with the pin held, had taken its paths to RVT.
      - Serious
-     - bist mode times ``bist_en`` at half the period at each top and at half the period plus the top's 129.412 ps at each slice's pin; the limits hold the tops to 50%. The released tops and grade 2's slice take a bist stage that steps the cells on its paths to lower thresholds, and ``dxb_lr``'s stage then sizes them (releases 1.6 and 2.1). Sign-off's port check passes the held pin, so ``make bist-en-timing`` shows that every level times it.
-     - Sign-off of all seven levels, ``dxb_lr`` open at -32.8 ps in ``signoff/pending``; ``make bist-en-timing`` and its bad inputs (run r45)
+     - bist mode times ``bist_en`` at half the period at each top and at half the period plus the top's 129.412 ps at each slice's pin; the limits hold the tops to 50%. The released tops and grade 2's slice take a bist stage that steps the cells on its paths to lower thresholds, and ``dxb_lr``'s stage then sizes them, shortens the chains to its slices' pins and delays the composite registers' clock (releases 1.6 and 2.1; ``dxb_lr``'s stage is not released). Sign-off's port check passes the held pin, so ``make bist-en-timing`` shows that every level times it.
+     - Sign-off of all seven levels (run r45), ``dxb_lr``'s bist stage at +1.6 ps after its own edits, under the release margin (run r46); ``make bist-en-timing`` and its bad inputs (runs r45 and r46)

@@ -13,7 +13,7 @@ Releases 1.6 and 2.1: the BIST enable timed
 
 No cell moves and no wire changes. Against releases 1.5 and 2.0 only the SLVT and LVT drawing layers differ (``make bist-masks``, run r45). Ports, pin places, outline, bumps, function, scan chains and test sequences are unchanged.
 
-``dxb_lr`` has no new release. Its bist stage steps 189 cells and then sizes and reroutes the path, and leaves ``bist_en`` 32.8 ps short of half the period at SS, from the south test pins to the composite output registers 250 um east (run r45). ``make handoff-lr`` times the block flat before it writes a view and stops on that miss, so the hand-off of ``dxb_lr`` stays release 3.0's, which ``make handoff-lr`` writes at commit 0d435b4. In either layout a chip meets the block's timing only if it drives ``bist_en`` with less input delay than 470.6 ps against the reference register: at most 437.8 ps on the bist stage, and about 161 ps on release 3.0's layout (309.3 ps short on the flow's extraction).
+``dxb_lr`` has no new release. Its bist stage meets half the period on ``bist_en`` in sign-off with +1.6 ps at SS, from the south test pins to slice 1's pin, and +2.8 ps in flat timing (run r46), after it steps 189 cells, shortens the buffer chains to the slices' pins, delays the clock of the composite output registers 250 um east and repairs hold off those paths. That is under the release margins, +20 ps in sign-off and +15 ps flat, and ``make handoff-lr`` times the block flat before it writes a view and stops there, so the hand-off of ``dxb_lr`` stays release 3.0's, which ``make handoff-lr`` writes at commit 0d435b4. On release 3.0's layout a chip meets the block's timing only if it drives ``bist_en`` with about 161 ps of input delay against the reference register (309.3 ps short of 470.6 ps on the flow's extraction, run r45).
 
 Release 3.0: DXB-LR
 -------------------

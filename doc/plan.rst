@@ -372,6 +372,8 @@ BIST enable stage
 
 bist mode times ``bist_en`` (Clocks, modes and reset), which the released threshold stages had judged held at 1, so their swaps took its paths to RVT. A stage of its own, ``bist``, follows each released top's last stage and grade 2's slice's, and times every mode at every corner with the current constraints. Each cell on a path from ``bist_en`` with less than the threshold stages' 50 ps port margin steps one threshold down, round by round, until every such path keeps the margin or no cell on a missing path can step; only masters change, between flavours that share outline, pins and metal. Where paths still miss, timing repair may size them at a 20 ps margin and the changed nets are routed again, which only ``dxb_lr`` takes. Every scene keeps its hold and electrical limits. The released stages read the constraints that they were judged in, kept under ``constraints/released``, so that they rebuild the released layouts. Release 1.6 is ``dxb``'s stage with release 1.5's slice, and release 2.1 both grade 2 levels' stages.
 
+On ``dxb_lr`` threshold steps and repair leave two kinds of path short, and the stage takes edits of its own (``flow/dxb_lr/bist.tcl``). Ahead of timing repair, the buffer chains to the slices' ``bist_en`` pins lose three buffers that their length does not need, and the east slices' buffer is fed from the junction above the south slices. After it, the clock tree over the composite output registers, whose outputs keep about 240 ps of setup slack at SS, is delayed top first: each clock buffer of the branches whose leaves all clock composite registers takes one clock buffer ahead of it, the slowest that fits, and then smaller sizes, while its registers' paths from ``bist_en`` miss a 10 ps margin in the flow's timer. No step stands that takes a register more than 50 ps past the mean clock arrival of all registers in the flow's timer, which read 5.7 to 6.7 ps more than sign-off's port skew figure, whose limit is 5% of the period (47.1 ps; run r46), or a clock buffer's transition past the tree's 40 ps. Timing repair then runs again, and hold is repaired to 9 ps with delay buffers at the last input pin of each missing path that no path from ``bist_en`` passes through, so that the delay stays off those paths. The stage meets sign-off, but ``bist_en``'s paths keep less than the release margins (Threshold stages and release margins), so it is not released.
+
 Speed grade 2
 ~~~~~~~~~~~~~
 

@@ -71,7 +71,7 @@ The interface defines the memory test edge by edge with ``clk_core`` running, an
 - On the released layouts the tops missed the budget by 131.7 ps (``dxb``), 78.7 ps (``dxb_g2``) and 309.3 ps (``dxb_lr``) at SS, since the threshold stages, judged with the pin held, had taken its paths to RVT. ``dxb_c``, whose flow gave it half the period and which has no threshold stage, met it (+26.7 ps).
 - A bist stage (``flow/common/bist_eco.tcl``) follows each released top's last stage and grade 2's slice: every cell on a path from ``bist_en`` under the 50 ps port margin steps one threshold down, round by round, in every mode and corner. Release 1.6 steps 118 of ``dxb``'s cells, and release 2.1 15 of ``dxb_slice_g2``'s and 123 of ``dxb_g2``'s. No cell moves and no wire changes: sign-off's frozen table holds logic, placement, pins, their order, the outline and every layer against the stage before, and ``make bist-masks`` finds only the SLVT and LVT drawing layers changed. ``dxb_slice`` is release 1.5's.
 - Sign-off passes on all seven levels but ``dxb_lr`` (run r45). ``dxb``'s setup falls from +42.0 to +33.7 ps and the slice's to +25.3 ps, on its own path from ``bist_en``; grade 2's figures equal release 2.0's.
-- ``dxb_lr`` has no new release. Its bist stage steps 189 cells and then sizes the path and routes it again, and leaves ``bist_en`` 32.8 ps short at SS in sign-off. A new run of its whole flow with the half period gave -44.7 ps, and func setup -78.1 ps. The miss stays in ``signoff/pending``.
+- ``dxb_lr`` has no new release. Its bist stage steps 189 cells and sizes the path, which left ``bist_en`` 32.8 ps short at SS in sign-off (run r45); a new run of its whole flow with the half period gave -44.7 ps, and func setup -78.1 ps. The stage now also shortens the buffer chains to the slices' pins, delays the clock of the composite output registers within sign-off's port skew limit and repairs hold off the paths from ``bist_en`` (``flow/dxb_lr/bist.tcl``), and passes sign-off with +1.6 ps of setup and +11.0 ps of hold (run r46). That is under the release margins of +20 ps in sign-off and +15 ps flat (+2.8 ps), so the stage is not released.
 - The released stages keep reading the constraints that they were laid out or judged in (``constraints/released/``), so ``make release-check`` finds releases 1.0 to 3.0 equal to their hashes; ``release/1.6/SHA256SUMS`` and ``release/2.1/SHA256SUMS`` hold the new layouts and views.
 - Sign-off's port check passes a pin held by case analysis, so it cannot show that the budget is applied: ``signoff/pending`` holds a tool row, and ``make bist-en-timing`` times ``bist_en`` on every level and fails on constraints that hold it again.
 

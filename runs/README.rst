@@ -618,3 +618,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 1
      - 0
      - 1,875
+   * - r46
+     - dxb_lr
+     - sign-off's timing checks only, a trial of the bist stage with two clock buffers of about 30 ps ahead of both composite branches: port skew 60.2 ps against 47.1
+     - +3.1
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+   * - r46
+     - dxb_lr
+     - SIGNOFF PASS, bist stage with its own edits (chains to the slices, three clock buffers, 14 hold buffers), under the release margin, not released
+     - +1.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 2,173

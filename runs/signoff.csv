@@ -54,19 +54,19 @@ dxb_lr,bench_cycles,3060
 dxb_lr,bench_route_samples_per_composite,56
 dxb_lr,bench_virus_end_ns,2829
 dxb_lr,bench_virus_start_ns,1020
-dxb_lr,cell_area_um2,2171.79
+dxb_lr,cell_area_um2,2172.59
 dxb_lr,core_area_um2,91382.6
 dxb_lr,die_area_um2,92941.8
 dxb_lr,excepted_endpoints,16
 dxb_lr,exceptions,11
-dxb_lr,hold_slack_ns,0.012547
+dxb_lr,hold_slack_ns,0.01101
 dxb_lr,max_delays_ns,0.941176
 dxb_lr,period_ns,0.941176
-dxb_lr,power_mw,132.8
-dxb_lr,setup_slack_ns,-0.032779
+dxb_lr,power_mw,132.807
+dxb_lr,setup_slack_ns,0.001648
 dxb_lr,synth_cells,7332
 dxb_lr,timed_endpoints,21450
-dxb_lr,wire_length_um,224751
+dxb_lr,wire_length_um,224775
 dxb_slice,bench_cycles,3060
 dxb_slice,bench_route_samples_per_composite,56
 dxb_slice,bench_virus_end_ns,2829

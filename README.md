@@ -10,7 +10,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 | `dxb` | Grade 1 top | 1.6 | b80c4e9 | r45 | Released |
 | `dxb_slice_g2` | Speed grade 2 slice at 1.2 GHz | 2.1 | b80c4e9 | r45 | Released |
 | `dxb_g2` | Speed grade 2 top at 1.2 GHz | 2.1 | b80c4e9 | r45 | Released |
-| `dxb_lr` | Long-reach derivative DXB-LR, a top around release 1.5's slice | 3.0 | 1ba455c | r40, clean re-run r41 (at 0d435b4); bist stage r45 | Released as 3.0; its bist stage misses the `bist_en` budget by 32.8 ps (`signoff/pending`) |
+| `dxb_lr` | Long-reach derivative DXB-LR, a top around release 1.5's slice | 3.0 | 1ba455c | r40, clean re-run r41 (at 0d435b4); bist stage r46 | Released as 3.0; its bist stage passes sign-off (+1.6 ps) but keeps less than the release margins on `bist_en`, so it is not released |
 | `dxb_slice_c` | Compact derivative DXB-C, grade 1's RTL laid out afresh at 70% slice utilization in a smaller top | none yet (4.0 planned) | ec39207 | r43, clean re-run r44 (at f3a0f09), signed off again in r45 | Part 1 closed, outline frozen |
 | `dxb_c` | Top of the compact derivative DXB-C, 20.5% smaller than release 1.5's | none yet (4.0 planned) | ec39207 | r43, clean re-run r44 (at f3a0f09), signed off again in r45 | Part 1 closed, outline frozen |
 
@@ -22,11 +22,11 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 
 `make ci` is the test command, and `.ci/run` calls it. A release is checked from a clean checkout of its commit in three steps:
 
-1. `make signoff`, which runs every step even when one before it failed and fails at the end if any did. While `dxb_lr`'s miss of the `bist_en` budget stands in `signoff/pending`, the steps that time it fail on it (DXB-LR's open items), so the run fails there, and every other step must pass.
+1. `make signoff`, which runs every step even when one before it failed and fails at the end if any did. `dxb_lr`'s bist stage keeps less than the release margins on `bist_en`, so `lr-own-checks`, `lr-targets` and `handoff-lr` fail on it as listed misses (DXB-LR's open items), and every other step must pass.
 2. `signoff run signoff/<level>.toml --release` on each level of the release, which must pass with nothing in `signoff/pending`.
 3. `make own-tests handoff-test-sdc handoff-test-activity reports-test`, in which every own check and report generator must fail on its bad inputs.
 
-Sign-off's port check passes a pin that the constraints hold by case analysis, so it cannot show that `bist_en`'s budget in bist is applied (run r45). `signoff/pending` keeps this as a `tool:` row, and `make bist-en-timing` stands in: it times `bist_en` on every level's final layout and fails on constraints that hold it again. With that row and `dxb_lr`'s miss in `signoff/pending`, step 2 cannot pass, and it was not run for releases 1.6 and 2.1.
+Sign-off's port check passes a pin that the constraints hold by case analysis, so it cannot show that `bist_en`'s budget in bist is applied (run r45, and again with sign-off 1.6d on `dxb` in run r46). `signoff/pending` keeps this as a `tool:` row, and `make bist-en-timing` stands in: it times `bist_en` on every level's final layout and fails on constraints that hold it again. With that row in `signoff/pending`, step 2 cannot pass, and it was not run for releases 1.6 and 2.1.
 
 | Command | What it does |
 |---|---|
@@ -145,41 +145,42 @@ Open items (run r36):
 
 ## DXB-LR: dxb_lr
 
-DXB-LR's top delays each remote by 0 to 1023 samples (7.70 us, about 1.5 km of fibre) in eight 2048 x 39 memories around four copies of release 1.5's slice (Blenheim-DXB specification, Long-reach derivative DXB-LR). Its ports differ from release 1.5 in the delay field and the memory test (Blenheim-DXB interface, Differences of dxb_lr). Release 3.0's figures come from the working build r39, which the release run r40 equals byte for byte. Its bist stage (run r45) is not released: there `bist_en` misses half the period by 32.8 ps (open items), and `make handoff-lr` stops at its flat timing, so the hand-off stays release 3.0's, built at commit 0d435b4.
+DXB-LR's top delays each remote by 0 to 1023 samples (7.70 us, about 1.5 km of fibre) in eight 2048 x 39 memories around four copies of release 1.5's slice (Blenheim-DXB specification, Long-reach derivative DXB-LR). Its ports differ from release 1.5 in the delay field and the memory test (Blenheim-DXB interface, Differences of dxb_lr). Release 3.0's figures come from the working build r39, which the release run r40 equals byte for byte. Its bist stage passes sign-off (run r46, last column) but keeps less than the release margins on `bist_en`, and `make handoff-lr` stops at its flat timing, so the stage is not released and the hand-off stays release 3.0's, built at commit 0d435b4.
 
-| Target | Bar for release 3.0 | First pass, run r37 | Release 3.0, run r39 |
-|---|---|---|---|
-| Sign-off setup, SS, every mode | >= +20 ps | +72.3 ps | +39.0 ps (delay memory addressing) |
-| Sign-off hold, SS, TT and FF, every mode | >= +9 ps | +11.9 ps | +12.5 ps (composite register scan input, FF) |
-| Flat setup and hold, whole block | >= +15 and +9 ps against the named reference | +25.0 and +11.3 ps against the mean pick | +25.0 and +11.3 ps against `u_rounding.g_pair[6].pair[50]` |
-| Clock transition, every clock-network pin | <= 55 ps (constraints 60 ps) | 51.6 ps | 51.6 ps in the slices, 48.7 ps at the top's own cells, no ECO step-up |
-| Clock skew through the hierarchy | <= 100 ps | 47.3 ps SS, 32.5 ps FF | 54.9 ps SS, 42.5 ps FF |
-| Port registers from the mean arrival, func, SS | <= 47.1 ps | 20.0 ps | 21.9 ps |
-| Composite output registers to their pins | within 30 um, spread reported | 89.7 to 255.9 um, spread 161.6 ps SS | 4.1 to 6.1 um, spread 51.1 ps SS, 20.7 ps FF |
-| SLVT share | <= 20% | 11.79% | 2.43% |
-| Static IR, whole block, 1.25 times virus power | <= 3% per rail, <= 2% at clock cells | 1.005% VDD, 1.041% VSS | 1.006% VDD, 1.042% VSS, top's clock cells 0.785% |
-| Static IR, top's share at virus power (sign-off) | <= 1.8% | 0.893% VDD, 0.997% VSS | 0.893% VDD, 0.998% VSS |
-| IR at clock cells, virus power | top 1.2%, both levels 1.6% | 0.559%, 0.833% | 0.619%, 0.834% |
-| Feed rule, clock stage and final | <= 1 mV along, no clock cell beyond a feed | 0.567 / 0.559 mV | 0.516 / 0.484 mV |
-| Top's own standard-cell leakage, SS | >= 40% below r37's layout | 294.44 uW (measured on r38's rebuild) | 98.17 uW, 66.7% below |
-| Spares and decap | every cell within 40 um of a cluster, share reported | none | 32 clusters, 352 cells (2.25%), 38.2 um, decap in 98.8% of the free sites |
-| Power under the virus run, TT | own caps, run r39 + 0.1% | 132.7 mW | 132.77 mW in sign-off, 143.40 mW whole block |
-| Die area | locked goal 92,942 um2 | 92,941.8 um2 | 92,941.8 um2, goal met in sign-off |
-| Sign-off | `SIGNOFF PASS`, and `--release` | pass, 32 checks | pass, 32 checks, `--release` in run r40; the bist stage `SIGNOFF OPEN` in r45, 31 checks pass and setup is pending |
-| `bist_en` in bist, from half the period at the pin | >= 0 | | release 3.0 -309.3 ps (flow's extraction); bist stage -32.8 ps in sign-off, -32.5 ps own timing, hold +56.2 ps (r45) |
-| Scan, memory BIST with dxb_lr's fault runs, lock and mute, final netlist | pass | pass | 20 chains, sign-off's gate-level bench passes all 12 runs |
-| Hand-off views | SDC read alone, activity read back | none | `make handoff-lr` passes, SAIF within 0.2% of the dump |
+| Target | Bar for release 3.0 | First pass, run r37 | Release 3.0, run r39 | Bist stage, run r46 |
+|---|---|---|---|---|
+| Sign-off setup, SS, every mode | >= +20 ps | +72.3 ps | +39.0 ps (delay memory addressing) | +1.6 ps (`bist_en` to slice 1's pin, bist), under the bar; func +38.7 ps |
+| Sign-off hold, SS, TT and FF, every mode | >= +9 ps | +11.9 ps | +12.5 ps (composite register scan input, FF) | +11.0 ps (composite register D pin, FF) |
+| Flat setup and hold, whole block | >= +15 and +9 ps against the named reference | +25.0 and +11.3 ps against the mean pick | +25.0 and +11.3 ps against `u_rounding.g_pair[6].pair[50]` | +2.8 ps (bist, SS), under the bar, and +9.9 ps (FF) |
+| Clock transition, every clock-network pin | <= 55 ps (constraints 60 ps) | 51.6 ps | 51.6 ps in the slices, 48.7 ps at the top's own cells, no ECO step-up | 51.6 ps in the slices |
+| Clock skew through the hierarchy | <= 100 ps | 47.3 ps SS, 32.5 ps FF | 54.9 ps SS, 42.5 ps FF | 72.7 ps SS, 46.8 ps FF |
+| Port registers from the mean arrival, func, SS | <= 47.1 ps | 20.0 ps | 21.9 ps | 41.6 ps (three clock buffers at the composite registers) |
+| Composite output registers to their pins | within 30 um, spread reported | 89.7 to 255.9 um, spread 161.6 ps SS | 4.1 to 6.1 um, spread 51.1 ps SS, 20.7 ps FF | 4.1 to 6.1 um, spread 48.6 ps SS, 26.9 ps FF |
+| SLVT share | <= 20% | 11.79% | 2.43% | 3.59% |
+| Static IR, whole block, 1.25 times virus power | <= 3% per rail, <= 2% at clock cells | 1.005% VDD, 1.041% VSS | 1.006% VDD, 1.042% VSS, top's clock cells 0.785% | 1.006% VDD, 1.042% VSS, top's clock cells 0.785% |
+| Static IR, top's share at virus power (sign-off) | <= 1.8% | 0.893% VDD, 0.997% VSS | 0.893% VDD, 0.998% VSS | 0.893% VDD, 0.998% VSS |
+| IR at clock cells, virus power | top 1.2%, both levels 1.6% | 0.559%, 0.833% | 0.619%, 0.834% | 0.619%, 0.834% |
+| Feed rule, clock stage and final | <= 1 mV along, no clock cell beyond a feed | 0.567 / 0.559 mV | 0.516 / 0.484 mV | 0.516 / 0.484 mV |
+| Top's own standard-cell leakage, SS | >= 40% below r37's layout | 294.44 uW (measured on r38's rebuild) | 98.17 uW, 66.7% below | 126.75 uW, 57.0% below |
+| Spares and decap | every cell within 40 um of a cluster, share reported | none | 32 clusters, 352 cells (2.25%), 38.2 um, decap in 98.8% of the free sites | as release 3.0 (38.2 um) |
+| Power under the virus run, TT | own caps, run r39 + 0.1% | 132.7 mW | 132.77 mW in sign-off, 143.40 mW whole block | 132.81 mW in sign-off, 143.44 mW whole block |
+| Die area | locked goal 92,942 um2 | 92,941.8 um2 | 92,941.8 um2, goal met in sign-off | as release 3.0, goal met in sign-off |
+| Sign-off | `SIGNOFF PASS`, and `--release` | pass, 32 checks | pass, 32 checks, `--release` in run r40; the bist stage `SIGNOFF OPEN` in r45, 31 checks pass and setup is pending | pass, 32 checks; `--release` not run (not released) |
+| `bist_en` in bist, from half the period at the pin | >= 0 | | release 3.0 -309.3 ps (flow's extraction); bist stage -32.8 ps in sign-off, -32.5 ps own timing, hold +56.2 ps (r45) | +1.6 ps in sign-off, +4.0 ps own timing, hold +49.4 ps (r45's stage: -32.8 ps) |
+| Scan, memory BIST with dxb_lr's fault runs, lock and mute, final netlist | pass | pass | 20 chains, sign-off's gate-level bench passes all 12 runs | sign-off's gate-level bench passes |
+| Hand-off views | SDC read alone, activity read back | none | `make handoff-lr` passes, SAIF within 0.2% of the dump | `make handoff-lr` stops at flat timing |
 
 Timing on memory paths, IR and power rest on the typical-only memory views and the estimate of 6.7 mW per 2048 x 39 memory, so they are estimates.
 
-Open items (runs r39 and r40):
+Open items (runs r39, r40 and r46):
 
 * Hold is +12.5 ps in sign-off (the composite registers' scan path in the strip, at FF) and +11.3 ps flat, within 3.5 ps of the bar.
 * The composite clock-to-out spreads 51.1 ps at SS. Its output inverters and buffers stay at SLVT, which costs about 26 uW of the top's leakage at SS, and the hold buffers of the outputs' zero hold budget, one or two a bit, make most of the rest.
 * The spares take 2.25% of the top's cells, not about 1%, since 40 um around four memory channels and the strip needs 32 clusters. Two clusters spread over about 30 um in rows crowded by the channels' buffers.
 * The hand-off SAIF is held to the dump's power within 0.2%, since the gate-level virus run leaves 4,114 nets unknown (memory words read before written), which a dump and a SAIF give the timer differently.
 * With the tree rule, memory 5's clock pin reads 67.9 ps on the clock stage's estimates, over the 60 ps limit, and 45.9 ps at SS when routed. The stage repairs on the estimates.
-* `bist_en` misses half the period by 32.8 ps at SS in bist mode on the bist stage (sign-off, run r45), from the south test pins at x = 144 um to the composite output registers 250 um east, through the valid gating. Three attempts failed: threshold steps alone (-140.4 ps), then sizing with the changed nets routed again (-32.8 ps, kept), and a new run of the whole flow with the half period (-44.7 ps, and func -78.1 ps). It stands in `signoff/pending`, and the steps that time it fail on it as listed misses: `lr-own-checks` and `handoff-lr` at flat timing in bist at SS (-30.8 ps), `lr-targets` at its +20 ps setup bar, and `bist-en-timing` at `dxb_lr` SS (-32.5 ps), all in run r45. A chip that drives `bist_en` with at most 437.8 ps of input delay meets the block's timing.
+* The bist stage keeps +1.6 ps of setup on `bist_en` in sign-off and +2.8 ps flat (run r46), under the release margins of +20 and +15 ps, so `lr-targets`, `lr-own-checks` (flat timing in bist at SS) and `handoff-lr` fail on it as listed misses, and the stage is not released. The binding paths run from the south test pin at x = 144 um to slice 1's pin (+1.6 ps), whose chain is two buffers long, and to the composite output registers `tdata[39]` (+1.9 ps) and `tdata[47]` (+2.5 ps), whose clock leaves take no further buffer within the stage's port skew limit. The threshold steps alone left -140.4 ps, sizing with the changed nets routed again -32.8 ps, a new run of the whole flow -44.7 ps (all run r45). Release 3.0's layout needs a chip input delay of about 161 ps on `bist_en`.
+* The bist stage's clock buffers take the composite registers 41.6 ps past the mean clock arrival (sign-off's limit 47.1 ps), and its hold buffers leave hold at +11.0 ps in sign-off and +9.9 ps flat, 0.9 ps over the bar. Its limits read the flow's timer, which put the latest register 5.7 and 6.7 ps further from the mean than sign-off on two trials (run r46). Its refusals (a path that keeps missing, no pin off the enable's paths for hold) have no bad input.
 * `dxb_lr`'s clock, floorplan, scan stitch and placement stages are copies of the common scripts, which are inputs of released stages.
 * The slices' clock arrival is fixed by release 1.5's views, and no rule balances the top's tree to them (skew 54.9 ps).
 * Sign-off's own sessions pick the port reference at the mean, so sign-off's top figures and the hand-off SDC's can differ.
