@@ -421,7 +421,7 @@ DXB-LR's closure was reviewed as it was first proposed, after the derivative had
    * - 11.3
      - A placement region that holds only the output registers is the mechanism that failed in r37: the fences kept the clock and repair buffers out, and the clock transition reached 124 ps and setup -394.6 ps. A region in the 9 um strip would push out the port buffers, the strip's leaf buffer, hold buffers, spares and decap.
      - Serious
-     - No region. Global placement starts with the 74 composite output registers placed by script in the strip row nearest each pin, a gap left east of each, and fixed; the placement stage puts each register's inverter and buffers into that gap and fixes them after legalizing (``flow/dxb_lr/port_registers.tcl``). The rest of the strip holds the leaf buffers, hold buffers, spares and decap. The flow's half-period budget on the static BIST enable, which no sign-off mode times, became a quarter period, since that path alone read -395.5 ps at global placement once the registers stood 250 um from the pin.
+     - No region. Global placement starts with the 74 composite output registers placed by script in the strip row nearest each pin, a gap left east of each, and fixed; the placement stage puts each register's inverter and buffers into that gap and fixes them after legalizing (``flow/dxb_lr/port_registers.tcl``). The rest of the strip holds the leaf buffers, hold buffers, spares and decap. Release 3.0's stages give ``bist_en`` a quarter period in the flow, not half, since that path alone read -395.5 ps at global placement once the registers stood 250 um from the pin; bist mode times it at half the period (row 13.1).
      - ``make lr-port-registers`` on the final layout at SS and FF, per bit, held to 30 um: 4.12 to 6.08 um from register to pin (89.71 to 255.92 um on r37's layout), clock-to-out spread 51.1 ps at SS and 20.7 ps at FF (161.6 and 73.3 ps), clock transition at the registers 32.5 ps at SS from five strip leaves, a spare cell within 29.8 um of every register (run r39); its bad input, the layout before placement, fails
    * - 11.4
      - "40% below r37's leakage" rested on a figure that no report held, and r37's final netlist cannot be rebuilt from the release commit once the registers and the tree change.
