@@ -8,7 +8,8 @@
 # one that release 3.0 hands off.
 LR_STAGES := floorplan swap global stitch place clock route eco final spare spare_final vt_swap vt_final
 # Release 3.0's stages and views read its flow constraints as released. The
-# bist stage of release 3.1 follows them.
+# bist stage follows them; it meets sign-off but not the release margins,
+# so it is not released.
 RELEASED_FLOW_STAGES_dxb_lr := $(LR_STAGES)
 LR_STAGES += bist
 BASE_dxb_lr := dxb
