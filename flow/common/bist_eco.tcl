@@ -174,8 +174,8 @@ if {$bist_repair && [llength [bist_paths $bist_repair_margin]] > 0} {
     error "antenna violations after the repair"
   }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/$stage/repaired.spef
-  read_spef -name extracted $results/$stage/repaired.spef
+  write_spef $results/$stage/$level.spef
+  read_spef -name extracted $results/$stage/$level.spef
 }
 
 # RESULT
@@ -208,5 +208,9 @@ check_placement -verbose
 check_supplies
 write_verilog $results/$stage/$level.v
 write_stage $stage
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$stage/$level.spef
+# A repaired layout keeps the extraction of its routed wires, which nothing
+# after the repair moves.
+if {!$repaired} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$stage/$level.spef
+}
