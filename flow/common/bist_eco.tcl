@@ -15,16 +15,7 @@
 #    resized cells are legalized with the others held, decap and fill go
 #    back as the spare stage placed them, and the changed nets are routed.
 # Every scene then keeps its hold and its electrical limits.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set level $::env(LEVEL)
-set results build/$level
-set_thread_count $::env(THREADS)
-source flow/common/procs.tcl
-source flow/$level/setup.tcl
-if {![info exists design]} {
-  set design $level
-}
-source flow/common/scenes.tcl
+source flow/common/setup.tcl
 source flow/common/vt_procs.tcl
 set stage $::env(STAGE)
 file mkdir $results/$stage
@@ -132,10 +123,7 @@ set repaired 0
 if {$bist_repair && [llength [bist_paths $bist_repair_margin]] > 0} {
   set repaired 1
   set_dont_use $dont_use_cells
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [masters_by_name]
   remove_fillers
   global_route -start_incremental
   if {[llength [info procs bist_level_edits]] > 0} {
@@ -145,26 +133,8 @@ if {$bist_repair && [llength [bist_paths $bist_repair_margin]] > 0} {
   if {[llength [info procs bist_level_after]] > 0} {
     bist_level_after
   }
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  set fill_masters {}
-  foreach vt {R L SL} {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_masters ${size}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement -prefix FILL_ $fill_masters
+  legalize_changed $before
+  filler_placement -prefix FILL_ [fill_masters]
   global_connect
   global_route -end_incremental
   lassign [split $signal_layers -] bottom_layer top_layer

@@ -8,28 +8,10 @@ set block [ord::get_db_block]
 # The level's ECO file makes its changes between the start and the end of an
 # incremental global route, so that only the nets it touches are routed again.
 set_dont_use $dont_use_cells
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [masters_by_name]
 global_route -start_incremental
 source flow/$level/eco.tcl
-
-# Cells that the edits left as they were stay where they are, so that only
-# new and resized cells move when the rows are legalized.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $before
 global_route -end_incremental
 
 # DETAILED ROUTE

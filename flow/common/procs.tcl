@@ -249,6 +249,50 @@ proc check_supplies {} {
   puts "supplies: all $pins supply pins connected"
 }
 
+# INCREMENTAL CHANGES
+
+# Each cell's master, so that a change can tell the cells it left as they
+# were
+proc masters_by_name {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that a change left with the master that they had (BEFORE, from
+# masters_by_name) stay where they are while the rows are legalized, so
+# that only new and resized cells move.
+proc legalize_changed {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Decap and filler masters of every threshold, largest first: each gap
+# takes the largest decap that fits, in turn, and the filler cells the
+# sites left over, each of its neighbours' threshold.
+proc fill_masters {} {
+  set masters {}
+  foreach vt {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${size}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
 # RESULTS
 
 proc write_stage {stage} {

@@ -11,9 +11,9 @@ if {![info exists design]} {
   set design $level
 }
 
-# Threshold swaps and supply feeds are judged in every mode at every corner
-# in one session.
-if {$::env(STAGE) in {vt_swap vt_final feed}} {
+# Threshold swaps, supply feeds and the bist stage are judged in every mode
+# at every corner in one session.
+if {$::env(STAGE) in {vt_swap vt_final feed bist}} {
   source flow/common/scenes.tcl
   return
 }

@@ -122,15 +122,8 @@ puts [format "spare: %d cells in %d clusters, at most %.1f um from their cluster
 
 # DECAP AND FILL
 # Decap takes the free sites before routing, since the router must see its
-# first metal. Each gap takes the largest decap that fits, in turn, and the
-# filler cells the sites left over, each of its neighbours' threshold.
-set fill_masters {}
-foreach vt {R L SL} {
-  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${size}_ASAP7_75t_$vt
-  }
-}
-filler_placement -prefix FILL_ $fill_masters
+# first metal (fill_masters).
+filler_placement -prefix FILL_ [fill_masters]
 global_connect
 global_route -end_incremental
 

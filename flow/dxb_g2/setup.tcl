@@ -4,16 +4,18 @@
 # stages; the top's threshold stages, and all that reads them, take the
 # swapped slice's views as release 2.0 gave them, and the top's bist stage,
 # and all that reads it, the views of the slice's bist stage.
-set slice_views build/dxb_slice_g2/preswap
+set stages {}
 foreach name {STAGE FROM_STAGE} {
-  if {[info exists ::env($name)] && $::env($name) in {vt_swap vt_final}} {
-    set slice_views build/dxb_slice_g2/release_2.0
+  if {[info exists ::env($name)]} {
+    lappend stages $::env($name)
   }
 }
-foreach name {STAGE FROM_STAGE} {
-  if {[info exists ::env($name)] && $::env($name) eq "bist"} {
-    set slice_views build/dxb_slice_g2/abstract
-  }
+if {"bist" in $stages} {
+  set slice_views build/dxb_slice_g2/abstract
+} elseif {"vt_swap" in $stages || "vt_final" in $stages} {
+  set slice_views build/dxb_slice_g2/release_2.0
+} else {
+  set slice_views build/dxb_slice_g2/preswap
 }
 set slice_view dxb_slice_g2
 
