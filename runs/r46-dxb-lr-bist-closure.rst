@@ -85,7 +85,7 @@ The stage as kept
 - Timing repair again, and hold: 14 BUFx2 (RVT) at the last input pins off the paths from ``bist_en``, in two rounds (39 and 3 endpoints under 9 ps).
 - Result: worst from ``bist_en`` +1.79 ps, setup at SS +1.79, TT +107.96, FF +160.27 ps; hold at SS +37.47, TT +20.39, FF +9.99 ps.
 
-Rebuilt from the same files, the stage gave the same DEF, netlist, SPEF, GDS and views byte for byte.
+Rebuilt from the same files, the stage gave the same DEF, netlist, SPEF, GDS and views byte for byte. A clean checkout of 8464d01 in a folder of its own (``make -j2 PNR_THREADS=4 release-check``, then ``lr-layouts abstract-dxb_lr``) passed ``make release-check`` and gave ``dxb_lr``'s bist stage DEF, netlist, SPEF, GDS and views equal to this build's. CI (``env -u HOME .ci/run``) on a clean clone of 8464d01 passed in 29 min 2 s.
 
 Sign-off and the project's checks
 ---------------------------------
@@ -100,6 +100,11 @@ The DXB-LR steps of ``make signoff`` and ``make bist-en-timing`` on this build (
 - ``lr-targets`` failed: setup +1.6 ps under the release bar of +20 ps; hold +11.0 ps and power 132.81 mW (block 143.44 mW) within their bars.
 - ``handoff-lr`` stopped at its flat timing, so no hand-off of the stage was written.
 
+Shared pieces of the stage scripts
+----------------------------------
+
+After the layouts above, the pieces that the bist stage repeated became procedures: the bist stage's SPEF of a repaired layout is the one extracted after its repair (commit 037196d), and ``setup.tcl`` serves its prelude, ``masters_by_name`` and ``legalize_changed`` the legalization that ``eco.tcl`` also uses, ``fill_masters`` the decap and filler list that ``spare.tcl`` also uses, and ``flow/dxb_g2/setup.tcl`` picks the slice views in one step (commit 721b7cc). Every stage of every level ran again (``make -j2 PNR_THREADS=8 release-check``, 23 min 33 s, then ``make -j3 PNR_THREADS=5 handoff memory-views synth-dxb g2-layouts lr-layouts c-layouts abstract-dxb_lr``, 6 min 26 s): ``make release-check`` passed on releases 1.0 to 3.0, and the 272 DEF, netlist, SPEF, GDS, LEF and Liberty files of every level's stages equalled the build before the change byte for byte. The sign-off figures above therefore hold for the files that the final commit makes.
+
 Open
 ----
 
@@ -107,3 +112,5 @@ Open
 - The stage's limits read the flow's timer, which put the latest composite register 5.7 and 6.7 ps further from the mean than sign-off did in the last two trials.
 - The stage's refusals (a path from ``bist_en`` with no pin off it for hold, too many hold rounds, a named buffer missing) have no bad input.
 - ``signoff run --release`` was not run: the tool row stands in ``signoff/pending``.
+- No clean-checkout ``make signoff`` ran: its steps run one at a time and take longer than the session.
+- ``dxb_lr``'s clock, floorplan, scan stitch and placement stages stay copies of the common scripts, and the bist stage's write-out repeats ``vt_final.tcl``'s.

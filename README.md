@@ -182,7 +182,7 @@ Open items (runs r39, r40 and r46):
 * The bist stage keeps +1.6 ps of setup on `bist_en` in sign-off and +2.8 ps flat (run r46), under the release margins of +20 and +15 ps, so `lr-targets`, `lr-own-checks` (flat timing in bist at SS) and `handoff-lr` fail on it as listed misses, and the stage is not released. The binding paths run from the south test pin at x = 144 um to slice 1's pin (+1.6 ps), whose chain is two buffers long, and to the composite output registers `tdata[39]` (+1.9 ps) and `tdata[47]` (+2.5 ps), whose clock leaves take no further buffer within the stage's port skew limit. The threshold steps alone left -140.4 ps, sizing with the changed nets routed again -32.8 ps, a new run of the whole flow -44.7 ps (all run r45). Release 3.0's layout needs a chip input delay of about 161 ps on `bist_en`.
 * The bist stage's clock buffers take the composite registers 41.6 ps past the mean clock arrival (sign-off's limit 47.1 ps), and its hold buffers leave hold at +11.0 ps in sign-off and +9.9 ps flat, 0.9 ps over the bar. Its limits read the flow's timer, which put the latest register 5.7 and 6.7 ps further from the mean than sign-off on two trials (run r46). Its refusals (a path that keeps missing, no pin off the enable's paths for hold) have no bad input.
 * `dxb_lr`'s clock, floorplan, scan stitch and placement stages are copies of the common scripts, which are inputs of released stages.
-* The slices' clock arrival is fixed by release 1.5's views, and no rule balances the top's tree to them (skew 54.9 ps).
+* The slices' clock arrival is fixed by release 1.5's views, and no rule balances the top's tree to them (skew 54.9 ps, and 72.7 ps on the bist stage, run r46).
 * Sign-off's own sessions pick the port reference at the mean, so sign-off's top figures and the hand-off SDC's can differ.
 * Each slice's BIST controller meets one fault kind in `dxb_lr`'s fault runs, and the slices' other memories keep their runs at `dxb`.
 * The bad inputs of the scan check (the first chained scan enable, the first spare flop) and of the threshold stage (`rebuffer3329`) follow the layout.
