@@ -103,7 +103,7 @@ The DXB-LR steps of ``make signoff`` and ``make bist-en-timing`` on this build (
 Shared pieces of the stage scripts
 ----------------------------------
 
-After the layouts above, the pieces that the bist stage repeated became procedures: the bist stage's SPEF of a repaired layout is the one extracted after its repair (commit 037196d), and ``setup.tcl`` serves its prelude, ``masters_by_name`` and ``legalize_changed`` the legalization that ``eco.tcl`` also uses, ``fill_masters`` the decap and filler list that ``spare.tcl`` also uses, and ``flow/dxb_g2/setup.tcl`` picks the slice views in one step (commit 721b7cc). Every stage of every level ran again (``make -j2 PNR_THREADS=8 release-check``, 23 min 33 s, then ``make -j3 PNR_THREADS=5 handoff memory-views synth-dxb g2-layouts lr-layouts c-layouts abstract-dxb_lr``, 6 min 26 s): ``make release-check`` passed on releases 1.0 to 3.0, and the 272 DEF, netlist, SPEF, GDS, LEF and Liberty files of every level's stages equalled the build before the change byte for byte. The sign-off figures above therefore hold for the files that the final commit makes.
+After the layouts above, the pieces that the bist stage repeated became procedures: the bist stage's SPEF of a repaired layout is the one extracted after its repair (commit 037196d), and ``setup.tcl`` serves its prelude, ``masters_by_name`` and ``legalize_changed`` the legalization that ``eco.tcl`` also uses, ``fill_masters`` the decap and filler list that ``spare.tcl`` also uses, and ``flow/dxb_g2/setup.tcl`` picks the slice views in one step (commit 721b7cc). Every stage of every level ran again (``make -j2 PNR_THREADS=8 release-check``, 23 min 33 s, then ``make -j3 PNR_THREADS=5 handoff memory-views synth-dxb g2-layouts lr-layouts c-layouts abstract-dxb_lr``, 6 min 26 s): ``make release-check`` passed on releases 1.0 to 3.0, and the 272 DEF, netlist, SPEF, GDS, LEF and Liberty files of every level's stages equalled the build before the change byte for byte. The sign-off figures above therefore hold for the files that the final commit makes. CI on a clean clone of 8f103c6, after this change, passed in 29 min 5 s.
 
 Open
 ----
