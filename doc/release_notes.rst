@@ -86,7 +86,7 @@ DXB-LR is a derivative of grade 1 for remotes up to about 1.5 km of fibre away: 
    :width: 720px
    :alt: Final layout of dxb_lr: four slices in the west, the band with the top's cells and the monitor keep-out, the eight delay memories in one row, and the composite output registers in the egress strip at the east edge
 
-``runs/pictures/dxb_lr_thresholds.png`` shows the cells by threshold and ``runs/pictures/dxb_lr_spares.png`` the spare clusters.
+The picture is drawn from ``dxb_lr``'s last stage, the bist stage of run r46, which changes release 3.0's layout only on the paths from ``bist_en`` and by three clock buffers and 14 hold buffers. ``runs/pictures/dxb_lr_thresholds.png`` shows the cells by threshold and ``runs/pictures/dxb_lr_spares.png`` the spare clusters.
 
 Release 3.0 takes it to the margins of the released levels with the production stages that they have (Blenheim-DXB specification, DXB-LR closure stages): the 74 composite output registers placed by script beside their pins and fixed before the tree, with no placement region; a tree rule for delay memories 4 and 5, which stand east of every register leaf; spares and decap after ``final``; release 1.4's threshold stages with the memory margin on all eight 2048 x 39 memories and the port budgets counted from a named reference register; and its hand-off views (``make handoff-lr``). The RTL and outline did not change. The closure's working build is run r39 on commit 1ba455c, and its release run r40 built the same commit from a clean checkout (``runs/r39-dxb-lr-release-3.0-working.rst``, ``runs/r40-release-3.0.rst``). ``release/3.0/SHA256SUMS`` holds r40's ``dxb_lr`` layout, netlist, parasitics, GDS and views, which ``make release-check`` checks after release 2.0; run r41 built commit 0d435b4, which records the release, from a clean checkout with the same result and equal files (``runs/r41-release-3.0-check.rst``). Grades 1 and 2 stay as released: ``make release-check`` found releases 1.0 to 2.0 equal to their hashes after the shared threshold and leakage scripts changed (design review row 11.1).
 
