@@ -71,7 +71,7 @@ script_clock_dxb_lr := flow/dxb_lr/clock_stage.tcl
 # The long-reach top is signed off after both grades, with its SLVT share
 # held to the 20% of its freeze.
 LR_SIGNOFF_STEPS := signoff-dxb_lr lr-own-checks check-final-layout-dxb_lr lr-slvt-share lr-targets \
-  lr-clock-slew-bar lr-leakage lr-port-registers lr-vt-memories handoff-lr lr-own-tests
+  lr-clock-slew-bar lr-leakage lr-port-registers lr-vt-memories handoff-lr lr-own-tests lr-reset-bench
 .PHONY: lr-layouts $(LR_SIGNOFF_STEPS)
 lr-layouts: gds-dxb_lr
 
@@ -91,5 +91,6 @@ ci-early-dxb_lr: memory-views
 ci: ci-function-dxb_lr ci-early-dxb_lr
 
 include mk/dxb_lr_checks.mk
+include mk/dxb_lr_bench.mk
 
 include mk/dxb_lr_handoff.mk

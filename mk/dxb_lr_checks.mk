@@ -76,7 +76,7 @@ lr-slvt-share:
 LR_TEST_OUT = $(LR_OWN_OUT)/tests
 LR_OWN_TESTS := own-test-lr-top own-test-lr-scan own-test-lr-memory-power own-test-lr-layout own-test-lr-unchained own-test-lr-spares \
   own-test-lr-flat-reference own-test-lr-port-registers own-test-lr-clock-slew-bar own-test-lr-targets \
-  own-test-lr-leakage own-test-vt-final-lr own-test-lr-activity
+  own-test-lr-leakage own-test-vt-final-lr own-test-lr-activity own-test-lr-reset-bench
 
 lr-own-tests:
 	@failed=""; \

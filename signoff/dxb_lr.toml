@@ -62,6 +62,15 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "two-flop reset synchronizer with asynchronous assertion and synchronous release"
 
+# EXTRA BENCH
+# The reset bench times a reset at each beat of an output frame (Testbench
+# README, Reset bench)
+[[extra_bench]]
+top = "dxb_reset_tb"
+files = ["tb/dxb_reset_tb.sv"]
+defines = ["DXB_LR"]
+plusargs = ["+seed=1"]
+
 # FAULTS
 [[fault]]
 patch = "tests/cases/faults/lr_delay_memory_stuck_bit.patch"
