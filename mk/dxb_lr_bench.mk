@@ -1,5 +1,5 @@
 # RESET BENCH OF DXB-LR
-# The reset bench (tb/dxb_reset_tb.sv, Testbench README, Reset bench) on
+# The reset bench (tb/dxb_reset_tb.sv; Top-level testbench, Reset bench) on
 # dxb_lr's RTL in the simulator, in four states. Sign-off runs it in
 # Verilator as dxb_lr's extra bench, for coverage and mutants. The sources
 # are read under LR_RESET_BENCH_ROOT, which the bad input sets to a patched

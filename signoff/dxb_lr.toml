@@ -63,8 +63,8 @@ modes = ["func", "bist"]
 reason = "two-flop reset synchronizer with asynchronous assertion and synchronous release"
 
 # EXTRA BENCH
-# The reset bench times a reset at each beat of an output frame (Testbench
-# README, Reset bench)
+# The reset bench times a reset at each beat of an output frame (Top-level
+# testbench, Long-reach derivative, Reset bench)
 [[extra_bench]]
 top = "dxb_reset_tb"
 files = ["tb/dxb_reset_tb.sv"]
