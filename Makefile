@@ -6,12 +6,14 @@
 # swaps cells of both routed layouts to higher thresholds, and release 1.5
 # adds second feeds to the top's supply rails that are fed from one end, and
 # release 1.6 steps the top's cells on paths from bist_en to lower
-# thresholds, now that bist mode times that pin. RELEASED is the stage that
-# releases 1.0 and 1.1 handed off, SPARE the one of release 1.2, LOCKED the
-# one of release 1.3, THRESHOLD the one of release 1.4, FED the one of
-# release 1.5 and LAST the one that this release hands off. The slice has no
-# rail end that can take a feed and meets its bist_en budget as released, so
-# its release 1.5 and 1.6 layout is release 1.4's.
+# thresholds, now that bist mode times that pin. The feed fill stage then
+# closes the M3 notches of release 1.5's feeds whose V3 stands off their V2.
+# RELEASED is the stage that releases 1.0 and 1.1 handed off, SPARE the one
+# of release 1.2, LOCKED the one of release 1.3, THRESHOLD the one of
+# release 1.4, FED the one of release 1.5, STEPPED the one of release 1.6
+# and LAST the one that the hand-off takes. The slice has no rail end that
+# can take a feed and meets its bist_en budget as released, so its release
+# 1.5 and 1.6 layout is release 1.4's.
 RELEASED_dxb_slice := final
 RELEASED_dxb := patch_final
 SPARE_dxb_slice := spare_final
@@ -22,8 +24,10 @@ THRESHOLD_dxb_slice := vt_final
 THRESHOLD_dxb := vt_final
 FED_dxb_slice := vt_final
 FED_dxb := feed
+STEPPED_dxb_slice := vt_final
+STEPPED_dxb := bist
 LAST_dxb_slice := vt_final
-LAST_dxb := bist
+LAST_dxb := feed_fill
 
 include mk/grade2.mk
 include tools/tools.mk
@@ -39,7 +43,7 @@ LEVELS := dxb_slice dxb
 # The long-reach derivative's top, set up in mk/dxb_lr.mk
 LR_LEVELS := dxb_lr
 STAGES := floorplan swap global stitch place clock route eco final patch patch_route patch_eco patch_final \
-  spare spare_final lock lock_final vt_swap vt_final feed bist
+  spare spare_final lock lock_final vt_swap vt_final feed bist feed_fill
 CORNERS := SS TT FF
 MODES := func shift bist
 
@@ -69,7 +73,7 @@ SPARE_VIEWS_dxb := $(call view_files,dxb_slice,$(SPARE_SLICE_VIEWS))
 LAST_VIEWS_dxb := $(call views,dxb_slice)
 SPARE_STAGES := spare spare_final lock lock_final
 VT_STAGES := vt_swap vt_final
-LATE_STAGES := $(VT_STAGES) feed bist
+LATE_STAGES := $(VT_STAGES) feed bist feed_fill
 SLICE_VIEWS = $(if $(filter $(SPARE_STAGES),$(1)),$(SPARE_SLICE_VIEWS),$(if $(filter $(LATE_STAGES),$(1)),build/dxb_slice/abstract,$(RELEASED_VIEWS)))
 
 COMMON_SCRIPTS := flow/common/setup.tcl flow/common/procs.tcl
@@ -115,6 +119,7 @@ script_vt_swap := vt_swap.tcl
 script_vt_final := vt_final.tcl
 script_feed := feed.tcl
 script_bist := bist_eco.tcl
+script_feed_fill := feed_fill.tcl
 previous_swap := floorplan
 previous_global := swap
 previous_stitch := global
@@ -137,6 +142,7 @@ previous_vt_swap_dxb := $(LOCKED_dxb)
 previous_vt_final := vt_swap
 previous_feed := vt_final
 previous_bist_dxb := $(FED_dxb)
+previous_feed_fill := bist
 
 # RELEASE 1.1 PATCH
 PATCH_NETLIST_dxb := build/dxb/synth_1.1/synth.v
@@ -164,6 +170,9 @@ VT_JUDGMENT_dxb :=
 # the scripts that place a stack on each and check it.
 FEED_ENDS = flow/$(1)/feed_ends.tsv
 FEED_INPUTS = $(call FEED_ENDS,$(1)) scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
+# The feed fill reads the feed stage's plan again (flow/common/feed_fill.tcl)
+FEED_PLAN = build/$(1)/$(FED_$(1))/plan.tsv
+FILL_INPUTS = $(call FEED_PLAN,$(1)) scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
 
 # A level may run a stage from a script of its own
 stage_script = $(or $(script_$(2)_$(1)),flow/common/$(script_$(2)))
@@ -179,6 +188,7 @@ stage_prerequisites = $(if $(call previous,$(1),$(2)),$(call previous_database,$
   $(if $(filter $(SPARE_STAGES),$(2)),$(SPARE_VIEWS_$(1))) \
   $(if $(filter $(LATE_STAGES),$(2)),$(LAST_VIEWS_$(1)) $(call previous_spef,$(1),$(2))) \
   $(if $(filter bist,$(2)),$(BIST_VIEWS_$(1))) \
+  $(if $(filter feed_fill,$(2)),build/$(1)/$(FED_$(1))/$(1).odb) \
   $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1)))
 stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(call stage_script,$(1),$(2)) $(call flow_sdc,$(1),$(2)) \
   $(if $(filter clock eco patch spare lock,$(2)),flow/$(1)/$(2).tcl) \
@@ -192,6 +202,7 @@ stage_inputs = $(COMMON_SCRIPTS) flow/$(1)/setup.tcl $(call stage_script,$(1),$(
   $(if $(filter bist,$(2)),$(BIST_VIEWS_$(1))) \
   $(if $(filter vt_final,$(2)),$(VT_JUDGMENT_$(1))) \
   $(if $(filter feed,$(2)),$(call FEED_INPUTS,$(1))) \
+  $(if $(filter feed_fill,$(2)),$(call FILL_INPUTS,$(1))) \
   $(call G2_FLOW_INPUTS,$(1)) $(LEVEL_INPUTS_$(1)) $(LEVEL_INPUTS_$(1)_$(2)) \
   $(if $(call previous,$(1),$(2)),$(call previous_database,$(1),$(2)),flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(BLOCK_VIEWS_$(1)))
 
@@ -214,7 +225,7 @@ build/%.odb: build/$$(dir $$*)inputs.sha
 	NETLIST=$(NETLIST_$(call level_of,$*)) SDC_FILE=$(call flow_sdc,$(call level_of,$*),$(call stage_of,$(dir $*))) \
 	$(foreach mode,$(MODES),SCENE_SDC_$(mode)=$(call scene_sdc,$(call level_of,$*),$(call stage_of,$(dir $*)),$(mode))) \
 	PATCH_NETLIST=$(PATCH_NETLIST_$(call level_of,$*)) PYTHON=$(PYTHON) \
-	FEED_ENDS=$(call FEED_ENDS,$(call level_of,$*)) FEED_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$(call level_of,$*))" \
+	FEED_ENDS=$(call FEED_ENDS,$(call level_of,$*)) FEED_PLAN=$(call FEED_PLAN,$(call level_of,$*)) FEED_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$(call level_of,$*))" \
 	FLAT_JUDGMENT="$(if $(filter vt_final,$(call stage_of,$(dir $*))),$(VT_JUDGMENT_$(call level_of,$*)))" \
 	START_SPEF=$(if $(filter $(LATE_STAGES),$(call stage_of,$(dir $*))),$(call previous_spef,$(call level_of,$*),$(call stage_of,$(dir $*)))) \
 	THREADS=$(PNR_THREADS) $(PNR) $(call stage_script,$(call level_of,$*),$(call stage_of,$(dir $*))) \
@@ -225,7 +236,7 @@ build/%.def: build/%.odb ;
 
 # The final stage writes the netlist and the extracted wires beside its
 # database.
-$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LOCKED_$(level)) $(THRESHOLD_$(level)) $(FED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
+$(foreach level,$(LEVELS),$(foreach stage,$(sort final $(RELEASED_$(level)) $(SPARE_$(level)) $(LOCKED_$(level)) $(THRESHOLD_$(level)) $(FED_$(level)) $(STEPPED_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 $(foreach level,$(G2_LEVELS),$(foreach stage,$(sort final $(PRESWAP_$(level)) $(PREBIST_$(level)) $(LAST_$(level))),$(eval build/$(level)/$(stage)/$(level).v build/$(level)/$(stage)/$(level).spef: build/$(level)/$(stage)/$(level).odb ;)))
 build/dxb_slice/vt_swap/dxb_slice.v build/dxb_slice/vt_swap/port_cells.txt: build/dxb_slice/vt_swap/dxb_slice.odb ;
 build/dxb_slice_g2/vt_swap/dxb_slice_g2.v build/dxb_slice_g2/vt_swap/port_cells.txt: build/dxb_slice_g2/vt_swap/dxb_slice_g2.odb ;
@@ -357,6 +368,7 @@ $(eval $(call views_rule,dxb_slice,$(RELEASED_dxb_slice),$(RELEASED_VIEWS)))
 $(eval $(call views_rule,dxb_slice,$(SPARE_dxb_slice),$(SPARE_SLICE_VIEWS)))
 $(eval $(call views_rule,dxb_slice_g2,$(PRESWAP_dxb_slice_g2),$(G2_SLICE_VIEWS)))
 $(eval $(call views_rule,dxb,$(FED_dxb),build/dxb/release_1.5))
+$(eval $(call views_rule,dxb,$(STEPPED_dxb),build/dxb/release_1.6))
 $(eval $(call views_rule,dxb_g2,$(PREBIST_dxb_g2),build/dxb_g2/release_2.0))
 $(eval $(call views_rule,dxb_slice_g2,$(PREBIST_dxb_slice_g2),$(G2_SLICE_RELEASE_VIEWS)))
 
@@ -612,8 +624,10 @@ RELEASE_1_5_SUMS ?= release/1.5/SHA256SUMS
 RELEASE_2_0_SUMS ?= release/2.0/SHA256SUMS
 RELEASE_3_0_SUMS ?= release/3.0/SHA256SUMS
 # Releases 1.6 and 2.1: each grade's layouts and views with the tops' and
-# grade 2's slice's bist stages
-RELEASE_1_6 := $(foreach level,$(LEVELS),$(addprefix build/$(level)/$(LAST_$(level))/$(level).,def v spef gds) $(call views,$(level)))
+# grade 2's slice's bist stages. The top's release 1.6 views stand in a
+# folder of their own, since its hand-off takes the feed fill stage.
+RELEASE_1_6 := $(foreach level,$(LEVELS),$(addprefix build/$(level)/$(STEPPED_$(level))/$(level).,def v spef gds)) \
+  $(call views,dxb_slice) $(call view_files,dxb,build/dxb/release_1.6)
 RELEASE_2_1 := $(foreach level,$(G2_LEVELS),$(addprefix build/$(level)/$(LAST_$(level))/$(level).,def v spef gds) $(call views,$(level)))
 RELEASE_1_6_SUMS ?= release/1.6/SHA256SUMS
 RELEASE_2_1_SUMS ?= release/2.1/SHA256SUMS
@@ -702,3 +716,6 @@ BIST_EN_SIGNOFF_STEPS := bist-en-timing bist-masks own-test-bist-en
 OWN_CHECKS += own-rails own-gds-feeds own-ir-release
 OWN_TESTS += own-test-vt-final own-test-gds-feeds own-test-rails own-test-feeds own-test-ir-release own-test-slvt-share \
   own-test-feed-rule own-test-g2-reports own-test-clock-slew-bar own-test-g2-targets own-test-vt-final-g2 own-test-equiv-g2 own-test-flat-reference
+
+# METAL SPACE
+include mk/metal_space.mk

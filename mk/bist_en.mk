@@ -74,11 +74,13 @@ BIST_MASKS_LEVELS := dxb dxb_slice_g2 dxb_g2
 BIST_MASKS_BEFORE_dxb := build/dxb/$(FED_dxb)/dxb.gds
 BIST_MASKS_BEFORE_dxb_slice_g2 := build/dxb_slice_g2/$(PREBIST_dxb_slice_g2)/dxb_slice_g2.gds
 BIST_MASKS_BEFORE_dxb_g2 := build/dxb_g2/$(PREBIST_dxb_g2)/dxb_g2.gds
+# The top's bist stage is release 1.6's, which the feed fill follows
+bist_stage = $(or $(STEPPED_$(1)),$(LAST_$(1)))
 
-$(BIST_MASKS_OUT)/%/gds_masks.txt: $$(BIST_MASKS_BEFORE_$$*) build/$$*/$$(LAST_$$*)/$$*.gds scripts/eco/gds_masks.py \
+$(BIST_MASKS_OUT)/%/gds_masks.txt: $$(BIST_MASKS_BEFORE_$$*) build/$$*/$$(call bist_stage,$$*)/$$*.gds scripts/eco/gds_masks.py \
   scripts/eco/gds_reading.py
 	@mkdir -p $(@D)
-	@$(call gds_masks,$(BIST_MASKS_BEFORE_$*),build/$*/$(LAST_$*)/$*.gds,$@.new) > $(@D)/gds_masks.log 2>&1 \
+	@$(call gds_masks,$(BIST_MASKS_BEFORE_$*),build/$*/$(call bist_stage,$*)/$*.gds,$@.new) > $(@D)/gds_masks.log 2>&1 \
 	  || { tail -20 $(@D)/gds_masks.log; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@

@@ -3,8 +3,8 @@ design = "designs/dxb.json"
 
 [files]
 synth = "build/dxb/synth/synth.v"
-def = "build/dxb/bist/dxb.def"
-gds = "build/dxb/bist/dxb.gds"
+def = "build/dxb/feed_fill/dxb.def"
+gds = "build/dxb/feed_fill/dxb.gds"
 
 [[mode]]
 name = "func"
@@ -144,9 +144,12 @@ output_pct = [0, 50]
 # RELEASE 1.5
 # Release 1.6 steps cells of release 1.5's routed top to lower thresholds on
 # the paths from bist_en, and reads the slice's release 1.4 views, which it
-# does not change.
+# does not change. The feed fill then adds an M3 patch of the feed's own
+# net over the notch of each of release 1.5's feeds whose V3 stands off its
+# V2, so M3 is left out of the layers held here; make fill-masks finds M3
+# alone changed against release 1.6.
 [frozen]
 start = "build/dxb/feed/dxb.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.6 steps the cells on paths from bist_en of release 1.5's routed top one or two thresholds down, between flavours that share outline, pins and metal: no cell is added, removed or moved, no wire or via changes, and the pins, their order and the outline stay as released"
+layers = ["V0", "M1", "V1", "M2", "V2", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.6 steps the cells on paths from bist_en of release 1.5's routed top one or two thresholds down, between flavours that share outline, pins and metal, and the feed fill adds six M3 rectangles of VDD and VSS over the notches of release 1.5's jogged feeds: no cell is added, removed or moved, no signal wire or via changes, and the pins, their order and the outline stay as released"

@@ -11,9 +11,9 @@ if {![info exists design]} {
   set design $level
 }
 
-# Threshold swaps, supply feeds and the bist stage are judged in every mode
-# at every corner in one session.
-if {$::env(STAGE) in {vt_swap vt_final feed bist}} {
+# Threshold swaps, supply feeds, the bist stage and the feed fill are judged
+# in every mode at every corner in one session.
+if {$::env(STAGE) in {vt_swap vt_final feed bist feed_fill}} {
   source flow/common/scenes.tcl
   return
 }
@@ -24,7 +24,7 @@ if {$::env(STAGE) in {vt_swap vt_final feed bist}} {
 # fast corner is loaded beside it so that hold is repaired where it binds.
 # A timing view is written with its own corner alone.
 set tree_stages {clock route eco final patch patch_route patch_eco patch_final spare spare_final lock lock_final
-  vt_swap vt_final feed bist}
+  vt_swap vt_final feed bist feed_fill}
 set tree_built [expr {[info exists ::env(FROM_STAGE)] && $::env(FROM_STAGE) in $tree_stages}]
 if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER)]

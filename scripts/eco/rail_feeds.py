@@ -289,12 +289,13 @@ def plan_end(piece, end, supplies, obstacles, vias, tech, reach):
 
 def main():
     parser = argparse.ArgumentParser(description="Second feeds for supply rail pieces fed from one end.")
-    parser.add_argument("mode", choices=["plan", "check"])
+    parser.add_argument("mode", choices=["plan", "check", "notches"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--ends", help="plan: the survey's free ends that take a feed")
-    parser.add_argument("--plan", required=True, help="plan: written; check: read")
+    parser.add_argument("--plan", required=True, help="plan: written; check and notches: read")
+    parser.add_argument("--patches", help="notches: the M3 patches, written as plan rows")
     parser.add_argument("--boxes", help="plan: each feed's box, for the GDS comparison")
     parser.add_argument("--report", help="plan: every end with its feed or the reason why it has none")
     parser.add_argument("--reach-um", type=float, default=6.0)
@@ -309,6 +310,10 @@ def main():
         obstacles, supplies = read_obstacles(layout, vias, tech, macros)
         if arguments.mode == "check":
             return check_plan(arguments.plan, obstacles, vias, units)
+        if arguments.mode == "notches":
+            if not arguments.patches:
+                raise RailError("notches needs --patches")
+            return write_patches(arguments.patches, read_plan(arguments.plan, vias), obstacles, units)
         pieces = {(piece.net, piece.y, piece.x1, piece.x2): piece for piece in rail_pieces(supplies)}
         stacks = {}
         ohms = {"V2": 17.2, "V3": 17.2, "V4": 11.8, "M3": 0.654, "M4": 0.487}
@@ -400,8 +405,8 @@ def read_ends(path, units):
     return ends
 
 
-def check_plan(path, obstacles, vias, units):
-    """Refuses a plan whose shapes break a rule against the layout or each other."""
+def read_plan(path, vias):
+    """Each feed's shapes in a plan, by feed number."""
     try:
         stream = open(path)
     except OSError as error:
@@ -427,6 +432,12 @@ def check_plan(path, obstacles, vias, units):
             feeds.setdefault(feed, []).extend(shapes)
     if not feeds:
         raise RailError(f"{path} holds no feed")
+    return feeds
+
+
+def check_plan(path, obstacles, vias, units):
+    """Refuses a plan whose shapes break a rule against the layout or each other."""
+    feeds = read_plan(path, vias)
     for feed, shapes in feeds.items():
         why = refusal(shapes, obstacles, units)
         if why:
@@ -434,6 +445,44 @@ def check_plan(path, obstacles, vias, units):
         for shape in shapes:
             obstacles.add(shape)
     print(f"rail feeds: {len(feeds)} feeds, {sum(len(shapes) for shapes in feeds.values())} shapes, break no rule")
+    return 0
+
+
+# NOTCHES
+# A feed whose V3 stands off its V2 joins their M3 pads by a jog as wide as
+# a wire, and the pads can then face each other across a gap narrower than
+# the M3 spacing: a notch of the feed's own metal. The plan's check reads
+# only other nets' shapes and never saw it. Such a feed gets one M3
+# rectangle over its facing pads and the gap between them.
+
+def notch_patches(feeds):
+    """The patch of each feed with a notch: (feed, net, rect), the rectangle over every pair of its own M3
+    shapes that face each other across a gap narrower than the M3 spacing."""
+    patches = []
+    for feed, shapes in feeds.items():
+        rects = sorted({shape.rect for shape in shapes if shape.layer == "M3"})
+        facing = [rect for index, first in enumerate(rects) for second in rects[index + 1:]
+                  if 0 < distance(first, second) < SPACING["M3"] for rect in (first, second)]
+        if facing:
+            box = (min(rect[0] for rect in facing), min(rect[1] for rect in facing),
+                   max(rect[2] for rect in facing), max(rect[3] for rect in facing))
+            patches.append((feed, shapes[0].net, box))
+    return patches
+
+
+def write_patches(path, feeds, obstacles, units):
+    """Writes the patches as plan rows, after checking each against the layout's other nets."""
+    patches = notch_patches(feeds)
+    for feed, net, box in patches:
+        why = refusal([Shape(net, "M3", box, "FEED")], obstacles, units)
+        if why:
+            raise RailError(f"the patch of feed {feed} of {net} refused: {why}")
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream, delimiter="\t", lineterminator="\n")
+        writer.writerow(PLAN_COLUMNS)
+        for feed, net, box in patches:
+            writer.writerow([feed, net, "wire", "-", "M3", *box])
+    print(f"rail feeds: {len(patches)} of {len(feeds)} feeds take an M3 patch over a notch, which breaks no rule")
     return 0
 
 
