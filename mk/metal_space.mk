@@ -65,3 +65,24 @@ own-test-fill-masks: build/dxb/$(FED_dxb)/dxb.gds build/dxb/$(LAST_dxb)/dxb.gds
 .PHONY: fill-masks own-test-fill-masks
 OWN_TESTS += own-test-metal-space own-test-metal-space-release own-test-fill-masks
 SIGNOFF_STEPS += metal-space fill-masks
+
+# PICTURES
+# Feed 8 of VDD (x = 174.10 um, y = 116.93 um), its M3 notch in release
+# 1.6's top and its patch in the feed fill: the VDD rail in red, the feed's
+# via stack and M3 and M4 shapes in dark grey, signal wires in light grey.
+FILL_CLOSE_BOX := 173.85 116.70 174.35 117.15
+# $(call fill_picture,DEF,NAME)
+define fill_picture
+	@mkdir -p $(@D) build/own/pictures
+	@$(PYTHON) flow/common/feed_boxes.py --def $(1) --lef $(FEED_CLOSE_LEFS) --area $(FILL_CLOSE_BOX) \
+	  --output build/own/pictures/$(2).txt
+	@klayout -zz -r flow/common/boxes_picture.py -rd boxes=build/own/pictures/$(2).txt -rd palette=supplies \
+	  -rd picture=$@ -rd width=600 > build/own/pictures/$(2).log 2>&1 || { tail -25 build/own/pictures/$(2).log; exit 1; }
+endef
+runs/pictures/dxb_fill_1.6.png: build/dxb/$(STEPPED_dxb)/dxb.def flow/common/feed_boxes.py flow/common/boxes_picture.py
+	$(call fill_picture,$<,fill_1.6)
+runs/pictures/dxb_fill.png: build/dxb/$(LAST_dxb)/dxb.def flow/common/feed_boxes.py flow/common/boxes_picture.py
+	$(call fill_picture,$<,fill)
+
+picture-fill: runs/pictures/dxb_fill_1.6.png runs/pictures/dxb_fill.png
+.PHONY: picture-fill
