@@ -13,6 +13,8 @@ Releases 1.6 and 2.1: the BIST enable timed
 
 No cell moves and no wire changes. Against releases 1.5 and 2.0 only the SLVT and LVT drawing layers differ (``make bist-masks``, run r45). Ports, pin places, outline, bumps, function, scan chains and test sequences are unchanged.
 
+Releases 1.5 and 1.6 of ``dxb`` hold six M3 notches of 14 nm, against the kit's 18 nm, where a supply feed's V3 stands off its V2 (x = 174.1 to 174.7 um, y = 94.7 to 116.9 um). A feed fill stage closes them with one M3 rectangle of VDD or VSS over each feed's facing pads, changing no cell, signal wire, via or pin. The patches add capacitance to eleven nets, one clock net among them, and sign-off's setup moves from +33.7 to +34.4 ps (``bist_en`` to slice 0's pin), with hold at +11.1 ps and power at 97.872 mW as before (release notes, The feed fill of dxb; run r47). It is not released. ``make handoff`` now writes ``dxb``'s views from it; a chip that takes release 1.6's GDS takes the notches with it.
+
 ``dxb_lr`` has no new release. Its bist stage meets half the period on ``bist_en`` in sign-off with +1.6 ps at SS, from the south test pins to slice 1's pin, and +2.8 ps in flat timing (run r46), after it steps 189 cells, shortens the buffer chains to the slices' pins, delays the clock of the composite output registers 250 um east and repairs hold off those paths. That is under the release margins, +20 ps in sign-off and +15 ps flat, and ``make handoff-lr`` times the block flat before it writes a view and stops there, so the hand-off of ``dxb_lr`` stays release 3.0's, which ``make handoff-lr`` writes at commit 0d435b4. On release 3.0's layout a chip meets the block's timing only if it drives ``bist_en`` with about 161 ps of input delay against the reference register (309.3 ps short of 470.6 ps on the flow's extraction, run r45).
 
 Release 3.0: DXB-LR

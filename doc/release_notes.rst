@@ -62,6 +62,15 @@ Blenheim-DXB is released level by level. Grade 1, the slice ``dxb_slice`` and th
      - ``dxb_slice``, ``dxb``
      - First release
 
+The feed fill of dxb (not released)
+-----------------------------------
+
+Releases 1.5 and 1.6 of ``dxb`` hold six M3 notches. Each feed of release 1.5 whose V3 stands 48 nm off its V2 joins the two via pads by an 18 nm jog, and the pads face each other 14 nm apart on both sides of it, against the kit's 18 nm M3 spacing: twelve gaps at x = 174.1 to 174.7 um, y = 94.7 to 116.9 um, on three VDD and three VSS feeds. The feed stage checked its shapes only against other nets, and sign-off's DRC deck leaves out M3 gaps at edges of 36 nm or shorter, so both passed them.
+
+- A feed fill stage (``flow/common/feed_fill.tcl``) follows release 1.6's bist stage. It reads the feed stage's plan again and puts one M3 rectangle of the feed's own net over each pair of facing pads and the gap between them, after checking it against every other net as the feed stage checks its shapes. No cell, signal wire or via changes. Every scene's setup and hold in the stage's own timing equal the bist stage's; in sign-off the patches' capacitance on eleven nets, one clock net among them, moves setup from +33.7 to +34.4 ps (``bist_en`` to slice 0's pin), and hold (+11.1 ps) and power (97.872 mW) stay (run r47). ``runs/pictures/dxb_fill_1.6.png`` and ``runs/pictures/dxb_fill.png`` show one feed before and after.
+- ``make fill-masks`` finds M3 alone changed against release 1.6, ``make metal-space`` finds no metal gap under its layer's spacing on any of the seven levels, over the whole die (release 1.6's top: twelve on M3), and sign-off passes on the stage (run r47).
+- The stage is not released; no release run has built it. ``make handoff`` takes it, and ``make release-check`` still holds releases 1.5 and 1.6 as released, notches included. Release 1.6's views of the top now stand in ``build/dxb/release_1.6``.
+
 Releases 1.6 and 2.1: the BIST enable timed
 -------------------------------------------
 

@@ -636,3 +636,21 @@ One row for each run that decided something. Run r06, which changed the power gr
      - 0
      - 0
      - 2,173
+   * - r47
+     - dxb_slice
+     - SIGNOFF PASS, the released slice (release 1.4's layout) signed off again on a new machine
+     - +25.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,550
+   * - r47
+     - dxb
+     - SIGNOFF PASS, feed fill stage: six M3 patches over the notches of release 1.5's jogged feeds, not released
+     - +34.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 1,711

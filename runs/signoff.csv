@@ -12,7 +12,7 @@ dxb,hold_slack_ns,0.011055
 dxb,max_delays_ns,0.941176
 dxb,period_ns,0.941176
 dxb,power_mw,97.872
-dxb,setup_slack_ns,0.033673
+dxb,setup_slack_ns,0.034394
 dxb,synth_cells,6757
 dxb,timed_endpoints,19205
 dxb,wire_length_um,131967

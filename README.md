@@ -7,7 +7,7 @@ Blenheim-DXB is the downlink distribution crossbar of a digital DAS head-end ASI
 | Level | What it is | Release | Commit | Sign-off run | State |
 |---|---|---|---|---|---|
 | `dxb_slice` | Grade 1 slice, four copies in the top | 1.6, layout of 1.5 | b80c4e9 | r45 | Released |
-| `dxb` | Grade 1 top | 1.6 | b80c4e9 | r45 | Released |
+| `dxb` | Grade 1 top | 1.6 | b80c4e9 | r45; feed fill stage r47 | Released as 1.6; its feed fill stage, which closes six M3 notches that releases 1.5 and 1.6 hold, passes sign-off and is not released |
 | `dxb_slice_g2` | Speed grade 2 slice at 1.2 GHz | 2.1 | b80c4e9 | r45 | Released |
 | `dxb_g2` | Speed grade 2 top at 1.2 GHz | 2.1 | b80c4e9 | r45 | Released |
 | `dxb_lr` | Long-reach derivative DXB-LR, a top around release 1.5's slice | 3.0 | 1ba455c | r40, clean re-run r41 (at 0d435b4); bist stage r46 | Released as 3.0; its bist stage passes sign-off (+1.6 ps) but keeps less than the release margins on `bist_en`, so it is not released |
@@ -26,6 +26,8 @@ The project needs the sign-off command `signoff`, OpenROAD, Yosys, Verilator, KL
 2. `signoff run signoff/<level>.toml --release` on each level of the release, which must pass with nothing in `signoff/pending`.
 3. `make own-tests handoff-test-sdc handoff-test-activity reports-test`, in which every own check and report generator must fail on its bad inputs.
 
+Sign-off's DRC runs the flow's deck for the kit, which leaves out of rules M1.S.1 to M3.S.1 (18 nm) every gap whose marker touches an edge of 36 nm or shorter, such as a line end or the side of a via pad, and on a large die it reads only some windows (116 of the top's 580, run r47). Releases 1.5 and 1.6 of `dxb` hold twelve such M3 gaps of 14 nm, the notches of six supply feeds, and passed it. Sign-off now passes, so this cannot stand as a row in `signoff/pending`. `make metal-space` stands in: it measures every metal gap of each level's sign-off GDS over the whole die, short edges and notches included, against the smallest spacing of its layer, and fails on release 1.6's top and on a drawn case (`own-test-metal-space-release`, `own-test-metal-space`). It does not judge the wider spacings that the kit asks of short edges.
+
 Sign-off's port check passes a pin that the constraints hold by case analysis, so it cannot show that `bist_en`'s budget in bist is applied (run r45, and again with sign-off 1.6d on `dxb` in run r46). `signoff/pending` keeps this as a `tool:` row, and `make bist-en-timing` stands in: it times `bist_en` on every level's final layout and fails on constraints that hold it again. With that row in `signoff/pending`, step 2 cannot pass, and it was not run for releases 1.6 and 2.1.
 
 | Command | What it does |
@@ -34,6 +36,8 @@ Sign-off's port check passes a pin that the constraints hold by case analysis, s
 | `make signoff` | `make release-check`, every level to GDS, then sign-off, own checks, layout targets, SLVT share, release bars and hand-off of grade 1, grade 2, `dxb_lr` and DXB-C in turn, with the bad inputs of the derivatives' checks |
 | `make release-check` | Every released start, layout and view of releases 1.0 to 3.0, 1.6 and 2.1, rebuilt and checked against the hashes in `release/` |
 | `make bist-en-timing`, `bist-masks` | The paths from `bist_en` on every level's final layout with sign-off's extraction, and the masks that the bist stages changed |
+| `make metal-space`, `fill-masks` | Every metal gap of each level's sign-off GDS over the whole die, and the masks that `dxb`'s feed fill changed against release 1.6 |
+| `make lr-reset-bench` | The reset bench on `dxb_lr`'s RTL in the simulator (also `dxb_lr`'s extra bench in sign-off) |
 | `make handoff`, `handoff-g2`, `handoff-lr` | Each family's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC, virus activity) in `build/handoff/`, `build/handoff_g2/` and `build/handoff_lr/`, each SDC timed alone and the activity read back |
 | `make own-checks`, `leakage`, `clock-latency`, `clock-moves` | Grade 1's own checks, its leakage by level, threshold and unit, the clock arrival at every clock pin, and the clock pins that release 1.5 moved |
 | `make rail-survey`, `own-rails`, `feed-ends`, `gds-feeds`, `own-ir-release`, `gds-masks`, `gds-layers` | Grade 1's rail feeds, GDS and IR against release 1.4, and the GDS layers that releases 1.4 and 1.3 changed |
@@ -63,11 +67,11 @@ Sign-off's port check passes a pin that the constraints hold by case analysis, s
 
 ## Grade 1: dxb_slice and dxb
 
-Figures come from release 1.5's release run r31, with excerpts in `runs/reports/`. Its working run r30 gave the same layouts and views byte for byte and the same figures. Release 1.4's figures, where a row gives them, come from run r29. Release 1.6 (run r45) changes only the top's thresholds on the paths from `bist_en`, and the rows it moved give r45's figures. The rows that judged each release's own change are in the release notes.
+Figures come from release 1.5's release run r31, with excerpts in `runs/reports/`. Its working run r30 gave the same layouts and views byte for byte and the same figures. Release 1.4's figures, where a row gives them, come from run r29. Release 1.6 (run r45) changes only the top's thresholds on the paths from `bist_en`, and the rows it moved give r45's figures. The feed fill stage after it adds six M3 patches over notches of the top's supply feeds; sign-off passes on it (run r47) with the figures of release 1.6 but the top's setup. The rows that judged each release's own change are in the release notes.
 
 | Target | Limit | dxb_slice | dxb |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0, release 1.4 >= +20 ps | +25.3 ps from `bist_en` in bist, +29.8 ps in func (r45) | +33.7 ps (r45; +42.0 ps in release 1.5) |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, every mode | >= 0, release 1.4 >= +20 ps | +25.3 ps from `bist_en` in bist, +29.8 ps in func (r45) | +34.4 ps on the feed fill stage (r47; +33.7 ps in release 1.6, +42.0 ps in release 1.5) |
 | `bist_en` in bist, from the budget at the pin | half the period at the top, 600.0 ps at the slice | setup +20.8 ps at SS, hold +16.2 ps at FF (own timing on sign-off's extraction, r45) | +34.8 and +23.7 ps, the slices' pins reached 564.5 ps after the reference |
 | Hold slack, SS and FF, 10 ps uncertainty, every mode | >= 0, release 1.4 >= +9 ps | +9.6 ps | +11.1 ps (removal of `rst_n`, 11.3 ps in release 1.4), +14.2 ps (hold) |
 | Flat setup and hold, whole block | >= 0, release 1.4 >= +15 and +9 ps | +25.0 and +11.3 ps | |
@@ -108,7 +112,7 @@ Open items:
 * Each memory model plants its faults on one word, so a test broken for other words alone goes unseen.
 * The top's spare clusters beside the delay memories spread over up to 12 rows. Clusters 07, 00, 05 and 11 keep three, six, six and five spares after the lock, whose xp33 gates drive up to about 100 um (worst path 80.6 ps, run r27).
 * 54 free rail ends of the top and 2 of the slice cannot take a feed without entering a memory's obstruction or moving a wire (`runs/reports/feeds.txt`), the worst 2.51 mV along VSS at 1.25 times the virus power (y = 116.10 um, `clkbuf_leaf_43_u_clock_mux_clk`). 13 rail pieces read over 1 mV between two feeds (up to 1.20 mV), with straps 5.4 um apart. The survey gives the stacks' own drop apart (up to 6.46 mV), and sign-off's figure at a one-ended rail moves by about 1.1 mV with the fill cells (run r25).
-* The feed stage checks spacing, cut spacing, minimum area and blocked cells itself, and the kit's other rules rest on sign-off's routing, DRC and LVS checks (run r31). The slice's frozen table compares with release 1.3, and the hash check proves the slice is release 1.4's.
+* The feed stage checks spacing to other nets, cut spacing, minimum area and blocked cells itself, and the kit's other rules rest on sign-off's routing, DRC and LVS checks (run r31). It did not check a feed's own shapes against each other, so the six feeds whose V3 stands 48 nm off their V2 left 14 nm notches on M3 in releases 1.5 and 1.6, which sign-off's deck passes. The feed fill stage (`flow/common/feed_fill.tcl`) puts one M3 rectangle over each, `make metal-space` finds no gap on any level, `make fill-masks` finds M3 alone changed against release 1.6, and sign-off passes on it (run r47). It is not released: the hand-off (`make handoff`) takes it, and `make release-check` still holds releases 1.5 and 1.6 with their notches. The slice's frozen table compares with release 1.3, and the hash check proves the slice is release 1.4's.
 * The kit gives decap no Liberty view, so no IR or noise figure counts its capacitance.
 * The lock takes any accepted packet that sets none of the four write flags for a lock write, and a lock write waits out a pending swap (up to 31 frames). Rerouting the lock's clock net moved 101 released clock pins by up to 8.2 ps at SS, all timed again.
 
@@ -187,6 +191,7 @@ Open items (runs r39, r40 and r46):
 * Each slice's BIST controller meets one fault kind in `dxb_lr`'s fault runs, and the slices' other memories keep their runs at `dxb`.
 * The bad inputs of the scan check (the first chained scan enable, the first spare flop) and of the threshold stage (`rebuffer3329`) follow the layout.
 * CI runs `dxb_lr`'s function checks and its early check on a netlist made with the release 1.0 slice's slow view. Its layout and equivalence run in `make signoff` alone.
+* The locked top bench never lets a reset reach the composite output registers right after they took beat 7, so a lost reset of `m_axis_cmp_tlast` passed all its runs in two states. The reset bench (`tb/dxb_reset_tb.sv`; Top-level testbench, Reset bench) catches it: it is `dxb_lr`'s extra bench in sign-off, which counts it for coverage and mutants but not at a release, and `make lr-reset-bench` runs it in CI with its bad input (run r47). `dxb`, `dxb_g2` and `dxb_c` lay out the same output register under the same top bench: with the same reset removed from `dxb`'s RTL the top bench passed and the reset bench, built for `dxb` by hand, failed (run r47), but it is not yet their extra bench.
 
 ## DXB-C: dxb_slice_c and dxb_c
 
