@@ -37,7 +37,9 @@ own-test-metal-space-release: build/dxb/$(STEPPED_dxb)/dxb.gds
 	$(call own_expect_failure,$(call metal_space,$<,M3,$(METAL_SPACE_TESTS)/release_1.6.txt),$\
 	  $(METAL_SPACE_TESTS)/release_1.6.log,M3: 12 gaps under 18 nm)
 
-ci: own-test-metal-space
+# CI rebuilds grade 1's layouts from the checkout, which hold the feeds, and
+# measures both final GDS and release 1.6's top
+ci: own-test-metal-space $(METAL_SPACE_OUT)/dxb_slice.txt $(METAL_SPACE_OUT)/dxb.txt own-test-metal-space-release
 .PHONY: metal-space own-test-metal-space own-test-metal-space-release
 
 # FEED FILL MASKS

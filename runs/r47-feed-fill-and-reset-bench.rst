@@ -43,3 +43,4 @@ Sign-off
 - ``dxb_slice`` (``signoff run signoff/dxb_slice.toml``): ``SIGNOFF PASS``, 30 checks, with run r45's figures (setup +25.3 ps, hold +9.6 ps, 18.138 mW).
 - ``dxb`` on the feed fill stage: a first run before the slice's own run on this machine failed ``levels`` (no run had judged the slice's GDS) and ``record`` (power 25.319 mW without the slices' power). After the slice's run: ``SIGNOFF PASS``, 33 checks, setup +34.4 ps (``bist_en`` to slice 0's pin, bist at SS), hold +11.1 ps (removal of ``rst_n``, shift at FF), 97.872 mW, IR 1.194%, frozen 23 items against release 1.5 with M3 left out, DRC with no marker on 116 of the die's 580 windows.
 - ``--only slack`` on release 1.6's layout with the same configuration gave setup +33.7 ps and hold +11.1 ps, release 1.6's recorded figures, so the patches moved setup by +0.7 ps. ``--only slack --record`` renewed ``runs/signoff.csv``'s setup of ``dxb``.
+- ``--only drc --seed 1``, which draws other windows: passed on the feed fill stage, and passed on release 1.6's top as well (the same configuration with release 1.6's DEF and GDS), which holds the twelve gaps. Which windows the seed drew was not read from its files.

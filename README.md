@@ -32,7 +32,7 @@ Sign-off's port check passes a pin that the constraints hold by case analysis, s
 
 | Command | What it does |
 |---|---|
-| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks and its early check on both levels of each grade and on `dxb_lr`, each grade's slice through placement with its layout check and proved equal to the RTL, and DXB-C's placed slice with its layout check and the early check of both DXB-C levels |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks and its early check on both levels of each grade and on `dxb_lr`, each grade's slice through placement with its layout check and proved equal to the RTL, DXB-C's placed slice with its layout check and the early check of both DXB-C levels, `dxb_lr`'s reset bench with its bad input, and grade 1's layouts rebuilt to the feed fill with the metal spacing check on both final GDS and its bad inputs |
 | `make signoff` | `make release-check`, every level to GDS, then sign-off, own checks, layout targets, SLVT share, release bars and hand-off of grade 1, grade 2, `dxb_lr` and DXB-C in turn, with the bad inputs of the derivatives' checks |
 | `make release-check` | Every released start, layout and view of releases 1.0 to 3.0, 1.6 and 2.1, rebuilt and checked against the hashes in `release/` |
 | `make bist-en-timing`, `bist-masks` | The paths from `bist_en` on every level's final layout with sign-off's extraction, and the masks that the bist stages changed |
