@@ -44,3 +44,12 @@ Sign-off
 - ``dxb`` on the feed fill stage: a first run before the slice's own run on this machine failed ``levels`` (no run had judged the slice's GDS) and ``record`` (power 25.319 mW without the slices' power). After the slice's run: ``SIGNOFF PASS``, 33 checks, setup +34.4 ps (``bist_en`` to slice 0's pin, bist at SS), hold +11.1 ps (removal of ``rst_n``, shift at FF), 97.872 mW, IR 1.194%, frozen 23 items against release 1.5 with M3 left out, DRC with no marker on 116 of the die's 580 windows.
 - ``--only slack`` on release 1.6's layout with the same configuration gave setup +33.7 ps and hold +11.1 ps, release 1.6's recorded figures, so the patches moved setup by +0.7 ps. ``--only slack --record`` renewed ``runs/signoff.csv``'s setup of ``dxb``.
 - ``--only drc --seed 1``, which draws other windows: passed on the feed fill stage, and passed on release 1.6's top as well (the same configuration with release 1.6's DEF and GDS), which holds the twelve gaps. Which windows the seed drew was not read from its files.
+
+Grade 1's other steps on the feed fill
+--------------------------------------
+
+- ``make own-checks``: every own check of grade 1 passed on the feed fill stage (5 min 51 s).
+- ``make check-final-layout-dxb``: every layout check passed. ``make slvt-share``: 1.23% at the top, 4.29% in the slice.
+- ``make bist-en-timing``: ``dxb`` +34.82 ps setup at SS and +23.73 ps hold at FF, the slices' pins reached at 564.49 ps, ``dxb_slice`` +20.75 ps and +16.18 ps. The other five levels failed for want of their sign-off parasitics, since no sign-off of them ran on this machine; they were not judged in this run.
+- ``make bist-masks``: release 1.6's bist stage against release 1.5, 118 threshold swaps and only the SLVT and LVT drawing layers; grade 2 as in run r45.
+- ``make handoff``: the hand-off views of both levels, with ``dxb``'s from the feed fill, each SDC timed alone and the activity read back (5 min 51 s). The feed fill's LEF gains the six patches as supply ports, and its Liberty tables differ from release 1.6's in the last digit of some entries.

@@ -452,7 +452,7 @@ def check_plan(path, obstacles, vias, units):
 # A feed whose V3 stands off its V2 joins their M3 pads by a jog as wide as
 # a wire, and the pads can then face each other across a gap narrower than
 # the M3 spacing: a notch of the feed's own metal. The plan's check reads
-# only other nets' shapes and never saw it. Such a feed gets one M3
+# only other nets' shapes, so it does not see one. Such a feed gets one M3
 # rectangle over its facing pads and the gap between them.
 
 def notch_patches(feeds):
