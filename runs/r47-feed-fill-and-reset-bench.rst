@@ -53,3 +53,8 @@ Grade 1's other steps on the feed fill
 - ``make bist-en-timing``: ``dxb`` +34.82 ps setup at SS and +23.73 ps hold at FF, the slices' pins reached at 564.49 ps, ``dxb_slice`` +20.75 ps and +16.18 ps. The other five levels failed for want of their sign-off parasitics, since no sign-off of them ran on this machine; they were not judged in this run.
 - ``make bist-masks``: release 1.6's bist stage against release 1.5, 118 threshold swaps and only the SLVT and LVT drawing layers; grade 2 as in run r45.
 - ``make handoff``: the hand-off views of both levels, with ``dxb``'s from the feed fill, each SDC timed alone and the activity read back (5 min 51 s). The feed fill's LEF gains the six patches as supply ports, and its Liberty tables differ from release 1.6's in the last digit of some entries.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of b76bba2 passed in 29 min 22 s: sign-off's function and early checks of every level it names, ``dxb_lr``'s reset bench and its bad input, the metal spacing check's drawn case, grade 1's layouts rebuilt to the feed fill with no metal gap on either final GDS, and the twelve M3 gaps of release 1.6's top found.
