@@ -45,6 +45,11 @@ Sign-off
 - ``--only slack`` on release 1.6's layout with the same configuration gave setup +33.7 ps and hold +11.1 ps, release 1.6's recorded figures, so the patches moved setup by +0.7 ps. ``--only slack --record`` renewed ``runs/signoff.csv``'s setup of ``dxb``.
 - ``--only drc --seed 1``, which draws other windows: passed on the feed fill stage, and passed on release 1.6's top as well (the same configuration with release 1.6's DEF and GDS), which holds the twelve gaps. Which windows the seed drew was not read from its files.
 
+The tool row, tried again
+-------------------------
+
+``signoff`` 1.6d, ``--only sdc,slack,clocks,constrained,exceptions`` on ``dxb``'s feed fill with the bist constraints as released (``constraints/released/dxb/bist.sdc``, ``bist_en`` held at 1): every check passed, ``input_delay/bist`` with "holds at 3 corners". The port check still passes a held pin, so the ``tool:`` row stays in ``signoff/pending``.
+
 Grade 1's other steps on the feed fill
 --------------------------------------
 
