@@ -169,10 +169,10 @@ VT_JUDGMENT_dxb :=
 # The free rail ends that the survey of release 1.4's layout selected, and
 # the scripts that place a stack on each and check it.
 FEED_ENDS = flow/$(1)/feed_ends.tsv
-FEED_INPUTS = $(call FEED_ENDS,$(1)) scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
+FEED_INPUTS = $(call FEED_ENDS,$(1)) flow/common/feed_procs.tcl scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
 # The feed fill reads the feed stage's plan again (flow/common/feed_fill.tcl)
 FEED_PLAN = build/$(1)/$(FED_$(1))/plan.tsv
-FILL_INPUTS = $(call FEED_PLAN,$(1)) scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
+FILL_INPUTS = $(call FEED_PLAN,$(1)) flow/common/feed_procs.tcl scripts/eco/rail_feeds.py scripts/eco/rails.py scripts/own/layout.py
 
 # A level may run a stage from a script of its own
 stage_script = $(or $(script_$(2)_$(1)),flow/common/$(script_$(2)))
