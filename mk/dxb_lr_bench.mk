@@ -9,7 +9,7 @@ LR_RESET_BENCH_ROOT ?= .
 LR_RESET_BENCH_SEED := 1
 LR_RESET_BENCH_PERIOD_NS := 0.941176
 LR_RESET_BENCH_PATCH := tests/cases/faults/lr_tlast_reset_lost.patch
-lr_design_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/dxb_lr.json'))['files']))")
+lr_design_files = $(call list_files,rtl/dxb_lr.f)
 lr_reset_bench_files = $(OWN_CELL_MODELS) \
   $(addprefix $(LR_RESET_BENCH_ROOT)/,$(LR_MACRO_MODELS) $(lr_design_files) tb/dxb_reset_tb.sv)
 
