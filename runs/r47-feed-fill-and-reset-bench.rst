@@ -62,4 +62,4 @@ Grade 1's other steps on the feed fill
 CI
 --
 
-``.ci/run`` with an empty HOME on a clean clone of b76bba2 passed in 29 min 22 s: sign-off's function and early checks of every level it names, ``dxb_lr``'s reset bench and its bad input, the metal spacing check's drawn case, grade 1's layouts rebuilt to the feed fill with no metal gap on either final GDS, and the twelve M3 gaps of release 1.6's top found. CI on a clean clone of 5e8fb13, whose later commits change only this record, passed in 29 min 55 s.
+``.ci/run`` with an empty HOME on a clean clone of b76bba2 passed in 29 min 22 s: sign-off's function and early checks of every level it names, ``dxb_lr``'s reset bench and its bad input, the metal spacing check's drawn case, grade 1's layouts rebuilt to the feed fill with no metal gap on either final GDS, and the twelve M3 gaps of release 1.6's top found. CI on a clean clone of 5e8fb13, whose later commits change only this record, passed in 29 min 55 s. After the feed and feed fill stages came to share ``flow/common/feed_procs.tcl`` (8191183), both ran again: ``make release-check`` passed and the feed fill's DEF, netlist, SPEF and GDS equalled the earlier build byte for byte. CI on a clean clone of 6a6b608, whose later commit changes only this record, passed in 27 min 48 s.
